@@ -1,0 +1,274 @@
+Zinnia-FCLE interface
+=====================
+
+This note gives every port and register of the block, the word and frame formats on each bus, and the outcome wherever two requests can meet on one address or resource. Behaviour behind the ports is in the specification.
+
+Top-level ports
+---------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  =====================================================================
+Port               Dir  Width  Description
+=================  ===  =====  =====================================================================
+core_clk           in   1      Core clock, 1.125 GHz (888 ps)
+lclk64             in   1      Link word clock for 64GFC, 850 MHz (1176 ps)
+lclk32             in   1      Link word clock for 32GFC, 425 MHz, lclk64 divided by 2 outside the block
+ring_clk           in   1      Register ring clock, 100 MHz
+scan_clk           in   1      Scan clock, 100 MHz
+core_rst_n         in   1      Core domain reset, asynchronous assertion, active low
+ring_rst_n         in   1      Ring domain reset, active low
+link_rst_n[3:0]    in   4      Reset of port p's lclk domain, active low
+test_mode          in   1      1 in scan: every clock is replaced by scan_clk and every reset synchronizer output is released
+scan_en            in   1      Scan shift enable
+scan_in[19:0]      in   20     Scan chain inputs: 4p to 4p+3 for port p, 16 to 19 for the top
+scan_out[19:0]     out  20     Scan chain outputs, numbered as scan_in
+=================  ===  =====  =====================================================================
+
+All clocks are asynchronous to one another. The minimum length of each reset is given in the specification (Resets).
+
+PCS, one set for each port N (0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  =====  ================================================================
+Port                   Dir  Width  Description
+=====================  ===  =====  ================================================================
+pcsN_rx_clk            in   1      Recovered receive clock, 850 or 425 MHz
+pcsN_rx_rst_n          in   1      Reset of the port's rx_clk domain, active low
+pcsN_rx_data[63:0]     in   64     Receive bytes, byte k in bits 8k+7 to 8k, byte 0 first on the line
+pcsN_rx_ctrl[7:0]      in   8      Control flag of each receive byte
+pcsN_tx_clk            out  1      Forwarded transmit word clock (the port's lclk)
+pcsN_tx_data[63:0]     out  64     Transmit bytes, ordered as pcsN_rx_data
+pcsN_tx_ctrl[7:0]      out  8      Control flag of each transmit byte
+=====================  ===  =====  ================================================================
+
+Receive data is sampled on the rising edge of pcsN_rx_clk. Transmit data changes after the rising edge of pcsN_tx_clk and is sampled by the PCS on the next rising edge.
+
+Host transmit (core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ===  =====  =================================================================
+Port                  Dir  Width  Description
+====================  ===  =====  =================================================================
+s_axis_tvalid         in   1      Beat valid
+s_axis_tready         out  1      Beat accepted when tvalid and tready are both high
+s_axis_tdata[255:0]   in   256    Eight transmission words, word i in bits 32i+31 to 32i
+s_axis_tkeep[31:0]    in   32     Byte enables, whole words only
+s_axis_tlast          in   1      Last beat of a frame
+s_axis_tdest[1:0]     in   2      Port that sends the frame, held for the whole frame
+s_axis_tuser[3:0]     in   4      SOF code in bits 1:0 on the first beat, EOF code in bits 3:2 on the last beat
+s_axis_room[3:0]      out  4      Port p's region can take a full-size frame (see Host transmit rules)
+====================  ===  =====  =================================================================
+
+Host receive (core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ===  =====  =================================================================
+Port                  Dir  Width  Description
+====================  ===  =====  =================================================================
+m_axis_tvalid         out  1      Beat valid
+m_axis_tready         in   1      Beat taken when tvalid and tready are both high
+m_axis_tdata[255:0]   out  256    Eight words, as s_axis_tdata
+m_axis_tkeep[31:0]    out  32     Byte enables, whole words only
+m_axis_tlast          out  1      Last beat of a frame
+m_axis_tdest[1:0]     out  2      Port that received the frame
+m_axis_tuser[5:0]     out  6      SOF code (1:0, first beat), EOF code (3:2, last beat), CRC error (4, last beat), frame error (5, last beat)
+====================  ===  =====  =================================================================
+
+Register ring (ring_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================  ===  =====  ==================================================================
+Port                 Dir  Width  Description
+===================  ===  =====  ==================================================================
+ring_in_data[15:0]   in   16     Ring word from the previous node
+ring_in_start        in   1      High with the first word (header) of a packet
+ring_out_data[15:0]  out  16     Ring word to the next node
+ring_out_start       out  1      High with the header of a packet
+===================  ===  =====  ==================================================================
+
+Words
+-----
+
+A transmission word is 32 bits, bytes 0 to 3 in bits 7:0 to 31:24, byte 0 first on the line. An ordered set has K28.5 (0xBC) with its control flag in byte 0 and data bytes with clear flags in bytes 1 to 3. A data word has all four flags clear. The block recognizes these ordered sets (values as 32-bit words, byte 0 in the low byte):
+
+=========  ============  ==========================================
+Name       Value         Use
+=========  ============  ==========================================
+IDLE       0xB5B595BC    Fill word
+ARB(ff)    0xFFFF94BC    Fill word, chosen by configuration
+R_RDY      0x4A4A95BC    Receiver ready, one credit returned
+BB_SCs     0x969695BC    Credit recovery, frames sent
+BB_SCr     0xD6D695BC    Credit recovery, R_RDYs sent
+SOFi3      0x5656B5BC    Start of frame, code 0
+SOFn3      0x3636B5BC    Start of frame, code 1
+SOFi2      0x5555B5BC    Start of frame, code 2
+SOFn2      0x3535B5BC    Start of frame, code 3
+EOFn       0xD5D595BC    End of frame, code 0
+EOFt       0x757595BC    End of frame, code 1
+EOFni      0xD5D58ABC    End of frame, code 2
+EOFa       0xF5F595BC    End of frame, code 3 (abort)
+LR         0x49BF49BC    Link reset
+LRR        0x49BF35BC    Link reset response
+NOS        0x45BF55BC    Not operational
+OLS        0x558A35BC    Offline
+=========  ============  ==========================================
+
+The receiver also accepts an EOF whose byte 1 carries the other running disparity (0xB5 for 0x95, 0xAA for 0x8A). The transmitter always sends the values in the table. On the 64-bit PCS buses the earlier word of a cycle is in bits 31:0.
+
+Frames
+------
+
+A frame on the wire is SOF, the 24-byte header, the payload (0 to 2,112 bytes, whole words), the CRC and EOF. The host buses carry the header and payload only, from 6 to 534 words. The CRC is generated on transmit and checked and removed on receive. It is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, preset to all ones, bits taken least significant first in each byte, result inverted), computed over the header and payload bytes in line order, and sent least significant byte first in the word that precedes EOF.
+
+On s_axis and m_axis, word i of a beat is the (8b + i)-th word of the frame for beat b. Every beat but the last is full. The last beat holds 1 to 8 words from word 0 upwards, and tkeep has a one for each byte of those words. tkeep must not have a gap and must cover whole words; the block does not check this on s_axis.
+
+The first beat carries the SOF code and the last the EOF code in tuser. A frame of one beat carries both. On m_axis, tuser bit 4 is set on the last beat when the CRC did not match, and bit 5 when the frame ended without an EOF, ran over 534 words, or was cut by a reset or link reset. A frame with bit 5 set has EOF code EOFa.
+
+Host transmit rules
+~~~~~~~~~~~~~~~~~~~
+
+* s_axis_tdest and the SOF code are read on the first beat, and s_axis_tdest must not change within a frame.
+* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits). The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
+* The bit counts every beat accepted up to three cycles earlier. After the beat with tlast of a frame for port p, the host must wait three cycles before it starts another frame for port p. Frames for other ports may follow at once.
+* s_axis_tready is low only while core_rst_n is asserted or released less than 8 cycles ago, or while a beat is held for a port whose region is full (which the rules above exclude).
+* Frames of one port leave on its link in the order the host sent them.
+
+Host receive rules
+~~~~~~~~~~~~~~~~~~
+
+* Frames of one port leave in the order they were received. Frames of different ports are interleaved whole, in a round-robin over ports that have a complete frame.
+* m_axis_tvalid, once high, stays high with the beat unchanged until it is taken.
+* A frame that found no slot in the receive pool is discarded and counted in that port's discard register. It never appears on m_axis.
+
+Partition ports (fcle_port)
+---------------------------
+
+The port partition sees the top's clocks and one PCS link. Signals on its core side are in the core_clk domain and registered in the partition, except cfg_ack, sts_rdata and flush_req, which come from lclk registers and are synchronized by the top.
+
+==================  ===  =====  ==================================================================
+Port                Dir  Width  Description
+==================  ===  =====  ==================================================================
+lclk64, lclk32      in   1      Link word clocks from the corner
+core_clk            in   1      Core clock, already bypassed to scan_clk at the top
+rx_clk              in   1      Recovered clock of this link
+scan_clk            in   1      Scan clock
+test_mode, scan_en  in   1      As at the top
+scan_in, scan_out   in/out 4    This port's four chains
+link_rst_n          in   1      Asynchronous reset of the port's lclk domain
+rx_rst_n            in   1      Asynchronous reset of the port's rx_clk domain
+core_srst_n         in   1      Core domain reset, synchronous to core_clk
+rx_data, rx_ctrl    in   72     PCS receive bus
+pcs_tx_clk          out  1      Forwarded transmit clock (the port's lclk)
+tx_data, tx_ctrl    out  72     PCS transmit bus
+rxq_valid           out  1      Receive beat valid
+rxq_ready           in   1      Receive beat taken
+rxq_data[63:0]      out  64     Two words, the earlier in bits 31:0
+rxq_sof, rxq_eof    out  1      First and last beat of a frame
+rxq_half            out  1      With rxq_eof: only bits 31:0 hold a word
+rxq_code[1:0]       out  2      SOF code on the first beat, EOF code on the last
+rxq_status[1:0]     out  2      On the last beat: bit 0 CRC error, bit 1 frame error
+txq_valid           in   1      Transmit beat valid
+txq_ready           out  1      Transmit beat taken
+txq_data[63:0]      in   64     As rxq_data
+txq_sof, txq_eof    in   1      As rxq_sof, rxq_eof
+txq_half            in   1      As rxq_half
+txq_code[1:0]       in   2      As rxq_code
+rdy_count[5:0]      in   6      Gray code of the count of R_RDYs owed to the peer, modulo 64
+flush_req           out  1      The port asks the core side to flush its frames (link reset)
+flush_ack           in   1      The core side has flushed the port
+cfg_req             in   1      Register access request, four-phase
+cfg_write           in   1      1 for a write, 0 for a read, held with cfg_req
+cfg_addr[3:0]       in   4      Register offset, held with cfg_req
+cfg_wdata[15:0]     in   16     Write data, held with cfg_req
+cfg_ack             out  1      Access done; falls after cfg_req falls
+sts_rdata[15:0]     out  16     Read data, stable while cfg_ack is high
+==================  ===  =====  ==================================================================
+
+A frame on rxq and txq is 3 to 267 beats of two words, so SOF and EOF never share a beat. Beats of a frame need not be back to back.
+
+rdy_count changes by at most one step of its Gray sequence in any core_clk cycle. The partition samples it through a two-flop synchronizer.
+
+flush_req and flush_ack form a four-phase handshake. flush_req rises when the port starts a link reset. The core side then drops the rest of any frame it has started on txq, discards every frame of this port in the receive pool that has not started on m_axis, cancels their owed R_RDYs, and raises flush_ack. The port lowers flush_req once it has seen flush_ack and set its count of R_RDYs sent equal to rdy_count, and the core side then lowers flush_ack.
+
+cfg_req, cfg_write, cfg_addr and cfg_wdata are held from the rise of cfg_req until cfg_ack rises. cfg_req then falls, and the next request may rise only after cfg_ack has fallen. While the port sees its core side in reset it ignores cfg_req and holds cfg_ack low.
+
+Register ring
+-------------
+
+The ring carries packets of two 16-bit words, a header and a data word, one word a ring_clk cycle. ring_in_start is high with the header. The node copies every word to its output one cycle later, changed as below. Words between packets are passed on unchanged.
+
+======  ======  ==================================================================
+Word    Bits    Field
+======  ======  ==================================================================
+header  15:14   Operation: 0 none, 1 write, 2 read, 3 done
+header  13:8    Hop count
+header  7:0     Register address
+data    15:0    Write data, or the read result
+======  ======  ==================================================================
+
+A node passes a write or read with a non-zero hop count on with the count decreased by one. A write or read that reaches this node with a hop count of zero is carried out, and the packet leaves with operation 3 and, for a read, the register's value in the data word. A write that the node can't take (see the collision table) leaves unchanged, with operation 1 and hop count 0, so the master sees that it was not done. Operations 0 and 3 pass unchanged.
+
+A read is answered from the ring domain's copy of the register, without waiting for the register's own domain. Writes are taken into the copy at once and reach the register's own domain later, in order. Status registers are copied into the ring domain continuously, each at least once every 2 microseconds. A 32-bit counter is read as two registers. A read of its low half takes a new sample of all 32 bits. A read of its high half returns the upper bits of that sample.
+
+Register map
+~~~~~~~~~~~~
+
+Top registers, at ring addresses 0x00 to 0x0F:
+
+=======  ==========  ====  ======================================================  ==========
+Address  Name        Type  Fields                                                  Reset
+=======  ==========  ====  ======================================================  ==========
+0x00     ID          RO    Block identifier 0xFC1E                                 0xFC1E
+0x01     POOL        RO    7:4 free reserve slots, 3:0 free slots                  0x3F
+0x04+p   DISCARDS_p  RO    Frames of port p discarded for lack of a slot, wraps    0
+=======  ==========  ====  ======================================================  ==========
+
+Port p's registers, at ring address 0x10 x (p + 1) plus the offset below. Write-only and read-write fields live in the port's lclk domain and are reset by link_rst_n alone.
+
+======  ===============  ====  ===========================================================  =======
+Offset  Name             Type  Fields                                                       Reset
+======  ===============  ====  ===========================================================  =======
+0x0     CTRL             RW    0 port enable, 1 speed (0 64GFC, 1 32GFC), 2 fill word       0x0000
+                               (0 IDLE, 1 ARB(ff)), 3 link reset request (write 1, reads
+                               0), 7:4 BB_SC_N (0 turns credit recovery off)
+0x1     LOGIN            RW    7:0 transmit login credit (BB_Credit), 1 to 255              0x0003
+0x2     LINK             RO    2:0 link state, 3 word lock, 4 speed in use, 15:8 credit     0x0000
+                               available to transmit
+0x3     CREDIT           RO    7:0 BB_Credit_CNT, 15:8 R_RDYs owed and not yet sent          0x0000
+0x4     TX_FRAMES_L      RO    Frames sent, bits 15:0                                       0
+0x5     TX_FRAMES_H      RO    Frames sent, bits 31:16                                      0
+0x6     RX_FRAMES_L      RO    Frames received, bits 15:0                                   0
+0x7     RX_FRAMES_H      RO    Frames received, bits 31:16                                  0
+0x8     CRC_ERRORS       RO    Frames received with a CRC error, wraps                      0
+0x9     FRAME_ERRORS     RO    Frames closed without EOF or over length, wraps              0
+0xA     CREDIT_RESTORED  RO    Credits restored by BB_SCr, wraps                            0
+0xB     RRDY_RESENT      RO    R_RDYs sent for frames lost, found by BB_SCs, wraps          0
+0xC     LINK_RESETS      RO    Link resets completed, wraps                                 0
+======  ===============  ====  ===========================================================  =======
+
+Link states: 0 offline, 1 sending LR, 2 LR received, 3 LRR received, 4 active, 5 waiting for the core to flush.
+
+Where requests meet
+-------------------
+
+=========================================================  ===================================================================
+Case                                                       Outcome
+=========================================================  ===================================================================
+Ring write and ring read of one register                   Packets are served in ring order. A read after the write returns the written value, even before it reaches the register's own domain.
+Two ring writes to port registers less than 2 us apart      Up to four writes wait in order. A fifth leaves the node not done (operation 1, hop 0).
+Ring write while the target domain is in reset             The write stays queued until the domain leaves reset, then takes effect. The copy keeps the written value.
+Ring read of a status register while it counts             The read returns the last copy, at most 2 us old.
+Software link reset request while a link reset runs        The request is taken as part of the running link reset.
+Two slots freed in one core cycle                          Each owes its R_RDY, and rdy_count advances one step a cycle until both are counted.
+Frame completes and its port's slot frees in one cycle     Both R_RDYs are owed and counted one a cycle.
+Frame start (SOF) and credit return (R_RDY) in one cycle   Both are counted in that cycle. The SOF needs credit before the cycle's R_RDYs count.
+Two R_RDYs in one lclk cycle                               Both are counted.
+BB_SCr and R_RDY in one lclk cycle                         The R_RDY counts first, then BB_SCr compares.
+Speed change while frames flow                             The mux stops lclk for a few cycles and restarts it at the new rate. Logic on lclk pauses, so no word is lost or repeated at the port. The PCS follows the change on its own.
+Speed change while a previous change runs                  The mux completes the first change and then follows the new value.
+s_axis frame for a port whose region is short of room      Not possible under the host rules. If it happens, tready falls until room frees, which stalls every port.
+m_axis stalled while a port's frames fill the pool         Frames that find no slot are discarded and counted. Each still owes its R_RDY.
+Core reset while a frame is on m_axis                      m_axis_tvalid falls at once. The frame is lost, and the peer's credit is restored by the link reset that follows.
+=========================================================  ===================================================================

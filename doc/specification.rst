@@ -1,0 +1,165 @@
+Zinnia-FCLE specification
+=========================
+
+Zinnia-FCLE is the link layer of a four-port Fibre Channel host adapter. Each port runs at 64GFC (850 MHz word clock) or 32GFC (425 MHz) and moves 64 bits a word-clock cycle in each direction. The host side is a pair of 256-bit AXI4-Stream buses at 1.125 GHz, shared by the four ports. Frames received from the links are held in a shared receive pool of eight SRAMs until the host takes them. Frames from the host wait in a transmit buffer of four SRAMs until their port has credit. Configuration and status use a 16-bit daisy-chained register ring.
+
+The block has two levels. The port partition ``fcle_port`` is hardened once and placed four times (``u_port0`` to ``u_port3``). The top ``zinnia_fcle`` holds the receive pool, the transmit buffer, the host streams, the register ring and the clock and reset roots. Ports and registers are listed in the interface note.
+
+Clocks and modes
+----------------
+
+=============  ===========================  ===========  ===================================
+Clock          Source                       Period (ps)  Domain
+=============  ===========================  ===========  ===================================
+core_clk       core_clk port                888          host streams, pool, buffer, port core side
+lclk64         lclk64 port                  1176         mux input only
+lclk32         lclk32 port                  2352         mux input only
+lclk           port's glitch-free mux       1176 / 2352  port link logic, forwarded as pcsN_tx_clk
+rx_clk         pcsN_rx_clk                  1176 / 2352  word aligner and elastic store input
+ring_clk       ring_clk port                10000        register ring node
+scan_clk       scan_clk port                10000        every register in scan shift
+=============  ===========================  ===========  ===================================
+
+The modes are ``gfc64`` and ``gfc32``, in which every port runs at that speed, and ``shift``, in which test_mode and scan_en are high and scan_clk clocks every register. Ports share no timed path, so a mix of speeds is covered by the two functional modes.
+
+Rate switch
+~~~~~~~~~~~
+
+Each port chooses its lclk with its CTRL speed bit. The mux is break-before-make: the gate of the old clock closes, the port waits until that close is seen in the new clock's domain, and only then opens the new gate. Each gate enable is synchronized by two flops of its own clock. lclk therefore stops low for a few cycles and never shows a high or low phase shorter than half a period of the faster clock (588 ps). The port's lclk logic pauses during the switch and keeps its state, and traffic passes again within 16 lclk32 cycles of the CTRL write reaching the lclk domain.
+
+Resets
+------
+
+Every domain has its own reset. Each is asserted asynchronously and released through a two-flop reset synchronizer in its own clock. Functional registers use the synchronized reset as a synchronous reset. In scan (test_mode high) every synchronizer output is held released.
+
+=====================  =========  ==============================================================
+Reset                  Minimum    Clears
+=====================  =========  ==============================================================
+core_rst_n             40 ns      The pool, free list, transmit buffer, host streams, the core side of each port's FIFOs and the top registers
+link_rst_n[p]          40 ns      Port p's lclk domain: framer, credit engine, link state, CTRL and LOGIN
+pcsN_rx_rst_n          40 ns      Port N's word aligner and the write side of its elastic store
+ring_rst_n             100 ns     The ring node and its register copies, which refill from the live registers
+=====================  =========  ==============================================================
+
+Every clock must run while a reset is asserted. The minimum lengths cover three cycles of the slowest clock that the reset must reach through a synchronizer (lclk32 for the first three, ring_clk for the ring) plus the handshakes that clear a CDC FIFO from either side.
+
+A reset of one domain alone has these effects:
+
+* core_rst_n: every frame in the pool and buffer is lost, and rdy_count returns to zero. Each port sees the core reset through a synchronizer, clears the core side of its FIFOs, and starts a link reset once the core side is out of reset. Configuration in the ports is kept, so no speed changes.
+* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC). When the port is enabled again it starts a link reset. The core side drops the rest of any frame it had started on txq and discards port p's frames in the pool through the flush handshake.
+* pcsN_rx_rst_n: word lock is lost and the frame being received is closed with a frame error. R_RDYs in flight may be lost, so the port starts a link reset once rx_clk is out of reset.
+* ring_rst_n: the ring copies refill from the live registers. No configuration changes.
+
+No interface accepts a transfer while the logic behind it is in reset. After core_rst_n is released, s_axis_tready stays low and m_axis_tvalid stays low for 8 core_clk cycles. After ring_rst_n is released, words arriving in the first 4 ring_clk cycles are passed on as operation 0 and not acted on.
+
+Receive path
+------------
+
+Word alignment
+~~~~~~~~~~~~~~
+
+The aligner looks for K28.5 with its control flag in any of the eight byte lanes. It takes word lock at a byte offset after three ordered sets in a row at that offset, four bytes apart in multiples, and loses it after three words in a row that are neither a data word nor an ordered set at the locked offset. While locked it shifts the 128-bit window of the last two cycles so that each transmission word sits on a 32-bit lane, and classifies each word as data, one of the ordered sets of the interface note, another ordered set, or an error. Without lock every word is an error.
+
+Elastic store
+~~~~~~~~~~~~~
+
+The elastic store carries the classified words from rx_clk to lclk. It absorbs up to 200 ppm between the two clocks by deleting or inserting one fill word (IDLE or ARB(ff)) at a time, and only between frames, where two fill words stand in a row. Frames and every other ordered set pass unchanged.
+
+Frame reception and CRC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame starts at an SOF and ends at an EOF. The CRC is checked over the header, payload and CRC words and the CRC word is removed. A frame is closed early, with the frame error bit and EOF code EOFa, when any other ordered set arrives before its EOF, when it reaches 535 words without an EOF, or when the link leaves the active state. A frame with fewer than 7 words (header and CRC) is closed with a frame error too. Every closed frame, good or not, reaches the pool and owes its R_RDY.
+
+Receive primitives
+~~~~~~~~~~~~~~~~~~
+
+In the active state R_RDY, BB_SCs and BB_SCr are passed to the credit engine, up to two a cycle. Frames received in any other state are dropped in the port and owe no R_RDY, because the link reset restores credit on both sides.
+
+Transmit path
+-------------
+
+The framer sends fill words (IDLE or ARB(ff) by CTRL bit 2) and, between frames, R_RDY, BB_SCs and BB_SCr in the place of fill words. A frame is SOF, the words from txq, the CRC and the EOF given by txq_code. SOF always takes word 0 of a cycle. At least two fill words or primitives stand between an EOF and the next SOF.
+
+The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa.
+
+Credit
+------
+
+Transmit credit
+~~~~~~~~~~~~~~~
+
+The credit engine keeps BB_Credit_CNT, the number of frames sent whose R_RDY has not come back. A frame may start while BB_Credit_CNT is below the LOGIN credit. In one lclk cycle it takes up to two received R_RDYs, one frame start and one recovery adjustment, and the result gates the next SOF in the same cycle: a SOF in cycle n needs credit as counted at the start of cycle n, and the R_RDYs of cycle n count from cycle n + 1. BB_Credit_CNT never goes below zero. An R_RDY that would take it below zero is ignored.
+
+Credit recovery
+~~~~~~~~~~~~~~~
+
+With BB_SC_N from 1 to 15, the port counts modulo 2^BB_SC_N:
+
+* frames sent, and sends BB_SCs each time the count returns to zero;
+* R_RDYs sent, and sends BB_SCr each time the count returns to zero;
+* frames received (every SOF in the active state), and on BB_SCs sends (2^BB_SC_N - count) mod 2^BB_SC_N extra R_RDYs for frames that were lost on the way, then clears the count;
+* R_RDYs received, and on BB_SCr lowers BB_Credit_CNT by (2^BB_SC_N - count) mod 2^BB_SC_N for R_RDYs that were lost, then clears the count.
+
+BB_SC_N of 0 turns recovery off: no BB_SCs or BB_SCr is sent, and received ones are ignored. Extra R_RDYs count toward BB_SCr like any other R_RDY. A link reset clears all four counts.
+
+R_RDY return
+~~~~~~~~~~~~
+
+The pool keeps, for each port, rdy_count, the Gray-coded count of R_RDYs owed to the peer. The port synchronizes it and sends R_RDYs until its own count of R_RDYs sent equals it. rdy_count changes by at most one step a core cycle, so the port never samples it between two codes. When several R_RDYs fall due in one cycle, the pool keeps them in a pending count and steps rdy_count once a cycle.
+
+Link reset
+----------
+
+A port starts a link reset, as the initiator, when it is enabled, after its lclk reset once enabled, after an rx_clk reset, after a core reset, when software writes CTRL bit 3, and when it receives NOS or OLS while active. It takes part as the responder when it receives LR.
+
+==========  ==================  ===============================================================
+State       Sends               Leaves
+==========  ==================  ===============================================================
+OFFLINE     OLS                 to LR_TX when CTRL bit 0 is set
+LR_TX       LR                  to LR_RX on LR; to LRR_RX on LRR once flushed
+LR_RX       IDLE, then LRR      sends LRR once flushed; to ACTIVE on IDLE after LRR was sent
+LRR_RX      IDLE                to ACTIVE on IDLE; to LR_RX on LR
+ACTIVE      frames and fills    to LR_RX on LR; to LR_TX on any initiator trigger
+==========  ==================  ===============================================================
+
+Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. Clearing CTRL bit 0 takes the port to OFFLINE from any state. There is no timeout: a port whose peer never answers stays in LR_TX, which software sees in the LINK register.
+
+On flush_req for port p the core side:
+
+* drops the words left of a frame that it has started to move to port p on txq, frees their space, and resumes at the next frame in port p's region;
+* discards every frame of port p in the pool that has not started on m_axis, including one still being written, and frees their slots without owing R_RDYs;
+* cancels the owed R_RDYs of port p's frame that is on m_axis, if any, which finishes normally;
+* raises flush_ack once all this is done and port p's pending R_RDY count is zero.
+
+The link reset therefore leaves the peer with full credit and port p with all three of its slots free, so credit always stands for a free slot.
+
+Receive pool
+------------
+
+The pool holds 15 frame slots of 17 rows in each of eight 256x128 banks (136 words of 128 bits, 2,176 bytes). Each port owns three slots, and three form a reserve shared by all ports.
+
+Slot use
+~~~~~~~~
+
+* A frame takes a free slot of its own port, else a free reserve slot, else it is discarded and counted in DISCARDS_p. A discarded frame owes its R_RDY at once.
+* A frame is complete when its last beat is written. Its R_RDY is owed at once if a free reserve slot can back it, and the backing holds that reserve slot until the frame's slot is freed. Otherwise its R_RDY is owed when its slot is freed.
+* A slot is freed when the last beat of its frame has left on m_axis.
+
+With three credits granted to each peer, a port can have at most three frames in flight beyond those whose R_RDY is held back, so a frame finds a slot whenever the peer keeps to its credit.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+A frame's 128-bit word k goes to bank k mod 8, row 17 x slot + k div 8. A fixed schedule gives each bank to exactly one agent each cycle, so there is no arbitration. The host reader owns banks 2j and 2j+1 in cycles where the cycle count modulo 4 is j, so it reads one 256-bit beat a cycle in order once aligned. The four port writers share the other six banks, each through a staging buffer.
+
+Transmit buffer
+---------------
+
+The four transmit SRAMs form one group of four banks. Port p owns rows 64p to 64p+63 of every bank, 256 words of 128 bits. A frame starts on an even word, and its word k of the region goes to bank k mod 4. The host writer owns banks 0 and 1 in even cycles and banks 2 and 3 in odd cycles. The port readers share the other pair, each with a read-ahead of four words.
+
+s_axis_room[p] is high while port p's region has 134 free words, counting every beat accepted up to three cycles earlier.
+
+Register ring
+-------------
+
+The ring node, on ring_clk, keeps a copy of every register. Reads are answered from the copy, so the ring never stalls. Writes update the copy at once and are sent to the register's own domain in order, by handshake to the core domain and then, for a port register, through the port's cfg interface into its lclk domain. Status registers are copied from their domains continuously. Formats and timing are in the interface note.
