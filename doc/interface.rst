@@ -237,13 +237,13 @@ Offset  Name             Type  Fields                                           
 0x2     LINK             RO    2:0 link state, 3 word lock, 4 speed in use, 15:8 credit     0x0000
                                available to transmit
 0x3     CREDIT           RO    7:0 BB_Credit_CNT, 15:8 R_RDYs owed and not yet sent          0x0000
-0x4     TX_FRAMES_L      RO    Frames sent, bits 15:0                                       0
-0x5     TX_FRAMES_H      RO    Frames sent, bits 31:16                                      0
-0x6     RX_FRAMES_L      RO    Frames received, bits 15:0                                   0
+0x4     TX_FRAMES_L      RO    SOFs sent, cut frames included, bits 15:0                    0
+0x5     TX_FRAMES_H      RO    SOFs sent, bits 31:16                                        0
+0x6     RX_FRAMES_L      RO    Frames passed to the core, errored ones included, 15:0       0
 0x7     RX_FRAMES_H      RO    Frames received, bits 31:16                                  0
 0x8     CRC_ERRORS       RO    Frames received with a CRC error, wraps                      0
 0x9     FRAME_ERRORS     RO    Frames closed without EOF or over length, wraps              0
-0xA     CREDIT_RESTORED  RO    Credits restored by BB_SCr, wraps                            0
+0xA     CREDIT_RESTORED  RO    R_RDYs found lost by BB_SCr, wraps                           0
 0xB     RRDY_RESENT      RO    R_RDYs sent for frames lost, found by BB_SCs, wraps          0
 0xC     LINK_RESETS      RO    Link resets completed, wraps                                 0
 ======  ===============  ====  ===========================================================  =======
@@ -266,6 +266,7 @@ Frame completes and its port's slot frees in one cycle     Both R_RDYs are owed 
 Frame start (SOF) and credit return (R_RDY) in one cycle   Both are counted in that cycle. The SOF needs credit before the cycle's R_RDYs count.
 Two R_RDYs in one lclk cycle                               Both are counted.
 BB_SCr and R_RDY in one lclk cycle                         The R_RDY counts first, then BB_SCr compares.
+BB_SCs and a received SOF in one lclk cycle                BB_SCs compares first, and the SOF counts toward the next period.
 Speed change while frames flow                             The mux stops lclk for a few cycles and restarts it at the new rate. Logic on lclk pauses, so no word is lost or repeated at the port. The PCS follows the change on its own.
 Speed change while a previous change runs                  The mux completes the first change and then follows the new value.
 s_axis frame for a port whose region is short of room      Not possible under the host rules. If it happens, tready falls until room frees, which stalls every port.

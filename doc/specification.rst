@@ -63,7 +63,7 @@ The aligner looks for K28.5 with its control flag in any of the eight byte lanes
 Elastic store
 ~~~~~~~~~~~~~
 
-The elastic store carries the classified words from rx_clk to lclk. It absorbs up to 200 ppm between the two clocks by deleting or inserting one fill word (IDLE or ARB(ff)) at a time, and only between frames, where two fill words stand in a row. Frames and every other ordered set pass unchanged.
+The elastic store carries the classified words from rx_clk to lclk in 16 entries. It absorbs up to 200 ppm between the two clocks by deleting or inserting one fill word (IDLE or ARB(ff)) at a time, and only between frames, where two fill words stand in a row. Frames and every other ordered set pass unchanged.
 
 Frame reception and CRC
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,7 +88,7 @@ Credit
 Transmit credit
 ~~~~~~~~~~~~~~~
 
-The credit engine keeps BB_Credit_CNT, the number of frames sent whose R_RDY has not come back. A frame may start while BB_Credit_CNT is below the LOGIN credit. In one lclk cycle it takes up to two received R_RDYs, one frame start and one recovery adjustment, and the result gates the next SOF in the same cycle: a SOF in cycle n needs credit as counted at the start of cycle n, and the R_RDYs of cycle n count from cycle n + 1. BB_Credit_CNT never goes below zero. An R_RDY that would take it below zero is ignored.
+The credit engine keeps BB_Credit_CNT, the number of frames sent whose R_RDY has not come back. A frame may start while BB_Credit_CNT is below the LOGIN credit. In one lclk cycle it takes up to two received R_RDYs, one frame start and one recovery adjustment, and the result gates the next SOF in the same cycle: a SOF in cycle n needs credit as counted at the start of cycle n, and the R_RDYs of cycle n count from cycle n + 1. The new count is max(0, count - R_RDYs - restored) + SOF, so an R_RDY that would take the count below zero is ignored. Credit restored by a BB_SCr received in cycle n counts from cycle n + 3, and recovery R_RDYs for a BB_SCs received in cycle n are owed from cycle n + 2.
 
 Credit recovery
 ~~~~~~~~~~~~~~~
@@ -110,14 +110,14 @@ The pool keeps, for each port, rdy_count, the Gray-coded count of R_RDYs owed to
 Link reset
 ----------
 
-A port starts a link reset, as the initiator, when it is enabled, after its lclk reset once enabled, after an rx_clk reset, after a core reset, when software writes CTRL bit 3, and when it receives NOS or OLS while active. It takes part as the responder when it receives LR.
+A port starts a link reset, as the initiator, when it is enabled, after its lclk reset once enabled, when it sees an rx_clk reset or a core reset, when software writes CTRL bit 3, and when it receives NOS or OLS while active. A reset seen in another domain starts the link reset at once, and the flush completes only after that domain is out of reset. The port takes part as the responder when it receives LR. The transition from LR_RX to LRR_RX lets two ports that start a link reset together finish it.
 
 ==========  ==================  ===============================================================
 State       Sends               Leaves
 ==========  ==================  ===============================================================
 OFFLINE     OLS                 to LR_TX when CTRL bit 0 is set
 LR_TX       LR                  to LR_RX on LR; to LRR_RX on LRR once flushed
-LR_RX       IDLE, then LRR      sends LRR once flushed; to ACTIVE on IDLE after LRR was sent
+LR_RX       IDLE, then LRR      sends LRR once flushed; to ACTIVE on IDLE, or to LRR_RX on LRR, after LRR was sent
 LRR_RX      IDLE                to ACTIVE on IDLE; to LR_RX on LR
 ACTIVE      frames and fills    to LR_RX on LR; to LR_TX on any initiator trigger
 ==========  ==================  ===============================================================

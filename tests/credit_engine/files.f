@@ -1,0 +1,2 @@
+rtl/port/credit_engine.sv
+tests/credit_engine/credit_engine_tb.sv

@@ -1,0 +1,488 @@
+// Two ports linked back to back, each with a model of its core side.
+`timescale 1ns / 1ps
+
+module port_loopback_tb;
+
+  import fcle_pkg::*;
+
+  localparam int LOGIN = 3;
+
+  // CLOCKS
+  logic lclk64 = 1'b0;
+  logic lclk32 = 1'b0;
+  logic core_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  always #0.588 lclk64 = !lclk64;
+  always @(posedge lclk64) lclk32 <= !lclk32;
+  always #0.444 core_clk = !core_clk;
+  always #5 scan_clk = !scan_clk;
+
+  // RESETS
+  logic link_rst_n [2];
+  logic rx_rst_n [2];
+  logic core_srst_n [2];
+
+  // PORTS
+  logic        pcs_tx_clk [2];
+  logic [63:0] tx_data [2];
+  logic [7:0]  tx_ctrl [2];
+  logic [63:0] rx_data [2];
+  logic [7:0]  rx_ctrl [2];
+  logic [3:0]  scan_out [2];
+
+  logic        rxq_valid [2];
+  logic        rxq_ready [2];
+  logic [63:0] rxq_data [2];
+  logic        rxq_sof [2];
+  logic        rxq_eof [2];
+  logic        rxq_half [2];
+  logic [1:0]  rxq_code [2];
+  logic [1:0]  rxq_status [2];
+  logic        txq_valid [2];
+  logic        txq_ready [2];
+  logic [63:0] txq_data [2];
+  logic        txq_sof [2];
+  logic        txq_eof [2];
+  logic        txq_half [2];
+  logic [1:0]  txq_code [2];
+  logic [5:0]  rdy_count [2];
+  logic        flush_req [2];
+  logic        flush_ack [2];
+  logic        cfg_req [2];
+  logic        cfg_write [2];
+  logic [3:0]  cfg_addr [2];
+  logic [15:0] cfg_wdata [2];
+  logic        cfg_ack [2];
+  logic [15:0] sts_rdata [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    fcle_port #(
+      .CDC_DEPTH (8)
+    ) u_port (
+      .lclk64      (lclk64),
+      .lclk32      (lclk32),
+      .core_clk    (core_clk),
+      .rx_clk      (pcs_tx_clk[1 - p]),
+      .scan_clk    (scan_clk),
+      .test_mode   (1'b0),
+      .scan_en     (1'b0),
+      .scan_in     (4'd0),
+      .scan_out    (scan_out[p]),
+      .link_rst_n  (link_rst_n[p]),
+      .rx_rst_n    (rx_rst_n[p]),
+      .core_srst_n (core_srst_n[p]),
+      .rx_data     (rx_data[p]),
+      .rx_ctrl     (rx_ctrl[p]),
+      .pcs_tx_clk  (pcs_tx_clk[p]),
+      .tx_data     (tx_data[p]),
+      .tx_ctrl     (tx_ctrl[p]),
+      .rxq_valid   (rxq_valid[p]),
+      .rxq_ready   (rxq_ready[p]),
+      .rxq_data    (rxq_data[p]),
+      .rxq_sof     (rxq_sof[p]),
+      .rxq_eof     (rxq_eof[p]),
+      .rxq_half    (rxq_half[p]),
+      .rxq_code    (rxq_code[p]),
+      .rxq_status  (rxq_status[p]),
+      .txq_valid   (txq_valid[p]),
+      .txq_ready   (txq_ready[p]),
+      .txq_data    (txq_data[p]),
+      .txq_sof     (txq_sof[p]),
+      .txq_eof     (txq_eof[p]),
+      .txq_half    (txq_half[p]),
+      .txq_code    (txq_code[p]),
+      .rdy_count   (rdy_count[p]),
+      .flush_req   (flush_req[p]),
+      .flush_ack   (flush_ack[p]),
+      .cfg_req     (cfg_req[p]),
+      .cfg_write   (cfg_write[p]),
+      .cfg_addr    (cfg_addr[p]),
+      .cfg_wdata   (cfg_wdata[p]),
+      .cfg_ack     (cfg_ack[p]),
+      .sts_rdata   (sts_rdata[p])
+    );
+
+    core_model #(
+      .SOURCE (p)
+    ) u_core (
+      .core_clk    (core_clk),
+      .core_srst_n (core_srst_n[p]),
+      .txq_valid   (txq_valid[p]),
+      .txq_ready   (txq_ready[p]),
+      .txq_data    (txq_data[p]),
+      .txq_sof     (txq_sof[p]),
+      .txq_eof     (txq_eof[p]),
+      .txq_half    (txq_half[p]),
+      .txq_code    (txq_code[p]),
+      .rxq_valid   (rxq_valid[p]),
+      .rxq_ready   (rxq_ready[p]),
+      .rxq_data    (rxq_data[p]),
+      .rxq_sof     (rxq_sof[p]),
+      .rxq_eof     (rxq_eof[p]),
+      .rxq_half    (rxq_half[p]),
+      .rxq_code    (rxq_code[p]),
+      .rxq_status  (rxq_status[p]),
+      .rdy_count   (rdy_count[p]),
+      .flush_req   (flush_req[p]),
+      .flush_ack   (flush_ack[p]),
+      .cfg_req     (cfg_req[p]),
+      .cfg_write   (cfg_write[p]),
+      .cfg_addr    (cfg_addr[p]),
+      .cfg_wdata   (cfg_wdata[p]),
+      .cfg_ack     (cfg_ack[p]),
+      .sts_rdata   (sts_rdata[p])
+    );
+
+    // Channel p carries port p's transmit bus to the other port.
+    link_channel #(
+      .NAME ($sformatf("link %0d", p))
+    ) u_channel (
+      .clk     (pcs_tx_clk[p]),
+      .tx_data (tx_data[p]),
+      .tx_ctrl (tx_ctrl[p]),
+      .rx_data (rx_data[1 - p]),
+      .rx_ctrl (rx_ctrl[1 - p])
+    );
+  end
+
+  // CREDIT ON THE WIRE
+  // While no word is lost, a port never has more frames out than its login
+  // credit and never gets more R_RDYs than it sent frames. Both counts restart
+  // at each link reset.
+  bit credit_check = 1'b0;
+  int credit_errors = 0;
+  int most_outstanding = 0;
+  int sofs [2];
+  int rrdys [2];
+  int bbscs [2];
+  int bbscr [2];
+  int aborts [2];
+  int dropped [2];
+  int received [2];
+  int last_received [2];
+  int model_errors [2];
+  int queued [2] = '{0, 0};
+
+  for (genvar p = 0; p < 2; p++) begin : g_mirror
+    always @(negedge core_clk or negedge lclk64) begin
+      sofs[p] = g_port[p].u_channel.sof_count;
+      rrdys[p] = g_port[p].u_channel.rrdy_count;
+      bbscs[p] = g_port[p].u_channel.bbscs_count;
+      bbscr[p] = g_port[p].u_channel.bbscr_count;
+      aborts[p] = g_port[p].u_channel.abort_count;
+      dropped[p] = g_port[p].u_channel.frames_dropped;
+      received[p] = g_port[p].u_core.frames_received;
+      last_received[p] = g_port[p].u_core.last_id_received;
+      model_errors[p] = g_port[p].u_core.errors + g_port[p].u_channel.errors;
+      g_port[p].u_core.frames_queued = queued[p];
+    end
+  end
+
+  int link_reset_words = 0;
+  int sof_base [2] = '{0, 0};
+  int rrdy_base [2] = '{0, 0};
+
+  always @(negedge lclk64) begin
+    int words;
+    int outstanding;
+    words = g_port[0].u_channel.lr_count + g_port[0].u_channel.lrr_count + g_port[1].u_channel.lr_count + g_port[1].u_channel.lrr_count;
+    if (words != link_reset_words) begin
+      link_reset_words = words;
+      sof_base[0] = g_port[0].u_channel.sof_count;
+      sof_base[1] = g_port[1].u_channel.sof_count;
+      rrdy_base[0] = g_port[0].u_channel.rrdy_count;
+      rrdy_base[1] = g_port[1].u_channel.rrdy_count;
+    end
+    for (int p = 0; p < 2; p++) begin
+      outstanding = (p == 0) ? (g_port[0].u_channel.sof_count - sof_base[0]) - (g_port[1].u_channel.rrdy_count - rrdy_base[1]) : (g_port[1].u_channel.sof_count - sof_base[1]) - (g_port[0].u_channel.rrdy_count - rrdy_base[0]);
+      if (credit_check && outstanding > most_outstanding) begin
+        most_outstanding = outstanding;
+      end
+      if (credit_check && (outstanding > LOGIN || outstanding < 0)) begin
+        $display("ERROR port %0d has %0d frames out at %0t", p, outstanding, $time);
+        credit_errors++;
+        credit_check = 1'b0;
+      end
+    end
+  end
+
+  // LCLK PHASES
+  int      rises [2] = '{0, 0};
+  realtime last_edge [2];
+  realtime shortest_phase [2] = '{1.0e9, 1.0e9};
+
+  for (genvar p = 0; p < 2; p++) begin : g_phase
+    always @(posedge pcs_tx_clk[p]) begin
+      rises[p]++;
+    end
+
+    always @(pcs_tx_clk[p]) begin
+      if (last_edge[p] > 0.0 && $realtime - last_edge[p] < shortest_phase[p]) begin
+        shortest_phase[p] = $realtime - last_edge[p];
+      end
+      last_edge[p] = $realtime;
+    end
+  end
+
+  // SWITCH TIME
+  // From the lclk edge that loads the new speed bit to the first edge of the new
+  // clock at the mux output. A speed bit cleared by the link reset is not a switch.
+  realtime last_rise [2];
+  realtime speed_written [2];
+  logic    speed_seen [2] = '{1'b0, 1'b0};
+  realtime longest_switch = 0.0;
+  int      switches = 0;
+
+  for (genvar p = 0; p < 2; p++) begin : g_switch
+    always @(posedge pcs_tx_clk[p]) begin
+      last_rise[p] = $realtime;
+    end
+
+    always @(negedge pcs_tx_clk[p]) begin
+      if (g_port[p].u_port.u_regs.speed !== speed_seen[p]) begin
+        speed_seen[p] = g_port[p].u_port.u_regs.speed;
+        speed_written[p] = g_port[p].u_port.link_srst_n ? last_rise[p] : 0.0;
+      end
+    end
+
+    always @(posedge g_port[p].u_port.u_clocking.gated32 or posedge g_port[p].u_port.u_clocking.gated64) begin
+      if (speed_written[p] > 0.0 && (speed_seen[p] ? g_port[p].u_port.u_clocking.gated32 : g_port[p].u_port.u_clocking.gated64)) begin
+        if ($realtime - speed_written[p] > longest_switch) begin
+          longest_switch = $realtime - speed_written[p];
+        end
+        speed_written[p] = 0.0;
+        switches++;
+      end
+    end
+  end
+
+  // TASKS
+  int errors = 0;
+
+  task automatic check(input bit condition, input string text);
+    if (!condition) begin
+      $display("ERROR %s", text);
+      errors++;
+    end
+  endtask
+
+  task automatic read_register(input int p, input logic [3:0] address, output logic [15:0] value);
+    if (p == 0) begin
+      g_port[0].u_core.read_register(address, value);
+    end else begin
+      g_port[1].u_core.read_register(address, value);
+    end
+  endtask
+
+  task automatic write_register(input int p, input logic [3:0] address, input logic [15:0] value);
+    if (p == 0) begin
+      g_port[0].u_core.write_register(address, value);
+    end else begin
+      g_port[1].u_core.write_register(address, value);
+    end
+  endtask
+
+  task automatic wait_active(input string phase);
+    logic [15:0] link [2];
+    int tries;
+    tries = 0;
+    do begin
+      #200;
+      read_register(0, PREG_LINK, link[0]);
+      read_register(1, PREG_LINK, link[1]);
+      tries++;
+    end while ((link[0][2:0] != LINK_ACTIVE || link[1][2:0] != LINK_ACTIVE) && tries < 50);
+    check(link[0][2:0] == LINK_ACTIVE && link[1][2:0] == LINK_ACTIVE, $sformatf("%s: link states %0d and %0d", phase, link[0][2:0], link[1][2:0]));
+    check(link[0][3] && link[1][3], $sformatf("%s: word lock", phase));
+    $display("%s: both ports active at %0t", phase, $time);
+  endtask
+
+  task automatic send_frames(input int count, input string phase);
+    int waited;
+    queued[0] += count;
+    queued[1] += count;
+    waited = 0;
+    while ((last_received[0] + 1 < queued[1] || last_received[1] + 1 < queued[0]) && waited < 200000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(waited < 200000, $sformatf("%s: frames did not arrive (%0d and %0d of %0d and %0d)", phase, last_received[1] + 1, last_received[0] + 1, queued[0], queued[1]));
+    $display("%s: %0d frames each way at %0t", phase, count, $time);
+  endtask
+
+  // SEQUENCE
+  logic [15:0] value;
+  int          resets_before [2];
+  int          edges_before;
+  int          sent_before [2] = '{0, 0};
+  int          received_before [2] = '{0, 0};
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      link_rst_n[p] = 1'b0;
+      rx_rst_n[p] = 1'b0;
+      core_srst_n[p] = 1'b0;
+    end
+    #50;
+    for (int p = 0; p < 2; p++) begin
+      link_rst_n[p] = 1'b1;
+      rx_rst_n[p] = 1'b1;
+    end
+    @(negedge core_clk);
+    core_srst_n[0] = 1'b1;
+    core_srst_n[1] = 1'b1;
+    #50;
+    g_port[0].u_channel.enabled = 1;
+    g_port[1].u_channel.enabled = 1;
+    credit_check = 1'b1;
+
+    // Link up: both ports start the link reset together.
+    write_register(0, PREG_CTRL, 16'h0031);
+    write_register(1, PREG_CTRL, 16'h0031);
+    read_register(0, PREG_CTRL, value);
+    check(value == 16'h0031, $sformatf("CTRL reads %h", value));
+    read_register(0, PREG_LOGIN, value);
+    check(value == 16'(LOGIN), $sformatf("LOGIN reads %h", value));
+    wait_active("link up");
+
+    // Frames both ways, R_RDYs held back by the core
+    send_frames(40, "traffic");
+    #500;
+    check(rrdys[0] >= 40 && rrdys[1] >= 40, "R_RDYs returned");
+    check(bbscs[0] >= 5 && bbscr[0] >= 5, "BB_SCs and BB_SCr sent every eight");
+
+    // One R_RDY lost toward port 0 and one frame of port 0 lost toward port 1
+    credit_check = 1'b0;
+    g_port[1].u_channel.drop_rrdy = 1;
+    send_frames(12, "R_RDY lost");
+    g_port[0].u_channel.drop_frame = 1;
+    queued[0] += 1;
+    send_frames(20, "frame lost");
+    #500;
+    read_register(0, PREG_CREDIT_RESTORED, value);
+    check(value == 16'd1, $sformatf("port 0 CREDIT_RESTORED %0d", value));
+    read_register(1, PREG_RRDY_RESENT, value);
+    check(value == 16'd1, $sformatf("port 1 RRDY_RESENT %0d", value));
+    read_register(0, PREG_CREDIT, value);
+    check(value[7:0] == 8'd0, $sformatf("port 0 BB_Credit_CNT %0d when idle", value[7:0]));
+
+    // Software link reset on port 0
+    read_register(0, PREG_LINK_RESETS, value);
+    resets_before[0] = int'(value);
+    write_register(0, PREG_CTRL, 16'h0039);
+    wait_active("software link reset");
+    read_register(0, PREG_LINK_RESETS, value);
+    check(int'(value) == resets_before[0] + 1, $sformatf("LINK_RESETS %0d after %0d", value, resets_before[0]));
+    credit_check = 1'b1;
+    send_frames(10, "after link reset");
+
+    // Rate switch to 32GFC
+    write_register(0, PREG_CTRL, 16'h0033);
+    write_register(1, PREG_CTRL, 16'h0033);
+    #300;
+    wait_active("rate switch to 32GFC");
+    read_register(0, PREG_LINK, value);
+    check(value[4] == 1'b1, "port 0 runs at 32GFC");
+    send_frames(10, "at 32GFC");
+
+    // Link reset of port 0 alone: its mux returns to lclk64 and its CTRL to zero.
+    sent_before[0] = sofs[0] + dropped[0];
+    received_before[0] = received[0];
+    link_rst_n[0] = 1'b0;
+    edges_before = rises[0];
+    #40;
+    // lclk must keep running through the reset so that the lclk domain is cleared.
+    check(rises[0] - edges_before >= 3, $sformatf("%0d lclk edges during the link reset", rises[0] - edges_before));
+    link_rst_n[0] = 1'b1;
+    #200;
+    read_register(0, PREG_LINK, value);
+    check(value[4] == 1'b0 && value[2:0] == LINK_OFFLINE, $sformatf("port 0 LINK %h after its link reset", value));
+    read_register(0, PREG_CTRL, value);
+    check(value == 16'h0000, $sformatf("port 0 CTRL %h after its link reset", value));
+    write_register(0, PREG_CTRL, 16'h0033);
+    #300;
+    wait_active("port 0 enabled again");
+    send_frames(10, "at 32GFC after link reset");
+
+    // Rate switch back to 64GFC
+    write_register(0, PREG_CTRL, 16'h0031);
+    write_register(1, PREG_CTRL, 16'h0031);
+    #300;
+    wait_active("rate switch to 64GFC");
+    read_register(1, PREG_LINK, value);
+    check(value[4] == 1'b0, "port 1 runs at 64GFC");
+    send_frames(10, "at 64GFC");
+
+    // Receive reset of port 0 alone
+    read_register(0, PREG_LINK_RESETS, value);
+    resets_before[0] = int'(value);
+    rx_rst_n[0] = 1'b0;
+    #40;
+    rx_rst_n[0] = 1'b1;
+    #300;
+    wait_active("rx reset");
+    read_register(0, PREG_LINK_RESETS, value);
+    check(int'(value) == resets_before[0] + 1, $sformatf("LINK_RESETS %0d after rx reset", value));
+    send_frames(10, "after rx reset");
+
+    // Core reset of port 1 alone
+    read_register(1, PREG_LINK_RESETS, value);
+    resets_before[1] = int'(value);
+    @(negedge core_clk);
+    core_srst_n[1] = 1'b0;
+    #40;
+    @(negedge core_clk);
+    core_srst_n[1] = 1'b1;
+    #300;
+    wait_active("core reset");
+    read_register(1, PREG_LINK_RESETS, value);
+    check(int'(value) == resets_before[1] + 1, $sformatf("LINK_RESETS %0d after core reset", value));
+    read_register(1, PREG_CTRL, value);
+    check(value == 16'h0031, $sformatf("CTRL kept through the core reset: %h", value));
+    send_frames(10, "after core reset");
+
+    // Counters
+    for (int p = 0; p < 2; p++) begin
+      read_register(p, PREG_TX_FRAMES_L, value);
+      check(int'(value) == sofs[p] + dropped[p] - sent_before[p], $sformatf("port %0d TX_FRAMES %0d, %0d on the wire and %0d lost, %0d before its link reset", p, value, sofs[p], dropped[p], sent_before[p]));
+      read_register(p, PREG_TX_FRAMES_H, value);
+      check(value == 16'd0, "TX_FRAMES_H");
+      read_register(p, PREG_RX_FRAMES_L, value);
+      check(int'(value) == received[p] - received_before[p], $sformatf("port %0d RX_FRAMES %0d, %0d at the core, %0d before its link reset", p, value, received[p], received_before[p]));
+      read_register(p, PREG_CRC_ERRORS, value);
+      check(value == 16'd0, $sformatf("port %0d CRC_ERRORS %0d", p, value));
+      read_register(p, PREG_FRAME_ERRORS, value);
+      check(value == 16'd0, $sformatf("port %0d FRAME_ERRORS %0d", p, value));
+    end
+
+    // RESULT
+    for (int p = 0; p < 2; p++) begin
+      errors += model_errors[p];
+      $display("port %0d: %0d frames sent, %0d received, %0d cut, %0d R_RDYs, %0d BB_SCs, %0d BB_SCr, shortest lclk phase %0.3f ns", p, sofs[p], received[p], aborts[p], rrdys[p], bbscs[p], bbscr[p], shortest_phase[p]);
+      check(shortest_phase[p] >= 0.587, $sformatf("port %0d lclk phase of %0.3f ns", p, shortest_phase[p]));
+    end
+    check(most_outstanding == LOGIN, $sformatf("login credit reached: at most %0d frames out", most_outstanding));
+    for (int p = 0; p < 2; p++) begin
+      read_register(p, PREG_LINK_RESETS, value);
+      $display("port %0d: %0d link resets", p, value);
+    end
+    $display("longest rate switch %0.3f ns (%0.1f lclk32 cycles)", longest_switch, longest_switch / 2.352);
+    check(switches == 5, $sformatf("%0d of 5 rate switches measured", switches));
+    check(longest_switch < 16 * 2.352, "rate switch within 16 lclk32 cycles");
+    errors += credit_errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("BENCH FAIL: timeout");
+    $finish;
+  end
+
+endmodule
