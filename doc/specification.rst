@@ -129,7 +129,9 @@ On flush_req for port p the core side:
 * drops the words left of a frame that it has started to move to port p on txq, frees their space, and resumes at the next frame in port p's region;
 * discards every frame of port p in the pool that has not started on m_axis, including one still being written, and frees their slots without owing R_RDYs;
 * cancels the owed R_RDYs of port p's frame that is on m_axis, if any, which finishes normally;
-* raises flush_ack once all this is done and port p's pending R_RDY count is zero.
+* raises flush_ack once all this is done, port p's frame on m_axis has left and its pending R_RDY count is zero.
+
+A host that stalls m_axis in the middle of one of port p's frames therefore delays the end of port p's link reset.
 
 The link reset therefore leaves the peer with full credit and port p with all three of its slots free, so credit always stands for a free slot.
 
@@ -145,7 +147,9 @@ Slot use
 * A frame is complete when its last beat is written. Its R_RDY is owed at once if a free reserve slot can back it, and the backing holds that reserve slot until the frame's slot is freed. Otherwise its R_RDY is owed when its slot is freed.
 * A slot is freed when the last beat of its frame has left on m_axis.
 
-With three credits granted to each peer, a port can have at most three frames in flight beyond those whose R_RDY is held back, so a frame finds a slot whenever the peer keeps to its credit.
+Each port claims the larger of the number of reserve slots it occupies and the number of its frames whose early R_RDY a reserve slot backs. The claims of all ports together never exceed three, and a frame may take a reserve slot only within its port's claim or while the sum of claims is below three. With three credits granted to each peer, a port can have at most three frames in flight beyond those whose R_RDY is held back, so a frame finds a slot whenever the peer keeps to its credit.
+
+Every frame starts in bank 0, and the reader reaches bank 0 once every four cycles, so each frame takes a whole number of four-cycle rounds on m_axis. Frames of up to 18 words therefore can't leave at full line rate on all four ports at once (a stream of 6-word frames reaches about 48%). Credit then holds the peers back and no frame is lost. Frames of 43 words or more are not limited by this.
 
 Bank schedule
 ~~~~~~~~~~~~~

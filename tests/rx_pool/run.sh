@@ -1,0 +1,26 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+src=${RTL_DIR:-$root/rtl}
+out=${BENCH_DIR:-$root/build/top_rx/bench}
+mkdir -p "$out"
+
+verilator --binary --timing --assert -j 4 --timescale 1ps/1ps \
+  --top-module rx_pool_tb --Mdir "$out" -o rx_pool_tb \
+  "$root/tb/models/fakeram_256x128.sv" \
+  "$src/common/sram_256x128.sv" \
+  "$src/top/pool_writer.sv" \
+  "$src/top/pool_slots.sv" \
+  "$src/top/axis_rx_out.sv" \
+  "$src/top/rx_pool.sv" \
+  "$root/tests/rx_pool/rx_pool_tb.sv" > "$out/build.log" 2>&1 || {
+  cat "$out/build.log"
+  exit 1
+}
+
+status=0
+seeds=${*:-1 2 3}
+for seed in $seeds; do
+  "$out/rx_pool_tb" +seed="$seed" || status=1
+done
+exit $status
