@@ -149,7 +149,7 @@ Slot use
 
 Each port claims the larger of the number of reserve slots it occupies and the number of its frames whose early R_RDY a reserve slot backs. The claims of all ports together never exceed three, and a frame may take a reserve slot only within its port's claim or while the sum of claims is below three. With three credits granted to each peer, a port can have at most three frames in flight beyond those whose R_RDY is held back, so a frame finds a slot whenever the peer keeps to its credit.
 
-Every frame starts in bank 0, and the reader reaches bank 0 once every four cycles, so each frame takes a whole number of four-cycle rounds on m_axis. Frames of up to 18 words therefore can't leave at full line rate on all four ports at once (a stream of 6-word frames reaches about 48%). Credit then holds the peers back and no frame is lost. Frames of 43 words or more are not limited by this.
+Every frame starts in bank 0, and the reader reaches bank 0 once every four cycles, so each frame takes a whole number of four-cycle rounds on m_axis. The cycle model of the schedule finds that streams of frames of 6 to 18, 33 to 42 or 65 to 66 words therefore can't leave at full line rate on all four ports at once (6-word frames reach about 48%). Credit then holds the peers back and no frame is lost. Mixed and full-size traffic is not limited by this.
 
 Bank schedule
 ~~~~~~~~~~~~~
