@@ -190,7 +190,7 @@ A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat
 
 rdy_count changes by at most one step of its Gray sequence in any core_clk cycle. The partition samples it through a two-flop synchronizer.
 
-flush_req and flush_ack form a four-phase handshake. flush_req rises when the port starts a link reset. The core side then drops the rest of any frame it has started on txq, discards every frame of this port in the receive pool that has not started on m_axis, cancels their owed R_RDYs, and raises flush_ack. The port lowers flush_req once it has seen flush_ack and set its count of R_RDYs sent equal to rdy_count, and the core side then lowers flush_ack.
+flush_req and flush_ack form a four-phase handshake. flush_req rises when the port starts a link reset, once flush_ack is low and the receive FIFO is empty. The core side then finishes moving any frame it has started on txq, discards every frame of this port in the receive pool that has not started on m_axis, cancels their owed R_RDYs, waits until this port's frame on m_axis has ended, and raises flush_ack. rdy_count does not change while flush_ack is high. The port lowers flush_req once it has seen flush_ack and set its count of R_RDYs sent equal to rdy_count, and the core side then lowers flush_ack.
 
 cfg_req, cfg_write, cfg_addr and cfg_wdata are held from the rise of cfg_req until cfg_ack rises. cfg_req then falls, and the next request may rise only after cfg_ack has fallen. While the port sees its core side in reset it ignores cfg_req and holds cfg_ack low.
 
@@ -263,10 +263,10 @@ Ring read of a status register while it counts             The read returns the 
 Software link reset request while a link reset runs        The request is taken as part of the running link reset.
 Two slots freed in one core cycle                          Each owes its R_RDY, and rdy_count advances one step a cycle until both are counted.
 Frame completes and its port's slot frees in one cycle     Both R_RDYs are owed and counted one a cycle.
-Frame start (SOF) and credit return (R_RDY) in one cycle   Both are counted in that cycle. The SOF needs credit before the cycle's R_RDYs count.
+Frame start (SOF) and credit return (R_RDY) in one cycle   The SOF needs credit as counted at the start of the cycle. The R_RDYs come off that count, never below zero, and the SOF is added after them.
 Two R_RDYs in one lclk cycle                               Both are counted.
-BB_SCr and R_RDY in one lclk cycle                         The R_RDY counts first, then BB_SCr compares.
-BB_SCs and a received SOF in one lclk cycle                BB_SCs compares first, and the SOF counts toward the next period.
+BB_SCr and R_RDY in one lclk cycle                         Line order: an R_RDY ahead of BB_SCr closes the interval, one after it opens the next.
+BB_SCs and a received SOF in one lclk cycle                Line order, as for BB_SCr and R_RDY.
 Speed change while frames flow                             The mux stops lclk for a few cycles and restarts it at the new rate. Logic on lclk pauses, so no word is lost or repeated at the port. The PCS follows the change on its own.
 Speed change while a previous change runs                  The mux completes the first change and then follows the new value.
 s_axis frame for a port whose region is short of room      Not possible under the host rules. If it happens, tready falls until room frees, which stalls every port.

@@ -68,7 +68,7 @@ The elastic store carries the classified words from rx_clk to lclk in 16 entries
 Frame reception and CRC
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame starts at an SOF and ends at an EOF. The CRC is checked over the header, payload and CRC words and the CRC word is removed. A frame is closed early, with the frame error bit and EOF code EOFa, when any other ordered set arrives before its EOF, when it reaches 535 words without an EOF, or when the link leaves the active state. A frame with fewer than 7 words (header and CRC) is closed with a frame error too. Every closed frame, good or not, reaches the pool and owes its R_RDY.
+A frame starts at an SOF and ends at an EOF. The CRC is checked over the header, payload and CRC words and the CRC word is removed. A frame is closed early, with the frame error bit and EOF code EOFa, when any other ordered set arrives before its EOF, when it reaches 535 words without an EOF, or when the link leaves the active state. A frame with fewer than 7 words (header and CRC) is closed with a frame error too. Every closed frame, good or not, reaches the pool and owes its R_RDY. An EOF outside a frame is dropped: its SOF was lost on the line, and the next BB_SCs returns that frame's credit.
 
 Receive primitives
 ~~~~~~~~~~~~~~~~~~
@@ -80,7 +80,7 @@ Transmit path
 
 The framer sends fill words (IDLE or ARB(ff) by CTRL bit 2) and, between frames, R_RDY, BB_SCs and BB_SCr in the place of fill words. A frame is SOF, the words from txq, the CRC and the EOF given by txq_code. SOF always takes word 0 of a cycle. At least two fill words or primitives stand between an EOF and the next SOF.
 
-The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa.
+The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa. Between frames the framer drops every txq beat up to the next first beat of a frame, which removes the tail of a frame cut by a reset or a link reset. A due BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and a due BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
 
 Credit
 ------
@@ -100,6 +100,8 @@ With BB_SC_N from 1 to 15, the port counts modulo 2^BB_SC_N:
 * frames received (every SOF in the active state), and on BB_SCs sends (2^BB_SC_N - count) mod 2^BB_SC_N extra R_RDYs for frames that were lost on the way, then clears the count;
 * R_RDYs received, and on BB_SCr lowers BB_Credit_CNT by (2^BB_SC_N - count) mod 2^BB_SC_N for R_RDYs that were lost, then clears the count.
 
+The two words of a cycle count in line order: an R_RDY or SOF ahead of a BB_SCr or BB_SCs in the same cycle belongs to the interval that closes, and one after it starts the next. Recovery needs LOGIN of at least 2^BB_SC_N. With less, one lost frame or R_RDY can stop the port until a link reset.
+
 BB_SC_N of 0 turns recovery off: no BB_SCs or BB_SCr is sent, and received ones are ignored. Extra R_RDYs count toward BB_SCr like any other R_RDY. A link reset clears all four counts.
 
 R_RDY return
@@ -117,21 +119,23 @@ State       Sends               Leaves
 ==========  ==================  ===============================================================
 OFFLINE     OLS                 to LR_TX when CTRL bit 0 is set
 LR_TX       LR                  to LR_RX on LR; to LRR_RX on LRR once flushed
-LR_RX       IDLE, then LRR      sends LRR once flushed; to ACTIVE on IDLE, or to LRR_RX on LRR, after LRR was sent
+LR_RX       LR, then LRR        sends LRR once flushed; to ACTIVE on IDLE, or to LRR_RX on LRR, after LRR was sent
 LRR_RX      IDLE                to ACTIVE on IDLE; to LR_RX on LR
 ACTIVE      frames and fills    to LR_RX on LR; to LR_TX on any initiator trigger
 ==========  ==================  ===============================================================
 
-Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. Clearing CTRL bit 0 takes the port to OFFLINE from any state. There is no timeout: a port whose peer never answers stays in LR_TX, which software sees in the LINK register.
+Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. A primitive sequence counts only when it is recognized in the present state. Clearing CTRL bit 0 takes the port to OFFLINE from any state. After link_rst_n the port is disabled and sends OLS. Software sets CTRL bit 0 again no earlier than three round trips of the line after the reset ends, so that no LRR of the old exchange is taken for the new one. There is no timeout: a port whose peer never answers stays in LR_TX, which software sees in the LINK register.
 
 On flush_req for port p the core side:
 
-* drops the words left of a frame that it has started to move to port p on txq, frees their space, and resumes at the next frame in port p's region;
+* finishes moving a frame that it has started on txq, whose tail the framer drops, and keeps the frames that wait in port p's region;
 * discards every frame of port p in the pool that has not started on m_axis, including one still being written, and frees their slots without owing R_RDYs;
 * cancels the owed R_RDYs of port p's frame that is on m_axis, if any, which finishes normally;
 * raises flush_ack once all this is done, port p's frame on m_axis has left and its pending R_RDY count is zero.
 
 A host that stalls m_axis in the middle of one of port p's frames therefore delays the end of port p's link reset.
+
+flush_req rises only while flush_ack is low and the receive FIFO is empty as its write side sees it, so no beat of a closed frame reaches the pool after the flush. rdy_count of port p does not change while flush_ack is high, and the port copies it one lclk cycle or more after it first sees flush_ack. The core side takes link_rst_n[p] through a synchronizer. While port p is in reset it holds flush_ack low and forgets any request.
 
 The link reset therefore leaves the peer with full credit and port p with all three of its slots free, so credit always stands for a free slot.
 
@@ -143,7 +147,7 @@ The pool holds 15 frame slots of 17 rows in each of eight 256x128 banks (136 wor
 Slot use
 ~~~~~~~~
 
-* A frame takes a free slot of its own port, else a free reserve slot, else it is discarded and counted in DISCARDS_p. A discarded frame owes its R_RDY at once.
+* A frame takes a free slot of its own port, else a reserve slot that backs an early R_RDY of its own port (that backing then ends), else a free reserve slot, else it is discarded and counted in DISCARDS_p. A discarded frame owes its R_RDY at once.
 * A frame is complete when its last beat is written. Its R_RDY is owed at once if a free reserve slot can back it, and the backing holds that reserve slot until the frame's slot is freed. Otherwise its R_RDY is owed when its slot is freed.
 * A slot is freed when the last beat of its frame has left on m_axis.
 

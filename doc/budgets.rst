@@ -1,0 +1,166 @@
+Sizes and budgets
+=================
+
+These notes derive the main sizes and margins of Zinnia-FCLE from the clock rates and frame format. Figures for our own pipeline depths are estimates until the RTL exists, and the testbench measurements replace them.
+
+Line rate and host bus load
+---------------------------
+
+Each port moves 64 bits a word-clock cycle in each direction. The host buses are 256 bits wide at 1.125 GHz.
+
+=====================================  =============================  ============
+Quantity                               Arithmetic                     Result
+=====================================  =============================  ============
+Port line rate, 64GFC                  64 bit x 850 MHz               54.4 Gb/s
+Port line rate, 32GFC                  64 bit x 425 MHz               27.2 Gb/s
+Host bus capacity, each direction      256 bit x 1.125 GHz            288 Gb/s
+Load of four 64GFC ports               4 x 54.4 / 288                 75.6 %
+=====================================  =============================  ============
+
+The 76% counts every line word. Delimiters, CRC and fill words never reach the host bus, so the real load is a little lower. We need the margin for the last beat of each frame, which is partly empty, and for the round robin between ports on ``m_axis``.
+
+Frames, pool slots and the transmit region
+------------------------------------------
+
+A full-size frame on the line is SOF, a 24-byte header, a 2,112-byte payload, the CRC and EOF: 2,148 bytes or 537 transmission words. The host buses and ``rxq`` and ``txq`` carry the header and payload only, 534 words.
+
+===========================================  ===================================  ==============
+Quantity                                     Arithmetic                           Result
+===========================================  ===================================  ==============
+Full frame without delimiters and CRC        534 words x 4 bytes                  2,136 bytes
+128-bit memory words for it                  534 / 4, rounded up                  134 words
+Rows of one slot in eight banks              134 / 8, rounded up                  17 rows
+Slot size                                    17 rows x 8 banks x 16 bytes         2,176 bytes
+Rows used by 15 slots in each bank           15 x 17                              255 of 256
+Transmit region of one port                  64 rows x 4 banks                    256 words
+Region size                                  256 x 16 bytes                       4,096 bytes
+Room for a full frame (``s_axis_room``)      134 words, an even count             134 words
+Room left beside one waiting full frame      256 - 134                            122 words
+===========================================  ===================================  ==============
+
+A slot holds the largest frame with two memory words to spare. Fifteen slots leave one row of each pool bank unused. The transmit region holds one full frame waiting for credit and 122 words of the next, so ``s_axis_room`` falls while a full frame waits. Because frames start on an even word, a frame of odd length leaves one word empty.
+
+Receive credit loop
+-------------------
+
+Three credits let the peer send three frames back to back. Its fourth frame may start only when the R_RDY for the first has come back, so the whole loop for one frame must fit in three frame times. At 64GFC a full frame occupies the line for 537 words plus the six fill words that a peer sends between frames, 543 words or 271.5 lclk64 cycles.
+
+Three such frames take 3 x 271.5 x 1.176 ns = 958.2 ns. With the minimum gap of two fill words the three frames take 951 ns. We keep the 958 ns of the plan, since the peers that we expect send six.
+
+The R_RDY for a frame is owed as soon as its last beat is in the pool and a reserve slot backs it. The loop then holds these parts:
+
+==============================================================  ==================  ==========
+Part of the loop                                                Cycles              ns
+==============================================================  ==================  ==========
+Peer's frame on the line, SOF to EOF                            268.5 lclk64        315.9
+Line from the peer to our PCS bus                               L                   L
+Input register, word aligner and decode (estimate)              3 lclk64            3.5
+Elastic store (estimate)                                        5 lclk64            5.9
+CRC check and end of frame (estimate)                           2 lclk64            2.4
+Output register to ``rxq`` (estimate)                           1 lclk64            1.2
+Receive CDC FIFO, write and read side (estimate)                1 lclk64, 3 core    3.8
+Staging buffer and write of the last beat (estimate)            8 core              7.1
+Reserve check and ``rdy_count`` step (estimate)                 2 core              1.8
+``rdy_count`` register and synchronizer (estimate)              1 core, 3 lclk64    4.4
+R_RDY waits for our own full frame in flight                    268.5 lclk64        315.9
+Compare, R_RDY insertion and PCS bus register (estimate)        3 lclk64            3.5
+Line from our PCS bus to the peer                               L                   L
+Peer's receive path to its credit gate (taken equal to ours)    12 lclk64           14.1
+Total without the line                                                              679.5
+==============================================================  ==================  ==========
+
+So the loop keeps line rate while 2L is at most 958.2 - 679.5 = 278.7 ns, that is for L up to 139 ns. L is the one-way latency between our PCS bus and the peer's, which the two PCS, the RS FEC and the cable share. With the 94 ns of RS FEC in each direction that the review of the plan assumed, about 45 ns are left for the PCS at both ends and the cable. At 32GFC the frame times double and the same sum allows about 285 ns, so 64GFC sets the limit.
+
+When no reserve slot can back a frame, its R_RDY waits until the frame has left on ``m_axis``. That adds up to 179 ns behind the frames of the three other ports and 60 ns for the frame's own beats, which leaves L under 20 ns, so a port receives below line rate while the reserve is used up. The workload run measures the loop at the stated latency, and its figure replaces the estimates above.
+
+CDC FIFO depth
+--------------
+
+A FIFO pointer takes one register stage on the writing side and two synchronizer flops on the reading side, and the freed entry returns the same way. With the writer on lclk64 and the reader on core_clk, the round trip from a write until the writer sees that entry free again is, at the worst alignment of both synchronizers:
+
+======================================================  ===================  =========
+Step                                                    Cycles               ns
+======================================================  ===================  =========
+Write and write pointer register                        1 lclk64             1.18
+Write pointer synchronizer                              2 core               1.78
+Read and read pointer register                          1 core               0.89
+Read pointer synchronizer                               2 lclk64             2.35
+Round trip                                              3 lclk64, 3 core     6.20
+======================================================  ===================  =========
+
+6.20 ns is 5.3 lclk64 periods. At line rate one entry is written each lclk cycle, so the writer never waits while the FIFO holds at least six entries, which cover 7.06 ns. The reader runs faster than the writer, so occupancy stays low in the receive direction, and in the transmit direction the same round trip bounds the refill of the reader. Depth 6 leaves 0.86 ns, just under one core period, for a pointer bit that resolves a cycle late. The planned depth of 8 leaves 3.2 ns. At 32GFC the round trip is 4.1 lclk32 periods. The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``, so every depth from 6 to 12 changes one bit a step, and the unit testbench runs depths 6, 8 and 12.
+
+Reset minimum lengths
+---------------------
+
+A reset must stay asserted for three cycles of the slowest clock that it reaches through a synchronizer (two flops and one cycle for a flop that resolves late). It must also last through the clearing of each CDC FIFO that it touches. The far side of the FIFO sees the reset after three of its cycles and clears its pointer in a fourth, and the near side sees that answer after three of its own cycles. We take the slowest FIFO for each reset.
+
+=============  ===============  =========================  ============================  ========  ========
+Reset          Slowest clock    Far side of slowest FIFO   Sum                           Needed    Minimum
+=============  ===============  =========================  ============================  ========  ========
+core_rst_n     lclk32 2.352 ns  port lclk32 side           3 x 2.352 + 4 x 2.352         19.1 ns   40 ns
+                                                           + 3 x 0.889
+link_rst_n[p]  lclk32 2.352 ns  elastic store rx_clk side  3 x 2.352 + 4 x 2.352         23.5 ns   40 ns
+                                                           + 3 x 2.352
+pcsN_rx_rst_n  rx_clk 2.352 ns  elastic store lclk32 side  3 x 2.352 + 4 x 2.352         23.5 ns   40 ns
+                                                           + 3 x 2.352
+ring_rst_n     ring_clk 10 ns   core side of write         3 x 10 + 4 x 0.889            63.6 ns   100 ns
+                                handshake                  + 3 x 10
+=============  ===============  =========================  ============================  ========  ========
+
+The 40 ns minimum covers the worst of the first three with 16 ns to spare, and 100 ns covers the ring reset with 36 ns to spare. Every clock must run while a reset is asserted, or none of these cycles occur.
+
+Clock insertion delay
+---------------------
+
+The lclk pair and core_clk enter at the southwest corner. The farthest lclk sink is in port 0, about 450 um of Manhattan distance from the corner pin, and the limit is 600 ps.
+
+===========================================  ========  =====================================================
+Segment                                      Budget    Basis
+===========================================  ========  =====================================================
+Top trunk, corner pin to port clock pins     250 ps    BUFx12f class repeaters every 75 to 100 um on M6 and
+                                                       M7 with a non-default rule, about 50 ps per 100 um at
+                                                       SS, so 225 ps for 450 um and 25 ps for the pin buffer
+Glitch-free mux and test_mode bypass         120 ps    SLVT clock cells with matched rise and fall. The same
+                                                       path in SS RVT cells takes 112 to 155 ps
+Port clock tree                              200 ps    one tree for both periods over about 100 x 74 um
+Spare                                        30 ps
+Total                                        600 ps
+===========================================  ========  =====================================================
+
+core_clk passes its only bypass at the top, so inside a port its path is the trunk and the port tree. Each ``rx_clk`` enters on the east edge beside its PCS bus and passes the bypass at the root of the port (about 60 ps in SLVT) and the port's receive tree (at most 200 ps), which leaves 90 ps of its 350 ps limit.
+
+IR drop
+-------
+
+The static IR-drop limit is 3% on each rail. A path from the top's supply pins to a cell inside a port crosses the top's grid and then the port's grid, and the two drops add, so the limit is shared out.
+
+==========  =======  ===============  ================================================================
+Level       Share    At 0.7 V         Load assumed
+==========  =======  ===============  ================================================================
+Port        1%       7 mV             the port's own cells on its M1 to M5 grid, about 100 x 74 um
+Top         2%       14 mV            the top's cells, the current of four ports taken at their pins,
+                                      and 12 SRAMs at 3 mW each (36 mW)
+==========  =======  ===============  ================================================================
+
+The top gets the larger share because its grid spans about 3.6 times the length of a port and carries the current of every port and SRAM. The 3 mW of each SRAM is the power of its Liberty view at 1.125 GHz with the clock running, so nothing is added to the sign-off power for it.
+
+Rate switch
+-----------
+
+The mux output is the OR of two clock gates, one on lclk64 and one on lclk32. A clock gate opens and closes only while its clock is low, so every high phase that reaches the output is a whole high phase of lclk64 (588.24 ps) or lclk32 (1176 ps). The mux is break-before-make, so the new gate opens only after the old gate's close has been seen in the new clock's domain. The low phase at a switch therefore lasts at least two cycles of the new clock, and every other low phase is a whole low phase of one source. In the zero-delay simulation with 588 ps lclk64 phases the shortest phase is then 588 ps, and duty-cycle distortion in the real clock path is left to the sign-off pulse-width check.
+
+The time to pass traffic again counts from the CTRL write reaching the lclk domain:
+
+=======================================================  ===================  ====================
+Step                                                     64GFC to 32GFC       32GFC to 64GFC
+=======================================================  ===================  ====================
+Old gate enable synchronizer and gate close              3 lclk64 = 3.5 ns    3 lclk32 = 7.1 ns
+Close seen by the new clock's synchronizer               3 lclk32 = 7.1 ns    3 lclk64 = 3.5 ns
+New gate opens at the next low phase                     1 lclk32 = 2.4 ns    1 lclk64 = 1.2 ns
+Paused lclk logic resumes and the next word passes       2 lclk32 = 4.7 ns    2 lclk64 = 2.4 ns
+Total                                                    17.6 ns              14.1 ns
+In lclk32 cycles                                         7.5                  6.0
+=======================================================  ===================  ====================
+
+Both directions finish within 16 lclk32 cycles (37.6 ns), with room for a second synchronizer cycle at each crossing. The rate-switch log gives the measured cycle count for every switch.

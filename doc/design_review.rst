@@ -1,0 +1,231 @@
+Design review
+=============
+
+The review of the plan worked concrete cases through it with figures from the ASAP7 views and small cycle models, and kept only faults that it could show with a failing case. A second reading of the plan found six more cases, and the Murphi models of the credit protocol found the rest. The fixes of the first two groups are in the plan and the specification, except where a row says otherwise.
+
+Severity is high where the block would fail a requirement or could not be built as planned, medium where a margin or a corner case is lost, and low where only a figure is wrong. The last column names the testbench run or the check that covers the case. ``model`` is the pair of protocol models that ``make model`` runs. Where no run holds the case yet, the column says so.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The peer of port 1 withholds R_RDY. Its region holds a waiting 134-word frame and has 122 words left, so the next frame for port 1 stalls after beat 61 and the single ``s_axis_tready`` stops the host for all four ports. With one port at 32GFC and whole frames in round robin, the 64GFC ports reach 50% of line rate.
+     - ``s_axis_room[3:0]`` is high while a port's region can take a full-size frame, and the host starts a frame for a port only while its bit is high.
+     - withhold (one peer withholds R_RDY, three ports keep line rate), mixed
+   * - DR-2
+     - high
+     - Transmit bank group with the port readers served first and beats that need two adjacent banks. The host writer finds its pair free in about 40% of cycles and needs 76%, so every port sends at about 65% of line rate.
+     - The host writer owns banks 0 and 1 in even cycles and banks 2 and 3 in odd cycles. The port readers share the other pair with a read-ahead of four words, and frames start on an even word.
+     - tx_buffer unit bench, workload
+   * - DR-3
+     - high
+     - The pool's reader steps one bank a cycle. An in-order reader then finds one needed word in its banks each cycle, so ``m_axis`` carries 0.96 to 1.0 words a cycle against 1.51 written, about 66% of line rate.
+     - The reader's bank pair steps two banks a cycle, the port writers use the other six banks, and frames start in bank 0.
+     - rx_pool unit bench, workload
+   * - DR-4
+     - high
+     - R_RDY returned only when the frame has left on ``m_axis``. In the worst phase the loop takes 316 ns to receive, 179 ns behind three other ports, 60 ns of own beats and 316 ns behind our own frame in flight, 870 ns of the 958 ns that three credits cover before any RS FEC, so the port receives at about 90%.
+     - The R_RDY is owed when the frame is complete in the pool if a reserve slot backs it, otherwise when its slot frees. The loop budget and the longest link latency that keeps line rate are derived in the budget notes.
+     - model, workload (ports in the worst phase at the stated latency)
+   * - DR-5
+     - high
+     - ``core_rst_n`` alone with three frames in the pool resets the free list, the R_RDYs of those frames are never sent and the peer's credit stays at zero. ``link_rst_n`` alone clears BB_Credit_CNT with three frames outstanding, so the framer overruns the peer.
+     - A reset of a port's lclk domain or of the core domain starts a link reset on the affected links. A frame discarded for lack of a slot still owes its R_RDY.
+     - resets, resets_min
+   * - DR-6
+     - high
+     - Port 0 at 64GFC and port 1 at 32GFC, then ``core_rst_n`` alone. Both speed selects return to their reset value, so one mux switches under a live PCS, and BB_SC_N resets too, so R_RDYs go out for frames never lost.
+     - Each configuration register lives in the domain that uses it and is reset only by that domain's reset. The ring keeps copies for reads, and a port ignores ``cfg_`` while it sees its core side in reset.
+     - resets (core reset alone and ring reset alone at mixed speeds), ring
+   * - DR-7
+     - high
+     - The mux and bypass in SS RVT cells take 112 to 155 ps against 60 ps budgeted, so insertion to port 0 is 618 ps or more. ``core_clk`` passes a bypass at the top and another in the port.
+     - Trunk 250 ps with BUFx12f class repeaters on M6 and M7, mux and bypass 120 ps in SLVT, port tree 200 ps. Each clock path has one bypass.
+     - insertion-delay script at every corner from the first clock tree (not written yet)
+   * - DR-8
+     - high
+     - The half period of lclk64 is 588.24 ps, and any difference of rise and fall delay in the trunk, gate and OR shortens one phase. A simulation with SDF delays shows 552 to 585 ps before any switch.
+     - The rate switch is judged in a zero-delay simulation of the routed port netlist at 1 ps resolution with 588 ps phases, and duty-cycle distortion by the sign-off pulse-width check at every corner. The mux is break-before-make.
+     - rate_switch (five switches per port), sign-off pulse-width slack
+   * - DR-9
+     - medium
+     - ``CDC_DEPTH`` of 6 with a reflected Gray pointer wraps from 1110 to 0000, changing three bits, and a synchronizer can read 0100. Depth 12 has the same fault at its wrap, so only 8 is safe.
+     - The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``. The round trip of 5.3 lclk64 periods and the case for depth 6 are in the budget notes.
+     - cdc_fifo unit bench at depths 6, 8 and 12, workload
+   * - DR-10
+     - medium
+     - A scan flop that drives an SRAM input gives 54 ps of clock-to-output at FF, and the SRAM needs 50 ps of hold plus 10 ps of uncertainty. All 1,656 SRAM inputs miss by 6 to 11 ps, which costs about 1,700 hold cells in 12 um channels.
+     - The SRAM clock pins are tapped 30 to 50 ps ahead of their channel registers.
+     - sign-off hold at FF, flat timing, hold-cell count in the run record
+   * - DR-11
+     - high
+     - ``credit_free`` as a pulse for each freed slot. Two one-beat frames of one port free their slots two core cycles (1.78 ns) apart, less than one 425 MHz period, so a toggle synchronizer loses an R_RDY for good.
+     - ``rdy_count``, a Gray count of R_RDYs owed, which the port compares with its own count of R_RDYs sent.
+     - minframes (back-to-back minimum frames on one port at 32GFC, counting R_RDYs)
+   * - DR-12
+     - medium
+     - BB_SC_N of 0 makes the recovery counters count modulo 1, which can't see any loss.
+     - BB_SC_N of 0 turns credit recovery off, and 1 to 15 are used.
+     - recovery (BB_SC_N 0 and 15, frames and R_RDYs dropped at 15)
+   * - DR-13
+     - low
+     - Adding 3 mW to each SRAM on top of its Liberty power counts it twice, since the Liberty's clock energy already gives 3.0 mW at 1.125 GHz.
+     - The SRAM clocks run ungated and the sign-off power is used as it is.
+     - sign-off power report, SRAM share in the run record
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - A link reset restores the peer's full credit while frames from before it still hold pool slots and owe R_RDYs, so the peer can send more frames than there are slots. After ``link_rst_n`` alone the port's count of R_RDYs sent is 0 while ``rdy_count`` is not, so the port sends R_RDYs that nobody owes.
+     - The flush handshake. On ``flush_req`` the core side discards the port's frames that have not started on ``m_axis`` and cancels their R_RDYs, and the port sets its sent count equal to ``rdy_count`` before it ends the handshake. LRR is sent only once the port is flushed.
+     - resets, resets_min, model
+   * - R2-2
+     - high
+     - A reset of the ``rx_clk`` domain alone loses R_RDYs in flight but starts no link reset. With BB_SC_N of 0 the lost credit never returns, so transmission can stop for good.
+     - An ``rx_clk`` reset closes the frame being received with a frame error and starts a link reset once ``rx_clk`` is out of reset.
+     - resets (rx reset alone in mid-traffic at BB_SC_N 0)
+   * - R2-3
+     - high
+     - The host reads ``s_axis_room`` right after a beat with ``tlast`` and starts another frame for the same port while the bit still counts the old frame as absent. The region runs out of room, ``s_axis_tready`` falls, and a port without credit then blocks all four.
+     - ``s_axis_room`` counts every beat accepted up to three cycles earlier, and the host waits three cycles after ``tlast`` before it starts another frame for the same port.
+     - withhold (host keeps the 3-cycle rule at its limit), review_cases
+   * - R2-4
+     - high
+     - A received frame loses its EOF on the line. It is never complete, so its slot and its credit never return.
+     - The frame is closed early, with the frame error bit and EOFa, when another ordered set arrives before its EOF, when it reaches 535 words, or when the link leaves the active state. The closed frame owes its R_RDY as usual.
+     - recovery (EOF dropped on the line), model
+   * - R2-5
+     - high
+     - ``link_rst_n`` in mid-frame. The core side goes on moving the cut frame on ``txq``, so its tail reaches the framer as a new frame, and the pool keeps the partial frame being written, whose slot never frees.
+     - The flush discards the partial frame in the pool and frees its slot. On ``txq`` the model shows that dropping the rest of a started frame at the core is not enough (M-4, M-6), and the framer must drop beats that arrive outside a frame. The specification does not state that yet.
+     - resets (``link_rst_n`` in mid-frame in both directions), resets_min, model
+   * - R2-6
+     - high
+     - Two slots free in one core cycle, or a frame completes as another slot frees, and ``rdy_count`` advances by two. Two bits of its Gray code change at once, so the port can sample a code that is neither value and send R_RDYs that are not owed.
+     - The pool keeps R_RDYs that fall due together in a pending count and steps ``rdy_count`` once a core cycle.
+     - model, rx_pool unit bench (two slots freed in one cycle), minframes
+
+Found by the credit models
+--------------------------
+
+The link model runs the credit protocol between one port, its slots and the shared reserve, and a peer over a line that can lose a word, with link resets from either end and lclk resets of the port. The pipeline model runs the credit engine's update of one lclk cycle against the same words taken one at a time, and the ``rdy_count`` crossing into lclk. Each case below is a counterexample that a model produced before its fix, and each fix is a rule that the models now check. The specification does not state these rules yet, and no testbench run holds these cases yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M-1
+     - medium
+     - The SOF of a frame is lost on the line, and its EOF reaches a port that has no frame open. The specification does not say what happens.
+     - An EOF outside a frame is dropped. The BB_SCs of the interval returns the frame's credit.
+     - model, review_cases (no case yet)
+   * - M-2
+     - high
+     - The port closes its open frame on a link reset and raises ``flush_req`` while that frame's last beats are still in the receive CDC FIFO. The core flushes first and then takes an end of frame without a frame, or a whole old frame that owes an R_RDY after the link reset.
+     - The port raises ``flush_req`` only when its receive FIFO is empty as its write side sees it. It writes nothing more before it is active again.
+     - model, review_cases (no case yet)
+   * - M-3
+     - high
+     - Both ends start a link reset at once. The port in LR_RX receives LRR, which its state table does not list, and both ends can send LRR for good.
+     - LR_RX goes to LRR_RX on LRR once the port is flushed.
+     - model, review_cases (no case yet)
+   * - M-4
+     - high
+     - A link reset cuts the frame that the framer is sending. The rest of that frame is still in the port's ``txq`` FIFO, or the core pushes it after ``link_rst_n`` has cleared the FIFO, so the framer finds a beat without SOF at the head and never starts another frame.
+     - Between frames the framer drops every ``txq`` beat up to the next first beat of a frame.
+     - model, resets and review_cases (no case yet)
+   * - M-5
+     - high
+     - The port in LR_RX sends IDLE while it waits for the flush. A peer that has already sent LRR takes the IDLE, goes active and then sees our LRR while active.
+     - LR_RX sends LR until the port is flushed and then LRR.
+     - model, review_cases (no case yet)
+   * - M-6
+     - high
+     - A software link reset while the first beats of a frame wait in the port's ``txq`` FIFO. The flush drops the rest of that frame at the core, and after the link reset the framer sends its SOF and then meets the next frame's first beat inside it.
+     - The core side always finishes moving a frame that it has started on ``txq``. Only the framer drops the tail of a frame that it cut (M-4).
+     - model, review_cases (no case yet)
+   * - M-7
+     - high
+     - A second link reset follows the first so closely that ``flush_ack`` is still high when ``flush_req`` rises again. The port takes the old acknowledge, and the core flushes later while frames of the new link are in the pool.
+     - ``flush_req`` rises only while the port sees ``flush_ack`` low.
+     - model, review_cases (no case yet)
+   * - M-8
+     - high
+     - ``link_rst_n`` during a flush handshake. ``flush_req`` falls and rises again before the core has seen it low, the core acknowledges the old request, and the port takes that acknowledge for the new one.
+     - The core side takes ``link_rst_n[p]`` through a synchronizer, as its FIFOs do, and drops its half of the handshake while the port's lclk domain is in reset.
+     - model, resets (no case yet)
+   * - M-9
+     - high
+     - An early R_RDY is backed by the only free reserve slot. The peer's next frame, sent on that credit, finds the port's own slots full and the backing slot taken, and is discarded.
+     - A frame whose port's own slots are full takes a reserve slot that backs an early R_RDY of the same port, and that backing ends.
+     - model, review_cases (no case yet)
+   * - M-10
+     - high
+     - The framer sends the next frame's SOF before the BB_SCs that is due, so the peer counts that frame in the old interval and returns an R_RDY for a frame that was not lost. The same holds for BB_SCr after a further R_RDY. The framer then overruns the peer.
+     - BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
+     - model, recovery (no check yet)
+   * - M-11
+     - high
+     - A link reset while a frame of the port is on ``m_axis``. The flush leaves that frame's own slot taken while the peer gets full credit, and the third new frame finds no slot while the other ports hold the reserve.
+     - ``flush_ack`` rises only after the port's frame on ``m_axis`` has ended.
+     - model, review_cases (no case yet)
+   * - M-12
+     - high
+     - ``rdy_count`` takes its last step in the core cycle in which ``flush_ack`` rises. The port sees ``flush_ack`` first, copies the old ``rdy_count`` and sends one R_RDY after the link reset that is not owed.
+     - The port copies ``rdy_count`` one lclk cycle after it first sees ``flush_ack`` high. ``rdy_count`` does not change while ``flush_ack`` is high.
+     - model, review_cases (no case yet)
+   * - M-13
+     - high
+     - The port is enabled right after ``link_rst_n`` while an older link reset is still on the line. It takes the peer's LRR or IDLE from that exchange as an answer, and the two exchanges cross until the peer sees LRR while active.
+     - After ``link_rst_n`` the port sends OLS. Software sets CTRL bit 0 no earlier than the peer has answered OLS and the words sent before the reset have left the line, three round trips of the line.
+     - model (as a rule on software), resets (no case yet)
+   * - M-14
+     - medium
+     - LOGIN credit below 2^BB_SC_N. One lost frame leaves the port without credit before it has sent the frames that carry the next BB_SCs, so recovery never runs and the port sends nothing until a link reset.
+     - No change in the logic. The specification states that credit recovery needs a LOGIN credit of at least 2^BB_SC_N.
+     - model, recovery (no case yet)
+   * - P-1
+     - medium
+     - A frame starts at zero credit in the cycle that a stray R_RDY arrives. Adding the start and subtracting the R_RDY in one sum lets the R_RDY cancel the new frame, which gives the framer one credit too many.
+     - The R_RDYs and the recovery adjustment come off the count at the start of the cycle, not below zero, and the frame start is added after them.
+     - model, credit_engine unit bench (no case yet)
+   * - P-2
+     - high
+     - BB_SCr in the first word of a cycle and R_RDY in the second. Counting the R_RDY before the comparison, as the collision table says, drops it from the next interval, and at the next BB_SCr one credit is restored that was never lost.
+     - The two words of a cycle are counted in line order. An R_RDY after BB_SCr counts in the new interval.
+     - model, credit_engine unit bench (no case yet)
+   * - P-3
+     - high
+     - BB_SCs in the first word of a cycle and SOF in the second. Counting the SOF before the comparison puts it in the old interval, so the port sends one R_RDY too few now and one too many later.
+     - As P-2, a SOF after BB_SCs counts in the new interval.
+     - model, credit_engine unit bench (no case yet)
+
+The link model lets frames flow one way from each start state, loses at most one word in a run and allows two link resets or lclk resets, so that it finishes within five minutes. It leaves out the core reset, the loss of word lock, NOS, a peer that goes offline, frame contents and lengths, and the other three ports beyond one user of the reserve. The pipeline model leaves out the transmit framer and takes the two words of a cycle in any legal combination.
+
+The models also fixed two choices that the specification leaves open. An R_RDY that arrives at zero credit does not lower the count but still counts toward BB_SCr, so the interval stays in step with the peer's count of R_RDYs sent. A primitive sequence counts only when it is recognized in the port's present state.
