@@ -238,7 +238,7 @@ module link_ctrl
       link_reset_done <= (state_next == LINK_ACTIVE) & (state != LINK_ACTIVE);
       case (state_next)
         LINK_LR_TX: send_code <= SEND_LR;
-        LINK_LR_RX: send_code <= flushed ? SEND_LRR : SEND_IDLE;
+        LINK_LR_RX: send_code <= flushed ? SEND_LRR : SEND_LR;
         LINK_LRR_RX: send_code <= SEND_IDLE;
         LINK_ACTIVE: send_code <= SEND_IDLE;
         default: send_code <= SEND_OLS;
