@@ -46,7 +46,7 @@ Every clock must run while a reset is asserted. The minimum lengths cover three 
 A reset of one domain alone has these effects:
 
 * core_rst_n: every frame in the pool and buffer is lost, and rdy_count returns to zero. Each port sees the core reset through a synchronizer, clears the core side of its FIFOs, and starts a link reset once the core side is out of reset. Configuration in the ports is kept, so no speed changes.
-* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC). When the port is enabled again it starts a link reset. The core side drops the rest of any frame it had started on txq and discards port p's frames in the pool through the flush handshake.
+* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC). When the port is enabled again it starts a link reset. The core side finishes moving any frame it had started on txq, whose tail the framer drops, and discards port p's frames in the pool through the flush handshake.
 * pcsN_rx_rst_n: word lock is lost and the frame being received is closed with a frame error. R_RDYs in flight may be lost, so the port starts a link reset once rx_clk is out of reset.
 * ring_rst_n: the ring copies refill from the live registers. No configuration changes.
 
@@ -165,7 +165,7 @@ Transmit buffer
 
 The four transmit SRAMs form one group of four banks. Port p owns rows 64p to 64p+63 of every bank, 256 words of 128 bits. A frame starts on an even word, and its word k of the region goes to bank k mod 4. The host writer owns banks 0 and 1 in even cycles and banks 2 and 3 in odd cycles. The port readers share the other pair, each with a read-ahead of four words.
 
-s_axis_room[p] is high while port p's region has 134 free words, counting every beat accepted up to three cycles earlier.
+s_axis_room[p] is high while port p's region has 134 free words, counting every beat accepted up to three cycles earlier, and its list of waiting frames (eight entries) has a free entry. The list binds only when many short frames wait behind a port without credit.
 
 Register ring
 -------------

@@ -359,7 +359,11 @@ module zinnia_fcle (
   );
 
   // FLUSH HANDSHAKE
-  // flush_ack rises once both the pool and the buffer have flushed the port.
+  // flush_ack rises once both the pool and the buffer have flushed the port. While the port's
+  // lclk domain is in reset its request is dropped and flush_ack stays low.
+  logic [3:0] link_up;                         // link_rst_n in core_clk
+  logic [3:0] flush_request;
+
   for (genvar port = 0; port < 4; port++) begin : gen_flush
     sync_bit u_flush_sync (
       .clk    (core_clock),
@@ -367,13 +371,22 @@ module zinnia_fcle (
       .d      (flush_req[port]),
       .q      (flush_seen[port])
     );
+
+    sync_bit u_link_sync (
+      .clk    (core_clock),
+      .srst_n (core_srst_n),
+      .d      (link_rst_n[port]),
+      .q      (link_up[port])
+    );
   end
+
+  assign flush_request = flush_seen & link_up;
 
   always_ff @(posedge core_clock) begin
     if (!core_srst_n) begin
       flush_ack <= '0;
     end else begin
-      flush_ack <= pool_flush_done & buffer_flush_done;
+      flush_ack <= pool_flush_done & buffer_flush_done & link_up;
     end
   end
 
@@ -394,7 +407,7 @@ module zinnia_fcle (
     .rxq_code      (rxq_code),
     .rxq_status    (rxq_status),
     .rdy_count     (rdy_count),
-    .flush_req     (flush_seen),
+    .flush_req     (flush_request),
     .flush_done    (pool_flush_done),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
@@ -469,7 +482,7 @@ module zinnia_fcle (
     .txq_eof       (txq_eof),
     .txq_half      (txq_half),
     .txq_code      (txq_code),
-    .flush_req     (flush_seen),
+    .flush_req     (flush_request),
     .flush_done    (buffer_flush_done)
   );
 
