@@ -135,7 +135,7 @@ On flush_req for port p the core side:
 
 A host that stalls m_axis in the middle of one of port p's frames therefore delays the end of port p's link reset.
 
-flush_req rises only while flush_ack is low and the receive FIFO is empty as its write side sees it, so no beat of a closed frame reaches the pool after the flush. rdy_count of port p does not change while flush_ack is high, and the port copies it one lclk cycle or more after it first sees flush_ack. The core side takes link_rst_n[p] through a synchronizer. While port p is in reset it holds flush_ack low and forgets any request.
+flush_req rises only while flush_ack is low, no beat of a closed frame is still on its way through the CRC checker, and the receive FIFO is empty as its write side sees it, so no beat of a closed frame reaches the pool after the flush. rdy_count of port p does not change while flush_ack is high, and the port copies it one lclk cycle or more after it first sees flush_ack. The core side takes link_rst_n[p] through a synchronizer. While port p is in reset it holds flush_ack low and forgets any request.
 
 The link reset therefore leaves the peer with full credit and port p with all three of its slots free, so credit always stands for a free slot.
 

@@ -9,6 +9,7 @@ module cdc_fifo #(
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_empty,          // every word written has left, as this side sees it
 
   // READ SIDE
   input  logic             rd_clk,
@@ -57,6 +58,7 @@ module cdc_fifo #(
   logic [DEPTH-1:0]      wr_select;         // one-hot entry to write next
   logic [CODE_BITS-1:0]  rd_code_seen;
   logic                  wr_ready_q;
+  logic                  wr_empty_q;
   logic                  write;
   logic                  full_next;
 
@@ -154,6 +156,20 @@ module cdc_fifo #(
   end
 
   assign wr_ready = wr_ready_q;
+
+  // EMPTY AS THE WRITE SIDE SEES IT
+  // The flop takes the pointers before this edge, so a write in the same cycle
+  // clears it. The read pointer seen only moves toward the write pointer, so the
+  // flag is at worst one cycle late to rise and never late to fall.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_srst_n) begin
+      wr_empty_q <= 1'b1;
+    end else begin
+      wr_empty_q <= (wr_code == rd_code_seen) & !write;
+    end
+  end
+
+  assign wr_empty = wr_empty_q;
 
   // READ SIDE
   assign load = (wr_code_seen != rd_code) & (!rd_valid_q | rd_ready);

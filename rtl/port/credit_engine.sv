@@ -25,6 +25,8 @@ module credit_engine (
   input  logic        rx_sof,
   input  logic        rx_bbscs,
   input  logic        rx_bbscr,
+  input  logic        rx_rrdy_after,        // the R_RDY follows the BB_SCr on the line
+  input  logic        rx_sof_after,         // the SOF follows the BB_SCs on the line
 
   // STATUS
   output logic [7:0]  bb_credit_cnt,
@@ -49,25 +51,38 @@ module credit_engine (
   end
 
   // RECEIVED EVENTS
+  // An R_RDY or SOF ahead of the BB_SC of its cycle closes the interval, one after
+  // it is the first of the next. Only the receive counts below take the split. The
+  // credit count takes every R_RDY of the cycle alike.
   logic [1:0] rrdy_in;
   logic       sof_in;
   logic       bbscs_in;
   logic       bbscr_in;
+  logic       rrdy_after;
+  logic [1:0] rrdy_before;
+  logic       sof_after;
+  logic       sof_before;
 
   assign rrdy_in = link_active ? rx_rrdy_count : 2'd0;
   assign sof_in = link_active & rx_sof;
   assign bbscs_in = link_active & rx_bbscs & recovery_on;
   assign bbscr_in = link_active & rx_bbscr & recovery_on;
 
+  assign rrdy_after = bbscr_in & rx_rrdy_after & (rrdy_in != 2'd0);
+  assign rrdy_before = rrdy_in - 2'(rrdy_after);
+  assign sof_after = bbscs_in & rx_sof_after & sof_in;
+  assign sof_before = sof_in & !sof_after;
+
   // R_RDYS RECEIVED, MODULO 2^BB_SC_N
   // Both receive counts are kept negated, so the number of lost R_RDYs or frames
   // that a BB_SC reveals is the count itself and needs no second subtraction.
+  // A count of one, negated, is the modulus mask.
   logic [14:0] rx_rrdy_negated;
   logic [14:0] rx_rrdy_negated_next;
   logic [14:0] lost_rrdy;
   logic        lost_rrdy_valid;
 
-  assign rx_rrdy_negated_next = (rx_rrdy_negated - 15'(rrdy_in)) & modulus_mask;
+  assign rx_rrdy_negated_next = (rx_rrdy_negated - 15'(rrdy_before)) & modulus_mask;
 
   always_ff @(posedge clk) begin
     if (!srst_n || clear) begin
@@ -78,7 +93,7 @@ module credit_engine (
       lost_rrdy_valid <= bbscr_in;
       lost_rrdy <= rx_rrdy_negated_next;
       if (bbscr_in) begin
-        rx_rrdy_negated <= '0;
+        rx_rrdy_negated <= rrdy_after ? modulus_mask : 15'd0;
       end else begin
         rx_rrdy_negated <= rx_rrdy_negated_next;
       end
@@ -89,11 +104,12 @@ module credit_engine (
   assign restore_amount = lost_rrdy;
 
   // FRAMES RECEIVED, MODULO 2^BB_SC_N
-  // A BB_SCs compares before an SOF of the same cycle counts, because an SOF can
-  // follow a BB_SCs within one cycle but never precede it.
   logic [14:0] rx_frames_negated;
+  logic [14:0] rx_frames_negated_next;
   logic [14:0] lost_frames;
   logic        lost_frames_valid;
+
+  assign rx_frames_negated_next = (rx_frames_negated - 15'(sof_before)) & modulus_mask;
 
   always_ff @(posedge clk) begin
     if (!srst_n || clear) begin
@@ -102,11 +118,11 @@ module credit_engine (
       lost_frames_valid <= 1'b0;
     end else begin
       lost_frames_valid <= bbscs_in;
-      lost_frames <= rx_frames_negated;
+      lost_frames <= rx_frames_negated_next;
       if (bbscs_in) begin
-        rx_frames_negated <= sof_in ? modulus_mask : 15'd0;
+        rx_frames_negated <= sof_after ? modulus_mask : 15'd0;
       end else begin
-        rx_frames_negated <= (rx_frames_negated - 15'(sof_in)) & modulus_mask;
+        rx_frames_negated <= rx_frames_negated_next;
       end
     end
   end

@@ -179,44 +179,52 @@ module fcle_port #(
   logic        fr_half;
   logic [1:0]  fr_code;
   logic [1:0]  fr_status;
+  logic        fr_idle;
   logic [1:0]  ev_rrdy;
   logic        ev_bbscs;
   logic        ev_bbscr;
   logic        ev_sof;
+  logic        ev_rrdy_after;
+  logic        ev_sof_after;
   logic        ev_lr;
   logic        ev_lrr;
   logic        ev_idle;
   logic        ev_nos_ols;
 
   rx_crc_check u_rx_crc_check (
-    .clk         (lclk),
-    .srst_n      (link_srst_n),
-    .ew_valid    (ew_valid),
-    .ew_data     (ew_data),
-    .ew_kind0    (ew_kind0),
-    .ew_kind1    (ew_kind1),
-    .ew_code0    (ew_code0),
-    .ew_code1    (ew_code1),
-    .link_active (link_active),
-    .fifo_full   (!rx_fifo_ready),
-    .fr_valid    (fr_valid),
-    .fr_data     (fr_data),
-    .fr_sof      (fr_sof),
-    .fr_eof      (fr_eof),
-    .fr_half     (fr_half),
-    .fr_code     (fr_code),
-    .fr_status   (fr_status),
-    .ev_rrdy     (ev_rrdy),
-    .ev_bbscs    (ev_bbscs),
-    .ev_bbscr    (ev_bbscr),
-    .ev_sof      (ev_sof),
-    .ev_lr       (ev_lr),
-    .ev_lrr      (ev_lrr),
-    .ev_idle     (ev_idle),
-    .ev_nos_ols  (ev_nos_ols)
+    .clk           (lclk),
+    .srst_n        (link_srst_n),
+    .ew_valid      (ew_valid),
+    .ew_data       (ew_data),
+    .ew_kind0      (ew_kind0),
+    .ew_kind1      (ew_kind1),
+    .ew_code0      (ew_code0),
+    .ew_code1      (ew_code1),
+    .link_active   (link_active),
+    .fifo_full     (!rx_fifo_ready),
+    .fr_valid      (fr_valid),
+    .fr_data       (fr_data),
+    .fr_sof        (fr_sof),
+    .fr_eof        (fr_eof),
+    .fr_half       (fr_half),
+    .fr_code       (fr_code),
+    .fr_status     (fr_status),
+    .fr_idle       (fr_idle),
+    .ev_rrdy       (ev_rrdy),
+    .ev_bbscs      (ev_bbscs),
+    .ev_bbscr      (ev_bbscr),
+    .ev_sof        (ev_sof),
+    .ev_rrdy_after (ev_rrdy_after),
+    .ev_sof_after  (ev_sof_after),
+    .ev_lr         (ev_lr),
+    .ev_lrr        (ev_lrr),
+    .ev_idle       (ev_idle),
+    .ev_nos_ols    (ev_nos_ols)
   );
 
   // RECEIVE FIFO (lclk to core_clk)
+  logic rx_fifo_empty;
+
   cdc_fifo #(
     .WIDTH (71),
     .DEPTH (CDC_DEPTH)
@@ -226,6 +234,7 @@ module fcle_port #(
     .wr_valid  (fr_valid),
     .wr_ready  (rx_fifo_ready),
     .wr_data   ({fr_status, fr_code, fr_half, fr_eof, fr_sof, fr_data}),
+    .wr_empty  (rx_fifo_empty),
     .rd_clk    (core_clk),
     .rd_srst_n (core_srst_n),
     .rd_valid  (rxq_valid),
@@ -241,6 +250,7 @@ module fcle_port #(
   logic        tx_fifo_eof;
   logic        tx_fifo_half;
   logic [1:0]  tx_fifo_code;
+  logic        unused_tx_fifo_empty;
 
   cdc_fifo #(
     .WIDTH (69),
@@ -251,6 +261,7 @@ module fcle_port #(
     .wr_valid  (txq_valid),
     .wr_ready  (txq_ready),
     .wr_data   ({txq_code, txq_half, txq_eof, txq_sof, txq_data}),
+    .wr_empty  (unused_tx_fifo_empty),
     .rd_clk    (lclk),
     .rd_srst_n (link_srst_n),
     .rd_valid  (tx_fifo_valid),
@@ -326,6 +337,8 @@ module fcle_port #(
     .rx_lrr             (ev_lrr),
     .rx_idle            (ev_idle),
     .rx_nos_ols         (ev_nos_ols),
+    .rx_frame_idle      (fr_idle),
+    .rx_fifo_empty      (rx_fifo_empty),
     .flush_req          (flush_req),
     .flush_ack          (flush_ack),
     .rdy_count          (rdy_count),
@@ -368,6 +381,8 @@ module fcle_port #(
     .rx_sof             (ev_sof),
     .rx_bbscs           (ev_bbscs),
     .rx_bbscr           (ev_bbscr),
+    .rx_rrdy_after      (ev_rrdy_after),
+    .rx_sof_after       (ev_sof_after),
     .bb_credit_cnt      (bb_credit_cnt),
     .credit_available   (credit_available),
     .recovery_owed      (recovery_owed),

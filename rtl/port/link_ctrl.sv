@@ -19,6 +19,10 @@ module link_ctrl
   input  logic        rx_idle,
   input  logic        rx_nos_ols,
 
+  // RECEIVE PATH DRAINED
+  input  logic        rx_frame_idle,        // no frame word left in the CRC checker
+  input  logic        rx_fifo_empty,        // receive FIFO empty as its write side sees it
+
   // CORE SIDE (core_clk)
   output logic        flush_req,
   input  logic        flush_ack,
@@ -104,7 +108,9 @@ module link_ctrl
   // A core reset during a link reset voids any flush already done, because
   // rdy_count restarts at zero, so the flush is run again. A request waits for
   // flush_ack to be low, which it may not be after an lclk reset cut the last
-  // handshake short.
+  // handshake short. It also waits until the frame closed by the link reset has
+  // left the CRC checker and the FIFO, because a beat that reached the core
+  // after its flush would be taken for a new frame.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       flush_state <= FLUSH_IDLE;
@@ -116,7 +122,7 @@ module link_ctrl
           if (flush_start || core_lost) begin
             flush_again <= 1'b1;
           end
-          if (flush_again && !ack_seen) begin
+          if (flush_again && !ack_seen && rx_frame_idle && rx_fifo_empty) begin
             flush_state <= FLUSH_REQUEST;
             flush_req <= 1'b1;
             flush_again <= 1'b0;

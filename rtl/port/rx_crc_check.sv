@@ -25,12 +25,15 @@ module rx_crc_check
   output logic        fr_half,
   output logic [1:0]  fr_code,
   output logic [1:0]  fr_status,
+  output logic        fr_idle,              // no frame word in any stage
 
   // PRIMITIVE EVENTS
   output logic [1:0]  ev_rrdy,
   output logic        ev_bbscs,
   output logic        ev_bbscr,
   output logic        ev_sof,
+  output logic        ev_rrdy_after,        // the R_RDY is in word 1, after a BB_SCr in word 0
+  output logic        ev_sof_after,         // the SOF is in word 1, after a BB_SCs in word 0
   output logic        ev_lr,
   output logic        ev_lrr,
   output logic        ev_idle,
@@ -134,12 +137,16 @@ module rx_crc_check
   end
 
   // PRIMITIVE EVENTS
+  // The credit engine counts the two words of a cycle in line order, so it is told
+  // when the count word comes after the BB_SC that closes its interval.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       ev_rrdy <= '0;
       ev_bbscs <= 1'b0;
       ev_bbscr <= 1'b0;
       ev_sof <= 1'b0;
+      ev_rrdy_after <= 1'b0;
+      ev_sof_after <= 1'b0;
       ev_lr <= 1'b0;
       ev_lrr <= 1'b0;
       ev_idle <= 1'b0;
@@ -149,6 +156,8 @@ module rx_crc_check
       ev_bbscs <= link_active & (kind0 == KIND_BB_SCS | kind1 == KIND_BB_SCS);
       ev_bbscr <= link_active & (kind0 == KIND_BB_SCR | kind1 == KIND_BB_SCR);
       ev_sof <= start0 | start1;
+      ev_rrdy_after <= link_active & (kind0 == KIND_BB_SCR) & (kind1 == KIND_R_RDY);
+      ev_sof_after <= (kind0 == KIND_BB_SCS) & start1;
       ev_lr <= (kind0 == KIND_LR) | (kind1 == KIND_LR);
       ev_lrr <= (kind0 == KIND_LRR) | (kind1 == KIND_LRR);
       ev_idle <= (kind0 == KIND_IDLE) | (kind0 == KIND_ARB_FF) | (kind1 == KIND_IDLE) | (kind1 == KIND_ARB_FF);
@@ -422,5 +431,12 @@ module rx_crc_check
   assign fr_half = out_half;
   assign fr_code = out_code;
   assign fr_status = out_status;
+
+  // FRAME WORDS IN FLIGHT
+  // Link control waits for this before it asks for a flush, because a frame closed
+  // by the link reset takes several cycles to reach the FIFO. No frame starts while
+  // the link is not active, so once high it stays high until the link is active again.
+  assign fr_idle = !(open_q | word_start | word_content0 | word_content1 | word_close | odd_valid
+                     | step_valid | pair_close | held_valid | out_valid);
 
 endmodule

@@ -54,6 +54,7 @@ module cdc_fifo_tb #(
   logic             wr_valid;
   logic             wr_ready;
   logic [WIDTH-1:0] wr_data;
+  logic             wr_empty;
   logic             rd_valid;
   logic             rd_ready;
   logic [WIDTH-1:0] rd_data;
@@ -67,6 +68,7 @@ module cdc_fifo_tb #(
     .wr_valid  (wr_valid),
     .wr_ready  (wr_ready),
     .wr_data   (wr_data),
+    .wr_empty  (wr_empty),
     .rd_clk    (rd_clk),
     .rd_srst_n (rd_srst_n),
     .rd_valid  (rd_valid),
@@ -90,6 +92,10 @@ module cdc_fifo_tb #(
   entry_t pending[$];
   logic   wr_srst_before;                   // reset as sampled at the previous edge
   logic   rd_srst_before;
+  int     loaded_seq;                       // newest word moved out of the store
+  int     cleared_seq;                      // words below may be lost to a reset
+  int     settled_cycles;                   // write cycles since the newest word left the store
+  int     empty_checks;
 
   function automatic logic [WIDTH-1:0] payload(input int seq);
     return {seq[15:0] ^ 16'h5A3C, seq};
@@ -105,6 +111,7 @@ module cdc_fifo_tb #(
   // A word offered stays offered until taken, across resets too, so the first
   // cycle after each reset is always tried.
   always @(posedge wr_clk) begin
+    check_empty();
     if (wr_valid && wr_ready) begin
       record_write();
     end
@@ -118,10 +125,35 @@ module cdc_fifo_tb #(
     end
   end
 
+  // wr_empty may rise only once every word written since the last reset has left
+  // the store, and must rise within a few write cycles of that.
+  task automatic check_empty();
+    if (!wr_srst_n || !rd_srst_n || !wr_arst_n || !rd_arst_n || !dut.wr_running) begin
+      cleared_seq = next_seq;
+      settled_cycles = 0;
+      return;
+    end
+    if (wr_empty && next_seq - 1 >= cleared_seq && next_seq - 1 > loaded_seq) begin
+      fail($sformatf("wr_empty high while word %0d is in the store", next_seq - 1));
+    end
+    if (next_seq > cleared_seq && loaded_seq == next_seq - 1) begin
+      settled_cycles++;
+    end else begin
+      settled_cycles = 0;
+    end
+    if (settled_cycles >= 5) begin
+      empty_checks++;
+      if (!wr_empty) begin
+        fail("wr_empty low five write cycles after the store emptied");
+      end
+    end
+  endtask
+
   task automatic record_write();
     pending.push_back('{seq: next_seq, written: $time});
     next_seq++;
     writes++;
+    settled_cycles = 0;
   endtask
 
   // READER
@@ -130,6 +162,9 @@ module cdc_fifo_tb #(
       fail("rd_valid high in read reset");
     end
     rd_srst_before <= rd_srst_n;
+    if (dut.load) begin
+      loaded_seq = int'(dut.head[31:0]);
+    end
     if (rd_valid && rd_ready) begin
       check_read(rd_data);
     end
@@ -323,6 +358,10 @@ module cdc_fifo_tb #(
     fence = -1;
     wr_srst_before = 1'b0;
     rd_srst_before = 1'b0;
+    loaded_seq = -1;
+    cleared_seq = 0;
+    settled_cycles = 0;
+    empty_checks = 0;
     wr_running_before = 1'b0;
     rd_running_before = 1'b0;
 
@@ -332,6 +371,10 @@ module cdc_fifo_tb #(
     run_clocks(888, 2352);
 
     $display("depth %0d: %0d words written, %0d read, %0d lost to resets", DEPTH, writes, reads, lost);
+    $display("depth %0d: wr_empty checked in %0d write cycles with the store empty", DEPTH, empty_checks);
+    if (empty_checks < 100) begin
+      fail("too few cycles with the store empty to check wr_empty");
+    end
     if (reads < 10000) begin
       fail("too few words carried");
     end

@@ -8,7 +8,7 @@ status=0
 cd "$root" || exit 1
 
 for depth in 6 8 12; do
-  out="build/cdc_fifo/depth$depth"
+  out="${BUILD:-build}/cdc_fifo/depth$depth"
   rm -rf "$out"
   mkdir -p "$out"
 

@@ -22,6 +22,8 @@ module credit_engine_tb;
   logic        rx_sof;
   logic        rx_bbscs;
   logic        rx_bbscr;
+  logic        rx_rrdy_after;
+  logic        rx_sof_after;
   logic [7:0]  bb_credit_cnt;
   logic [7:0]  credit_available;
   logic [15:0] recovery_owed;
@@ -48,6 +50,8 @@ module credit_engine_tb;
     .rx_sof             (rx_sof),
     .rx_bbscs           (rx_bbscs),
     .rx_bbscr           (rx_bbscr),
+    .rx_rrdy_after      (rx_rrdy_after),
+    .rx_sof_after       (rx_sof_after),
     .bb_credit_cnt      (bb_credit_cnt),
     .credit_available   (credit_available),
     .recovery_owed      (recovery_owed),
@@ -80,6 +84,8 @@ module credit_engine_tb;
     rx_sof = 1'b0;
     rx_bbscs = 1'b0;
     rx_bbscr = 1'b0;
+    rx_rrdy_after = 1'b0;
+    rx_sof_after = 1'b0;
   endtask
 
   task automatic tick();
@@ -248,18 +254,85 @@ module credit_engine_tb;
     ticks(2);
     expect_count("credit back with the restore", 2, 1'b1);
 
-    // R_RDY and BB_SCr in one cycle: the R_RDY counts first
+    // R_RDY then BB_SCr in one cycle: the R_RDY closes the interval
     start_frame();
     expect_count("three out before the R_RDY and BB_SCr case", 3, 1'b0);
     receive_rrdy(1);
     receive_rrdy(1);
-    rx_rrdy_count = 2'd2;
+    receive_rrdy(1);
+    start_frame();
+    start_frame();
+    rx_rrdy_count = 2'd1;
     rx_bbscr = 1'b1;
     restored_total = 0;
     tick();
     ticks(3);
-    expect_value("nothing lost when R_RDYs and BB_SCr meet", restored_total, 0);
-    expect_count("all credit back", 0, 1'b1);
+    expect_value("R_RDY, BB_SCr: nothing lost", restored_total, 0);
+    expect_count("R_RDY, BB_SCr: one frame still out", 1, 1'b1);
+
+    // BB_SCr then R_RDY in one cycle: the R_RDY opens the next interval.
+    // The peer's third R_RDY of the interval is lost.
+    restart(3, 2);
+    start_frame();
+    start_frame();
+    start_frame();
+    receive_rrdy(1);
+    receive_rrdy(1);
+    start_frame();
+    receive_rrdy(1);
+    start_frame();
+    expect_count("two out before BB_SCr, R_RDY", 2, 1'b1);
+    rx_bbscr = 1'b1;
+    rx_rrdy_count = 2'd1;
+    rx_rrdy_after = 1'b1;
+    restored_total = 0;
+    tick();
+    ticks(3);
+    expect_value("BB_SCr, R_RDY: one R_RDY lost", restored_total, 1);
+    expect_count("BB_SCr, R_RDY: one returned, one restored", 0, 1'b1);
+    // The R_RDY after BB_SCr is the first of the next interval.
+    start_frame();
+    start_frame();
+    start_frame();
+    receive_rrdy(1);
+    receive_rrdy(1);
+    receive_rrdy(1);
+    start_frame();
+    restored_total = 0;
+    rx_bbscr = 1'b1;
+    tick();
+    ticks(3);
+    expect_value("interval after BB_SCr, R_RDY: nothing lost", restored_total, 0);
+    expect_count("interval after BB_SCr, R_RDY: frame still out", 1, 1'b1);
+
+    // An R_RDY at zero credit still counts toward BB_SCr
+    restart(3, 2);
+    start_frame();
+    start_frame();
+    start_frame();
+    receive_rrdy(1);
+    receive_rrdy(1);
+    receive_rrdy(1);
+    receive_rrdy(1);
+    expect_count("R_RDY at zero credit", 0, 1'b1);
+    start_frame();
+    start_frame();
+    restored_total = 0;
+    rx_bbscr = 1'b1;
+    tick();
+    ticks(3);
+    expect_value("R_RDY at zero credit, then BB_SCr: nothing lost", restored_total, 0);
+    expect_count("R_RDY at zero credit, then BB_SCr: frames still out", 2, 1'b1);
+    // The same R_RDY in the cycle of the BB_SCr, ahead of it
+    receive_rrdy(2);
+    receive_rrdy(1);
+    rx_rrdy_count = 2'd1;
+    rx_bbscr = 1'b1;
+    restored_total = 0;
+    tick();
+    ticks(3);
+    expect_value("R_RDY at zero credit, BB_SCr in one cycle: nothing lost", restored_total, 0);
+    expect_count("R_RDY at zero credit, BB_SCr in one cycle", 0, 1'b1);
 
     // Restore never takes the count below zero
     start_frame();
@@ -270,7 +343,7 @@ module credit_engine_tb;
     tick();
     ticks(3);
     expect_value("three R_RDYs found lost", restored_total, 3);
-    expect_count("restore of three at one", 0, 1'b1);
+    expect_count("restore of three at two", 0, 1'b1);
 
     // BB_SCs makes us send R_RDYs for lost frames (modulus 8)
     restart(3, 3);
@@ -290,16 +363,17 @@ module credit_engine_tb;
     end
     expect_bit("recovery R_RDYs all sent", recovery_rrdy_req, 1'b0);
 
-    // BB_SCs and an SOF in one cycle: BB_SCs compares first
+    // BB_SCs then SOF in one cycle: the SOF opens the next interval
     for (int i = 0; i < 8; i++) begin
       rx_sof = 1'b1;
       tick();
     end
     rx_bbscs = 1'b1;
     rx_sof = 1'b1;
+    rx_sof_after = 1'b1;
     tick();
     ticks(2);
-    expect_value("nothing lost when BB_SCs and SOF meet", int'(recovery_owed), 0);
+    expect_value("BB_SCs, SOF: nothing lost", int'(recovery_owed), 0);
     for (int i = 0; i < 6; i++) begin
       rx_sof = 1'b1;
       tick();
@@ -307,7 +381,29 @@ module credit_engine_tb;
     rx_bbscs = 1'b1;
     tick();
     ticks(2);
-    expect_value("one frame lost after BB_SCs with SOF", int'(recovery_owed), 1);
+    expect_value("BB_SCs, SOF: one frame lost in the next interval", int'(recovery_owed), 1);
+    rrdy_sent = 1'b1;
+    recovery_rrdy_sent = 1'b1;
+    tick();
+
+    // SOF then BB_SCs in one cycle (a frame cut at once): the SOF closes the interval
+    for (int i = 0; i < 7; i++) begin
+      rx_sof = 1'b1;
+      tick();
+    end
+    rx_bbscs = 1'b1;
+    rx_sof = 1'b1;
+    tick();
+    ticks(2);
+    expect_value("SOF, BB_SCs: nothing lost", int'(recovery_owed), 0);
+    for (int i = 0; i < 8; i++) begin
+      rx_sof = 1'b1;
+      tick();
+    end
+    rx_bbscs = 1'b1;
+    tick();
+    ticks(2);
+    expect_value("SOF, BB_SCs: nothing lost in the next interval", int'(recovery_owed), 0);
 
     // BB_SCs every eight frames sent, BB_SCr every eight R_RDYs sent
     restart(8, 3);

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="build/credit_engine"
+out="${BUILD:-build}/credit_engine"
 
 cd "$root" || exit 1
 rm -rf "$out"

@@ -43,6 +43,8 @@ module core_model #(
   int last_id_received = -1;
   int rdy_hold_percent = 80;                // chance that a due R_RDY waits another cycle
   logic stall_rxq = 1'b0;
+  bit cut_allowed = 0;                      // frames may arrive cut by a link reset
+  int frames_cut = 0;
 
   // FRAME CONTENT
   function automatic int frame_words(input int source, input int id);
@@ -120,6 +122,7 @@ module core_model #(
     logic [31:0] word;
     logic [3:0]  source_bits;
     logic [11:0] id_bits;
+    bit          cut;                       // last beat of a frame cut by a link reset
 
     if (!core_srst_n) begin
       rx_index = 0;
@@ -129,6 +132,8 @@ module core_model #(
       rxq_ready <= 1'b0;
     end else begin
       if (rxq_valid && rxq_ready) begin
+        // The last beat of a cut frame may hold no frame word at all.
+        cut = rxq_eof && cut_allowed && (rxq_status != 2'b00 || rxq_code == 2'd3);
         if (rxq_sof) begin
           rx_index = 0;
           source_bits = rxq_data[31:28] ^ 4'h3;
@@ -136,14 +141,14 @@ module core_model #(
           rx_source = int'(source_bits);
           rx_id = int'(id_bits);
           rx_length = frame_words(rx_source, rx_id);
-          if (rxq_code != 2'(rx_id % 4)) begin
+          if (!cut && rxq_code != 2'(rx_id % 4)) begin
             $display("ERROR core %0d: frame %0d has SOF code %0d", SOURCE, rx_id, rxq_code);
             errors++;
           end
         end
         for (int half = 0; half < 2; half++) begin
           word = half == 0 ? rxq_data[31:0] : rxq_data[63:32];
-          if (!(half == 1 && rxq_eof && rxq_half)) begin
+          if (!cut && !(half == 1 && rxq_eof && rxq_half)) begin
             if (word != frame_word(rx_source, rx_id, rx_index)) begin
               $display("ERROR core %0d: frame %0d word %0d is %h at %0t", SOURCE, rx_id, rx_index, word, $time);
               errors++;
@@ -151,7 +156,11 @@ module core_model #(
             rx_index++;
           end
         end
-        if (rxq_eof) begin
+        if (rxq_eof && cut) begin
+          frames_cut++;
+          frames_received++;
+          rdy_pending++;
+        end else if (rxq_eof) begin
           if (rx_index != rx_length || rxq_status != 2'b00 || rxq_code != 2'(rx_id % 3)) begin
             $display("ERROR core %0d: frame %0d ends after %0d of %0d words, status %b, EOF code %0d", SOURCE, rx_id, rx_index, rx_length, rxq_status, rxq_code);
             errors++;
@@ -202,6 +211,13 @@ module core_model #(
     end else if (!flush_seen && flush_ack) begin
       flush_ack <= 1'b0;
       flush_delay = 0;
+    end
+
+    // Every beat is taken at once here, so a port that drains its receive path
+    // before it raises flush_req never delivers a beat while the flush runs.
+    if (core_srst_n && rxq_valid && rxq_ready && (flush_seen || flush_ack)) begin
+      $display("ERROR core %0d: receive beat during a flush at %0t", SOURCE, $time);
+      errors++;
     end
   end
 

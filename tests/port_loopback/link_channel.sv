@@ -1,10 +1,11 @@
-// One direction of the loopback link: checks the word stream and can lose an R_RDY or a frame.
+// One direction of the loopback link: checks the word stream and puts faults on the line.
 `timescale 1ns / 1ps
 
 module link_channel
   import fcle_pkg::*;
 #(
-  parameter string NAME = "link"
+  parameter string NAME = "link",
+  parameter bit    LATE_BB_SC = 1'b0        // a BB_SC moves up to the next word that is not a fill word
 ) (
   input  logic        clk,                  // the sender's pcs_tx_clk
   input  logic [63:0] tx_data,
@@ -16,7 +17,11 @@ module link_channel
   bit enabled = 0;                          // checks start once the sender is out of reset
   int drop_rrdy = 0;                        // R_RDYs still to be lost
   int drop_frame = 0;                       // frames still to be lost
-  int frames_dropped = 0;
+  int corrupt_sof = 0;                      // SOFs still to be corrupted
+  int nos_after_sof = 0;                    // frames still to get NOS in place of their first word
+  int nos_sent = 0;
+  int frames_dropped = 0;                   // lost whole or by their SOF
+  int sofs_corrupted = 0;
   int sof_count = 0;
   int eof_count = 0;
   int abort_count = 0;
@@ -27,9 +32,55 @@ module link_channel
   int lrr_count = 0;
   int errors = 0;
   bit dropping = 0;
+  bit corrupting = 0;                       // the rest of a frame whose SOF was corrupted
   bit in_frame = 0;
   int gap = 100;
   logic [31:0] frame [$];
+
+  // LINE DELAY
+  // A BB_SC followed by a fill word is held back and sent in the place of the last
+  // fill word before the next other word, or of the sixteenth fill word, as fill
+  // words deleted before it and inserted after it would move it. Its own place
+  // takes a fill word. The line runs one cycle late to see the word after the one
+  // it sends.
+  localparam int HOLD_WORDS = 16;
+
+  logic [32:0] line [$];                    // control flag in bit 32
+  logic [32:0] held;
+  bit          holding = 0;
+  int          held_words = 0;
+
+  initial begin
+    for (int i = 0; i < 2 * int'(LATE_BB_SC); i++) begin
+      line.push_back({1'b1, OS_IDLE});
+    end
+  end
+
+  function automatic bit is_bb_sc(input logic [32:0] entry);
+    return entry[32] && entry[31:0] inside {OS_BB_SCS, OS_BB_SCR};
+  endfunction
+
+  function automatic bit is_fill(input logic [32:0] entry);
+    return entry[32] && entry[31:0] inside {OS_IDLE, OS_ARB_FF};
+  endfunction
+
+  function automatic logic [32:0] next_out();
+    logic [32:0] entry;
+    entry = line.pop_front();
+    if (holding) begin
+      held_words++;
+      if (is_fill(entry) && (!is_fill(line[0]) || held_words >= HOLD_WORDS)) begin
+        holding = 0;
+        return held;
+      end
+    end else if (is_bb_sc(entry) && is_fill(line[0])) begin
+      holding = 1;
+      held = entry;
+      held_words = 0;
+      return {1'b1, OS_IDLE};
+    end
+    return entry;
+  endfunction
 
   initial begin
     rx_data = {OS_IDLE, OS_IDLE};
@@ -120,6 +171,12 @@ module link_channel
   always @(negedge clk) begin
     logic [31:0] word [2];
     logic        control [2];
+    bit          skip;                      // a word of the corrupted frame, which is not checked
+    bit          nos_next;                  // word 1 of this cycle becomes NOS
+    logic [31:0] sent_word;
+    logic        sent_control;
+
+    nos_next = 0;
 
     for (int position = 0; position < 2; position++) begin
       word[position] = tx_data[32 * position +: 32];
@@ -133,7 +190,22 @@ module link_channel
         drop_frame--;
         frames_dropped++;
       end
-      if (dropping) begin
+      // A corrupted SOF becomes an ordered set that the receiver does not know, so
+      // the words and the EOF of its frame reach the receiver outside a frame.
+      skip = corrupting;
+      if (!dropping && !corrupting && control[position] && corrupt_sof > 0 && word[position] inside {OS_SOFI3, OS_SOFN3, OS_SOFI2, OS_SOFN2}) begin
+        corrupting = 1;
+        skip = 1;
+        corrupt_sof--;
+        sofs_corrupted++;
+        frames_dropped++;
+        word[position] = word[position] ^ 32'h0100_0000;
+      end else if (corrupting) begin
+        if (control[position] && word[position] inside {OS_EOFN, OS_EOFT, OS_EOFNI, OS_EOFA}) begin
+          corrupting = 0;
+          gap = 0;
+        end
+      end else if (dropping) begin
         if (control[position] && word[position] inside {OS_EOFN, OS_EOFT, OS_EOFNI, OS_EOFA}) begin
           dropping = 0;
         end
@@ -144,8 +216,31 @@ module link_channel
         word[position] = OS_IDLE;
       end
 
-      if (enabled) begin
-        check_word(word[position], control[position], position);
+      // The checker takes the word that was sent, not the NOS put in its place.
+      sent_word = word[position];
+      sent_control = control[position];
+      if (position == 1 && nos_next) begin
+        word[position] = OS_NOS;
+        control[position] = 1'b1;
+        nos_sent++;
+      end
+      if (position == 0 && !dropping && !corrupting && nos_after_sof > 0 && control[0] && word[0] inside {OS_SOFI3, OS_SOFN3, OS_SOFI2, OS_SOFN2}) begin
+        nos_next = 1;
+        nos_after_sof--;
+      end
+
+      if (enabled && !skip) begin
+        check_word(sent_word, sent_control, position);
+      end
+    end
+
+    line.push_back({control[0], word[0]});
+    line.push_back({control[1], word[1]});
+    for (int position = 0; position < 2; position++) begin
+      if (LATE_BB_SC) begin
+        {control[position], word[position]} = next_out();
+      end else begin
+        {control[position], word[position]} = line.pop_front();
       end
     end
 

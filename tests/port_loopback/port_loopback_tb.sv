@@ -134,9 +134,12 @@ module port_loopback_tb;
       .sts_rdata   (sts_rdata[p])
     );
 
-    // Channel p carries port p's transmit bus to the other port.
+    // Channel p carries port p's transmit bus to the other port. It moves each BB_SC
+    // up to the next word that is not a fill word, so a receiver also meets BB_SCr
+    // with the R_RDY after it, or BB_SCs with the SOF after it, in one cycle.
     link_channel #(
-      .NAME ($sformatf("link %0d", p))
+      .NAME       ($sformatf("link %0d", p)),
+      .LATE_BB_SC (1'b1)
     ) u_channel (
       .clk     (pcs_tx_clk[p]),
       .tx_data (tx_data[p]),
@@ -203,6 +206,22 @@ module port_loopback_tb;
         $display("ERROR port %0d has %0d frames out at %0t", p, outstanding, $time);
         credit_errors++;
         credit_check = 1'b0;
+      end
+    end
+  end
+
+  // LINE ORDER IN ONE CYCLE
+  // Counts the cycles in which an R_RDY or SOF follows a BB_SC in the same cycle.
+  int rrdy_after_bbscr [2] = '{0, 0};
+  int sof_after_bbscs [2] = '{0, 0};
+
+  for (genvar p = 0; p < 2; p++) begin : g_order
+    always @(posedge pcs_tx_clk[p]) begin
+      if (g_port[p].u_port.ev_rrdy_after) begin
+        rrdy_after_bbscr[p]++;
+      end
+      if (g_port[p].u_port.ev_sof_after) begin
+        sof_after_bbscs[p]++;
       end
     end
   end
@@ -314,6 +333,9 @@ module port_loopback_tb;
   // SEQUENCE
   logic [15:0] value;
   int          resets_before [2];
+  int          resent_before;
+  int          aborts_before;
+  int          cut_before;
   int          edges_before;
   int          sent_before [2] = '{0, 0};
   int          received_before [2] = '{0, 0};
@@ -376,6 +398,30 @@ module port_loopback_tb;
     check(int'(value) == resets_before[0] + 1, $sformatf("LINK_RESETS %0d after %0d", value, resets_before[0]));
     credit_check = 1'b1;
     send_frames(10, "after link reset");
+
+    // An SOF of port 0 corrupted on the line at BB_SC_N 1. Port 1 drops the words
+    // and the EOF that arrive outside a frame, and its next BB_SCs makes it send
+    // the R_RDY of the lost frame. The link reset puts BB_SC_N 1 in use on both sides.
+    credit_check = 1'b0;
+    write_register(1, PREG_CTRL, 16'h0011);
+    write_register(0, PREG_CTRL, 16'h0019);
+    wait_active("BB_SC_N 1");
+    read_register(1, PREG_RRDY_RESENT, value);
+    resent_before = int'(value);
+    g_port[0].u_channel.corrupt_sof = 1;
+    queued[0] += 1;
+    send_frames(6, "SOF corrupted");
+    #500;
+    check(g_port[0].u_channel.sofs_corrupted == 1, "one SOF corrupted");
+    read_register(1, PREG_RRDY_RESENT, value);
+    check(int'(value) == resent_before + 1, $sformatf("port 1 RRDY_RESENT %0d after %0d", value, resent_before));
+    read_register(0, PREG_CREDIT, value);
+    check(value[7:0] == 8'd0, $sformatf("port 0 BB_Credit_CNT %0d after the corrupted SOF", value[7:0]));
+    write_register(1, PREG_CTRL, 16'h0031);
+    write_register(0, PREG_CTRL, 16'h0039);
+    wait_active("BB_SC_N 3 again");
+    credit_check = 1'b1;
+    send_frames(10, "after the corrupted SOF");
 
     // Rate switch to 32GFC
     write_register(0, PREG_CTRL, 16'h0033);
@@ -456,13 +502,50 @@ module port_loopback_tb;
       check(value == 16'd0, $sformatf("port %0d FRAME_ERRORS %0d", p, value));
     end
 
+    // Software link reset of port 1 while it receives a frame and sends one. Port 1
+    // closes the frame it receives with a frame error, and that frame must reach
+    // its core before the flush starts. The frame it sends is cut with EOFa, and
+    // its framer drops the rest of that frame from txq.
+    credit_check = 1'b0;
+    g_port[0].u_core.cut_allowed = 1;
+    g_port[1].u_core.cut_allowed = 1;
+    aborts_before = aborts[1];
+    fork
+      send_frames(20, "link reset in mid-frame");
+      begin
+        do begin
+          @(posedge lclk64);
+        end while (!(g_port[1].u_port.u_rx_crc_check.open_q && tx_ctrl[1] == 8'h00));
+        write_register(1, PREG_CTRL, 16'h0039);
+      end
+    join
+    check(g_port[1].u_core.frames_cut == 1, $sformatf("port 1 core got %0d frames cut by its link reset", g_port[1].u_core.frames_cut));
+    check(aborts[1] == aborts_before + 1, $sformatf("port 1 cut %0d frames it sent", aborts[1] - aborts_before));
+    check(g_port[0].u_core.frames_cut == 1, $sformatf("port 0 core got %0d frames cut by EOFa", g_port[0].u_core.frames_cut));
+    credit_check = 1'b1;
+    send_frames(10, "after the link reset in mid-frame");
+
+    // NOS in place of the first word of a frame toward port 1. Port 1 closes that
+    // frame as one beat with a frame error and starts a link reset a cycle later,
+    // so its flush must wait for the beat to pass the CRC checker and the FIFO.
+    credit_check = 1'b0;
+    cut_before = g_port[1].u_core.frames_cut;
+    g_port[0].u_channel.nos_after_sof = 1;
+    send_frames(10, "NOS after an SOF");
+    check(g_port[0].u_channel.nos_sent == 1, $sformatf("%0d NOS put in a frame", g_port[0].u_channel.nos_sent));
+    check(g_port[1].u_core.frames_cut == cut_before + 1, $sformatf("port 1 core got %0d frames cut by NOS", g_port[1].u_core.frames_cut - cut_before));
+    credit_check = 1'b1;
+    send_frames(10, "after NOS");
+
     // RESULT
     for (int p = 0; p < 2; p++) begin
       errors += model_errors[p];
       $display("port %0d: %0d frames sent, %0d received, %0d cut, %0d R_RDYs, %0d BB_SCs, %0d BB_SCr, shortest lclk phase %0.3f ns", p, sofs[p], received[p], aborts[p], rrdys[p], bbscs[p], bbscr[p], shortest_phase[p]);
+      $display("port %0d: %0d cycles of BB_SCr then R_RDY, %0d of BB_SCs then SOF", p, rrdy_after_bbscr[p], sof_after_bbscs[p]);
       check(shortest_phase[p] >= 0.587, $sformatf("port %0d lclk phase of %0.3f ns", p, shortest_phase[p]));
     end
     check(most_outstanding == LOGIN, $sformatf("login credit reached: at most %0d frames out", most_outstanding));
+    check(rrdy_after_bbscr[0] + rrdy_after_bbscr[1] > 0 && sof_after_bbscs[0] + sof_after_bbscs[1] > 0, "both line orders met in one cycle");
     for (int p = 0; p < 2; p++) begin
       read_register(p, PREG_LINK_RESETS, value);
       $display("port %0d: %0d link resets", p, value);

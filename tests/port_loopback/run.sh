@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="build/port_loopback"
+out="${BUILD:-build}/port_loopback"
 
 cd "$root" || exit 1
 rm -rf "$out"
