@@ -58,6 +58,8 @@ between ``lclk64``, ``lclk32`` and        the mux's enable synchronizers        
 ``lclk``                                                                                  no hold check
 between ``ring_clk`` and ``core_clk``,    synchronized handshakes at the top and in the   one core period,
 ``core_clk`` and the line clocks (top)    port's timing view                              no hold check
+the idle line clock and ``pcsN_tx_clk``   every mux passes the mode's line clock, but     logically exclusive
+(top)                                     the port views hold arcs from both
 asynchronous resets                       released through reset synchronizers            one line (partition) or
                                                                                           core (top) period
 scan ports in a functional mode           ``scan_en`` is held low                         false (partition), one
@@ -66,9 +68,9 @@ scan ports in a functional mode           ``scan_en`` is held low               
 
 The scan ports still get a delay on the clock of their chain's domain in a functional mode, so that every port is constrained. At the top the partition's views check its scan pins against both line clocks, and a false path would leave that crossing unbounded, so the top bounds these paths instead. The chains keep to one domain each: in a port, chain 0 on its receive clock, 1 and 2 on lclk and 3 on ``core_clk``; at the top, chains 16 to 18 on ``core_clk`` and 19 on ``ring_clk``.
 
-There are no blanket false paths and no clock groups.
+There are no blanket false paths, and the only clock group is the exclusive one behind the ports' clock muxes.
 
 What was checked
 ----------------
 
-``signoff run --early`` passes constrained, exceptions and sdc for the partition on its synthesized and its placed netlist. The crossing check passes on the placed partition with the entries in ``signoff/fcle_port.toml``. The top was checked only on a stand-in for its RTL: with the partition's views it passes constrained and sdc, and the bounds between ``ring_clk`` and ``core_clk`` and from ``core_clk`` to the line clocks match no path there, so they stay unchecked until the top's RTL is in.
+``signoff run --early`` passes placement taps, constrained, exceptions and sdc for the partition on its synthesized and its placed netlist, and for the top on its placed netlist with the partition's views. The crossing check passes at both levels on the placed netlists with the entries in ``signoff/fcle_port.toml`` and ``signoff/zinnia_fcle.toml``. At the top, the crossings into a port are taken on the port's own check, which runs on the port's flat netlist. Slack was not judged here: the placed netlists have ideal clocks and estimated wires.

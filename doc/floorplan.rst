@@ -12,7 +12,9 @@ Port partition
 The outline holds the cells, scan flops counted, at the starting utilization
 of 58%. Its height over width is 0.74, so that four ports stack on the top's
 east edge with room to spare. The core keeps a margin of 1.08 um (four rows)
-to the die edge.
+to the die edge. The first synthesis gave 2,789 um2 of cells after the scan
+swap, so the core is 80.6 x 59.7 um and the die 82.8 x 61.8 um, smaller than
+the plan's estimate of 100 x 74 um.
 
 The PCS buses face the top's east edge and the core-side buses face the SRAM
 array to the west. Clocks, resets and test pins sit at the southwest corner,
@@ -39,14 +41,17 @@ Top
 
 The outline holds the top's cells, the 12 SRAMs and the four ports at the
 starting utilization of 52%, 1.4 times as high as wide, with a core margin of
-2.16 um. The data flows from the PCS pins on the east edge through the ports,
+2.16 um. The first synthesis gave 10,496 um2 of cells after the scan swap and
+37,327 um2 of macros (16,854 of SRAM and four ports of 5,118), so the core is
+256.3 x 358.8 um and the die 260.7 x 363.2 um. The data flows from the PCS pins on the east edge through the ports,
 across the SRAM array and into the top logic to the west, whose AXI4-Stream
 pins are on the south edge.
 
 * The ports form a column flush with the core's east edge, port 0 on top and
-  port 3 on the core's south edge, 2.16 um apart. The clock trunk from the
-  southwest corner therefore reaches port 0 over the shortest distance that
-  this order allows.
+  port 3 on the core's south edge, 2.16 um apart. Starting the column at the
+  south edge keeps the trunk from the southwest clock corner to port 0, the
+  farthest, as short as the port order allows (about 375 um of Manhattan
+  distance to its clock pins).
 * The SRAMs form an array of four columns and three rows west of the port
   column, all in R0, so their pins (west edge, M4) face the logic. Each SRAM
   has a 12 um channel on its west side for its input and output registers,
@@ -54,8 +59,8 @@ pins are on the south edge.
   registers of the ports' core-side buses. Rows are 4.32 um apart.
 * The transmit banks take the bottom row, next to the south edge and the
   ``s_axis_`` pins. The pool banks take the two rows above.
-* The top logic fills the strip west of the array and the space north of the
-  array and the port column.
+* The top logic fills the strip west of the array (about 49 um wide) and the
+  space north of the array and the port column (about 100 um high).
 
 =========================================  =====  =====================================
 Ports                                      Layer  Place

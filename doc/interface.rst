@@ -132,7 +132,7 @@ Host transmit rules
 * s_axis_tdest and the SOF code are read on the first beat, and s_axis_tdest must not change within a frame.
 * s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
 * The bit counts every beat accepted up to three cycles earlier. After the beat with tlast of a frame for port p, the host must wait three cycles before it starts another frame for port p. Frames for other ports may follow at once.
-* s_axis_tready is low only while core_rst_n is asserted or released less than 8 cycles ago, or while a beat is held for a port whose region is full (which the rules above exclude).
+* s_axis_tready is low while core_rst_n is asserted and for 8 cycles after the core reset synchronizer releases (10 or 11 core_clk cycles after core_rst_n rises), and otherwise only while a beat is held for a port whose region is full, which the rules above exclude.
 * Frames of one port leave on its link in the order the host sent them.
 
 Host receive rules

@@ -50,7 +50,7 @@ A reset of one domain alone has these effects:
 * pcsN_rx_rst_n: word lock is lost and the frame being received is closed with a frame error. R_RDYs in flight may be lost, so the port starts a link reset once rx_clk is out of reset.
 * ring_rst_n: the ring copies refill from the live registers. No configuration changes.
 
-No interface accepts a transfer while the logic behind it is in reset. After core_rst_n is released, s_axis_tready stays low and m_axis_tvalid stays low for 8 core_clk cycles. After ring_rst_n is released, words arriving in the first 4 ring_clk cycles are passed on as operation 0 and not acted on.
+No interface accepts a transfer while the logic behind it is in reset. After the core reset synchronizer releases, s_axis_tready stays low for 8 core_clk cycles and m_axis_tvalid for at least 8, so neither moves in the first 10 cycles after core_rst_n rises. After ring_rst_n is released, words arriving in the first 4 ring_clk cycles are passed on as operation 0 and not acted on.
 
 Receive path
 ------------
