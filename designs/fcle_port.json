@@ -82,7 +82,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/fcle_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/fcle_port.mk",

@@ -27,6 +27,8 @@ Rate switch
 
 Each port chooses its lclk with its CTRL speed bit. The mux is break-before-make: the gate of the old clock closes, the port waits until that close is seen in the new clock's domain, and only then opens the new gate. Each gate enable is synchronized by two flops of its own clock. lclk therefore stops low for a few cycles and never shows a high or low phase shorter than half a period of the faster clock (588 ps). The port's lclk logic pauses during the switch and keeps its state, and traffic passes again within 16 lclk32 cycles of the CTRL write reaching the lclk domain.
 
+link_rst_n moves the mux to lclk64 by itself, not through the lclk reset synchronizer, which needs a running lclk. lclk therefore starts and runs through every link reset, whatever state the mux powers up in.
+
 Resets
 ------
 

@@ -1,0 +1,66 @@
+BUILD ?= build
+THREADS ?= 4
+FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(BUILD) THREADS=$(THREADS)
+
+.PHONY: help ci-flow check-floorplan-fault
+
+help:
+	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
+	@echo "make reports-LEVEL                         placed timing of every mode at the slow corner"
+	@echo "make abstract-fcle_port                    the port's LEF and timing views for the top"
+	@echo "make equivalence-LEVEL                     placed netlist against the RTL"
+	@echo "make early-LEVEL                           sign-off's early check of a level"
+	@echo "make check-floorplan-LEVEL                 floorplan and scan targets of a placed level"
+	@echo "make check-floorplan-fault                 the same check on a broken copy, which must fail"
+	@echo "make ci-flow                               the flow's part of CI"
+
+# FLOW STAGES
+synth-%:
+	$(FLOW) LEVEL=$* synth
+
+floorplan-%:
+	$(FLOW) LEVEL=$* floorplan
+
+power_grid-%:
+	$(FLOW) LEVEL=$* power_grid
+
+place-%:
+	$(FLOW) LEVEL=$* place
+
+reports-%:
+	$(FLOW) LEVEL=$* reports
+
+abstract-%:
+	$(FLOW) LEVEL=$* abstract
+
+# CHECKS
+equivalence-%:
+	$(FLOW) LEVEL=$* equivalence
+
+check-floorplan-%:
+	$(FLOW) LEVEL=$* check_floorplan
+
+check-floorplan-fault:
+	$(FLOW) LEVEL=fcle_port check_floorplan_fault
+
+early-fcle_port: place-fcle_port
+	signoff run -j $(THREADS) signoff/fcle_port.toml --early $(BUILD)/fcle_port/3_place.def
+
+# The top is judged on its synthesized netlist in CI, with the port's placed
+# views, since its placed database takes six minutes more to judge. Give
+# TOP_EARLY=3_place.def for the placed top.
+TOP_EARLY ?= synth.v
+
+early-zinnia_fcle: $(if $(filter synth.v,$(TOP_EARLY)),synth-zinnia_fcle,place-zinnia_fcle)
+	signoff run -j $(THREADS) signoff/zinnia_fcle.toml --early $(BUILD)/zinnia_fcle/$(TOP_EARLY)
+
+# CI
+# The port through global placement with its checks, the equivalence of the
+# placed netlist, and sign-off's early check of both levels.
+ci-flow:
+	$(MAKE) --no-print-directory place-fcle_port
+	$(MAKE) --no-print-directory check-floorplan-fcle_port
+	$(MAKE) --no-print-directory check-floorplan-fault
+	$(MAKE) --no-print-directory equivalence-fcle_port
+	$(MAKE) --no-print-directory early-fcle_port
+	$(MAKE) --no-print-directory early-zinnia_fcle

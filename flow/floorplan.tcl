@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+read_verilog $results/synth.v
+link_design $design
+read_constraints
+
+# SCAN FLOPS
+# Swapped before the outline is sized, so that the scan flops' width counts.
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# OUTLINE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+set core_height [expr {$core_width * $::env(CORE_ASPECT_RATIO)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# The margin is a whole number of rows and sites, so rows and tracks line up
+# with the die origin.
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# MACROS AND PINS
+source [file join [file dirname [info script]] $design.floorplan.tcl]
+
+# TAPS
+# Rows end at each macro's halo, and every row gets end caps and taps within
+# 25 um, inside the kit's 30 um rule.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_HALO) \
+  -halo_width_y $::env(MACRO_HALO)
+
+# ROUTING LAYERS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CHECKS
+# Every macro is fixed inside the core, on the row and site grid, and
+# overlaps no other macro.
+set core [[ord::get_db_block] getCoreArea]
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set macros [block_instances]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![$inst isFixed]} {
+    flow_fail "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    flow_fail "macro $name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_dbu != 0 || ([$box yMin] - [$core yMin]) % $row_dbu != 0} {
+    flow_fail "macro $name is off the row and site grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set edge [$other getBBox]
+    if {[$box xMin] < [$edge xMax] && [$edge xMin] < [$box xMax] && [$box yMin] < [$edge yMax] && [$edge yMin] < [$box yMax]} {
+      flow_fail "macros $name and [$other getName] overlap"
+    }
+  }
+}
+puts "floorplan: [llength $macros] macros fixed in the core"
+report_design_area
+
+save_stage 1_floorplan

@@ -1,0 +1,112 @@
+BUILD ?= build
+THREADS ?= 4
+TOOL_THREADS = $(THREADS)
+LEVEL ?= fcle_port
+OUT = $(BUILD)/$(LEVEL)
+SETTINGS = flow/platform.mk flow/$(LEVEL).mk
+VIEWS = $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typical.lib $(OUT)/$(LEVEL)_fast.lib
+
+FLOW_HOME ?= /opt/orfs/flow
+include flow/platform.mk
+include flow/$(LEVEL).mk
+include tools/tools.mk
+
+# SOURCES
+RTL_COMMON = rtl/common/fcle_pkg.sv $(filter-out rtl/common/fcle_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PORT_RTL = $(RTL_COMMON) $(sort $(wildcard rtl/port/*.sv))
+TOP_RTL = $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# SETTINGS FOR THE STAGE SCRIPTS
+export DESIGN_NAME = $(LEVEL)
+export RESULTS_DIR = $(OUT)
+export REPORTS_DIR = $(OUT)/reports
+export LIB_FILES = $(SS_LIBS)
+export SDC_FILE = $(MAIN_SDC)
+export SC_LEF = $(CELL_LEFS)
+export SET_RC_TCL = $(RC_TCL)
+export MAKE_TRACKS = $(TRACKS_TCL)
+export PLACE_SITE = $(SITE)
+export TAP_CELL_NAME = $(TAP_CELL)
+export DONT_USE_CELLS = $(DONT_USE)
+export TECH_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS
+export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_SIDES PIN_LAYER_ENDS
+export PDN_TOP_LAYER PDN_STRAP_PITCH PLACE_DENSITY
+export SCAN_CHAIN_PORTS SCAN_CHAIN_ROOTS
+export SRAM_COLUMNS SRAM_CHANNEL SRAM_ROW_GAP PORT_GAP PORT_CHANNEL TX_SRAM_PATTERN
+export MODE_SDCS FLOW_HOOKS IR_DROP_PCT
+
+.PHONY: synth floorplan power_grid place reports abstract equivalence check_floorplan check_floorplan_fault
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/1_floorplan.odb
+power_grid: $(OUT)/2_power_grid.odb
+place: $(OUT)/3_place.odb
+reports: $(OUT)/reports/modes.txt
+abstract: $(VIEWS)
+
+$(OUT)/synth.v: $(RTL_FILES) $(wildcard constraints/$(LEVEL)_*.sdc) $(MACRO_LIB_FILES) tools/synth.tcl
+	$(synthesize)
+
+$(OUT)/1_floorplan.odb: $(OUT)/synth.v $(ADDITIONAL_LEFS) $(SETTINGS) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan_swap.tcl flow/common.tcl
+	$(call layout,floorplan)
+
+$(OUT)/2_power_grid.odb: $(OUT)/1_floorplan.odb flow/power_grid.tcl $(SETTINGS)
+	$(call layout,power_grid)
+
+$(OUT)/3_place.odb: $(OUT)/2_power_grid.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+	$(call layout,place)
+
+# Each mode in a session of its own, at the slow corner, then the static
+# drop of the grid.
+define report_mode
+$(call layout,report_timing,TIMING_MODE=$(1) SDC_FILE=$(2),_$(1))
+
+endef
+
+$(OUT)/reports/modes.txt: $(OUT)/3_place.odb flow/report_timing.tcl flow/report_power_grid.tcl $(wildcard constraints/$(LEVEL)_*.sdc)
+	$(foreach sdc,$(MODE_SDCS),$(call report_mode,$(patsubst constraints/$(LEVEL)_%.sdc,%,$(sdc)),$(sdc)))
+	$(call layout,report_power_grid)
+	@cat $(OUT)/reports/timing_*.summary $(OUT)/reports/ir_drop.txt > $@
+	@cat $@
+
+$(VIEWS) &: $(OUT)/3_place.odb flow/abstract.tcl $(VIEW_SDC)
+	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=slow LIB_FILES="$(SS_LIBS)",_slow)
+	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=typical LIB_FILES="$(TT_LIBS)",_typical)
+	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=fast LIB_FILES="$(FF_LIBS)",_fast)
+
+# The top reads the port's views; the port's own flow makes them.
+ifneq ($(LEVEL),fcle_port)
+$(BUILD)/fcle_port/fcle_port.lef $(BUILD)/fcle_port/fcle_port_slow.lib: FORCE
+	$(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(BUILD) THREADS=$(THREADS) LEVEL=fcle_port abstract
+FORCE:
+endif
+
+# EQUIVALENCE
+# The placed netlist, scan included, against the RTL with scan_en low. At
+# the top the ports and the SRAMs are boxes, which a model declares.
+$(OUT)/3_place.v: $(OUT)/3_place.odb flow/write_netlist.tcl
+	$(call layout,write_netlist)
+
+equivalence: $(OUT)/3_place.v
+	@RTL_FILES="$(RTL_FILES) $(EQUIVALENCE_MODELS)" LIB_FILES="$(SS_LIBS)" STAGES_DIR=$(OUT)/stages \
+	BLACKBOXES="$(EQUIVALENCE_BOXES)" THREADS=$(THREADS) \
+	CLOCK_PORTS="$(CLOCK_PORTS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
+	$(call equivalence,$(OUT)/3_place.v)
+
+# FLOORPLAN AND SCAN CHECK
+check_floorplan: $(OUT)/3_place.odb
+	@echo "check: floorplan and scan of $(LEVEL)"
+	@CHECK_DB=$(OUT)/3_place.odb $(LAYOUT) -log $(OUT)/check_floorplan.log flow/check_floorplan.tcl > /dev/null \
+	  || { grep -E '^FAIL' $(OUT)/check_floorplan.log; exit 1; }
+	@grep -c '^PASS' $(OUT)/check_floorplan.log | sed 's/$$/ floorplan and scan checks passed/'
+
+# The check must fail on a copy of the port with pins, layers and a chain
+# broken on purpose.
+check_floorplan_fault: $(OUT)/3_place.odb
+	@echo "check: floorplan and scan of a broken copy of $(LEVEL), which must fail"
+	@CHECK_DB=$(OUT)/3_place.odb BAD_DB=$(OUT)/bad_floorplan.odb $(LAYOUT) tests/cases/fcle_port_bad_floorplan.tcl > /dev/null
+	@! CHECK_DB=$(OUT)/bad_floorplan.odb $(LAYOUT) -log $(OUT)/check_floorplan_fault.log flow/check_floorplan.tcl > /dev/null
+	@grep -q '^FAIL pin_sides' $(OUT)/check_floorplan_fault.log
+	@grep -q '^FAIL pin_layers' $(OUT)/check_floorplan_fault.log
+	@grep -q '^FAIL scan_chains' $(OUT)/check_floorplan_fault.log
+	@echo "check_floorplan_fault: the check failed on the broken copy, as it must"

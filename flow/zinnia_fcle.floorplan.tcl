@@ -1,0 +1,127 @@
+# MACRO PLAN
+# The data flows from the PCS pins on the east edge through the ports, across
+# the SRAM array and into the top logic on the west, whose AXI4-Stream pins
+# sit on the south edge. The four ports form a column against the east edge,
+# port 0 on top, starting at the south edge so that the clock trunk from the
+# southwest corner stays short. The SRAMs stand between that column and the
+# logic, pins west, each with a register channel on its west side, and the
+# transmit banks in the row nearest the south edge.
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set row_height 0.27
+set site_width 0.054
+
+proc snap {value pitch} {
+  expr {round($value / $pitch) * $pitch}
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# MACROS BY KIND
+set ports {}
+set transmit_banks {}
+set pool_banks {}
+foreach inst [block_instances] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fcle_port"} {
+    lappend ports $inst
+  } elseif {[string match $::env(TX_SRAM_PATTERN) [$inst getName]]} {
+    lappend transmit_banks $inst
+  } else {
+    lappend pool_banks $inst
+  }
+}
+set ports [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ports]
+set transmit_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $transmit_banks]
+set pool_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pool_banks]
+if {[llength $ports] != 4 || [llength $transmit_banks] != 4 || [llength $pool_banks] != 8} {
+  flow_fail "expected 4 ports, 4 transmit and 8 pool SRAMs"
+}
+
+# PORT COLUMN
+# Port 3 at the bottom, port 0 on top, flush with the core's east edge.
+lassign [master_size [lindex $ports 0]] port_width port_height
+set port_gap $::env(PORT_GAP)
+set port_x [snap [expr {$core_right - $port_width}] $site_width]
+set y $core_bottom
+foreach inst [lreverse $ports] {
+  place_macro -macro_name [$inst getName] -location [list $port_x [snap $y $row_height]] -orientation R0 -exact
+  set y [expr {$y + $port_height + $port_gap}]
+}
+if {$y - $port_gap > $core_top} {
+  flow_fail "the port column is [format %.1f [expr {$y - $port_gap - $core_bottom}]] um high, over the core"
+}
+
+# SRAM ARRAY
+# Columns from east to west, each SRAM with its channel on the west side. The
+# channel between the array and the port column holds the registers of the
+# ports' core-side buses.
+# Transmit banks fill the bottom row, pool banks the two rows above.
+lassign [master_size [lindex $pool_banks 0]] sram_width sram_height
+set channel $::env(SRAM_CHANNEL)
+set columns $::env(SRAM_COLUMNS)
+set row_gap $::env(SRAM_ROW_GAP)
+set array_right [expr {$port_x - $::env(PORT_CHANNEL)}]
+set rows [list $transmit_banks [lrange $pool_banks 0 3] [lrange $pool_banks 4 7]]
+set row_y $core_bottom
+foreach row $rows {
+  set column 0
+  foreach inst $row {
+    set x [expr {$array_right - ($column + 1) * $sram_width - $column * $channel}]
+    place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] [snap $row_y $row_height]] -orientation R0 -exact
+    incr column
+  }
+  set row_y [expr {$row_y + $sram_height + $row_gap}]
+}
+set array_left [expr {$array_right - $columns * $sram_width - ($columns - 1) * $channel - $channel}]
+if {$array_left < $core_left} {
+  flow_fail "the SRAM array reaches past the core's west edge"
+}
+puts [format "macros: port column x %.2f, SRAM array x %.2f to %.2f, logic west of %.2f" \
+  $port_x [expr {$array_left + $channel}] $array_right $array_left]
+
+# PIN PLAN
+# Each port's PCS pins leave the east edge level with that port. AXI4-Stream
+# pins take the south edge under the logic and the SRAM array, the ring the
+# west edge, and clocks, resets and test pins the southwest corner.
+proc port_bits {args} {
+  set found {}
+  foreach pattern $args {
+    set names [lmap port [get_ports $pattern] {get_full_name $port}]
+    lappend found {*}[lsort -dictionary $names]
+  }
+  return $found
+}
+
+set die [$block getDieArea]
+set die_height [expr {double([$die dy]) / $dbu}]
+foreach inst $ports {
+  regexp {([0-9]+)$} [$inst getName] -> index
+  lassign [$inst getLocation] x y
+  set bottom [expr {double($y) / $dbu}]
+  set top [expr {$bottom + $port_height}]
+  set pcs [port_bits pcs${index}_rx_rst_n pcs${index}_rx_ctrl* pcs${index}_rx_clk pcs${index}_rx_data* \
+    pcs${index}_tx_ctrl* pcs${index}_tx_clk pcs${index}_tx_data*]
+  set_io_pin_constraint -pin_names $pcs -region right:$bottom-$top
+}
+set corner_top [expr {$core_bottom + 30.0}]
+set_io_pin_constraint -pin_names [port_bits s_axis_* m_axis_*] -region bottom:[expr {$core_left + 30.0}]-$array_right
+set_io_pin_constraint -pin_names [port_bits core_clk lclk64 lclk32 ring_clk scan_clk core_rst_n ring_rst_n link_rst_n* \
+  test_mode scan_en scan_in* scan_out*] -region left:0-$corner_top
+set_io_pin_constraint -pin_names [port_bits ring_in_* ring_out_*] -region left:[expr {$die_height / 2}]-$die_height
+
+place_pins \
+  -hor_layers $::env(PIN_LAYER_SIDES) \
+  -ver_layers $::env(PIN_LAYER_ENDS) \
+  -corner_avoidance 2.0 \
+  -min_distance 0.128

@@ -1,0 +1,52 @@
+# FLOORPLAN
+# Cells, SRAMs and the four ports over the core area. The outline is long
+# north to south.
+CORE_UTILIZATION = 52
+CORE_ASPECT_RATIO = 1.4
+CORE_MARGIN = 2.16
+MACRO_HALO = 1.0
+
+# The SRAM array lies between the top logic and the port column, four
+# columns of three, with a register channel west of each SRAM.
+SRAM_COLUMNS = 4
+SRAM_CHANNEL = 12.0
+SRAM_ROW_GAP = 4.32
+PORT_GAP = 2.16
+PORT_CHANNEL = 12.0
+TX_SRAM_PATTERN = *tx*
+
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+PIN_LAYER_SIDES = M6
+PIN_LAYER_ENDS = M7
+
+# POWER GRID
+PDN_TOP_LAYER = M7
+PDN_STRAP_PITCH = 10.8
+IR_DROP_PCT = 2.0
+
+# SCAN
+# The top's own chains: three on core_clk and one on ring_clk, each behind
+# its test bypass. Bits 0 to 15 belong to the ports.
+SCAN_CHAIN_PORTS = 16 17 18 19
+SCAN_CHAIN_ROOTS = u_core_bypass.u_mux/Y u_core_bypass.u_mux/Y u_core_bypass.u_mux/Y u_ring_bypass.u_mux/Y
+
+# EQUIVALENCE
+CLOCK_PORTS = core_clk lclk64 lclk32 ring_clk scan_clk pcs0_rx_clk pcs1_rx_clk pcs2_rx_clk pcs3_rx_clk
+SCAN_OUTPUTS = scan_out
+EQUIVALENCE_BOXES = fcle_port fakeram_256x128
+EQUIVALENCE_MODELS = tb/models/fakeram_256x128.sv
+
+# PLACEMENT
+PLACE_DENSITY = 0.60
+
+# SOURCES AND CONSTRAINTS
+RTL_FILES = $(TOP_RTL)
+BLACKBOXES = fcle_port
+MACRO_LIB_FILES = $(SRAM_LIB) $(BUILD)/fcle_port/fcle_port_slow.lib
+MODE_SDCS = constraints/zinnia_fcle_gfc64.sdc constraints/zinnia_fcle_gfc32.sdc constraints/zinnia_fcle_shift.sdc
+MAIN_SDC = constraints/zinnia_fcle_gfc64.sdc
+VIEW_SDC = constraints/zinnia_fcle_gfc64.sdc
+SYNTH_SDC = constraints/zinnia_fcle_gfc64.sdc
+ADDITIONAL_LEFS = $(SRAM_LEF) $(BUILD)/fcle_port/fcle_port.lef
+ADDITIONAL_LIBS = $(SRAM_LIB) $(BUILD)/fcle_port/fcle_port_slow.lib
