@@ -247,9 +247,17 @@ module credit_engine (
   assign bb_credit_cnt = count;
   assign credit_available = (login_credit > count) ? (login_credit - count) : 8'd0;
 
-  // A start without credit would overrun the peer.
+  // CHECKS
+  // A start without credit would overrun the peer. The check waits for the
+  // first reset, because a random start can show srst_n released before it.
+  // The flag is two-state and starts at 0 even then. Only the check reads it,
+  // so synthesis removes it.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!frame_start || ok);
     end
   end

@@ -171,6 +171,7 @@ module axis_rx_out (
   // use consecutive pairs, so the four registers buffer the stream in order.
   // A pair is read again only after its beat has moved on.
   logic [3:0]      pair_landed;
+  logic [3:0]      pair_first;
   logic [3:0]      pair_last;
   logic [3:0][2:0] pair_words;                // words in a last beat, 0 for eight
   logic [3:0][1:0] pair_port;
@@ -218,6 +219,7 @@ module axis_rx_out (
     end
     land_pair <= {land_pair[0], phase};
     if (issue) begin
+      pair_first[phase] <= cur_first;
       pair_last[phase] <= cur_left == 7'd1;
       pair_words[phase] <= (cur_left == 7'd1) ? cur_words : 3'd0;
       pair_port[phase] <= cur_port;
@@ -230,6 +232,7 @@ module axis_rx_out (
   // A beat moves on when the queue has room at the start of the cycle, so
   // m_axis_tready reaches only the pin registers and the queue's read side.
   logic [QUEUE_DEPTH-1:0][255:0] queue_data;
+  logic [QUEUE_DEPTH-1:0]        queue_first;
   logic [QUEUE_DEPTH-1:0]        queue_last;
   logic [QUEUE_DEPTH-1:0][2:0]   queue_words;
   logic [QUEUE_DEPTH-1:0][1:0]   queue_port;
@@ -241,17 +244,32 @@ module axis_rx_out (
   logic                          pin_free;
   logic                          pop;
   logic [3:0]                    pin_slot;
+  logic                          dropping;    // rest of a dropped frame
+  logic                          head_drop;
+  logic                          drop_last;
+
+  // FLUSHED FRAMES
+  // The reader fetches frames ahead of the pins. A flushed port's frame whose
+  // first beat has not reached the pins is dropped as it leaves the queue,
+  // and its slot is freed as if it had been sent. Dropped beats leave only
+  // while the pins are empty, so their free can't meet a sent frame's.
+  assign head_drop = queue_first[queue_read] ? flush_req[queue_port[queue_read]] : dropping;
+  assign drop_last = pop && head_drop && queue_last[queue_read];
 
   assign move = pair_landed[data_pair] && (queue_count != 2'(QUEUE_DEPTH));
   assign pin_free = !m_axis_tvalid || m_axis_tready;
-  assign pop = (queue_count != 2'd0) && pin_free;
+  assign pop = (queue_count != 2'd0) && (head_drop ? !m_axis_tvalid : pin_free);
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
       queue_count <= 2'd0;
+      dropping <= 1'b0;
     end else begin
+      if (pop) begin
+        dropping <= head_drop && !queue_last[queue_read];
+      end
       if (move) begin
         queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
       end
@@ -265,6 +283,7 @@ module axis_rx_out (
   always_ff @(posedge core_clk) begin
     if (move) begin
       queue_data[queue_write] <= read_data;
+      queue_first[queue_write] <= pair_first[data_pair];
       queue_last[queue_write] <= pair_last[data_pair];
       queue_words[queue_write] <= pair_words[data_pair];
       queue_port[queue_write] <= pair_port[data_pair];
@@ -291,10 +310,10 @@ module axis_rx_out (
     if (!core_srst_n) begin
       m_axis_tvalid <= 1'b0;
     end else if (pin_free) begin
-      m_axis_tvalid <= pop;
+      m_axis_tvalid <= pop && !head_drop;
     end
 
-    if (pop) begin
+    if (pop && !head_drop) begin
       m_axis_tdata <= queue_data[queue_read];
       m_axis_tkeep <= pop_keep;
       m_axis_tlast <= queue_last[queue_read];
@@ -304,15 +323,20 @@ module axis_rx_out (
     end
   end
 
-  // SLOT FREE, when the last beat is taken
+  // SLOT FREE, when the last beat is taken or dropped
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       free_valid <= 1'b0;
     end else begin
-      free_valid <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      free_valid <= (m_axis_tvalid && m_axis_tready && m_axis_tlast) || drop_last;
     end
-    free_slot <= pin_slot;
-    free_port <= m_axis_tdest;
+    if (drop_last) begin
+      free_slot <= queue_slot[queue_read];
+      free_port <= queue_port[queue_read];
+    end else begin
+      free_slot <= pin_slot;
+      free_port <= m_axis_tdest;
+    end
   end
 
 endmodule

@@ -47,7 +47,7 @@ module pool_slots (
 
   // SLOT STATE
   logic [SLOTS-1:0]       slot_busy;
-  logic [SLOTS-1:0]       slot_started;       // picked by the reader, no longer flushed
+  logic [SLOTS-1:0]       slot_started;       // picked by the reader, which frees it
   logic [SLOTS-1:0]       slot_backed;        // R_RDY already owed, a reserve slot held for it
   logic [SLOTS-1:0][1:0]  slot_port;
   logic [SLOTS-1:0][1:0]  slot_sof;
@@ -407,13 +407,24 @@ module pool_slots (
   assign meta_status = slot_status[meta_slot];
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_srst_n)
+  // A random start can show core_srst_n released before the first reset has
+  // reached this logic, so the checks wait for that reset. The flag is two-state
+  // and starts at 0 even then. Only the checks read it, so synthesis removes it.
+  bit reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || !reset_seen)
     !free_valid || (slot_busy[free_slot] && slot_started[free_slot]));
-  assert property (@(posedge core_clk) disable iff (!core_srst_n)
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || !reset_seen)
     !start_valid || (head_valid[start_port] && !flush_req[start_port]));
-  assert property (@(posedge core_clk) disable iff (!core_srst_n)
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || !reset_seen)
     !grant_reserve || (reserve_free != 3'd0));
-  assert property (@(posedge core_clk) disable iff (!core_srst_n)
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || !reset_seen)
     claim_sum <= 4'd3);
 
 endmodule

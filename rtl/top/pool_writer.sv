@@ -279,11 +279,22 @@ module pool_writer (
   assign done_status = done_queue_status[done_read];
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!core_srst_n)
+  // A random start can show core_srst_n released before the first reset has
+  // reached this logic, so the checks wait for that reset. The flag is two-state
+  // and starts at 0 even then. Only the checks read it, so synthesis removes it.
+  bit reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || !reset_seen)
     !(take_beat && (closed == 2'd3) && !fire));
-  assert property (@(posedge core_clk) disable iff (!core_srst_n)
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || !reset_seen)
     !(take_beat && rxq_sof && (state != FRAME_IDLE)));
-  assert property (@(posedge core_clk) disable iff (!core_srst_n)
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || !reset_seen)
     !(close && (entry_index == 7'd68)));
 
 endmodule

@@ -326,6 +326,8 @@ module rx_pool_tb;
   int           rx_port = -1;
   logic [1:0]   rx_sof;
   int           beats_taken = 0;
+  int           frames_left[4] = '{0, 0, 0, 0};
+  logic [3:0]   flush_seen = 4'd0;            // flush_req at the previous edge
 
   always @(posedge core_clk) begin
     if (in_reset) begin
@@ -347,6 +349,11 @@ module rx_pool_tb;
           fail("m_axis beat changed before it was taken");
         end
       end
+      // A flush drops every frame of its port that has not started on m_axis.
+      if (m_axis_tvalid && !held_valid && rx_port < 0 && flush_seen[m_axis_tdest]) begin
+        fail($sformatf("a frame of port %0d started on m_axis during its flush", m_axis_tdest));
+      end
+
       held_valid <= m_axis_tvalid && !m_axis_tready;
       held_data <= m_axis_tdata;
       held_keep <= m_axis_tkeep;
@@ -359,6 +366,7 @@ module rx_pool_tb;
         take_beat();
       end
     end
+    flush_seen <= flush_req;
   end
 
   function automatic void take_beat();
@@ -388,6 +396,7 @@ module rx_pool_tb;
     end
 
     if (m_axis_tlast) begin
+      frames_left[rx_port]++;
       check_frame(rx_port, m_axis_tuser);
       rx_words.delete();
       rx_port = -1;
@@ -582,6 +591,8 @@ module rx_pool_tb;
     int          start_rrdy;
     int          fullest;
     int          waited;
+    int          first_frame;
+    int          taken;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -665,6 +676,66 @@ module rx_pool_tb;
       run_flush(2);
       wait_cycles(2000);
     end
+
+    // FLUSH WHILE THE HOST STALLS
+    // Port 0's first frame waits on m_axis and the reader has fetched the
+    // next. The flush drops that one and ends once the waiting frame has
+    // left, though the host stalls again right after it.
+    $display("cycle %0d: flush while the host stalls", cycle);
+    drain();
+    length_low = 6;
+    length_high = 24;
+    ready_pct = 0;
+    first_frame = frames_started[0];
+    port_enable[0] = 1'b1;
+    waited = 0;
+    while (frames_started[0] < first_frame + 3 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    port_enable[0] = 1'b0;
+    while (sending[0] != null || port_fifo[0].size() > 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(200);
+    if (frames_started[0] != first_frame + 3 || !m_axis_tvalid || m_axis_tdest != 2'd0) begin
+      fail("port 0 has no frame waiting on m_axis with two behind it");
+    end
+    taken = frames_left[0];
+    fork
+      run_flush(0);
+      begin
+        wait_cycles(200);
+        if (flush_done[0]) begin
+          fail("flush of port 0 done while its frame waited on m_axis");
+        end
+        ready_pct = 100;
+        waited = 0;
+        while (frames_left[0] == taken && waited < 1000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        ready_pct = 0;
+        waited = 0;
+        while (!flush_done[0] && flushing[0] && waited < 300) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (waited == 300) begin
+          fail("flush of port 0 still waits after its frame on m_axis has left");
+        end
+        if (frames_left[0] != taken + 1) begin
+          fail($sformatf("%0d frames of port 0 left m_axis during its flush, expected 1", frames_left[0] - taken));
+        end
+        ready_pct = 100;
+      end
+    join
+    length_low = 6;
+    length_high = 534;
+    for (int p = 0; p < 4; p++) begin
+      port_enable[p] = 1'b1;
+    end
+    wait_cycles(2000);
 
     // STALLED HOST, every peer within its credit. With three credits a peer
     // can fill only its own three slots, so a full pool shows that the
