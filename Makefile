@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: help ci-flow check-floorplan-fault
+.PHONY: help ci ci-flow units check-floorplan-fault function-zinnia_fcle function-fcle_port
 
 help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
@@ -64,3 +64,29 @@ ci-flow:
 	$(MAKE) --no-print-directory equivalence-fcle_port
 	$(MAKE) --no-print-directory early-fcle_port
 	$(MAKE) --no-print-directory early-zinnia_fcle
+
+# FUNCTION
+# Sign-off's function checks of both levels; the port is tested where it stands in the top's bench.
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+function-zinnia_fcle:
+	signoff run signoff/zinnia_fcle.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
+
+function-fcle_port:
+	signoff run signoff/fcle_port.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
+
+# UNIT BENCHES
+units:
+	sh tests/cdc_fifo/run.sh
+	sh tests/credit_engine/run.sh
+	sh tests/port_loopback/run.sh
+	sh tests/rx_pool/run.sh
+	sh tests/tx_buffer/run.sh
+	sh tests/ring/run.sh
+
+# CI
+# The README's test command. Each step's log is in build/ci/.
+CI_STEPS = function-zinnia_fcle function-fcle_port units ci-flow
+
+ci:
+	sh scripts/ci_steps.sh $(CI_STEPS)
