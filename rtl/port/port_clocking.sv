@@ -49,7 +49,7 @@ module port_clocking (
   // SELECT REGISTER
   // speed_select follows CTRL only while both gate states, as seen in lclk, agree
   // with it, so a second change waits until the first is complete. While the
-  // lclk reset is asserted the select is forced to lclk64. lclk is stopped
+  // link reset is asserted the select is forced to lclk64. lclk is stopped
   // during a switch, and a synchronous reset alone could not clear speed_select
   // then.
   logic speed_select;
@@ -68,7 +68,10 @@ module port_clocking (
     end
   end
 
-  assign select32 = speed_select & link_srst_n;
+  // The force takes link_rst_n itself as well as its lclk copy. At power-up both
+  // gates can start closed with speed_select and the lclk synchronizer high, and
+  // only the input reset can then restart lclk so that its domain is cleared.
+  assign select32 = speed_select & link_srst_n & link_rst_n;
 
   // GATE ENABLES
   // Each gate opens only after the other gate's enable is seen low in its own
