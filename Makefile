@@ -67,10 +67,12 @@ ci-flow:
 
 # FUNCTION
 # Sign-off's function checks of both levels; the port is tested where it stands in the top's bench.
-SIGNOFF_FUNCTION ?= lock,design,bench
+# Mutants repeat the bench many times, so this step takes more cores when it runs alone.
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+FUNCTION_THREADS ?= $(THREADS)
 
 function-zinnia_fcle:
-	signoff run signoff/zinnia_fcle.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
+	signoff run signoff/zinnia_fcle.toml --only $(SIGNOFF_FUNCTION) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
 
 function-fcle_port:
 	signoff run signoff/fcle_port.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
@@ -88,5 +90,9 @@ units:
 # The README's test command. Each step's log is in build/ci/.
 CI_STEPS = function-zinnia_fcle function-fcle_port units ci-flow
 
+# CI runs alone on the machine, so the mutant step gets twelve cores.
 ci:
-	sh scripts/ci_steps.sh $(CI_STEPS)
+	FUNCTION_THREADS=12 sh scripts/ci_steps.sh $(CI_STEPS)
+
+picture-%:
+	$(FLOW) LEVEL=$* picture

@@ -36,7 +36,7 @@ export SCAN_CHAIN_PORTS SCAN_CHAIN_ROOTS
 export SRAM_COLUMNS SRAM_CHANNEL SRAM_ROW_GAP PORT_GAP PORT_CHANNEL TX_SRAM_PATTERN
 export MODE_SDCS FLOW_HOOKS IR_DROP_PCT
 
-.PHONY: synth floorplan power_grid place reports abstract equivalence check_floorplan check_floorplan_fault
+.PHONY: picture synth floorplan power_grid place reports abstract equivalence check_floorplan check_floorplan_fault
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/1_floorplan.odb
 power_grid: $(OUT)/2_power_grid.odb
@@ -110,3 +110,13 @@ check_floorplan_fault: $(OUT)/3_place.odb
 	@grep -q '^FAIL pin_layers' $(OUT)/check_floorplan_fault.log
 	@grep -q '^FAIL scan_chains' $(OUT)/check_floorplan_fault.log
 	@echo "check_floorplan_fault: the check failed on the broken copy, as it must"
+
+# PICTURE
+# The placed layout, drawn by OpenROAD's viewer without a display. The batch
+# session renders the image; a session started with the viewer fails to write it.
+PICTURE_RESOLUTION ?= 0.25
+picture: $(OUT)/3_place.png
+
+$(OUT)/3_place.png: $(OUT)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(OUT)/3_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
