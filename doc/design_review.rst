@@ -21,7 +21,7 @@ Review of the plan
      - high
      - The peer of port 1 withholds R_RDY. Its region holds a waiting 134-word frame and has 122 words left, so the next frame for port 1 stalls after beat 61 and the single ``s_axis_tready`` stops the host for all four ports. With one port at 32GFC and whole frames in round robin, the 64GFC ports reach 50% of line rate.
      - ``s_axis_room[3:0]`` is high while a port's region can take a full-size frame, and the host starts a frame for a port only while its bit is high.
-     - withhold (one peer withholds R_RDY, three ports keep line rate), mixed
+     - mixed (peer 1 withholds R_RDY while three ports keep line rate)
    * - DR-2
      - high
      - Transmit bank group with the port readers served first and beats that need two adjacent banks. The host writer finds its pair free in about 40% of cycles and needs 76%, so every port sends at about 65% of line rate.
@@ -41,12 +41,12 @@ Review of the plan
      - high
      - ``core_rst_n`` alone with three frames in the pool resets the free list, the R_RDYs of those frames are never sent and the peer's credit stays at zero. ``link_rst_n`` alone clears BB_Credit_CNT with three frames outstanding, so the framer overruns the peer.
      - A reset of a port's lclk domain or of the core domain starts a link reset on the affected links. A frame discarded for lack of a slot still owes its R_RDY.
-     - resets, resets_min
+     - reset_core, reset_link, reset_rx, reset_min
    * - DR-6
      - high
      - Port 0 at 64GFC and port 1 at 32GFC, then ``core_rst_n`` alone. Both speed selects return to their reset value, so one mux switches under a live PCS, and BB_SC_N resets too, so R_RDYs go out for frames never lost.
      - Each configuration register lives in the domain that uses it and is reset only by that domain's reset. The ring keeps copies for reads, and a port ignores ``cfg_`` while it sees its core side in reset.
-     - resets (core reset alone and ring reset alone at mixed speeds), ring
+     - reset_core (core reset alone and ring reset alone at mixed speeds), ring
    * - DR-7
      - high
      - The mux and bypass in SS RVT cells take 112 to 155 ps against 60 ps budgeted, so insertion to port 0 is 618 ps or more. ``core_clk`` passes a bypass at the top and another in the port.
@@ -76,7 +76,7 @@ Review of the plan
      - medium
      - BB_SC_N of 0 makes the recovery counters count modulo 1, which can't see any loss.
      - BB_SC_N of 0 turns credit recovery off, and 1 to 15 are used.
-     - recovery (BB_SC_N 0 and 15, frames and R_RDYs dropped at 15)
+     - credit (BB_SC_N 0 and 15, frames and R_RDYs dropped at 15)
    * - DR-13
      - low
      - Adding 3 mW to each SRAM on top of its Liberty power counts it twice, since the Liberty's clock energy already gives 3.0 mW at 1.125 GHz.
@@ -99,27 +99,27 @@ Second reading of the plan
      - high
      - A link reset restores the peer's full credit while frames from before it still hold pool slots and owe R_RDYs, so the peer can send more frames than there are slots. After ``link_rst_n`` alone the port's count of R_RDYs sent is 0 while ``rdy_count`` is not, so the port sends R_RDYs that nobody owes.
      - The flush handshake. On ``flush_req`` the core side discards the port's frames that have not started on ``m_axis`` and cancels their R_RDYs, and the port sets its sent count equal to ``rdy_count`` before it ends the handshake. LRR is sent only once the port is flushed.
-     - resets, resets_min, model
+     - reset_link (link reset with the host stalled and three frames in the pool), reset_core, reset_min, model
    * - R2-2
      - high
      - A reset of the ``rx_clk`` domain alone loses R_RDYs in flight but starts no link reset. With BB_SC_N of 0 the lost credit never returns, so transmission can stop for good.
      - An ``rx_clk`` reset closes the frame being received with a frame error and starts a link reset once ``rx_clk`` is out of reset.
-     - resets (rx reset alone in mid-traffic at BB_SC_N 0)
+     - reset_rx (rx reset alone in mid-traffic while the port is out of credit)
    * - R2-3
      - high
      - The host reads ``s_axis_room`` right after a beat with ``tlast`` and starts another frame for the same port while the bit still counts the old frame as absent. The region runs out of room, ``s_axis_tready`` falls, and a port without credit then blocks all four.
      - ``s_axis_room`` counts every beat accepted up to three cycles earlier, and the host waits three cycles after ``tlast`` before it starts another frame for the same port.
-     - withhold (host keeps the 3-cycle rule at its limit), review_cases
+     - mixed (host keeps the 3-cycle rule at its limit)
    * - R2-4
      - high
      - A received frame loses its EOF on the line. It is never complete, so its slot and its credit never return.
      - The frame is closed early, with the frame error bit and EOFa, when another ordered set arrives before its EOF, when it reaches 535 words, or when the link leaves the active state. The closed frame owes its R_RDY as usual.
-     - recovery (EOF dropped on the line), model
+     - errors (EOF destroyed on the line), model
    * - R2-5
      - high
      - ``link_rst_n`` in mid-frame. The core side goes on moving the cut frame on ``txq``, so its tail reaches the framer as a new frame, and the pool keeps the partial frame being written, whose slot never frees.
-     - The flush discards the partial frame in the pool and frees its slot. On ``txq`` the model shows that dropping the rest of a started frame at the core is not enough (M-4, M-6), and the framer must drop beats that arrive outside a frame. The specification does not state that yet.
-     - resets (``link_rst_n`` in mid-frame in both directions), resets_min, model
+     - The flush discards the partial frame in the pool and frees its slot. On ``txq`` the model shows that dropping the rest of a started frame at the core is not enough (M-4, M-6), and the framer must drop beats that arrive outside a frame, as the specification now states.
+     - reset_link (``link_rst_n`` in mid-frame on the transmit side), reset_min, model, port loopback bench (link reset in mid-frame both ways)
    * - R2-6
      - high
      - Two slots free in one core cycle, or a frame completes as another slot frees, and ``rdy_count`` advances by two. Two bits of its Gray code change at once, so the port can sample a code that is neither value and send R_RDYs that are not owed.
@@ -129,7 +129,7 @@ Second reading of the plan
 Found by the credit models
 --------------------------
 
-The link model runs the credit protocol between one port, its slots and the shared reserve, and a peer over a line that can lose a word, with link resets from either end and lclk resets of the port. The pipeline model runs the credit engine's update of one lclk cycle against the same words taken one at a time, and the ``rdy_count`` crossing into lclk. Each case below is a counterexample that a model produced before its fix, and each fix is a rule that the models now check. The specification does not state these rules yet, and no testbench run holds these cases yet.
+The link model runs the credit protocol between one port, its slots and the shared reserve, and a peer over a line that can lose a word, with link resets from either end and lclk resets of the port. The pipeline model runs the credit engine's update of one lclk cycle against the same words taken one at a time, and the ``rdy_count`` crossing into lclk. Each case below is a counterexample that a model produced before its fix, and each fix is a rule that the models now check and the specification states.
 
 .. list-table::
    :header-rows: 1
@@ -144,88 +144,128 @@ The link model runs the credit protocol between one port, its slots and the shar
      - medium
      - The SOF of a frame is lost on the line, and its EOF reaches a port that has no frame open. The specification does not say what happens.
      - An EOF outside a frame is dropped. The BB_SCs of the interval returns the frame's credit.
-     - model, review_cases (no case yet)
+     - model, port loopback bench (SOF corrupted on the line)
    * - M-2
      - high
      - The port closes its open frame on a link reset and raises ``flush_req`` while that frame's last beats are still in the receive CDC FIFO. The core flushes first and then takes an end of frame without a frame, or a whole old frame that owes an R_RDY after the link reset.
      - The port raises ``flush_req`` only when its receive FIFO is empty as its write side sees it. It writes nothing more before it is active again.
-     - model, review_cases (no case yet)
+     - model, port loopback bench (NOS in place of a frame's first word next to a link reset)
    * - M-3
      - high
      - Both ends start a link reset at once. The port in LR_RX receives LRR, which its state table does not list, and both ends can send LRR for good.
      - LR_RX goes to LRR_RX on LRR once the port is flushed.
-     - model, review_cases (no case yet)
+     - model, port loopback bench (both ends start a link reset together)
    * - M-4
      - high
      - A link reset cuts the frame that the framer is sending. The rest of that frame is still in the port's ``txq`` FIFO, or the core pushes it after ``link_rst_n`` has cleared the FIFO, so the framer finds a beat without SOF at the head and never starts another frame.
      - Between frames the framer drops every ``txq`` beat up to the next first beat of a frame.
-     - model, resets and review_cases (no case yet)
+     - model, port loopback bench (software link reset in mid-frame), reset_link
    * - M-5
      - high
      - The port in LR_RX sends IDLE while it waits for the flush. A peer that has already sent LRR takes the IDLE, goes active and then sees our LRR while active.
      - LR_RX sends LR until the port is flushed and then LRR.
-     - model, review_cases (no case yet)
+     - model, no testbench case yet
    * - M-6
      - high
      - A software link reset while the first beats of a frame wait in the port's ``txq`` FIFO. The flush drops the rest of that frame at the core, and after the link reset the framer sends its SOF and then meets the next frame's first beat inside it.
      - The core side always finishes moving a frame that it has started on ``txq``. Only the framer drops the tail of a frame that it cut (M-4).
-     - model, review_cases (no case yet)
+     - model, no testbench case yet
    * - M-7
      - high
      - A second link reset follows the first so closely that ``flush_ack`` is still high when ``flush_req`` rises again. The port takes the old acknowledge, and the core flushes later while frames of the new link are in the pool.
      - ``flush_req`` rises only while the port sees ``flush_ack`` low.
-     - model, review_cases (no case yet)
+     - model, no testbench case yet
    * - M-8
      - high
      - ``link_rst_n`` during a flush handshake. ``flush_req`` falls and rises again before the core has seen it low, the core acknowledges the old request, and the port takes that acknowledge for the new one.
      - The core side takes ``link_rst_n[p]`` through a synchronizer, as its FIFOs do, and drops its half of the handshake while the port's lclk domain is in reset.
-     - model, resets (no case yet)
+     - model, reset_link (no case that hits each handshake phase yet)
    * - M-9
      - high
      - An early R_RDY is backed by the only free reserve slot. The peer's next frame, sent on that credit, finds the port's own slots full and the backing slot taken, and is discarded.
      - A frame whose port's own slots are full takes a reserve slot that backs an early R_RDY of the same port, and that backing ends.
-     - model, review_cases (no case yet)
+     - model, no testbench case yet
    * - M-10
      - high
      - The framer sends the next frame's SOF before the BB_SCs that is due, so the peer counts that frame in the old interval and returns an R_RDY for a frame that was not lost. The same holds for BB_SCr after a further R_RDY. The framer then overruns the peer.
      - BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
-     - model, recovery (no check yet)
+     - model, port loopback bench (line order checked on the wire)
    * - M-11
      - high
      - A link reset while a frame of the port is on ``m_axis``. The flush leaves that frame's own slot taken while the peer gets full credit, and the third new frame finds no slot while the other ports hold the reserve.
      - ``flush_ack`` rises only after the port's frame on ``m_axis`` has ended.
-     - model, review_cases (no case yet)
+     - model, no testbench case yet
    * - M-12
      - high
      - ``rdy_count`` takes its last step in the core cycle in which ``flush_ack`` rises. The port sees ``flush_ack`` first, copies the old ``rdy_count`` and sends one R_RDY after the link reset that is not owed.
      - The port copies ``rdy_count`` one lclk cycle after it first sees ``flush_ack`` high. ``rdy_count`` does not change while ``flush_ack`` is high.
-     - model, review_cases (no case yet)
+     - model, no testbench case yet
    * - M-13
      - high
      - The port is enabled right after ``link_rst_n`` while an older link reset is still on the line. It takes the peer's LRR or IDLE from that exchange as an answer, and the two exchanges cross until the peer sees LRR while active.
      - After ``link_rst_n`` the port sends OLS. Software sets CTRL bit 0 no earlier than the peer has answered OLS and the words sent before the reset have left the line, three round trips of the line.
-     - model (as a rule on software), resets (no case yet)
+     - model (as a rule on software), reset_link (no case yet)
    * - M-14
      - medium
      - LOGIN credit below 2^BB_SC_N. One lost frame leaves the port without credit before it has sent the frames that carry the next BB_SCs, so recovery never runs and the port sends nothing until a link reset.
      - No change in the logic. The specification states that credit recovery needs a LOGIN credit of at least 2^BB_SC_N.
-     - model, recovery (no case yet)
+     - model, credit (no case yet)
    * - P-1
      - medium
      - A frame starts at zero credit in the cycle that a stray R_RDY arrives. Adding the start and subtracting the R_RDY in one sum lets the R_RDY cancel the new frame, which gives the framer one credit too many.
      - The R_RDYs and the recovery adjustment come off the count at the start of the cycle, not below zero, and the frame start is added after them.
-     - model, credit_engine unit bench (no case yet)
+     - model, credit_engine unit bench (R_RDY at zero credit with a frame start)
    * - P-2
      - high
      - BB_SCr in the first word of a cycle and R_RDY in the second. Counting the R_RDY before the comparison, as the collision table says, drops it from the next interval, and at the next BB_SCr one credit is restored that was never lost.
      - The two words of a cycle are counted in line order. An R_RDY after BB_SCr counts in the new interval.
-     - model, credit_engine unit bench (no case yet)
+     - model, credit_engine unit bench (BB_SCr then R_RDY in one cycle)
    * - P-3
      - high
      - BB_SCs in the first word of a cycle and SOF in the second. Counting the SOF before the comparison puts it in the old interval, so the port sends one R_RDY too few now and one too many later.
      - As P-2, a SOF after BB_SCs counts in the new interval.
-     - model, credit_engine unit bench (no case yet)
+     - model, credit_engine unit bench (BB_SCs then SOF in one cycle)
 
 The link model lets frames flow one way from each start state, loses at most one word in a run and allows two link resets or lclk resets, so that it finishes within five minutes. It leaves out the core reset, the loss of word lock, NOS, a peer that goes offline, frame contents and lengths, and the other three ports beyond one user of the reserve. The pipeline model leaves out the transmit framer and takes the two words of a cycle in any legal combination.
 
 The models also fixed two choices that the specification leaves open. An R_RDY that arrives at zero credit does not lower the count but still counts toward BB_SCr, so the interval stays in step with the peer's count of R_RDYs sent. A primitive sequence counts only when it is recognized in the port's present state.
+
+Found by the cycle models, the testbench and synthesis
+------------------------------------------------------
+
+These faults and weaknesses turned up after the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S-1
+     - medium
+     - Every frame starts in bank 0 of the pool, and the reader reaches bank 0 once every four cycles. A stream of 6-word frames on four ports leaves at about 48% of line rate, and lengths of 6 to 18, 33 to 42 and 65 to 66 words fall short too.
+     - None yet. Credit holds the peers back, so nothing is lost. Letting a frame start at any bank pair would change the slot layout, and is left open.
+     - pool cycle model (``model/pool_schedule.py``)
+   * - S-2
+     - medium
+     - The top synthesizes to 60,986 cells and 16,920 flops, against the plan's 16,000 instances and the locked 32,000 cells. The staging of the four pool writers, the transmit readers' read-ahead and the registers beside each bank hold most of the flops.
+     - None yet. The schedules need the staging, and a smaller reader queue underran in the transmit cycle model. The miss stands in the pending list.
+     - synthesis of the top
+   * - S-3
+     - high
+     - A software link reset with the host stalling ``m_axis``. The pool's reader had already taken the port's next frame out of the queue, so after the frame on ``m_axis`` left, that frame left too, and the flush waited for it.
+     - A first-beat flag travels with each beat, and a frame whose first beat would leave during its port's flush is dropped and its slot freed without an R_RDY.
+     - reset_link, rx_pool unit bench (flush while the host stalls)
+   * - S-4
+     - high
+     - From a random power-up state both gate enables of a port's clock mux start low with the select on lclk32. The select was forced to lclk64 only through the lclk reset synchronizer, which needs an lclk edge, so lclk stayed stopped through the whole link reset and the lclk domain left reset with random state.
+     - The raw ``link_rst_n`` forces the select to lclk64.
+     - port loopback bench (sixteen random starts), all bench runs from random starts
+   * - S-5
+     - high
+     - Four ports start their first frames together. A transmit reader passes a frame's first beat before its read-ahead has landed, and the bank arbiter serves readers that are just starting first, so ``txq_valid`` falls in mid-frame and the framer cuts the frame with EOFa.
+     - Being fixed in the transmit reader.
+     - credit, reset_min and errors with some seeds
