@@ -88,7 +88,7 @@ Read pointer synchronizer                               2 lclk64             2.3
 Round trip                                              3 lclk64, 3 core     6.20
 ======================================================  ===================  =========
 
-6.20 ns is 5.3 lclk64 periods. At line rate one entry is written each lclk cycle, so the writer never waits while the FIFO holds at least six entries, which cover 7.06 ns. The reader runs faster than the writer, so occupancy stays low in the receive direction, and in the transmit direction the same round trip bounds the refill of the reader. Depth 6 leaves 0.86 ns, just under one core period, for a pointer bit that resolves a cycle late. The planned depth of 8 leaves 3.2 ns. At 32GFC the round trip is 4.1 lclk32 periods. The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``, so every depth from 6 to 12 changes one bit a step, and the unit testbench runs depths 6, 8 and 12.
+6.20 ns is 5.3 lclk64 periods. At line rate one entry is written each lclk cycle, so the writer never waits while the FIFO holds at least six entries, which cover 7.06 ns. The reader runs faster than the writer, so occupancy stays low in the receive direction, and in the transmit direction the same round trip bounds the refill of the reader. Depth 6 leaves 0.86 ns, just under one core period, for a pointer bit that resolves a cycle late. The planned depth of 8 leaves 3.2 ns. The first synthesis placed the port at 16,843 instances with depth 8, well under the planned 24,000, so we set ``CDC_DEPTH`` to 12, the legal depth nearest that size, which also leaves the most margin here. At 32GFC the round trip is 4.1 lclk32 periods. The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``, so every depth from 6 to 12 changes one bit a step, and the unit testbench runs depths 6, 8 and 12.
 
 Reset minimum lengths
 ---------------------

@@ -1,6 +1,6 @@
 // One Fibre Channel port: word alignment, framing, credit and the crossings to the core clock.
 module fcle_port #(
-  parameter int CDC_DEPTH = 8
+  parameter int CDC_DEPTH = 12                  // 6 to 12; 12 brings the port nearest its planned size
 ) (
   // CLOCKS AND TEST
   input  logic        lclk64,
