@@ -76,6 +76,7 @@ module tx_buffer (
   logic [3:0][1:0]  req_bank;
   logic [3:0][5:0]  req_row;
   logic [3:0]       req_second;
+  logic [3:0]       feeding;
   logic [3:0][3:0]  hand;
   logic [3:0]       grant_first;
   logic [3:0]       grant_second;
@@ -239,6 +240,7 @@ module tx_buffer (
       .req_bank       (req_bank[port]),
       .req_row        (req_row[port]),
       .req_second     (req_second[port]),
+      .feeding        (feeding[port]),
       .hand           (hand[port]),
       .grant_first    (grant_first[port]),
       .grant_second   (grant_second[port]),
@@ -257,8 +259,11 @@ module tx_buffer (
   end
 
   // READ ARBITRATION
-  // The reader with the fewest beats in hand last cycle goes first, ties in a rotating order.
-  // The order is registered so that a grant takes only the candidate check and a one-hot pick.
+  // Readers that are feeding their port go ahead of readers that have nothing on its way to txq.
+  // A reader that only fills the read-ahead of a new frame can wait, while one whose frame is on
+  // the line runs dry if it loses a few turns in a row. Within each group the reader with the
+  // fewest beats in hand last cycle goes first, ties in a rotating order. The order is registered
+  // so that a grant takes only the candidate check and a one-hot pick.
   assign rotate_next = rotate + 1'b1;
 
   always_ff @(posedge clk) begin
@@ -271,6 +276,8 @@ module tx_buffer (
         for (int q = 0; q < 4; q++) begin
           if (q == p) begin
             ahead_of[p][q] <= 1'b0;
+          end else if (feeding[q] != feeding[p]) begin
+            ahead_of[p][q] <= feeding[q];
           end else if (hand[q] != hand[p]) begin
             ahead_of[p][q] <= hand[q] < hand[p];
           end else begin

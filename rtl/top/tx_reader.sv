@@ -16,6 +16,7 @@ module tx_reader (
   output logic [1:0]          req_bank,
   output logic [5:0]          req_row,
   output logic                req_second,       // the next word may be read in the same cycle
+  output logic                feeding,          // a frame released or beats on their way to txq
   output logic [3:0]          hand,             // beats held or on their way
   input  logic                grant_first,
   input  logic                grant_second,
@@ -75,6 +76,10 @@ module tx_reader (
   logic       move_pad;
   logic       move_first;
   logic       move_short;                      // the last word holds one beat
+  logic [3:0] move_need;                       // slots of the read-ahead of the first word
+  logic [3:0] need_next;
+  logic [1:0] need_offset;
+  logic       ahead_landed;
   logic       move_half;
   logic [1:0] move_sof;
   logic [1:0] move_eof;
@@ -209,7 +214,18 @@ module tx_reader (
   assign move_desc_words = list_words[move_frame[2:0]];
   assign move_used = move_desc_words[9:2] + 8'(move_desc_words[1:0] != 2'd0);
   assign move_last = move_left == 8'd1;
-  assign move = move_running && slot_full[move_slot] && (queue_count != 2'd2 || queue_pop);
+  assign ahead_landed = (slot_full & move_need) == move_need;
+  assign move = move_running && slot_full[move_slot] && (!move_first || ahead_landed)
+                && (queue_count != 2'd2 || queue_pop);
+
+  // The first word waits until the read-ahead (four words, or the whole frame if shorter) has
+  // landed. Released earlier, the frame can run dry while its next words queue behind other readers.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      need_offset = 2'(slot) - move_slot;
+      need_next[slot] = 8'(need_offset) < move_used;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -219,6 +235,7 @@ module tx_reader (
       move_pad <= 1'b0;
       move_first <= 1'b0;
       move_short <= 1'b0;
+      move_need <= '0;
       move_half <= 1'b0;
       move_sof <= '0;
       move_eof <= '0;
@@ -239,6 +256,7 @@ module tx_reader (
       move_pad <= move_used[0];
       move_first <= 1'b1;
       move_short <= move_desc_words[1:0] == 2'd1 || move_desc_words[1:0] == 2'd2;
+      move_need <= need_next;
       move_half <= move_desc_words[0];
       move_sof <= list_sof[move_frame[2:0]];
       move_eof <= list_eof[move_frame[2:0]];
@@ -345,6 +363,11 @@ module tx_reader (
   end
 
   // URGENCY
+  // A frame counts as released from the cycle its read-ahead has landed, so that the arbiter's
+  // registered order already ranks the reader as feeding when its first slot frees.
+  assign feeding = (move_running && (!move_first || ahead_landed))
+                   || queue_count != 2'd0 || txq_valid;
+
   // Beats held or on their way: two for each busy slot and whatever the queue still holds.
   always_comb begin
     busy_count = '0;

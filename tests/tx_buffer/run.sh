@@ -19,7 +19,7 @@ status=0
 run() {
   echo "== $*"
   "$build/tx_buffer_tb" "$@" > "$build/run.log" 2>&1 || true
-  grep -E "^(port|underruns|ERROR|BENCH)" "$build/run.log" | head -n 30
+  grep -E "^(port|bursts|underruns|ERROR|BENCH)" "$build/run.log" | head -n 30
   grep -q "BENCH PASS" "$build/run.log" || status=1
 }
 
@@ -27,6 +27,9 @@ run +seed=1 +cycles=100000
 run +seed=2 +cycles=100000 +mixed
 run +seed=3 +cycles=100000 +flush_interval=3000
 run +seed=4 +cycles=100000 +stall_port=2 +flush_interval=8000
+run +seed=5 +cycles=100000 +together
+run +seed=7 +cycles=100000 +together +together_max=534
+run +seed=8 +cycles=100000 +together +mixed
 
 if [ $status -eq 0 ]; then
   echo "BENCH PASS"

@@ -117,6 +117,11 @@ module tx_buffer_tb;
   int     errors;
   int     underruns;
   int     bubbles [4];
+  int     dry_gaps [4];
+  bit     together;
+  int     together_min;
+  int     together_max;
+  int     bursts;
   longint cycle;
   bit     running;
 
@@ -155,7 +160,9 @@ module tx_buffer_tb;
     frame_t frame;
     int pick;
     pick = $urandom_range(0, 9);
-    if (pick < 3) begin
+    if (together) begin
+      frame.words = $urandom_range(together_min, together_max);
+    end else if (pick < 3) begin
       frame.words = $urandom_range(6, 24);
     end else if (pick < 5) begin
       frame.words = $urandom_range(525, 534);
@@ -268,6 +275,37 @@ module tx_buffer_tb;
   int     host_order;
   frame_t host_frame;
 
+  // In a burst the host sends one frame to each port in a random order, back to back, once every
+  // port has sent all it had and its FIFO is empty, so that the four readers start together.
+  int     burst_order [4];
+  int     burst_left;
+  longint burst_wait;
+
+  function automatic bit all_idle();
+    for (int port = 0; port < 4; port++) begin
+      if (expected[port].size() != 0 || port_fifo[port].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic next_burst();
+    for (int i = 0; i < 4; i++) begin
+      burst_order[i] = i;
+    end
+    for (int i = 3; i > 0; i--) begin
+      logic [1:0] j;
+      int swap;
+      j = 2'($urandom_range(0, i));
+      swap = burst_order[i];
+      burst_order[i] = burst_order[j];
+      burst_order[j] = swap;
+    end
+    burst_left = 4;
+    bursts++;
+  endtask
+
   task automatic drive_beat();
     int first_word;
     first_word = 8 * host_beat;
@@ -298,7 +336,29 @@ module tx_buffer_tb;
         host_busy = 1'b0;
       end
     end
-    if (!host_busy && running) begin
+    if (!host_busy && running && together) begin
+      if (burst_left == 0 && all_idle()) begin
+        if (burst_wait < 0) begin
+          burst_wait = cycle + longint'($urandom_range(0, 7));
+        end else if (cycle >= burst_wait) begin
+          next_burst();
+          burst_wait = -1;
+        end
+      end
+      if (burst_left != 0) begin
+        int port;
+        port = burst_order[4 - burst_left];
+        if (room[port] && cycle >= last_tlast[port] + longint'(HOST_GAP)) begin
+          host_busy = 1'b1;
+          host_port = port;
+          host_beat = 0;
+          host_frame = new_frame();
+          expected[port].push_back(host_frame);
+          frames_sent[port]++;
+          burst_left--;
+        end
+      end
+    end else if (!host_busy && running) begin
       for (int offset = 0; offset < 4; offset++) begin
         int port;
         port = (host_order + offset) % 4;
@@ -476,9 +536,16 @@ module tx_buffer_tb;
 
     // txq takes into the port FIFOs
     for (int port = 0; port < 4; port++) begin
-      // Beats of a frame need not be back to back, so a gap is counted, not failed.
+      // Beats of a frame need not be back to back, so a gap is counted. A gap while the port's
+      // FIFO has room is a failure, because it is what lets the framer run dry.
       if (started[port] && !txq_valid[port] && !port_flushing[port]) begin
         bubbles[port]++;
+        if (txq_ready[port]) begin
+          dry_gaps[port]++;
+          if (dry_gaps[port] == 1) begin
+            report($sformatf("port %0d txq_valid low inside a frame while txq_ready is high", port));
+          end
+        end
       end
       if (txq_valid[port] && txq_ready[port]) begin
         port_beat_t beat;
@@ -525,6 +592,13 @@ module tx_buffer_tb;
     if (!$value$plusargs("cdc_depth=%d", cdc_depth)) begin
       cdc_depth = 8;
     end
+    together = $test$plusargs("together");
+    if (!$value$plusargs("together_min=%d", together_min)) begin
+      together_min = 6;
+    end
+    if (!$value$plusargs("together_max=%d", together_max)) begin
+      together_max = 64;
+    end
     for (int port = 0; port < 4; port++) begin
       lclk_ps[port] = 1176;
     end
@@ -539,6 +613,9 @@ module tx_buffer_tb;
     running = 1'b0;
     host_busy = 1'b0;
     host_order = 0;
+    burst_left = 0;
+    burst_wait = -1;
+    bursts = 0;
     for (int port = 0; port < 4; port++) begin
       last_tlast[port] = -100;
       frames_sent[port] = 0;
@@ -556,6 +633,7 @@ module tx_buffer_tb;
       flushes[port] = 0;
       tail_expected[port] = 1'b0;
       bubbles[port] = 0;
+      dry_gaps[port] = 0;
       for (int i = 0; i < HISTORY; i++) begin
         booked_words[port][i] = 0;
         booked_frames[port][i] = 0;
@@ -613,11 +691,14 @@ module tx_buffer_tb;
       real ideal;
       line = 100.0 * port_beats_read[port] / port_edges[port];
       ideal = 100.0 * port_beats_read[port] / (port_beats_read[port] + FRAME_GAP * port_frames_read[port]);
-      $display("port %0d: frames sent %0d, delivered %0d, flushes %0d, txq gaps in frames %0d, line use %0.1f%% of %0.1f%%",
-               port, frames_sent[port], frames_done[port], flushes[port], bubbles[port], line, ideal);
+      $display("port %0d: frames sent %0d, delivered %0d, flushes %0d, txq gaps in frames %0d (%0d with ready), line use %0.1f%% of %0.1f%%",
+               port, frames_sent[port], frames_done[port], flushes[port], bubbles[port], dry_gaps[port], line, ideal);
       if (expected[port].size() != 0) begin
         report($sformatf("port %0d has %0d frames never delivered", port, expected[port].size()));
       end
+    end
+    if (together) begin
+      $display("bursts %0d", bursts);
     end
     $display("underruns %0d, errors %0d", underruns, errors);
     if (errors == 0) begin
