@@ -267,5 +267,5 @@ These faults and weaknesses turned up after the RTL was written.
    * - S-5
      - high
      - Four ports start their first frames together. A transmit reader passes a frame's first beat before its read-ahead has landed, and the bank arbiter serves readers that are just starting first, so ``txq_valid`` falls in mid-frame and the framer cuts the frame with EOFa.
-     - Being fixed in the transmit reader.
-     - credit, reset_min and errors with some seeds
+     - A frame's first word waits until its first four words have landed, and readers that feed their port win a bank before readers that are starting.
+     - credit, reset_min and errors from random starts, tx_buffer unit bench (four frames started together)
