@@ -251,7 +251,7 @@ These faults and weaknesses turned up after the RTL was written.
      - pool cycle model (``model/pool_schedule.py``)
    * - S-2
      - medium
-     - The top synthesizes to 60,986 cells and 16,920 flops, against the plan's 16,000 instances and the locked 32,000 cells. The staging of the four pool writers, the transmit readers' read-ahead and the registers beside each bank hold most of the flops.
+     - The top synthesizes to 61,431 cells and 16,936 flops, against the plan's 16,000 instances and the locked 32,000 cells. The staging of the four pool writers, the transmit readers' read-ahead and the registers beside each bank hold most of the flops.
      - None yet. The schedules need the staging, and a smaller reader queue underran in the transmit cycle model. The miss stands in the pending list.
      - synthesis of the top
    * - S-3

@@ -10,8 +10,8 @@ The figures below come from commit `FIGURES_COMMIT` and the runs named beside th
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 888 ps (1.125 GHz) | placed, ideal clocks: top +65.6 ps, port +36.6 ps worst slack | placement runs, `runs/runs.rst` |
-| Link clock | 1176 ps (850 MHz) and 2352 ps | placed: port lclk +88.7 ps in gfc64, met in gfc32 | placement runs |
+| Core clock, slow corner | 888 ps (1.125 GHz) | placed, ideal clocks: top +68.8 ps, port +44.6 ps worst slack | placement runs, `runs/runs.rst` |
+| Link clock | 1176 ps (850 MHz) and 2352 ps | placed: port lclk +153.5 ps in gfc64, met in gfc32 | placement runs |
 | Placed timing within 5% of each period | WNS no worse than -44 ps (core), -59 ps (lclk64) | met in gfc64, gfc32 and shift at both levels | placement runs |
 | Setup and hold uncertainty, derates, port budgets | 3%, 10 ps, 5% (10% on SRAMs), AXI 40%, PCS 45%, ring 50% | in the SDCs; sign-off's early check passes both levels | `make early-fcle_port`, `make early-zinnia_fcle` |
 | Line rate, four ports at 64GFC | at least 99% | 99.94% (`FIGURE line_rate_pct`) | bench run `workload` |
@@ -22,20 +22,19 @@ The figures below come from commit `FIGURES_COMMIT` and the runs named beside th
 | Starting utilization | ports 58%, top 52% | 58% and 52% at the floorplan | `doc/floorplan.rst` |
 | Top channels | at most 12 um | 12 um | `doc/floorplan.rst` |
 | SLVT share | at most 35% | only the clock cells of the wrappers (under 0.1%) | placement runs |
-| Static IR drop | 3% shared as 1% port, 2% top | estimate at placement, default activity: 0.89% and 1.62% | `runs/port_power_grid.rst` |
-| Size | port about 24,000 placed instances; top about 16,000 (locked limit 32,000 cells, 1.5 times allowed) | port 16,843 placed; top 60,986 synthesized cells, over the limit | placement runs |
+| Static IR drop | 3% shared as 1% port, 2% top | estimate at placement, default activity: 0.63% and 1.41% | `runs/runs.rst` |
+| Size | port about 24,000 placed instances; top about 16,000 (locked limit 32,000 cells, 1.5 times allowed) | port 19,768 placed (17,901 synthesized) at `CDC_DEPTH` 12; top 61,431 synthesized cells, over the limit | placement runs |
 | Mutants | 26 of 30 and 14 of 20 caught | 23 of 30 and 13 of 20 | `signoff run ... --only mutants` |
 | Coverage | 90% of lines and branches | passes | `signoff run ... --only coverage` |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table (`doc/`), the Murphi models of the credit protocol (`make model`), the full RTL of both levels, the self-checking top-level testbench (all twelve runs pass from the default start), the unit benches, the constraints of all three modes at both levels, synthesis, floorplan, power grid and placement of both levels with timing met at placement, and sign-off's early check of both levels.
+Closed: the specification, the interface and the review table (`doc/`), the Murphi models of the credit protocol (`make model`), the full RTL of both levels, the self-checking top-level testbench (all twelve runs pass from the default start and from twenty random starts), the unit benches, the constraints of all three modes at both levels, synthesis, floorplan, power grid and placement of both levels with timing met at placement, and sign-off's early check of both levels.
 
 Open, each listed with its figure in `signoff/pending`:
 
-* The top's synthesized size is about 1.9 times the locked cell count (60,986 against 32,000), so sign-off's size check fails. Its flops (16,920) sit mostly in the transmit readers, the pool writers' staging and the bank registers that the schedules need.
+* The top's synthesized size is about 1.9 times the locked cell count (61,431 against 32,000), so sign-off's size check fails. Its flops (16,936) sit mostly in the transmit readers, the pool writers' staging and the bank registers that the schedules need.
 * The bench catches 23 of 30 drawn mutants and 13 of 20 in control logic, short of 26 and 14.
-* From random start states some runs still fail in the transmit buffer, which lets a frame run dry when four ports start together.
 * Streams of short frames (6 to 18 words, and a few other lengths) can't leave the pool at full rate on four ports at once, because every frame starts in bank 0 (see the specification, Receive pool).
 * Clock trees, routing, GDS, the scan shift simulation, the four-state simulation, flat timing and the rate-switch test on the routed netlist are not built yet.
 
