@@ -4,7 +4,7 @@ Zinnia-FCLE is the link layer of a four-port 64GFC/32GFC Fibre Channel host adap
 
 ![Placed top, ports on the east edge, SRAM array in the middle](doc/zinnia_fcle.png)
 
-The figures below come from commit `FIGURES_COMMIT` and the runs named beside them. The design is **not signed off**: the layout reaches global placement at both levels, and clock trees, routing, GDS and a full sign-off run are still to come.
+The figures below come from runs of commit `bba0f3b` (placement, bench) and `184c343` (mutants, coverage), named beside them. The design is **not signed off**: the layout reaches global placement at both levels, and clock trees, routing, GDS and a full sign-off run are still to come.
 
 ## Targets
 
