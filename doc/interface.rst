@@ -186,7 +186,7 @@ cfg_ack             out  1      Access done; falls after cfg_req falls
 sts_rdata[15:0]     out  16     Read data, stable while cfg_ack is high
 ==================  ===  =====  ==================================================================
 
-A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat there. On rxq a frame closed early with a frame error can be as short as one beat, and SOF and EOF then share it. Beats of a frame need not be back to back.
+A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat there. On rxq a frame closed early with a frame error can be as short as one beat, and SOF and EOF then share it. Its rxq_code then carries the EOF code (EOFa), so the SOF code of such a frame is lost and m_axis shows code 3 in both fields of its one beat. Beats of a frame need not be back to back.
 
 rdy_count changes by at most one step of its Gray sequence in any core_clk cycle. The partition samples it through a two-flop synchronizer.
 

@@ -114,7 +114,7 @@ The pool keeps, for each port, rdy_count, the Gray-coded count of R_RDYs owed to
 Link reset
 ----------
 
-A port starts a link reset, as the initiator, when it is enabled, after its lclk reset once enabled, when it sees an rx_clk reset or a core reset, when software writes CTRL bit 3, and when it receives NOS or OLS while active. A reset seen in another domain starts the link reset at once, and the flush completes only after that domain is out of reset. The port takes part as the responder when it receives LR. The transition from LR_RX to LRR_RX lets two ports that start a link reset together finish it.
+A port starts a link reset, as the initiator, when it is enabled, after its lclk reset once enabled, when it sees an rx_clk reset or a core reset, when software writes CTRL bit 3, and when it receives NOS or OLS while active. A single NOS or OLS word is enough: the port does not wait for three in a row. A reset seen in another domain starts the link reset at once, and the flush completes only after that domain is out of reset. The port takes part as the responder when it receives LR. The transition from LR_RX to LRR_RX lets two ports that start a link reset together finish it.
 
 ==========  ==================  ===============================================================
 State       Sends               Leaves

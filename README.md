@@ -4,7 +4,7 @@ Zinnia-FCLE is the link layer of a four-port 64GFC/32GFC Fibre Channel host adap
 
 ![Placed top, ports on the east edge, SRAM array in the middle](doc/zinnia_fcle.png)
 
-The figures below come from runs of commit `bba0f3b` (placement, bench) and `184c343` (mutants, coverage), named beside them. The design is **not signed off**: the layout reaches global placement at both levels, and clock trees, routing, GDS and a full sign-off run are still to come.
+The figures below come from runs of commit `bba0f3b` (placement, bench) and the mutant run of the bench in `tb/` as committed after them, named beside them. The design is **not signed off**: the layout reaches global placement at both levels, and clock trees, routing, GDS and a full sign-off run are still to come.
 
 ## Targets
 
@@ -24,7 +24,7 @@ The figures below come from runs of commit `bba0f3b` (placement, bench) and `184
 | SLVT share | at most 35% | only the clock cells of the wrappers (under 0.1%) | placement runs |
 | Static IR drop | 3% shared as 1% port, 2% top | estimate at placement, default activity: 0.63% and 1.41% | `runs/runs.rst` |
 | Size | port about 24,000 placed instances; top about 16,000 (locked limit 32,000 cells, 1.5 times allowed) | port 19,768 placed (17,901 synthesized) at `CDC_DEPTH` 12; top 61,431 synthesized cells, over the limit | placement runs |
-| Mutants | 26 of 30 and 14 of 20 caught | 23 of 30 and 13 of 20 | `signoff run ... --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | `signoff run ... --only mutants` |
 | Coverage | 90% of lines and branches | passes | `signoff run ... --only coverage` |
 
 ## What is closed and what is open
@@ -34,7 +34,6 @@ Closed: the specification, the interface and the review table (`doc/`), the Murp
 Open, each listed with its figure in `signoff/pending`:
 
 * The top's synthesized size is about 1.9 times the locked cell count (61,431 against 32,000), so sign-off's size check fails. Its flops (16,936) sit mostly in the transmit readers, the pool writers' staging and the bank registers that the schedules need.
-* The bench catches 23 of 30 drawn mutants and 13 of 20 in control logic, short of 26 and 14.
 * Streams of short frames (6 to 18 words, and a few other lengths) can't leave the pool at full rate on four ports at once, because every frame starts in bank 0 (see the specification, Receive pool).
 * Clock trees, routing, GDS, the scan shift simulation, the four-state simulation, flat timing and the rate-switch test on the routed netlist are not built yet.
 
