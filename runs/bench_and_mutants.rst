@@ -29,3 +29,14 @@ Sign-off's function checks on the top, through ``make ci`` (commit 184c343):
          fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
 
 The seven survivors of each draw stand in ``signoff/pending`` and get better tests. The workload run gives ``FIGURE line_rate_pct 99.94`` against the specification's 99. The gfc32 run's 90.73% is not a line-rate figure, since that run uses every frame size and a host that takes 70% of beats.
+
+The bench then got new cases for the survivors, and the mutant check passed both bars on commit 3c0873a:
+
+========================  ===========  ============
+Mutant draw               Before       After
+========================  ===========  ============
+all modules (85% needed)  23 of 30     28 of 30
+control (70% needed)      13 of 20     16 of 20
+========================  ===========  ============
+
+Six survivors are left. Two change nothing that the interface defines: an extra pool word that shows only in bytes that tkeep marks empty, and a transmit reader that loads its output register a cycle later while its port's FIFO is full. One delays an rx reset by one rx_clk cycle, which the specification does not time. One needs 65,536 frames on a port before a 32-bit counter's high half changes, which no run within the bench's time can reach. One needs an elastic-store insertion right after an R_RDY. The last is a reset value that the register overwrites in its first cycle, which sign-off's proof did not settle in its time.
