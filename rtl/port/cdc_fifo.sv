@@ -1,7 +1,8 @@
 // Asynchronous FIFO with pointers in a cyclic Gray code of length 2 x DEPTH.
 module cdc_fifo #(
   parameter int WIDTH = 64,
-  parameter int DEPTH = 8                   // 6 to 12
+  parameter int DEPTH = 8,                  // 6 to 12
+  parameter logic [WIDTH-1:0] CLEAR_MASK = '0  // output bits that the read side's reset clears
 ) (
   // WRITE SIDE
   input  logic             wr_clk,
@@ -208,8 +209,12 @@ module cdc_fifo #(
     end
   end
 
+  // Marker bits are cleared in reset, so that no control output is unknown
+  // before the first word.
   always_ff @(posedge rd_clk) begin
-    if (load) begin
+    if (!rd_srst_n) begin
+      rd_data_q <= rd_data_q & ~CLEAR_MASK;
+    end else if (load) begin
       rd_data_q <= head;
     end
   end

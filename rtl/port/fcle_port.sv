@@ -226,8 +226,9 @@ module fcle_port #(
   logic rx_fifo_empty;
 
   cdc_fifo #(
-    .WIDTH (71),
-    .DEPTH (CDC_DEPTH)
+    .WIDTH      (71),
+    .DEPTH      (CDC_DEPTH),
+    .CLEAR_MASK (71'h7 << 64)               // rxq_half, rxq_eof, rxq_sof
   ) u_rx_fifo (
     .wr_clk    (lclk),
     .wr_srst_n (link_srst_n),

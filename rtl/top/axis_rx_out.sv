@@ -313,10 +313,15 @@ module axis_rx_out (
       m_axis_tvalid <= pop && !head_drop;
     end
 
+    if (!core_srst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (pop && !head_drop) begin
+      m_axis_tlast <= queue_last[queue_read];
+    end
+
     if (pop && !head_drop) begin
       m_axis_tdata <= queue_data[queue_read];
       m_axis_tkeep <= pop_keep;
-      m_axis_tlast <= queue_last[queue_read];
       m_axis_tdest <= queue_port[queue_read];
       m_axis_tuser <= queue_user[queue_read];
       pin_slot <= queue_slot[queue_read];
