@@ -42,6 +42,63 @@ proc load_stage {name} {
   read_constraints
 }
 
+# MODES AND CORNERS
+# Every mode at the slow and the fast corner, one scene each, so that setup
+# and hold are repaired in all of them at once. Macros with a single view
+# serve both corners.
+proc read_kit_corners {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS) $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
+    read_liberty $lib
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc mode_names {} {
+  lmap sdc $::env(MODE_SDCS) {
+    regsub {^.*_([a-z0-9]+)\.sdc$} $sdc {\1}
+  }
+}
+
+proc read_mode_constraints {} {
+  foreach sdc $::env(MODE_SDCS) mode [mode_names] {
+    read_sdc -mode $mode $sdc
+  }
+}
+
+proc define_mode_scenes {} {
+  set slow [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
+  set fast [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)]
+  foreach mode [mode_names] {
+    define_scene ${mode}_slow -mode $mode -liberty $slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast
+  }
+  source $::env(SET_RC_TCL)
+  flow_hook read_constraints
+}
+
+proc load_stage_corners {name} {
+  read_kit_corners
+  read_db $::results/$name.odb
+  read_mode_constraints
+  define_mode_scenes
+}
+
+# Worst setup and hold slack of every scene, one line each.
+proc report_scenes {title} {
+  foreach mode [mode_names] {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      puts [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $title $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+  }
+}
+
 # The router's database for the next stage, and a DEF for the open tools.
 proc save_stage {name} {
   write_db $::results/$name.odb
@@ -78,4 +135,12 @@ proc block_instances {} {
 proc master_area {master} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+# Hold repair may use the kit's delay cells, which every other step leaves
+# out, since one of them replaces several buffers on a long hold path.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $::env(HOLD_CELLS)
 }

@@ -40,4 +40,17 @@ VIEW_SDC = constraints/fcle_port_views.sdc
 SYNTH_SDC = constraints/fcle_port_gfc64.sdc
 ADDITIONAL_LEFS =
 ADDITIONAL_LIBS =
+FAST_MACRO_LIBS =
 MACRO_HALO = 2
+
+# CLOCK TREE
+# Roots: the core clock port, the two source clocks ahead of the mux, the
+# outputs of the receive and line bypasses, and those of the bypasses that
+# clock the mux's own synchronizers.
+CTS_ROOTS = core_clk lclk64 lclk32 \
+            u_clocking.u_rx_bypass.u_mux/Y u_clocking.u_lclk_bypass.u_mux/Y \
+            u_clocking.u_sync64_bypass.u_mux/Y u_clocking.u_sync32_bypass.u_mux/Y
+
+# GDS
+ADDITIONAL_GDS =
+GDS_ALLOW_EMPTY =

@@ -35,12 +35,21 @@ export PDN_TOP_LAYER PDN_STRAP_PITCH PLACE_DENSITY
 export SCAN_CHAIN_PORTS SCAN_CHAIN_ROOTS
 export SRAM_COLUMNS SRAM_CHANNEL SRAM_ROW_GAP PORT_GAP PORT_CHANNEL TX_SRAM_PATTERN
 export MODE_SDCS FLOW_HOOKS IR_DROP_PCT
+export FAST_LIB_FILES FAST_MACRO_LIBS
+export HOLD_CELLS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT FILL_CELLS RC_RULES
+export TRUNK_BUFFER CLOCK_BALANCE_TOLERANCE SRAM_CLOCK_LEAD PORT_CORE_LATENCY
+export CTS_ROOTS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
 
-.PHONY: picture synth floorplan power_grid place reports abstract equivalence check_floorplan check_floorplan_fault
+.PHONY: picture synth floorplan power_grid place cts route eco final gds reports abstract equivalence check_floorplan check_floorplan_fault
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/1_floorplan.odb
 power_grid: $(OUT)/2_power_grid.odb
 place: $(OUT)/3_place.odb
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_route.odb
+eco: $(OUT)/6_eco.odb
+final: $(OUT)/final.def
+gds: $(OUT)/final.gds
 reports: $(OUT)/reports/modes.txt
 abstract: $(VIEWS)
 
@@ -56,6 +65,26 @@ $(OUT)/2_power_grid.odb: $(OUT)/1_floorplan.odb flow/power_grid.tcl $(SETTINGS)
 $(OUT)/3_place.odb: $(OUT)/2_power_grid.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
 	$(call layout,place)
 
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/cts.tcl $(SETTINGS) $(MODE_SDCS)
+	$(call layout,cts)
+
+$(OUT)/5_route.odb: $(OUT)/4_cts.odb flow/route.tcl $(SETTINGS)
+	$(call layout,route)
+
+$(OUT)/6_eco.odb: $(OUT)/5_route.odb flow/eco.tcl $(wildcard $(FLOW_HOOKS)/eco.tcl) $(SETTINGS)
+	$(call layout,eco)
+
+$(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/6_eco.odb flow/final.tcl
+	$(call layout,final)
+
+# The merge of the cells' layouts is KLayout's.
+$(OUT)/final.gds: $(OUT)/final.def flow/gds.py $(ADDITIONAL_GDS)
+	@echo "gds: $(LEVEL)"
+	@python3 flow/gds.py --def $(OUT)/final.def --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(ADDITIONAL_LEFS) \
+	  --gds $(CELL_GDS) $(ADDITIONAL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(OUT)/gds.log 2>&1 \
+	  || { tail -20 $(OUT)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(OUT)/gds.log
+
 # Each mode in a session of its own, at the slow corner, then the static
 # drop of the grid.
 define report_mode
@@ -69,7 +98,7 @@ $(OUT)/reports/modes.txt: $(OUT)/3_place.odb flow/report_timing.tcl flow/report_
 	@cat $(OUT)/reports/timing_*.summary $(OUT)/reports/ir_drop.txt > $@
 	@cat $@
 
-$(VIEWS) &: $(OUT)/3_place.odb flow/abstract.tcl $(VIEW_SDC)
+$(VIEWS) &: $(OUT)/final.def flow/abstract.tcl $(VIEW_SDC)
 	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=slow LIB_FILES="$(SS_LIBS)",_slow)
 	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=typical LIB_FILES="$(TT_LIBS)",_typical)
 	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=fast LIB_FILES="$(FF_LIBS)",_fast)
@@ -120,3 +149,12 @@ picture: $(OUT)/3_place.png
 $(OUT)/3_place.png: $(OUT)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(OUT)/3_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
+
+# The stage scripts' settings as shell exports, for a session by hand.
+STAGE_SETTINGS = DESIGN_NAME RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FILE SC_LEF SET_RC_TCL MAKE_TRACKS \
+  PLACE_SITE TAP_CELL_NAME DONT_USE_CELLS TECH_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS FAST_LIB_FILES FAST_MACRO_LIBS \
+  MODE_SDCS FLOW_HOOKS CTS_ROOTS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+  SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER IR_DROP_PCT HOLD_CELLS MIN_CLOCK_LAYER \
+  ROUTING_ADJUSTMENT FILL_CELLS RC_RULES
+print-settings:
+	@$(foreach setting,$(STAGE_SETTINGS),echo "export $(setting)='$($(setting))'";)

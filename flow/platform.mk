@@ -30,3 +30,32 @@ FF_LIBS = $(call corner_libs,FF)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* *_ASAP7_75t_SL
 TAP_CELL = TAPCELL_ASAP7_75t_R
 SITE = asap7sc7p5t
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, in every mode.
+FAST_LIB_FILES = $(FF_LIBS)
+
+# CLOCK TREE
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_CLUSTER_SIZE = 24
+CTS_CLUSTER_DIAMETER = 30
+SETUP_MARGIN = 10
+HOLD_MARGIN = 15
+HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
+             HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# ROUTING
+# Clock nets keep to M4 and above, away from the crowded lower layers.
+MIN_CLOCK_LAYER = M4
+ROUTING_ADJUSTMENT = 0.25
+# Rows hold cells of all three flavours, and each gap takes fill of its
+# neighbours' implant.
+FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+             DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -50,3 +50,19 @@ VIEW_SDC = constraints/zinnia_fcle_gfc64.sdc
 SYNTH_SDC = constraints/zinnia_fcle_gfc64.sdc
 ADDITIONAL_LEFS = $(SRAM_LEF) $(BUILD)/fcle_port/fcle_port.lef
 ADDITIONAL_LIBS = $(SRAM_LIB) $(BUILD)/fcle_port/fcle_port_slow.lib
+FAST_MACRO_LIBS = $(SRAM_LIB) $(BUILD)/fcle_port/fcle_port_fast.lib
+
+# GDS
+# The SRAM model has an abstract only, so its cell stays empty in the merge.
+ADDITIONAL_GDS = $(BUILD)/fcle_port/final.gds
+GDS_ALLOW_EMPTY = fakeram_.*
+
+# CLOCK TREE
+# The register trees grow from the ring bypass here; the core bypass feeds
+# the trunk, the SRAMs and the registers through roots that the level's
+# clock plan makes. Trunk repeaters are SLVT.
+CTS_ROOTS = u_ring_bypass.u_mux/Y
+TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+CLOCK_BALANCE_TOLERANCE = 12
+SRAM_CLOCK_LEAD = 40
+PORT_CORE_LATENCY = $(shell awk '$$1 == "core_clk" {print $$2}' $(BUILD)/fcle_port/reports/clock_latency.txt 2>/dev/null)

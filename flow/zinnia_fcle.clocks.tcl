@@ -1,0 +1,227 @@
+# TOP CLOCK PLAN
+# The clocks enter at the southwest corner. A designed trunk of repeaters
+# carries core_clk, lclk64, lclk32 and scan_clk east along the south edge,
+# through the channels between the SRAM columns, and north up the channel
+# beside the port column, with a tap at each port's clock pins. The top's own
+# registers get a tree from the core and ring bypasses, and the SRAM clock
+# pins a small tree of their own that the balancing step sets ahead of the
+# registers' tree.
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc micron {value} {
+  expr {round($value * $::dbu)}
+}
+
+proc new_cell {master_name name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    flow_fail "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [micron $x] [micron $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The pins of a net that belong to instances whose names match a pattern.
+proc pins_of {net pattern} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {[string match $pattern $name] && $name ni $::trunk_cells} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# PORT CLOCK PINS
+# Each port's clock pins sit on its west edge; the tap buffer stands in the
+# channel beside them.
+set ports [lsort -dictionary [lmap inst [block_instances] {
+  if {[[$inst getMaster] getName] ne "fcle_port"} continue
+  $inst getName
+}]]
+set port_channel_x [expr {[lindex [[$block findInst [lindex $ports 0]] getLocation] 0] / double($dbu) - 6.0}]
+set tap_y {}
+foreach port $ports {
+  set inst [$block findInst $port]
+  set box [[$inst findITerm core_clk] getBBox]
+  dict set tap_y $port [expr {[$box yMin] / double($dbu)}]
+}
+
+# TRUNK PATH
+# Waypoints along the south edge sit in the channels west of the SRAM
+# columns, about 58 um apart; the repeaters' wires run on M6 and M7 over the
+# SRAMs. From the last one the trunk climbs the port channel, port 3 first.
+set south_y 18.0
+set channel_xs {}
+foreach inst [block_instances] {
+  if {[string match fakeram* [[$inst getMaster] getName]] && [[$inst getLocation] 1] < [micron 10.0]} {
+    lappend channel_xs [expr {[lindex [$inst getLocation] 0] / double($dbu) - 6.0}]
+  }
+}
+set channel_xs [lsort -real $channel_xs]
+set south_points [list [list 12.0 $south_y] [list [lindex $channel_xs 1] $south_y] [list [lindex $channel_xs 3] $south_y]]
+
+set ::trunk_nets {}
+set ::trunk_cells {}
+
+# build_trunk NAME NET PIN: moves PIN of every port from NET to a trunk of
+# repeaters that NET drives, and returns the trunk's first net.
+proc build_trunk {name net pin} {
+  set cell $::env(TRUNK_BUFFER)
+  set feed $net
+  set index 0
+  foreach point $::south_points {
+    lassign $point x y
+    set inst [new_cell $cell ${name}_trunk_$index $x $y]
+    [$inst findITerm A] connect $feed
+    set feed [new_net ${name}_trunk_$index]
+    [$inst findITerm Y] connect $feed
+    lappend ::trunk_nets [$feed getName]
+    lappend ::trunk_cells [$inst getName]
+    incr index
+  }
+  foreach port [lreverse $::ports] {
+    set inst [new_cell $cell ${name}_tap_$port $::port_channel_x [dict get $::tap_y $port]]
+    [$inst findITerm A] connect $feed
+    set tap [new_net ${name}_tap_$port]
+    [$inst findITerm Y] connect $tap
+    set iterm [[$::block findInst $port] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $tap
+    lappend ::trunk_nets [$tap getName]
+    lappend ::trunk_cells [$inst getName]
+    set feed $tap
+  }
+}
+
+# TRUNKS
+set core_net [root_net u_core_bypass.u_mux/Y]
+build_trunk core $core_net core_clk
+build_trunk lclk64 [root_net lclk64] lclk64
+build_trunk lclk32 [root_net lclk32] lclk32
+build_trunk scan [root_net scan_clk] scan_clk
+
+# REGISTER AND SRAM ROOTS
+# The top's registers and the SRAM clock pins each leave the bypass output
+# for a net of their own behind one buffer, so that the tree builder gives
+# each a tree and the balancing step can set their delays apart.
+proc split_root {name net pattern x y} {
+  set inst [new_cell $::env(TRUNK_BUFFER) ${name}_root $x $y]
+  set moved [pins_of $net $pattern]
+  [$inst findITerm A] connect $net
+  set root [new_net $name]
+  [$inst findITerm Y] connect $root
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  lappend ::trunk_cells [$inst getName]
+  return [$root getName]
+}
+
+set bypass_location [[$block findInst u_core_bypass.u_mux] getLocation]
+set root_x [expr {[lindex $bypass_location 0] / double($dbu)}]
+set root_y [expr {[lindex $bypass_location 1] / double($dbu)}]
+set sram_net [split_root sram_clk $core_net *u_ram $root_x $root_y]
+set register_net [split_root core_registers $core_net * $root_x $root_y]
+
+# Repeaters stay as placed here, apart from legalization, and keep their size.
+detailed_placement
+set_dont_touch [get_cells $::trunk_cells]
+set_dont_touch [get_nets $::trunk_nets]
+set ::level_tree_nets [list $register_net $sram_net]
+flow_hook trunk_routing
+
+# BALANCING
+# After the trees are built, the ports' core_clk registers (trunk arrival at
+# the pin plus the port's own mean insertion), the top's registers and the
+# SRAMs are aligned at the slow corner: ports and registers together, SRAMs
+# the lead ahead of the registers. Delay cells go in front of the root that
+# is early, one at a time, until it is within the tolerance.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc register_clock_pins {} {
+  set found {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc clock_groups {} {
+  estimate_parasitics -placement
+  set registers [mean_arrival [register_clock_pins]]
+  set srams [mean_arrival [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]]
+  set ports [expr {[mean_arrival [lmap port $::ports {get_pins $port/core_clk}]] + $::env(PORT_CORE_LATENCY)}]
+  list $registers $srams $ports
+}
+
+proc delay_in_front {buffer_name need} {
+  set buffer [[ord::get_db_block] findInst $buffer_name]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  if {$need > 80} {
+    set cell HB4xp67_ASAP7_75t_R
+  } elseif {$need > 45} {
+    set cell HB2xp67_ASAP7_75t_R
+  } elseif {$need > 25} {
+    set cell HB1xp67_ASAP7_75t_R
+  } else {
+    set cell BUFx2_ASAP7_75t_R
+  }
+  lassign [$buffer getLocation] x y
+  set index [llength $::trunk_cells]
+  set inst [new_cell $cell ${buffer_name}_delay_$index [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  [$inst findITerm A] connect $net
+  set delayed [new_net ${buffer_name}_delay_$index]
+  [$inst findITerm Y] connect $delayed
+  $input disconnect
+  $input connect $delayed
+  lappend ::trunk_cells [$inst getName]
+  lappend ::trunk_nets [$delayed getName]
+}
+
+proc balance_clocks {} {
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  set lead $::env(SRAM_CLOCK_LEAD)
+  for {set round 0} {$round < 24} {incr round} {
+    lassign [clock_groups] registers srams ports
+    puts [format "balance: round %d registers %.1f ps, SRAMs %.1f ps, port registers %.1f ps" $round $registers $srams $ports]
+    if {$ports < $registers - $tolerance} {
+      delay_in_front core_trunk_0 [expr {$registers - $ports}]
+    } elseif {$registers < $ports - $tolerance} {
+      delay_in_front core_registers_root [expr {$ports - $registers}]
+    } elseif {$srams < $registers - $lead - $tolerance} {
+      delay_in_front sram_clk_root [expr {$registers - $lead - $srams}]
+    } else {
+      detailed_placement
+      set_dont_touch [get_cells $::trunk_cells]
+      set_dont_touch [get_nets $::trunk_nets]
+      return
+    }
+  }
+  flow_fail "the clock groups did not balance in 24 rounds"
+}
