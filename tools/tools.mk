@@ -34,3 +34,27 @@ endef
 define equivalence
 tools/equivalence.sh $(LEVEL) $(1) $(OUT)/equivalence
 endef
+
+# NETLIST SIMULATION
+# $(call simulate_netlist_bench,FILE_LIST,TOP,INCLUDE_DIR,LOG) runs a
+# testbench over netlists in four states from X, logged, and stops it after
+# SIMULATE_TIMEOUT seconds. The cell models' timing paths and checks are left
+# out, since the netlists carry no delays.
+SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps
+SIMULATE_TIMEOUT ?= 1200
+define simulate_netlist_bench
+timeout $(SIMULATE_TIMEOUT) $(SIMULATE_NETLIST) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
+  +incdir+$(3) -f $(1) --top $(2) > $(4) 2>&1
+endef
+
+# BENCH ON A NETLIST, WITH OR WITHOUT SDF
+# $(call simulate_netlist,FILE_LIST,INCLUDE_DIR,TOPS,PLUSARGS[,SDF,SCOPES]) runs a bench on a gate
+# netlist, which starts from X. Without an SDF the cells' paths and checks are off and the run has
+# zero delay. An SDF is annotated with its worst values on every scope, with the timing checks off,
+# since an unrepaired hold check would only turn registers to X.
+SIMULATE_THREADS ?= $(TOOL_THREADS)
+simulator_library = -v $(1)
+define simulate_netlist
+$(SIMULATE) -f $(1) +incdir+$(2) $(foreach top,$(3),--top $(top)) --timescale 1ns/1ps --threads $(SIMULATE_THREADS) \
+$(if $(5),-notimingchecks $(foreach scope,$(6),-sdf max:$(scope)=$(5)),-nospecify) $(4)
+endef
