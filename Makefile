@@ -2,10 +2,13 @@ BUILD ?= build
 THREADS ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: help ci ci-flow units check-floorplan-fault function-zinnia_fcle function-fcle_port
+.PHONY: help ci ci-flow units check-floorplan-fault function-zinnia_fcle function-fcle_port signoff
 
 help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
+	@echo "make cts-LEVEL, route-LEVEL, final-LEVEL   flow of a level through a stage"
+	@echo "make gds-LEVEL                             a level to GDS, with its hand-off files"
+	@echo "make signoff                               both levels to GDS, sign-off and the project's own checks"
 	@echo "make reports-LEVEL                         placed timing of every mode at the slow corner"
 	@echo "make abstract-fcle_port                    the port's LEF and timing views for the top"
 	@echo "make equivalence-LEVEL                     placed netlist against the RTL"
@@ -26,6 +29,18 @@ power_grid-%:
 
 place-%:
 	$(FLOW) LEVEL=$* place
+
+cts-%:
+	$(FLOW) LEVEL=$* cts
+
+route-%:
+	$(FLOW) LEVEL=$* route
+
+final-%:
+	$(FLOW) LEVEL=$* final
+
+gds-%:
+	$(FLOW) LEVEL=$* gds
 
 reports-%:
 	$(FLOW) LEVEL=$* reports
@@ -96,3 +111,23 @@ ci:
 
 picture-%:
 	$(FLOW) LEVEL=$* picture
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks of what the command does not measure. Each step
+# runs after a failure of another, and the run ends on a count.
+SIGNOFF_THREADS ?= 4
+signoff-fcle_port: gds-fcle_port abstract-fcle_port
+	signoff run signoff/fcle_port.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fcle_port
+
+signoff-zinnia_fcle: gds-zinnia_fcle
+	signoff run signoff/zinnia_fcle.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/zinnia_fcle
+
+SIGNOFF_STEPS = signoff-fcle_port signoff-zinnia_fcle scan-shift-fcle_port scan-shift-zinnia_fcle \
+  four-state-fcle_port four-state-zinnia_fcle rate-switch measure
+
+signoff:
+	sh scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+include flow/netlist_sim.mk
+include flow/rate_switch.mk

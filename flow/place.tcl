@@ -51,6 +51,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# PORT BUFFERS
+# Each data port meets a buffer of its own, so the level's pins see one
+# known load and drive.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZE
 # Setup is repaired on placement parasitics against ideal clocks, so that the
 # tree starts from a placement that meets the clocks. Hold waits for the tree.

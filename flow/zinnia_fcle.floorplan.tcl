@@ -14,11 +14,18 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set row_height 0.27
-set site_width 0.054
+# Macro origins sit on a grid that is common to the rows and sites and to
+# the M4 and M5 tracks (0.048 um), so that every SRAM and port pin lies on
+# a routing track: 2.16 um north to south, 0.432 um east to west.
+set macro_y_pitch 2.16
+set macro_x_pitch 0.432
 
-proc snap {value pitch} {
-  expr {round($value / $pitch) * $pitch}
+proc snap_down {value pitch} {
+  expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+
+proc snap_up {value pitch} {
+  expr {ceil($value / $pitch - 1e-6) * $pitch}
 }
 
 proc master_size {inst} {
@@ -52,10 +59,11 @@ if {[llength $ports] != 4 || [llength $transmit_banks] != 4 || [llength $pool_ba
 # Port 3 at the bottom, port 0 on top, flush with the core's east edge.
 lassign [master_size [lindex $ports 0]] port_width port_height
 set port_gap $::env(PORT_GAP)
-set port_x [snap [expr {$core_right - $port_width}] $site_width]
+set port_x [snap_down [expr {$core_right - $port_width}] $macro_x_pitch]
 set y $core_bottom
 foreach inst [lreverse $ports] {
-  place_macro -macro_name [$inst getName] -location [list $port_x [snap $y $row_height]] -orientation R0 -exact
+  set y [snap_up $y $macro_y_pitch]
+  place_macro -macro_name [$inst getName] -location [list $port_x $y] -orientation R0 -exact
   set y [expr {$y + $port_height + $port_gap}]
 }
 if {$y - $port_gap > $core_top} {
@@ -73,13 +81,14 @@ set columns $::env(SRAM_COLUMNS)
 set row_gap $::env(SRAM_ROW_GAP)
 set array_right [expr {$port_x - $::env(PORT_CHANNEL)}]
 set rows [list $transmit_banks [lrange $pool_banks 0 3] [lrange $pool_banks 4 7]]
+# Each column's origin is rounded east, so no channel grows past its width.
 set row_y $core_bottom
 foreach row $rows {
-  set column 0
+  set row_y [snap_up $row_y $macro_y_pitch]
+  set x [expr {$array_right + $channel}]
   foreach inst $row {
-    set x [expr {$array_right - ($column + 1) * $sram_width - $column * $channel}]
-    place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] [snap $row_y $row_height]] -orientation R0 -exact
-    incr column
+    set x [snap_up [expr {$x - $channel - $sram_width}] $macro_x_pitch]
+    place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation R0 -exact
   }
   set row_y [expr {$row_y + $sram_height + $row_gap}]
 }

@@ -51,6 +51,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]",
+         "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the ring carries 16-bit words, and every writable port register is 8 bits wide or less"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

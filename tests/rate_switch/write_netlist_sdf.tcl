@@ -1,0 +1,21 @@
+# Netlist and slow-corner delays of a port layout, written together so that their names agree.
+# A routed layout brings its SPEF, a placed one gets placement parasitics.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+
+if {$::env(LAYOUT_SPEF) ne ""} {
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+write_verilog -remove_cells [list $::env(TAP_CELL)] $::env(NETLIST_OUT)
+write_sdf -divider . -digits 1 -compute_unused_arcs $::env(SDF_OUT)
