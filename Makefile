@@ -131,3 +131,4 @@ signoff:
 
 include flow/netlist_sim.mk
 include flow/rate_switch.mk
+include flow/measure.mk

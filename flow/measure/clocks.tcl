@@ -1,0 +1,243 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# One mode at one corner, since a session with several corners mixes their
+# delays into generated clocks.
+set mode $::env(MEASURE_MODE)
+set corner $::env(MEASURE_CORNER)
+set tag $mode/$corner
+set sram_clock_pin $::env(SRAM_CLOCK_PIN)
+set line_clock [dict get {gfc64 lclk64 gfc32 lclk32} $mode]
+
+read_kit
+read_netlists
+read_parasitics
+note "latency: the late arrival of the rising edge at a sink, from the clock's port, with the SDC's derates (5% late)"
+note "skew: the largest latency less the smallest among one clock's registers in one level, with no common-path credit"
+note "sinks: register clock pins, and the SRAMs' clock pins for insertion alone; clock gates are nodes of the tree"
+
+# The port delays that the SDC sets against the mean clock arrival do not
+# move a clock arrival, so the mean-arrival procedure is kept from running.
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+
+# CLOCKS OF THE FLAT TOP
+# lclk is generated on each mux output, as in the port's constraints.
+if {$flat} {
+  source [file join [file dirname [info script]] flat_ports.tcl]
+  foreach instance $::env(MEASURE_PORT_INSTANCES) {
+    create_generated_clock -name lclk_$instance -source [get_ports $line_clock] -master_clock $line_clock \
+      -divide_by 1 [get_pins $instance/u_clocking.u_mux.u_or/Y]
+  }
+}
+
+# The SDC's load on the forwarded clock port counts only once the parasitics
+# are read after it.
+read_parasitics
+set_propagated_clock [all_clocks]
+
+proc limit_class {clock} {
+  switch -glob $clock {
+    core_clk { return core_clk }
+    lclk - lclk_* - lclk64 - lclk32 { return lclk }
+    rx_clk - pcs*_rx_clk { return rx_clk }
+  }
+  return ""
+}
+
+# SINKS
+# A clock gate drives a clock, so it is a node of the tree and no sink.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set gate 0
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[llength [get_property $out clocks]]} {
+      set gate 1
+    }
+  }
+  if {!$gate} {
+    lappend sinks [list $pin register]
+  }
+}
+lassign [split $sram_clock_pin /] sram_master sram_pin
+if {$level eq "zinnia_fcle"} {
+  foreach cell [get_cells -hier -filter "ref_name == $sram_master"] {
+    lappend sinks [list [get_pins [get_full_name $cell]/$sram_pin] sram]
+  }
+}
+if {[llength $sinks] == 0} {
+  abort "no clock sinks found"
+}
+
+# LATENCY
+set latency {}
+set rise_edge {}
+set worst_slew {}
+foreach entry $sinks {
+  lassign $entry pin kind
+  set name [get_full_name $pin]
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  foreach line [split $text \n] {
+    if {![regexp {^\((\S+) \^\) r\s+(\S+):(\S+)} $line -> clock early late]} continue
+    if {![string is double -strict $late]} continue
+    if {![dict exists $rise_edge $clock]} {
+      dict set rise_edge $clock [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
+    }
+    set rise [dict get $rise_edge $clock]
+    dict lappend latency $clock [list [expr {$late - $rise}] $name [domain_of $name] $kind]
+  }
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew]} {
+    if {![dict exists $worst_slew $corner] || $slew > [lindex [dict get $worst_slew $corner] 0]} {
+      dict set worst_slew $corner [list $slew $name]
+    }
+  }
+}
+
+# TREE
+# Before the tree step every sink hangs on the root net, whose delay would
+# otherwise read as a latency.
+set tree {}
+foreach clock [dict keys $latency] {
+  set count {}
+  set direct {}
+  set roots {}
+  foreach record [dict get $latency $clock] {
+    lassign $record time name domain
+    set iterm [db_iterm $name]
+    if {$iterm eq "NULL"} {
+      abort "sink $name is not in the database"
+    }
+    dict incr count $domain
+    dict incr direct $domain 0
+    set driver [net_driver $iterm]
+    if {![is_tree_cell $driver]} {
+      dict incr direct $domain
+      dict set roots $domain $driver 1
+    }
+  }
+  foreach domain [dict keys $count] {
+    set built [expr {[dict get $direct $domain] < [dict get $count $domain]}]
+    dict set tree $clock $domain $built
+    if {$built} {
+      note "tree $clock/$domain/$tag: [dict get $count $domain] sinks, [dict get $direct $domain] of them on a root net"
+    } else {
+      note "tree $clock/$domain/$tag: no tree is built, all [dict get $count $domain] sinks hang on the root net\
+        ([join [dict keys [dict get $roots $domain]] {, }])"
+    }
+  }
+}
+
+proc bare_levels {clock} {
+  set bare {}
+  dict for {domain built} [dict get $::tree $clock] {
+    if {!$built} {
+      lappend bare $domain
+    }
+  }
+  return $bare
+}
+
+# INSERTION AND SKEW
+foreach clock [lsort [dict keys $latency]] {
+  set class [limit_class $clock]
+  set records [lsort -real -index 0 [dict get $latency $clock]]
+  lassign [lindex $records end] latest latest_pin
+  if {$class eq ""} {
+    note [format "insertion %s/%s: %.1f ps at %s (no limit)" $clock $tag $latest $latest_pin]
+    continue
+  }
+  set insertion_limit [limit insertion_${class}_ps]
+  set skew_limit [limit skew_${class}_ps]
+  set bare [bare_levels $clock]
+  if {[llength $bare]} {
+    item FAIL insertion/$clock/$tag [format "no tree is built in %s (late arrival %.1f ps at %s)" [join $bare {, }] $latest $latest_pin]
+  } elseif {$latest > $insertion_limit} {
+    item FAIL insertion/$clock/$tag [format "%.1f ps at %s, over %.0f ps" $latest $latest_pin $insertion_limit]
+  } else {
+    item PASS insertion/$clock/$tag [format "%.1f ps at %s, limit %.0f ps" $latest $latest_pin $insertion_limit]
+  }
+
+  # Skew counts registers alone: the SRAMs are clocked early on purpose, to
+  # ease hold into them, and are reported beside the registers.
+  set domains {}
+  foreach record $records {
+    lassign $record time name domain kind
+    dict lappend domains $domain $record
+  }
+  foreach domain [lsort [dict keys $domains]] {
+    set registers {}
+    set srams {}
+    foreach record [dict get $domains $domain] {
+      if {[lindex $record 3] eq "sram"} {
+        lappend srams [lindex $record 0]
+      } else {
+        lappend registers $record
+      }
+    }
+    if {[llength $srams]} {
+      note [format "sram %s/%s/%s: %d clock pins at %.1f to %.1f ps" $clock $domain $tag \
+        [llength $srams] [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+    }
+    if {[llength $registers] == 0} continue
+    lassign [lindex $registers 0] earliest earliest_pin
+    lassign [lindex $registers end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    set figure [format "%.1f ps over %d registers (%.1f ps at %s, %.1f ps at %s)" \
+      $skew [llength $registers] $latest $latest_pin $earliest $earliest_pin]
+    set name skew/$clock/$domain/$tag
+    if {![dict get $tree $clock $domain]} {
+      item FAIL $name "no tree is built ($figure)"
+    } elseif {$skew > $skew_limit} {
+      item FAIL $name "$figure, over [format %.0f $skew_limit] ps"
+    } else {
+      item PASS $name "$figure, limit [format %.0f $skew_limit] ps"
+    }
+  }
+}
+
+# CLOCK SLEW
+lassign [dict get $worst_slew $corner] slew slew_pin
+if {[llength $clock_slew_limits] == 0} {
+  item PASS clock_slew/$tag [format "no set_max_transition -clock_path in %s; worst clock-pin slew %.1f ps at %s (informational)" \
+    [file tail $::env(SDC_FILE)] $slew $slew_pin]
+} else {
+  foreach words $clock_slew_limits {
+    set value ""
+    foreach word $words {
+      if {[string is double -strict $word]} {
+        set value $word
+        break
+      }
+    }
+    set named [lmap clock [lindex $words end] {get_name $clock}]
+    set worst 0.0
+    set worst_pin ""
+    foreach entry $sinks {
+      set pin [lindex $entry 0]
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+      set hit 0
+      foreach clock $clocks {
+        if {$clock in $named} {
+          set hit 1
+        }
+      }
+      if {!$hit} continue
+      set pin_slew [get_property $pin slew_max]
+      if {$pin_slew > $worst} {
+        set worst $pin_slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set name clock_slew/[join $named +]/$tag
+    if {![string is double -strict $value]} {
+      item FAIL $name "unreadable limit in set_max_transition $words"
+    } elseif {$worst > $value} {
+      item FAIL $name [format "%.1f ps at %s, over the SDC's %.1f ps" $worst $worst_pin $value]
+    } else {
+      item PASS $name [format "%.1f ps at %s, the SDC's limit %.1f ps" $worst $worst_pin $value]
+    }
+  }
+}
+
+finish
