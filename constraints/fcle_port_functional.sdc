@@ -96,8 +96,8 @@ set_output_delay {*}$core_side -min 0 $core_outputs
 # here, so the paths through them are false in a functional mode.
 set_input_delay -clock rx_clk 0 [get_ports {scan_in[0]}]
 set_output_delay -clock rx_clk 0 [get_ports {scan_out[0]}]
-set_input_delay -clock $line_clock 0 [get_ports {scan_in[1] scan_in[2]}]
-set_output_delay -clock $line_clock 0 [get_ports {scan_out[1] scan_out[2]}]
+set_input_delay -clock lclk 0 [get_ports {scan_in[1] scan_in[2]}]
+set_output_delay -clock lclk 0 [get_ports {scan_out[1] scan_out[2]}]
 set_input_delay -clock core_clk 0 [get_ports {scan_in[3]}]
 set_output_delay -clock core_clk 0 [get_ports {scan_out[3]}]
 set_false_path -from [get_ports {scan_in[*]}]

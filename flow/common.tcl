@@ -144,3 +144,30 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $::env(HOLD_CELLS)
 }
+
+# A clock input that meets logic, such as a test bypass, gets a buffer of its
+# own at the pin, since buffer_ports leaves clock nets alone.
+proc buffer_clock_port {port cell} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master ${port}_input]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  $buffered setSigType CLOCK
+  [$inst findITerm Y] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+}

@@ -8,6 +8,11 @@ report_scenes placed
 # clock ports and the outputs of its test bypasses, so the line clock's tree
 # starts after the port's mux and bypass and serves both periods, and no
 # tree is built from scan_clk through a bypass into a functional domain.
+foreach port $::env(CLOCK_PORT_BUFFERS) {
+  buffer_clock_port $port $::env(CTS_ROOT_BUFFER)
+}
+detailed_placement
+
 set tree_nets [lmap root $::env(CTS_ROOTS) {[root_net $root] getName}]
 set level_plan [file join [file dirname [info script]] $design.clocks.tcl]
 if {[file exists $level_plan]} {

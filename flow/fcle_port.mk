@@ -54,3 +54,6 @@ CTS_ROOTS = core_clk lclk64 lclk32 \
 # GDS
 ADDITIONAL_GDS =
 GDS_ALLOW_EMPTY =
+
+# scan_clk meets the test bypasses directly, so it gets a buffer at the pin.
+CLOCK_PORT_BUFFERS = scan_clk

@@ -37,7 +37,7 @@ export SRAM_COLUMNS SRAM_CHANNEL SRAM_ROW_GAP PORT_GAP PORT_CHANNEL TX_SRAM_PATT
 export MODE_SDCS FLOW_HOOKS IR_DROP_PCT
 export FAST_LIB_FILES FAST_MACRO_LIBS
 export HOLD_CELLS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT FILL_CELLS RC_RULES
-export TRUNK_BUFFER CLOCK_BALANCE_TOLERANCE SRAM_CLOCK_LEAD PORT_CORE_LATENCY
+export CLOCK_PORT_BUFFERS TRUNK_BUFFER CLOCK_BALANCE_TOLERANCE SRAM_CLOCK_LEAD PORT_CORE_LATENCY
 export CTS_ROOTS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
 
 .PHONY: picture synth floorplan power_grid place cts route eco final gds reports abstract equivalence check_floorplan check_floorplan_fault
@@ -65,7 +65,7 @@ $(OUT)/2_power_grid.odb: $(OUT)/1_floorplan.odb flow/power_grid.tcl $(SETTINGS)
 $(OUT)/3_place.odb: $(OUT)/2_power_grid.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
 	$(call layout,place)
 
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/cts.tcl $(SETTINGS) $(MODE_SDCS)
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/cts.tcl $(wildcard flow/$(LEVEL).clocks.tcl) $(SETTINGS) $(MODE_SDCS)
 	$(call layout,cts)
 
 $(OUT)/5_route.odb: $(OUT)/4_cts.odb flow/route.tcl $(SETTINGS)
@@ -141,13 +141,14 @@ check_floorplan_fault: $(OUT)/3_place.odb
 	@echo "check_floorplan_fault: the check failed on the broken copy, as it must"
 
 # PICTURE
-# The placed layout, drawn by OpenROAD's viewer without a display. The batch
+# A stage's layout, drawn by OpenROAD's viewer without a display. The batch
 # session renders the image; a session started with the viewer fails to write it.
 PICTURE_RESOLUTION ?= 0.25
-picture: $(OUT)/3_place.png
+PICTURE_STAGE ?= final
+picture: $(OUT)/$(PICTURE_STAGE).png
 
-$(OUT)/3_place.png: $(OUT)/3_place.odb flow/picture.tcl
-	PICTURE_DEF=$(OUT)/3_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+$(OUT)/%.png: $(OUT)/%.def flow/picture.tcl
+	PICTURE_DEF=$(OUT)/$*.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
 
 # The stage scripts' settings as shell exports, for a session by hand.

@@ -71,7 +71,7 @@ rate-switch-layout:
 	@mkdir -p $(RATE_SWITCH_LAYOUT)
 	@echo "layout: netlist and slow-corner SDF of $(RATE_SWITCH_DB)"
 	@TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" LIB_FILES="$(SS_LIBS)" SDC_FILE=constraints/fcle_port_gfc64.sdc \
-	SET_RC_TCL=$(RC_TCL) TAP_CELL=$(TAP_CELL) LAYOUT_DB=$(RATE_SWITCH_DB) LAYOUT_SPEF="$(RATE_SWITCH_SPEF)" \
+	SET_RC_TCL=$(RC_TCL) TAP_CELL=$(TAP_CELL) FILL_CELLS="$(FILL_CELLS)" LAYOUT_DB=$(RATE_SWITCH_DB) LAYOUT_SPEF="$(RATE_SWITCH_SPEF)" \
 	NETLIST_OUT=$(RATE_SWITCH_LAYOUT)/fcle_port.v SDF_OUT=$(RATE_SWITCH_LAYOUT)/fcle_port.sdf \
 	$(LAYOUT) -log $(RATE_SWITCH_LAYOUT)/write_netlist_sdf.log tests/rate_switch/write_netlist_sdf.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(RATE_SWITCH_LAYOUT)/write_netlist_sdf.log; exit 1; }

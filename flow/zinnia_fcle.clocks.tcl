@@ -1,8 +1,8 @@
 # TOP CLOCK PLAN
 # The clocks enter at the southwest corner. A designed trunk of repeaters
-# carries core_clk, lclk64, lclk32 and scan_clk east along the south edge,
-# through the channels between the SRAM columns, and north up the channel
-# beside the port column, with a tap at each port's clock pins. The top's own
+# carries core_clk, lclk64, lclk32 and scan_clk east along the south edge
+# to the foot of the channel beside the port column, where a riser fans out
+# to a tap at each port's clock pins. The top's own
 # registers get a tree from the core and ring bypasses, and the SRAM clock
 # pins a small tree of their own that the balancing step sets ahead of the
 # registers' tree.
@@ -62,24 +62,25 @@ foreach port $ports {
 }
 
 # TRUNK PATH
-# Waypoints along the south edge sit in the channels west of the SRAM
-# columns, about 58 um apart; the repeaters' wires run on M6 and M7 over the
-# SRAMs. From the last one the trunk climbs the port channel, port 3 first.
+# Two repeaters along the south edge stand in the channels west of the SRAM
+# columns, and their wires run on M6 and M7 over the SRAMs. A riser at the
+# foot of the port channel then drives one tap buffer beside each port's
+# clock pins, so that no port is more than four stages from the corner.
 set south_y 18.0
 set channel_xs {}
 foreach inst [block_instances] {
-  if {[string match fakeram* [[$inst getMaster] getName]] && [[$inst getLocation] 1] < [micron 10.0]} {
+  if {[string match fakeram* [[$inst getMaster] getName]] && [lindex [$inst getLocation] 1] < [micron 10.0]} {
     lappend channel_xs [expr {[lindex [$inst getLocation] 0] / double($dbu) - 6.0}]
   }
 }
 set channel_xs [lsort -real $channel_xs]
-set south_points [list [list 12.0 $south_y] [list [lindex $channel_xs 1] $south_y] [list [lindex $channel_xs 3] $south_y]]
+set south_points [list [list 12.0 $south_y] [list [lindex $channel_xs 2] $south_y] [list $port_channel_x $south_y]]
 
 set ::trunk_nets {}
 set ::trunk_cells {}
 
 # build_trunk NAME NET PIN: moves PIN of every port from NET to a trunk of
-# repeaters that NET drives, and returns the trunk's first net.
+# repeaters that NET drives.
 proc build_trunk {name net pin} {
   set cell $::env(TRUNK_BUFFER)
   set feed $net
@@ -94,7 +95,7 @@ proc build_trunk {name net pin} {
     lappend ::trunk_cells [$inst getName]
     incr index
   }
-  foreach port [lreverse $::ports] {
+  foreach port $::ports {
     set inst [new_cell $cell ${name}_tap_$port $::port_channel_x [dict get $::tap_y $port]]
     [$inst findITerm A] connect $feed
     set tap [new_net ${name}_tap_$port]
@@ -104,8 +105,19 @@ proc build_trunk {name net pin} {
     $iterm connect $tap
     lappend ::trunk_nets [$tap getName]
     lappend ::trunk_cells [$inst getName]
-    set feed $tap
   }
+}
+
+# BYPASSES
+# The test bypasses of core_clk and ring_clk stand at the clock pins, so the
+# trunk and the trees start at the corner rather than where the placer put
+# the muxes among their loads.
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_y [expr {[[$clock_pin getBBox] yMin] / double($dbu)}]
+foreach name {u_core_bypass.u_mux u_core_bypass.u_inv u_ring_bypass.u_mux u_ring_bypass.u_inv} {
+  set inst [$block findInst $name]
+  $inst setLocation [micron 4.0] [micron $pin_y]
+  $inst setPlacementStatus PLACED
 }
 
 # TRUNKS
@@ -152,17 +164,34 @@ flow_hook trunk_routing
 # SRAMs are aligned at the slow corner: ports and registers together, SRAMs
 # the lead ahead of the registers. Delay cells go in front of the root that
 # is early, one at a time, until it is within the tolerance.
+# Late arrival of core_clk's rising edge at a pin in the first mode's slow
+# scene. Pin properties give the worst over all scenes, so the timer's
+# report of the one scene is read instead.
+proc pin_arrival {pin} {
+  set scene [lindex [mode_names] 0]_slow
+  with_output_to_variable report [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
+    flow_fail "no core_clk arrival at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [pin_arrival $pin]}]
   }
   expr {$total / [llength $pins]}
 }
 
+# Every 16th register stands for the tree, which the builder balances.
 proc register_clock_pins {} {
   set found {}
+  set index 0
   foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[incr index] % 16} {
+      continue
+    }
     set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
       lappend found $pin
@@ -205,6 +234,8 @@ proc delay_in_front {buffer_name need} {
 }
 
 proc balance_clocks {} {
+  unset_dont_touch [get_cells $::trunk_cells]
+  unset_dont_touch [get_nets $::trunk_nets]
   set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
   set lead $::env(SRAM_CLOCK_LEAD)
   for {set round 0} {$round < 24} {incr round} {

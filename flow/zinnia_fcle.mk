@@ -66,3 +66,6 @@ TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_BALANCE_TOLERANCE = 12
 SRAM_CLOCK_LEAD = 40
 PORT_CORE_LATENCY = $(shell awk '$$1 == "core_clk" {print $$2}' $(BUILD)/fcle_port/reports/clock_latency.txt 2>/dev/null)
+
+# The clocks that meet the test bypasses get a buffer at the pin.
+CLOCK_PORT_BUFFERS = core_clk ring_clk scan_clk

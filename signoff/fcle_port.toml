@@ -130,6 +130,13 @@ reason = "held from the rise of cfg_req until cfg_ack rises, and taken behind th
 
 [[crossing]]
 scheme = "other"
+from = ["u_framer.tx_data", "u_framer.tx_ctrl"]
+to = ["tx_data", "tx_ctrl"]
+modes = ["gfc64", "gfc32"]
+reason = "the transmit bus leaves with pcs_tx_clk, which is the mux output forwarded by the port, so launch and capture share one clock edge; the checker files the port's clock under the mux's source clock"
+
+[[crossing]]
+scheme = "other"
 from = ["u_link_ctrl.flush_req", "u_regs.cfg_ack", "u_regs.sts_rdata"]
 to = ["flush_req", "cfg_ack", "sts_rdata"]
 reason = "lclk registers that the top synchronizes (flush_req, cfg_ack) or samples while cfg_ack holds them (sts_rdata)"

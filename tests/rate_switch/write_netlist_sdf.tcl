@@ -17,5 +17,5 @@ if {$::env(LAYOUT_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-write_verilog -remove_cells [list $::env(TAP_CELL)] $::env(NETLIST_OUT)
+write_verilog -remove_cells [concat [list $::env(TAP_CELL)] $::env(FILL_CELLS)] $::env(NETLIST_OUT)
 write_sdf -divider . -digits 1 -compute_unused_arcs $::env(SDF_OUT)
