@@ -208,19 +208,11 @@ proc clock_groups {} {
   list $registers $srams $ports
 }
 
-proc delay_in_front {buffer_name need} {
+# A delay cell in front of a root buffer, and its removal.
+proc delay_in_front {buffer_name cell} {
   set buffer [[ord::get_db_block] findInst $buffer_name]
   set input [$buffer findITerm A]
   set net [$input getNet]
-  if {$need > 80} {
-    set cell HB4xp67_ASAP7_75t_R
-  } elseif {$need > 45} {
-    set cell HB2xp67_ASAP7_75t_R
-  } elseif {$need > 25} {
-    set cell HB1xp67_ASAP7_75t_R
-  } else {
-    set cell BUFx2_ASAP7_75t_R
-  }
   lassign [$buffer getLocation] x y
   set index [llength $::trunk_cells]
   set inst [new_cell $cell ${buffer_name}_delay_$index [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
@@ -229,30 +221,74 @@ proc delay_in_front {buffer_name need} {
   [$inst findITerm Y] connect $delayed
   $input disconnect
   $input connect $delayed
-  lappend ::trunk_cells [$inst getName]
-  lappend ::trunk_nets [$delayed getName]
+  return $inst
+}
+
+proc remove_delay {buffer_name inst} {
+  set input [[[ord::get_db_block] findInst $buffer_name] findITerm A]
+  set delayed [$input getNet]
+  set net [[$inst findITerm A] getNet]
+  $input disconnect
+  $input connect $net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $delayed
+}
+
+# Gap that a root's delay closes: ports against registers, or the SRAMs
+# against their lead ahead of the registers. Positive means the root is early.
+proc clock_gap {root} {
+  lassign [clock_groups] registers srams ports
+  puts [format "balance: registers %.1f ps, SRAMs %.1f ps, port registers %.1f ps" $registers $srams $ports]
+  switch $root {
+    core_trunk_0 {
+      return [expr {$registers - $ports}]
+    }
+    core_registers_root {
+      return [expr {$ports - $registers}]
+    }
+    sram_clk_root {
+      return [expr {$registers - $::env(SRAM_CLOCK_LEAD) - $srams}]
+    }
+  }
+}
+
+# Delay cells go in front of a root while one of them brings its gap closer
+# to zero, the largest cell first; a cell that overshoots is taken out again.
+proc close_gap {root} {
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  set gap [clock_gap $root]
+  while {$gap > $tolerance} {
+    set kept 0
+    foreach cell {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+      set inst [delay_in_front $root $cell]
+      set trial [clock_gap $root]
+      if {abs($trial) < abs($gap)} {
+        lappend ::trunk_cells [$inst getName]
+        lappend ::trunk_nets [[[$inst findITerm Y] getNet] getName]
+        set gap $trial
+        set kept 1
+        break
+      }
+      remove_delay $root $inst
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  puts [format "balance: %s left %.1f ps early" $root $gap]
 }
 
 proc balance_clocks {} {
   unset_dont_touch [get_cells $::trunk_cells]
   unset_dont_touch [get_nets $::trunk_nets]
-  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-  set lead $::env(SRAM_CLOCK_LEAD)
-  for {set round 0} {$round < 24} {incr round} {
-    lassign [clock_groups] registers srams ports
-    puts [format "balance: round %d registers %.1f ps, SRAMs %.1f ps, port registers %.1f ps" $round $registers $srams $ports]
-    if {$ports < $registers - $tolerance} {
-      delay_in_front core_trunk_0 [expr {$registers - $ports}]
-    } elseif {$registers < $ports - $tolerance} {
-      delay_in_front core_registers_root [expr {$ports - $registers}]
-    } elseif {$srams < $registers - $lead - $tolerance} {
-      delay_in_front sram_clk_root [expr {$registers - $lead - $srams}]
-    } else {
-      detailed_placement
-      set_dont_touch [get_cells $::trunk_cells]
-      set_dont_touch [get_nets $::trunk_nets]
-      return
-    }
+  lassign [clock_groups] registers srams ports
+  if {$ports < $registers} {
+    close_gap core_trunk_0
+  } else {
+    close_gap core_registers_root
   }
-  flow_fail "the clock groups did not balance in 24 rounds"
+  close_gap sram_clk_root
+  detailed_placement
+  set_dont_touch [get_cells $::trunk_cells]
+  set_dont_touch [get_nets $::trunk_nets]
 }
