@@ -116,18 +116,21 @@ picture-%:
 # Both levels from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks of what the command does not measure. Each step
 # runs after a failure of another, and the run ends on a count.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_OPTIONS ?=
 signoff-fcle_port: gds-fcle_port abstract-fcle_port
-	signoff run signoff/fcle_port.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fcle_port
+	signoff run signoff/fcle_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/fcle_port
 
 signoff-zinnia_fcle: gds-zinnia_fcle
-	signoff run signoff/zinnia_fcle.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/zinnia_fcle
+	signoff run signoff/zinnia_fcle.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/zinnia_fcle
 
-SIGNOFF_STEPS = signoff-fcle_port signoff-zinnia_fcle scan-shift-fcle_port scan-shift-zinnia_fcle \
-  four-state-fcle_port four-state-zinnia_fcle rate-switch measure
+SIGNOFF_STEPS = gds-fcle_port gds-zinnia_fcle signoff-fcle_port signoff-zinnia_fcle \
+  scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch measure
 
 signoff:
-	sh scripts/ci_steps.sh $(SIGNOFF_STEPS)
+	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 include flow/netlist_sim.mk
 include flow/rate_switch.mk

@@ -158,6 +158,16 @@ proc buffer_clock_port {port cell} {
     }
   }
   set master [[ord::get_db] findMaster $cell]
+
+  # A port buffer from placement takes the place of the new one, since
+  # two buffers in a row only delay the clock.
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] getName] ne $cell && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $master
+      return
+    }
+  }
   set inst [odb::dbInst_create $block $master ${port}_input]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $inst setLocation [$box xMin] [$box yMin]

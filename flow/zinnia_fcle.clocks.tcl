@@ -25,6 +25,8 @@ proc new_cell {master_name name x y} {
   return $inst
 }
 
+# Nets never share a name with a cell, since a SPEF name map that holds both
+# loses the net's parasitics at some corners.
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
@@ -89,7 +91,7 @@ proc build_trunk {name net pin} {
     lassign $point x y
     set inst [new_cell $cell ${name}_trunk_$index $x $y]
     [$inst findITerm A] connect $feed
-    set feed [new_net ${name}_trunk_$index]
+    set feed [new_net ${name}_trunk_net_$index]
     [$inst findITerm Y] connect $feed
     lappend ::trunk_nets [$feed getName]
     lappend ::trunk_cells [$inst getName]
@@ -98,7 +100,7 @@ proc build_trunk {name net pin} {
   foreach port $::ports {
     set inst [new_cell $cell ${name}_tap_$port $::port_channel_x [dict get $::tap_y $port]]
     [$inst findITerm A] connect $feed
-    set tap [new_net ${name}_tap_$port]
+    set tap [new_net ${name}_tap_net_$port]
     [$inst findITerm Y] connect $tap
     set iterm [[$::block findInst $port] findITerm $pin]
     $iterm disconnect
@@ -125,7 +127,9 @@ set core_net [root_net u_core_bypass.u_mux/Y]
 build_trunk core $core_net core_clk
 build_trunk lclk64 [root_net lclk64] lclk64
 build_trunk lclk32 [root_net lclk32] lclk32
-build_trunk scan [root_net scan_clk] scan_clk
+# The scan trunk starts behind the scan_clk buffer, where the core bypass
+# takes scan_clk too, so that in shift both reach the ports alike.
+build_trunk scan [[[$block findInst u_core_bypass.u_mux] findITerm B1] getNet] scan_clk
 
 # REGISTER AND SRAM ROOTS
 # The top's registers and the SRAM clock pins each leave the bypass output
@@ -164,24 +168,38 @@ flow_hook trunk_routing
 # SRAMs are aligned at the slow corner: ports and registers together, SRAMs
 # the lead ahead of the registers. Delay cells go in front of the root that
 # is early, one at a time, until it is within the tolerance.
-# Late arrival of core_clk's rising edge at a pin in the first mode's slow
-# scene. Pin properties give the worst over all scenes, so the timer's
-# report of the one scene is read instead.
-proc pin_arrival {pin} {
-  set scene [lindex [mode_names] 0]_slow
+# Late arrival of a clock's rising edge at a pin in one scene, by default
+# core_clk in the first mode's slow scene. Pin properties give the worst
+# over all scenes, so the timer's report of the one scene is read instead.
+proc pin_arrival {pin {clock core_clk} {scene ""}} {
+  if {$scene eq ""} {
+    set scene [lindex [mode_names] 0]_slow
+  }
   with_output_to_variable report [list report_arrival -scene $scene -digits 3 $pin]
-  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
-    flow_fail "no core_clk arrival at [get_full_name $pin] in $scene"
+  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $report -> late]} {
+    flow_fail "no $clock arrival at [get_full_name $pin] in $scene"
   }
   return $late
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock core_clk} {scene ""}} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
+    set total [expr {$total + [pin_arrival $pin $clock $scene]}]
   }
   expr {$total / [llength $pins]}
+}
+
+# In shift every clock pin of a port carries scan_clk, and the port was
+# closed with all of them arriving together. The line and scan trunks are
+# shorter than the core trunk, which passes the core bypass, so they are
+# matched to it there.
+proc shift_gap {pin} {
+  set scene shift_slow
+  set core [mean_arrival [lmap port $::ports {get_pins $port/core_clk}] scan_clk $scene]
+  set other [mean_arrival [lmap port $::ports {get_pins $port/$pin}] scan_clk $scene]
+  puts [format "balance: in shift, port core_clk pins %.1f ps, %s pins %.1f ps" $core $pin $other]
+  expr {$core - $other}
 }
 
 # Every 16th register stands for the tree, which the builder balances.
@@ -217,7 +235,7 @@ proc delay_in_front {buffer_name cell} {
   set index [llength $::trunk_cells]
   set inst [new_cell $cell ${buffer_name}_delay_$index [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   [$inst findITerm A] connect $net
-  set delayed [new_net ${buffer_name}_delay_$index]
+  set delayed [new_net ${buffer_name}_delay_net_$index]
   [$inst findITerm Y] connect $delayed
   $input disconnect
   $input connect $delayed
@@ -237,6 +255,17 @@ proc remove_delay {buffer_name inst} {
 # Gap that a root's delay closes: ports against registers, or the SRAMs
 # against their lead ahead of the registers. Positive means the root is early.
 proc clock_gap {root} {
+  switch $root {
+    scan_trunk_0 {
+      return [shift_gap scan_clk]
+    }
+    lclk64_trunk_0 {
+      return [shift_gap lclk64]
+    }
+    lclk32_trunk_0 {
+      return [shift_gap lclk32]
+    }
+  }
   lassign [clock_groups] registers srams ports
   puts [format "balance: registers %.1f ps, SRAMs %.1f ps, port registers %.1f ps" $registers $srams $ports]
   switch $root {
@@ -253,27 +282,30 @@ proc clock_gap {root} {
 }
 
 # Delay cells go in front of a root while one of them brings its gap closer
-# to zero, the largest cell first; a cell that overshoots is taken out again.
+# to zero. Each candidate is tried and taken out again, and the one that
+# leaves the smallest gap stays.
 proc close_gap {root} {
   set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
   set gap [clock_gap $root]
   while {$gap > $tolerance} {
-    set kept 0
-    foreach cell {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    set best ""
+    set best_gap $gap
+    foreach cell $::env(CLOCK_DELAY_CELLS) {
       set inst [delay_in_front $root $cell]
       set trial [clock_gap $root]
-      if {abs($trial) < abs($gap)} {
-        lappend ::trunk_cells [$inst getName]
-        lappend ::trunk_nets [[[$inst findITerm Y] getNet] getName]
-        set gap $trial
-        set kept 1
-        break
-      }
       remove_delay $root $inst
+      if {abs($trial) < abs($best_gap)} {
+        set best $cell
+        set best_gap $trial
+      }
     }
-    if {!$kept} {
+    if {$best eq ""} {
       break
     }
+    set inst [delay_in_front $root $best]
+    lappend ::trunk_cells [$inst getName]
+    lappend ::trunk_nets [[[$inst findITerm Y] getNet] getName]
+    set gap $best_gap
   }
   puts [format "balance: %s left %.1f ps early" $root $gap]
 }
@@ -288,6 +320,11 @@ proc balance_clocks {} {
     close_gap core_registers_root
   }
   close_gap sram_clk_root
+  if {"shift" in [mode_names]} {
+    foreach root {scan_trunk_0 lclk64_trunk_0 lclk32_trunk_0} {
+      close_gap $root
+    }
+  }
   detailed_placement
   set_dont_touch [get_cells $::trunk_cells]
   set_dont_touch [get_nets $::trunk_nets]

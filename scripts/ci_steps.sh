@@ -3,14 +3,15 @@
 set -u
 
 cd "$(dirname "$0")/.." || exit 2
-mkdir -p build/ci
+logs=${STEP_LOGS:-build/ci}
+mkdir -p "$logs"
 
 passed=0
 failed=0
 failed_steps=""
 
 for step in "$@"; do
-  log="build/ci/$step.log"
+  log="$logs/$step.log"
   start=$(date +%s)
   if make --no-print-directory "$step" > "$log" 2>&1; then
     passed=$((passed + 1))
