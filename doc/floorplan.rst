@@ -85,7 +85,11 @@ second stage, and so do the mux-control flops on ``lclk64`` and ``lclk32``,
 which ``scan_clk`` does not reach. After the first global placement each
 chain is stitched by place, in a snake over 5 um bands, from the scan flops
 of one clock root, so that no chain crosses a domain in a functional mode.
-SDFH has only QN, so every flop on a chain inverts the shifted bit.
+SDFH has only QN, so every flop on a chain inverts the shifted bit. Since
+no chain changes clock, none needs a lockup latch. In shift, all clock roots
+carry ``scan_clk``, and the top's trunk delivers it to each port's core,
+line and scan clock pins within a few picoseconds of each other, as the port
+was closed with them arriving together.
 
 =====  ===========================  ==================================
 Chain  Level                        Clock root
@@ -99,3 +103,34 @@ Chain  Level                        Clock root
 
 Bits 0 to 15 of ``scan_in`` and ``scan_out`` at the top are the ports' chains,
 four a port.
+
+Clock trees
+-----------
+
+Each level builds one tree per root net, in SLVT buffers, which the rest of
+the flow leaves out. In the port the roots are the clock ports and the
+outputs of the receive, line and synchronizer bypasses, so the line tree
+starts after the glitch-free mux and the test bypass and serves both periods.
+Trees are not built from ``scan_clk`` through a bypass.
+
+At the top a trunk of BUFx16f repeaters (SLVT) carries ``core_clk``,
+``lclk64``, ``lclk32`` and ``scan_clk`` from the southwest corner:
+
+* The core and ring bypasses stand at the clock pins, and each clock input
+  that meets a bypass has a buffer at its pin.
+* Two repeaters run east along the south edge in the channels west of the
+  SRAM columns, and a riser at the foot of the port channel drives one tap
+  beside each port's clock pins. No port is more than four stages from the
+  corner. The trunk's wires are kept to M6 and M7.
+* The top's registers and the SRAM clock pins hang on root buffers of their
+  own behind the core bypass, each with a tree from the tree builder.
+
+After the trees are built, delay cells go in front of the roots that are
+early, each chosen by trial, until:
+
+* the ports' core registers (the trunk's arrival at the pin plus the port's
+  own mean insertion) and the top's registers agree within 12 ps in gfc64 at
+  the slow corner,
+* the SRAM clock pins lead the top's registers by 40 ps (DR-10), and
+* in shift, the scan, ``lclk64`` and ``lclk32`` pins of the ports receive
+  ``scan_clk`` within 12 ps of their ``core_clk`` pins.

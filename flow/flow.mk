@@ -145,10 +145,11 @@ check_floorplan_fault: $(OUT)/3_place.odb
 # session renders the image; a session started with the viewer fails to write it.
 PICTURE_RESOLUTION ?= 0.25
 PICTURE_STAGE ?= final
+PICTURE_HIDE ?= Nets/Power Nets/Ground
 picture: $(OUT)/$(PICTURE_STAGE).png
 
 $(OUT)/%.png: $(OUT)/%.def flow/picture.tcl
-	PICTURE_DEF=$(OUT)/$*.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(OUT)/$*.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_HIDE="$(PICTURE_HIDE)" QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
 
 # The stage scripts' settings as shell exports, for a session by hand.

@@ -63,7 +63,7 @@ endef
 
 COLLECT = python3 flow/measure/collect.py
 
-.PHONY: measure measure-ir flat-timing measure-faults
+.PHONY: measure measure-ir measure-power flat-timing measure-faults
 .PHONY: measure-clocks-fcle_port measure-clocks-zinnia_fcle measure-floorplan-fcle_port measure-floorplan-zinnia_fcle
 .PHONY: measure-vt-fcle_port measure-vt-zinnia_fcle
 
@@ -130,6 +130,13 @@ measure-ir:
 	  $(MEASURE)/parts/ir.part
 	@$(COLLECT) $(MEASURE)/ir.txt "Static IR drop shares from $(SIGNOFF_RUNS)" $(MEASURE)/parts/ir.part
 
+# SRAM POWER SHARE
+# The SRAMs' part of the top's sign-off power on the workload, for the run
+# record; it fails only when the report can't be read.
+measure-power:
+	@mkdir -p $(MEASURE)
+	@python3 flow/measure/power_share.py $(SIGNOFF_RUNS)/zinnia_fcle/power/instances.tsv $(MEASURE)/power_share.txt
+
 # FLAT TIMING
 flat_parts = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(foreach view,flat fcle_port zinnia_fcle,$(MEASURE_DIR)/parts/timing_$(view)_$(mode)_$(corner).part)))
@@ -154,7 +161,7 @@ flat-timing: $(call level_views,zinnia_fcle)
 
 # ALL
 MEASURE_TARGETS = measure-floorplan-fcle_port measure-floorplan-zinnia_fcle measure-clocks-fcle_port \
-  measure-clocks-zinnia_fcle measure-vt-fcle_port measure-vt-zinnia_fcle measure-ir flat-timing
+  measure-clocks-zinnia_fcle measure-vt-fcle_port measure-vt-zinnia_fcle measure-ir measure-power flat-timing
 
 measure:
 	@failed=""; for target in $(MEASURE_TARGETS); do \

@@ -71,3 +71,7 @@ PORT_CORE_LATENCY = $(shell awk '$$1 == "core_clk" {print $$2}' $(BUILD)/fcle_po
 CLOCK_PORT_BUFFERS = core_clk ring_clk scan_clk
 CLOCK_DELAY_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
                     BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL
+
+# PICTURE
+PICTURE_HIDE = Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7
+PICTURE_RESOLUTION = 0.5
