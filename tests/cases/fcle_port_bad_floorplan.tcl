@@ -10,7 +10,19 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 place_pin -pin_name {rx_data[0]} -layer M4 -location [list 0 [expr {0.90 * $die_top}]] -force_to_die_boundary
 place_pin -pin_name cfg_req -layer M6 -location [list 0 [expr {0.80 * $die_top}]] -force_to_die_boundary
 
-set first [lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0]
+# The chain starts behind the port's input buffer.
+proc first_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "no load on [$net getName]"
+}
+set first [first_load [[$block findBTerm {scan_in[3]}] getNet]]
+while {![string match SDFH* [[[$first getInst] getMaster] getName]]} {
+    set first [first_load [[[$first getInst] findITerm Y] getNet]]
+}
 set second_input ""
 foreach iterm [[[[$first getInst] findITerm QN] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
