@@ -71,9 +71,12 @@ Ports                                      Layer  Place
 clocks, resets, ``test_mode``, scan ports  M6     west edge, lowest 30 um
 =========================================  =====  =====================================
 
-Signals route on M2 to M7. The grid adds M5 and M6 straps at 10.8 um and M7
-straps at 21.6 um to the rails. The SRAMs' supply pins on M4 join the M5
-straps above them, and the ports' M5 straps join the top's M6 straps.
+Signals route on M2 to M7. The grid adds M5 and M6 straps at 5.4 um and M7
+straps at 10.8 um to the rails. The SRAMs' supply pins on M4 join the M5
+straps above them, and the ports' M5 straps join the top's M6 straps. With
+straps at twice these pitches, sign-off's static drop on the workload was
+2.18% (VDD) and 2.03% (VSS), over the top's 2% share, so the pitches were
+halved.
 
 Scan
 ----

@@ -36,6 +36,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the top's chains stitched after global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[1]", "s_axis_tkeep[2]", "s_axis_tkeep[3]", "s_axis_tkeep[5]", "s_axis_tkeep[6]", "s_axis_tkeep[7]",
+         "s_axis_tkeep[9]", "s_axis_tkeep[10]", "s_axis_tkeep[11]", "s_axis_tkeep[13]", "s_axis_tkeep[14]", "s_axis_tkeep[15]",
+         "s_axis_tkeep[17]", "s_axis_tkeep[18]", "s_axis_tkeep[19]", "s_axis_tkeep[21]", "s_axis_tkeep[22]", "s_axis_tkeep[23]",
+         "s_axis_tkeep[25]", "s_axis_tkeep[26]", "s_axis_tkeep[27]", "s_axis_tkeep[29]", "s_axis_tkeep[30]", "s_axis_tkeep[31]"]
+reason = "tkeep covers whole 32-bit words (interface note, Frames), so the first bit of each word stands for the word"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -48,6 +57,13 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "link_rst_n", "pcs*_rx_rst_n"]
 modes = ["shift"]
 reason = "test_mode holds every reset synchronizer released and the tester drives the resets on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["gen_flush[*].u_link_sync.stage1"]
+modes = ["gfc64", "gfc32"]
+reason = "each port's link reset, seen in core_clk through a two-flop synchronizer before the pool flushes that port"
 
 [[crossing]]
 scheme = "reset"
@@ -68,8 +84,8 @@ reason = "levels of each port's lclk domain, synchronized in core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.gen_port[*].u_access.u_send.st_data", "u_reg_bridge.gen_port[*].u_access.u_send.st_offset",
-        "u_reg_bridge.u_top_send.st_data", "u_reg_bridge.u_top_send.st_offset", "u_ring_node.wr_data", "u_ring_node.wr_addr"]
+from = ["u_reg_bridge.gen_port[*].u_access.st_data", "u_reg_bridge.gen_port[*].u_access.st_offset",
+        "u_reg_bridge.st_data", "u_reg_bridge.st_offset", "u_ring_node.wr_data", "u_ring_node.wr_addr"]
 reason = "held while their request is up and taken behind the synchronized request"
 
 [[crossing]]
