@@ -173,3 +173,8 @@ Register ring
 -------------
 
 The ring node, on ring_clk, keeps a copy of every register. Reads are answered from the copy, so the ring never stalls. Writes update the copy at once and are sent to the register's own domain in order, by handshake to the core domain and then, for a port register, through the port's cfg interface into its lclk domain. Status registers are copied from their domains continuously. Formats and timing are in the interface note.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. From then on an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
