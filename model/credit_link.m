@@ -94,7 +94,7 @@ var
   losses: 0..LOSS_BUDGET;
   ols_answered: boolean;                -- peer has answered OLS since the lclk reset
 
--- WIRE AND FIFO HELPERS
+-- WIRE AND FIFO PROCEDURES
 function wire_room(w: wire_t): 0..WIRE_DEPTH;
 begin
   return WIRE_DEPTH - w.count;
@@ -156,7 +156,7 @@ begin
   endif;
 end;
 
--- POOL HELPERS
+-- POOL PROCEDURES
 function own_used(): 0..POOL_DEPTH;
 var n: 0..POOL_DEPTH;
 begin
