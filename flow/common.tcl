@@ -181,3 +181,25 @@ proc buffer_clock_port {port cell} {
     $iterm connect $buffered
   }
 }
+
+# A delay cell in front of an instance pin, kept as placed. It serves a
+# hold check that the level cannot see, such as one inside a hardened
+# block's view.
+proc delay_pin {pin cell} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst_name term_name
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  set net [$iterm getNet]
+  set master [[ord::get_db] findMaster $cell]
+  set name [string map {/ _} $pin]_hold
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$iterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set delayed [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $delayed
+  $iterm disconnect
+  $iterm connect $delayed
+  return $name
+}

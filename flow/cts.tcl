@@ -11,7 +11,11 @@ report_scenes placed
 foreach port $::env(CLOCK_PORT_BUFFERS) {
   buffer_clock_port $port $::env(CTS_ROOT_BUFFER)
 }
+set hold_cells [lmap pin $::env(HOLD_DELAY_PINS) {delay_pin $pin $::env(HOLD_DELAY_CELL)}]
 detailed_placement
+if {[llength $hold_cells] > 0} {
+  set_dont_touch [get_cells $hold_cells]
+}
 
 set tree_nets [lmap root $::env(CTS_ROOTS) {[root_net $root] getName}]
 set level_plan [file join [file dirname [info script]] $design.clocks.tcl]

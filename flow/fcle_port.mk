@@ -57,3 +57,7 @@ GDS_ALLOW_EMPTY =
 
 # scan_clk meets the test bypasses directly, so it gets a buffer at the pin.
 CLOCK_PORT_BUFFERS = scan_clk
+
+# No pin needs a hold cell that the port cannot see itself.
+HOLD_DELAY_PINS =
+HOLD_DELAY_CELL =

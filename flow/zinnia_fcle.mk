@@ -75,3 +75,10 @@ CLOCK_DELAY_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R 
 # PICTURE
 PICTURE_HIDE = Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7
 PICTURE_RESOLUTION = 0.5
+
+# HOLD BEHIND PORT VIEWS
+# The port's timing view carries no removal check for its receive reset, and
+# flat timing found the reset synchronizers 13 ps short in shift at FF, so
+# each port's rx_rst_n pin gets a delay cell.
+HOLD_DELAY_PINS = u_port0/rx_rst_n u_port1/rx_rst_n u_port2/rx_rst_n u_port3/rx_rst_n
+HOLD_DELAY_CELL = HB2xp67_ASAP7_75t_R
