@@ -16,6 +16,20 @@ fcle_port    bba0f3b placement  shift    +4,162    0         -30.9      n/a     
 zinnia_fcle  bba0f3b placement  gfc64    +68.8     0         -8.9       n/a       n/a        51,634 um2
 zinnia_fcle  bba0f3b placement  gfc32    +68.8     0         -8.9       n/a       n/a        51,634 um2
 zinnia_fcle  bba0f3b placement  shift    +3,586    0         -8.9       n/a       n/a        51,634 um2
+fcle_port    b4a7779 sign-off   gfc64    +6.1      0         +13.4      0         0          3,375 um2
+fcle_port    b4a7779 sign-off   shift    +4,085    0         +7.2       0         0          3,375 um2
+fcle_port    41fddb6 sign-off   gfc64    +26.2     0         +12.6      0         0          3,383 um2
+fcle_port    41fddb6 sign-off   shift    +4,068    0         +7.2       0         0          3,383 um2
+fcle_port    4814811 sign-off   gfc64    +25.3     0         +13.4      0         0          3,391 um2
+fcle_port    4814811 sign-off   gfc32    +25.3     0         +13.4      0         0          3,391 um2
+fcle_port    4814811 sign-off   shift    +4,067    0         +7.4       0         0          3,391 um2
+zinnia_fcle  4814811 sign-off   gfc64    +55.0     0         +12.8      0         0          11,587 um2
+zinnia_fcle  4814811 sign-off   shift    +3,370    0         +12.8      0         0          11,587 um2
+zinnia_fcle  f31ace0 sign-off   gfc64    +46.7     0         +8.5       0         0          11,554 um2
+zinnia_fcle  f31ace0 sign-off   gfc32    +46.7     0         +8.5       0         0          11,554 um2
+zinnia_fcle  f31ace0 sign-off   shift    +3,376    0         +5.9       0         0          11,554 um2
+zinnia_fcle  2956cbb routed     gfc64    +48.7     0         +12.1      0         0          n/a
+zinnia_fcle  2956cbb flat       shift    +4,022    0         +2.0       n/a       n/a        n/a
 ===========  ======  =========  =======  ========  ========  =========  ========  =========  ==========
 
 The runs of bba0f3b have ``CDC_DEPTH`` 12 and the fixed transmit reader. The
@@ -27,7 +41,11 @@ The static drop at placement, with default activity, is 0.60% (VDD) and
 placed levels are in ``pictures/``.
 
 Placement figures are at the slow corner with placement parasitics and ideal
-clocks, so hold is before any repair. The top's cell area includes its 12
+clocks, so hold is before any repair. Sign-off rows give setup at SS and the
+least hold slack over SS, TT and FF; the top's cell area leaves out its
+macros there. The routed row of ``2956cbb`` is the flow's own extraction, and
+its flat row is flat timing of the top with its four routed ports at FF. DRC
+counts are the markers in rules that sign-off judges. The top's cell area includes its 12
 SRAMs and the four ports' outlines, and the top is timed through the port's
 placed views, which carry no clock tree.
 
@@ -37,3 +55,7 @@ Records of the runs that decided something:
 
 * ``port_power_grid.rst``: the port's M5 strap pitch.
 * ``top_placement.rst``: setup repair in the placement stage.
+* ``port_route.rst``: the port's clock roots, hold cells and three sign-off runs to SIGNOFF PASS.
+* ``top_clocks_and_route.rst``: pin access, the top's trunk and balancing, and shift across the boundary.
+* ``power_and_ir.rst``: the SRAMs' share of the power (DR-13) and the top's strap pitch.
+* ``rate_switch.log``, ``rate_switch_sdf.log``: the rate-switch runs of the routed port netlist.

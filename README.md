@@ -2,65 +2,82 @@
 
 Zinnia-FCLE is the link layer of a four-port 64GFC/32GFC Fibre Channel host adapter, built in ASAP7 for a 1.125 GHz core clock at the slow corner (SS, 0.63 V, 100 C). Each port aligns and decodes the receive words, checks the CRC, keeps BB credit with BB_SC recovery, frames and sends transmit frames, and crosses both streams to the core clock. The top holds a receive pool of eight 256x128 SRAMs shared by the four ports, a transmit buffer of four more, two 256-bit AXI4-Stream buses and a 16-bit register ring. The port partition `fcle_port` is hardened once and placed four times in the top `zinnia_fcle`.
 
-![Placed top, ports on the east edge, SRAM array in the middle](doc/zinnia_fcle.png)
+![Routed top: ports on the east edge, the SRAM array west of them, routing on M1 to M4](doc/zinnia_fcle.png)
 
-The figures below come from runs of commit `bba0f3b` (placement, bench) and the mutant run of the bench in `tb/` as committed after them, named beside them. The design is **not signed off**: the layout reaches global placement at both levels, and clock trees, routing, GDS and a full sign-off run are still to come.
+Both levels reach GDS. The port is signed off: SIGNOFF PASS in the run of `make signoff` from a clean checkout of commit `4814811`, and later commits add only top-level settings. The top is **not signed off**: its sign-off run of commit `f31ace0` passes every check but its size, which is over the locked cell count (levels passed in a second run, `--only levels`, once the port's own run of `4814811` stood in `build/signoff`). Commit `2956cbb` then adds four delay cells at the top for a hold miss that only flat timing sees; its flow, flat timing and the project's own checks pass (runs of `2956cbb`), but no full sign-off run of it is recorded here. The figures below name the run that made them. The RTL is frozen at commit `f22b5f6` (see the specification, RTL freeze).
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 888 ps (1.125 GHz) | placed, ideal clocks: top +68.8 ps, port +44.6 ps worst slack | placement runs, `runs/runs.rst` |
-| Link clock | 1176 ps (850 MHz) and 2352 ps | placed: port lclk +153.5 ps in gfc64, met in gfc32 | placement runs |
-| Placed timing within 5% of each period | WNS no worse than -44 ps (core), -59 ps (lclk64) | met in gfc64, gfc32 and shift at both levels | placement runs |
-| Setup and hold uncertainty, derates, port budgets | 3%, 10 ps, 5% (10% on SRAMs), AXI 40%, PCS 45%, ring 50% | in the SDCs; sign-off's early check passes both levels | `make early-fcle_port`, `make early-zinnia_fcle` |
+| Core clock, slow corner | 888 ps (1.125 GHz) | worst setup slack in every mode: port +25.3 ps, top +46.7 ps (`f31ace0`) | sign-off `slack` |
+| Link clock | 1176 ps and 2352 ps | met in gfc64 and gfc32 at both levels | sign-off `slack` |
+| Hold, SS, TT and FF | met | port +7.4 ps (shift, FF), top +5.9 ps (shift, FF; `f31ace0`) ps | sign-off `slack` |
+| Flat timing across the hierarchy | setup and hold met in every mode at SS and FF | met in every mode at SS and FF (`2956cbb`; hold +2.0 ps in shift at FF); `f31ace0` missed hold in shift at FF by 12.9 ps | `make flat-timing` |
+| Uncertainty, derates, port budgets | 3%, 10 ps, 5% (10% on SRAMs), AXI 40%, PCS 45%, ring 50% | in the SDCs; sign-off's `sdc` and `clocks` checks pass at both levels | sign-off |
+| Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | worst sink at SS, flat through the ports: core_clk 333 ps, lclk 424 ps, rx_clk 172 ps (`2956cbb`) | `make measure-clocks-LEVEL` |
+| Skew | 100 ps (lclk, core_clk), 80 ps (rx_clk) | core_clk 72.7 ps within the top; within each port core_clk 4.5 ps, lclk 7.4 ps, rx_clk 5.0 ps (`2956cbb`) | `make measure-clocks-LEVEL` |
+| Starting utilization | ports 58%, top 52% | 57.98% and 51.99% at the floorplan | `make measure-floorplan-LEVEL` |
+| Top channels | at most 12 um | 11.79 um | `make measure-floorplan-zinnia_fcle` |
+| SLVT share | at most 35% of instances | port 1.22%, top 1.16%, flat 1.19% | `make measure-vt-LEVEL` |
+| Static IR drop | 3% shared as 1% port, 2% top | port 0.19%, top 0.77% (`f31ace0`) | sign-off `ir`, `make measure-ir` |
+| Rate switch | no phase under 588 ps, traffic within 16 lclk32 cycles | routed port netlist, zero delay: 588 ps, 5.0 cycles | `make rate-switch`, `runs/rate_switch.log` |
 | Line rate, four ports at 64GFC | at least 99% | 99.94% (`FIGURE line_rate_pct`) | bench run `workload` |
-| Rate switch | no phase under 588 ps, traffic within 16 lclk32 cycles | RTL: 588 ps, 3.5 cycles; netlist test not built yet | bench run `rate_switch` |
-| Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | open: no clock tree yet | |
-| Skew | 100 ps (lclk, core_clk), 80 ps (rx_clk) | open: no clock tree yet | |
-| Hold at FF | met | open: not repaired before the clock tree | |
-| Starting utilization | ports 58%, top 52% | 58% and 52% at the floorplan | `doc/floorplan.rst` |
-| Top channels | at most 12 um | 12 um | `doc/floorplan.rst` |
-| SLVT share | at most 35% | only the clock cells of the wrappers (under 0.1%) | placement runs |
-| Static IR drop | 3% shared as 1% port, 2% top | estimate at placement, default activity: 0.63% and 1.41% | `runs/runs.rst` |
-| Size | port about 24,000 placed instances; top about 16,000 (locked limit 32,000 cells, 1.5 times allowed) | port 19,768 placed (17,901 synthesized) at `CDC_DEPTH` 12; top 61,431 synthesized cells, over the limit | placement runs |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | `signoff run ... --only mutants` |
-| Coverage | 90% of lines and branches | passes | `signoff run ... --only coverage` |
+| Size | port about 24,000 placed instances; top about 16,000 (locked limit 32,000 cells, 1.5 times allowed) | port 20,307 placed (17,848 synthesized); top 60,798 cells, over the limit | sign-off `size` |
+| Coverage | 90% of lines and branches | 96.6% and 92.5% | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 86.7% (26 of 30) and 75% (15 of 20) | sign-off `mutants` |
+| Scan | four chains a port, four at the top | every chain shifts, 384,378 bits compared at the top | `make scan-shift-LEVEL` |
+| Four-state reset | no control output unknown after reset | port 8, top 10 control outputs known | `make four-state-LEVEL` |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table (`doc/`), the Murphi models of the credit protocol (`make model`), the full RTL of both levels, the self-checking top-level testbench (all twelve runs pass from the default start and from twenty random starts), the unit benches, the constraints of all three modes at both levels, synthesis, floorplan, power grid and placement of both levels with timing met at placement, and sign-off's early check of both levels.
+Closed:
 
-Open, each listed with its figure in `signoff/pending`:
+* Specification, interface note, budgets, constraints, floorplan and clock plan, and the review table (`doc/`); the Murphi models of the credit protocol (`make model`).
+* RTL of both levels, frozen at `f22b5f6`; the self-checking top-level bench (twelve runs) and the unit benches.
+* The flow of both levels to GDS: synthesis, scan, floorplan, power grid, placement, clock trees (a designed trunk at the top with the SRAM clocks 40 ps ahead of the registers), routing, a routed ECO stage, extraction, the port's LEF and per-corner Liberty views, and the GDS merge.
+* Sign-off of the port (SIGNOFF PASS), and every check of the top but its size.
+* The project's own checks in `make signoff`, all passing: scan shift and four-state simulations of both levels, the rate switch on the routed port netlist, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, and flat timing.
 
-* The top's synthesized size is about 1.9 times the locked cell count (61,431 against 32,000), so sign-off's size check fails. Its flops (16,936) sit mostly in the transmit readers, the pool writers' staging and the bank registers that the schedules need.
-* Streams of short frames (6 to 18 words, and a few other lengths) can't leave the pool at full rate on four ports at once, because every frame starts in bank 0 (see the specification, Receive pool).
-* Clock trees, routing, GDS, the scan shift simulation, the four-state simulation, flat timing and the rate-switch test on the routed netlist are not built yet.
+Open:
+
+* The top's size, listed with its figure in `signoff/pending`: 60,798 cells against 48,000 allowed (32,000 planned). The plan's 16,000 instances for the top are far below what the bank schedules' staging and bank registers need (16,936 flops), so the locked limit may misstate what the statement of work asks of the top.
+* A full sign-off run of the top at `2956cbb`. The four delay cells it adds leave every other top-level figure within a few picoseconds in the flow, but the figures of its sign-off run are not recorded yet.
+
+Weaknesses found on the way, listed but not targets:
+
+* Streams of short frames (6 to 18 words, and a few other lengths) can't leave the pool at full rate on four ports at once, because every frame starts in bank 0 (specification, Receive pool).
+* With the routed port's SDF at the slow corner the mux output shows 584 ps low phases against 588, and the bench stops (`runs/rate_switch_sdf.log`). The specification judges the rate switch in zero delay and leaves duty cycle to sign-off's pulse-width check, which passes (DR-8).
+* The top's equivalence proof in CI is undecided within its budget; sign-off's own equivalence check passes at both levels.
+* make rebuilds by file dates, not content.
+* A frame cut after at most one word loses its SOF code on m_axis (interface note).
+* About 600 hold cells in the port and 2,000 at the top, mostly for the receive bus, which is timed at the pin against its own clock, and for shift, where the trees of a level form one clock.
 
 ## Running it
 
-The test command is `make ci`. It runs sign-off's function checks of both levels, the unit benches, and the flow of the port through global placement with its floorplan check, the equivalence check of the placed netlist, and sign-off's early check of both levels. It ends on a line `N passed, N failed`.
+The test command is `make ci`. It runs sign-off's function checks of both levels (coverage and mutants included), the unit benches, the flow of the port through global placement with its floorplan check, the equivalence check of the placed netlist, and sign-off's early check of both levels. It ends on a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make place-fcle_port`, `make place-zinnia_fcle` | synthesis, floorplan, power grid and placement of a level |
-| `make reports-LEVEL` | placed timing of every mode at the slow corner, and the static drop |
-| `make picture-LEVEL` | the placed layout as a picture |
-| `make units` | the unit benches in `tests/` |
-| `make model` | the Murphi models (outside CI) |
-| `tb/run.sh [RUN...]` | the top-level bench in Verilator |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; ends on `N passed, N failed` |
+| `make gds-fcle_port`, `make gds-zinnia_fcle` | a level to GDS with its netlist, DEF and SPEF; the port also writes its LEF and Liberty views |
+| `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | the flow of a level up to a stage |
+| `make measure` | the project's measurements of the targets that sign-off does not take |
+| `make scan-shift-LEVEL`, `four-state-LEVEL`, `rate-switch` | the netlist simulations |
+| `make picture-LEVEL` | the routed layout as a picture |
+| `make units`, `make model`, `tb/run.sh [RUN...]` | unit benches, Murphi models, the top-level bench |
 
-The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs the design off), the four tools that `tools/README.rst` lists with the steps they run, Verilator, OpenROAD for the pictures, and rumur for `make model`. Build output goes to `build/`.
+The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the four tools that `tools/README.rst` lists with the steps they run, Verilator, OpenROAD for the pictures, KLayout for the GDS merge, and rumur for `make model`. Build output goes to `build/`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/common`, `rtl/port`, `rtl/top` | RTL: package and wrappers, the port partition, the top |
-| `tb/`, `tests/` | top-level testbench and reference model; unit benches and their faults |
+| `tb/`, `tests/` | top-level testbench and reference model; unit benches, netlist benches and their faults |
 | `constraints/` | SDCs of both levels for gfc64, gfc32 and shift |
-| `flow/`, `tools/` | stage scripts and settings; the tool layer |
+| `flow/`, `tools/` | stage scripts, settings and measurements; the tool layer |
 | `model/` | Murphi models and cycle models of the bank schedules |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and design files |
 | `doc/` | specification, interface, budgets, constraints, floorplan, review table |
-| `runs/` | the table of runs, their records and pictures |
+| `runs/` | the table of runs, their records, pictures, and the rate-switch logs |
