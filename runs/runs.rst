@@ -28,7 +28,9 @@ zinnia_fcle  4814811 sign-off   shift    +3,370    0         +12.8      0       
 zinnia_fcle  f31ace0 sign-off   gfc64    +46.7     0         +8.5       0         0          11,554 um2
 zinnia_fcle  f31ace0 sign-off   gfc32    +46.7     0         +8.5       0         0          11,554 um2
 zinnia_fcle  f31ace0 sign-off   shift    +3,376    0         +5.9       0         0          11,554 um2
-zinnia_fcle  2956cbb routed     gfc64    +48.7     0         +12.1      0         0          n/a
+zinnia_fcle  2956cbb sign-off   gfc64    +57.3     0         +12.9      0         0          11,558 um2
+zinnia_fcle  2956cbb sign-off   gfc32    +57.3     0         +12.9      0         0          11,558 um2
+zinnia_fcle  2956cbb sign-off   shift    +3,379    0         +12.9      0         0          11,558 um2
 zinnia_fcle  2956cbb flat       shift    +4,022    0         +2.0       n/a       n/a        n/a
 ===========  ======  =========  =======  ========  ========  =========  ========  =========  ==========
 
@@ -43,8 +45,8 @@ placed levels are in ``pictures/``.
 Placement figures are at the slow corner with placement parasitics and ideal
 clocks, so hold is before any repair. Sign-off rows give setup at SS and the
 least hold slack over SS, TT and FF; the top's cell area leaves out its
-macros there. The routed row of ``2956cbb`` is the flow's own extraction, and
-its flat row is flat timing of the top with its four routed ports at FF. DRC
+macros there. The flat row of ``2956cbb`` is flat timing of the top with its four routed
+ports at FF. DRC
 counts are the markers in rules that sign-off judges. The top's cell area includes its 12
 SRAMs and the four ports' outlines, and the top is timed through the port's
 placed views, which carry no clock tree.

@@ -97,10 +97,10 @@ Commit ``2956cbb`` puts an HB2 delay cell in front of each port's
 ===============================  =============  =============  =============
 Figure                           ``4814811``    ``f31ace0``    ``2956cbb``
 ===============================  =============  =============  =============
-Sign-off verdict                 FAIL           FAIL, size     not run
-Setup, gfc64 SS (sign-off)       +55.0 ps       +46.7 ps
-Hold, worst corner (sign-off)    +12.8 ps       +5.9 ps
-Static drop, VDD (sign-off)      2.18%          0.77%
+Sign-off verdict                 FAIL           FAIL, size     FAIL, size
+Setup, gfc64 SS (sign-off)       +55.0 ps       +46.7 ps       +57.3 ps
+Hold, worst corner (sign-off)    +12.8 ps       +5.9 ps        +12.9 ps
+Static drop, VDD (sign-off)      2.18%          0.77%          0.77%
 Flat hold, shift FF              -15.9 ps       -12.9 ps       +2.0 ps
 Core_clk skew within the top                    56.5 ps        72.7 ps
 Worst lclk insertion at SS                      430 ps         424 ps
@@ -111,5 +111,7 @@ which ``f31ace0`` mended (see the power record for the drop). The run of
 ``f31ace0`` failed only size, which stays open, and levels, because the
 port's own sign-off run in ``build/signoff`` had judged an earlier copy of
 the port's GDS; with the run of ``4814811`` in its place, ``--only levels``
-passes. The flow's own extraction of ``2956cbb`` reads +48.7 ps setup and
-+12.1 ps hold. Its sign-off run is not recorded here.
+passes. The run of ``2956cbb`` likewise failed only size and levels, the latter
+because its toml read the port's GDS from another folder; ``--only levels``
+with the same bytes where the port's run had judged them passes. The flow's
+own extraction of ``2956cbb`` read +48.7 ps setup and +12.1 ps hold.

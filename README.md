@@ -4,15 +4,15 @@ Zinnia-FCLE is the link layer of a four-port 64GFC/32GFC Fibre Channel host adap
 
 ![Routed top: ports on the east edge, the SRAM array west of them, routing on M1 to M4](doc/zinnia_fcle.png)
 
-Both levels reach GDS. The port is signed off: SIGNOFF PASS in the run of `make signoff` from a clean checkout of commit `4814811`, and later commits add only top-level settings. The top is **not signed off**: its sign-off run of commit `f31ace0` passes every check but its size, which is over the locked cell count (levels passed in a second run, `--only levels`, once the port's own run of `4814811` stood in `build/signoff`). Commit `2956cbb` then adds four delay cells at the top for a hold miss that only flat timing sees; its flow, flat timing and the project's own checks pass (runs of `2956cbb`), but no full sign-off run of it is recorded here. The figures below name the run that made them. The RTL is frozen at commit `f22b5f6` (see the specification, RTL freeze).
+Both levels reach GDS. The port is signed off: SIGNOFF PASS in the run of `make signoff` from a clean checkout of commit `4814811`, and later commits add only top-level settings. The top is **not signed off**: its sign-off run of commit `2956cbb` passes every check but its size, which is over the locked cell count (levels passed in a second run, `--only levels`, with the port's GDS read where the port's own run of `4814811` had judged it). Its flow, flat timing and the project's own checks pass in runs of `2956cbb` too. The figures below name the run that made them. The RTL is frozen at commit `f22b5f6` (see the specification, RTL freeze).
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 888 ps (1.125 GHz) | worst setup slack in every mode: port +25.3 ps, top +46.7 ps (`f31ace0`) | sign-off `slack` |
+| Core clock, slow corner | 888 ps (1.125 GHz) | worst setup slack in every mode: port +25.3 ps, top +57.3 ps (`2956cbb`) | sign-off `slack` |
 | Link clock | 1176 ps and 2352 ps | met in gfc64 and gfc32 at both levels | sign-off `slack` |
-| Hold, SS, TT and FF | met | port +7.4 ps (shift, FF), top +5.9 ps (shift, FF; `f31ace0`) ps | sign-off `slack` |
+| Hold, SS, TT and FF | met | port +7.4 ps (shift, FF), top +12.9 ps (FF; `2956cbb`) ps | sign-off `slack` |
 | Flat timing across the hierarchy | setup and hold met in every mode at SS and FF | met in every mode at SS and FF (`2956cbb`; hold +2.0 ps in shift at FF); `f31ace0` missed hold in shift at FF by 12.9 ps | `make flat-timing` |
 | Uncertainty, derates, port budgets | 3%, 10 ps, 5% (10% on SRAMs), AXI 40%, PCS 45%, ring 50% | in the SDCs; sign-off's `sdc` and `clocks` checks pass at both levels | sign-off |
 | Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | worst sink at SS, flat through the ports: core_clk 333 ps, lclk 424 ps, rx_clk 172 ps (`2956cbb`) | `make measure-clocks-LEVEL` |
@@ -20,7 +20,7 @@ Both levels reach GDS. The port is signed off: SIGNOFF PASS in the run of `make 
 | Starting utilization | ports 58%, top 52% | 57.98% and 51.99% at the floorplan | `make measure-floorplan-LEVEL` |
 | Top channels | at most 12 um | 11.79 um | `make measure-floorplan-zinnia_fcle` |
 | SLVT share | at most 35% of instances | port 1.22%, top 1.16%, flat 1.19% | `make measure-vt-LEVEL` |
-| Static IR drop | 3% shared as 1% port, 2% top | port 0.19%, top 0.77% (`f31ace0`) | sign-off `ir`, `make measure-ir` |
+| Static IR drop | 3% shared as 1% port, 2% top | port 0.19%, top 0.77% (`2956cbb`) | sign-off `ir`, `make measure-ir` |
 | Rate switch | no phase under 588 ps, traffic within 16 lclk32 cycles | routed port netlist, zero delay: 588 ps, 5.0 cycles | `make rate-switch`, `runs/rate_switch.log` |
 | Line rate, four ports at 64GFC | at least 99% | 99.94% (`FIGURE line_rate_pct`) | bench run `workload` |
 | Size | port about 24,000 placed instances; top about 16,000 (locked limit 32,000 cells, 1.5 times allowed) | port 20,307 placed (17,848 synthesized); top 60,798 cells, over the limit | sign-off `size` |
@@ -37,12 +37,12 @@ Closed:
 * RTL of both levels, frozen at `f22b5f6`; the self-checking top-level bench (twelve runs) and the unit benches.
 * The flow of both levels to GDS: synthesis, scan, floorplan, power grid, placement, clock trees (a designed trunk at the top with the SRAM clocks 40 ps ahead of the registers), routing, a routed ECO stage, extraction, the port's LEF and per-corner Liberty views, and the GDS merge.
 * Sign-off of the port (SIGNOFF PASS), and every check of the top but its size.
+* CI (`make ci`) passes on a fresh clone of `3d3896e`: 4 passed, 0 failed.
 * The project's own checks in `make signoff`, all passing: scan shift and four-state simulations of both levels, the rate switch on the routed port netlist, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, and flat timing.
 
 Open:
 
 * The top's size, listed with its figure in `signoff/pending`: 60,798 cells against 48,000 allowed (32,000 planned). The plan's 16,000 instances for the top are far below what the bank schedules' staging and bank registers need (16,936 flops), so the locked limit may misstate what the statement of work asks of the top.
-* A full sign-off run of the top at `2956cbb`. The four delay cells it adds leave every other top-level figure within a few picoseconds in the flow, but the figures of its sign-off run are not recorded yet.
 
 Weaknesses found on the way, listed but not targets:
 
