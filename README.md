@@ -12,7 +12,7 @@ Both levels reach GDS. The port is signed off: SIGNOFF PASS in the run of `make 
 |---|---|---|---|
 | Core clock, slow corner | 888 ps (1.125 GHz) | worst setup slack in every mode: port +25.3 ps, top +57.3 ps (`2956cbb`) | sign-off `slack` |
 | Link clock | 1176 ps and 2352 ps | met in gfc64 and gfc32 at both levels | sign-off `slack` |
-| Hold, SS, TT and FF | met | port +7.4 ps (shift, FF), top +12.9 ps (FF; `2956cbb`) ps | sign-off `slack` |
+| Hold, SS, TT and FF | met | port +7.4 ps (shift, FF), top +12.9 ps (FF; `2956cbb`) | sign-off `slack` |
 | Flat timing across the hierarchy | setup and hold met in every mode at SS and FF | met in every mode at SS and FF (`2956cbb`; hold +2.0 ps in shift at FF); `f31ace0` missed hold in shift at FF by 12.9 ps | `make flat-timing` |
 | Uncertainty, derates, port budgets | 3%, 10 ps, 5% (10% on SRAMs), AXI 40%, PCS 45%, ring 50% | in the SDCs; sign-off's `sdc` and `clocks` checks pass at both levels | sign-off |
 | Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | worst sink at SS, flat through the ports: core_clk 333 ps, lclk 424 ps, rx_clk 172 ps (`2956cbb`) | `make measure-clocks-LEVEL` |
