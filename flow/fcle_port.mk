@@ -1,9 +1,14 @@
 # FLOORPLAN
-# Cells over the core area, scan flops counted. Height over width follows the
-# stack of four ports on the top's east edge.
+# The outline is fixed at RTL freeze. It is the one that 58% of the core
+# gave for the frozen netlist's 3,154.9 um2 of cells (scan flops counted) at
+# a height over width of 0.74: a core of 85.752 x 63.45 um (1,588 sites by
+# 235 rows), inside a margin of 1.08 um (20 sites, 4 rows), so the die is
+# 87.912 x 65.61 um = 5,767.9 um2. CORE_UTILIZATION stays as the target that
+# the floorplan check compares.
 CORE_UTILIZATION = 58
-CORE_ASPECT_RATIO = 0.74
-CORE_MARGIN = 1.08
+DIE_AREA = 0 0 87.912 65.61
+CORE_AREA = 1.08 1.08 86.832 64.53
+MACRO_HALO = 2
 
 # Routing stops at M5, so the top crosses the port on M6 and M7.
 MIN_ROUTING_LAYER = M2
@@ -41,7 +46,6 @@ SYNTH_SDC = constraints/fcle_port_gfc64.sdc
 ADDITIONAL_LEFS =
 ADDITIONAL_LIBS =
 FAST_MACRO_LIBS =
-MACRO_HALO = 2
 
 # CLOCK TREE
 # Roots: the core clock port, the two source clocks ahead of the mux, the

@@ -31,23 +31,26 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {$core_width * $::env(CORE_ASPECT_RATIO)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-
-# The margin is a whole number of rows and sites, so rows and tracks line up
-# with the die origin.
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+# The outline is fixed in the level's settings (DIE_AREA, CORE_AREA), so a
+# new netlist cannot move it; the cells' share of the core is printed.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+foreach {name value pitch} [list "core width" $core_width $site_width "core height" $core_height $row_height \
+                              "core west edge" $core_left $site_width "core south edge" $core_bottom $row_height] {
+  if {abs($value / $pitch - round($value / $pitch)) > 1e-6} {
+    flow_fail "$name $value um is not a whole number of sites or rows"
+  }
+}
+set core_area [expr {$core_width * $core_height}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -die_area $::env(DIE_AREA) \
+  -core_area $::env(CORE_AREA) \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 

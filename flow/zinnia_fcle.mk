@@ -1,9 +1,14 @@
 # FLOORPLAN
-# Cells, SRAMs and the four ports over the core area. The outline is long
-# north to south.
+# The outline is fixed at RTL freeze, long north to south. It is the one that
+# 52% of the core gave for the frozen netlist's 10,507.0 um2 of cells and
+# 39,925.4 um2 of SRAMs and ports at a height over width of 1.4: a core of
+# 263.25 x 368.55 um (4,875 sites by 1,365 rows), inside a margin of 2.16 um
+# (40 sites, 8 rows), so the die is 267.57 x 372.87 um = 99,768.8 um2, 1.394
+# high over wide. CORE_UTILIZATION stays as the target that the floorplan
+# check compares.
 CORE_UTILIZATION = 52
-CORE_ASPECT_RATIO = 1.4
-CORE_MARGIN = 2.16
+DIE_AREA = 0 0 267.57 372.87
+CORE_AREA = 2.16 2.16 265.41 370.71
 MACRO_HALO = 1.0
 
 # The SRAM array lies between the top logic and the port column, four

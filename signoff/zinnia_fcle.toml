@@ -28,6 +28,8 @@ name = "fcle_port"
 lef = "build/fcle_port/fcle_port.lef"
 gds = "build/fcle_port/final.gds"
 lib = { slow = "build/fcle_port/fcle_port_slow.lib", typical = "build/fcle_port/fcle_port_typical.lib", fast = "build/fcle_port/fcle_port_fast.lib" }
+# The port's own sign-off run in the same build, on the same GDS.
+report = "build/signoff/fcle_port/report.json"
 
 # SCAN
 [[inserted]]
