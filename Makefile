@@ -118,7 +118,7 @@ picture-%:
 # runs after a failure of another, and the run ends on a count.
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves
 # the figures.
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
 signoff-fcle_port: gds-fcle_port abstract-fcle_port
 	signoff run signoff/fcle_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/fcle_port
@@ -126,11 +126,10 @@ signoff-fcle_port: gds-fcle_port abstract-fcle_port
 signoff-zinnia_fcle: gds-zinnia_fcle
 	signoff run signoff/zinnia_fcle.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/zinnia_fcle
 
-SIGNOFF_STEPS = gds-fcle_port gds-zinnia_fcle signoff-fcle_port signoff-zinnia_fcle \
-  scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch measure
-
+# The steps run in phases, side by side where they do not depend on each
+# other (scripts/signoff_steps.sh).
 signoff:
-	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/ci_steps.sh $(SIGNOFF_STEPS)
+	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
 
 include flow/netlist_sim.mk
 include flow/rate_switch.mk

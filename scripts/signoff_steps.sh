@@ -1,0 +1,59 @@
+#!/bin/sh
+# The sign-off run in phases. Each argument of a phase is a lane: steps
+# that run in turn, beside the phase's other lanes. A phase starts when the
+# one before it has ended, and every step runs after a failure of another.
+# The run ends on the count of all steps.
+set -u
+
+cd "$(dirname "$0")/.." || exit 2
+logs=${STEP_LOGS:-build/signoff-steps}
+mkdir -p "$logs"
+rm -f "$logs"/lane.*.txt
+
+passed=0
+failed=0
+lane_number=0
+
+phase() {
+  first=$((lane_number + 1))
+  pids=""
+  for lane in "$@"; do
+    lane_number=$((lane_number + 1))
+    # shellcheck disable=SC2086
+    STEP_LOGS=$logs sh scripts/ci_steps.sh $lane > "$logs/lane.$lane_number.txt" 2>&1 &
+    pids="$pids $!"
+  done
+  for pid in $pids; do
+    wait "$pid"
+  done
+  number=$first
+  while [ "$number" -le "$lane_number" ]; do
+    lane_log="$logs/lane.$number.txt"
+    grep -v -E '^[0-9]+ passed, [0-9]+ failed$|^failed steps:' "$lane_log"
+    count=$(tail -1 "$lane_log")
+    case "$count" in
+      *" passed, "*" failed")
+        passed=$((passed + ${count%% passed*}))
+        rest=${count#* passed, }
+        failed=$((failed + ${rest%% failed}))
+        ;;
+      *)
+        echo "FAIL  lane $number ended without its count"
+        failed=$((failed + 1))
+        ;;
+    esac
+    number=$((number + 1))
+  done
+}
+
+# The port to GDS with its views; then the port's sign-off beside the top's
+# layout; then the top's sign-off, which needs the port's report, beside the
+# netlist simulations; then the measurements, which read both sign-off runs.
+phase "gds-fcle_port abstract-fcle_port"
+phase "signoff-fcle_port" "gds-zinnia_fcle"
+phase "signoff-zinnia_fcle" \
+  "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch"
+phase "measure"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
