@@ -53,32 +53,93 @@ gds: $(OUT)/final.gds
 reports: $(OUT)/reports/modes.txt
 abstract: $(VIEWS)
 
-$(OUT)/synth.v: $(RTL_FILES) $(wildcard constraints/$(LEVEL)_*.sdc) $(MACRO_LIB_FILES) tools/synth.tcl
+# STAGE INPUTS
+# Each stage depends on a record of its inputs: the content of its scripts,
+# hooks and input files, and the settings that its scripts read. The record
+# is rewritten only when that content changes, so a new checkout over a kept
+# build folder repeats no stage whose inputs are unchanged.
+STAMPS = $(OUT)/stamps
+stage_inputs = python3 scripts/stage_inputs.py $@
+HOOK = tools/hooks
+LAYOUT_SCRIPTS = flow/common.tcl
+LAYOUT_HOOKS = $(HOOK)/read_constraints.tcl
+
+STAGE_RECORDS = synth floorplan power_grid place cts route eco final gds views
+$(addprefix $(STAMPS)/,$(STAGE_RECORDS)): FORCE_INPUTS
+FORCE_INPUTS:
+stage_files = $(filter-out FORCE_INPUTS,$^)
+
+$(STAMPS)/synth: $(RTL_FILES) $(MACRO_LIB_FILES)
+	@$(stage_inputs) --scripts tools/synth.tcl --files $(RTL_FILES) $(wildcard constraints/$(LEVEL)_*.sdc) \
+	  --values 'SYNTHESIZE=$(SYNTHESIZE)' 'TOOL_THREADS=$(TOOL_THREADS)' 'SYNTH_SDC=$(SYNTH_SDC)' 'BLACKBOXES=$(BLACKBOXES)' \
+	  'MACRO_LIB_FILES=$(MACRO_LIB_FILES)' 'SS_LIBS=$(SS_LIBS)' 'DONT_USE=$(DONT_USE)'
+
+$(STAMPS)/floorplan: $(OUT)/synth.v $(ADDITIONAL_LEFS)
+	@$(stage_inputs) --scripts flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan_swap.tcl $(LAYOUT_SCRIPTS) \
+	  --optional-scripts $(LAYOUT_HOOKS) --files $(OUT)/synth.v --values 'LAYOUT=$(LAYOUT)'
+
+$(STAMPS)/power_grid: $(OUT)/1_floorplan.odb
+	@$(stage_inputs) --scripts flow/power_grid.tcl $(LAYOUT_SCRIPTS) \
+	  --optional-scripts $(LAYOUT_HOOKS) --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
+
+$(STAMPS)/place: $(OUT)/2_power_grid.odb
+	@$(stage_inputs) --scripts flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) \
+	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/place.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
+
+$(STAMPS)/cts: $(OUT)/3_place.odb
+	@$(stage_inputs) --scripts flow/cts.tcl $(wildcard flow/$(LEVEL).clocks.tcl) $(LAYOUT_SCRIPTS) \
+	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/cts_options.tcl $(HOOK)/trunk_routing.tcl \
+	  --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
+
+$(STAMPS)/route: $(OUT)/4_cts.odb
+	@$(stage_inputs) --scripts flow/route.tcl $(LAYOUT_SCRIPTS) \
+	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/route_options.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
+
+$(STAMPS)/eco: $(OUT)/5_route.odb
+	@$(stage_inputs) --scripts flow/eco.tcl $(LAYOUT_SCRIPTS) \
+	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/eco.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
+
+$(STAMPS)/final: $(OUT)/6_eco.odb
+	@$(stage_inputs) --scripts flow/final.tcl $(LAYOUT_SCRIPTS) \
+	  --optional-scripts $(LAYOUT_HOOKS) --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
+
+$(STAMPS)/gds: $(OUT)/final.def $(ADDITIONAL_GDS)
+	@$(stage_inputs) --files flow/gds.py $(stage_files) \
+	  --values 'KLAYOUT_TECH=$(KLAYOUT_TECH)' 'TECH_LEF=$(TECH_LEF)' 'CELL_LEFS=$(CELL_LEFS)' \
+	  'ADDITIONAL_LEFS=$(ADDITIONAL_LEFS)' 'CELL_GDS=$(CELL_GDS)' 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)'
+
+$(STAMPS)/views: $(OUT)/final.def
+	@$(stage_inputs) --scripts flow/abstract.tcl $(LAYOUT_SCRIPTS) --optional-scripts $(LAYOUT_HOOKS) \
+	  --files $(stage_files) $(OUT)/final.spef $(VIEW_SDC) \
+	  --values 'LAYOUT=$(LAYOUT)' 'SS_LIBS=$(SS_LIBS)' 'TT_LIBS=$(TT_LIBS)' 'FF_LIBS=$(FF_LIBS)'
+
+# STAGES
+$(OUT)/synth.v: $(STAMPS)/synth
 	$(synthesize)
 
-$(OUT)/1_floorplan.odb: $(OUT)/synth.v $(ADDITIONAL_LEFS) $(SETTINGS) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan_swap.tcl flow/common.tcl
+$(OUT)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(call layout,floorplan)
 
-$(OUT)/2_power_grid.odb: $(OUT)/1_floorplan.odb flow/power_grid.tcl $(SETTINGS)
+$(OUT)/2_power_grid.odb: $(STAMPS)/power_grid
 	$(call layout,power_grid)
 
-$(OUT)/3_place.odb: $(OUT)/2_power_grid.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+$(OUT)/3_place.odb: $(STAMPS)/place
 	$(call layout,place)
 
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/cts.tcl $(wildcard flow/$(LEVEL).clocks.tcl) $(SETTINGS) $(MODE_SDCS)
+$(OUT)/4_cts.odb: $(STAMPS)/cts
 	$(call layout,cts)
 
-$(OUT)/5_route.odb: $(OUT)/4_cts.odb flow/route.tcl $(SETTINGS)
+$(OUT)/5_route.odb: $(STAMPS)/route
 	$(call layout,route)
 
-$(OUT)/6_eco.odb: $(OUT)/5_route.odb flow/eco.tcl $(wildcard $(FLOW_HOOKS)/eco.tcl) $(SETTINGS)
+$(OUT)/6_eco.odb: $(STAMPS)/eco
 	$(call layout,eco)
 
-$(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/6_eco.odb flow/final.tcl
+$(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(STAMPS)/final
 	$(call layout,final)
 
 # The merge of the cells' layouts is KLayout's.
-$(OUT)/final.gds: $(OUT)/final.def flow/gds.py $(ADDITIONAL_GDS)
+$(OUT)/final.gds: $(STAMPS)/gds
 	@echo "gds: $(LEVEL)"
 	@python3 flow/gds.py --def $(OUT)/final.def --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(ADDITIONAL_LEFS) \
 	  --gds $(CELL_GDS) $(ADDITIONAL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(OUT)/gds.log 2>&1 \
@@ -98,7 +159,7 @@ $(OUT)/reports/modes.txt: $(OUT)/3_place.odb flow/report_timing.tcl flow/report_
 	@cat $(OUT)/reports/timing_*.summary $(OUT)/reports/ir_drop.txt > $@
 	@cat $@
 
-$(VIEWS) &: $(OUT)/final.def flow/abstract.tcl $(VIEW_SDC)
+$(VIEWS) &: $(STAMPS)/views
 	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=slow LIB_FILES="$(SS_LIBS)",_slow)
 	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=typical LIB_FILES="$(TT_LIBS)",_typical)
 	$(call layout,abstract,SDC_FILE=$(VIEW_SDC) VIEW_CORNER=fast LIB_FILES="$(FF_LIBS)",_fast)
