@@ -70,7 +70,7 @@ FORCE_INPUTS:
 stage_files = $(filter-out FORCE_INPUTS,$^)
 
 $(STAMPS)/synth: $(RTL_FILES) $(MACRO_LIB_FILES)
-	@$(stage_inputs) --scripts tools/synth.tcl --files $(RTL_FILES) $(wildcard constraints/$(LEVEL)_*.sdc) \
+	@$(stage_inputs) --scripts tools/synth.tcl --files $(RTL_FILES) \
 	  --values 'SYNTHESIZE=$(SYNTHESIZE)' 'TOOL_THREADS=$(TOOL_THREADS)' 'SYNTH_SDC=$(SYNTH_SDC)' 'BLACKBOXES=$(BLACKBOXES)' \
 	  'MACRO_LIB_FILES=$(MACRO_LIB_FILES)' 'SS_LIBS=$(SS_LIBS)' 'DONT_USE=$(DONT_USE)'
 

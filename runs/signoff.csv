@@ -26,13 +26,14 @@ zinnia_fcle,bench_min_phase_ps,588
 zinnia_fcle,bench_switch_lclk32_cycles,3.5
 zinnia_fcle,cell_area_um2,11557.6
 zinnia_fcle,core_area_um2,97020.8
+zinnia_fcle,die_aspect,1.39354
 zinnia_fcle,die_area_um2,99768.8
 zinnia_fcle,excepted_endpoints,6672
 zinnia_fcle,exceptions,19
 zinnia_fcle,hold_slack_ns,0.012948
 zinnia_fcle,max_delays_ns,0.888
 zinnia_fcle,period_ns,0.888
-zinnia_fcle,power_mw,83.9148
+zinnia_fcle,power_mw,126.075
 zinnia_fcle,setup_slack_ns,0.057278
 zinnia_fcle,synth_cells,60926
 zinnia_fcle,timed_endpoints,110409
