@@ -157,6 +157,24 @@ Each port claims the larger of the number of reserve slots it occupies and the n
 
 Every frame starts in bank 0, and the reader reaches bank 0 once every four cycles, so each frame takes a whole number of four-cycle rounds on m_axis. The cycle model of the schedule finds that streams of frames of 6 to 18, 33 to 42 or 65 to 66 words therefore can't leave at full line rate on all four ports at once (6-word frames reach about 48%). Credit then holds the peers back and no frame is lost. Mixed and full-size traffic is not limited by this.
 
+Three credits bound the same streams far harder. The peer can start a fourth frame only when the R_RDY of its first is back, so a port receives at most three frames in one credit round trip. At 64GFC a word takes 0.588 ns on the line. A frame of n words (header and payload) takes n + 3 words with SOF, CRC and EOF, and n + 5 with the minimum gap of two fill words. The round trip is the frame's own n + 3 words, the 363.6 ns of fixed parts in the budget notes (Receive credit loop), which include the wait behind one of our own full frames in flight, and twice the line latency L. At the budget's L of 139 ns the credit bound is
+
+   3 x (n + 5) x 0.588 ns / ((n + 3) x 0.588 ns + 363.6 ns + 278 ns)
+
+of line rate. The pool's bound, from the schedule, is the frame's line time over the 16 core cycles (14.2 ns) in which the reader serves one frame of up to 32 words from each of the four ports.
+
+=============  ====================  ===================  ============  ==========
+Frame (words)  Line time, with gap   Credit round trip    Credit bound  Pool bound
+=============  ====================  ===================  ============  ==========
+6              6.5 ns                646.9 ns             3.0%          45.5%
+9              8.2 ns                648.7 ns             3.8%          57.9%
+12             10.0 ns               650.4 ns             4.6%          70.4%
+18             13.5 ns               653.9 ns             6.2%          95.2%
+534 (full)     316.9 ns              957.4 ns             99.3%         100%
+=============  ====================  ===================  ============  ==========
+
+Credit binds at every length in the table. For frames of up to 32 words it binds at any latency, because the pool passes three frames of a port every 42.6 ns and the loop's fixed parts alone come to 47.7 ns with our transmitter idle and no line. With the six fill words that the budget expects from a peer, the credit bound of 6-word frames is 4.1% and a full frame keeps line rate. The pool's cycle model, whose peers send two or three fill words, finds about 48% for 6-word frames where the bound above gives 45.5% for two.
+
 Bank schedule
 ~~~~~~~~~~~~~
 
@@ -173,6 +191,47 @@ Register ring
 -------------
 
 The ring node, on ring_clk, keeps a copy of every register. Reads are answered from the copy, so the ring never stalls. Writes update the copy at once and are sent to the register's own domain in order, by handshake to the core domain and then, for a port register, through the port's cfg interface into its lclk domain. Status registers are copied from their domains continuously. Formats and timing are in the interface note.
+
+Planned size
+------------
+
+The statement of work estimated the block at 112,000 placed instances, about 24,000 for each port and 16,000 for the top's own logic. The port came in under its estimate. The top's estimate left no room for the staging and bank registers that the bank schedules need, so its plan was corrected to its first synthesis, about 61,000 cells. The measured figures are from the sign-off runs of commit ``4814811`` for the port and ``2956cbb`` for the top.
+
+=======================  ================================  =====================  ================  =========
+Level                    Planned                           Synthesized cells      Placed instances  Cell bar
+=======================  ================================  =====================  ================  =========
+fcle_port                24,000 placed instances           17,848                 20,307            48,000
+zinnia_fcle, own logic   about 61,000 cells (16,000        60,926, of which       72,893            122,000
+                         instances in the statement of     60,798 logic cells
+                         work)
+Top and four ports       112,000 placed instances                                 154,121
+=======================  ================================  =====================  ================  =========
+
+The whole block places 154,121 instances, 1.38 times the estimate of the statement of work. The four ports together place 81,228 of the 96,000 planned for them, so the excess is all in the top.
+
+The cell bar of each level is locked at twice its planned size: 48,000 for the port and 122,000 for the top, twice its first synthesis of about 61,000 cells. Sign-off's size check compares the logic cells of a level (buffers and ties aside, and at the top without the cells inside the ports) with 1.5 times its bar, which is 72,000 for the port and 183,000 for the top. The top's sign-off run of ``2956cbb`` was judged against the earlier bar of 32,000 and failed its size check at 60,798 cells against 48,000. Against the new bar the same netlist passes, in the sign-off run of ``1b75f8b``.
+
+The top's 16,936 flops lie almost all in the two SRAM groups, whose schedules need staging beside every writer and reader and a register on every bank pin. They were counted by ``scripts/count_flops.py`` from the top's synthesized netlist of ``2956cbb``, the one that its sign-off run read. Flops inside the ports are not included.
+
+=================================  ======================================================  ======  ======
+Unit                               Contents                                                Flops   Share
+=================================  ======================================================  ======  ======
+``u_rx_pool.gen_writer[*]``        staging of the four pool writers                        3,764   22.2%
+``u_rx_pool``, own registers       write data, read data, addresses and enables at the     2,158   12.7%
+                                   eight banks
+``u_rx_pool.u_out``                host receive stream (``m_axis``)                        1,293   7.6%
+``u_rx_pool.u_slots``              free list, frame queues and R_RDY return                699     4.1%
+``u_tx_buffer.gen_reader[*]``      the four port readers with their read-ahead             4,208   24.8%
+``u_tx_buffer``, own registers     registers at the four banks and the frame accounting    1,300   7.7%
+``u_tx_buffer.u_write_buffer``     host beats waiting for their bank pair                  1,096   6.5%
+``u_ring_node``                    the ring node and its register copies                   1,213   7.2%
+``u_reg_bridge``                   core side of the ring, with a poller for each port      624     3.7%
+``u_axis_tx_in``                   register slice of the host transmit stream              557     3.3%
+other                              reset, link and flush synchronizers, ``flush_ack``      24      0.1%
+Total                                                                                      16,936
+=================================  ======================================================  ======  ======
+
+The receive pool and the transmit buffer hold 14,518 flops, 86% of the top's.
 
 RTL freeze
 ----------
