@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: help ci ci-flow units check-floorplan-fault function-zinnia_fcle function-fcle_port signoff
+.PHONY: help ci ci-flow units check-floorplan-fault check-constraints function-zinnia_fcle function-fcle_port signoff
 
 help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
@@ -16,6 +16,9 @@ help:
 	@echo "make check-floorplan-LEVEL                 floorplan and scan targets of a placed level"
 	@echo "make check-floorplan-fault                 the same check on a broken copy, which must fail"
 	@echo "make ci-flow                               the flow's part of CI"
+	@echo "make handoff                               the hand-off views of both levels in build/handoff"
+	@echo "make hold-cells-LEVEL                      hold cells of a routed level by clock, mode and cause"
+	@echo "make check-constraints                     the constraints note against the SDCs, and on a bad copy"
 
 # FLOW STAGES
 synth-%:
@@ -101,9 +104,20 @@ units:
 	sh tests/tx_buffer/run.sh
 	sh tests/ring/run.sh
 
+# CONSTRAINTS NOTE
+# Every exception in the SDCs stands in the constraints note, in order. The
+# check must fail on a copy of an SDC with one exception added.
+check-constraints:
+	python3 scripts/check_constraints_note.py
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_constraints_note.py --replace fcle_port_functional.sdc=tests/cases/constraints_extra.sdc \
+	  > $(BUILD)/constraints_extra.log; test $$? -eq 1
+	@grep -q '^FAIL fcle_port_functional.sdc: line .* set_multicycle_path' $(BUILD)/constraints_extra.log
+	@echo "check-constraints: the check failed on the copy with an added exception, as it must"
+
 # CI
 # The README's test command. Each step's log is in build/ci/.
-CI_STEPS = function-zinnia_fcle function-fcle_port units ci-flow
+CI_STEPS = function-zinnia_fcle function-fcle_port units check-constraints ci-flow
 
 # CI runs alone on the machine, so the mutant step gets twelve cores.
 ci:
@@ -134,3 +148,5 @@ signoff:
 include flow/netlist_sim.mk
 include flow/rate_switch.mk
 include flow/measure.mk
+include flow/measure/hold_cells.mk
+include flow/handoff.mk

@@ -48,12 +48,13 @@ phase() {
 
 # The port to GDS with its views; then the port's sign-off beside the top's
 # layout; then the top's sign-off, which needs the port's report, beside the
-# netlist simulations; then the measurements, which read both sign-off runs.
+# netlist simulations; then the measurements, which read both sign-off runs,
+# beside the hand-off views.
 phase "gds-fcle_port abstract-fcle_port"
 phase "signoff-fcle_port" "gds-zinnia_fcle"
 phase "signoff-zinnia_fcle" \
   "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch"
-phase "measure"
+phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle" "handoff"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
