@@ -39,9 +39,37 @@ for port in ports:
 open(target, 'w').write(text)
 PY
 
+# HINTS
+# The synthesis stages instantiate the boxes without declaring them, and the
+# checker leaves out the whole ladder of hints over one undefined module, so
+# every stage netlist gets the reference's box declarations appended.
+cp -r "$STAGES_DIR" "$work/in/stages"
+if grep -q '^module' "$work/in/ref.v.boxes"; then
+  for stage in "$work/in/stages"/*.v; do
+    [ -f "$stage" ] && cat "$work/in/ref.v.boxes" >> "$stage"
+  done
+fi
+
+# UNDEFINED VALUES
+# The reference writes x where the RTL leaves a value undefined. Under none
+# the netlist must agree whatever it holds, under any it may hold any value.
+# Undriven nets and z are never let off this way.
+case "${EQUIVALENCE_UNDEFINED:-none}" in
+  none) golden_x=free ;;
+  any)
+    golden_x=dont_care
+    if grep -qE '^(undriven|z) ' "$work/in/findings.txt"; then
+      grep -E '^(undriven|z) ' "$work/in/findings.txt" | head -5
+      echo "equivalence: $level has undriven nets or z, which undefined values may not cover"
+      exit 1
+    fi
+    echo "equivalence: $(grep -c '^x ' "$work/in/findings.txt") undefined values of the RTL may take any value"
+    ;;
+  *) echo "equivalence: undefined values must be none or any, not '$EQUIVALENCE_UNDEFINED'"; exit 1 ;;
+esac
+
 # JOB
 # Every clock is listed, and with several of them the glitch rule is off.
-cp -r "$STAGES_DIR" "$work/in/stages"
 libs=$(for lib in $LIB_FILES; do printf "'%s', " "$(realpath "$lib")"; done)
 clocks=$(for clock in $CLOCK_PORTS; do printf "'%s', " "$clock"; done)
 cat > "$work/job.yaml" <<JOB
@@ -52,7 +80,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [${clocks%, }]
 constants: {scan_en: 0}
