@@ -74,7 +74,8 @@ early-zinnia_fcle: $(if $(filter synth.v,$(TOP_EARLY)),synth-zinnia_fcle,place-z
 
 # CI
 # The port through global placement with its checks, the equivalence of the
-# placed netlist, and sign-off's early check of both levels.
+# placed netlist, sign-off's early check of both levels, and the top through
+# global placement with the equivalence of its placed netlist.
 ci-flow:
 	$(MAKE) --no-print-directory place-fcle_port
 	$(MAKE) --no-print-directory check-floorplan-fcle_port
@@ -82,6 +83,8 @@ ci-flow:
 	$(MAKE) --no-print-directory equivalence-fcle_port
 	$(MAKE) --no-print-directory early-fcle_port
 	$(MAKE) --no-print-directory early-zinnia_fcle
+	$(MAKE) --no-print-directory place-zinnia_fcle
+	$(MAKE) --no-print-directory equivalence-zinnia_fcle
 
 # FUNCTION
 # Sign-off's function checks of both levels; the port is tested where it stands in the top's bench.

@@ -42,6 +42,12 @@ SCAN_OUTPUTS = scan_out
 EQUIVALENCE_BOXES = fcle_port fakeram_256x128
 EQUIVALENCE_MODELS = tb/models/fakeram_256x128.sv
 
+# Reads of the pool's slot table (15 entries), of the three-entry queues in
+# the pool writers and the receive stream, and of the four discard counters in
+# the register bridge can pass the end, where the language gives no value. The
+# netlist may hold any value there.
+EQUIVALENCE_UNDEFINED = any
+
 # PLACEMENT
 PLACE_DENSITY = 0.60
 
