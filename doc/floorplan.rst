@@ -2,19 +2,22 @@ Floorplan
 =========
 
 Both levels are floorplanned by the stage scripts in ``flow/``. The outline of
-each level follows from its synthesized netlist, and macros, pins, the power
-grid and the scan chains are placed by the data flow, with every object found
-by query. The settings of a level are in ``flow/LEVEL.mk``.
+each level was fixed at RTL freeze as die and core coordinates in
+``flow/LEVEL.mk`` (``DIE_AREA``, ``CORE_AREA``), so a new netlist cannot move
+it, and utilization is measured against it. Macros, pins, the power grid and
+the scan chains are placed by the data flow, with every object found by query.
 
 Port partition
 --------------
 
-The outline holds the cells, scan flops counted, at the starting utilization
-of 58%. Its height over width is 0.74, so that four ports stack on the top's
-east edge with room to spare. The core keeps a margin of 1.08 um (four rows)
-to the die edge. The first synthesis gave 2,789 um2 of cells after the scan
-swap, so the core is 80.6 x 59.7 um and the die 82.8 x 61.8 um, smaller than
-the plan's estimate of 100 x 74 um.
+The outline holds the cells of the frozen netlist, scan flops counted, at the
+starting utilization of 58%, with a height over width of 0.74 so that four
+ports stack on the top's east edge with room to spare. The frozen netlist has
+3,154.9 um2 of cells after the scan swap, so the core needs 5,439.5 um2. At
+0.74 that is 85.75 x 63.45 um, rounded up to whole sites (0.054 um) and rows
+(0.27 um): 1,588 sites by 235 rows. The core keeps a margin of 1.08 um (20
+sites, four rows) to the die edge, so the die is 87.912 x 65.61 um, or
+5,767.9 um2 against the specification's goal of at most 5,770 um2.
 
 The PCS buses face the top's east edge and the core-side buses face the SRAM
 array to the west. Clocks, resets and test pins sit at the southwest corner,
@@ -39,13 +42,17 @@ port dropped 1.29% of the supply, over its 1% share, so the pitch was halved.
 Top
 ---
 
-The outline holds the top's cells, the 12 SRAMs and the four ports at the
-starting utilization of 52%, 1.4 times as high as wide, with a core margin of
-2.16 um. The first synthesis gave 10,496 um2 of cells after the scan swap and
-37,327 um2 of macros (16,854 of SRAM and four ports of 5,118), so the core is
-256.3 x 358.8 um and the die 260.7 x 363.2 um. The data flows from the PCS pins on the east edge through the ports,
-across the SRAM array and into the top logic to the west, whose AXI4-Stream
-pins are on the south edge.
+The outline holds the top's cells, the 12 SRAMs and the four ports of the
+frozen netlist at the starting utilization of 52%, 1.4 times as high as wide,
+with a core margin of 2.16 um (40 sites, eight rows). The frozen netlist has
+10,507.0 um2 of cells after the scan swap and 39,925.4 um2 of macros (12
+SRAMs of 16.72 x 84.0 um and four ports of 87.912 x 65.61 um), so the core
+needs 96,993 um2. At 1.4 that is 263.25 x 368.55 um in whole sites and rows
+(4,875 by 1,365), and the die is 267.57 x 372.87 um: 99,768.8 um2 and 1.394
+high over wide, against the specification's goals of at most 99,800 um2 and
+1.35 to 1.45. The data flows from the PCS pins on the east edge through the
+ports, across the SRAM array and into the top logic to the west, whose
+AXI4-Stream pins are on the south edge.
 
 * The ports form a column flush with the core's east edge, port 0 on top and
   port 3 on the core's south edge, 2.16 um apart. Starting the column at the
@@ -59,8 +66,38 @@ pins are on the south edge.
   registers of the ports' core-side buses. Rows are 4.32 um apart.
 * The transmit banks take the bottom row, next to the south edge and the
   ``s_axis_`` pins. The pool banks take the two rows above.
-* The top logic fills the strip west of the array (about 49 um wide) and the
-  space north of the array and the port column (about 100 um high).
+* The top logic fills the strip west of the array (about 49 um wide), the
+  channels, and the band north of the array and the port column.
+
+The macros need 273 um of the core's 368.55 um height (the port column and
+three SRAM rows of 84 um with their gaps), so a band of 95.6 um by the core's
+width, 26% of the core, stands north of them. In the routed top of
+``1b75f8b`` it holds 3,902 of the 73,230 placed cells (5%), since the placer
+pulls the logic to the SRAM pins, the port pins and the south edge. We keep
+the band in the north on purpose:
+
+* The outline is fixed by the specification's goals on area and height over
+  width, so the whitespace can only move, not shrink.
+* The AXI4-Stream pins are on the south edge and every clock enters at the
+  southwest corner. Macros stacked from the south edge keep the trunk to the
+  ports and the SRAM roots short. With the band below the macros, the trunk to
+  every port and the SRAM clock paths would be about 96 um longer, which is
+  insertion delay and skew across the ports.
+* The band between macros would give channels that nothing needs. Each port's
+  PCS pins leave eastward straight to the die edge, the top routed with no
+  global-route overflow (``runs/top_clocks_and_route.rst``), and wider SRAM row
+  gaps would stretch the bank buses that run north and south in the register
+  channels.
+* The ring pins sit on the west edge's upper half, so the ring node uses the
+  band, and the rest is reserve for ECO cells at low density.
+
+.. figure:: ../runs/pictures/zinnia_fcle_placed_band.png
+
+   Cell density of the placed top of ``1b75f8b`` in 1 um bins, drawn by
+   ``scripts/density_picture.py`` from its placed DEF: ports (red) on the
+   east edge, the SRAM array (green) west of them, logic (grey to white) in
+   the west strip and the channels, and the north band nearly empty.
+
 
 =========================================  =====  =====================================
 Ports                                      Layer  Place
