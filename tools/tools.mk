@@ -48,13 +48,15 @@ timeout $(SIMULATE_TIMEOUT) $(SIMULATE_NETLIST) --threads $(TOOL_THREADS) --buil
 endef
 
 # BENCH ON A NETLIST, WITH OR WITHOUT SDF
-# $(call simulate_netlist,FILE_LIST,INCLUDE_DIR,TOPS,PLUSARGS[,SDF,SCOPES]) runs a bench on a gate
-# netlist, which starts from X. Without an SDF the cells' paths and checks are off and the run has
-# zero delay. An SDF is annotated with its worst values on every scope, with the timing checks off,
-# since an unrepaired hold check would only turn registers to X.
+# $(call simulate_netlist,FILE_LIST,INCLUDE_DIR,TOPS,PLUSARGS[,SDF_FILES,SCOPES]) runs a bench on a
+# gate netlist, which starts from X. Without an SDF the cells' paths and checks are off and the run
+# has zero delay. Each SDF is annotated in turn with its worst values on every scope, with the
+# timing checks off, since an unrepaired hold check would only turn registers to X.
+# -sdf_port_wires is needed for the wires between a scope's pins and its cells, which the
+# simulator otherwise leaves out and only counts in its annotation summary.
 SIMULATE_THREADS ?= $(TOOL_THREADS)
 simulator_library = -v $(1)
 define simulate_netlist
 $(SIMULATE) -f $(1) +incdir+$(2) $(foreach top,$(3),--top $(top)) --timescale 1ns/1ps --threads $(SIMULATE_THREADS) \
-$(if $(5),-notimingchecks $(foreach scope,$(6),-sdf max:$(scope)=$(5)),-nospecify) $(4)
+$(if $(5),-notimingchecks -sdf_port_wires $(foreach scope,$(6),$(foreach sdf,$(5),-sdf max:$(scope)=$(sdf))),-nospecify) $(4)
 endef
