@@ -189,13 +189,14 @@ def split_sdf_path(token):
     return [part.replace("\\", "") for part in parts]
 
 
-def write_sdf(sdf, instances, out):
+def write_sdf(sdf_lines, instances, out):
     wrapped = {name for name, (cell, _) in instances.items() if not cell.endswith("_ASAP7_75t_R")}
     inner = lambda name: name.replace(".", "\\.").replace("$", "\\$") + ".u_cell"
     moved = 0
     lines = []
+    wires = []
     celltype = None
-    for line in sdf.read_text().splitlines():
+    for line in sdf_lines:
         if match := re.match(r'^(\s*\(CELLTYPE ")([A-Za-z0-9_]+)("\).*)$', line):
             celltype = match
             lines.append(line)
@@ -218,11 +219,107 @@ def write_sdf(sdf, instances, out):
                     token = inner(name) + "." + parts[-1]
                 pins.append(token)
             line = match.group(1) + pins[0] + " " + pins[1] + match.group(4)
+            wires.append((pins[0], pins[1]))
         lines.append(line)
     if not moved:
-        fail(f"no LVT or SLVT instance of the netlist found in {sdf}")
+        fail("no LVT or SLVT instance of the netlist found in the SDF")
     out.write_text("\n".join(lines) + "\n")
-    return moved
+    return moved, wires
+
+
+# CORE-SIDE INPUTS
+# The top runs in RTL with ideal clocks, so it changes the port's core-side inputs on the very
+# edge that the port's registers take only after its own clock tree. The port's constraints put
+# those inputs at the mean arrival of core_clk at its registers, which the top's balanced tree
+# gives in the chip. That arrival is added to the wires of those pins in a second SDF.
+def core_inputs(sdc):
+    match = re.search(r"set\s+core_inputs\s+\[get_ports\s+\{([^}]*)\}\]", sdc.read_text())
+    if not match:
+        fail(f"no core_inputs in {sdc}")
+    patterns = match.group(1).split()
+    return [re.compile(re.escape(pattern).replace(r"\[\*\]", r"\[\d+\]") + "$") for pattern in patterns]
+
+
+def sdf_values(text):
+    values = []
+    for triple in re.findall(r"\(([^()]*)\)", text):
+        worst = triple.split(":")[-1]
+        values.append(float(worst) if worst else None)
+    return values
+
+
+def clock_arrivals(sdf_lines, instances, kit, root):
+    paths = {}
+    wires = {}
+    instance = None
+    for line in sdf_lines:
+        if match := re.match(r"^\s*\(INSTANCE ?(\S*)\)", line):
+            instance = ".".join(split_sdf_path(match.group(1))) if match.group(1) else ""
+        elif match := re.match(r"^\s*\(IOPATH (\S+) (\S+) (.*)\)$", line):
+            paths.setdefault((instance, match.group(1), match.group(2)), sdf_values(match.group(3)))
+        elif match := re.match(r"^\s*\(INTERCONNECT (\S+) (\S+) (.*)\)$", line):
+            wires[(".".join(split_sdf_path(match.group(1))), ".".join(split_sdf_path(match.group(2))))] = \
+                sdf_values(match.group(3))
+
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        twin = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
+        inputs = {pin_name.strip() for declaration in kit[twin][1] if declaration.startswith("input ")
+                  for pin_name in declaration[len("input "):].rstrip(";").split(",")}
+        for pin_name, net in pins.items():
+            if pin_name in inputs:
+                loads.setdefault(net.strip(), []).append((name, pin_name, cell))
+
+    # rising arrival at each register clock pin, in ps
+    arrivals = []
+    tree_wires = []
+    pending = [(root, root, 0.0)]
+    while pending:
+        net, source, time = pending.pop()
+        for name, pin_name, cell in loads.get(net, []):
+            wire = wires.get((source, f"{name}.{pin_name}"), [None])
+            if wire[0] is None:
+                fail(f"no rising wire delay from {source} to {name}/{pin_name} in the SDF")
+            arrival = time + wire[0]
+            if source != root:
+                tree_wires.append(wire[0])
+            if cell.startswith(("BUF", "HB")) and pin_name == "A":
+                output = "Y"
+            elif cell.startswith("ICG") and pin_name == "CLK":
+                output = "GCLK"
+            elif re.match(r"(DFF|SDF|ASYNC_DFF)H", cell) and pin_name == "CLK":
+                arrivals.append(arrival)
+                continue
+            else:
+                fail(f"{root} reaches {name}/{pin_name} ({cell}), which the arrival walk does not know")
+            delay = paths.get((name, pin_name, output))
+            if not delay or delay[0] is None:
+                fail(f"no rising delay {pin_name} to {output} of {name} in the SDF")
+            pending.append((instances[name][1][output].strip(), f"{name}.{output}", arrival + delay[0]))
+    if not arrivals:
+        fail(f"{root} reaches no register")
+    if not any(tree_wires):
+        fail(f"every wire of the {root} tree has no delay in the SDF, so it was written with ideal clocks")
+    return arrivals
+
+
+def write_core_inputs(patterns, wires, arrivals, out, note):
+    delay = sum(arrivals) / len(arrivals)
+    chosen = [(source, target) for source, target in wires if any(pattern.match(source) for pattern in patterns)]
+    for pattern in patterns:
+        if not any(pattern.match(source) for source, _ in chosen):
+            fail(f"no wire from a core-side input matches {pattern.pattern}")
+    text = ["(DELAYFILE", ' (SDFVERSION "3.0")', ' (DESIGN "fcle_port")', " (DIVIDER .)", " (TIMESCALE 1ps)",
+            " (CELL", '  (CELLTYPE "fcle_port")', "  (INSTANCE)", "  (DELAY", "   (INCREMENT"]
+    text += [f"    (INTERCONNECT {source} {target} ({delay:.1f}::{delay:.1f}) ({delay:.1f}::{delay:.1f}))"
+             for source, target in chosen]
+    text += ["   )", "  )", " )", ")"]
+    out.write_text("\n".join(text) + "\n")
+    pins = len({source for source, _ in chosen})
+    note.write_text(f"core-side inputs ({pins} pins with a load) {delay:.1f} ps late, the mean SS arrival of "
+                    f"core_clk at the port's {len(arrivals)} registers ({min(arrivals):.1f} to "
+                    f"{max(arrivals):.1f} ps)\n")
+    return delay, pins
 
 
 def main():
@@ -234,6 +331,7 @@ def main():
     parser.add_argument("--fault", choices=["open-latch", "no-wait"])
     parser.add_argument("--fault-netlist", type=pathlib.Path)
     parser.add_argument("--sdf", type=pathlib.Path)
+    parser.add_argument("--core-inputs-sdc", type=pathlib.Path)
     arguments = parser.parse_args()
 
     if not arguments.netlist.is_file():
@@ -254,8 +352,16 @@ def main():
     if arguments.sdf:
         if not arguments.sdf.is_file():
             fail(f"no SDF {arguments.sdf}")
-        moved = write_sdf(arguments.sdf, instances, arguments.out / "netlist.sdf")
+        sdf_lines = arguments.sdf.read_text().splitlines()
+        moved, wires = write_sdf(sdf_lines, instances, arguments.out / "netlist.sdf")
         print(f"prepare.py: {moved} LVT and SLVT instances of the SDF moved to their RVT models")
+        if not arguments.core_inputs_sdc:
+            fail("--sdf needs --core-inputs-sdc")
+        arrivals = clock_arrivals(sdf_lines, instances, kit, "core_clk")
+        delay, pins = write_core_inputs(core_inputs(arguments.core_inputs_sdc), wires, arrivals,
+                                        arguments.out / "core_inputs.sdf", arguments.out / "core_inputs.txt")
+        print(f"prepare.py: {pins} core-side inputs {delay:.1f} ps late, the mean arrival of core_clk "
+              f"at {len(arrivals)} registers")
 
     speed = write_probes(arguments.out / "rate_switch_probes.svh", arguments.netlist, instances)
     print(f"prepare.py: {len(instances)} cells of {len(cells)} types, probes {MUX_OR}/Y, "

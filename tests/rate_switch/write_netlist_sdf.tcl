@@ -17,5 +17,9 @@ if {$::env(LAYOUT_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# The trees are built, so their wires and slews must reach the SDF. With ideal clocks every
+# clock net is written with no delay and every clock pin with no slew.
+set_propagated_clock [all_clocks]
+
 write_verilog -remove_cells [concat [list $::env(TAP_CELL)] $::env(FILL_CELLS)] $::env(NETLIST_OUT)
 write_sdf -divider . -digits 1 -compute_unused_arcs $::env(SDF_OUT)
