@@ -53,7 +53,7 @@ phase() {
 phase "gds-fcle_port abstract-fcle_port"
 phase "signoff-fcle_port" "gds-zinnia_fcle"
 phase "signoff-zinnia_fcle" \
-  "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch"
+  "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch rate-switch-sdf"
 phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle" "handoff"
 
 echo "$passed passed, $failed failed"
