@@ -56,7 +56,7 @@ Review of the plan
      - high
      - The half period of lclk64 is 588.24 ps, and any difference of rise and fall delay in the trunk, gate and OR shortens one phase. A simulation with SDF delays shows 552 to 585 ps before any switch.
      - The rate switch is judged in a zero-delay simulation of the routed port netlist at 1 ps resolution with 588 ps phases, and duty-cycle distortion by the sign-off pulse-width check at every corner. The mux is break-before-make.
-     - rate_switch (five switches per port), sign-off pulse-width slack
+     - rate_switch (five switches per port), sign-off pulse-width slack, and rate_switch_sdf on the routed port's SDF at the slow corner, where the mux output's phases are 592 ps high and 584 ps low with no switch and no shorter in any switch
    * - DR-9
      - medium
      - ``CDC_DEPTH`` of 6 with a reflected Gray pointer wraps from 1110 to 0000, changing three bits, and a synchronizer can read 0100. Depth 12 has the same fault at its wrap, so only 8 is safe.
