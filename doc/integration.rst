@@ -1,0 +1,470 @@
+Integration notes
+=================
+
+Zinnia-FCLE is delivered as one hardened block, ``zinnia_fcle``, of 267.57 x
+372.87 um in the ASAP7 kit. It contains four placements of the hardened port
+``fcle_port`` (87.912 x 65.61 um) in a column on its east edge, twelve
+``fakeram_256x128`` SRAMs west of them, and the top logic along its west side.
+These notes give what the chip needs to place, supply, clock and connect it.
+Behaviour behind the pins is in the specification and the interface note, and
+we only point to them here.
+
+The figures come from three runs, and each table names its run.
+
+=========  ==================================================================================
+Run        Layout and reports
+=========  ==================================================================================
+4814811    the routed port, signed off (SIGNOFF PASS), with its own sign-off run and
+           ``make measure``
+f31ace0    the routed top, its sign-off run and ``make measure``, timed flat through four
+           ports of 4814811
+2956cbb    the routed top with an HB2 delay cell on each port's ``rx_rst_n`` pin and its
+           clock trees built again, of which the README (Targets) gives slow-corner
+           figures only
+=========  ==================================================================================
+
+The top is not signed off. Its runs of f31ace0 and 2956cbb pass every sign-off
+check but its size (60,798 cells against 48,000 allowed) and the levels check,
+which passed in a run of its own with the port's signed-off GDS. The layout of
+f31ace0 misses flat hold in shift at FF by 12.9 ps on each port's receive reset
+synchronizer, and 2956cbb meets it with 2.0 ps to spare.
+
+Outline and placement
+---------------------
+
+=============================  ====================  ====================
+Item                           fcle_port             zinnia_fcle
+=============================  ====================  ====================
+Die                            87.912 x 65.61 um     267.57 x 372.87 um
+Core margin to the die edge    1.08 um               2.16 um
+Placed                         four times, in R0     by the chip
+=============================  ====================  ====================
+
+The ports' origins in the top are at x 177.12 um and y 2.16, 71.28, 140.4 and
+209.52 um (``u_port3`` to ``u_port0``). Edges and positions in these notes
+are those of the top in R0, with its PCS pins facing east.
+
+Clocks
+------
+
+All clocks are asynchronous to one another. Every clock must run while any
+reset that it reaches is asserted (specification, Resets).
+
+=================  ==========  =====  =====  ===================  ==========================================
+Pin                Period      Edge   Layer  Position (um)        What the chip supplies
+=================  ==========  =====  =====  ===================  ==========================================
+``core_clk``       888 ps      west   M6     y 26.51              1.125 GHz core clock
+``lclk64``         1176 ps     west   M6     y 24.46              850 MHz word clock for 64GFC
+``lclk32``         2352 ps     west   M6     y 27.66              ``lclk64`` divided by two, in phase
+``ring_clk``       10 ns       west   M6     y 31.63              100 MHz register ring clock
+``scan_clk``       10 ns       west   M6     y 27.54              100 MHz scan shift clock
+``pcsN_rx_clk``    1176 or     east   M6     y 242.32, 173.20,    each PCS's recovered receive clock, at
+                   2352 ps                   104.08, 34.96        the rate of its port
+``pcsN_tx_clk``    output      east   M6     y 221.97, 152.85,    none, the port's forwarded ``lclk``
+                                             83.73, 14.61
+=================  ==========  =====  =====  ===================  ==========================================
+
+Positions are along the edge from the die's south-west corner, in the layout
+of f31ace0, and are given for ports 0 to 3 where there are four. The chip must
+keep to these rules:
+
+* ``lclk32`` is ``lclk64`` divided by two, with each rising edge on a rising
+  edge of ``lclk64``, as the constraints declare it. Every path between the
+  two is a synchronized crossing (constraints note, Exceptions).
+* Each port chooses its line clock with its own CTRL speed bit, and a switch
+  completes only after the new clock's domain has seen the old gate close
+  (specification, Rate switch). Both line clocks must therefore run while any
+  port may switch.
+* In shift (``test_mode`` high) the top's bypasses put ``scan_clk`` on
+  ``core_clk`` and ``ring_clk`` inside the block. The chip must also drive the
+  ``scan_clk`` waveform on ``lclk64``, ``lclk32`` and every ``pcsN_rx_clk``,
+  as the shift constraints and the scan shift simulation assume. ``core_clk``
+  and ``ring_clk`` may stay low in shift.
+
+Insertion and skew at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the latest arrival of the rising edge at a register clock pin,
+counted from the top's clock pin with the 5% late derate of the constraints,
+timed flat through the four ports (``make measure-clocks-zinnia_fcle``). Skew
+is the latest arrival less the earliest among one clock's registers, with no
+common-path credit. The limits are 600 ps of insertion for ``core_clk`` and
+``lclk``, 350 ps for the receive clocks, 100 ps of skew for ``core_clk`` and
+``lclk`` and 80 ps for the receive clocks.
+
+========================================  ============  ============  ============  ============
+Figure (gfc64 unless named)               SS f31ace0    TT f31ace0    FF f31ace0    SS 2956cbb
+========================================  ============  ============  ============  ============
+``core_clk``, worst sink                  324.7 ps      260.7 ps      227.9 ps      333 ps
+``core_clk`` skew, top's registers        56.5 ps       41.4 ps       35.3 ps       72.7 ps
+``core_clk`` skew within each port        4.5 ps        3.9 ps        3.7 ps        4.5 ps
+``core_clk`` at the 12 SRAM clock pins    260.8-266.8   203.8-210.1   173.0-180.7   not measured
+``lclk`` through the mux, gfc64           372.9-421.8   283.8-330.5   237.3-283.0   not measured
+``lclk`` through the mux, gfc32           382.2-430.2   291.9-337.7   244.8-289.6   not measured
+``lclk``, worst sink in either mode       430.2 ps      337.7 ps      289.6 ps      424 ps
+``lclk`` skew within each port            7.4 ps        6.4 ps        6.5 ps        7.4 ps
+``lclk64`` at the mux synchronizers       281.4 ps      222.4 ps      191.6 ps      not measured
+``lclk32`` at the mux synchronizers       291.8 ps      231.2 ps      199.5 ps      not measured
+``pcsN_rx_clk``, worst sink               171.2-171.4   129.1-129.3   107.3-107.5   172 ps
+``pcsN_rx_clk`` skew within its port      5.0 ps        4.4 ps        4.3 ps        5.0 ps
+========================================  ============  ============  ============  ============
+
+A range runs from the earliest port, or SRAM, to the latest, in ps. For
+``lclk`` port 3 is the earliest and port 0, the farthest from the clock pins,
+the latest. The ``lclk`` figures count from the ``lclk64`` or ``lclk32`` pin
+through the port's glitch-free mux and test bypass.
+
+The budgets of the host buses and the ring count from the mean arrival of
+their clock at the top's own registers, which sign-off reports at every
+corner. The flow's own reading of f31ace0 at SS is 284.9 ps for ``core_clk``
+and 249.7 ps for ``ring_clk``. It reads 0.0 ps for ``lclk64``, ``lclk32`` and the
+receive clocks, because the top has no registers of its own on them, so those
+zeros are no insertion figure.
+
+========================================  ============  ============  ============
+Mean arrival at the top's registers       SS f31ace0    TT f31ace0    FF f31ace0
+========================================  ============  ============  ============
+``core_clk``                              288.7 ps      223.0 ps      188.6 ps
+``ring_clk``                              253.4 ps      199.6 ps      171.8 ps
+``scan_clk`` in shift                     289.3 ps      222.8 ps      188.1 ps
+========================================  ============  ============  ============
+
+The worst sink and the skew of ``ring_clk``, and of ``scan_clk`` in shift, are
+not measured. In the run of 4814811 the ports' ``scan_clk``, ``lclk64`` and
+``lclk32`` pins received ``scan_clk`` within 6 ps of their ``core_clk`` pins at
+SS. The delay from ``lclk64`` or ``lclk32`` to the ``pcsN_tx_clk`` pins is not
+measured either. It is held in the top's timing views of the hand-off.
+
+Clocks of the port
+~~~~~~~~~~~~~~~~~~
+
+Another top that places ``fcle_port`` needs the figures below, taken at the
+port's own pins in run 4814811. The worst sink and skew come from ``make
+measure-clocks-fcle_port`` and the mean from the port's sign-off run, all in
+gfc64. In gfc32 the ``lclk`` worst sink is about 1 ps earlier at each corner.
+
+==================  =====  =====  =============  ==================  ==================  ==================
+Clock pin           Edge   Layer  Position (um)  SS worst, skew,     TT worst, skew,     FF worst, skew,
+                                                 mean (ps)           mean (ps)           mean (ps)
+==================  =====  =====  =============  ==================  ==================  ==================
+``core_clk``        west   M4     y 11.82        110.4, 4.5, 99.2    84.6, 3.9, 76.2     71.1, 3.7, 64.1
+``lclk64``          west   M4     y 12.97        69.8, 0.0, 64.3     52.2, 0.0, 48.2     43.3, 0.0, 40.2
+``lclk32``          west   M4     y 13.12        70.8, 0.0, 65.1     52.8, 0.0, 48.8     43.7, 0.0, 40.6
+``lclk`` (mux)      none                         210.3, 7.4, 190.6   160.3, 6.4, 145.8   134.7, 6.5, 122.2
+``rx_clk``          east   M4     y 32.84        170.3, 5.0, 153.4   128.5, 4.4, 116.4   106.7, 4.3, 97.2
+``scan_clk``        west   M4     y 12.68        mean 130.9          mean 100.7          mean 84.8
+``pcs_tx_clk``      east   M4     y 12.40        output              output              output
+==================  =====  =====  =============  ==================  ==================  ==================
+
+The ``lclk64`` and ``lclk32`` rows cover their direct sinks alone, the
+synchronizers of the clock mux. The ``scan_clk`` row is the mean in shift. Its
+worst sink and skew are not measured. Two more points bind such a top:
+
+* The port has no bypass on ``core_clk``, so the top must put ``scan_clk`` on
+  that pin in shift.
+* The port's timing view carries no removal check for ``rx_rst_n``, so the
+  top must time that path flat. Ours puts an HB2 delay cell in front of each
+  port's ``rx_rst_n`` pin (2956cbb).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock (specification, Resets), so the chip can assert
+and release it at any time. The constraints time each reset from its pin to
+its synchronizer within one ``core_clk`` period (888 ps).
+
+====================  =====  =====  ===================  =======  ================================
+Pin                   Edge   Layer  Position (um)        Minimum  Slowest clock it must reach
+====================  =====  =====  ===================  =======  ================================
+``core_rst_n``        west   M6     y 32.14              40 ns    ``lclk32``
+``link_rst_n[3:0]``   west   M6     y 24.34 to 32.02     40 ns    ``lclk32``
+``pcsN_rx_rst_n``     east   M6     y 242.70, 173.58,    40 ns    ``pcsN_rx_clk`` at 32GFC
+                                    104.46, 35.34
+``ring_rst_n``        west   M6     y 31.50              100 ns   ``ring_clk``
+====================  =====  =====  ===================  =======  ================================
+
+The minimum lengths are derived in the budget notes (Reset minimum lengths).
+In shift every synchronizer output is held released, and the tester drives the
+resets as data on ``scan_clk``.
+
+PCS interface
+-------------
+
+Each port has its own PCS bus on the east edge, level with that port. Both
+directions are source-synchronous at the pins. The receive bus is timed
+against ``pcsN_rx_clk`` as it enters and the transmit bus against
+``pcsN_tx_clk`` as it leaves, so no figure of the chip's clock plan enters
+these budgets.
+
+==========================================  ===============  =============  =============
+Budget at the top's pins                    Constraint       64GFC          32GFC
+==========================================  ===============  =============  =============
+Receive data valid after the                input delay,     529.2 ps       1058.4 ps
+``pcsN_rx_clk`` edge, at the latest         45% of period
+Receive data held after that edge,          input delay,     0 ps           0 ps
+at least                                    ``-min 0``
+PCS setup and wire skew before the next     output delay,    529.2 ps       1058.4 ps
+``pcsN_tx_clk`` edge, at most               45% of period
+PCS hold and wire skew after that edge,     output delay,    0 ps           0 ps
+at most                                     ``-min 0``
+==========================================  ===============  =============  =============
+
+Setup uncertainty is 35.3 ps at 64GFC and 70.6 ps at 32GFC, and hold
+uncertainty is 10 ps. Both stay inside the block. The port itself is closed
+with 47% of the line period outside its own pins, since the top spends 2% on
+its buffers and stubs (constraints note, Port budgets). Sign-off checks these
+budgets at SS, TT and FF in gfc64 and gfc32.
+
+``pcsN_tx_clk`` is the port's ``lclk``, the output of its glitch-free mux
+behind the test bypass, and the transmit bus changes after its rising edge. In
+shift it carries ``scan_clk``. When software changes a port's speed, the
+forwarded clock stops low for a few cycles and restarts at the new rate, and
+the PCS must follow it on its own (interface note, Where requests meet). The
+rate-switch run on the routed port netlist of 4814811 in zero delay shows no
+phase under 588 ps, and traffic passes again within 5.0 ``lclk32`` cycles of
+the CTRL write reaching the ``lclk`` domain, against 16 allowed. With the
+port's SDF at the slow corner the mux output shows low phases of 584 ps. The
+budget notes (Rate switch) leave duty cycle to sign-off's pulse-width check,
+which passes at both levels.
+
+Host streams
+------------
+
+``s_axis_*`` and ``m_axis_*`` are on M7 at the south edge, x 32.3 to
+165.0 um. Both buses are timed on ``core_clk`` with 40% of the period
+(355.2 ps) outside the block in each direction and a minimum of 0 ps. The 40%
+count from the mean arrival of ``core_clk`` at the top's registers (288.7 ps
+at SS in f31ace0), so the chip's host logic must be clocked from a tree
+balanced to that arrival, or the difference comes out of its 40%. Setup
+uncertainty is 26.7 ps.
+
+The host must keep the rules of the interface note (Host transmit rules, Host
+receive rules). Those that bind the chip's host logic are:
+
+* Start a frame for port p only while ``s_axis_room[p]`` is high. The bit
+  counts every beat accepted up to three cycles earlier, so after the beat
+  with ``s_axis_tlast`` of a frame for port p, wait three cycles before
+  starting another frame for port p. Frames for other ports may follow at
+  once.
+* Hold ``s_axis_tdest`` for the whole frame.
+* Expect ``s_axis_tready`` low until 10 or 11 ``core_clk`` cycles after
+  ``core_rst_n`` rises.
+* Drive ``s_axis_tkeep`` for whole words. Only bit 4i, for word i, is read.
+* Take ``m_axis`` frames without long stalls. A host that stalls ``m_axis``
+  inside a frame of port p delays the end of that port's link reset
+  (specification, Link reset).
+
+Register ring
+-------------
+
+``ring_in_*`` and ``ring_out_*`` are on M6 at the west edge, y 186.5 to
+226.6 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
+the block, counted from the mean arrival of ``ring_clk`` at the top's
+registers (253.4 ps at SS in f31ace0). The node passes each word on one
+``ring_clk`` cycle later. Words that arrive in the first 4 ``ring_clk`` cycles
+after ``ring_rst_n`` is released are passed on as operation 0 and not acted
+on. The packet format and the register map are in the interface note
+(Register ring).
+
+Scan
+----
+
+The block has 20 scan chains. ``test_mode`` high replaces every clock by
+``scan_clk`` and releases every reset synchronizer, and ``scan_en`` high
+shifts. ``scan_in`` and ``scan_out`` are on M6 at the west edge, y 2.1 to
+31.4 um, and ``scan_en`` is at y 12.18 um. In shift every input and output but
+the clocks, ``test_mode`` and ``scan_en`` is timed on ``scan_clk`` at 100 MHz,
+with half the period outside, counted from its mean arrival at the top's
+registers.
+
+=====  =======  ==========================================  =====  ========
+Chain  Level    Clock root                                  Flops  Output
+=====  =======  ==========================================  =====  ========
+4p     port p   receive clock bypass                        1664   true
+4p+1   port p   ``lclk`` bypass, first half of one snake    1113   inverted
+4p+2   port p   ``lclk`` bypass, second half                1113   inverted
+4p+3   port p   ``core_clk``                                974    true
+16     top      ``core_clk`` bypass, first third            5234   true
+17     top      ``core_clk`` bypass, second third           5234   true
+18     top      ``core_clk`` bypass, last third             5232   true
+19     top      ``ring_clk`` bypass                         1206   true
+=====  =======  ==========================================  =====  ========
+
+The lengths and polarities are from ``make scan-shift-zinnia_fcle`` on the
+routed netlists of f31ace0 and 4814811, which shifted 384,378 bits through all
+20 chains in 21,036 cycles with no wrong or unknown bit. Every scan flop is an
+SDFH, whose only output is QN, so each flop inverts the bit it passes on. The
+last column gives the polarity at ``scan_out`` of a bit shifted in at
+``scan_in``.
+
+Each chain keeps to one clock root, so no chain crosses a domain and none has
+a lockup latch. The flow stitches each chain after the first global placement,
+in a snake over bands of 5 um, so the order of the flops changes with every
+layout. The test program must therefore take the chain order from the routed
+netlist of the run that it tests, since no chain description is handed off.
+Capture with ``scan_en`` low is not simulated.
+
+Power
+-----
+
+===========  =========  =====  =============================================================
+Level        Pins       Layer  Shapes
+===========  =========  =====  =============================================================
+zinnia_fcle  VDD, VSS   M7     25 straps each, north to south, 0.288 um wide, 10.8 um apart
+                               for each net
+fcle_port    VDD, VSS   M5     16 straps each, north to south, 0.12 um wide, 5.4 um apart
+                               for each net
+===========  =========  =====  =============================================================
+
+The top's grid has rails on M1 and M2, straps on M5 and M6 at 5.4 um and on M7
+at 10.8 um, and it ends on M7. The port's grid has rails on M1 and M2 and
+straps on M5, where it ends. At the top the SRAMs' supply pins on M4 join the
+M5 straps above them, and the ports' M5 straps join the top's M6 straps.
+
+The power figures are sign-off's, at TT on the activity of the bench's
+``workload`` run (four ports at 64GFC with frames both ways).
+
+===========================================  ==========  ========
+Part                                         Power       Run
+===========================================  ==========  ========
+Each port                                    10.54 mW    4814811
+12 SRAMs, 3.22 mW each                       38.63 mW    f31ace0
+Rest of the top                              45.40 mW    f31ace0
+Whole block (the top's 84.03 mW and four     126.2 mW    both
+ports)
+===========================================  ==========  ========
+
+The SRAMs' figure is the power of their Liberty view at 1.125 GHz with the
+clock running ungated. That view already gives about 3 mW for each SRAM, so no
+further 3 mW is added (DR-13).
+
+The static drop limit of 3% is shared as 1% for the port and 2% for the top.
+Sign-off computes each level's drop with ideal supplies at its own pins, so
+any drop in the chip's grid up to the top's M7 pins adds to these figures.
+
+===========  =================  =================  =====  ========
+Level        VDD                VSS                Share  Run
+===========  =================  =================  =====  ========
+fcle_port    0.19% (1.34 mV)    0.19% (1.34 mV)    1%     4814811
+zinnia_fcle  0.77% (5.38 mV)    0.77% (5.36 mV)    2%     f31ace0
+Sum          0.96%                                 3%     both
+===========  =================  =================  =====  ========
+
+The sum is from ``make measure-ir``, and the README gives 0.77% for the top in
+2956cbb as well. Note that sign-off gives the four port instances no power in
+the top's drop, because their timing views carry none. The top's 0.77%
+therefore covers the top's own cells and SRAMs, but not the 4 x 10.54 mW that
+the ports draw through the top's grid. The top's drop with that current is not
+measured.
+
+Routing layers and keep-outs
+----------------------------
+
+===========  ===============  ==================================================  ===============
+Level        Signal routing   Wire by layer (um), from sign-off                   Abstract blocks
+===========  ===============  ==================================================  ===============
+fcle_port    M2 to M5         M2 22,774, M3 36,723, M4 27,715, M5 7,625           M1 to M5
+zinnia_fcle  M2 to M7         M2 83,959, M3 200,811, M4 115,220, M5 206,736,      M1 to M7
+                              M6 177,465, M7 139,579
+===========  ===============  ==================================================  ===============
+
+The port's figures are from 4814811 and the top's from f31ace0. Each abstract
+blocks its layers over the whole outline, so the top crosses the ports on M6
+and M7 only, and the chip can route over the top on M8 and M9 only. Clock nets
+keep to M4 and above at both levels, and the top's clock trunk keeps to M6 and
+M7. Inside the top every SRAM and port has a placement halo of 1 um, and the
+channels beside the SRAMs are at most 12 um wide (11.79 um at the floorplan of
+f31ace0).
+
+The top's signal pins, in the layout of f31ace0:
+
+==========================================  =====  =====  =====  ======================
+Pins                                        Count  Edge   Layer  Span (um)
+==========================================  =====  =====  =====  ======================
+``pcs0_*``                                  147    east   M6     y 213.1 to 267.5
+``pcs1_*``                                  147    east   M6     y 144.0 to 198.4
+``pcs2_*``                                  147    east   M6     y 74.9 to 129.3
+``pcs3_*``                                  147    east   M6     y 5.8 to 60.2
+``s_axis_*``, ``m_axis_*``                  600    south  M7     x 32.3 to 165.0
+``ring_in_*``, ``ring_out_*``               34     west   M6     y 186.5 to 226.6
+clocks, resets, test and scan pins          53     west   M6     y 2.1 to 32.1
+==========================================  =====  =====  =====  ======================
+
+The port's signal pins are all on M4. Its PCS bus and ``rx_clk`` face east, its
+core-side buses face west, and its clocks, resets and test pins sit at the
+bottom of the west side (floorplan note, Port partition).
+
+Estimates resting on the SRAM view
+----------------------------------
+
+The kit's SRAM ``fakeram_256x128`` has an abstract and a single, typical timing
+view. The flow reads that view at the slow and the fast corner alike, and the
+constraints derate the SRAMs by 10% early and late where every other cell and
+net has 5%. The following figures rest on the typical view and are therefore
+estimates:
+
+* Setup and hold slack of the top at SS and FF on every path that starts or
+  ends at an SRAM, in sign-off, in flat timing and in the top's timing views of
+  the hand-off.
+* The 40 ps by which the SRAM clock pins lead the top's registers, which was
+  set against the SRAM's hold need (DR-10).
+* The SRAMs' 38.63 mW, and with it the top's 84.03 mW and the block's
+  126.2 mW.
+* The top's static drop, which carries the SRAMs' current from the same view.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the hand-off folder from the final databases of both
+levels, with no layout stage run again. LEVEL stands for ``fcle_port`` or
+``zinnia_fcle``, and CORNER for ``slow``, ``typical`` or ``fast`` (the kit's
+SS, TT and FF).
+
+===========================================  ================================================================
+Files                                        Contents
+===========================================  ================================================================
+``gds/LEVEL.gds``                            layout with the kit's cells merged, and at the top the port's.
+                                             The SRAM cell is empty, since the kit's SRAM has an abstract
+                                             only, so the kit's SRAM LEF must be read with the top's layout
+``lef/LEVEL.lef``                            abstract with signal and supply pins and the blocked layers
+``lib/fcle_port_CORNER.lib``                 the port's view for every mode, which the top was built and
+                                             signed off with
+``lib/fcle_port_MODE_CORNER.lib``            the port's view of one mode (gfc64, gfc32, shift), since their
+                                             arcs differ
+``lib/zinnia_fcle_functional_CORNER.lib``    the top's view in gfc64 and gfc32, whose arcs are the same. The
+                                             build writes the gfc32 view too and requires it to match
+                                             within 0.05 ps
+``lib/zinnia_fcle_shift_CORNER.lib``         the top's view in shift
+``verilog/LEVEL.v``                          netlist without supply pins, taps, fillers or decaps, as
+                                             sign-off reads it
+``verilog/LEVEL_pg.v``                       netlist with VDD and VSS on every instance, taps, fillers and
+                                             decaps included, for LVS and power analysis
+``spef/LEVEL.spef``                          extracted parasitics, one file for every corner, since the kit
+                                             has one set of extraction rules
+``sdc/LEVEL_MODE.sdc``                       constraints of gfc64, gfc32 and shift, with the functional file
+                                             that the first two read
+``sdc/LEVEL_views_*.sdc``                    constraints that the timing views were written from, with
+                                             ``sdc/fcle_port_views.sdc`` for the port's view of every mode
+``logs/rate_switch.log``                     rate switch on the routed port netlist in zero delay
+``logs/rate_switch_sdf.log``                 the same with the port's SDF at the slow corner
+``MANIFEST.txt``                             commit, whether the working tree was clean, and the sha256 of
+                                             every file
+===========================================  ================================================================
+
+The timing views have no driving cell, uncertainty, derate, port delay or
+exception, so the chip's own constraints set them. The one exception is the
+SRAMs' extra 5% derate at the top. The mode constraints need the sign-off
+command's SDC library for ``at_mean_arrival``, which is not in the folder.
+
+Not measured
+------------
+
+* Worst-sink insertion and skew of ``ring_clk``, and of ``scan_clk`` in shift.
+* Clock figures of 2956cbb at TT and FF, and those at SS that the tables mark
+  as not measured.
+* The delay from ``lclk64`` and ``lclk32`` to the ``pcsN_tx_clk`` pins.
+* The top's static drop with the ports' current, and any drop in the chip's
+  grid.
+* SRAM timing and power at SS and FF.
+* Scan capture.
