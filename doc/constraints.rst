@@ -17,7 +17,7 @@ The clocks and their periods are those of the specification (Clocks and modes). 
 Port budgets
 ------------
 
-The top's budgets are the specification's (Targets). We derive the partition's from them by what the top spends between its own pins or registers and the partition's pins.
+The top's budgets are the statement of work's targets, as the README lists them (Targets). We derive the partition's from them by what the top spends between its own pins or registers and the partition's pins.
 
 ==================  ====================  ===================================  ==================
 Partition ports     Top budget            Spent at the top                     Partition budget
