@@ -126,6 +126,19 @@ Top inputs and port pins (top, 349 and 45 cells)
   pins after the ports' clock pins (170 ps against 153 ps at FF). Moving the
   scan trunk taps later costs the balance that the trunk matching set up.
 
+What stays in release 1.0
+-------------------------
+
+None of these fixes went into release 1.0. Each changes a clock tree, and a
+change to the port's tree changes the views that the top is closed against,
+so each would have needed a new closure of both levels and a new sign-off run
+of both, which the release schedule did not leave. The receive-bus fix also
+moves part of the need rather than removing it: the capture registers'
+outputs feed the window registers directly, with no logic between, so a
+root of their own needs hold cells on that transfer instead. The counts
+above therefore stand for release 1.0, and the hold cells stay listed as a
+weakness.
+
 Not checked
 -----------
 

@@ -32,6 +32,13 @@ zinnia_fcle  2956cbb sign-off   gfc64    +57.3     0         +12.9      0       
 zinnia_fcle  2956cbb sign-off   gfc32    +57.3     0         +12.9      0         0          11,558 um2
 zinnia_fcle  2956cbb sign-off   shift    +3,379    0         +12.9      0         0          11,558 um2
 zinnia_fcle  2956cbb flat       shift    +4,022    0         +2.0       n/a       n/a        n/a
+fcle_port    bc274a6 sign-off   gfc64    +25.3     0         +13.4      0         0          3,391 um2
+fcle_port    bc274a6 sign-off   gfc32    +25.3     0         +13.4      0         0          3,391 um2
+fcle_port    bc274a6 sign-off   shift    +4,067    0         +7.4       0         0          3,391 um2
+zinnia_fcle  bc274a6 sign-off   gfc64    +57.3     0         +12.9      0         0          11,558 um2
+zinnia_fcle  bc274a6 sign-off   gfc32    +57.3     0         +12.9      0         0          11,558 um2
+zinnia_fcle  bc274a6 sign-off   shift    +3,379    0         +12.9      0         0          11,558 um2
+zinnia_fcle  bc274a6 flat       shift    +3,323    0         +2.0       n/a       n/a        n/a
 ===========  ======  =========  =======  ========  ========  =========  ========  =========  ==========
 
 The runs of bba0f3b have ``CDC_DEPTH`` 12 and the fixed transmit reader. The
@@ -60,4 +67,7 @@ Records of the runs that decided something:
 * ``port_route.rst``: the port's clock roots, hold cells and three sign-off runs to SIGNOFF PASS.
 * ``top_clocks_and_route.rst``: pin access, the top's trunk and balancing, and shift across the boundary.
 * ``power_and_ir.rst``: the SRAMs' share of the power (DR-13) and the top's strap pitch.
-* ``rate_switch.log``, ``rate_switch_sdf.log``: the rate-switch runs of the routed port netlist.
+* ``rate_switch.log``, ``rate_switch_sdf.log``: the rate-switch runs of the routed port netlist, from the release run of ``bc274a6``.
+* ``hold_cells.rst``: the hold cells of both levels by clock, mode and cause.
+* ``rebuild_by_content.rst``: stages redone only when their inputs' content changes.
+* ``release_1.0.rst``: the release run of ``bc274a6``, with SIGNOFF PASS at both levels.
