@@ -9,25 +9,26 @@ These notes give what the chip needs to place, supply, clock and connect it.
 Behaviour behind the pins is in the specification and the interface note, and
 we only point to them here.
 
-The figures come from three runs, and each table names its run.
+The figures come from one run of ``make signoff`` on a clean checkout of
+commit bc274a6, which holds the layouts of both levels. The same run signed off
+the port and the top, ran ``make measure``, counted the hold cells and built
+the hand-off folder. One figure that this run does not measure is taken from
+an older run, and the text names it there.
 
 =========  ==================================================================================
 Run        Layout and reports
 =========  ==================================================================================
-4814811    the routed port, signed off (SIGNOFF PASS), with its own sign-off run and
-           ``make measure``
-f31ace0    the routed top, its sign-off run and ``make measure``, timed flat through four
-           ports of 4814811
-2956cbb    the routed top with an HB2 delay cell on each port's ``rx_rst_n`` pin and its
-           clock trees built again, of which the README (Targets) gives slow-corner
-           figures only
+bc274a6    the routed port and the routed top, each with its own sign-off run, timed
+           flat through four ports by ``make measure``
+4814811    an older run, quoted only for the arrival of ``scan_clk`` at the ports'
+           clock pins in shift, which bc274a6 does not measure
 =========  ==================================================================================
 
-The top is not signed off. Its runs of f31ace0 and 2956cbb pass every sign-off
-check but its size (60,798 cells against 48,000 allowed) and the levels check,
-which passed in a run of its own with the port's signed-off GDS. The layout of
-f31ace0 misses flat hold in shift at FF by 12.9 ps on each port's receive reset
-synchronizer, and 2956cbb meets it with 2.0 ps to spare.
+Both levels are signed off in that run with the sign-off command's release
+bars (SIGNOFF PASS for ``fcle_port`` and for ``zinnia_fcle``). The top's size
+check passes with 60,798 cells against 183,000 allowed, and its levels check
+passes on the port's own sign-off report of the same run. Flat timing through
+the four ports meets hold in shift at FF with 2.0 ps to spare.
 
 Outline and placement
 ---------------------
@@ -65,7 +66,7 @@ Pin                Period      Edge   Layer  Position (um)        What the chip 
 =================  ==========  =====  =====  ===================  ==========================================
 
 Positions are along the edge from the die's south-west corner, in the layout
-of f31ace0, and are given for ports 0 to 3 where there are four. The chip must
+of bc274a6, and are given for ports 0 to 3 where there are four. The chip must
 keep to these rules:
 
 * ``lclk32`` is ``lclk64`` divided by two, with each rising edge on a rising
@@ -92,22 +93,23 @@ common-path credit. The limits are 600 ps of insertion for ``core_clk`` and
 ``lclk``, 350 ps for the receive clocks, 100 ps of skew for ``core_clk`` and
 ``lclk`` and 80 ps for the receive clocks.
 
-========================================  ============  ============  ============  ============
-Figure (gfc64 unless named)               SS f31ace0    TT f31ace0    FF f31ace0    SS 2956cbb
-========================================  ============  ============  ============  ============
-``core_clk``, worst sink                  324.7 ps      260.7 ps      227.9 ps      333 ps
-``core_clk`` skew, top's registers        56.5 ps       41.4 ps       35.3 ps       72.7 ps
-``core_clk`` skew within each port        4.5 ps        3.9 ps        3.7 ps        4.5 ps
-``core_clk`` at the 12 SRAM clock pins    260.8-266.8   203.8-210.1   173.0-180.7   not measured
-``lclk`` through the mux, gfc64           372.9-421.8   283.8-330.5   237.3-283.0   not measured
-``lclk`` through the mux, gfc32           382.2-430.2   291.9-337.7   244.8-289.6   not measured
-``lclk``, worst sink in either mode       430.2 ps      337.7 ps      289.6 ps      424 ps
-``lclk`` skew within each port            7.4 ps        6.4 ps        6.5 ps        7.4 ps
-``lclk64`` at the mux synchronizers       281.4 ps      222.4 ps      191.6 ps      not measured
-``lclk32`` at the mux synchronizers       291.8 ps      231.2 ps      199.5 ps      not measured
-``pcsN_rx_clk``, worst sink               171.2-171.4   129.1-129.3   107.3-107.5   172 ps
-``pcsN_rx_clk`` skew within its port      5.0 ps        4.4 ps        4.3 ps        5.0 ps
-========================================  ============  ============  ============  ============
+========================================  ============  ============  ============
+Figure (gfc64 unless named)               SS bc274a6    TT bc274a6    FF bc274a6
+========================================  ============  ============  ============
+``core_clk``, worst sink                  333.4 ps      263.4 ps      230.5 ps
+``core_clk`` skew, top's registers        72.7 ps       54.1 ps       44.8 ps
+``core_clk`` skew within each port        4.5 ps        3.9 ps        3.7 ps
+``core_clk`` at the 12 SRAM clock pins    260.7-265.2   203.8-208.6   173.1-179.3
+``lclk`` through the mux, gfc64           371.4-423.9   282.4-332.4   236.0-284.9
+``lclk`` through the mux, gfc32           374.2-423.4   284.9-331.7   238.2-284.1
+``lclk``, worst sink in either mode       423.9 ps      332.4 ps      284.9 ps
+``lclk`` skew within each port            7.4 ps        6.4 ps        6.5 ps
+``lclk64`` at the mux synchronizers       283.5 ps      224.3 ps      193.5 ps
+``lclk32`` at the mux synchronizers       285.0 ps      225.2 ps      193.9 ps
+``pcsN_rx_clk``, worst sink               171.1-171.5   129.1-129.3   107.3-107.5
+``pcsN_rx_clk`` skew within its port      5.0 ps        4.4 ps        4.3 ps
+``ring_clk``, worst sink                  271.8 ps      212.8 ps      183.1 ps
+========================================  ============  ============  ============
 
 A range runs from the earliest port, or SRAM, to the latest, in ps. For
 ``lclk`` port 3 is the earliest and port 0, the farthest from the clock pins,
@@ -116,30 +118,30 @@ through the port's glitch-free mux and test bypass.
 
 The budgets of the host buses and the ring count from the mean arrival of
 their clock at the top's own registers, which sign-off reports at every
-corner. The flow's own reading of f31ace0 at SS is 284.9 ps for ``core_clk``
-and 249.7 ps for ``ring_clk``. It reads 0.0 ps for ``lclk64``, ``lclk32`` and the
+corner. The flow's own reading of bc274a6 at SS is 285.0 ps for ``core_clk``
+and 248.8 ps for ``ring_clk``. It reads 0.0 ps for ``lclk64``, ``lclk32`` and the
 receive clocks, because the top has no registers of its own on them, so those
 zeros are no insertion figure.
 
 ========================================  ============  ============  ============
-Mean arrival at the top's registers       SS f31ace0    TT f31ace0    FF f31ace0
+Mean arrival at the top's registers       SS bc274a6    TT bc274a6    FF bc274a6
 ========================================  ============  ============  ============
-``core_clk``                              288.7 ps      223.0 ps      188.6 ps
-``ring_clk``                              253.4 ps      199.6 ps      171.8 ps
-``scan_clk`` in shift                     289.3 ps      222.8 ps      188.1 ps
+``core_clk``                              289.2 ps      223.3 ps      188.9 ps
+``ring_clk``                              252.4 ps      198.7 ps      170.9 ps
+``scan_clk`` in shift                     289.8 ps      223.1 ps      188.4 ps
 ========================================  ============  ============  ============
 
-The worst sink and the skew of ``ring_clk``, and of ``scan_clk`` in shift, are
-not measured. In the run of 4814811 the ports' ``scan_clk``, ``lclk64`` and
-``lclk32`` pins received ``scan_clk`` within 6 ps of their ``core_clk`` pins at
-SS. The delay from ``lclk64`` or ``lclk32`` to the ``pcsN_tx_clk`` pins is not
+The skew of ``ring_clk``, and the worst sink and skew of ``scan_clk`` in
+shift, are not measured. In the older run of 4814811 the ports' ``scan_clk``,
+``lclk64`` and ``lclk32`` pins received ``scan_clk`` within 6 ps of their
+``core_clk`` pins at SS, and bc274a6 does not measure this figure. The delay from ``lclk64`` or ``lclk32`` to the ``pcsN_tx_clk`` pins is not
 measured either. It is held in the top's timing views of the hand-off.
 
 Clocks of the port
 ~~~~~~~~~~~~~~~~~~
 
 Another top that places ``fcle_port`` needs the figures below, taken at the
-port's own pins in run 4814811. The worst sink and skew come from ``make
+port's own pins in run bc274a6. The worst sink and skew come from ``make
 measure-clocks-fcle_port`` and the mean from the port's sign-off run, all in
 gfc64. In gfc32 the ``lclk`` worst sink is about 1 ps earlier at each corner.
 
@@ -164,7 +166,7 @@ worst sink and skew are not measured. Two more points bind such a top:
   that pin in shift.
 * The port's timing view carries no removal check for ``rx_rst_n``, so the
   top must time that path flat. Ours puts an HB2 delay cell in front of each
-  port's ``rx_rst_n`` pin (2956cbb).
+  port's ``rx_rst_n`` pin (bc274a6).
 
 Resets
 ------
@@ -221,7 +223,7 @@ behind the test bypass, and the transmit bus changes after its rising edge. In
 shift it carries ``scan_clk``. When software changes a port's speed, the
 forwarded clock stops low for a few cycles and restarts at the new rate, and
 the PCS must follow it on its own (interface note, Where requests meet). The
-rate-switch run on the routed port netlist of 4814811 in zero delay shows no
+rate-switch run on the routed port netlist of bc274a6 in zero delay shows no
 phase under 588 ps, and traffic passes again within 5.0 ``lclk32`` cycles of
 the CTRL write reaching the ``lclk`` domain, against 16 allowed. With the
 port's SDF at the slow corner the mux output shows low phases of 584 ps. The
@@ -234,8 +236,8 @@ Host streams
 ``s_axis_*`` and ``m_axis_*`` are on M7 at the south edge, x 32.3 to
 165.0 um. Both buses are timed on ``core_clk`` with 40% of the period
 (355.2 ps) outside the block in each direction and a minimum of 0 ps. The 40%
-count from the mean arrival of ``core_clk`` at the top's registers (288.7 ps
-at SS in f31ace0), so the chip's host logic must be clocked from a tree
+count from the mean arrival of ``core_clk`` at the top's registers (289.2 ps
+at SS in bc274a6), so the chip's host logic must be clocked from a tree
 balanced to that arrival, or the difference comes out of its 40%. Setup
 uncertainty is 26.7 ps.
 
@@ -261,7 +263,7 @@ Register ring
 ``ring_in_*`` and ``ring_out_*`` are on M6 at the west edge, y 186.5 to
 226.6 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
 the block, counted from the mean arrival of ``ring_clk`` at the top's
-registers (253.4 ps at SS in f31ace0). The node passes each word on one
+registers (252.4 ps at SS in bc274a6). The node passes each word on one
 ``ring_clk`` cycle later. Words that arrive in the first 4 ``ring_clk`` cycles
 after ``ring_rst_n`` is released are passed on as operation 0 and not acted
 on. The packet format and the register map are in the interface note
@@ -292,7 +294,7 @@ Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
 
 The lengths and polarities are from ``make scan-shift-zinnia_fcle`` on the
-routed netlists of f31ace0 and 4814811, which shifted 384,378 bits through all
+routed netlists of both levels in bc274a6, which shifted 384,378 bits through all
 20 chains in 21,036 cycles with no wrong or unknown bit. Every scan flop is an
 SDFH, whose only output is QN, so each flop inverts the bit it passes on. The
 last column gives the polarity at ``scan_out`` of a bit shifted in at
@@ -328,10 +330,10 @@ The power figures are sign-off's, at TT on the activity of the bench's
 ===========================================  ==========  ========
 Part                                         Power       Run
 ===========================================  ==========  ========
-Each port                                    10.54 mW    4814811
-12 SRAMs, 3.22 mW each                       38.63 mW    f31ace0
-Rest of the top                              45.40 mW    f31ace0
-Whole block (the top's 84.03 mW and four     126.2 mW    both
+Each port                                    10.54 mW    bc274a6
+12 SRAMs, 3.22 mW each                       38.63 mW    bc274a6
+Rest of the top                              45.28 mW    bc274a6
+Whole block (the top's 83.91 mW and four     126.1 mW    bc274a6
 ports)
 ===========================================  ==========  ========
 
@@ -346,17 +348,16 @@ any drop in the chip's grid up to the top's M7 pins adds to these figures.
 ===========  =================  =================  =====  ========
 Level        VDD                VSS                Share  Run
 ===========  =================  =================  =====  ========
-fcle_port    0.19% (1.34 mV)    0.19% (1.34 mV)    1%     4814811
-zinnia_fcle  0.77% (5.38 mV)    0.77% (5.36 mV)    2%     f31ace0
-Sum          0.96%                                 3%     both
+fcle_port    0.19% (1.34 mV)    0.19% (1.34 mV)    1%     bc274a6
+zinnia_fcle  0.95% (6.65 mV)    0.95% (6.64 mV)    2%     bc274a6
+Sum          1.14%                                 3%     bc274a6
 ===========  =================  =================  =====  ========
 
-The sum is from ``make measure-ir``, and the README gives 0.77% for the top in
-2956cbb as well. Note that sign-off gives the four port instances no power in
-the top's drop, because their timing views carry none. The top's 0.77%
-therefore covers the top's own cells and SRAMs, but not the 4 x 10.54 mW that
-the ports draw through the top's grid. The top's drop with that current is not
-measured.
+The sum is from ``make measure-ir``. In the run of ``bc274a6`` sign-off
+counts each port instance at the 10.54 mW of the port's own run, and the top's
+worst drop lies at the ports (6.65 mV at ``u_port2``), so the top's 0.95%
+includes the current that the ports draw through the top's grid. The chip's
+own drop adds to both shares.
 
 Routing layers and keep-outs
 ----------------------------
@@ -365,19 +366,19 @@ Routing layers and keep-outs
 Level        Signal routing   Wire by layer (um), from sign-off                   Abstract blocks
 ===========  ===============  ==================================================  ===============
 fcle_port    M2 to M5         M2 22,774, M3 36,723, M4 27,715, M5 7,625           M1 to M5
-zinnia_fcle  M2 to M7         M2 83,959, M3 200,811, M4 115,220, M5 206,736,      M1 to M7
-                              M6 177,465, M7 139,579
+zinnia_fcle  M2 to M7         M2 85,226, M3 203,205, M4 115,984, M5 207,544,      M1 to M7
+                              M6 175,261, M7 134,805
 ===========  ===============  ==================================================  ===============
 
-The port's figures are from 4814811 and the top's from f31ace0. Each abstract
+Both levels' figures are from bc274a6. Each abstract
 blocks its layers over the whole outline, so the top crosses the ports on M6
 and M7 only, and the chip can route over the top on M8 and M9 only. Clock nets
 keep to M4 and above at both levels, and the top's clock trunk keeps to M6 and
 M7. Inside the top every SRAM and port has a placement halo of 1 um, and the
 channels beside the SRAMs are at most 12 um wide (11.79 um at the floorplan of
-f31ace0).
+bc274a6).
 
-The top's signal pins, in the layout of f31ace0:
+The top's signal pins, in the layout of bc274a6:
 
 ==========================================  =====  =====  =====  ======================
 Pins                                        Count  Edge   Layer  Span (um)
@@ -409,8 +410,8 @@ estimates:
   the hand-off.
 * The 40 ps by which the SRAM clock pins lead the top's registers, which was
   set against the SRAM's hold need (DR-10).
-* The SRAMs' 38.63 mW, and with it the top's 84.03 mW and the block's
-  126.2 mW.
+* The SRAMs' 38.63 mW, and with it the top's 83.91 mW and the block's
+  126.1 mW.
 * The top's static drop, which carries the SRAMs' current from the same view.
 
 Hand-off views
@@ -460,11 +461,9 @@ command's SDC library for ``at_mean_arrival``, which is not in the folder.
 Not measured
 ------------
 
-* Worst-sink insertion and skew of ``ring_clk``, and of ``scan_clk`` in shift.
-* Clock figures of 2956cbb at TT and FF, and those at SS that the tables mark
-  as not measured.
+* Skew of ``ring_clk``, and worst-sink insertion and skew of ``scan_clk`` in
+  shift. The arrival of ``scan_clk`` at the ports' clock pins is from 4814811.
 * The delay from ``lclk64`` and ``lclk32`` to the ``pcsN_tx_clk`` pins.
-* The top's static drop with the ports' current, and any drop in the chip's
-  grid.
+* Any drop in the chip's grid.
 * SRAM timing and power at SS and FF.
 * Scan capture.

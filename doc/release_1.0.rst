@@ -48,8 +48,6 @@ Known weaknesses
 
 * 820 hold cells in the port and 2,296 at the top. Their causes are counted
   in the hold-cell record, and the fixes at the cause were not applied.
-* The top's static drop leaves out the ports' current, because the port's
-  timing views carry no power.
 * Streams of short frames can't leave the pool at full rate on four ports,
   and three credits bound them lower still (specification, Receive pool).
 * The top's RTL reads past the end of four arrays where the language gives

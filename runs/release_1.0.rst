@@ -69,8 +69,9 @@ Layout and power
    PASS  size         2 of 2 items passed           (top 60,798 logic cells)
 
 The top's power is 126.08 mW on the workload at TT, the four ports counting
-10.54 mW each from their own run. The IR figure of the top leaves out the
-ports' current, since the port's views carry no power.
+10.54 mW each from their own run. The top's drop of 0.95% (0.77% in the
+run of ``2956cbb``) now peaks at the ports (6.65 mV at ``u_port2``), since
+the ports' current is counted from their own run.
 
 Hand-off
 --------

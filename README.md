@@ -48,7 +48,6 @@ Open: nothing is on the pending list (`signoff/pending` is empty).
 Weaknesses, listed but not targets:
 
 * Hold cells: 820 in the port and 2,296 at the top (`runs/hold_cells.rst`), mostly for the receive bus (timed at the pin against a 167 ps tree), the SRAM pins (50 ps hold time, drivers clocked with the SRAMs) and scan. The fixes at the cause that the record names were not applied in this release.
-* The top's static drop leaves out the ports' current, since the port's timing views carry no power; sign-off gives the four port instances no power at the top.
 * Streams of short frames (6 to 18 words, and a few other lengths) can't leave the pool at full rate on four ports at once, because every frame starts in bank 0; three credits bound such streams far lower still (specification, Receive pool).
 * The top's RTL reads past the end of four arrays (the pool's slot table, the queues of the pool writers and the receive stream, the discard counters of the register bridge), where the language gives no value; the top's equivalence proof lets the netlist hold any value there.
 * A frame cut after at most one word loses its SOF code on m_axis (interface note).
