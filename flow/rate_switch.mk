@@ -108,7 +108,8 @@ rate-switch-sdf: rate-switch-layout
 # FAULTS
 # Each bad input must fail for its own reason. Without its latch a gate cuts a pulse when its enable
 # falls, and without the wait both gates are enabled at once. The recovery limit is set half a cycle
-# under the figure measured on the good netlist.
+# under the figure measured on the good netlist. The good run's log with port 1's frame count held
+# still must fail on the traffic that the other ports carry during a switch.
 RATE_SWITCH_FAULT_OUT ?= $(RATE_SWITCH_OUT)/fault
 
 define rate_switch_fault
@@ -144,3 +145,12 @@ rate-switch-fault:
 	grep -q '^FAIL .*recovery' $(RATE_SWITCH_FAULT_OUT)/recovery.log \
 	  || { echo "rate-switch-fault: the recovery limit of $$limit failed, but not on recovery"; exit 1; }; \
 	echo "rate-switch-fault: a recovery limit of $$limit lclk32 cycles failed, as it must"
+	@mkdir -p $(RATE_SWITCH_FAULT_OUT)/idle
+	@sed -E -e 's/(frames_at_start [0-9]+) [0-9]+/\1 0/' -e 's/^(RATE_SWITCH_PORT port 1 .* frames) [0-9]+$$/\1 0/' \
+	  $(RATE_SWITCH_FAULT_OUT)/recovery/sim.log > $(RATE_SWITCH_FAULT_OUT)/idle/sim.log
+	@cp $(RATE_SWITCH_FAULT_OUT)/recovery/status $(RATE_SWITCH_FAULT_OUT)/recovery/seconds $(RATE_SWITCH_FAULT_OUT)/idle/
+	@! $(call rate_switch_report,$(RATE_SWITCH_FAULT_OUT)/idle,$(RATE_SWITCH_NETLIST),$(RATE_SWITCH_FAULT_OUT)/idle.log) > /dev/null \
+	  || { echo "rate-switch-fault: a run with port 1 idle passed"; exit 1; }
+	@grep -q '^FAIL .*port 1 moved no frame' $(RATE_SWITCH_FAULT_OUT)/idle.log \
+	  || { echo "rate-switch-fault: the run with port 1 idle failed, but not on its traffic"; exit 1; }
+	@echo "rate-switch-fault: a run with port 1 idle during the other ports' switches failed, as it must"

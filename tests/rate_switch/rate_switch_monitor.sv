@@ -98,6 +98,12 @@ module rate_switch_monitor;
   int     resets_before [4];
   int     switch_both_events [4];
   longint switch_both_ps [4];
+  int     frames_at_start [4][4];
+
+  // Frames moved by a port's link in both directions, counted by its peer
+  function automatic int link_frames(int port);
+    return links[port].frames_sent + links[port].frames_from_port;
+  endfunction
 
   task automatic close_switch(int port);
     string recovery;
@@ -106,11 +112,12 @@ module rate_switch_monitor;
     recovery = resume[port] < 0 ? "none"
              : $sformatf("%0.2f", real'(resume[port] + new_period[port] - start[port]) / real'(PERIOD_32));
     first_period = after_resume[port] < 0 ? "none" : $sformatf("%0d", after_resume[port] - resume[port]);
-    $display("RATE_SWITCH port %0d switch %0d time_ns %0.3f direction %s min_high_ps %0d min_low_ps %0d pin_high_ps %0d pin_low_ps %0d recovery_lclk32 %s first_period_ps %s expected_period_ps %0d both_gates_events %0d both_gates_ps %0d link_resets %0d",
+    $display("RATE_SWITCH port %0d switch %0d time_ns %0.3f direction %s min_high_ps %0d min_low_ps %0d pin_high_ps %0d pin_low_ps %0d recovery_lclk32 %s first_period_ps %s expected_period_ps %0d both_gates_events %0d both_gates_ps %0d link_resets %0d frames_at_start %0d %0d %0d %0d",
              port, switches[port], real'(start[port]) / 1000.0, new_period[port] == PERIOD_32 ? "64->32" : "32->64",
              switch_high[port], switch_low[port], switch_pin_high[port], switch_pin_low[port], recovery, first_period,
              new_period[port], switch_both_events[port],
-             switch_both_ps[port], links[port].link_resets_seen - resets_before[port]);
+             switch_both_ps[port], links[port].link_resets_seen - resets_before[port], frames_at_start[port][0],
+             frames_at_start[port][1], frames_at_start[port][2], frames_at_start[port][3]);
     open[port] = 0;
   endtask
 
@@ -137,6 +144,7 @@ module rate_switch_monitor;
           resets_before[port] = links[port].link_resets_seen;
           switch_both_events[port] = 0;
           switch_both_ps[port] = 0;
+          for (int other = 0; other < 4; other++) frames_at_start[port][other] = link_frames(other);
           fork
             close_switch(port);
           join_none
@@ -231,10 +239,10 @@ module rate_switch_monitor;
   // SUMMARY
   final begin
     for (int port = 0; port < 4; port++) begin
-      $display("RATE_SWITCH_PORT port %0d switches %0d overlapping %0d min_high_ps %0d min_low_ps %0d pin_high_ps %0d pin_low_ps %0d unknown_edges %0d both_gates_events %0d both_gates_ps %0d link_resets %0d activations %0d",
+      $display("RATE_SWITCH_PORT port %0d switches %0d overlapping %0d min_high_ps %0d min_low_ps %0d pin_high_ps %0d pin_low_ps %0d unknown_edges %0d both_gates_events %0d both_gates_ps %0d link_resets %0d activations %0d frames %0d",
                port, switches[port], overlaps[port], run_high[port], run_low[port], pin_run_high[port], pin_run_low[port],
                unknown_edges[port], run_both_events[port], run_both_ps[port], links[port].link_resets_seen,
-               links[port].activations);
+               links[port].activations, link_frames(port));
       $display("RATE_SWITCH_STRETCH port %0d from_ns %0.3f to_ns %0.3f cycles %0d mux_high_ps %0d %0d mux_low_ps %0d %0d pin_high_ps %0d %0d pin_low_ps %0d %0d",
                port, real'(stretch_from[port]) / 1000.0, real'(stretch_to[port]) / 1000.0, stretch_cycles[port],
                stretch_high_min[port][0], stretch_high_max[port][0], stretch_low_min[port][0], stretch_low_max[port][0],

@@ -11,14 +11,19 @@ NUMBER = r"-?\d+(?:\.\d+)?"
 SWITCH = re.compile(
     r"^RATE_SWITCH port (\d) switch (\d+) time_ns (" + NUMBER + r") direction (64->32|32->64) "
     r"min_high_ps (\d+) min_low_ps (\d+) pin_high_ps (\d+) pin_low_ps (\d+) recovery_lclk32 (" + NUMBER + r"|none) first_period_ps (\d+|none) "
-    r"expected_period_ps (\d+) both_gates_events (\d+) both_gates_ps (\d+) link_resets (\d+)$")
+    r"expected_period_ps (\d+) both_gates_events (\d+) both_gates_ps (\d+) link_resets (\d+) "
+    r"frames_at_start (\d+) (\d+) (\d+) (\d+)$")
 PORT = re.compile(
     r"^RATE_SWITCH_PORT port (\d) switches (\d+) overlapping (\d+) min_high_ps (\d+) min_low_ps (\d+) "
-    r"pin_high_ps (\d+) pin_low_ps (\d+) unknown_edges (\d+) both_gates_events (\d+) both_gates_ps (\d+) link_resets (\d+) activations (\d+)$")
+    r"pin_high_ps (\d+) pin_low_ps (\d+) unknown_edges (\d+) both_gates_events (\d+) both_gates_ps (\d+) link_resets (\d+) "
+    r"activations (\d+) frames (\d+)$")
 STRETCH = re.compile(
     r"^RATE_SWITCH_STRETCH port (\d) from_ns (" + NUMBER + r") to_ns (" + NUMBER + r") cycles (\d+) "
     r"mux_high_ps (\d+) (\d+) mux_low_ps (\d+) (\d+) pin_high_ps (\d+) (\d+) pin_low_ps (\d+) (\d+)$")
 ERRORS = re.compile(r"^RATE_SWITCH_ERRORS (\d+)$")
+# The specification's test switches each port five times while the other three carry traffic. The
+# first five switches of a port are that test; any later ones are further switches of the bench, held
+# to the same rules.
 SWITCHES_PER_PORT = 5
 
 
@@ -70,11 +75,12 @@ def main():
                 "high": int(fields[4]), "low": int(fields[5]), "pin_high": int(fields[6]), "pin_low": int(fields[7]),
                 "recovery": None if fields[8] == "none" else float(fields[8]),
                 "first_period": None if fields[9] == "none" else int(fields[9]), "period": int(fields[10]),
-                "both_events": int(fields[11]), "both_ps": int(fields[12]), "link_resets": int(fields[13])})
+                "both_events": int(fields[11]), "both_ps": int(fields[12]), "link_resets": int(fields[13]),
+                "frames_at_start": [int(value) for value in fields[14:18]]})
         elif match := PORT.match(line):
             values = [int(value) for value in match.groups()]
             ports[values[0]] = dict(zip(["switches", "overlapping", "high", "low", "pin_high", "pin_low", "unknown",
-                                         "both_events", "both_ps", "link_resets", "activations"], values[1:]))
+                                         "both_events", "both_ps", "link_resets", "activations", "frames"], values[1:]))
         elif match := STRETCH.match(line):
             fields = match.groups()
             stretches[int(fields[0])] = dict(zip(
@@ -119,12 +125,34 @@ def main():
             if values[key] < floors[port][key]:
                 failures.append(f"{label}: phase of {values[key]} ps {places[key]}, under {floors[port][key]} ps")
 
+    # TEST AND FURTHER SWITCHES
+    # Each switch's traffic window runs to the next switch of any port, or to the end of the run. In
+    # that window every other port must move at least one frame.
+    timeline = sorted((record["time"], port, record) for port in range(4) for record in switches[port])
+    for position, (_, port, record) in enumerate(timeline):
+        record["test"] = record["switch"] <= SWITCHES_PER_PORT
+        if position + 1 < len(timeline):
+            frames_at_end = timeline[position + 1][2]["frames_at_start"]
+        elif all(other in ports for other in range(4)):
+            frames_at_end = [ports[other]["frames"] for other in range(4)]
+        else:
+            frames_at_end = None
+        moved = {other: None if frames_at_end is None else frames_at_end[other] - record["frames_at_start"][other]
+                 for other in range(4) if other != port}
+        record["others_frames"] = None if frames_at_end is None else min(moved.values())
+        for other, count in moved.items():
+            if count is not None and count <= 0 and record["test"]:
+                failures.append(f"port {port} switch {record['switch']}: port {other} moved no frame while it switched")
+
     for port in range(4):
         records = switches[port]
-        if len(records) != SWITCHES_PER_PORT:
-            failures.append(f"port {port}: {len(records)} switches recorded, not {SWITCHES_PER_PORT}")
+        if len(records) < SWITCHES_PER_PORT:
+            failures.append(f"port {port}: {len(records)} switches recorded, fewer than the {SWITCHES_PER_PORT} "
+                            "of the test")
         for index, record in enumerate(records):
             label = f"port {port} switch {record['switch']}"
+            if record["others_frames"] is None:
+                failures.append(f"{label}: no frame count of the other ports")
             expected = "64->32" if index % 2 == 0 else "32->64"
             if record["direction"] != expected:
                 failures.append(f"{label}: direction {record['direction']}, expected {expected}")
@@ -143,7 +171,7 @@ def main():
         if summary is None:
             failures.append(f"port {port}: no summary from the monitor")
             continue
-        if summary["switches"] != SWITCHES_PER_PORT or summary["overlapping"]:
+        if summary["switches"] != len(records) or summary["overlapping"]:
             failures.append(f"port {port}: {summary['switches']} CTRL changes, {summary['overlapping']} during a switch")
         short_phases(port, summary, f"port {port} in the run")
         if summary["unknown"]:
@@ -188,6 +216,11 @@ def main():
         "recovery        lclk32 cycles (2352 ps) from that edge to the end of the first lclk cycle at the",
         "                new rate, whose word is the first that passes again",
         "phase window    from one old period before that edge to 16 lclk32 cycles after it",
+        f"test            the first {SWITCHES_PER_PORT} switches of each port, made while the other three carry "
+        "traffic (each",
+        "                other port moves a frame before the next switch); later switches of the bench are",
+        "                further ones, held to the same phase, recovery and gate rules",
+        "other frames    fewest frames that another port moved from this switch to the next",
     ]
     if stretch_mode:
         out += [
@@ -215,20 +248,24 @@ def main():
             out.append(f"{port:>4}  {stretch['from']:>9.3f}  {stretch['to']:>7.3f}  {stretch['cycles']:>11}  "
                        f"{spans[0]:>13}  {spans[1]:>12}  {spans[2]:>13}  {spans[3]:>12}")
         out += ["", "Switches",
-                "port  switch  time (ns)   direction  mux high  mux low  pin high  pin low  recovery (lclk32)  "
-                "both gates (ps)"]
+                "port  switch  kind     time (ns)   direction  mux high  mux low  pin high  pin low  "
+                "recovery (lclk32)  both gates (ps)  other frames"]
     else:
-        out += ["", "port  switch  time (ns)   direction  high (ps)  low (ps)  recovery (lclk32)  both gates (ps)"]
+        out += ["", "port  switch  kind     time (ns)   direction  high (ps)  low (ps)  recovery (lclk32)  "
+                "both gates (ps)  other frames"]
     for port in range(4):
         for record in switches[port]:
             recovery = "none" if record["recovery"] is None else f"{record['recovery']:.2f}"
+            kind = "test" if record["test"] else "further"
+            others = "none" if record["others_frames"] is None else record["others_frames"]
             if stretch_mode:
-                out.append(f"{port:>4}  {record['switch']:>6}  {record['time']:>9.3f}   {record['direction']:<9}  "
-                           f"{record['high']:>8}  {record['low']:>7}  {record['pin_high']:>8}  {record['pin_low']:>7}  "
-                           f"{recovery:>17}  {record['both_ps']:>15}")
+                out.append(f"{port:>4}  {record['switch']:>6}  {kind:<7}  {record['time']:>9.3f}   "
+                           f"{record['direction']:<9}  {record['high']:>8}  {record['low']:>7}  {record['pin_high']:>8}  "
+                           f"{record['pin_low']:>7}  {recovery:>17}  {record['both_ps']:>15}  {others:>12}")
             else:
-                out.append(f"{port:>4}  {record['switch']:>6}  {record['time']:>9.3f}   {record['direction']:<9}  "
-                           f"{record['high']:>9}  {record['low']:>8}  {recovery:>17}  {record['both_ps']:>15}")
+                out.append(f"{port:>4}  {record['switch']:>6}  {kind:<7}  {record['time']:>9.3f}   "
+                           f"{record['direction']:<9}  {record['high']:>9}  {record['low']:>8}  {recovery:>17}  "
+                           f"{record['both_ps']:>15}  {others:>12}")
     if stretch_mode:
         out += ["", "Shortest phase in the switches against the stretch (ps, switch less stretch)",
                 "port  mux high      mux low       pin high      pin low       max recovery (lclk32)  link resets"]

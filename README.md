@@ -4,7 +4,7 @@ Zinnia-FCLE is the link layer of a four-port 64GFC/32GFC Fibre Channel host adap
 
 ![Routed top: ports on the east edge, the SRAM array west of them, routing on M2 to M4 shown](doc/zinnia_fcle.png)
 
-Release 1.0 is commit `bc274a6`. Both levels are signed off: SIGNOFF PASS at `fcle_port` and at `zinnia_fcle`, as release runs (`signoff run --release`), in one run of `make signoff` from a clean checkout of that commit, in which every project check passed too and the hand-off folder was built (`runs/release_1.0.rst`). The figures below come from that run unless a row names another. The RTL is frozen at commit `f22b5f6` (see the specification, RTL freeze). The release note is `doc/release_1.0.rst`. Later commits change only documents, run records and the bench (three new cases for mutant survivors).
+Release 1.0 is commit `bc274a6`. Both levels are signed off: SIGNOFF PASS at `fcle_port` and at `zinnia_fcle`, as release runs (`signoff run --release`), in one run of `make signoff` from a clean checkout of that commit, in which every project check passed too and the hand-off folder was built (`runs/release_1.0.rst`). The figures below come from that run unless a row names another. The RTL is frozen at commit `f22b5f6` (see the specification, RTL freeze). The release note is `doc/release_1.0.rst`. Later commits change documents, run records, the bench (three new cases for mutant survivors) and the rate-switch report. One of those bench cases switches port 0 four more times, after the specification's test, and the report then failed both rate-switch steps of `make signoff`, since it counted exactly five switches a port. The report now judges the first five switches of each port as the specification's test, checks that every other port moves frames during each of them, holds any further switch to the same phase and recovery rules, and names each switch's kind in the log.
 
 ## Targets
 
