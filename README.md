@@ -43,7 +43,7 @@ Closed:
 * Equivalence of the placed netlists of both levels with the RTL, in CI.
 * CI (`make ci`) passed on a fresh clone of `6e6cdb5` with an empty HOME: 5 passed, 0 failed.
 
-Open: nothing is on the pending list (`signoff/pending` is empty).
+Open: nothing is on the pending list, which is `tb/pending` (empty). The top-level testbench is frozen as it stands after `11a9816`, and its files change no more; the list of open items moved into `tb/` beside it, since sign-off reads only one.
 
 Weaknesses, listed but not targets:
 
