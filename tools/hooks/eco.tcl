@@ -4,7 +4,7 @@
 remove_fillers
 unset_dont_use $::env(HOLD_CELLS)
 repair_routed_timing -rounds 4 -more_rounds \
-  -setup_margin 0 -hold_margin 5 \
+  -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RC_RULES)]
 set_dont_use $::env(HOLD_CELLS)
 filler_placement $::env(FILL_CELLS)
