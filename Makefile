@@ -18,6 +18,8 @@ help:
 	@echo "make ci-flow                               the flow's part of CI"
 	@echo "make handoff                               the hand-off views of both levels in build/handoff"
 	@echo "make hold-cells-LEVEL                      hold cells of a routed level by clock, mode and cause"
+	@echo "make hold-cells-limit-fault                the hold-cell limit seen to fail one below the port's count"
+	@echo "make hold-margin-LEVEL                     hold slack of the flow's wires against sign-off's, by endpoint"
 	@echo "make check-constraints                     the constraints note against the SDCs, and on a bad copy"
 
 # FLOW STAGES
@@ -50,6 +52,9 @@ reports-%:
 
 abstract-%:
 	$(FLOW) LEVEL=$* abstract
+
+hold-margin-%:
+	$(FLOW) LEVEL=$* hold_margin
 
 # CHECKS
 equivalence-%:

@@ -130,6 +130,44 @@ Total                                        600 ps
 
 core_clk passes its only bypass at the top, so inside a port its path is the trunk and the port tree. Each ``rx_clk`` enters on the east edge beside its PCS bus and passes the bypass at the root of the port (about 60 ps in SLVT) and the port's receive tree (at most 200 ps), which leaves 90 ps of its 350 ps limit.
 
+Hold margins
+------------
+
+Each repair stage fixes hold against its own view of the wires, and sign-off times the extracted layout. The margin of a stage is what sign-off can still take from an endpoint that the stage left at zero. We measured it on the routed levels of release 1.0 with ``make hold-margin-LEVEL``. That run times every endpoint within 150 ps of a hold miss in each mode and corner, as the clock-tree stage estimates its wires (placement), as the route stage does (global routes) and as the flow extracts them. It compares each slack with sign-off's on the same layout. The table gives flow less sign-off over the endpoints under 40 ps at FF, in ps. A positive figure means that the flow saw more slack than sign-off.
+
+=====  ============  ========  ========  ======  ======
+Level  Wires         Mode      Median    p99     Max
+=====  ============  ========  ========  ======  ======
+Port   placement     gfc64     +0.1      +2.1    +3.8
+Port   placement     shift     +0.2      +1.6    +10.9
+Port   global route  gfc64     +0.1      +1.9    +4.0
+Port   extracted     gfc64     +0.4      +1.3    +2.8
+Port   extracted     shift     +0.4      +1.3    +2.8
+Top    placement     gfc64     +0.3      +6.1    +20.9
+Top    placement     shift     +0.3      +6.8    +20.9
+Top    global route  gfc64     +0.3      +4.8    +12.3
+Top    extracted     gfc64     +0.5      +3.3    +5.9
+Top    extracted     shift     +0.5      +2.9    +8.2
+=====  ============  ========  ========  ======  ======
+
+gfc32 gives the same figures as gfc64. The margins follow from the largest difference on extracted wires, since the last repair and the trim work on those.
+
+* The top's functional modes need 6 ps (the largest difference, 5.9 ps) and shift 9 ps (8.2 ps).
+* The port's functional modes need 3 ps (2.8 ps). In shift, flat timing found the port's hold 6.5 ps worse than the port alone (+2.0 ps against +8.5 ps at FF), because the top's trunks reach the port's clock pins up to the balancing tolerance apart, so shift needs 3 + 6.5, rounded up to 10 ps.
+* The routed repair aims at the larger of a level's two margins: 10 ps in the port and 9 ps at the top.
+* The clock-tree and route stages add the 99th percentile of the placement estimate's error to that: 10 + 2 = 12 ps in the port and 9 + 6.8 = 16 ps at the top. Global routes err less, so the route stage keeps the same margin. The largest errors are single endpoints, which the routed repair catches.
+
+The trim on the routed level then removes every hold cell whose paths keep these margins without it, so the earlier margins decide only how much the routed stages must add or take out.
+
+Two more rules keep the count down. The repairs leave the port buffers at their size: a port buffer that the repair turns into a delay cell adds about 10 ps at FF and still counts as a hold cell, where an inserted HB4 adds 37 ps, so the receive bus took four cells a bit where three serve. After the trim, a hold miss on the extracted wires goes back to the routed repair, which then pads only the ends under the smallest trim margin, so a few misses cannot bring back the margin on every end.
+
+SRAM clocks
+-----------
+
+Each SRAM input has a hold check of 50 ps (the model's one view, derated by 10%) plus the 10 ps hold uncertainty, against a scan flop of about 47 ps clock-to-output at FF with little logic after it. The SRAM clock pins therefore lead the registers that drive them, by 30 to 50 ps as the design review asks (DR-10). The balancing step counts that lead against the mean clock arrival of those driving registers, found by tracing back from the SRAM pins, and not against the mean of all the top's registers: the driving registers reach their clock pins earlier than the mean on the routed top (308.5 ps against the SRAMs' 272 ps at SS on a routed top, run record Hold cells in release 1.1, SRAM pins), so a lead counted from the mean left the SRAMs almost level with them at FF.
+
+The lead is 50 ps at SS on the placement estimate. The write paths into the SRAMs had 407 ps of setup slack at SS and the read paths 478 ps on that routed top, so setup does not bound the lead. The SRAM tree's own insertion does: the SRAM clock pins reach 288 ps at SS against 338 ps for their driving registers with no delay cell in front of the SRAM root, so the balancing adds none. A single buffer in place of the SRAM tree was tried and was far slower (502 ps at SS), because an unbuffered net across the SRAM block is dominated by its wire.
+
 IR drop
 -------
 

@@ -139,9 +139,35 @@ proc master_area {master} {
 
 # Hold repair may use the kit's delay cells, which every other step leaves
 # out, since one of them replaces several buffers on a long hold path.
+# The port buffers keep their size there: a port buffer made a delay cell
+# adds less delay than an inserted delay cell, and counts as a hold cell all
+# the same, so delay goes onto the net behind the buffer instead.
+proc port_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)\d+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+proc keep_port_buffers {script} {
+  set kept [port_buffers]
+  if {[llength $kept] > 0} {
+    set_dont_touch [get_cells $kept]
+  }
+  uplevel 1 $script
+  if {[llength $kept] > 0} {
+    unset_dont_touch [get_cells $kept]
+  }
+}
+
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  keep_port_buffers {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
   set_dont_use $::env(HOLD_CELLS)
 }
 

@@ -15,11 +15,58 @@ report_scenes routed
 # ECO
 # The last setup and hold misses are repaired on extracted parasitics; the
 # router's own loop reroutes and extracts the changed nets.
-flow_hook eco
-
+keep_port_buffers {
+  flow_hook eco
+}
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $results/6_eco.spef
 read_spef $results/6_eco.spef
 report_scenes eco
+
+# HOLD CELL TRIM
+# Hold cells that the final wires do not need come out, and the joined nets
+# are routed again. The margins are derived in the budgets note.
+source [file join [file dirname [info script]] hold_trim.tcl]
+remove_fillers
+global_route -start_incremental
+trim_hold_cells $::env(HOLD_TRIM_MARGINS)
+detailed_placement
+global_route -end_incremental
+set ::route_options {}
+flow_hook route_options
+detailed_route \
+  -output_drc $reports/trim_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 0 \
+  {*}$::route_options
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $results/6_eco.spef
+read_spef $results/6_eco.spef
+report_scenes trimmed
+
+# A hold miss left by the trim goes back to the routed repair, which then
+# pads only the ends that miss the smallest trim margin.
+set missed 0
+foreach mode [mode_names] {
+  foreach corner {slow fast} {
+    if {[worst_slack -min -scene ${mode}_$corner] < 0} {
+      set missed 1
+    }
+  }
+}
+if {$missed} {
+  set ::missed_hold_margin [tcl::mathfunc::min {*}[dict values $::env(HOLD_TRIM_MARGINS)]]
+  keep_port_buffers {
+    flow_hook eco_missed
+  }
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $results/6_eco.spef
+  read_spef $results/6_eco.spef
+  report_scenes repaired_after_trim
+}
 report_design_area
 save_stage 6_eco

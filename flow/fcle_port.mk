@@ -35,6 +35,18 @@ EQUIVALENCE_BOXES =
 # PLACEMENT
 PLACE_DENSITY = 0.66
 
+# HOLD MARGINS
+# Derived in the budgets note from the difference between the flow's wires
+# and sign-off's extraction, measured endpoint by endpoint on the routed port.
+# Shift adds the 6.5 ps by which flat timing found the port's shift paths
+# worse than the port alone.
+HOLD_MARGIN = 12
+ECO_HOLD_MARGIN = 10
+HOLD_TRIM_MARGINS = gfc64 3 gfc32 3 shift 10
+# Sign-off's measurement fails above this many hold cells on the routed level:
+# half the count of the first release.
+HOLD_CELL_LIMIT = 410
+
 # SOURCES AND CONSTRAINTS
 RTL_FILES = $(PORT_RTL)
 BLACKBOXES =

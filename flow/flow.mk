@@ -38,9 +38,9 @@ export MODE_SDCS FLOW_HOOKS IR_DROP_PCT
 export FAST_LIB_FILES FAST_MACRO_LIBS
 export HOLD_CELLS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT FILL_CELLS RC_RULES
 export HOLD_DELAY_PINS HOLD_DELAY_CELL CLOCK_DELAY_CELLS CLOCK_PORT_BUFFERS TRUNK_BUFFER CLOCK_BALANCE_TOLERANCE SRAM_CLOCK_LEAD PORT_CORE_LATENCY
-export CTS_ROOTS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+export CTS_ROOTS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN HOLD_TRIM_MARGINS
 
-.PHONY: picture synth floorplan power_grid place cts route eco final gds reports abstract equivalence check_floorplan check_floorplan_fault
+.PHONY: hold_margin picture synth floorplan power_grid place cts route eco final gds reports abstract equivalence check_floorplan check_floorplan_fault
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/1_floorplan.odb
 power_grid: $(OUT)/2_power_grid.odb
@@ -96,8 +96,8 @@ $(STAMPS)/route: $(OUT)/4_cts.odb
 	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/route_options.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
 
 $(STAMPS)/eco: $(OUT)/5_route.odb
-	@$(stage_inputs) --scripts flow/eco.tcl $(LAYOUT_SCRIPTS) \
-	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/eco.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
+	@$(stage_inputs) --scripts flow/eco.tcl flow/hold_trim.tcl $(LAYOUT_SCRIPTS) \
+	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/eco.tcl $(HOOK)/eco_missed.tcl $(HOOK)/route_options.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
 
 $(STAMPS)/final: $(OUT)/6_eco.odb
 	@$(stage_inputs) --scripts flow/final.tcl $(LAYOUT_SCRIPTS) \
@@ -183,6 +183,14 @@ equivalence: $(OUT)/3_place.v
 	CLOCK_PORTS="$(CLOCK_PORTS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
 	$(call equivalence,$(OUT)/3_place.v)
 
+# HOLD MARGINS
+# The routed level's hold slacks on the flow's estimated and extracted wires,
+# against those of its last sign-off run.
+hold_margin: $(OUT)/final.odb
+	$(call layout,hold_margin)
+	@python3 flow/measure/hold_margin.py --flow $(REPORTS_DIR)/hold_margin.tsv --signoff $(BUILD)/signoff/$(LEVEL)/timing \
+	  --out $(REPORTS_DIR)/hold_margin.txt
+
 # FLOORPLAN AND SCAN CHECK
 check_floorplan: $(OUT)/3_place.odb
 	@echo "check: floorplan and scan of $(LEVEL)"
@@ -217,7 +225,7 @@ $(OUT)/%.png: $(OUT)/%.def flow/picture.tcl
 STAGE_SETTINGS = DESIGN_NAME RESULTS_DIR REPORTS_DIR LIB_FILES SDC_FILE SC_LEF SET_RC_TCL MAKE_TRACKS \
   PLACE_SITE TAP_CELL_NAME DONT_USE_CELLS TECH_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS FAST_LIB_FILES FAST_MACRO_LIBS \
   MODE_SDCS FLOW_HOOKS CTS_ROOTS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER IR_DROP_PCT HOLD_CELLS MIN_CLOCK_LAYER \
+  SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN HOLD_TRIM_MARGINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER IR_DROP_PCT HOLD_CELLS MIN_CLOCK_LAYER \
   ROUTING_ADJUSTMENT FILL_CELLS RC_RULES
 print-settings:
 	@$(foreach setting,$(STAGE_SETTINGS),echo "export $(setting)='$($(setting))'";)

@@ -166,8 +166,9 @@ flow_hook trunk_routing
 # After the trees are built, the ports' core_clk registers (trunk arrival at
 # the pin plus the port's own mean insertion), the top's registers and the
 # SRAMs are aligned at the slow corner: ports and registers together, SRAMs
-# the lead ahead of the registers. Delay cells go in front of the root that
-# is early, one at a time, until it is within the tolerance.
+# the lead ahead of the registers that drive their pins. Delay cells go in
+# front of the root that is early, one at a time, until it is within the
+# tolerance.
 # Late arrival of a clock's rising edge at a pin in one scene, by default
 # core_clk in the first mode's slow scene. Pin properties give the worst
 # over all scenes, so the timer's report of the one scene is read instead.
@@ -218,12 +219,34 @@ proc register_clock_pins {} {
   return $found
 }
 
+# The registers whose outputs reach the SRAMs' data, address and control
+# pins: the launch side of every hold check at an SRAM.
+proc sram_driver_clock_pins {} {
+  if {[info exists ::sram_drivers]} {
+    return $::sram_drivers
+  }
+  set srams [get_cells -filter "ref_name == fakeram_256x128" *]
+  set inputs [get_pins -of_objects $srams -filter "direction == input && name != clk"]
+  set found {}
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $pin is_clock]} {
+      lappend found $pin
+    }
+  }
+  if {[llength $found] == 0} {
+    flow_fail "no register drives the SRAMs"
+  }
+  set ::sram_drivers $found
+  return $found
+}
+
 proc clock_groups {} {
   estimate_parasitics -placement
   set registers [mean_arrival [register_clock_pins]]
   set srams [mean_arrival [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]]
   set ports [expr {[mean_arrival [lmap port $::ports {get_pins $port/core_clk}]] + $::env(PORT_CORE_LATENCY)}]
-  list $registers $srams $ports
+  set drivers [mean_arrival [sram_driver_clock_pins]]
+  list $registers $srams $ports $drivers
 }
 
 # A delay cell in front of a root buffer, and its removal.
@@ -253,7 +276,8 @@ proc remove_delay {buffer_name inst} {
 }
 
 # Gap that a root's delay closes: ports against registers, or the SRAMs
-# against their lead ahead of the registers. Positive means the root is early.
+# against their lead ahead of the registers that drive them. Positive means
+# the root is early.
 proc clock_gap {root} {
   switch $root {
     scan_trunk_0 {
@@ -266,8 +290,9 @@ proc clock_gap {root} {
       return [shift_gap lclk32]
     }
   }
-  lassign [clock_groups] registers srams ports
-  puts [format "balance: registers %.1f ps, SRAMs %.1f ps, port registers %.1f ps" $registers $srams $ports]
+  lassign [clock_groups] registers srams ports drivers
+  puts [format "balance: registers %.1f ps, SRAMs %.1f ps, port registers %.1f ps, SRAM drivers %.1f ps" \
+    $registers $srams $ports $drivers]
   switch $root {
     core_trunk_0 {
       return [expr {$registers - $ports}]
@@ -276,7 +301,7 @@ proc clock_gap {root} {
       return [expr {$ports - $registers}]
     }
     sram_clk_root {
-      return [expr {$registers - $::env(SRAM_CLOCK_LEAD) - $srams}]
+      return [expr {$drivers - $::env(SRAM_CLOCK_LEAD) - $srams}]
     }
   }
 }

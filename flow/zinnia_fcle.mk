@@ -51,6 +51,16 @@ EQUIVALENCE_UNDEFINED = any
 # PLACEMENT
 PLACE_DENSITY = 0.60
 
+# HOLD MARGINS
+# Derived in the budgets note from the difference between the flow's wires
+# and sign-off's extraction, measured endpoint by endpoint on the routed top.
+HOLD_MARGIN = 16
+ECO_HOLD_MARGIN = 9
+HOLD_TRIM_MARGINS = gfc64 6 gfc32 6 shift 9
+# Sign-off's measurement fails above this many hold cells on the routed level:
+# half the count of the first release.
+HOLD_CELL_LIMIT = 1148
+
 # SOURCES AND CONSTRAINTS
 RTL_FILES = $(TOP_RTL)
 BLACKBOXES = fcle_port
@@ -75,7 +85,12 @@ GDS_ALLOW_EMPTY = fakeram_.*
 CTS_ROOTS = u_ring_bypass.u_mux/Y
 TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_BALANCE_TOLERANCE = 12
-SRAM_CLOCK_LEAD = 40
+# The SRAMs lead the registers that drive their pins, the launch side of
+# their 50 ps hold checks, by the 30 to 50 ps that the design review asks
+# (DR-10), at the top of that range. The write paths into the SRAMs had 407 ps
+# of setup slack at SS in the routed top, so setup does not bound the lead;
+# the SRAM tree's own insertion does (budgets note, SRAM clocks).
+SRAM_CLOCK_LEAD = 50
 PORT_CORE_LATENCY = $(shell awk '$$1 == "core_clk" {print $$2}' $(BUILD)/fcle_port/reports/clock_latency.txt 2>/dev/null)
 
 # The clocks that meet the test bypasses get a buffer at the pin.

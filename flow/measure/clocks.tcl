@@ -45,10 +45,15 @@ proc limit_class {clock} {
 }
 
 # SINKS
-# A clock gate drives a clock, so it is a node of the tree and no sink.
+# A clock gate drives a clock, so it is a node of the tree and no sink. The
+# timer counts the SRAMs among the registers; they are added below as SRAMs.
+lassign [split $sram_clock_pin /] sram_master sram_pin
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq $sram_master} {
+    continue
+  }
   set gate 0
   foreach out [get_pins -of_objects $cell -filter "direction == output"] {
     if {[llength [get_property $out clocks]]} {
@@ -59,7 +64,6 @@ foreach pin [all_registers -clock_pins] {
     lappend sinks [list $pin register]
   }
 }
-lassign [split $sram_clock_pin /] sram_master sram_pin
 if {$level eq "zinnia_fcle"} {
   foreach cell [get_cells -hier -filter "ref_name == $sram_master"] {
     lappend sinks [list [get_pins [get_full_name $cell]/$sram_pin] sram]

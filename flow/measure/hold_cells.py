@@ -104,15 +104,22 @@ def table(header, rows):
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: hold_cells.py LEVEL PART SESSION_PART...")
-    level = sys.argv[1]
-    out = Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    limit = None
+    if arguments[:1] == ["--limit"]:
+        if len(arguments) < 2 or not arguments[1].isdigit():
+            sys.exit("hold_cells.py: --limit needs a whole number")
+        limit = int(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        sys.exit("usage: hold_cells.py [--limit COUNT] LEVEL PART SESSION_PART...")
+    level = arguments[0]
+    out = Path(arguments[1])
     faults = []
     cells = defaultdict(dict)
     masters = {}
     scenes = []
-    for name in sys.argv[3:]:
+    for name in arguments[2:]:
         found, read_faults = read_session(Path(name))
         faults += read_faults
         for record in found:
@@ -229,6 +236,10 @@ def main():
         items.append(f"PASS classed/{level}: {counted} hold cells, each on a traced hold path, in "
                      + ", ".join(f"({cls}) {sum(len(entries) for (group, _), entries in groups.items() if group == cls)}"
                                  for cls in CLASSES))
+    # The level's limit on hold cells, where its settings give one.
+    if limit is not None:
+        verdict = "PASS" if cells and len(cells) <= limit else "FAIL"
+        items.append(f"{verdict} limit/{level}: {len(cells)} hold cells, limit {limit}")
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join([f"INFO {line}" for line in lines] + items + [f"END {out.stem}"]) + "\n")
     return 0
