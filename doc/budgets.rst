@@ -166,7 +166,7 @@ SRAM clocks
 
 Each SRAM input has a hold check of 50 ps (the model's one view, derated by 10%) plus the 10 ps hold uncertainty, against a scan flop of about 47 ps clock-to-output at FF with little logic after it. The SRAM clock pins therefore lead the registers that drive them, by 30 to 50 ps as the design review asks (DR-10). The balancing step counts that lead against the mean clock arrival of those driving registers, found by tracing back from the SRAM pins, and not against the mean of all the top's registers: the driving registers reach their clock pins earlier than the mean on the routed top (308.5 ps against the SRAMs' 272 ps at SS on a routed top, run record Hold cells in release 1.1, SRAM pins), so a lead counted from the mean left the SRAMs almost level with them at FF.
 
-The lead is 50 ps at SS on the placement estimate. The write paths into the SRAMs had 407 ps of setup slack at SS and the read paths 478 ps on that routed top, so setup does not bound the lead. The SRAM tree's own insertion does: the SRAM clock pins reach 288 ps at SS against 338 ps for their driving registers with no delay cell in front of the SRAM root, so the balancing adds none. A single buffer in place of the SRAM tree was tried and was far slower (502 ps at SS), because an unbuffered net across the SRAM block is dominated by its wire.
+The lead is 80 ps at SS on the placement estimate, about 50 ps at FF, the top of the review's range at the corner where hold is judged. The write paths into the SRAMs had 407 ps of setup slack at SS and the read paths 478 ps on that routed top, so setup does not bound the lead. The SRAM tree's own insertion does: with no delay cell in front of the SRAM root, the SRAM clock pins reach 288 ps at SS against 338 ps for their driving registers, a lead of 50 ps. The ports' trunk and the top's registers therefore hang behind one more buffer on the bypass output (the late root), and the balancing step puts delay cells in front of it until the lead is met within the balancing tolerance of 12 ps. That moves every core_clk register of both levels later by the same amount, which leaves the host ports' budgets (counted from the mean arrival) and the balance between the ports and the top's registers as they were. A single buffer in place of the SRAM tree was tried and was far slower (502 ps at SS), because an unbuffered net across the SRAM block is dominated by its wire.
 
 IR drop
 -------

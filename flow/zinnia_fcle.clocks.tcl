@@ -122,19 +122,10 @@ foreach name {u_core_bypass.u_mux u_core_bypass.u_inv u_ring_bypass.u_mux u_ring
   $inst setPlacementStatus PLACED
 }
 
-# TRUNKS
-set core_net [root_net u_core_bypass.u_mux/Y]
-build_trunk core $core_net core_clk
-build_trunk lclk64 [root_net lclk64] lclk64
-build_trunk lclk32 [root_net lclk32] lclk32
-# The scan trunk starts behind the scan_clk buffer, where the core bypass
-# takes scan_clk too, so that in shift both reach the ports alike.
-build_trunk scan [[[$block findInst u_core_bypass.u_mux] findITerm B1] getNet] scan_clk
-
-# REGISTER AND SRAM ROOTS
-# The top's registers and the SRAM clock pins each leave the bypass output
-# for a net of their own behind one buffer, so that the tree builder gives
-# each a tree and the balancing step can set their delays apart.
+# SRAM AND LATE ROOTS
+# The SRAM clock pins leave the bypass output for a net of their own behind
+# one buffer, so that the tree builder gives them a tree and the balancing
+# step can set their delay apart.
 proc split_root {name net pattern x y} {
   set inst [new_cell $::env(TRUNK_BUFFER) ${name}_root $x $y]
   set moved [pins_of $net $pattern]
@@ -149,11 +140,30 @@ proc split_root {name net pattern x y} {
   return [$root getName]
 }
 
+set core_net [root_net u_core_bypass.u_mux/Y]
 set bypass_location [[$block findInst u_core_bypass.u_mux] getLocation]
 set root_x [expr {[lindex $bypass_location 0] / double($dbu)}]
 set root_y [expr {[lindex $bypass_location 1] / double($dbu)}]
 set sram_net [split_root sram_clk $core_net *u_ram $root_x $root_y]
-set register_net [split_root core_registers $core_net * $root_x $root_y]
+
+# Everything else on the bypass output, the ports' trunk and the top's
+# registers, hangs behind one more buffer, in front of which the balancing
+# step can put delay when the SRAM tree alone cannot lead the registers that
+# drive the SRAMs by SRAM_CLOCK_LEAD.
+set late_net [$block findNet [split_root core_late $core_net * $root_x $root_y]]
+
+# TRUNKS
+build_trunk core $late_net core_clk
+build_trunk lclk64 [root_net lclk64] lclk64
+build_trunk lclk32 [root_net lclk32] lclk32
+# The scan trunk starts behind the scan_clk buffer, where the core bypass
+# takes scan_clk too, so that in shift both reach the ports alike.
+build_trunk scan [[[$block findInst u_core_bypass.u_mux] findITerm B1] getNet] scan_clk
+
+# REGISTER ROOT
+# The top's registers leave the late net behind a buffer of their own, so
+# that the balancing step can set them against the ports' registers.
+set register_net [split_root core_registers $late_net * $root_x $root_y]
 
 # Repeaters stay as placed here, apart from legalization, and keep their size.
 detailed_placement
@@ -275,9 +285,10 @@ proc remove_delay {buffer_name inst} {
   odb::dbNet_destroy $delayed
 }
 
-# Gap that a root's delay closes: ports against registers, or the SRAMs
-# against their lead ahead of the registers that drive them. Positive means
-# the root is early.
+# Gap that a root's delay closes: ports against registers, the SRAMs against
+# their lead ahead of the registers that drive them, or, where the SRAM tree
+# is too slow for that lead, the ports and registers together against the
+# SRAMs. Positive means the root is early.
 proc clock_gap {root} {
   switch $root {
     scan_trunk_0 {
@@ -302,6 +313,9 @@ proc clock_gap {root} {
     }
     sram_clk_root {
       return [expr {$drivers - $::env(SRAM_CLOCK_LEAD) - $srams}]
+    }
+    core_late_root {
+      return [expr {$srams + $::env(SRAM_CLOCK_LEAD) - $drivers}]
     }
   }
 }
@@ -345,6 +359,7 @@ proc balance_clocks {} {
     close_gap core_registers_root
   }
   close_gap sram_clk_root
+  close_gap core_late_root
   if {"shift" in [mode_names]} {
     foreach root {scan_trunk_0 lclk64_trunk_0 lclk32_trunk_0} {
       close_gap $root

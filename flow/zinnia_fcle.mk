@@ -86,11 +86,13 @@ CTS_ROOTS = u_ring_bypass.u_mux/Y
 TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_BALANCE_TOLERANCE = 12
 # The SRAMs lead the registers that drive their pins, the launch side of
-# their 50 ps hold checks, by the 30 to 50 ps that the design review asks
-# (DR-10), at the top of that range. The write paths into the SRAMs had 407 ps
-# of setup slack at SS in the routed top, so setup does not bound the lead;
-# the SRAM tree's own insertion does (budgets note, SRAM clocks).
-SRAM_CLOCK_LEAD = 50
+# their 50 ps hold checks, by 80 ps at SS, about 50 ps at FF: the top of the
+# 30 to 50 ps that the design review asks (DR-10) at the hold corner. The
+# write paths into the SRAMs had 407 ps of setup slack at SS in the routed
+# top, so setup does not bound the lead. The SRAM tree alone leads by about
+# 50 ps, so the balancing delays the ports and registers behind the late
+# root for the rest (budgets note, SRAM clocks).
+SRAM_CLOCK_LEAD = 80
 PORT_CORE_LATENCY = $(shell awk '$$1 == "core_clk" {print $$2}' $(BUILD)/fcle_port/reports/clock_latency.txt 2>/dev/null)
 
 # The clocks that meet the test bypasses get a buffer at the pin.
