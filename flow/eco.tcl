@@ -68,5 +68,27 @@ if {$missed} {
   read_spef $results/6_eco.spef
   report_scenes repaired_after_trim
 }
+
+# SCAN ENABLE
+# The nets behind scan_en are buffered for slew with the modes' case on it
+# lifted; their routes are mended as after the trim. Timing is not reported
+# after this, since the constraints no longer hold scan_en.
+remove_fillers
+global_route -start_incremental
+flow_hook scan_enable
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -output_drc $reports/scan_enable_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 0 \
+  {*}$::route_options
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $results/6_eco.spef
+
 report_design_area
 save_stage 6_eco

@@ -97,7 +97,7 @@ $(STAMPS)/route: $(OUT)/4_cts.odb
 
 $(STAMPS)/eco: $(OUT)/5_route.odb
 	@$(stage_inputs) --scripts flow/eco.tcl flow/hold_trim.tcl $(LAYOUT_SCRIPTS) \
-	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/eco.tcl $(HOOK)/eco_missed.tcl $(HOOK)/route_options.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
+	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/eco.tcl $(HOOK)/eco_missed.tcl $(HOOK)/scan_enable.tcl $(HOOK)/route_options.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
 
 $(STAMPS)/final: $(OUT)/6_eco.odb
 	@$(stage_inputs) --scripts flow/final.tcl $(LAYOUT_SCRIPTS) \
