@@ -69,10 +69,11 @@ if {$missed} {
   report_scenes repaired_after_trim
 }
 
-# SCAN ENABLE
-# The nets behind scan_en are buffered for slew with the modes' case on it
-# lifted; their routes are mended as after the trim. Timing is not reported
-# after this, since the constraints no longer hold scan_en.
+# TEST CONTROLS
+# The nets behind scan_en and test_mode are buffered for slew with the
+# modes' case on them lifted; their routes are mended as after the trim.
+# Timing is not reported after this, since the constraints no longer hold
+# them.
 remove_fillers
 global_route -start_incremental
 flow_hook scan_enable
