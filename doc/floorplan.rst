@@ -171,6 +171,9 @@ early, each chosen by trial, until:
 * the ports' core registers (the trunk's arrival at the pin plus the port's
   own mean insertion) and the top's registers agree within 12 ps in gfc64 at
   the slow corner,
-* the SRAM clock pins lead the top's registers by 40 ps (DR-10), and
+* the SRAM clock pins lead the registers that drive them by 80 ps, with
+  delay in front of a late root that carries the ports' trunk and the top's
+  registers where the SRAM tree alone leads by less (DR-10; budgets note,
+  SRAM clocks), and
 * in shift, the scan, ``lclk64`` and ``lclk32`` pins of the ports receive
   ``scan_clk`` within 12 ps of their ``core_clk`` pins.

@@ -9,6 +9,16 @@ These notes give what the chip needs to place, supply, clock and connect it.
 Behaviour behind the pins is in the specification and the interface note, and
 we only point to them here.
 
+Release 1.1 (``75d46e4``) changes the clocking and hold repair of both
+levels, and these notes have not been measured again for it: their figures
+are those of release 1.0. What moved is in the release note of release 1.1:
+hold cells, slack, cell area and power, and the clock arrivals, since the
+SRAM clock pins now lead the registers that drive them by 80 ps at SS and
+the ports' trunk and the top's registers sit behind a late root (about
+15 ps more ``core_clk`` insertion at the ports at SS). The release 1.0 skew
+figure of the top's registers below counted the SRAM clock pins among the
+registers; release 1.1's measurement leaves them out (18.9 ps at SS).
+
 The figures come from one run of ``make signoff`` on a clean checkout of
 commit bc274a6, which holds the layouts of both levels. The same run signed off
 the port and the top, ran ``make measure``, counted the hold cells and built
@@ -408,8 +418,10 @@ estimates:
 * Setup and hold slack of the top at SS and FF on every path that starts or
   ends at an SRAM, in sign-off, in flat timing and in the top's timing views of
   the hand-off.
-* The 40 ps by which the SRAM clock pins lead the top's registers, which was
-  set against the SRAM's hold need (DR-10).
+* The lead of the SRAM clock pins over the registers that drive them (40 ps
+  over the mean of the top's registers in release 1.0, 80 ps over the
+  driving registers in release 1.1), which was set against the SRAM's hold
+  need (DR-10).
 * The SRAMs' 38.63 mW, and with it the top's 83.91 mW and the block's
   126.1 mW.
 * The top's static drop, which carries the SRAMs' current from the same view.

@@ -39,6 +39,13 @@ zinnia_fcle  bc274a6 sign-off   gfc64    +57.3     0         +12.9      0       
 zinnia_fcle  bc274a6 sign-off   gfc32    +57.3     0         +12.9      0         0          11,558 um2
 zinnia_fcle  bc274a6 sign-off   shift    +3,379    0         +12.9      0         0          11,558 um2
 zinnia_fcle  bc274a6 flat       shift    +3,323    0         +2.0       n/a       n/a        n/a
+fcle_port    75d46e4 sign-off   gfc64    +33.7     0         +2.6       0         0          3,370 um2
+fcle_port    75d46e4 sign-off   gfc32    +33.7     0         +2.6       0         0          3,370 um2
+fcle_port    75d46e4 sign-off   shift    +4,065.9  0         +9.9       0         0          3,370 um2
+zinnia_fcle  75d46e4 sign-off   gfc64    +64.7     0         +5.6       0         0          11,449 um2
+zinnia_fcle  75d46e4 sign-off   gfc32    +64.7     0         +5.6       0         0          11,449 um2
+zinnia_fcle  75d46e4 sign-off   shift    +3,070.5  0         +4.7       0         0          11,449 um2
+zinnia_fcle  75d46e4 flat       shift    +3,011    0         +0.5       n/a       n/a        n/a
 ===========  ======  =========  =======  ========  ========  =========  ========  =========  ==========
 
 The runs of bba0f3b have ``CDC_DEPTH`` 12 and the fixed transmit reader. The
