@@ -269,3 +269,43 @@ These faults and weaknesses turned up after the RTL was written.
      - Four ports start their first frames together. A transmit reader passes a frame's first beat before its read-ahead has landed, and the bank arbiter serves readers that are just starting first, so ``txq_valid`` falls in mid-frame and the framer cuts the frame with EOFa.
      - A frame's first word waits until its first four words have landed, and readers that feed their port win a bank before readers that are starting.
      - credit, reset_min and errors from random starts, tx_buffer unit bench (four frames started together)
+
+Review of the functional ECO of release 1.2
+-------------------------------------------
+
+The plan of the ECO that keeps the SOF code of cut frames was reviewed in the same way before its scripts were written. Four faults were found and the plan was fixed for each. The new case of the bench then found a fifth fault, in the pool writer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - high
+     - The port's fix alone, released against release 1.1's top. A frame cut after one word reaches the pool as one beat with the frame error bit and its SOF code in ``rxq_code``, and the old pool writer takes that code as the EOF code, so ``m_axis`` shows bit 5 with EOF code EOFt (1) instead of EOFa.
+     - One patch holds both levels' changes, both ECO configurations name the patched copy, and the port's ECO is never signed off or released without the top's. The top's configuration names the ECO'd port's views and its sign-off report.
+     - errors (the new step), with both ECO netlists in sign-off's gate simulation; the ``levels`` check of ``zinnia_fcle-eco``
+   * - E-2
+     - medium
+     - The top reads past the end of four arrays. Giving those reads a defined value in the ECO would change about 1,500 register cones at the top, far beyond the defect, and a bench assertion does not reach the equivalence proof.
+     - Left out of the ECO and listed for the next full RTL revision. The top's proof keeps undefined values free.
+     - the top's equivalence proof (undefined values free)
+   * - E-3
+     - high
+     - The ECO inserts its cells into the final database, which is filled and whose start cells are placed. Placement then finds no free site near the cones, or moves start cells to make room, which breaks the frozen placement.
+     - Fillers are removed first, every start cell is locked during detailed placement, and only new cells and buffers are placed. Fill, extraction and timing follow the reroute.
+     - sign-off ``frozen`` (placement, no start cell moved) and the goal ``cells_moved`` of both ECO configurations
+   * - E-4
+     - medium
+     - ECO configurations named apart from their levels fail the lock, which wants each configuration to include the locked limits of its own name, and the top's ``levels`` check, which looks for the port's report by the port's name.
+     - The configurations are variants of their levels (``fcle_port-eco``, ``zinnia_fcle-eco``) that include the levels' locked limits unchanged, and the top's macro entry names the ECO'd port's report.
+     - ``signoff run --only lock`` on both configurations; the ``levels`` check of ``zinnia_fcle-eco``
+   * - E-5
+     - high
+     - A frame cut after two or three words is one beat on ``rxq``. The pool writer stored that beat's bank pair from the entry counter on the beat that also clears it, so the beat went to the previous frame's pair, and ``m_axis`` read older words from pair 0.
+     - The first beat of a frame takes bank pair 0 (``pool_writer``, ``entry_pair``), in the same patch.
+     - errors (the new step: frames cut after two words by loss of sync)

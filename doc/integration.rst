@@ -19,6 +19,18 @@ the ports' trunk and the top's registers sit behind a late root (about
 figure of the top's registers below counted the SRAM clock pins among the
 registers; release 1.1's measurement leaves them out (18.9 ps at SS).
 
+Release 1.2 is release 1.1's layout of both levels with a functional ECO,
+which changes what ``m_axis`` shows for frames cut after at most one word
+(interface note, Partition ports). Every frame now carries its own SOF code on
+its first beat, and every frame with ``m_axis_tuser`` bit 5 set carries EOFa
+on its last beat. Host logic that took an SOF code of 3 on a frame with bit 5
+as a sign of a cut frame must read bit 5 instead. A frame of one beat with
+data now carries its own words; before, it could carry words of an older
+frame. Pins, outline, placement of every start cell and the clock trees are
+unchanged, so the figures below still stand for placement and clocking. The
+ECO's own timing, power and size figures are in the release note of
+release 1.2.
+
 The figures come from one run of ``make signoff`` on a clean checkout of
 commit bc274a6, which holds the layouts of both levels. The same run signed off
 the port and the top, ran ``make measure``, counted the hold cells and built

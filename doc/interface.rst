@@ -167,7 +167,7 @@ rxq_ready           in   1      Receive beat taken
 rxq_data[63:0]      out  64     Two words, the earlier in bits 31:0
 rxq_sof, rxq_eof    out  1      First and last beat of a frame
 rxq_half            out  1      With rxq_eof: only bits 31:0 hold a word
-rxq_code[1:0]       out  2      SOF code on the first beat, EOF code on the last
+rxq_code[1:0]       out  2      SOF code on the first beat, EOF code on any other last beat
 rxq_status[1:0]     out  2      On the last beat: bit 0 CRC error, bit 1 frame error
 txq_valid           in   1      Transmit beat valid
 txq_ready           out  1      Transmit beat taken
@@ -186,7 +186,7 @@ cfg_ack             out  1      Access done; falls after cfg_req falls
 sts_rdata[15:0]     out  16     Read data, stable while cfg_ack is high
 ==================  ===  =====  ==================================================================
 
-A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat there. On rxq a frame closed early with a frame error can be as short as one beat, and SOF and EOF then share it. Its rxq_code then carries the EOF code (EOFa), so the SOF code of such a frame is lost and m_axis shows code 3 in both fields of its one beat. Beats of a frame need not be back to back.
+A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat there. On rxq a frame closed early with a frame error can be as short as one beat, and SOF and EOF then share it. Its rxq_code then carries the SOF code, and the core side takes EOFa as the EOF code of every last beat that has rxq_status bit 1 set. A first beat that the port replaces by a closing beat because the receive FIFO is full keeps its SOF code in the same way. Every frame on m_axis therefore carries its own SOF code, and every frame with the frame error bit ends with EOFa, whatever its length. Beats of a frame need not be back to back.
 
 rdy_count changes by at most one step of its Gray sequence in any core_clk cycle. The partition samples it through a two-flop synchronizer.
 

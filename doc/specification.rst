@@ -70,7 +70,7 @@ The elastic store carries the classified words from rx_clk to lclk in 16 entries
 Frame reception and CRC
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame starts at an SOF and ends at an EOF. The CRC is checked over the header, payload and CRC words and the CRC word is removed. A frame is closed early, with the frame error bit and EOF code EOFa, when any other ordered set arrives before its EOF, when it reaches 535 words without an EOF, or when the link leaves the active state. A frame with fewer than 7 words (header and CRC) is closed with a frame error too. Every closed frame, good or not, reaches the pool and owes its R_RDY. An EOF outside a frame is dropped: its SOF was lost on the line, and the next BB_SCs returns that frame's credit.
+A frame starts at an SOF and ends at an EOF. The CRC is checked over the header, payload and CRC words and the CRC word is removed. A frame is closed early, with the frame error bit and EOF code EOFa, when any other ordered set arrives before its EOF, when it reaches 535 words without an EOF, or when the link leaves the active state. A frame with fewer than 7 words (header and CRC) is closed with a frame error too. A frame keeps its SOF code however early it is closed, even after no word at all, and a frame cut by a full receive FIFO keeps it too. Every closed frame, good or not, reaches the pool and owes its R_RDY. An EOF outside a frame is dropped: its SOF was lost on the line, and the next BB_SCs returns that frame's credit.
 
 Receive primitives
 ~~~~~~~~~~~~~~~~~~
@@ -236,4 +236,4 @@ The receive pool and the transmit buffer hold 14,518 flops, 86% of the top's.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. From then on an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
+The RTL was frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. From then on an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO: the frozen RTL, bench and flow scripts stay as they are, so that the release's databases still build, and the change is a patch in ``eco/`` that is applied to a copy of the RTL, the reference model and the bench. The patched RTL is synthesized with the same script and settings, and the registers whose next state differs from the frozen netlist's have their fan-in cones copied into the release's routed database at each level. Only new cells and buffers are placed, around locked start cells, and the nets whose pins changed are routed again. Each level then has a sign-off configuration of its own (``fcle_port-eco``, ``zinnia_fcle-eco``) with the same limits and a ``[frozen]`` table, and the port's ECO is released only with the top's. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
