@@ -92,16 +92,17 @@ ci-flow:
 	$(MAKE) --no-print-directory equivalence-zinnia_fcle
 
 # FUNCTION
-# Sign-off's function checks of both levels; the port is tested where it stands in the top's bench.
+# Sign-off's function checks of both levels on the patched RTL; the port is
+# tested where it stands in the top's bench.
 # Mutants repeat the bench many times, so this step takes more cores when it runs alone.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= $(THREADS)
 
-function-zinnia_fcle:
-	signoff run signoff/zinnia_fcle.toml --only $(SIGNOFF_FUNCTION) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
+function-zinnia_fcle: eco-source
+	signoff run signoff/zinnia_fcle-eco.toml --only $(SIGNOFF_FUNCTION) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
 
-function-fcle_port:
-	signoff run signoff/fcle_port.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
+function-fcle_port: eco-source
+	signoff run signoff/fcle_port-eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
 
 # UNIT BENCHES
 units:
@@ -152,6 +153,82 @@ signoff-zinnia_fcle: gds-zinnia_fcle
 # other (scripts/signoff_steps.sh).
 signoff:
 	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
+
+# FUNCTIONAL ECO
+# Release 1.2: release 1.1's routed levels with the patch in eco/. The port
+# first, whose ECO'd views the top's ECO reads; every check then runs on the
+# ECO'd layouts in $(BUILD)/eco.
+ECO_BUILD = $(BUILD)/eco
+ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS)
+ECO_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(ECO_BUILD) THREADS=$(THREADS)
+ECO_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(THREADS)
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_RTL_TOP = $(ECO_SOURCE)/rtl/common/fcle_pkg.sv \
+  $(filter-out %/fcle_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv))) $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
+ECO_BENCH = $(ECO_SOURCE)/tb/fcle_model.sv $(filter-out %/fcle_model.sv,$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))) \
+  tests/rate_switch/rate_switch_monitor.sv
+
+eco-source:
+	$(ECO) source
+
+eco-synth-%: eco-source
+	$(ECO) LEVEL=$* synth
+
+# The stage databases of release 1.1 are taken as built: -o keeps the flow
+# from remaking them.
+eco-fcle_port eco-zinnia_fcle: eco-%: eco-synth-%
+	$(ECO) LEVEL=$* layout
+	$(ECO_FLOW) LEVEL=$* -o $(ECO_BUILD)/$*/6_eco.odb final gds
+
+eco-abstract-fcle_port:
+	$(ECO_FLOW) LEVEL=fcle_port -o $(ECO_BUILD)/fcle_port/6_eco.odb abstract
+
+eco-equivalence-%:
+	$(ECO) LEVEL=$* equivalence
+
+signoff-eco-fcle_port:
+	signoff run signoff/fcle_port-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_BUILD)/signoff/fcle_port
+
+signoff-eco-zinnia_fcle:
+	signoff run signoff/zinnia_fcle-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_BUILD)/signoff/zinnia_fcle
+
+eco-scan-shift-% eco-four-state-% eco-hold-cells-%: eco-source
+	$(ECO_CHECK) $(patsubst eco-%,%,$@)
+
+eco-rate-switch eco-rate-switch-sdf: eco-source
+	$(ECO_CHECK) $(patsubst eco-%,%,$@) RATE_SWITCH_RTL="$(ECO_RTL_TOP)" RATE_SWITCH_BENCH="$(ECO_BENCH)"
+
+eco-measure:
+	$(ECO_CHECK) measure
+
+eco-handoff:
+	$(ECO_CHECK) handoff HANDOFF=$(BUILD)/handoff
+
+# THE NEW CASE ON RELEASE 1.1
+# The patched bench on release 1.1's RTL must fail the errors run on an SOF
+# code of 3; on release 1.1's netlists, sign-off's gate simulation must fail
+# that run. The netlist runs take long and are not part of make signoff.
+ECO_FROZEN_CASE = $(ECO_BUILD)/frozen_case
+eco-case-frozen: eco-source
+	@rm -rf $(ECO_FROZEN_CASE)
+	@mkdir -p $(ECO_FROZEN_CASE)
+	@cp -r rtl $(ECO_FROZEN_CASE)/
+	@cp -r $(ECO_SOURCE)/tb $(ECO_FROZEN_CASE)/
+	@! bash $(ECO_FROZEN_CASE)/tb/run.sh errors > $(ECO_FROZEN_CASE)/run.log 2>&1 \
+	  || { echo "eco-case-frozen: the new case passed on release 1.1's RTL"; exit 1; }
+	@grep -m1 'SOF code 3 on' $(ECO_FROZEN_CASE)/build/tb/errors.log \
+	  || { echo "eco-case-frozen: the errors run failed for another reason, see $(ECO_FROZEN_CASE)/build/tb/errors.log"; exit 1; }
+	@grep -m1 '^BENCH FAIL' $(ECO_FROZEN_CASE)/build/tb/errors.log
+	@echo "eco-case-frozen: the new case failed on release 1.1's RTL, as it must"
+
+eco-case-frozen-netlist-%: eco-source
+	@! signoff run signoff/$*-eco.toml --only gatesim -D layout=$(BUILD) -j $(SIGNOFF_THREADS) \
+	  --out $(ECO_BUILD)/signoff/frozen_case_$* > $(ECO_BUILD)/frozen_case_$*.log 2>&1 \
+	  || { echo "eco-case-frozen-netlist: gate simulation passed on release 1.1's $* netlists"; exit 1; }
+	@grep -E '^(FAIL|PASS) +gatesim|^ +fail ' $(ECO_BUILD)/frozen_case_$*.log
+	@grep -q -E '^ +fail .*test=errors' $(ECO_BUILD)/frozen_case_$*.log \
+	  || { echo "eco-case-frozen-netlist: no failure of the errors run, see $(ECO_BUILD)/frozen_case_$*.log"; exit 1; }
+	@echo "eco-case-frozen-netlist: the new case failed on release 1.1's $* netlists, as it must"
 
 include flow/netlist_sim.mk
 include flow/rate_switch.mk
