@@ -8,7 +8,7 @@ help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
 	@echo "make cts-LEVEL, route-LEVEL, final-LEVEL   flow of a level through a stage"
 	@echo "make gds-LEVEL                             a level to GDS, with its hand-off files"
-	@echo "make signoff                               both levels to GDS, sign-off and the project's own checks"
+	@echo "make signoff                               release 1.1 rebuilt, both ECOs, sign-off and the project's own checks"
 	@echo "make reports-LEVEL                         placed timing of every mode at the slow corner"
 	@echo "make abstract-fcle_port                    the port's LEF and timing views for the top"
 	@echo "make equivalence-LEVEL                     placed netlist against the RTL"
@@ -21,6 +21,10 @@ help:
 	@echo "make hold-cells-limit-fault                the hold-cell limit seen to fail one below the port's count"
 	@echo "make hold-margin-LEVEL                     hold slack of the flow's wires against sign-off's, by endpoint"
 	@echo "make check-constraints                     the constraints note against the SDCs, and on a bad copy"
+	@echo "make eco-fcle_port, eco-zinnia_fcle        the functional ECO of a level on release 1.1's final database"
+	@echo "make signoff-eco-LEVEL                     sign-off of a level's ECO'd layout"
+	@echo "make eco-case-frozen                       the new bench case on release 1.1's RTL, which must fail"
+	@echo "make eco-case-frozen-netlist-LEVEL         the same case in sign-off's gate simulation of release 1.1's netlists"
 
 # FLOW STAGES
 synth-%:
@@ -185,6 +189,9 @@ eco-abstract-fcle_port:
 
 eco-equivalence-%:
 	$(ECO) LEVEL=$* equivalence
+
+eco-cones-fault:
+	$(ECO) LEVEL=fcle_port cones-fault
 
 signoff-eco-fcle_port:
 	signoff run signoff/fcle_port-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_BUILD)/signoff/fcle_port

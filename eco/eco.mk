@@ -118,3 +118,19 @@ equivalence: $(OUT)/final.v
 	BLACKBOXES="$(EQUIVALENCE_BOXES)" EQUIVALENCE_UNDEFINED="$(EQUIVALENCE_UNDEFINED)" THREADS=$(THREADS) \
 	CLOCK_PORTS="$(CLOCK_PORTS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
 	$(call equivalence,$(OUT)/final.v)
+
+# THE COMPARISON SEEN TO FAIL
+# The frozen port netlist against itself must give no changed register, and
+# against a copy with one AND gate made an OR gate, at least one.
+CONES_FAULT = $(ECO_BUILD)/cones_fault
+cones-fault: $(START)/synth.v
+	@mkdir -p $(CONES_FAULT)
+	@python3 eco/cones.py --frozen $(START)/synth.v --new $(START)/synth.v --lef $(PATCH_LEFS) --liberty $(SS_LIBS) \
+	  --patch $(CONES_FAULT)/same.patch --report $(CONES_FAULT)/same.txt > $(CONES_FAULT)/same.log 2>&1
+	@grep -q '^changed inputs: 0$$' $(CONES_FAULT)/same.txt || { echo "cones-fault: changes found between equal netlists"; exit 1; }
+	@sed '0,/^  AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(START)/synth.v > $(CONES_FAULT)/bad.v
+	@! cmp -s $(START)/synth.v $(CONES_FAULT)/bad.v || { echo "cones-fault: no AND gate to change"; exit 1; }
+	@python3 eco/cones.py --frozen $(START)/synth.v --new $(CONES_FAULT)/bad.v --lef $(PATCH_LEFS) --liberty $(SS_LIBS) \
+	  --patch $(CONES_FAULT)/bad.patch --report $(CONES_FAULT)/bad.txt > $(CONES_FAULT)/bad.log 2>&1
+	@! grep -q '^changed inputs: 0$$' $(CONES_FAULT)/bad.txt || { echo "cones-fault: the changed gate was not found"; exit 1; }
+	@echo "cones-fault: equal netlists gave no change, and the changed gate gave $$(sed -n 's/^changed inputs: //p' $(CONES_FAULT)/bad.txt) changed inputs"

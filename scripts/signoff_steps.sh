@@ -53,7 +53,7 @@ phase() {
 # simulations and the proofs; then the measurements, which read both
 # sign-off runs, beside the hand-off views.
 phase "final-fcle_port abstract-fcle_port" "eco-synth-fcle_port"
-phase "final-zinnia_fcle" "eco-fcle_port eco-abstract-fcle_port" "eco-synth-zinnia_fcle"
+phase "final-zinnia_fcle" "eco-fcle_port eco-abstract-fcle_port" "eco-synth-zinnia_fcle eco-cones-fault"
 phase "signoff-eco-fcle_port" "eco-zinnia_fcle"
 phase "signoff-eco-zinnia_fcle" \
   "eco-scan-shift-fcle_port eco-scan-shift-zinnia_fcle eco-four-state-fcle_port eco-four-state-zinnia_fcle eco-rate-switch eco-rate-switch-sdf" \
