@@ -76,7 +76,8 @@ $(OUT)/cones.patch: $(STAMPS)/patch
 
 # LAYOUT
 # The level's ECO script on release 1.1's final database. The top reads the
-# ECO'd port's views.
+# ECO'd port's views. The floorplan is release 1.1's, and a link to it lets
+# the measurements of the floorplan find it beside the ECO'd database.
 ECO_VIEWS = $(if $(filter zinnia_fcle,$(LEVEL)),$(ECO_BUILD)/fcle_port/fcle_port.lef $(ECO_BUILD)/fcle_port/fcle_port_slow.lib $(ECO_BUILD)/fcle_port/fcle_port_fast.lib)
 export DESIGN_NAME = $(LEVEL)
 export RESULTS_DIR = $(OUT)
@@ -110,6 +111,7 @@ $(OUT)/6_eco.odb: $(STAMPS)/layout
 	@$(LAYOUT) -log $(OUT)/eco.log eco/$(LEVEL).tcl > /dev/null 2>&1 || { tail -30 $(OUT)/eco.log; exit 1; }
 	@$(CHECK_LAYOUT_LOG) $(OUT)/eco.log
 	@grep -E '^eco: ' $(OUT)/eco.log
+	@ln -sf ../../$(LEVEL)/1_floorplan.odb $(OUT)/1_floorplan.odb
 
 # EQUIVALENCE
 # The ECO'd netlist, scan included, against the patched RTL with scan_en low.
