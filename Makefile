@@ -167,6 +167,9 @@ ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREAD
 ECO_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 ECO_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 ECO_SOURCE = $(ECO_BUILD)/source
+PYTHON_EXE ?= python3
+ECO_PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ECO_BUILD)/fcle_port/fcle_port.lef
 ECO_RTL_TOP = $(ECO_SOURCE)/rtl/common/fcle_pkg.sv \
   $(filter-out %/fcle_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv))) $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
 ECO_BENCH = $(ECO_SOURCE)/tb/fcle_model.sv $(filter-out %/fcle_model.sv,$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))) \
@@ -186,6 +189,12 @@ eco-fcle_port eco-zinnia_fcle: eco-%: eco-synth-%
 
 eco-abstract-fcle_port:
 	$(ECO_FLOW) LEVEL=fcle_port -o $(ECO_BUILD)/fcle_port/6_eco.odb abstract
+
+# Pictures of an ECO'd level: the flow's own, and one with the new cells
+# marked. -o keeps the flow from remaking the stages.
+eco-picture-%:
+	$(ECO_FLOW) LEVEL=$* -o $(ECO_BUILD)/$*/6_eco.odb picture
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_BUILD)/$*/final.def --lef $(ECO_PICTURE_LEFS) --out $(ECO_BUILD)/$*/eco_cells.png
 
 eco-equivalence-%:
 	$(ECO) LEVEL=$* equivalence
