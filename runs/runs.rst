@@ -46,6 +46,13 @@ zinnia_fcle  75d46e4 sign-off   gfc64    +64.7     0         +5.6       0       
 zinnia_fcle  75d46e4 sign-off   gfc32    +64.7     0         +5.6       0         0          11,449 um2
 zinnia_fcle  75d46e4 sign-off   shift    +3,070.5  0         +4.7       0         0          11,449 um2
 zinnia_fcle  75d46e4 flat       shift    +3,011    0         +0.5       n/a       n/a        n/a
+fcle_port    0c6d2ad ECO        gfc64    +33.7     0         +2.5       0         0          3,373 um2
+fcle_port    0c6d2ad ECO        gfc32    +33.7     0         +2.5       0         0          3,373 um2
+fcle_port    0c6d2ad ECO        shift    +4,067.0  0         +9.9       0         0          3,373 um2
+zinnia_fcle  0c6d2ad ECO        gfc64    +59.1     0         +5.8       0         0          11,466 um2
+zinnia_fcle  0c6d2ad ECO        gfc32    +59.1     0         +5.8       0         0          11,466 um2
+zinnia_fcle  0c6d2ad ECO        shift    +3,069.6  0         +4.5       0         0          11,466 um2
+zinnia_fcle  0c6d2ad flat       shift    +3,011    0         +0.8       n/a       n/a        n/a
 ===========  ======  =========  =======  ========  ========  =========  ========  =========  ==========
 
 The runs of bba0f3b have ``CDC_DEPTH`` 12 and the fixed transmit reader. The
@@ -57,7 +64,7 @@ The static drop at placement, with default activity, is 0.60% (VDD) and
 placed levels are in ``pictures/``.
 
 Placement figures are at the slow corner with placement parasitics and ideal
-clocks, so hold is before any repair. Sign-off rows give setup at SS and the
+clocks, so hold is before any repair. Sign-off rows, and the ECO rows of release 1.2's ECO'd layouts, give setup at SS and the
 least hold slack over SS, TT and FF; the top's cell area leaves out its
 macros there. The flat row of ``2956cbb`` is flat timing of the top with its four routed
 ports at FF. DRC
@@ -74,7 +81,10 @@ Records of the runs that decided something:
 * ``port_route.rst``: the port's clock roots, hold cells and three sign-off runs to SIGNOFF PASS.
 * ``top_clocks_and_route.rst``: pin access, the top's trunk and balancing, and shift across the boundary.
 * ``power_and_ir.rst``: the SRAMs' share of the power (DR-13) and the top's strap pitch.
-* ``rate_switch.log``, ``rate_switch_sdf.log``: the rate-switch runs of the routed port netlist, from the release run of ``bc274a6``.
+* ``rate_switch.log``, ``rate_switch_sdf.log``: the rate-switch runs of the ECO'd port netlist, from the release run of ``0c6d2ad``.
 * ``hold_cells.rst``: the hold cells of both levels by clock, mode and cause.
 * ``rebuild_by_content.rst``: stages redone only when their inputs' content changes.
 * ``release_1.0.rst``: the release run of ``bc274a6``, with SIGNOFF PASS at both levels.
+* ``release_1.1.rst``, ``hold_cells_1.1.rst``: the release run of ``75d46e4``, and the hold cells recovered at their causes.
+* ``eco_1.2.rst``: the functional ECO of release 1.2, its patch, cones, frozen figures and the new case on release 1.1.
+* ``release_1.2.rst``: the release run of ``0c6d2ad``, with SIGNOFF PASS at both levels with the ECO configurations.
