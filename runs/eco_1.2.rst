@@ -135,6 +135,13 @@ Flat timing, worst hold, FF                             +0.8 ps [+0.5] (shift)
 
 The top's power counts the ports from their own run.
 
+Mutants on the patched RTL passed both bars at both levels (top 93.3% of all
+and 85.0% of control, port 86.7% and 85.0%). The twelve survivors are those
+of release 1.1 (``runs/bench_and_mutants.rst``), two of the top's under
+numbers one higher (101 for 100, 106 for 105), and none lies in the changed
+logic of ``rx_crc_check`` or ``pool_writer``. The top bench covers 98.1% of
+the patched RTL's lines and 96.3% of its branches.
+
 The bench case on release 1.1
 -----------------------------
 
