@@ -18,7 +18,7 @@ Release 1.2 is commit `0c6d2ad`. It is release 1.1 (`75d46e4`) with one function
 | Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | worst sink at SS, flat through the ports: core_clk 342.1 ps (342.0), lclk 436 ps, rx_clk 171 ps | `make measure` |
 | Skew | 100 ps (lclk, core_clk), 80 ps (rx_clk) | core_clk 18.9 ps within the top's registers; within each port core_clk 5.1 ps, lclk 7.5 ps (7.4), rx_clk 5.5 ps | `make measure` |
 | Outline | port at most 5,770 um2; top at most 99,800 um2, 1.35 to 1.45 high over wide | port 87.912 x 65.61 um (5,767.9 um2); top 267.57 x 372.87 um (99,768.8 um2, 1.394) | sign-off `goals` |
-| Starting utilization | ports 58%, top 52% | 57.98% and 52.00% of the core at the floorplan, which the ECO keeps | `make measure` |
+| Starting utilization | ports 58%, top 52% | 57.98% and 52.00% of the core at the floorplan, which the ECO keeps (release 1.1's README gave 51.98% for the top from an older run; its release run measured 52.00% as well) | `make measure` |
 | Top channels | at most 12 um | 11.79 um | `make measure` |
 | SLVT share | at most 35% of instances | port 1.24%, top 1.16%, flat 1.20% | `make measure` |
 | Static IR drop | 3% shared as 1% port, 2% top | port 0.19%, top 0.95% | sign-off `ir`, `make measure` |
@@ -46,7 +46,7 @@ Closed:
 * The new bench case (a step of the `errors` run): frames cut after zero, one and two words by loss of sync, NOS, OLS, LR, the domain resets and a full receive FIFO, on several ports. It fails on release 1.1's RTL (`make eco-case-frozen`, in `make signoff`) and in sign-off's gate simulation of release 1.1's netlists of both levels (`make eco-case-frozen-netlist-LEVEL`, recorded in `runs/eco_1.2.rst`), and passes on the patched RTL and on both ECO netlists.
 * Sign-off of both ECO'd levels in one clean run (SIGNOFF PASS, release bars, `[frozen]` and `levels` included), and every project check on the ECO'd layouts in `make signoff`: equivalence of both ECO'd netlists with the patched RTL, scan shift and four-state simulations of both levels, the rate switch on the ECO'd port netlist in zero delay and with its SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, and the hold cells by cause with their limits (410 in the port, 1,148 at the top).
 * The hand-off folder from the ECO'd databases (`make eco-handoff` in the release run, below).
-* CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of `0c6d2ad` with an empty HOME: 5 passed, 0 failed, in 1,066 s. Its function checks run on the patched RTL with the ECO configurations.
+* CI (`.ci/run`, which calls `make ci`) passed on fresh clones of `0c6d2ad` (1,066 s) and `01b2341` (1,122 s) with an empty HOME: 5 passed, 0 failed each. Its function checks run on the patched RTL with the ECO configurations.
 
 Open: nothing is on the pending list, which is `tb/pending` (empty).
 
