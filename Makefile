@@ -8,7 +8,7 @@ help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
 	@echo "make cts-LEVEL, route-LEVEL, final-LEVEL   flow of a level through a stage"
 	@echo "make gds-LEVEL                             a level to GDS, with its hand-off files"
-	@echo "make signoff                               release 1.1 rebuilt, both ECOs, sign-off and the project's own checks"
+	@echo "make signoff                               both levels to GDS, sign-off and the project's own checks"
 	@echo "make reports-LEVEL                         placed timing of every mode at the slow corner"
 	@echo "make abstract-fcle_port                    the port's LEF and timing views for the top"
 	@echo "make equivalence-LEVEL                     placed netlist against the RTL"
@@ -96,17 +96,16 @@ ci-flow:
 	$(MAKE) --no-print-directory equivalence-zinnia_fcle
 
 # FUNCTION
-# Sign-off's function checks of both levels on the patched RTL; the port is
-# tested where it stands in the top's bench.
+# Sign-off's function checks of both levels; the port is tested where it stands in the top's bench.
 # Mutants repeat the bench many times, so this step takes more cores when it runs alone.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= $(THREADS)
 
-function-zinnia_fcle: eco-source
-	signoff run signoff/zinnia_fcle-eco.toml --only $(SIGNOFF_FUNCTION) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
+function-zinnia_fcle:
+	signoff run signoff/zinnia_fcle.toml --only $(SIGNOFF_FUNCTION) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
 
-function-fcle_port: eco-source
-	signoff run signoff/fcle_port-eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
+function-fcle_port:
+	signoff run signoff/fcle_port.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
 
 # UNIT BENCHES
 units:

@@ -309,3 +309,26 @@ The plan of the ECO that keeps the SOF code of cut frames was reviewed in the sa
      - A frame cut after two or three words is one beat on ``rxq``. The pool writer stored that beat's bank pair from the entry counter on the beat that also clears it, so the beat went to the previous frame's pair, and ``m_axis`` read older words from pair 0.
      - The first beat of a frame takes bank pair 0 (``pool_writer``, ``entry_pair``), in the same patch.
      - errors (the new step: frames cut after two words by loss of sync)
+
+Review of the base-layer revision of release 2.0
+------------------------------------------------
+
+The plan of release 2.0 (release 1.2's ECO folded into the RTL, the top's
+reads past an array's end defined, spare cells at both levels, the same
+abstract as release 1.2) was reviewed before its scripts were written. Four
+faults were found and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-1
+     - high
+     - Folding the ECO patch into ``rtl/`` and ``tb/`` alone breaks the receive pool's unit bench: it draws a frame's EOF code and its status apart and expects the EOF code back, while the folded pool writer gives EOFa on a last beat with the frame error bit (3 of 8 frames of a run would fail ``make units``). The function steps of CI and ``make signoff`` would also still apply the patch to sources that already hold it.
+     - One commit folds the patch's hunks as they are, makes the unit bench expect EOFa on a last beat with the frame error bit, and returns the function steps to the levels' own configurations with no patch step.
+     - ``make units`` (the receive pool's bench fails on the unfolded pool writer and passes on the folded one); sign-off ``bench`` of ``zinnia_fcle``

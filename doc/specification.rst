@@ -237,3 +237,20 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. From then on an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO: the frozen RTL, bench and flow scripts stay as they are, so that the release's databases still build, and the change is a patch in ``eco/`` that is applied to a copy of the RTL, the reference model and the bench. The patched RTL is synthesized with the same script and settings, and the registers whose next state differs from the frozen netlist's have their fan-in cones copied into the release's routed database at each level. Only new cells and buffers are placed, around locked start cells, and the nets whose pins changed are routed again. Each level then has a sign-off configuration of its own (``fcle_port-eco``, ``zinnia_fcle-eco``) with the same limits and a ``[frozen]`` table, and the port's ECO is released only with the top's. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
+
+Change list
+-----------
+
+Changes to the RTL after the freeze, each with its reason.
+
+=========  =================================================================  ======================================================
+Release    Change                                                             Reason
+=========  =================================================================  ======================================================
+1.2        A frame cut by a full receive FIFO, or closed on its first beat,   The bench's errors run (loss of sync and a full
+           keeps its SOF code (``rx_crc_check``); the pool writer takes EOFa  receive FIFO); design review E-1 and E-5. Made as a
+           for any last beat with the frame error bit, and a frame's first    functional ECO in release 1.2.
+           beat takes bank pair 0 (``pool_writer``).
+2.0        Release 1.2's ECO folded into the RTL and the bench as it stood;   Design review RR-1; release 2.0 is a base-layer
+           the receive pool's unit bench expects EOFa on a last beat with     revision, whose RTL holds every change since the
+           the frame error bit.                                               freeze.
+=========  =================================================================  ======================================================

@@ -46,19 +46,15 @@ phase() {
   done
 }
 
-# Release 1.1's port with its views, beside the patched sources and the
-# port's new synthesis; then release 1.1's top, beside the port's ECO and
-# the top's new synthesis; then the port's sign-off beside the top's ECO;
-# then the top's sign-off, which needs the port's report, beside the netlist
-# simulations and the proofs; then the measurements, which read both
-# sign-off runs, beside the hand-off views.
-phase "final-fcle_port abstract-fcle_port" "eco-synth-fcle_port"
-phase "final-zinnia_fcle" "eco-fcle_port eco-abstract-fcle_port" "eco-synth-zinnia_fcle eco-cones-fault"
-phase "signoff-eco-fcle_port" "eco-zinnia_fcle"
-phase "signoff-eco-zinnia_fcle" \
-  "eco-scan-shift-fcle_port eco-scan-shift-zinnia_fcle eco-four-state-fcle_port eco-four-state-zinnia_fcle eco-rate-switch eco-rate-switch-sdf" \
-  "eco-equivalence-fcle_port eco-equivalence-zinnia_fcle eco-case-frozen"
-phase "eco-measure eco-hold-cells-fcle_port eco-hold-cells-zinnia_fcle" "eco-handoff"
+# The port to GDS with its views; then the port's sign-off beside the top's
+# layout and the cone comparison's fault check; then the top's sign-off,
+# which needs the port's report, beside the netlist simulations; then the
+# measurements, which read both sign-off runs, beside the hand-off views.
+phase "gds-fcle_port abstract-fcle_port"
+phase "signoff-fcle_port" "gds-zinnia_fcle eco-cones-fault"
+phase "signoff-zinnia_fcle" \
+  "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch rate-switch-sdf"
+phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle" "handoff"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

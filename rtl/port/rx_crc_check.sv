@@ -363,9 +363,10 @@ module rx_crc_check
 
   // OUTPUT BEAT
   // A beat is written when out_valid is high and the FIFO is not full. A beat that
-  // meets a full FIFO is replaced in place by a closing beat (EOFa, frame error),
-  // which waits for room, and the rest of that frame is discarded. A frame whose
-  // first beat arrives while a closing beat still waits is discarded whole.
+  // meets a full FIFO is replaced in place by a closing beat (frame error, and EOFa
+  // unless it is the frame's first beat, which keeps its SOF code), which waits for
+  // room, and the rest of that frame is discarded. A frame whose first beat arrives
+  // while a closing beat still waits is discarded whole.
   logic        out_valid;
   logic [63:0] out_data;
   logic        out_sof;
@@ -381,7 +382,9 @@ module rx_crc_check
 
   assign dropped = out_valid & fifo_full;
   assign take = emit & !dropping & !dropped;
-  assign emit_code = !held_last ? held_sof_code : (held_error ? EOF_A : held_eof_code);
+  // A first beat carries the SOF code even when it also closes the frame. The
+  // top takes EOFa for any last beat with the frame error bit.
+  assign emit_code = (held_first | !held_last) ? held_sof_code : (held_error ? EOF_A : held_eof_code);
   assign emit_status = {held_last & held_error, held_last & held_check & (crc_q != RESIDUE)};
 
   always_ff @(posedge clk) begin
@@ -403,7 +406,9 @@ module rx_crc_check
       if (dropped) begin
         out_eof <= 1'b1;
         out_half <= 1'b1;
-        out_code <= EOF_A;
+        if (!out_sof) begin
+          out_code <= EOF_A;
+        end
         out_status <= 2'b10;
       end else if (take) begin
         out_valid <= 1'b1;

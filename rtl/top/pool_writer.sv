@@ -249,11 +249,11 @@ module pool_writer (
   always_ff @(posedge core_clk) begin
     if (take_beat) begin
       entry_data[tail][tail_beats] <= rxq_data;
-      entry_pair[tail] <= entry_index[1:0];
+      entry_pair[tail] <= rxq_sof ? 2'd0 : entry_index[1:0];   // entry_index clears on this beat
       entry_odd[tail] <= tail_beats[1];
       entry_last[tail] <= rxq_eof;
       entry_length[tail] <= length_so_far;
-      entry_eof[tail] <= rxq_code;
+      entry_eof[tail] <= rxq_status[1] ? fcle_pkg::EOF_A : rxq_code;
       entry_status[tail] <= rxq_status;
     end
     if (close) begin

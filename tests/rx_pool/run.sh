@@ -8,6 +8,7 @@ mkdir -p "$out"
 verilator --binary --timing --assert -j 4 --timescale 1ps/1ps \
   --top-module rx_pool_tb --Mdir "$out" -o rx_pool_tb \
   "$root/tb/models/fakeram_256x128.sv" \
+  "$src/common/fcle_pkg.sv" \
   "$src/common/sram_256x128.sv" \
   "$src/top/pool_writer.sv" \
   "$src/top/pool_slots.sv" \

@@ -405,6 +405,7 @@ module rx_pool_tb;
 
   function automatic void check_frame(int p, logic [5:0] last_user);
     frame_c frame;
+    logic [1:0] eof_expected;
     int     frame_seq;
 
     if (rx_words.size() == 0 || rx_words[0][31:16] != {8'hA5, 8'(p)}) begin
@@ -437,9 +438,12 @@ module rx_pool_tb;
         return;
       end
     end
-    if (rx_sof != frame.sof || last_user[3:2] != frame.eof || last_user[5:4] != frame.status) begin
-      fail($sformatf("port %0d frame %0d codes %b/%b/%b, sent %b/%b/%b", p, frame_seq,
-                     rx_sof, last_user[3:2], last_user[5:4], frame.sof, frame.eof, frame.status));
+    // A last beat with the frame error bit gives EOFa, whatever EOF code it carried (specification,
+    // Receive pool).
+    eof_expected = frame.status[1] ? 2'd3 : frame.eof;
+    if (rx_sof != frame.sof || last_user[3:2] != eof_expected || last_user[5:4] != frame.status) begin
+      fail($sformatf("port %0d frame %0d codes %b/%b/%b, sent %b/%b/%b, expected EOF code %b", p, frame_seq,
+                     rx_sof, last_user[3:2], last_user[5:4], frame.sof, frame.eof, frame.status, eof_expected));
     end
   endfunction
 
