@@ -21,6 +21,8 @@ help:
 	@echo "make hold-cells-limit-fault                the hold-cell limit seen to fail one below the port's count"
 	@echo "make hold-margin-LEVEL                     hold slack of the flow's wires against sign-off's, by endpoint"
 	@echo "make check-constraints                     the constraints note against the SDCs, and on a bad copy"
+	@echo "make abstract-compare ABSTRACT_REFERENCE=DIR  both levels' hand-off LEFs against a release's LEFs in DIR"
+	@echo "make abstract-compare-fault                the same comparison on a port LEF with a moved pin, which must fail"
 	@echo "make eco-fcle_port, eco-zinnia_fcle        the functional ECO of a level on release 1.1's final database"
 	@echo "make signoff-eco-LEVEL                     sign-off of a level's ECO'd layout"
 	@echo "make eco-case-frozen                       the new bench case on release 1.1's RTL, which must fail"

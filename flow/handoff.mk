@@ -198,4 +198,35 @@ handoff-fault: $(HANDOFF)/MANIFEST.txt
 	@grep '^FAIL' $(HANDOFF_FAULT)/manifest.log | sed 's/^/handoff-fault: /'
 	@echo "handoff-fault: every fault stopped the hand-off, as it must"
 
+# ABSTRACT AGAINST A RELEASE
+# Each level's hand-off LEF against a release's, given as a folder that
+# holds fcle_port.lef and zinnia_fcle.lef. Size, pins, pin shapes and pin
+# order must be equal, so that the level drops in where the release stood;
+# obstructions may differ and are listed.
+ABSTRACT_REFERENCE ?=
+ABSTRACT_COMPARE = $(HANDOFF_WORK)/abstract_compare
+.PHONY: abstract-compare abstract-compare-fault
+abstract-compare: $(HANDOFF)/lef/fcle_port.lef $(HANDOFF)/lef/zinnia_fcle.lef
+	@test -n "$(ABSTRACT_REFERENCE)" || { echo "abstract-compare: give ABSTRACT_REFERENCE, a folder with a release's LEFs"; exit 1; }
+	@mkdir -p $(ABSTRACT_COMPARE)
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+	  $(PYTHON) flow/handoff/compare_lef.py --reference $(ABSTRACT_REFERENCE)/$$level.lef --new $(HANDOFF)/lef/$$level.lef \
+	    --report $(ABSTRACT_COMPARE)/$$level.txt > /dev/null || status=1; \
+	  grep -E '^(macro|FAIL|PASS)' $(ABSTRACT_COMPARE)/$$level.txt | sed "s/^/abstract-compare $$level: /"; \
+	done; exit $$status
+
+# The comparison of the port's LEF with a copy in which one pin shape has
+# moved by one track and the pin order has changed, which must fail.
+abstract-compare-fault: $(HANDOFF)/lef/fcle_port.lef
+	@mkdir -p $(ABSTRACT_COMPARE)
+	@awk '/^  PIN cfg_ack$$/ {pin = 1} pin && /^ +RECT / {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; pin = 0} {print}' $< \
+	  | awk '/^  PIN cfg_ack$$/ {hold = 1} hold {kept = kept $$0 "\n"} !hold {print} \
+	    hold && /^  END cfg_ack$$/ {hold = 0} /^  END cfg_addr\[0\]$$/ {printf "%s", kept}' > $(ABSTRACT_COMPARE)/bad.lef
+	@! $(PYTHON) flow/handoff/compare_lef.py --reference $< --new $(ABSTRACT_COMPARE)/bad.lef \
+	  --report $(ABSTRACT_COMPARE)/bad.txt > /dev/null || { echo "abstract-compare-fault: the broken copy passed"; exit 1; }
+	@grep -q '^FAIL pin cfg_ack shapes differ' $(ABSTRACT_COMPARE)/bad.txt
+	@grep -q '^FAIL pin order differs' $(ABSTRACT_COMPARE)/bad.txt
+	@grep '^FAIL' $(ABSTRACT_COMPARE)/bad.txt | sed 's/^/abstract-compare-fault: /'
+	@echo "abstract-compare-fault: the moved pin and the changed order were found, as they must be"
+
 .DEFAULT_GOAL := $(HANDOFF_GOAL)
