@@ -78,7 +78,7 @@ $(addprefix $(HANDOFF)/sdc/,$(HANDOFF_SDCS)): $(HANDOFF)/sdc/%.sdc: constraints/
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(addprefix $(HANDOFF)/logs/,rate_switch.log rate_switch_sdf.log): $(HANDOFF)/logs/%.log: runs/%.log
+$(addprefix $(HANDOFF)/logs/,rate_switch.log rate_switch_sdf.log): $(HANDOFF)/logs/%.log: $(BUILD)/rate_switch/%_run.log
 	@mkdir -p $(dir $@)
 	cp $< $@
 

@@ -18,7 +18,7 @@ RATE_SWITCH_TIMEOUT ?= 1800
 RATE_SWITCH_NOTE ?=
 RATE_SWITCH_OUT = $(BUILD)/rate_switch
 RATE_SWITCH_NAME = rate_switch$(if $(RATE_SWITCH_SDF),_sdf)
-RATE_SWITCH_RUN_LOG ?= runs/$(RATE_SWITCH_NAME).log
+RATE_SWITCH_RUN_LOG ?= $(RATE_SWITCH_OUT)/$(RATE_SWITCH_NAME)_run.log
 RATE_SWITCH_COMMIT = $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)
 
 # SOURCES
@@ -89,7 +89,7 @@ rate-switch-layout:
 	@echo "written from $(RATE_SWITCH_DB)$(if $(RATE_SWITCH_SPEF), and $(RATE_SWITCH_SPEF)) by make rate-switch-layout" \
 	  > $(RATE_SWITCH_LAYOUT)/fcle_port.v.source
 
-# The log is copied to runs/ whatever the result, and the target fails after the copy.
+# The log is written with its commit whatever the result, and the target fails after it.
 RATE_SWITCH_TARGET ?= rate-switch
 rate-switch:
 	$(call rate_switch_run,$(RATE_SWITCH_OUT)/$(RATE_SWITCH_NAME),$(RATE_SWITCH_NETLIST))
