@@ -27,6 +27,8 @@ help:
 	@echo "make signoff-eco-LEVEL                     sign-off of a level's ECO'd layout"
 	@echo "make eco-case-frozen                       the new bench case on release 1.1's RTL, which must fail"
 	@echo "make eco-case-frozen-netlist-LEVEL         the same case in sign-off's gate simulation of release 1.1's netlists"
+	@echo "make integration-figures                   every figure of the integration notes from one run, with its source"
+	@echo "make integration-figures-fault             the same on a copy of the run with one figure removed, which must fail"
 
 # FLOW STAGES
 synth-%:
@@ -246,6 +248,48 @@ eco-case-frozen-netlist-%: eco-source
 	@grep -q -E '^ +fail .*test=errors' $(ECO_BUILD)/frozen_case_$*.log \
 	  || { echo "eco-case-frozen-netlist: no failure of the errors run, see $(ECO_BUILD)/frozen_case_$*.log"; exit 1; }
 	@echo "eco-case-frozen-netlist: the new case failed on release 1.1's $* netlists, as it must"
+
+# INTEGRATION NOTES
+# Every figure of the integration notes, read from one run's build folder
+# with the file that gives it. FIGURES_BUILD is the run that is read, and
+# FIGURES_LAYOUTS the folder under it that holds the layouts, their sign-off
+# runs and measurements (eco in release 1.2's run). Output stays in BUILD.
+FIGURES_BUILD ?= $(BUILD)
+FIGURES_LAYOUTS ?= .
+FIGURES_REPORT = $(BUILD)/integration_figures.txt
+integration_figures = python3 scripts/integration_figures.py --build $(1) --layouts $(FIGURES_LAYOUTS)
+
+integration-figures:
+	@mkdir -p $(BUILD)
+	@$(call integration_figures,$(FIGURES_BUILD)) > $(FIGURES_REPORT); status=$$?; cat $(FIGURES_REPORT); exit $$status
+
+# A copy of the run, linked but for the top's sign-off report, from which the
+# mean arrival of ring_clk at TT is removed. The script must fail on that row
+# alone and print no value for it.
+FIGURES_FAULT = $(BUILD)/integration_fault
+FIGURES_FAULT_ROOT = $(FIGURES_FAULT)/$(FIGURES_LAYOUTS)
+FIGURES_SOURCE_ROOT = $(abspath $(FIGURES_BUILD)/$(FIGURES_LAYOUTS))
+FIGURES_REMOVED = clock_arrival_ring_clk_gfc64_TT_ns
+
+integration-figures-fault:
+	@rm -rf $(FIGURES_FAULT)
+	@mkdir -p $(FIGURES_FAULT_ROOT)/signoff/zinnia_fcle
+	@ln -s $(abspath $(FIGURES_BUILD))/handoff $(FIGURES_FAULT)/handoff
+	@for entry in measure scan_shift rate_switch zinnia_fcle signoff/fcle_port signoff/zinnia_fcle/layout; do \
+	  ln -s $(FIGURES_SOURCE_ROOT)/$$entry $(FIGURES_FAULT_ROOT)/$$entry || exit 1; done
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"][sys.argv[3]]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(FIGURES_SOURCE_ROOT)/signoff/zinnia_fcle/report.json \
+	  $(FIGURES_FAULT_ROOT)/signoff/zinnia_fcle/report.json $(FIGURES_REMOVED)
+	@$(call integration_figures,$(FIGURES_BUILD)) > $(FIGURES_FAULT)/good.txt; \
+	$(call integration_figures,$(FIGURES_FAULT)) > $(FIGURES_FAULT)/bad.txt \
+	  && { echo "integration-figures-fault: the copy without $(FIGURES_REMOVED) passed"; exit 1; }; \
+	grep '^FAIL .*/ mean arrival, ring_clk: .*no figure $(FIGURES_REMOVED)' $(FIGURES_FAULT)/bad.txt \
+	  || { echo "integration-figures-fault: no FAIL for $(FIGURES_REMOVED), see $(FIGURES_FAULT)/bad.txt"; exit 1; }; \
+	! grep -q '^  mean arrival, ring_clk:' $(FIGURES_FAULT)/bad.txt \
+	  || { echo "integration-figures-fault: a value was printed for the row without its figure"; exit 1; }; \
+	test $$(grep -c '^FAIL' $(FIGURES_FAULT)/bad.txt) -eq $$(( $$(grep -c '^FAIL' $(FIGURES_FAULT)/good.txt) + 1 )) \
+	  || { echo "integration-figures-fault: other rows failed too, see $(FIGURES_FAULT)/bad.txt"; exit 1; }
+	@echo "integration-figures-fault: the copy without $(FIGURES_REMOVED) failed on that row alone, as it must"
 
 include flow/netlist_sim.mk
 include flow/rate_switch.mk

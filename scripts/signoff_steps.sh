@@ -50,12 +50,14 @@ phase() {
 # layout and the cone comparison's fault check; then the top's sign-off,
 # which needs the port's report, beside the netlist simulations; then the
 # measurements, which read both sign-off runs, beside the hand-off views
-# and the abstract comparison's fault check.
+# and the abstract comparison's fault check; last the figures of the
+# integration notes, which read all of these.
 phase "gds-fcle_port abstract-fcle_port"
 phase "signoff-fcle_port" "gds-zinnia_fcle eco-cones-fault"
 phase "signoff-zinnia_fcle" \
   "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch rate-switch-sdf"
 phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle" "handoff abstract-compare-fault"
+phase "integration-figures integration-figures-fault"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -90,6 +90,7 @@ The test command is `make ci`. It runs sign-off's function checks of both levels
 | `make gds-fcle_port`, `make gds-zinnia_fcle` | a level to GDS with its netlist, DEF and SPEF; the port also writes its LEF and Liberty views |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | the flow of a level up to a stage |
 | `make handoff` | the hand-off folder |
+| `make integration-figures`, `make integration-figures-fault` | every figure of the integration notes from one run's build folder, with the file that gives it (`FIGURES_BUILD`, and `FIGURES_LAYOUTS=eco` for release 1.2's run), and the same seen to fail on a copy of the run with one figure removed |
 | `make measure`, `make hold-cells-LEVEL` | the project's measurements of the targets that sign-off does not take, and the hold cells by cause against the level's limit |
 | `make hold-cells-limit-fault`, `make hold-margin-LEVEL` | the hold-cell limit seen to fail on the port's own records; the flow's hold slack against sign-off's, endpoint by endpoint (needs a sign-off run of the level) |
 | `make scan-shift-LEVEL`, `four-state-LEVEL`, `rate-switch`, `rate-switch-sdf` | the netlist simulations |
@@ -108,7 +109,7 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a 
 | `constraints/` | SDCs of both levels for gfc64, gfc32 and shift, and the view SDCs |
 | `flow/`, `tools/` | stage scripts, settings, measurements and the hand-off; the tool layer |
 | `eco/` | the functional ECO of release 1.2: the patch, the cone comparison, the level scripts and the ECO's design files |
-| `scripts/` | the sign-off run's phases, the stage input records, the constraints-note check and small generators |
+| `scripts/` | the sign-off run's phases, the stage input records, the constraints-note check, the reader of the integration notes' figures and small generators |
 | `model/` | Murphi models and cycle models of the bank schedules |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and design files |
 | `doc/` | specification, interface, budgets, constraints, floorplan, integration notes, review table, release note |
