@@ -24,9 +24,6 @@ help:
 	@echo "make abstract-compare ABSTRACT_REFERENCE=DIR  both levels' hand-off LEFs against a release's LEFs in DIR"
 	@echo "make abstract-compare-fault                the same comparison on a port LEF with a moved pin, which must fail"
 	@echo "make eco-fcle_port, eco-zinnia_fcle        the functional ECO of a level on release 1.1's final database"
-	@echo "make signoff-eco-LEVEL                     sign-off of a level's ECO'd layout"
-	@echo "make eco-case-frozen                       the new bench case on release 1.1's RTL, which must fail"
-	@echo "make eco-case-frozen-netlist-LEVEL         the same case in sign-off's gate simulation of release 1.1's netlists"
 	@echo "make integration-figures                   every figure of the integration notes from one run, with its source"
 	@echo "make integration-figures-fault             the same on a copy of the run with one figure removed, which must fail"
 
@@ -162,21 +159,16 @@ signoff:
 	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
 
 # FUNCTIONAL ECO
-# Release 1.2: release 1.1's routed levels with the patch in eco/. The port
-# first, whose ECO'd views the top's ECO reads; every check then runs on the
-# ECO'd layouts in $(BUILD)/eco.
+# The patch given as ECO_PATCH on release 1.1's routed levels. The port
+# first, whose ECO'd views the top's ECO reads; the ECO'd layouts are in
+# $(BUILD)/eco.
 ECO_BUILD = $(BUILD)/eco
-ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS)
+ECO_PATCH ?=
+ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(ECO_PATCH)
 ECO_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(ECO_BUILD) THREADS=$(THREADS)
-ECO_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(THREADS)
-ECO_SOURCE = $(ECO_BUILD)/source
 PYTHON_EXE ?= python3
 ECO_PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ECO_BUILD)/fcle_port/fcle_port.lef
-ECO_RTL_TOP = $(ECO_SOURCE)/rtl/common/fcle_pkg.sv \
-  $(filter-out %/fcle_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv))) $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
-ECO_BENCH = $(ECO_SOURCE)/tb/fcle_model.sv $(filter-out %/fcle_model.sv,$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))) \
-  tests/rate_switch/rate_switch_monitor.sv
 
 eco-source:
 	$(ECO) source
@@ -204,50 +196,6 @@ eco-equivalence-%:
 
 eco-cones-fault:
 	$(ECO) LEVEL=fcle_port cones-fault
-
-signoff-eco-fcle_port:
-	signoff run signoff/fcle_port-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_BUILD)/signoff/fcle_port
-
-signoff-eco-zinnia_fcle:
-	signoff run signoff/zinnia_fcle-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_BUILD)/signoff/zinnia_fcle
-
-eco-scan-shift-% eco-four-state-% eco-hold-cells-%: eco-source
-	$(ECO_CHECK) $(patsubst eco-%,%,$@)
-
-eco-rate-switch eco-rate-switch-sdf: eco-source
-	$(ECO_CHECK) $(patsubst eco-%,%,$@) RATE_SWITCH_RTL="$(ECO_RTL_TOP)" RATE_SWITCH_BENCH="$(ECO_BENCH)"
-
-eco-measure:
-	$(ECO_CHECK) measure
-
-eco-handoff:
-	$(ECO_CHECK) handoff HANDOFF=$(BUILD)/handoff
-
-# THE NEW CASE ON RELEASE 1.1
-# The patched bench on release 1.1's RTL must fail the errors run on an SOF
-# code of 3; on release 1.1's netlists, sign-off's gate simulation must fail
-# that run. The netlist runs take long and are not part of make signoff.
-ECO_FROZEN_CASE = $(ECO_BUILD)/frozen_case
-eco-case-frozen: eco-source
-	@rm -rf $(ECO_FROZEN_CASE)
-	@mkdir -p $(ECO_FROZEN_CASE)
-	@cp -r rtl $(ECO_FROZEN_CASE)/
-	@cp -r $(ECO_SOURCE)/tb $(ECO_FROZEN_CASE)/
-	@! bash $(ECO_FROZEN_CASE)/tb/run.sh errors > $(ECO_FROZEN_CASE)/run.log 2>&1 \
-	  || { echo "eco-case-frozen: the new case passed on release 1.1's RTL"; exit 1; }
-	@grep -m1 'SOF code 3 on' $(ECO_FROZEN_CASE)/build/tb/errors.log \
-	  || { echo "eco-case-frozen: the errors run failed for another reason, see $(ECO_FROZEN_CASE)/build/tb/errors.log"; exit 1; }
-	@grep -m1 '^BENCH FAIL' $(ECO_FROZEN_CASE)/build/tb/errors.log
-	@echo "eco-case-frozen: the new case failed on release 1.1's RTL, as it must"
-
-eco-case-frozen-netlist-%: eco-source
-	@! signoff run signoff/$*-eco.toml --only gatesim -D layout=$(BUILD) -j $(SIGNOFF_THREADS) \
-	  --out $(ECO_BUILD)/signoff/frozen_case_$* > $(ECO_BUILD)/frozen_case_$*.log 2>&1 \
-	  || { echo "eco-case-frozen-netlist: gate simulation passed on release 1.1's $* netlists"; exit 1; }
-	@grep -E '^(FAIL|PASS) +gatesim|^ +fail ' $(ECO_BUILD)/frozen_case_$*.log
-	@grep -q -E '^ +fail .*test=errors' $(ECO_BUILD)/frozen_case_$*.log \
-	  || { echo "eco-case-frozen-netlist: no failure of the errors run, see $(ECO_BUILD)/frozen_case_$*.log"; exit 1; }
-	@echo "eco-case-frozen-netlist: the new case failed on release 1.1's $* netlists, as it must"
 
 # INTEGRATION NOTES
 # Every figure of the integration notes, read from one run's build folder

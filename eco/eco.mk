@@ -1,5 +1,5 @@
 # FUNCTIONAL ECO
-# Release 1.1's routed databases with the patch in eco/, at one level.
+# Release 1.1's routed databases with the patch given as ECO_PATCH, at one level.
 # Release 1.1 itself is built by flow/flow.mk in $(BUILD)/LEVEL and stays
 # as it is; the patched sources, the new synthesis and the ECO'd layout of
 # each level are in $(ECO_BUILD).
@@ -9,10 +9,20 @@ TOOL_THREADS = $(THREADS)
 LEVEL ?= fcle_port
 ECO_BUILD = $(BUILD)/eco
 ECO_SOURCE = $(ECO_BUILD)/source
-ECO_PATCH = eco/frame_codes.patch
+ECO_PATCH ?=
 START = $(BUILD)/$(LEVEL)
 OUT = $(ECO_BUILD)/$(LEVEL)
 STAMPS = $(OUT)/stamps
+
+# Only the comparison's fault check runs without a patch.
+ifneq ($(filter-out cones-fault,$(or $(MAKECMDGOALS),source)),)
+ifeq ($(strip $(ECO_PATCH)),)
+$(error eco: no patch given; run with ECO_PATCH=FILE, a 'git diff' of rtl/ and tb/ against the start build's checkout)
+endif
+ifeq ($(wildcard $(ECO_PATCH)),)
+$(error eco: the patch $(ECO_PATCH) does not exist)
+endif
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 include flow/platform.mk

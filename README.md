@@ -40,12 +40,12 @@ Release 1.2 is commit `0c6d2ad`. It is release 1.1 (`75d46e4`) with one function
 Closed:
 
 * Specification, interface note, budgets, constraints (every exception with its reason, checked against the SDCs by `make check-constraints`), floorplan and clock plan, integration notes, and the review table (`doc/`); the Murphi models of the credit protocol (`make model`).
-* RTL of both levels, frozen at `f22b5f6`, and the locked top-level bench (twelve runs) with the unit benches; release 1.2's RTL, reference model and bench are that RTL and bench with `eco/frame_codes.patch`.
+* RTL of both levels, frozen at `f22b5f6`, and the locked top-level bench (twelve runs) with the unit benches; release 1.2's RTL, reference model and bench are that RTL and bench with release 1.2's patch (`eco/frame_codes.patch` at `0c6d2ad`).
 * The flow of both levels to GDS on a fixed outline: synthesis, scan, floorplan, power grid, placement, clock trees (a designed trunk at the top, with the SRAM clocks 80 ps at SS ahead of the registers that drive them), routing, a routed ECO stage with hold margins derived from measured wire differences, a trim of the hold cells that the extracted wires do not need and a slew repair of the test-control nets, extraction, the GDS merge. Stages rebuild by the content of their inputs (`runs/rebuild_by_content.rst`).
 * The functional ECO of release 1.2 on release 1.1's routed databases of both levels (`eco/`): the patched RTL's synthesis, a register-by-register comparison with the frozen netlist (seen to find a changed gate by `make eco-cones-fault`), the changed registers' cones copied in with new cells and buffers only, no start cell moved, the changed nets routed again with no violation, and the port's new views read by the top's ECO.
-* The new bench case (a step of the `errors` run): frames cut after zero, one and two words by loss of sync, NOS, OLS, LR, the domain resets and a full receive FIFO, on several ports. It fails on release 1.1's RTL (`make eco-case-frozen`, in `make signoff`) and in sign-off's gate simulation of release 1.1's netlists of both levels (`make eco-case-frozen-netlist-LEVEL`, recorded in `runs/eco_1.2.rst`), and passes on the patched RTL and on both ECO netlists.
+* The new bench case (a step of the `errors` run): frames cut after zero, one and two words by loss of sync, NOS, OLS, LR, the domain resets and a full receive FIFO, on several ports. It fails on release 1.1's RTL (`make eco-case-frozen` at `0c6d2ad`, in its `make signoff`) and in sign-off's gate simulation of release 1.1's netlists of both levels (`make eco-case-frozen-netlist-LEVEL` at `0c6d2ad`, recorded in `runs/eco_1.2.rst`), and passes on the patched RTL and on both ECO netlists.
 * Sign-off of both ECO'd levels in one clean run (SIGNOFF PASS, release bars, `[frozen]` and `levels` included), and every project check on the ECO'd layouts in `make signoff`: equivalence of both ECO'd netlists with the patched RTL, scan shift and four-state simulations of both levels, the rate switch on the ECO'd port netlist in zero delay and with its SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, and the hold cells by cause with their limits (410 in the port, 1,148 at the top).
-* The hand-off folder from the ECO'd databases (`make eco-handoff` in the release run, below).
+* The hand-off folder from the ECO'd databases (`make eco-handoff` in the release run of `0c6d2ad`, below).
 * CI (`.ci/run`, which calls `make ci`) passed on fresh clones of `0c6d2ad` (1,066 s) and `01b2341` (1,122 s) with an empty HOME: 5 passed, 0 failed each. Its function checks run on the patched RTL with the ECO configurations.
 
 Open: nothing is on the pending list, which is `tb/pending` (empty).
@@ -65,7 +65,7 @@ Weaknesses, listed but not targets:
 
 ## Hand-off views
 
-`make handoff` builds `build/handoff/` from the final databases of a build, and `make eco-handoff` from the ECO'd ones, which `make signoff` does (the integration notes describe each file):
+`make handoff` builds `build/handoff/` from the final databases of a build, which `make signoff` does (the integration notes describe each file):
 
 | Kind | Files |
 |---|---|
@@ -85,8 +85,8 @@ The test command is `make ci`. It runs sign-off's function checks of both levels
 | Command | What it does |
 |---|---|
 | `make signoff` | release 1.1 of both levels from a clean checkout, both ECOs, the sign-off command on each ECO'd level, the project's own checks on them and the hand-off folder; ends on `N passed, N failed`. `SIGNOFF_OPTIONS=--release` gives release runs |
-| `make eco-fcle_port`, `make eco-zinnia_fcle`, `make signoff-eco-LEVEL` | a level's functional ECO on release 1.1's final database, and its sign-off |
-| `make eco-case-frozen`, `make eco-case-frozen-netlist-LEVEL`, `make eco-cones-fault` | the new case on release 1.1's RTL and netlists, which must fail; the cone comparison seen to fail |
+| `make eco-fcle_port`, `make eco-zinnia_fcle` with `ECO_PATCH=FILE` | a level's functional ECO of a patch on release 1.1's final database |
+| `make eco-cones-fault` | the cone comparison seen to fail |
 | `make gds-fcle_port`, `make gds-zinnia_fcle` | a level to GDS with its netlist, DEF and SPEF; the port also writes its LEF and Liberty views |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | the flow of a level up to a stage |
 | `make handoff` | the hand-off folder |
@@ -108,7 +108,7 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a 
 | `tb/`, `tests/` | top-level testbench and reference model; unit benches, netlist benches and their faults |
 | `constraints/` | SDCs of both levels for gfc64, gfc32 and shift, and the view SDCs |
 | `flow/`, `tools/` | stage scripts, settings, measurements and the hand-off; the tool layer |
-| `eco/` | the functional ECO of release 1.2: the patch, the cone comparison, the level scripts and the ECO's design files |
+| `eco/` | the functional ECO: the cone comparison and the level scripts |
 | `scripts/` | the sign-off run's phases, the stage input records, the constraints-note check, the reader of the integration notes' figures and small generators |
 | `model/` | Murphi models and cycle models of the bank schedules |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and design files |
