@@ -23,9 +23,14 @@ help:
 	@echo "make check-constraints                     the constraints note against the SDCs, and on a bad copy"
 	@echo "make abstract-compare ABSTRACT_REFERENCE=DIR  both levels' hand-off LEFs against a release's LEFs in DIR"
 	@echo "make abstract-compare-fault                the same comparison on a port LEF with a moved pin, which must fail"
-	@echo "make eco-fcle_port, eco-zinnia_fcle        the functional ECO of a level on release 1.1's final database"
 	@echo "make integration-figures                   every figure of the integration notes from one run, with its source"
 	@echo "make integration-figures-fault             the same on a copy of the run with one figure removed, which must fail"
+	@echo "make eco-LEVEL                             a level's functional ECO with ECO_PATCH=FILE, a git diff of rtl/ and tb/"
+	@echo "                                           (ECO_START=FOLDER: the start build, this one by default)"
+	@echo "make eco-abstract-fcle_port                the ECO'd port's LEF and timing views for the top's ECO"
+	@echo "make eco-equivalence-LEVEL                 the ECO'd netlist against the patched RTL"
+	@echo "make eco-picture-LEVEL                     the ECO'd layout, and a picture with its new cells marked"
+	@echo "make eco-cones-fault                       the cone comparison on the port's own netlist, which must find a changed gate"
 
 # FLOW STAGES
 synth-%:
@@ -159,12 +164,15 @@ signoff:
 	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
 
 # FUNCTIONAL ECO
-# The patch given as ECO_PATCH on release 1.1's routed levels. The port
+# A patch of rtl/ and tb/ (ECO_PATCH, a 'git diff') put into the routed
+# levels of a start build (ECO_START, this build by default). The port
 # first, whose ECO'd views the top's ECO reads; the ECO'd layouts are in
-# $(BUILD)/eco.
-ECO_BUILD = $(BUILD)/eco
+# $(ECO_BUILD).
 ECO_PATCH ?=
-ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(ECO_PATCH)
+ECO_START ?= $(BUILD)
+ECO_BUILD ?= $(BUILD)/eco
+ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) \
+  ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD)
 ECO_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 PYTHON_EXE ?= python3
 ECO_PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -176,7 +184,7 @@ eco-source:
 eco-synth-%: eco-source
 	$(ECO) LEVEL=$* synth
 
-# The stage databases of release 1.1 are taken as built: -o keeps the flow
+# The start build's stage databases are taken as built: -o keeps the flow
 # from remaking them.
 eco-fcle_port eco-zinnia_fcle: eco-%: eco-synth-%
 	$(ECO) LEVEL=$* layout
@@ -194,6 +202,7 @@ eco-picture-%:
 eco-equivalence-%:
 	$(ECO) LEVEL=$* equivalence
 
+# On the port's own synthesized netlist, with no patch.
 eco-cones-fault:
 	$(ECO) LEVEL=fcle_port cones-fault
 

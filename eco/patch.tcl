@@ -23,7 +23,11 @@ proc eco_edge_net {kind words} {
   set iterm [$inst findITerm $pin_name]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block eco_[string map {/ _ . _ [ _ ] _ $ _} $inst_name]_$pin_name]
+    set name $::env(ECO_PREFIX)_[string map {/ _ . _ [ _ ] _ $ _} $inst_name]_$pin_name
+    if {[$block findNet $name] ne "NULL"} {
+      flow_fail "eco: net $name is in the start database already; give the ECO another prefix"
+    }
+    set net [odb::dbNet_create $block $name]
     $iterm connect $net
   }
   return $net
@@ -34,11 +38,15 @@ proc eco_net {words touched_name} {
   set block [ord::get_db_block]
   set kind [lindex $words 0]
   if {$kind eq "new"} {
-    set net [$block findNet [lindex $words 1]]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block [lindex $words 1]]
+    set name [lindex $words 1]
+    if {[info exists ::eco_new_nets($name)]} {
+      return $::eco_new_nets($name)
     }
-    return $net
+    if {[$block findNet $name] ne "NULL"} {
+      flow_fail "eco: net $name is in the start database already; give the ECO another prefix"
+    }
+    set ::eco_new_nets($name) [odb::dbNet_create $block $name]
+    return $::eco_new_nets($name)
   }
   set net [eco_edge_net $kind [lrange $words 1 end]]
   dict set touched [$net getName] 1
@@ -67,6 +75,9 @@ proc apply_cone_patch {file} {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
           flow_fail "eco: no master $master_name"
+        }
+        if {[$block findInst $name] ne "NULL"} {
+          flow_fail "eco: instance $name is in the start database already; give the ECO another prefix"
         }
         odb::dbInst_create $block $master $name
         lappend new_cells $name
@@ -331,12 +342,16 @@ proc rehang_edge_pins {edge_pins touched_name} {
     }
     # One buffer beside the copy's driver carries the signal to the new
     # loads, so that the start net gains one small pin and no long branch.
-    set buffer_name eco_edge_buffer_[llength $buffers]
+    set buffer_name $::env(ECO_PREFIX)_edge_buffer_[llength $buffers]
+    set buffered_name $::env(ECO_PREFIX)_edge_net_[llength $buffers]
+    if {[$block findInst $buffer_name] ne "NULL" || [$block findNet $buffered_name] ne "NULL"} {
+      flow_fail "eco: $buffer_name or $buffered_name is in the start database already; give the ECO another prefix"
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_EDGE_BUFFER)] $buffer_name]
     lassign [net_driver_location $best] found x y
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block eco_edge_net_[llength $buffers]]
+    set buffered [odb::dbNet_create $block $buffered_name]
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $buffered
     foreach iterm $iterms {
@@ -356,7 +371,7 @@ proc rehang_edge_pins {edge_pins touched_name} {
 # lost none.
 proc net_has_new_loads {net iterms} {
   foreach iterm [$net getITerms] {
-    if {[string match eco_* [[$iterm getInst] getName]]} {
+    if {[string match $::env(ECO_PREFIX)_* [[$iterm getInst] getName]]} {
       return 1
     }
   }

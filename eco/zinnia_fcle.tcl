@@ -2,17 +2,17 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] patch.tcl]
 
 # START
-# Release 1.1's final database of the top, with its extracted parasitics,
-# timed with the ECO'd port's views.
+# The start build's final database of the top, with its extracted
+# parasitics, timed with the ECO'd port's views.
 set ::clock_tree_built 1
 read_kit_corners
-read_db $::env(ECO_START)/final.odb
+read_db $::env(ECO_START_DATABASE)
 read_mode_constraints
 define_mode_scenes
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 define_process_corner -ext_model_index 0 X
-read_spef $::env(ECO_START)/final.spef
+read_spef $::env(ECO_START_SPEF)
 report_scenes start
 
 # CONES

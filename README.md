@@ -85,8 +85,8 @@ The test command is `make ci`. It runs sign-off's function checks of both levels
 | Command | What it does |
 |---|---|
 | `make signoff` | release 1.1 of both levels from a clean checkout, both ECOs, the sign-off command on each ECO'd level, the project's own checks on them and the hand-off folder; ends on `N passed, N failed`. `SIGNOFF_OPTIONS=--release` gives release runs |
-| `make eco-fcle_port`, `make eco-zinnia_fcle` with `ECO_PATCH=FILE` | a level's functional ECO of a patch on release 1.1's final database |
-| `make eco-cones-fault` | the cone comparison seen to fail |
+| `make eco-fcle_port`, `make eco-zinnia_fcle`, `make eco-equivalence-LEVEL` with `ECO_PATCH=FILE` | a level's functional ECO of a patch on the final database of a start build (`ECO_START`, this build by default), and its proof against the patched RTL (specification, Functional ECO) |
+| `make eco-cones-fault` | the cone comparison seen to fail on the port's own netlist |
 | `make gds-fcle_port`, `make gds-zinnia_fcle` | a level to GDS with its netlist, DEF and SPEF; the port also writes its LEF and Liberty views |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | the flow of a level up to a stage |
 | `make handoff` | the hand-off folder |
@@ -108,7 +108,7 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a 
 | `tb/`, `tests/` | top-level testbench and reference model; unit benches, netlist benches and their faults |
 | `constraints/` | SDCs of both levels for gfc64, gfc32 and shift, and the view SDCs |
 | `flow/`, `tools/` | stage scripts, settings, measurements and the hand-off; the tool layer |
-| `eco/` | the functional ECO: the cone comparison and the level scripts |
+| `eco/` | the functional ECO kit: the cone comparison, the level scripts and the writer of the patched sources' design files |
 | `scripts/` | the sign-off run's phases, the stage input records, the constraints-note check, the reader of the integration notes' figures and small generators |
 | `model/` | Murphi models and cycle models of the bank schedules |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and design files |
