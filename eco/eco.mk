@@ -132,6 +132,9 @@ export ECO_SETUP_MARGIN = 0
 export ECO_EDGE_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CELL = HB2xp67_ASAP7_75t_R
 export ECO_HOLD_MARGIN
+# Spare cells of the start build, which the ECO neither sweeps nor wires to.
+ECO_SPARE_CELLS ?= spare_*
+export ECO_SPARE_CELLS
 
 layout: $(OUT)/6_eco.odb
 

@@ -2,6 +2,51 @@
 # patch from eco/cones.py put into the routed database, the dead gates
 # swept, and the new cells placed around locked start cells.
 
+# SPARE CELLS
+# Spares have open outputs and tied inputs. The patch never reads or drives
+# one, and the sweep never takes one for a dead gate.
+proc is_spare {inst} {
+  return [string match $::env(ECO_SPARE_CELLS) [$inst getName]]
+}
+
+# Each spare with the net on each of its pins, to compare before and after.
+proc spare_connections {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : [$net getName]}]
+    }
+    dict set result [$inst getName] $pins
+  }
+  return $result
+}
+
+proc check_spares {before} {
+  set after [spare_connections]
+  set changed 0
+  dict for {name pins} $before {
+    if {![dict exists $after $name]} {
+      puts "eco: spare cell $name was removed"
+      incr changed
+    } elseif {[dict get $after $name] ne $pins} {
+      puts "eco: spare cell $name was rewired: $pins became [dict get $after $name]"
+      incr changed
+    }
+  }
+  if {$changed > 0} {
+    flow_fail "eco: $changed of [dict size $before] spare cells changed"
+  }
+  puts "eco: spare cells [dict size $before], none removed or rewired"
+}
+
 # PATCH
 # The patch names each new cell, the net on each of its pins, and each
 # register input that the new cone drives. A net at the cone's edge is an
@@ -19,6 +64,9 @@ proc eco_edge_net {kind words} {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     flow_fail "eco: no instance $inst_name in the start database"
+  }
+  if {[is_spare $inst]} {
+    flow_fail "eco: the patch reads spare cell $inst_name"
   }
   set iterm [$inst findITerm $pin_name]
   set net [$iterm getNet]
@@ -96,6 +144,9 @@ proc apply_cone_patch {file} {
         if {$inst eq "NULL"} {
           flow_fail "eco: no register [lindex $words 1] in the start database"
         }
+        if {[is_spare $inst]} {
+          flow_fail "eco: the patch drives spare cell [lindex $words 1]"
+        }
         set iterm [$inst findITerm [lindex $words 2]]
         set old [$iterm getNet]
         set net [eco_net [lrange $words 3 end] touched]
@@ -116,7 +167,7 @@ proc apply_cone_patch {file} {
 
 # DEAD GATES
 # A gate whose outputs drive nothing is removed, and so on back through its
-# inputs. Registers, macros and cells under dont_touch stay.
+# inputs. Registers, macros, spares and cells under dont_touch stay.
 proc net_has_loads {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
@@ -151,7 +202,7 @@ proc sweep_dead_gates {nets touched_name} {
       continue
     }
     set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$driver isDoNotTouch]} {
+    if {[$master isBlock] || [$master isSequential] || [$driver isDoNotTouch] || [is_spare $driver]} {
       continue
     }
     set busy 0
@@ -275,7 +326,7 @@ proc signal_copies {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|HB|INV)} $master]} {
+      if {![regexp {^(BUF|HB|INV)} $master] || [is_spare $inst]} {
         continue
       }
       set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]

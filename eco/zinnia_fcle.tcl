@@ -18,6 +18,7 @@ report_scenes start
 # CONES
 # The changed registers' new fan-in cones go in beside the old ones, which
 # are swept once nothing reads them. Fillers leave room first.
+set spares [spare_connections]
 remove_fillers
 global_route -start_incremental
 lassign [apply_cone_patch $::env(ECO_CONES)] new_cells touched old_nets edge_pins
@@ -61,6 +62,7 @@ read_spef $results/6_eco.spef
 report_scenes eco
 puts "eco: endpoint slacks extracted: [endpoint_slacks [get_pins $endpoints]]"
 
+check_spares $spares
 write_eco_record $reports/eco_changes.txt $new_cells $removed [dict keys $touched] $destroyed $endpoints
 report_design_area
 save_stage 6_eco
