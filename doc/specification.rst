@@ -236,7 +236,7 @@ The receive pool and the transmit buffer hold 14,518 flops, 86% of the top's.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. From then on an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO: the frozen RTL, bench and flow scripts stay as they are, so that the release's databases still build, and the change is a patch in ``eco/`` that is applied to a copy of the RTL, the reference model and the bench. The patched RTL is synthesized with the same script and settings, and the registers whose next state differs from the frozen netlist's have their fan-in cones copied into the release's routed database at each level. Only new cells and buffers are placed, around locked start cells, and the nets whose pins changed are routed again. Each level then has a sign-off configuration of its own (``fcle_port-eco``, ``zinnia_fcle-eco``) with the same limits and a ``[frozen]`` table, and the port's ECO is released only with the top's. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
+The RTL was frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. From then on an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
 
 Change list
 -----------
@@ -254,3 +254,39 @@ Release    Change                                                             Re
            the receive pool's unit bench expects EOFa on a last beat with     revision, whose RTL holds every change since the
            the frame error bit.                                               freeze.
 =========  =================================================================  ======================================================
+
+Functional ECO
+--------------
+
+The ECO kit in ``eco/`` puts an RTL change into the routed databases of a built release. The change is a patch in the form of ``git diff`` on ``rtl/`` and ``tb/``, taken against the checkout that built the start databases. The kit applies it to a copy of ``rtl/`` and ``tb/``, synthesizes the patched RTL with the level's own script and settings, and compares the new netlist with the start build's netlist register by register on 4,096 random states. The fan-in cones of the registers whose next state differs are copied into the start build's final database of the level, and the gates that then drive nothing are swept. Only new cells and buffers are placed, around locked start cells, and the nets whose pins changed are routed again. The port goes first, because the top's ECO reads the ECO'd port's views. A run of both levels with the project's equivalence proofs is::
+
+   make eco-fcle_port eco-abstract-fcle_port eco-zinnia_fcle \
+        eco-equivalence-fcle_port eco-equivalence-zinnia_fcle ECO_PATCH=FILE
+
+The kit takes its inputs from make variables.
+
+===================  =====================  ==============================================================
+Variable             Default                Meaning
+===================  =====================  ==============================================================
+``ECO_PATCH``        none                   The patch. A run without it stops before any step.
+``ECO_START``        ``$(BUILD)``           The build folder of the routed release that the ECO starts
+                                            from. It must hold each level's ``synth.v``, ``final.odb`` and
+                                            ``final.spef`` and the port's views.
+``ECO_BUILD``        ``$(BUILD)/eco``       Patched sources, each level's design file for them, the new
+                                            synthesis and the ECO'd layouts.
+``ECO_PREFIX``       ``eco``                Prefix of the new cells and nets. A second ECO on an ECO'd
+                                            database needs another prefix.
+``ECO_SPARE_CELLS``  ``spare_*``            Name pattern of the spare cells.
+===================  =====================  ==============================================================
+
+Spare cells are left as they are. The sweep never removes one, even where its outputs are open, the patch may neither read nor drive one, and the layout step fails if any spare cell was removed or rewired. Each level's record ``reports/eco_changes.txt`` lists the cells added and removed, the register inputs rewired and the start nets routed again, and ``reports/cones.txt`` lists the changed register inputs.
+
+An ECO'd level is signed off with a configuration of its own, written for that ECO from the level's configuration and kept on the commit of the release that ships the ECO:
+
+* ``name`` is the level's name with ``-eco`` appended, and the level's locked limits are included unchanged.
+* ``design`` names the design file that the kit writes for the patched sources (``$(ECO_BUILD)/LEVEL.json``), and ``[files]`` names the ECO'd level's ``synth.v``, ``final.def`` and ``final.gds``.
+* ``[frozen]`` compares the ECO'd layout with the start build's ``final.def`` of the level and keeps ports, pins, pin order, outline, clock tree and placement. Its ``except`` list holds the cells removed by the sweep, which the placement check counts. No routing layer can be kept, because the start nets routed again usually have wires on every layer.
+* Goals hold ``cells_moved`` and ``cells_resized`` at 0, and ``cells_added`` and ``cells_removed`` at the counts of the ECO's record.
+* At the top, the macro entry of ``fcle_port`` names the ECO'd port's LEF, GDS, Liberty views and sign-off report.
+
+The port's ECO is released only with the top's.
