@@ -180,6 +180,15 @@ Bank schedule
 
 A frame's 128-bit word k goes to bank k mod 8, row 17 x slot + k div 8. A fixed schedule gives each bank to exactly one agent each cycle, so there is no arbitration. The host reader owns banks 2j and 2j+1 in cycles where the cycle count modulo 4 is j, so it reads one 256-bit beat a cycle in order once aligned. The four port writers share the other six banks, each through a staging buffer.
 
+Reads past an array's end
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three of the pool's arrays are indexed by registers that can hold one more value than the array has entries. The RTL gives each such read a defined value, chosen for the least logic, and none of these values can change what the pool does.
+
+* Slot table (``pool_slots``). The table holds 15 slots, numbered by 4 bits. Every slot number comes from the free list and lies between 0 and 14, so no frame is ever in slot 15. The reader's slot registers have no reset and can hold 15 after reset until the first frame passes through them, but the pool takes a frame's length and codes only for a slot that the reader has picked from a frame queue, and a freed slot's details only with the free strobe. A read of slot 15 returns slot 14's entry.
+* Staging queue of each pool writer (``pool_writer``). The queue has three entries, with 2-bit head and tail pointers. Both pointers reset to 0 at core reset and at a flush, and step from 2 back to 0, so they never reach 3. A read at 3 returns entry 2.
+* Output queue of the host receive stream (``axis_rx_out``). The queue has three entries, with a 2-bit read pointer that resets to 0 and steps from 2 back to 0, so it never reaches 3 either. A read at 3 returns entry 2.
+
 Transmit buffer
 ---------------
 
@@ -191,6 +200,8 @@ Register ring
 -------------
 
 The ring node, on ring_clk, keeps a copy of every register. Reads are answered from the copy, so the ring never stalls. Writes update the copy at once and are sent to the register's own domain in order, by handshake to the core domain and then, for a port register, through the port's cfg interface into its lclk domain. Status registers are copied from their domains continuously. Formats and timing are in the interface note.
+
+The core side sends the top's status as a repeating sequence of five records: POOL, then DISCARDS_0 to DISCARDS_3. Its 3-bit step counter resets to 0 and returns to 0 after step 4, so steps 5 to 7 are never reached. Step s reads discard counter (s - 1) mod 4, so the read stays inside the four counters at every step, and steps 5 to 7 would read DISCARDS_0 to DISCARDS_2.
 
 Planned size
 ------------
@@ -253,6 +264,11 @@ Release    Change                                                             Re
 2.0        Release 1.2's ECO folded into the RTL and the bench as it stood;   Design review RR-1; release 2.0 is a base-layer
            the receive pool's unit bench expects EOFa on a last beat with     revision, whose RTL holds every change since the
            the frame error bit.                                               freeze.
+2.0        The top's four reads past an array's end return defined values:    Design review E-2 and RR-4. The top's equivalence
+           slot 15 of the slot table reads slot 14 (``pool_slots``), index 3  proof runs with undefined values none. No reachable
+           of the three-entry queues reads entry 2 (``pool_writer``,          behaviour changes (sections Receive pool and Register
+           ``axis_rx_out``), and the discard counter index is taken modulo 4  ring).
+           (``reg_bridge``).
 =========  =================================================================  ======================================================
 
 Functional ECO

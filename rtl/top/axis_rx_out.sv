@@ -248,13 +248,32 @@ module axis_rx_out (
   logic                          head_drop;
   logic                          drop_last;
 
+  // QUEUE FRONT
+  // queue_read wraps after entry 2, so an index of 3 never occurs. It reads
+  // entry 2 to keep the value defined.
+  logic          front_first;
+  logic          front_last;
+  logic [2:0]    front_words;
+  logic [1:0]    front_port;
+  logic [5:0]    front_user;
+  logic [3:0]    front_slot;
+  logic [255:0]  front_data;
+
+  assign front_first = queue_read[1] ? queue_first[2] : queue_first[{1'b0, queue_read[0]}];
+  assign front_last = queue_read[1] ? queue_last[2] : queue_last[{1'b0, queue_read[0]}];
+  assign front_words = queue_read[1] ? queue_words[2] : queue_words[{1'b0, queue_read[0]}];
+  assign front_port = queue_read[1] ? queue_port[2] : queue_port[{1'b0, queue_read[0]}];
+  assign front_user = queue_read[1] ? queue_user[2] : queue_user[{1'b0, queue_read[0]}];
+  assign front_slot = queue_read[1] ? queue_slot[2] : queue_slot[{1'b0, queue_read[0]}];
+  assign front_data = queue_read[1] ? queue_data[2] : queue_data[{1'b0, queue_read[0]}];
+
   // FLUSHED FRAMES
   // The reader fetches frames ahead of the pins. A flushed port's frame whose
   // first beat has not reached the pins is dropped as it leaves the queue,
   // and its slot is freed as if it had been sent. Dropped beats leave only
   // while the pins are empty, so their free can't meet a sent frame's.
-  assign head_drop = queue_first[queue_read] ? flush_req[queue_port[queue_read]] : dropping;
-  assign drop_last = pop && head_drop && queue_last[queue_read];
+  assign head_drop = front_first ? flush_req[front_port] : dropping;
+  assign drop_last = pop && head_drop && front_last;
 
   assign move = pair_landed[data_pair] && (queue_count != 2'(QUEUE_DEPTH));
   assign pin_free = !m_axis_tvalid || m_axis_tready;
@@ -268,7 +287,7 @@ module axis_rx_out (
       dropping <= 1'b0;
     end else begin
       if (pop) begin
-        dropping <= head_drop && !queue_last[queue_read];
+        dropping <= head_drop && !front_last;
       end
       if (move) begin
         queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
@@ -301,7 +320,7 @@ module axis_rx_out (
     for (int word = 0; word < 8; word++) begin
       logic kept;
 
-      kept = (queue_words[queue_read] == 3'd0) || (3'(word) < queue_words[queue_read]);
+      kept = (front_words == 3'd0) || (3'(word) < front_words);
       pop_keep[4 * word +: 4] = {4{kept}};
     end
   end
@@ -316,15 +335,15 @@ module axis_rx_out (
     if (!core_srst_n) begin
       m_axis_tlast <= 1'b0;
     end else if (pop && !head_drop) begin
-      m_axis_tlast <= queue_last[queue_read];
+      m_axis_tlast <= front_last;
     end
 
     if (pop && !head_drop) begin
-      m_axis_tdata <= queue_data[queue_read];
+      m_axis_tdata <= front_data;
       m_axis_tkeep <= pop_keep;
-      m_axis_tdest <= queue_port[queue_read];
-      m_axis_tuser <= queue_user[queue_read];
-      pin_slot <= queue_slot[queue_read];
+      m_axis_tdest <= front_port;
+      m_axis_tuser <= front_user;
+      pin_slot <= front_slot;
     end
   end
 
@@ -336,8 +355,8 @@ module axis_rx_out (
       free_valid <= (m_axis_tvalid && m_axis_tready && m_axis_tlast) || drop_last;
     end
     if (drop_last) begin
-      free_slot <= queue_slot[queue_read];
-      free_port <= queue_port[queue_read];
+      free_slot <= front_slot;
+      free_port <= front_port;
     end else begin
       free_slot <= pin_slot;
       free_port <= m_axis_tdest;

@@ -134,6 +134,22 @@ module pool_slots (
                       || (grant_reserve && (turn_reserve >= turn_backed))
                       || (grant_back && (turn_backed >= turn_reserve));
 
+  // SLOT TABLE READS
+  // Slot numbers run to 14. An index of 15 reads slot 14 to keep the value
+  // defined. It can stand only in the reader's slot registers, which have no
+  // reset, before the first frame, and nothing uses the value then.
+  logic [15:0]      backed_table;
+  logic [15:0][9:0] length_table;
+  logic [15:0][1:0] sof_table;
+  logic [15:0][1:0] eof_table;
+  logic [15:0][1:0] status_table;
+
+  assign backed_table = {slot_backed[SLOTS-1], slot_backed};
+  assign length_table = {slot_length[SLOTS-1], slot_length};
+  assign sof_table = {slot_sof[SLOTS-1], slot_sof};
+  assign eof_table = {slot_eof[SLOTS-1], slot_eof};
+  assign status_table = {slot_status[SLOTS-1], slot_status};
+
   // FREED SLOT
   // A slot whose last beat has left is released one cycle later, with its
   // own details looked up in between.
@@ -152,7 +168,7 @@ module pool_slots (
     release_slot <= free_slot;
     release_port <= free_port;
     release_reserve <= free_slot >= 4'(RESERVE_FIRST);
-    release_backed <= slot_backed[free_slot];
+    release_backed <= backed_table[free_slot];
   end
 
   // PER PORT
@@ -401,10 +417,10 @@ module pool_slots (
   end
 
   // FRAME DETAILS FOR THE READER
-  assign meta_length = slot_length[meta_slot];
-  assign meta_sof = slot_sof[meta_slot];
-  assign meta_eof = slot_eof[meta_slot];
-  assign meta_status = slot_status[meta_slot];
+  assign meta_length = length_table[meta_slot];
+  assign meta_sof = sof_table[meta_slot];
+  assign meta_eof = eof_table[meta_slot];
+  assign meta_status = status_table[meta_slot];
 
   // CHECKS
   // A random start can show core_srst_n released before the first reset has

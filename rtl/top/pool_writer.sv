@@ -108,6 +108,13 @@ module pool_writer (
   logic       leaves_next;
   logic       room_next;
 
+  // ENTRY READS
+  logic       head_last;
+  logic [1:0] head_pair;
+  logic       head_next_last;
+  logic [1:0] head_next_pair;
+  logic       tail_last;
+
   function automatic logic [1:0] step(input logic [1:0] index);
     step = (index == 2'd2) ? 2'd0 : index + 2'd1;
   endfunction
@@ -122,7 +129,7 @@ module pool_writer (
   assign close_from_beat = entry_ends && slot_known && !rxq_sof;
   assign close_from_wait = close_wait && slot_known;
   assign close = close_from_beat || close_from_wait;
-  assign close_last = close_from_beat ? rxq_eof : entry_last[tail];
+  assign close_last = close_from_beat ? rxq_eof : tail_last;
   assign set_wait = entry_ends && !close_from_beat;
 
   assign beats_so_far = rxq_sof ? 9'd1 : frame_beats + 9'd1;
@@ -131,26 +138,35 @@ module pool_writer (
   assign close_slot = (state == FRAME_WRITE) ? slot : alloc_slot;
   assign close_base = (state == FRAME_WRITE) ? slot_base : alloc_base;
 
+  // ENTRY READS
+  // head and tail wrap after entry 2, so an index of 3 never occurs. It reads
+  // entry 2 to keep the value defined.
+  assign head_last = head[1] ? entry_last[2] : entry_last[{1'b0, head[0]}];
+  assign head_pair = head[1] ? entry_pair[2] : entry_pair[{1'b0, head[0]}];
+  assign tail_last = tail[1] ? entry_last[2] : entry_last[{1'b0, tail[0]}];
+
   // WRITE TO THE BANKS
-  assign fire = !flush && (closed != 2'd0) && pair_active && (entry_pair[head] == pair)
-                && !(entry_last[head] && (done_count == 2'd2));
+  assign fire = !flush && (closed != 2'd0) && pair_active && (head_pair == pair)
+                && !(head_last && (done_count == 2'd2));
 
   assign write_fire = fire;
-  assign write_odd = entry_odd[head];
-  assign write_row = entry_row[head];
-  assign write_data = entry_data[head];
+  assign write_odd = head[1] ? entry_odd[2] : entry_odd[{1'b0, head[0]}];
+  assign write_row = head[1] ? entry_row[2] : entry_row[{1'b0, head[0]}];
+  assign write_data = head[1] ? entry_data[2] : entry_data[{1'b0, head[0]}];
 
   // NEXT STATE FOR READY
   assign head_next = fire ? step(head) : head;
   assign closed_next = closed + {1'b0, close} - {1'b0, fire};
   assign close_wait_next = set_wait || (close_wait && !close_from_wait && !dropped);
-  assign done_count_next = done_count + {1'b0, fire && entry_last[head]} - {1'b0, done_ack};
+  assign done_count_next = done_count + {1'b0, fire && head_last} - {1'b0, done_ack};
+  assign head_next_last = head_next[1] ? entry_last[2] : entry_last[{1'b0, head_next[0]}];
+  assign head_next_pair = head_next[1] ? entry_pair[2] : entry_pair[{1'b0, head_next[0]}];
 
   // The entry written next cycle frees its place at the same edge that takes
   // the next beat, so a full buffer can still accept. This is only predicted
   // for entries already closed, which is always the case when all three are.
-  assign leaves_next = (closed_next != 2'd0) && next_pair_active && (entry_pair[head_next] == next_pair)
-                       && !(entry_last[head_next] && (done_count_next == 2'd2));
+  assign leaves_next = (closed_next != 2'd0) && next_pair_active && (head_next_pair == next_pair)
+                       && !(head_next_last && (done_count_next == 2'd2));
   assign room_next = (closed_next != 2'd3) || leaves_next;
 
   // CONTROL
@@ -173,7 +189,7 @@ module pool_writer (
       closed <= closed_next;
       close_wait <= close_wait_next;
       done_count <= done_count_next;
-      if (fire && entry_last[head]) begin
+      if (fire && head_last) begin
         done_write <= !done_write;
       end
       if (done_ack) begin
@@ -210,7 +226,7 @@ module pool_writer (
       if (take_beat && rxq_sof) begin
         state <= FRAME_WAIT;
       end else if (dropped) begin
-        if ((close_wait && entry_last[tail]) || (accept && rxq_eof)) begin
+        if ((close_wait && tail_last) || (accept && rxq_eof)) begin
           state <= FRAME_IDLE;
         end else begin
           state <= FRAME_DROP;
@@ -264,11 +280,11 @@ module pool_writer (
 
   // COMPLETIONS, two may wait for the port's turn at the slot list
   always_ff @(posedge core_clk) begin
-    if (fire && entry_last[head]) begin
-      done_queue_slot[done_write] <= entry_slot[head];
-      done_queue_length[done_write] <= entry_length[head];
-      done_queue_eof[done_write] <= entry_eof[head];
-      done_queue_status[done_write] <= entry_status[head];
+    if (fire && head_last) begin
+      done_queue_slot[done_write] <= head[1] ? entry_slot[2] : entry_slot[{1'b0, head[0]}];
+      done_queue_length[done_write] <= head[1] ? entry_length[2] : entry_length[{1'b0, head[0]}];
+      done_queue_eof[done_write] <= head[1] ? entry_eof[2] : entry_eof[{1'b0, head[0]}];
+      done_queue_status[done_write] <= head[1] ? entry_status[2] : entry_status[{1'b0, head[0]}];
     end
   end
 

@@ -138,6 +138,8 @@ module reg_bridge (
 
   // TOP STATUS
   // POOL and the four discard counters are sent in turn, each sampled when the channel is free.
+  // top_step wraps after 4, and the counter index is taken modulo 4 so that
+  // steps 5 to 7, which never occur, read a counter too.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       top_step <= '0;
@@ -154,7 +156,7 @@ module reg_bridge (
           st_data[4] <= {24'h000000, free_reserve, free_slots};
         end else begin
           st_offset[4] <= fcle_pkg::TREG_DISCARDS0[3:0] + 4'(top_step - 3'd1);
-          st_data[4] <= {16'h0000, discards[top_step - 3'd1]};
+          st_data[4] <= {16'h0000, discards[2'(top_step - 3'd1)]};
         end
         if (top_step == 3'd4) begin
           top_step <= '0;
