@@ -41,12 +41,7 @@ CLOCK_PORTS = core_clk lclk64 lclk32 ring_clk scan_clk pcs0_rx_clk pcs1_rx_clk p
 SCAN_OUTPUTS = scan_out
 EQUIVALENCE_BOXES = fcle_port fakeram_256x128
 EQUIVALENCE_MODELS = tb/models/fakeram_256x128.sv
-
-# Reads of the pool's slot table (15 entries), of the three-entry queues in
-# the pool writers and the receive stream, and of the four discard counters in
-# the register bridge can pass the end, where the language gives no value. The
-# netlist may hold any value there.
-EQUIVALENCE_UNDEFINED = any
+EQUIVALENCE_UNDEFINED = none
 
 # PLACEMENT
 PLACE_DENSITY = 0.60
