@@ -19,9 +19,19 @@ verilator --binary --timing --assert -j 4 --timescale 1ps/1ps \
   exit 1
 }
 
+verilator --binary --timing --assert -j 4 --timescale 1ps/1ps \
+  --top-module pool_writer_tb --Mdir "$out/writer" -o pool_writer_tb \
+  "$src/common/fcle_pkg.sv" \
+  "$src/top/pool_writer.sv" \
+  "$root/tests/rx_pool/pool_writer_tb.sv" > "$out/writer_build.log" 2>&1 || {
+  cat "$out/writer_build.log"
+  exit 1
+}
+
 status=0
 seeds=${*:-1 2 3}
 for seed in $seeds; do
   "$out/rx_pool_tb" +seed="$seed" || status=1
+  "$out/writer/pool_writer_tb" +seed="$seed" || status=1
 done
 exit $status
