@@ -35,6 +35,15 @@ EQUIVALENCE_BOXES =
 # PLACEMENT
 PLACE_DENSITY = 0.66
 
+# SPARE CELLS
+# A group of gates, ties and a flop at about every 21 by 16 um, so that every
+# register has one within 25 um (floorplan note, Spare cells).
+SPARE_PITCH = 21 16
+SPARE_GATES = INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+              AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1
+SPARE_FLOPS = 1
+SPARE_KEEPOUT =
+
 # HOLD MARGINS
 # Derived in the budgets note from the difference between the flow's wires
 # and sign-off's extraction, measured endpoint by endpoint on the routed port.

@@ -38,6 +38,7 @@ export MODE_SDCS FLOW_HOOKS IR_DROP_PCT
 export FAST_LIB_FILES FAST_MACRO_LIBS
 export HOLD_CELLS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT FILL_CELLS RC_RULES
 export HOLD_DELAY_PINS HOLD_DELAY_CELL CLOCK_DELAY_CELLS CLOCK_PORT_BUFFERS TRUNK_BUFFER CLOCK_BALANCE_TOLERANCE SRAM_CLOCK_LEAD PORT_CORE_LATENCY
+export SPARE_PITCH SPARE_KEEPOUT SPARE_GATES SPARE_FLOPS SPARE_FLOP SPARE_TIE_HIGH SPARE_TIE_LOW
 export CTS_ROOTS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN HOLD_TRIM_MARGINS
 
 .PHONY: hold_margin picture synth floorplan power_grid place cts route eco final gds reports abstract equivalence check_floorplan check_floorplan_fault
@@ -83,7 +84,7 @@ $(STAMPS)/power_grid: $(OUT)/1_floorplan.odb
 	  --optional-scripts $(LAYOUT_HOOKS) --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
 
 $(STAMPS)/place: $(OUT)/2_power_grid.odb
-	@$(stage_inputs) --scripts flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) \
+	@$(stage_inputs) --scripts flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_SCRIPTS) \
 	  --optional-scripts $(LAYOUT_HOOKS) $(HOOK)/place.tcl --files $(stage_files) --values 'LAYOUT=$(LAYOUT)'
 
 $(STAMPS)/cts: $(OUT)/3_place.odb

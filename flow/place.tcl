@@ -51,6 +51,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SPARE CELLS
+# The groups go in after the chains, so that no chain takes a spare flop, and
+# ahead of the port buffers and repair, so that legalization settles them
+# with the rest.
+source [file join [file dirname [info script]] spares.tcl]
+
 # PORT BUFFERS
 # Each data port meets a buffer of its own, so the level's pins see one
 # known load and drive.

@@ -44,6 +44,12 @@ SETUP_MARGIN = 10
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
              HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
+# SPARE CELLS
+# The plain flop has no scan twin in use, so no chain can take a spare.
+SPARE_FLOP = DFFHQNx1_ASAP7_75t_R
+SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+
 # ROUTING
 # Clock nets keep to M4 and above, away from the crowded lower layers.
 MIN_CLOCK_LAYER = M4
