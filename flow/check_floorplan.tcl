@@ -507,13 +507,55 @@ foreach inst $cells {
         dict set scan_flops [$inst getName] 0
     }
 }
-set plain_flops 0
+
+# FLOPS LEFT OUT
+# A plain flop stays out of the chains as the first stage of a synchronizer,
+# on a clock that test mode does not bypass (the clock mux's own control), or
+# as a spare: a flop of a spare group, D on its group's tie-low net and its
+# output open.
+set scan_roots {}
+foreach root $::env(SCAN_CHAIN_ROOTS) {
+    lappend scan_roots [clock_root_net [root_net_of $root]]
+}
+
+proc tie_low_net {net} {
+    set driver [driver_of $net]
+    expr {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $::env(SPARE_TIE_LOW)}
+}
+
+set left_out [dict create spare 0 synchronizer 0 unbypassed 0]
+set left_faults {}
+set spare_faults {}
 foreach inst $cells {
-    if {[string match DFFHQN* [[$inst getMaster] getName]]} {
-        incr plain_flops
+    if {![string match DFFHQN* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set data [[$inst findITerm D] getNet]
+    set clock [[$inst findITerm CLK] getNet]
+    if {[string match spare_* $name]} {
+        dict incr left_out spare
+        if {$data eq "NULL" || ![tie_low_net $data] || [$data getName] ne [regsub {_flop_\d+$} $name {_low}]} {
+            lappend spare_faults "$name has D on [expr {$data eq "NULL" ? "no net" : [$data getName]}], not its group's tie-low"
+        }
+        if {[[$inst findITerm QN] getNet] ne "NULL"} {
+            lappend spare_faults "$name drives [[[$inst findITerm QN] getNet] getName]"
+        }
+        if {$clock eq "NULL"} {
+            lappend spare_faults "$name has no clock"
+        }
+    } elseif {[regexp {\.stage1(\\?\[[0-9]+\\?\])?\$} $name]} {
+        dict incr left_out synchronizer
+    } elseif {$clock eq "NULL" || [clock_root_net $clock] ni $scan_roots} {
+        dict incr left_out unbypassed
+    } else {
+        lappend left_faults "$name is a plain flop on a scan root with no reason to stay out of the chains"
     }
 }
-puts "scan: [dict size $scan_flops] scan flops, $plain_flops flops left out of the chains"
+set plain_flops [expr {[dict get $left_out spare] + [dict get $left_out synchronizer] + [dict get $left_out unbypassed] + [llength $left_faults]}]
+puts "scan: [dict size $scan_flops] scan flops, $plain_flops flops left out of the chains:\
+[dict get $left_out spare] spare, [dict get $left_out synchronizer] synchronizer first stages,\
+[dict get $left_out unbypassed] on clocks that test mode does not bypass"
 
 set chain_faults {}
 set root_faults {}
@@ -598,6 +640,40 @@ dict for {name stitched} $scan_flops {
     }
 }
 
+# SPARE GATES
+# Every spare gate is dont_touch, with each input on a tie net of its own
+# group and its output open. Each tie cell drives its group's own net.
+set spare_gates 0
+foreach inst $cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match spare_* $name] || [string match DFFHQN* $master]} {
+        continue
+    }
+    incr spare_gates
+    regexp {^(spare_\d+)_} $name -> group
+    if {![$inst isDoNotTouch]} {
+        lappend spare_faults "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin $name/[[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list ${group}_low ${group}_high])} {
+            lappend spare_faults "$pin is not on a tie net of $group"
+        }
+        if {[$iterm isOutputSignal]} {
+            set own [expr {$master eq $::env(SPARE_TIE_LOW) ? "${group}_low" : ($master eq $::env(SPARE_TIE_HIGH) ? "${group}_high" : "")}]
+            set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {$actual ne $own} {
+                lappend spare_faults "$pin drives [expr {$actual eq "" ? "nothing" : $actual}], not [expr {$own eq "" ? "nothing" : $own}]"
+            }
+        }
+    }
+}
+puts "spares: [dict get $left_out spare] flops, $spare_gates gates and ties"
+
+verdict scan_left_out $left_faults
+verdict spares $spare_faults
 verdict scan_chains $chain_faults
 verdict scan_domains $root_faults
 verdict scan_ends $end_faults

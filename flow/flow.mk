@@ -199,8 +199,8 @@ check_floorplan: $(OUT)/3_place.odb
 	  || { grep -E '^FAIL' $(OUT)/check_floorplan.log; exit 1; }
 	@grep -c '^PASS' $(OUT)/check_floorplan.log | sed 's/$$/ floorplan and scan checks passed/'
 
-# The check must fail on a copy of the port with pins, layers and a chain
-# broken on purpose.
+# The check must fail on a copy of the port with pins, layers, a chain, a
+# spare flop and a flop left out of the chains broken on purpose.
 check_floorplan_fault: $(OUT)/3_place.odb
 	@echo "check: floorplan and scan of a broken copy of $(LEVEL), which must fail"
 	@CHECK_DB=$(OUT)/3_place.odb BAD_DB=$(OUT)/bad_floorplan.odb $(LAYOUT) tests/cases/fcle_port_bad_floorplan.tcl > /dev/null
@@ -208,6 +208,8 @@ check_floorplan_fault: $(OUT)/3_place.odb
 	@grep -q '^FAIL pin_sides' $(OUT)/check_floorplan_fault.log
 	@grep -q '^FAIL pin_layers' $(OUT)/check_floorplan_fault.log
 	@grep -q '^FAIL scan_chains' $(OUT)/check_floorplan_fault.log
+	@grep -q '^FAIL spares' $(OUT)/check_floorplan_fault.log
+	@grep -q '^FAIL scan_left_out' $(OUT)/check_floorplan_fault.log
 	@echo "check_floorplan_fault: the check failed on the broken copy, as it must"
 
 # PICTURE

@@ -1,6 +1,7 @@
-# A placed port with three faults that the floorplan check must find: a PCS pin moved to
-# the west edge, a core-side pin raised to M6, above the port's top layer, and a scan chain
-# cut after its first flop.
+# A placed port with five faults that the floorplan check must find: a PCS pin moved to
+# the west edge, a core-side pin raised to M6, above the port's top layer, a scan chain
+# cut after its first flop, a spare flop whose D has left its tie-low for scan_en, and a
+# plain flop on core_clk that is neither a spare nor a synchronizer's first stage.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -30,5 +31,19 @@ foreach iterm [[[[$first getInst] findITerm QN] getNet] getITerms] {
     }
 }
 $second_input disconnect
+
+set spare [lindex [lsort [lmap inst [$block getInsts] {
+    expr {[string match spare_*_flop_* [$inst getName]] ? [$inst getName] : [continue]}
+}]] 0]
+set data [[$block findInst $spare] findITerm D]
+[$data getNet] setDoNotTouch false
+$data disconnect
+$data connect [[$block findBTerm scan_en] getNet]
+
+set stray [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] stray_flop]
+[$stray findITerm CLK] connect [[$block findBTerm core_clk] getNet]
+lassign [[$block findInst $spare] getLocation] x y
+$stray setLocation $x $y
+$stray setPlacementStatus PLACED
 
 write_db $::env(BAD_DB)
