@@ -31,6 +31,7 @@ set repair_patterns {
   {^(load_slew|max_cap|wire|fanout)\d+$}  design_repair
   {^(input|output)\d+$}        port_buffer
   {^_\d+_$}                    synthesis
+  {^spare_\d+_}                spare
 }
 note "hold cell: an instance of [join $hold_masters {, }], or an instance named hold<N> (the repair's inserted buffers),\
   or a delay cell on HOLD_DELAY_PINS ([expr {[llength $delay_pin_cells] ? [join $delay_pin_cells {, }] : {none}}])"
