@@ -31,6 +31,8 @@ help:
 	@echo "make eco-equivalence-LEVEL                 the ECO'd netlist against the patched RTL"
 	@echo "make eco-picture-LEVEL                     the ECO'd layout, and a picture with its new cells marked"
 	@echo "make eco-cones-fault                       the cone comparison on the port's own netlist, which must find a changed gate"
+	@echo "make spare-picture-LEVEL                   the routed level with its spare groups marked"
+	@echo "make spares-LEVEL                          spare cells of the routed level by master, with area and power"
 
 # FLOW STAGES
 synth-%:
@@ -247,6 +249,22 @@ integration-figures-fault:
 	test $$(grep -c '^FAIL' $(FIGURES_FAULT)/bad.txt) -eq $$(( $$(grep -c '^FAIL' $(FIGURES_FAULT)/good.txt) + 1 )) \
 	  || { echo "integration-figures-fault: other rows failed too, see $(FIGURES_FAULT)/bad.txt"; exit 1; }
 	@echo "integration-figures-fault: the copy without $(FIGURES_REMOVED) failed on that row alone, as it must"
+
+# SPARE CELLS
+# The spare groups marked on a level's final DEF, and their count, area,
+# leakage and flop power, with the power from the level's sign-off run on
+# the same layout (SIGNOFF_RUNS, as for the SRAMs' share).
+SPARE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/fcle_port/fcle_port.lef
+
+spare-picture-%:
+	$(PYTHON_EXE) eco/picture.py --def $(BUILD)/$*/final.def --lef $(SPARE_LEFS) --prefix spare_ --out $(BUILD)/$*/spares.png
+
+spares-%:
+	@mkdir -p $(BUILD)/$*/reports
+	$(PYTHON_EXE) scripts/spare_report.py --level $* --def $(BUILD)/$*/final.def --lef $(SPARE_LEFS) \
+	  --netlist $(BUILD)/$*/final.v --power $(SIGNOFF_RUNS)/$*/power/instances.tsv --lib $(TT_LIBS) \
+	  --flop $(SPARE_FLOP) --tree-cells $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) --out $(BUILD)/$*/reports/spares.txt
 
 include flow/netlist_sim.mk
 include flow/rate_switch.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of an ECO'd level: macros, start cells and the ECO's new cells."""
+"""Picture of a level: macros, cells, and the cells of one name prefix marked (an ECO's new cells, the spares)."""
 
 import argparse
 import re
@@ -85,7 +85,7 @@ def main():
     view.zoom_fit()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.out, args.width, height)
-    print(f"picture: {counts['new']} new cells, {counts['cell']} start cells, {counts['macro']} macros in {args.out}")
+    print(f"picture: {counts['new']} cells marked ({args.prefix}*), {counts['cell']} other cells, {counts['macro']} macros in {args.out}")
 
 
 if __name__ == "__main__":
