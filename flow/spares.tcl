@@ -64,8 +64,10 @@ if {[llength $groups] == 0} {
 
 # CLOCK DOMAINS
 # Each register counts for the group nearest to it. A group's flops take
-# the clock net of most registers in its region, or of the nearest register
-# where its region holds none, as in the band above the macros.
+# the clock net of most registers in its region. A group whose region holds
+# no register, as in the band above the macros, gets no flop, since no
+# domain owns a register there and a flop would only draw the tree into
+# empty rows.
 proc nearest_group {x y} {
   set best -1
   set best_distance 0
@@ -81,33 +83,16 @@ proc nearest_group {x y} {
   return $best
 }
 
-set registers {}
 set clock_count {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$inst findITerm D] eq "NULL" || [$clock getNet] eq "NULL"} {
     continue
   }
-  set net [[$clock getNet] getName]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lappend registers [list $x $y $net]
-  dict incr clock_count "[nearest_group $x $y] $net"
-}
-
-proc nearest_register_net {x y} {
-  set best ""
-  set best_distance 0
-  foreach register $::registers {
-    lassign $register register_x register_y net
-    set distance [expr {hypot($register_x - $x, $register_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
+  dict incr clock_count "[nearest_group $x $y] [[$clock getNet] getName]"
 }
 
 # CELLS
@@ -154,12 +139,6 @@ foreach group $groups {
       set most $count
     }
   }
-  if {$domain eq ""} {
-    set domain [nearest_register_net $x $y]
-  }
-  if {$domain eq ""} {
-    flow_fail "no register to give spare group $index a clock"
-  }
 
   set cells {}
   set low [odb::dbInst_create $block $tie_low spare_${index}_tie_low]
@@ -185,10 +164,10 @@ foreach group $groups {
     }
   }
 
-  set clock_net [$block findNet $domain]
-  for {set copy 0} {$copy < $::env(SPARE_FLOPS)} {incr copy} {
+  set flops [expr {$domain eq "" ? 0 : $::env(SPARE_FLOPS)}]
+  for {set copy 0} {$copy < $flops} {incr copy} {
     set inst [odb::dbInst_create $block $flop spare_${index}_flop_$copy]
-    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm CLK] connect [$block findNet $domain]
     [$inst findITerm D] connect $low_net
     lappend cells $inst
     dict lappend flop_domains $domain [$inst getName]
@@ -212,7 +191,7 @@ foreach group $groups {
 
 set_dont_touch [get_cells $spare_gates]
 set_dont_touch [get_nets $spare_nets]
-puts "spares: [llength $groups] groups, [llength $spare_gates] gates and ties, [expr {[llength $groups] * $::env(SPARE_FLOPS)}] flops"
+puts "spares: [llength $groups] groups, [llength $spare_gates] gates and ties"
 dict for {net names} $flop_domains {
   puts "spares: [llength $names] flops on $net"
 }

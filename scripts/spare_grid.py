@@ -57,6 +57,11 @@ def lef_sizes(paths):
     return sizes
 
 
+def registers_of(layout, prefix):
+    return [(name, centre(box)) for name, (master, box) in layout.cells.items()
+            if REGISTER.match(master) and not name.startswith(prefix)]
+
+
 class Layout:
     def __init__(self, path, sizes):
         text = open(path).read()
@@ -125,6 +130,15 @@ def nearest(point, groups):
     return min(math.hypot(point[0] - g[0], point[1] - g[1]) for g in groups)
 
 
+# Only a group with a register in its region (the registers nearest to it)
+# gets flops.
+def flopped_groups(points, registers):
+    owners = set()
+    for point in registers:
+        owners.add(min(range(len(points)), key=lambda index: math.hypot(point[0] - points[index][0], point[1] - points[index][1])))
+    return [points[index] for index in sorted(owners)]
+
+
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
@@ -177,17 +191,16 @@ def main():
     flops = int(values["SPARE_FLOPS"][0])
     offered = Counter({kind_of(master): count for master, count in gates.items()})
     group_gates = sum(gates.values())
-    group_cells = group_gates + flops + 2
+
+    def cell_count(points, layout):
+        registers = [point for name, point in registers_of(layout, arguments.spare_prefix)]
+        return len(points) * (group_gates + 2) + flops * len(flopped_groups(points, registers))
 
     sizes = lef_sizes(arguments.lef)
     layouts = [Layout(path, sizes) for path in arguments.def_files]
     first = layouts[0]
     print(f"level {arguments.level}: core {first.core[0]:.2f} {first.core[1]:.2f} {first.core[2]:.2f} {first.core[3]:.2f} um, "
-          f"group of {group_cells} cells ({group_gates} gates, {flops} flop{'s' if flops > 1 else ''}, 2 ties)")
-
-    def registers_of(layout):
-        return [(name, centre(box)) for name, (master, box) in layout.cells.items()
-                if REGISTER.match(master) and not name.startswith(arguments.spare_prefix)]
+          f"group of {group_gates} gates and 2 ties, and {flops} flop{'s' if flops > 1 else ''} where its region holds a register")
 
     # ECO
     eco = Layout(arguments.eco_def, sizes) if arguments.eco_def else first
@@ -207,8 +220,8 @@ def main():
         print(f"pitch  groups  cells  share  worst register  beyond {arguments.reach:g} um  near ECO  gates  short")
         for pitch in arguments.table:
             points = grid(first, pitch, pitch, keepout)
-            distances = [nearest(point, points) for name, point in registers_of(first) if not in_keepout(point, first, keepout)]
-            cells_added = len(points) * group_cells
+            distances = [nearest(point, points) for name, point in registers_of(first, arguments.spare_prefix) if not in_keepout(point, first, keepout)]
+            cells_added = cell_count(points, first)
             near = near_region(points)
             print(f"{pitch:5.1f}  {len(points):6d}  {cells_added:5d}  {100.0 * cells_added / len(first.cells):4.2f}%"
                   f"  {max(distances):9.1f} um  {sum(d > arguments.reach for d in distances):9d}  {len(near):8d}"
@@ -223,12 +236,12 @@ def main():
             source = "spare cells as placed"
         else:
             points = grid(layout, pitch_x, pitch_y, keepout)
-            spares = len(points) * group_cells
+            spares = cell_count(points, layout)
             source = f"grid at {pitch_x:g} x {pitch_y:g} um"
         if not points:
             print(f"FAIL {path}: no spare groups")
             return 1
-        measured = [(nearest(point, points), name, in_keepout(point, layout, keepout)) for name, point in registers_of(layout)]
+        measured = [(nearest(point, points), name, in_keepout(point, layout, keepout)) for name, point in registers_of(layout, arguments.spare_prefix)]
         judged = sorted(entry[:2] for entry in measured if not entry[2])
         kept_out = sorted(entry[:2] for entry in measured if entry[2])
         placed = len(layout.cells)
@@ -249,9 +262,11 @@ def main():
     # ECO
     points = placed_groups(first, arguments.spare_prefix) if arguments.placed else grid(first, pitch_x, pitch_y, keepout)
     near = near_region(points)
+    registers = [point for name, point in registers_of(first, arguments.spare_prefix)]
+    near_flops = flops * len(near_region(flopped_groups(points, registers)))
     print(f"eco: {len(cells)} cone cells in {region[0]:.1f} {region[1]:.1f} {region[2]:.1f} {region[3]:.1f} um; "
           f"{len(near)} groups within {arguments.reach:g} um of that box offer {group_gates * len(near)} gates "
-          f"and {flops * len(near)} flops")
+          f"and {near_flops} flops")
     print("  kind    cone  offered")
     for kind in KINDS:
         print(f"  {kind:6s} {needed[kind]:5d}  {offered[kind] * len(near):7d}")
