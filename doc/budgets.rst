@@ -159,7 +159,7 @@ gfc32 gives the same figures as gfc64. The margins follow from the largest diffe
 
 The trim on the routed level then removes every hold cell whose paths keep these margins without it, so the earlier margins decide only how much the routed stages must add or take out.
 
-Two more rules keep the count down. The repairs leave the port buffers at their size: a port buffer that the repair turns into a delay cell adds about 10 ps at FF and still counts as a hold cell, where an inserted HB4 adds 37 ps, so the receive bus took four cells a bit where three serve. After the trim, a hold miss on the extracted wires goes back to the routed repair, which then pads only the ends under the smallest trim margin, so a few misses cannot bring back the margin on every end.
+Two more rules keep the count down. The repairs leave the port buffers at their size: a port buffer that the repair turns into a delay cell adds about 10 ps at FF and still counts as a hold cell, where an inserted HB4 adds 37 ps, so the receive bus took four cells a bit where three serve. The trim judges each cell on the wires before the reroute that it causes. On the routed top of c38c4ff (the first build of RTL revision 2) the rerouted wires left both functional modes at +1.2 ps and shift at +1.3 ps at FF on the flow's extraction, well under the margins, and sign-off then found a miss of 2.3 ps in shift. A mode that ends under its trim margin therefore goes back to the routed repair, which pads only the ends under the largest margin that was missed, so a few ends cannot bring back the margin on every end.
 
 SRAM clocks
 -----------

@@ -48,18 +48,20 @@ write_spef $results/6_eco.spef
 read_spef $results/6_eco.spef
 report_scenes trimmed
 
-# A hold miss left by the trim goes back to the routed repair, which then
-# pads only the ends that miss the smallest trim margin.
-set missed 0
+# The trim judges each cell on the wires before the reroute, and the
+# rerouted top came out up to 8 ps under its margins. A mode left under its
+# trim margin goes back to the routed repair, which pads only the ends under
+# the largest margin that was missed.
+set missed {}
 foreach mode [mode_names] {
   foreach corner {slow fast} {
-    if {[worst_slack -min -scene ${mode}_$corner] < 0} {
-      set missed 1
+    if {[worst_slack -min -scene ${mode}_$corner] < [dict get $::env(HOLD_TRIM_MARGINS) $mode]} {
+      lappend missed [dict get $::env(HOLD_TRIM_MARGINS) $mode]
     }
   }
 }
-if {$missed} {
-  set ::missed_hold_margin [tcl::mathfunc::min {*}[dict values $::env(HOLD_TRIM_MARGINS)]]
+if {[llength $missed] > 0} {
+  set ::missed_hold_margin [tcl::mathfunc::max {*}$missed]
   keep_port_buffers {
     flow_hook eco_missed
   }
