@@ -122,7 +122,7 @@ def main():
         f"groups: {len(groups)}",
         f"share of the level: {totals[0]} of {placed} placed instances ({100.0 * totals[0] / placed:.2f}%), "
         f"{totals[1]:.1f} of {placed_area:.1f} um2 of cells ({100.0 * totals[1] / placed_area:.2f}%)",
-        f"leakage: {totals[2] * 1e9:.2f} nW of the level's {level_leakage * 1e9:.1f} nW ({100.0 * totals[2] / level_leakage:.2f}%)",
+        f"leakage: {totals[2] * 1e9:.2f} nW of the level's {level_leakage * 1e9:.1f} nW ({100.0 * totals[2] / level_leakage:.3f}%)",
         f"spare flops' clock pins: {len(flops)} flops take {internal * 1e6:.3f} uW inside the cells on the workload "
         f"({100.0 * internal / level_total:.3f}% of the level's {level_total * 1e3:.3f} mW), "
         f"and load the tree's leaves with {len(flops)} x {capacitance:.3f} fF",
