@@ -177,3 +177,182 @@ early, each chosen by trial, until:
   SRAM clocks), and
 * in shift, the scan, ``lclk64`` and ``lclk32`` pins of the ports receive
   ``scan_clk`` within 12 ps of their ``core_clk`` pins.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later release can change
+logic by new metal alone, on this release's base layers. Every group holds
+the same cells, all from the masters that the flow may use (``DONT_USE``
+bars the smallest sizes):
+
+========  ========================  ======  ====================================================
+Cell      Master                    Count   Pins
+========  ========================  ======  ====================================================
+inverter  ``INVx1_ASAP7_75t_R``     3       input on the group's tie-low net, output open
+buffer    ``BUFx2_ASAP7_75t_R``     1       input on the tie-low net, output open
+NAND2     ``NAND2x1_ASAP7_75t_R``   1       inputs on the tie-low net, output open
+NOR2      ``NOR2x1_ASAP7_75t_R``    1       inputs on the tie-low net, output open
+AOI22     ``AOI22x1_ASAP7_75t_R``   1       inputs on the tie-low net, output open
+OAI22     ``OAI22x1_ASAP7_75t_R``   1       inputs on the tie-low net, output open
+XOR2      ``XOR2x2_ASAP7_75t_R``    1       inputs on the tie-low net, output open
+flop      ``DFFHQNx1_ASAP7_75t_R``  0 or 1  D on the tie-low net, clock of its region, QN open
+tie-low   ``TIELOx1_ASAP7_75t_R``   1       drives ``spare_N_low``
+tie-high  ``TIEHIx1_ASAP7_75t_R``   1       drives ``spare_N_high``, for a change that needs a 1
+========  ========================  ======  ====================================================
+
+Cells are named ``spare_N_KIND_I`` (``spare_7_nand2_0``, ``spare_7_flop_0``)
+and the ties ``spare_N_tie_low`` and ``spare_N_tie_high``, where N numbers
+the groups from the southwest corner, row by row. The gates, the ties and
+their nets are dont_touch, so that no repair sizes, buffers or removes them.
+The flop is left free, since the tree builder stops on a dont_touch sink,
+and nothing else touches it: its D is constant and its output open. The
+buffer is not one of the hold cells (``HB*``), so the hold-cell count of
+``make hold-cells-LEVEL`` is not changed by it, and the measurement names the
+spare buffers as such.
+
+Grid
+~~~~
+
+The spare stage (``flow/spares.tcl``) runs in the place stage after global
+placement and the scan stitch and before the port buffers, so that no chain
+takes a spare flop and legalization settles the groups with the port
+buffers and the repairs. It finds the rows, the core and the macros by query.
+Grid lines run across the core at about the pitch, half a pitch in from its
+edges, each on the row that it falls in. Every row segment on a line gets
+groups spaced evenly at about the pitch, at least one. Rows stop at the
+macros' halos, so at the top the strip west of the SRAMs, each register
+channel and the band above the macros get groups of their own, and no group
+lies over a macro. Groups within 12 um of a port are dropped, which keeps
+the port channel and the gaps between the ports clear for the trunk's taps
+and the ports' pins. The groups stay half a pitch (8 to 15 um) from the core
+edges, clear of the pins and their port buffers.
+
+A group's flop takes the clock net of most registers in its region (the
+registers nearer to it than to any other group). It joins that net before
+the tree is built, so the tree builder gives it a leaf like any register. At
+the top the registers' net is the core bypass output, which the clock plan
+splits into the SRAM, port and register roots, so the spare flops go with the
+registers onto the register root, and the ring's onto the ring tree. A group
+whose region holds no register gets no flop, since no domain owns a register
+there. At the top these are the 25 groups of the band and the far west of
+the strip. Their flops, on the register root in a first run, drew the tree
+into empty rows and spread the top's own registers from 19.9 ps to 28.9 ps
+of core_clk skew (gfc64, slow corner). Without them the skew is 20.5 ps.
+
+===============  ==========  ======  =====  ======================
+Level            Pitch       Groups  Flops  Keep-out
+===============  ==========  ======  =====  ======================
+``fcle_port``    21 x 16 um  16      16     none
+``zinnia_fcle``  30 x 30 um  72      47     12 um around each port
+===============  ==========  ======  =====  ======================
+
+Derivation
+~~~~~~~~~~
+
+The grid and the group were sized on the routed layouts of release 1.2
+(after its ECO) and of release 1.1, by ``scripts/spare_grid.py``, which lays
+the grid of the settings over a DEF the way the stage does and measures:
+
+* the distance from every register to its nearest group. Every register
+  should have one within 25 um in the port and 40 um at the top, a short
+  route for a change next to it.
+* the groups within that reach of the box that holds release 1.2's ECO cells
+  (the cone cells, without the edge buffers), and the gates that they offer.
+  A change of that size (27 cone cells in the port, 184 at the top around the
+  pool writers) must fit on them. Each cone cell maps onto the spare gate of
+  its family with the output inverted (AND onto NAND2, OR onto NOR2, AO onto
+  AOI22, OA onto OAI22), and the inversion folds into the next gate of the
+  cone, so each kind is counted apart.
+
+The registers' distances are the same on both releases, since the ECO moved
+no register. The script reads the grid settings from ``flow/LEVEL.mk`` and
+fails where a register outside the keep-out, the ECO's size or one of its
+kinds is not covered (at a pitch of 40 um in the port and 35 um at the top).
+Its output on release 1.2's release run, with the pitch tried the same in x
+and y (``near ECO`` counts the groups within the reach of the ECO's box,
+``short`` the kinds that they offer too few of)::
+
+  level fcle_port: core 1.08 1.08 86.83 64.53 um, group of 9 gates and 2 ties, and 1 flop where its region holds a register
+  pitch  groups  cells  share  worst register  beyond 25 um  near ECO  gates  short
+   15.0      24    288  1.44%       10.6 um          0        16    144  -
+   20.0      12    144  0.72%       14.9 um          0         9     81  -
+   25.0       9    108  0.54%       17.6 um          0         6     54  -
+   30.0       6     72  0.36%       21.2 um          0         4     36  INV, NAND2, AOI22
+   35.0       4     48  0.24%       26.0 um         19         2     18  INV, NAND2, AOI22
+  eco: 27 cone cells in 1.8 15.4 35.0 38.9 um; 11 groups within 25 um of that box offer 99 gates and 11 flops
+
+  level zinnia_fcle: core 2.16 2.16 265.41 370.71 um, group of 9 gates and 2 ties, and 1 flop where its region holds a register
+  pitch  groups  cells  share  worst register  beyond 40 um  near ECO  gates  short
+   25.0      97   1126  1.57%       24.3 um          0        35    315  -
+   30.0      72    840  1.17%       24.1 um          0        29    261  -
+   35.0      61    713  0.99%       25.0 um          0        25    225  INV, NOR2, AOI22, OAI22
+   40.0      42    490  0.68%       33.7 um          0        16    144  INV, NAND2, NOR2, AOI22, OAI22
+  eco: 184 cone cells in 47.1 103.7 109.8 212.8 um; 29 groups within 40 um of that box offer 261 gates and 28 flops
+
+======  ==============  ==============  ================  ================
+Kind    Port cone       Port offered    Top cone          Top offered
+======  ==============  ==============  ================  ================
+INV     13              33              76                87
+BUF     0               11              6                 29
+NAND2   6               11              18                29
+NOR2    2               11              28                29
+AOI22   5               11              27                29
+OAI22   1               11              28                29
+XOR2    0               11              1                 29
+======  ==============  ==============  ================  ================
+
+The top's ECO sets the group. Its cone needs about three inverters for every
+other gate, and one of each other kind per group near the pool writers, so
+the group holds three inverters and one of each other gate. One flop a group
+lets a change add a register bit next to any register. At the top the pitch
+of 30 um is the widest whose groups near the pool writers cover the cone,
+840 cells or 1.17% of the top's 71,714 placed instances. At 35 um four kinds
+run short. The farthest register then lies 24.1 um from a group, well within
+the reach, apart from the registers that the placer put into the keep-out.
+Of those 1,648 registers in the port channel and the gaps between the ports,
+9 in the gap between ports 1 and 2 lie 40 to 46.4 um from a group. The port's reach and ECO would
+already be met by 9 groups at 25 um. With the same group, about 1% of its
+19,998 placed instances gives 16 groups at 21 by 16 um (0.96%), which puts
+every register within 13.2 um.
+
+As built
+~~~~~~~~
+
+In the build of ``6d71e5f`` the groups sit on their grid points after
+legalization. ``make spares-LEVEL`` counts them on the routed level, with
+leakage and power from sign-off's ``power`` check at TT on the workload:
+
+======================================  ================  =================
+Figure                                  ``fcle_port``     ``zinnia_fcle``
+======================================  ================  =================
+groups                                  16                72
+gates and ties                          176               792
+flops                                   16                47
+spare cells, share of placed instances  192 (0.95%)       839 (1.17%)
+area, share of cell area                19.4 um2 (0.57%)  79.8 um2 (0.69%)
+leakage                                 17.9 nW           75.1 nW
+flops' clock power (inside the cells)   16.7 uW           59.9 uW
+nearest group, worst register           13.5 um           24.3 um
+======================================  ================  =================
+
+Each spare flop hangs on a leaf buffer of a built tree (the same report).
+In the port 8 flops are on the line clock, 6 on the receive clock and 2 on
+``core_clk``. At the top 45 are on ``core_clk`` and 2 on ``ring_clk``. The
+flops' clock power is 0.16% of the port's 10.55 mW and 0.07% of the top's
+83.83 mW. At the top 18 registers that the placer put into the gaps between
+the ports lie 40 to 51.9 um from a group. ``runs/spare_cells.rst`` compares
+timing, clocks and hold cells with the build without spares.
+
+.. figure:: ../runs/pictures/fcle_port_spares.png
+
+   The routed port of ``6d71e5f``, drawn by ``make spare-picture-fcle_port``
+   from its final DEF: the 16 spare groups in red over the placed cells.
+
+.. figure:: ../runs/pictures/zinnia_fcle_spares.png
+
+   The routed top of ``6d71e5f``, drawn by ``make spare-picture-zinnia_fcle``
+   from its final DEF: the 72 spare groups in red in the west strip, the
+   three SRAM channels and the north band, none in the port channel. SRAMs
+   and ports in grey-blue.
+
