@@ -332,6 +332,11 @@ faults were found and the plan was fixed for each.
      - Folding the ECO patch into ``rtl/`` and ``tb/`` alone breaks the receive pool's unit bench: it draws a frame's EOF code and its status apart and expects the EOF code back, while the folded pool writer gives EOFa on a last beat with the frame error bit (3 of 8 frames of a run would fail ``make units``). The function steps of CI and ``make signoff`` would also still apply the patch to sources that already hold it.
      - One commit folds the patch's hunks as they are, makes the unit bench expect EOFa on a last beat with the frame error bit, and returns the function steps to the levels' own configurations with no patch step.
      - ``make units`` (the receive pool's bench fails on the unfolded pool writer and passes on the folded one); sign-off ``bench`` of ``zinnia_fcle``
+   * - RR-2
+     - medium
+     - Spare cells inserted at the end of placement, after the port buffers and repair, would be missed by scan, placed over the port buffers and left out of the place stage's input record, so a change of the spare script would not rerun placement.
+     - The spare stage runs in the place stage after scan stitching and before the port buffers (``flow/spares.tcl``), and its script is in the stage's input record.
+     - the place stage's input record; the floorplan check's count of spare flops left out of the chains (``make check-floorplan-LEVEL``)
    * - RR-3
      - high
      - The ECO kit is wired to release 1.2: it applies release 1.2's patch, which the folded RTL already holds, starts from this build's own level folders, links release 1.1's floorplan database into the ECO'd level, and its sign-off configurations carry that patch's ``[frozen]`` cells and counts. It cannot run on release 2.0's databases. Its sweep also treats a gate whose outputs drive nothing as dead, which is what a spare is, and the search for a nearer copy of a start signal takes a spare buffer's open output net for one, so a new cone can be hung on a spare.
