@@ -49,14 +49,15 @@ phase() {
 # The port to GDS with its views; then the port's sign-off beside the top's
 # layout and the cone comparison's fault check; then the top's sign-off,
 # which needs the port's report, beside the netlist simulations; then the
-# measurements, which read both sign-off runs, beside the hand-off views
-# and the abstract comparison's fault check; last the figures of the
-# integration notes, which read all of these.
+# measurements and the spare counts, which read both sign-off runs, beside
+# the hand-off views and the abstract comparison's fault check; last the
+# figures of the integration notes, which read all of these.
 phase "gds-fcle_port abstract-fcle_port"
 phase "signoff-fcle_port" "gds-zinnia_fcle eco-cones-fault"
 phase "signoff-zinnia_fcle" \
   "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch rate-switch-sdf"
-phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle" "handoff abstract-compare-fault"
+phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle" "handoff abstract-compare-fault" \
+  "spares-fcle_port spares-zinnia_fcle spare-picture-fcle_port spare-picture-zinnia_fcle"
 phase "integration-figures integration-figures-fault"
 
 echo "$passed passed, $failed failed"
