@@ -247,7 +247,7 @@ The receive pool and the transmit buffer hold 14,518 flops, 86% of the top's.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. From then on an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
+The RTL was first frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. Release 2.0 is a base-layer revision, and its RTL (revision 2) holds every change of the change list below. Revision 2 is frozen at commit ``4ce788f``. From a freeze on, an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
 
 Change list
 -----------
