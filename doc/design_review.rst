@@ -347,3 +347,8 @@ faults were found and the plan was fixed for each.
      - The top's four reads past an array's end (the pool's slot table, the three-entry queues of the pool writers and of the receive stream, the register bridge's discard counters) are left undefined. The top's proof has to let the netlist hold any value there, and sign-off's ``equiv`` and ``rtl`` of the top can't be judged with undefined values not free.
      - Each read returns a defined value in the RTL: slot 15 reads slot 14, index 3 of a queue reads entry 2, and the discard counter index is taken modulo 4. No such value is ever used, since the pointers and the step counter never reach these indexes after reset, and slot 15 can stand only in the reader's slot registers before its first frame (specification, Receive pool and Register ring). The top's proof runs with undefined values none.
      - the top's equivalence proof (undefined values none); sign-off ``equiv`` and ``rtl`` of ``zinnia_fcle``
+   * - RR-5
+     - high
+     - Found while building, not in the plan's review. The floorplan's pin placer spaces each region's pins by the netlist, so RTL revision 2 moved 321 of the port's 356 pins and 1,171 of the top's 1,277 (build of c38c4ff against release 1.2's LEFs), and the abstract was no longer release 1.2's.
+     - Every signal pin of both levels is put back on the layer and shape of release 1.2's LEF after the pin plan (``flow/pins/LEVEL.pins``, generated from that release's hand-off LEFs). Size, pins, shapes and order are compared with release 1.2's LEFs before and after the release run.
+     - ``make abstract-compare ABSTRACT_REFERENCE=DIR`` on the working build and on the release run's views (release record); ``make abstract-compare-fault`` in ``make signoff``

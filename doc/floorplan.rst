@@ -34,6 +34,15 @@ core side (``rxq_``, ``txq_``,          M4     west side, above the corner
 clocks, ``link_rst_n``, test pins       M4     west side, lowest 20% of the edge
 ======================================  =====  =================================
 
+The pin placer spaces the pins of each region by the netlist, so a new
+netlist moves them. From release 2.0 on, both levels keep the pins of release
+1.2 exactly: ``flow/pins/LEVEL.pins`` holds every signal pin's layer and shape
+as release 1.2's hand-off LEF gives it (written by ``scripts/freeze_pins.py``
+from the LEFs of that release's run), and the floorplan stage puts each pin
+back on that shape after the plan above has run. ``make abstract-compare``
+then finds each level's LEF equal to release 1.2's in size, pins, pin shapes
+and order.
+
 Signals route on M2 to M5. The grid has rails on M1 and M2 and straps on M5,
 0.12 um wide at a pitch of 5.4 um, which are also the partition's supply pins.
 The top crosses the partition on M6 and M7. With straps at 10.8 um the placed

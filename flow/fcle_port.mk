@@ -15,6 +15,8 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M5
 PIN_LAYER_SIDES = M4
 PIN_LAYER_ENDS = M5
+# Every signal pin where release 1.2 placed it, so the abstract stays that release's.
+PIN_PLACEMENT = flow/pins/fcle_port.pins
 
 # POWER GRID
 PDN_TOP_LAYER = M5

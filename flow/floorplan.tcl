@@ -57,6 +57,41 @@ source $::env(MAKE_TRACKS)
 # MACROS AND PINS
 source [file join [file dirname [info script]] $design.floorplan.tcl]
 
+# FROZEN PINS
+# Release 2.0 keeps release 1.2's abstract, and the pin plan's placer moves
+# pins with every new netlist. Each signal pin therefore goes back to the
+# shape that release 1.2's LEF gives it (PIN_PLACEMENT).
+if {$::env(PIN_PLACEMENT) ne ""} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set frozen 0
+  set file [open $::env(PIN_PLACEMENT)]
+  while {[gets $file line] >= 0} {
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      flow_fail "frozen pin $name on $layer_name has no port or layer here"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
+    incr frozen
+  }
+  close $file
+  set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$frozen != $signal_ports} {
+    flow_fail "$frozen frozen pins for $signal_ports signal ports"
+  }
+  puts "pins: $frozen signal pins placed as release 1.2 placed them"
+}
+
 # TAPS
 # Rows end at each macro's halo, and every row gets end caps and taps within
 # 25 um, inside the kit's 30 um rule.

@@ -24,6 +24,8 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 PIN_LAYER_SIDES = M6
 PIN_LAYER_ENDS = M7
+# Every signal pin where release 1.2 placed it, so the abstract stays that release's.
+PIN_PLACEMENT = flow/pins/zinnia_fcle.pins
 
 # POWER GRID
 PDN_TOP_LAYER = M7
