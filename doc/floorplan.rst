@@ -350,7 +350,7 @@ In the port 8 flops are on the line clock, 6 on the receive clock and 2 on
 ``core_clk``. At the top 45 are on ``core_clk`` and 2 on ``ring_clk``. The
 flops' clock power is 0.16% of the port's 10.55 mW and 0.07% of the top's
 83.83 mW. At the top 18 registers that the placer put into the gaps between
-the ports lie 40 to 51.9 um from a group. ``runs/spare_cells.rst`` compares
+the ports lie 40 to 51.9 um from a group. The run record Spare cells compares
 timing, clocks and hold cells with the build without spares.
 
 .. figure:: ../runs/pictures/fcle_port_spares.png
