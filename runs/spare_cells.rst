@@ -3,8 +3,12 @@ Spare cells
 
 Both levels now carry spare groups from the place stage (floorplan note,
 Spare cells). This record compares the flow of ``c38c4ff`` without spares
-with the same flow and the spare stage of ``6d71e5f``, both built from a clean
-build folder at four threads on this machine. The figures come from
+with the same flow and the spare stage, both built from a clean build folder
+at four threads on this machine. The spare build, named S below, is
+``c38c4ff`` with the spare commits as they landed on main (``cdadcc9`` to
+``3c19c02``), before RTL revision 2's defined array reads, the frozen pins
+and the hold repair after the trim; release 2.0's own figures are in its
+release record. The figures come from
 sign-off's ``slack``, ``electrical`` and ``clocks`` checks, the place log,
 ``make measure-clocks-LEVEL`` and ``make hold-cells-LEVEL`` of each build.
 
@@ -12,7 +16,7 @@ Results
 -------
 
 =========================================  ==============  ==============
-Figure                                     ``c38c4ff``     ``6d71e5f``
+Figure                                     ``c38c4ff``     S
 =========================================  ==============  ==============
 Port, placed instances                     19,947          20,113
 Port, cell area                            3,352.4 um2     3,373.6 um2
@@ -39,7 +43,7 @@ hold in shift at FF, by under 3 ps, on paths with no spare cell:
 .. code-block:: text
 
    c38c4ff  fail hold/shift/FF: -0.002251 ns (at least 0), s_axis_tdata[33] to u_axis_tx_in.skid_data[33]$_DFFE_PP_/D
-   6d71e5f  fail hold/shift/FF: -0.000977 ns (at least 0), u_reg_bridge.gen_port[0].u_access.cfg_addr[2]$_DFFE_PP_/QN to u_port0/cfg_addr[2]
+   S        fail hold/shift/FF: -0.000977 ns (at least 0), u_reg_bridge.gen_port[0].u_access.cfg_addr[2]$_DFFE_PP_/QN to u_port0/cfg_addr[2]
 
 ``c38c4ff`` also misses hold in gfc64 and gfc32 at FF by 0.9 ps on the same
 input. No spare buffer is a hold cell, and the measurement names all 16 and
@@ -78,12 +82,12 @@ Top with the port of ``c38c4ff``          Worst setup slack, flow's extraction
 no spares (``c38c4ff``)                   +64.4 ps
 spare gates, no flops                     +68.5 ps
 spare gates, a flop in every group        +59.1 ps
-spare gates, flops as in ``6d71e5f``      +44.1 ps
+spare gates, flops as in S      +44.1 ps
 ========================================  ====================================
 
 The gates cost nothing. The flops change the register tree as a whole (921
 leaf buffers without spares, 695 with a flop in every group), and the top's
-worst paths lost 5 to 20 ps in these builds. The build of ``6d71e5f`` with
+worst paths lost 5 to 20 ps in these builds. The build of S with
 its own port read +59.8 ps on the flow's extraction. We keep the flops, since a change
 that needs a register has no other way to get one on new metal alone, and
 the top keeps 62.5 ps of setup slack at sign-off.
@@ -91,7 +95,7 @@ the top keeps 62.5 ps of setup slack at sign-off.
 Checks
 ------
 
-Run on the build of ``6d71e5f``:
+Run on the build of S:
 
 ==========================================  ===============================================
 Check                                       Result
