@@ -49,14 +49,14 @@ zinnia_fcle,die_area_um2,99768.8
 zinnia_fcle,die_aspect,1.39354
 zinnia_fcle,excepted_endpoints,6672
 zinnia_fcle,exceptions,19
-zinnia_fcle,hold_slack_ns,0.004868
+zinnia_fcle,hold_slack_ns,0.005028
 zinnia_fcle,max_delays_ns,0.888
 zinnia_fcle,period_ns,0.888
 zinnia_fcle,power_mw,125.766
-zinnia_fcle,setup_slack_ns,0.064672
+zinnia_fcle,setup_slack_ns,0.089142
 zinnia_fcle,synth_cells,61228
 zinnia_fcle,timed_endpoints,110409
-zinnia_fcle,wire_length_um,952376
+zinnia_fcle,wire_length_um,902471
 zinnia_fcle-eco,bench_line_rate_pct,99.94
 zinnia_fcle-eco,bench_line_rate_pct_gfc32,90.75
 zinnia_fcle-eco,bench_line_rate_pct_mixed,99.65
