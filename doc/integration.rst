@@ -9,48 +9,37 @@ These notes give what the chip needs to place, supply, clock and connect it.
 Behaviour behind the pins is in the specification and the interface note, and
 we only point to them here.
 
-Release 1.1 (``75d46e4``) changes the clocking and hold repair of both
-levels, and these notes have not been measured again for it: their figures
-are those of release 1.0. What moved is in the release note of release 1.1:
-hold cells, slack, cell area and power, and the clock arrivals, since the
-SRAM clock pins now lead the registers that drive them by 80 ps at SS and
-the ports' trunk and the top's registers sit behind a late root (about
-15 ps more ``core_clk`` insertion at the ports at SS). The release 1.0 skew
-figure of the top's registers below counted the SRAM clock pins among the
-registers; release 1.1's measurement leaves them out (18.9 ps at SS).
+Release 2.0 (``d718010``) is a base-layer revision of release 1.2 with the
+same abstract (die, core, pins, macro places, power grid and clock plan). It
+carries RTL revision 2, which keeps release 1.2's rule for ``m_axis``, and
+spare cells at both levels (floorplan note, Spare cells). Every figure below
+is from the release run of d718010.
 
-Release 1.2 is release 1.1's layout of both levels with a functional ECO,
-which changes what ``m_axis`` shows for frames cut after at most one word
-(interface note, Partition ports). Every frame now carries its own SOF code on
-its first beat, and every frame with ``m_axis_tuser`` bit 5 set carries EOFa
-on its last beat. Host logic that took an SOF code of 3 on a frame with bit 5
-as a sign of a cut frame must read bit 5 instead. A frame of one beat with
-data now carries its own words; before, it could carry words of an older
-frame. Pins, outline, placement of every start cell and the clock trees are
-unchanged, so the figures below still stand for placement and clocking. The
-ECO's own timing, power and size figures are in the release note of
-release 1.2.
+Since release 1.2, ``m_axis`` shows frames cut after at most one word in a
+new way (interface note, Partition ports). Every frame carries its own SOF
+code on its first beat, and every frame with ``m_axis_tuser`` bit 5 set
+carries EOFa on its last beat. Host logic that took an SOF code of 3 on a
+frame with bit 5 as a sign of a cut frame must read bit 5 instead. A frame of
+one beat with data carries its own words, where before release 1.2 it could
+carry words of an older frame.
 
 The figures come from one run of ``make signoff`` on a clean checkout of
-commit bc274a6, which holds the layouts of both levels. The same run signed off
-the port and the top, ran ``make measure``, counted the hold cells and built
-the hand-off folder. One figure that this run does not measure is taken from
-an older run, and the text names it there.
+commit d718010, which holds the layouts of both levels. The same run signed
+off the port and the top, ran ``make measure``, counted the hold cells and
+built the hand-off folder.
 
 =========  ==================================================================================
 Run        Layout and reports
 =========  ==================================================================================
-bc274a6    the routed port and the routed top, each with its own sign-off run, timed
+d718010    the routed port and the routed top, each with its own sign-off run, timed
            flat through four ports by ``make measure``
-4814811    an older run, quoted only for the arrival of ``scan_clk`` at the ports'
-           clock pins in shift, which bc274a6 does not measure
 =========  ==================================================================================
 
 Both levels are signed off in that run with the sign-off command's release
 bars (SIGNOFF PASS for ``fcle_port`` and for ``zinnia_fcle``). The top's size
-check passes with 60,798 cells against 183,000 allowed, and its levels check
+check passes with 60,925 cells against 183,000 allowed, and its levels check
 passes on the port's own sign-off report of the same run. Flat timing through
-the four ports meets hold in shift at FF with 2.0 ps to spare.
+the four ports meets hold in shift at FF with 3.4 ps to spare.
 
 Outline and placement
 ---------------------
@@ -76,11 +65,11 @@ reset that it reaches is asserted (specification, Resets).
 =================  ==========  =====  =====  ===================  ==========================================
 Pin                Period      Edge   Layer  Position (um)        What the chip supplies
 =================  ==========  =====  =====  ===================  ==========================================
-``core_clk``       888 ps      west   M6     y 26.51              1.125 GHz core clock
+``core_clk``       888 ps      west   M6     y 29.20              1.125 GHz core clock
 ``lclk64``         1176 ps     west   M6     y 24.46              850 MHz word clock for 64GFC
-``lclk32``         2352 ps     west   M6     y 27.66              ``lclk64`` divided by two, in phase
+``lclk32``         2352 ps     west   M6     y 27.41              ``lclk64`` divided by two, in phase
 ``ring_clk``       10 ns       west   M6     y 31.63              100 MHz register ring clock
-``scan_clk``       10 ns       west   M6     y 27.54              100 MHz scan shift clock
+``scan_clk``       10 ns       west   M6     y 27.66              100 MHz scan shift clock
 ``pcsN_rx_clk``    1176 or     east   M6     y 242.32, 173.20,    each PCS's recovered receive clock, at
                    2352 ps                   104.08, 34.96        the rate of its port
 ``pcsN_tx_clk``    output      east   M6     y 221.97, 152.85,    none, the port's forwarded ``lclk``
@@ -88,7 +77,7 @@ Pin                Period      Edge   Layer  Position (um)        What the chip 
 =================  ==========  =====  =====  ===================  ==========================================
 
 Positions are along the edge from the die's south-west corner, in the layout
-of bc274a6, and are given for ports 0 to 3 where there are four. The chip must
+of d718010, and are given for ports 0 to 3 where there are four. The chip must
 keep to these rules:
 
 * ``lclk32`` is ``lclk64`` divided by two, with each rising edge on a rising
@@ -116,21 +105,21 @@ common-path credit. The limits are 600 ps of insertion for ``core_clk`` and
 ``lclk`` and 80 ps for the receive clocks.
 
 ========================================  ============  ============  ============
-Figure (gfc64 unless named)               SS bc274a6    TT bc274a6    FF bc274a6
+Figure (gfc64 unless named)               SS d718010    TT d718010    FF d718010
 ========================================  ============  ============  ============
-``core_clk``, worst sink                  333.4 ps      263.4 ps      230.5 ps
-``core_clk`` skew, top's registers        72.7 ps       54.1 ps       44.8 ps
-``core_clk`` skew within each port        4.5 ps        3.9 ps        3.7 ps
-``core_clk`` at the 12 SRAM clock pins    260.7-265.2   203.8-208.6   173.1-179.3
-``lclk`` through the mux, gfc64           371.4-423.9   282.4-332.4   236.0-284.9
-``lclk`` through the mux, gfc32           374.2-423.4   284.9-331.7   238.2-284.1
-``lclk``, worst sink in either mode       423.9 ps      332.4 ps      284.9 ps
-``lclk`` skew within each port            7.4 ps        6.4 ps        6.5 ps
-``lclk64`` at the mux synchronizers       283.5 ps      224.3 ps      193.5 ps
-``lclk32`` at the mux synchronizers       285.0 ps      225.2 ps      193.9 ps
-``pcsN_rx_clk``, worst sink               171.1-171.5   129.1-129.3   107.3-107.5
-``pcsN_rx_clk`` skew within its port      5.0 ps        4.4 ps        4.3 ps
-``ring_clk``, worst sink                  271.8 ps      212.8 ps      183.1 ps
+``core_clk``, worst sink                  359.2 ps      289.8 ps      253.8 ps
+``core_clk`` skew, top's registers        22.4 ps       18.0 ps       16.0 ps
+``core_clk`` skew within each port        5.6 ps        3.8 ps        3.8 ps
+``core_clk`` at the 12 SRAM clock pins    246.9-249.6   195.1-196.9   166.8-170.4
+``lclk`` through the mux, gfc64           412.9-459.8   311.7-356.4   258.3-302.2
+``lclk`` through the mux, gfc32           394.0-440.6   298.5-343.1   248.2-291.7
+``lclk``, worst sink in either mode       459.8 ps      356.4 ps      302.2 ps
+``lclk`` skew within each port            8.0 ps        7.5 ps        7.9 ps
+``lclk64`` at the mux synchronizers       315.1 ps      244.4 ps      207.6 ps
+``lclk32`` at the mux synchronizers       298.0 ps      232.7 ps      198.6 ps
+``pcsN_rx_clk``, worst sink               172.8-173.1   130.7-130.8   108.9 ps
+``pcsN_rx_clk`` skew within its port      5.3 ps        4.9 ps        5.0 ps
+``ring_clk``, worst sink                  266.4 ps      208.7 ps      179.5 ps
 ========================================  ============  ============  ============
 
 A range runs from the earliest port, or SRAM, to the latest, in ps. For
@@ -140,55 +129,78 @@ through the port's glitch-free mux and test bypass.
 
 The budgets of the host buses and the ring count from the mean arrival of
 their clock at the top's own registers, which sign-off reports at every
-corner. The flow's own reading of bc274a6 at SS is 285.0 ps for ``core_clk``
-and 248.8 ps for ``ring_clk``. It reads 0.0 ps for ``lclk64``, ``lclk32`` and the
-receive clocks, because the top has no registers of its own on them, so those
-zeros are no insertion figure.
+corner.
 
 ========================================  ============  ============  ============
-Mean arrival at the top's registers       SS bc274a6    TT bc274a6    FF bc274a6
+Mean arrival at the top's registers       SS d718010    TT d718010    FF d718010
 ========================================  ============  ============  ============
-``core_clk``                              289.2 ps      223.3 ps      188.9 ps
-``ring_clk``                              252.4 ps      198.7 ps      170.9 ps
-``scan_clk`` in shift                     289.8 ps      223.1 ps      188.4 ps
+``core_clk``                              307.2 ps      238.9 ps      203.0 ps
+``ring_clk``                              245.1 ps      192.0 ps      164.6 ps
+``scan_clk`` in shift                     306.6 ps      238.0 ps      202.0 ps
 ========================================  ============  ============  ============
 
-The skew of ``ring_clk``, and the worst sink and skew of ``scan_clk`` in
-shift, are not measured. In the older run of 4814811 the ports' ``scan_clk``,
-``lclk64`` and ``lclk32`` pins received ``scan_clk`` within 6 ps of their
-``core_clk`` pins at SS, and bc274a6 does not measure this figure. The delay from ``lclk64`` or ``lclk32`` to the ``pcsN_tx_clk`` pins is not
-measured either. It is held in the top's timing views of the hand-off.
+The same flat timing gives the skew of ``ring_clk``, the tree of ``scan_clk``
+in shift and the delay of the forwarded clocks.
+
+========================================  ============  ============  ============
+Figure                                    SS d718010    TT d718010    FF d718010
+========================================  ============  ============  ============
+``ring_clk`` skew, top's registers        8.0 ps        7.2 ps        9.0 ps
+``scan_clk`` in shift, worst sink         424.7 ps      334.1 ps      286.7 ps
+``scan_clk`` skew, top's registers        80.4 ps       62.5 ps       54.6 ps
+``scan_clk`` skew within each port        115.0 ps      89.9 ps       76.6 ps
+``scan_clk`` spread over a port's pins    24.9 ps       27.5 ps       29.3 ps
+``scan_clk`` at ports' ``core_clk`` pins  210.7-259.5   164.8-211.9   141.1-187.2
+``lclk64`` to ``pcsN_tx_clk``, late       491.5-512.4   372.4-392.7   303.8-329.1
+``lclk64`` to ``pcsN_tx_clk``, early      420.8-438.5   320.6-337.5   263.2-284.0
+``lclk32`` to ``pcsN_tx_clk``, late       471.6-493.2   358.8-379.4   293.6-318.7
+``lclk32`` to ``pcsN_tx_clk``, early      402.9-421.4   307.9-325.4   254.1-274.6
+``scan_clk`` to ``pcsN_tx_clk``, late     456.7-477.3   349.5-370.4   287.6-313.7
+``scan_clk`` to ``pcsN_tx_clk``, early    390.0-407.5   301.3-318.0   249.3-270.8
+SRAM clock pins ahead of their drivers    82.3 ps       59.9 ps       47.7 ps
+========================================  ============  ============  ============
+
+The ``scan_clk`` rows hold in shift. The spread is the largest difference,
+at any one port, between the arrivals of ``scan_clk`` at its ``core_clk``,
+``lclk64``, ``lclk32`` and ``scan_clk`` pins. The ``pcsN_tx_clk`` rows give
+the latest and the earliest arrival of the rising edge at the pins, counted
+from ``lclk64`` in gfc64, from ``lclk32`` in gfc32 and from ``scan_clk`` in
+shift. The top's timing views of the hand-off hold the same delays. The SRAM
+lead is the mean arrival at the registers that drive the SRAMs less the mean
+at the SRAM clock pins.
 
 Clocks of the port
 ~~~~~~~~~~~~~~~~~~
 
 Another top that places ``fcle_port`` needs the figures below, taken at the
-port's own pins in run bc274a6. The worst sink and skew come from ``make
+port's own pins in run d718010. The worst sink and skew come from ``make
 measure-clocks-fcle_port`` and the mean from the port's sign-off run, all in
-gfc64. In gfc32 the ``lclk`` worst sink is about 1 ps earlier at each corner.
+gfc64. In gfc32 the ``lclk`` worst sink is at most 0.4 ps earlier.
 
 ==================  =====  =====  =============  ==================  ==================  ==================
 Clock pin           Edge   Layer  Position (um)  SS worst, skew,     TT worst, skew,     FF worst, skew,
                                                  mean (ps)           mean (ps)           mean (ps)
 ==================  =====  =====  =============  ==================  ==================  ==================
-``core_clk``        west   M4     y 11.82        110.4, 4.5, 99.2    84.6, 3.9, 76.2     71.1, 3.7, 64.1
-``lclk64``          west   M4     y 12.97        69.8, 0.0, 64.3     52.2, 0.0, 48.2     43.3, 0.0, 40.2
-``lclk32``          west   M4     y 13.12        70.8, 0.0, 65.1     52.8, 0.0, 48.8     43.7, 0.0, 40.6
-``lclk`` (mux)      none                         210.3, 7.4, 190.6   160.3, 6.4, 145.8   134.7, 6.5, 122.2
-``rx_clk``          east   M4     y 32.84        170.3, 5.0, 153.4   128.5, 4.4, 116.4   106.7, 4.3, 97.2
-``scan_clk``        west   M4     y 12.68        mean 130.9          mean 100.7          mean 84.8
-``pcs_tx_clk``      east   M4     y 12.40        output              output              output
+``core_clk``        west   M4     y 11.82        109.7, 5.6, 98.3    84.0, 3.8, 75.6     70.5, 3.8, 63.6
+``lclk64``          west   M4     y 12.97        70.2, 0.0, 65.1     52.4, 0.0, 48.7     43.4, 0.0, 40.5
+``lclk32``          west   M4     y 13.12        72.2, 0.0, 66.8     53.8, 0.0, 49.9     44.5, 0.0, 41.4
+``lclk`` (mux)      none                         214.9, 8.0, 194.7   164.4, 7.5, 148.7   138.0, 7.9, 124.6
+``rx_clk``          east   M4     y 32.84        172.0, 5.3, 156.2   130.0, 4.9, 118.1   108.3, 5.0, 98.3
+``scan_clk``        west   M4     y 12.68        164.8, 97.1, 130.1  126.8, 76.2, 100.1  107.0, 65.1, 84.4
+``pcs_tx_clk``      east   M4     y 12.40        239.1, 239.1        180.5, 180.2        149.4, 149.0
 ==================  =====  =====  =============  ==================  ==================  ==================
 
 The ``lclk64`` and ``lclk32`` rows cover their direct sinks alone, the
-synchronizers of the clock mux. The ``scan_clk`` row is the mean in shift. Its
-worst sink and skew are not measured. Two more points bind such a top:
+synchronizers of the clock mux. The ``scan_clk`` row holds in shift. The
+``pcs_tx_clk`` row gives the latest arrival of the rising edge at that pin,
+from ``lclk64`` in gfc64 and from ``lclk32`` in gfc32. Two more points bind
+such a top:
 
 * The port has no bypass on ``core_clk``, so the top must put ``scan_clk`` on
   that pin in shift.
 * The port's timing view carries no removal check for ``rx_rst_n``, so the
   top must time that path flat. Ours puts an HB2 delay cell in front of each
-  port's ``rx_rst_n`` pin (bc274a6).
+  port's ``rx_rst_n`` pin (d718010).
 
 Resets
 ------
@@ -245,10 +257,10 @@ behind the test bypass, and the transmit bus changes after its rising edge. In
 shift it carries ``scan_clk``. When software changes a port's speed, the
 forwarded clock stops low for a few cycles and restarts at the new rate, and
 the PCS must follow it on its own (interface note, Where requests meet). The
-rate-switch run on the routed port netlist of bc274a6 in zero delay shows no
+rate-switch run on the routed port netlist of d718010 in zero delay shows no
 phase under 588 ps, and traffic passes again within 5.0 ``lclk32`` cycles of
 the CTRL write reaching the ``lclk`` domain, against 16 allowed. With the
-port's SDF at the slow corner the mux output shows low phases of 584 ps. The
+port's SDF at the slow corner the mux output shows low phases of 583 ps. The
 budget notes (Rate switch) leave duty cycle to sign-off's pulse-width check,
 which passes at both levels.
 
@@ -258,8 +270,8 @@ Host streams
 ``s_axis_*`` and ``m_axis_*`` are on M7 at the south edge, x 32.3 to
 165.0 um. Both buses are timed on ``core_clk`` with 40% of the period
 (355.2 ps) outside the block in each direction and a minimum of 0 ps. The 40%
-count from the mean arrival of ``core_clk`` at the top's registers (289.2 ps
-at SS in bc274a6), so the chip's host logic must be clocked from a tree
+count from the mean arrival of ``core_clk`` at the top's registers (307.2 ps
+at SS in d718010), so the chip's host logic must be clocked from a tree
 balanced to that arrival, or the difference comes out of its 40%. Setup
 uncertainty is 26.7 ps.
 
@@ -283,9 +295,9 @@ Register ring
 -------------
 
 ``ring_in_*`` and ``ring_out_*`` are on M6 at the west edge, y 186.5 to
-226.6 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
+227.0 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
 the block, counted from the mean arrival of ``ring_clk`` at the top's
-registers (252.4 ps at SS in bc274a6). The node passes each word on one
+registers (245.1 ps at SS in d718010). The node passes each word on one
 ``ring_clk`` cycle later. Words that arrive in the first 4 ``ring_clk`` cycles
 after ``ring_rst_n`` is released are passed on as operation 0 and not acted
 on. The packet format and the register map are in the interface note
@@ -316,7 +328,7 @@ Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
 
 The lengths and polarities are from ``make scan-shift-zinnia_fcle`` on the
-routed netlists of both levels in bc274a6, which shifted 384,378 bits through all
+routed netlists of both levels in d718010, which shifted 384,378 bits through all
 20 chains in 21,036 cycles with no wrong or unknown bit. Every scan flop is an
 SDFH, whose only output is QN, so each flop inverts the bit it passes on. The
 last column gives the polarity at ``scan_out`` of a bit shifted in at
@@ -352,10 +364,10 @@ The power figures are sign-off's, at TT on the activity of the bench's
 ===========================================  ==========  ========
 Part                                         Power       Run
 ===========================================  ==========  ========
-Each port                                    10.54 mW    bc274a6
-12 SRAMs, 3.22 mW each                       38.63 mW    bc274a6
-Rest of the top                              45.28 mW    bc274a6
-Whole block (the top's 83.91 mW and four     126.1 mW    bc274a6
+Each port                                    10.53 mW    d718010
+12 SRAMs, 3.21 mW each                       38.56 mW    d718010
+Rest of the top                              44.42 mW    d718010
+Whole block (the top's 82.98 mW and four     125.08 mW   d718010
 ports)
 ===========================================  ==========  ========
 
@@ -370,14 +382,14 @@ any drop in the chip's grid up to the top's M7 pins adds to these figures.
 ===========  =================  =================  =====  ========
 Level        VDD                VSS                Share  Run
 ===========  =================  =================  =====  ========
-fcle_port    0.19% (1.34 mV)    0.19% (1.34 mV)    1%     bc274a6
-zinnia_fcle  0.95% (6.65 mV)    0.95% (6.64 mV)    2%     bc274a6
-Sum          1.14%                                 3%     bc274a6
+fcle_port    0.20% (1.39 mV)    0.19% (1.33 mV)    1%     d718010
+zinnia_fcle  0.95% (6.64 mV)    0.95% (6.63 mV)    2%     d718010
+Sum          1.15%                                 3%     d718010
 ===========  =================  =================  =====  ========
 
-The sum is from ``make measure-ir``. In the run of ``bc274a6`` sign-off
-counts each port instance at the 10.54 mW of the port's own run, and the top's
-worst drop lies at the ports (6.65 mV at ``u_port2``), so the top's 0.95%
+The sum is from ``make measure-ir``. In the run of d718010 sign-off counts
+each port instance at the 10.53 mW of the port's own run, and the top's worst
+drop lies at the ports (6.64 mV at ``u_port2``), so the top's 0.95%
 includes the current that the ports draw through the top's grid. The chip's
 own drop adds to both shares.
 
@@ -387,20 +399,20 @@ Routing layers and keep-outs
 ===========  ===============  ==================================================  ===============
 Level        Signal routing   Wire by layer (um), from sign-off                   Abstract blocks
 ===========  ===============  ==================================================  ===============
-fcle_port    M2 to M5         M2 22,774, M3 36,723, M4 27,715, M5 7,625           M1 to M5
-zinnia_fcle  M2 to M7         M2 85,226, M3 203,205, M4 115,984, M5 207,544,      M1 to M7
-                              M6 175,261, M7 134,805
+fcle_port    M2 to M5         M2 22,945, M3 36,828, M4 27,275, M5 7,736           M1 to M5
+zinnia_fcle  M2 to M7         M2 85,074, M3 202,875, M4 115,672, M5 199,459,      M1 to M7
+                              M6 171,464, M7 127,926
 ===========  ===============  ==================================================  ===============
 
-Both levels' figures are from bc274a6. Each abstract
+Both levels' figures are from d718010. Each abstract
 blocks its layers over the whole outline, so the top crosses the ports on M6
 and M7 only, and the chip can route over the top on M8 and M9 only. Clock nets
 keep to M4 and above at both levels, and the top's clock trunk keeps to M6 and
 M7. Inside the top every SRAM and port has a placement halo of 1 um, and the
 channels beside the SRAMs are at most 12 um wide (11.79 um at the floorplan of
-bc274a6).
+d718010).
 
-The top's signal pins, in the layout of bc274a6:
+The top's signal pins, in the layout of d718010:
 
 ==========================================  =====  =====  =====  ======================
 Pins                                        Count  Edge   Layer  Span (um)
@@ -410,7 +422,7 @@ Pins                                        Count  Edge   Layer  Span (um)
 ``pcs2_*``                                  147    east   M6     y 74.9 to 129.3
 ``pcs3_*``                                  147    east   M6     y 5.8 to 60.2
 ``s_axis_*``, ``m_axis_*``                  600    south  M7     x 32.3 to 165.0
-``ring_in_*``, ``ring_out_*``               34     west   M6     y 186.5 to 226.6
+``ring_in_*``, ``ring_out_*``               34     west   M6     y 186.5 to 227.0
 clocks, resets, test and scan pins          53     west   M6     y 2.1 to 32.1
 ==========================================  =====  =====  =====  ======================
 
@@ -430,12 +442,10 @@ estimates:
 * Setup and hold slack of the top at SS and FF on every path that starts or
   ends at an SRAM, in sign-off, in flat timing and in the top's timing views of
   the hand-off.
-* The lead of the SRAM clock pins over the registers that drive them (40 ps
-  over the mean of the top's registers in release 1.0, 80 ps over the
-  driving registers in release 1.1), which was set against the SRAM's hold
-  need (DR-10).
-* The SRAMs' 38.63 mW, and with it the top's 83.91 mW and the block's
-  126.1 mW.
+* The lead of the SRAM clock pins over the registers that drive them (82.3 ps
+  at SS in d718010), which was set against the SRAM's hold need (DR-10).
+* The SRAMs' 38.56 mW, and with it the top's 82.98 mW and the block's
+  125.08 mW.
 * The top's static drop, which carries the SRAMs' current from the same view.
 
 Hand-off views
@@ -485,9 +495,6 @@ command's SDC library for ``at_mean_arrival``, which is not in the folder.
 Not measured
 ------------
 
-* Skew of ``ring_clk``, and worst-sink insertion and skew of ``scan_clk`` in
-  shift. The arrival of ``scan_clk`` at the ports' clock pins is from 4814811.
-* The delay from ``lclk64`` and ``lclk32`` to the ``pcsN_tx_clk`` pins.
 * Any drop in the chip's grid.
-* SRAM timing and power at SS and FF.
+* SRAM timing and power at SS and FF, since the SRAM has a typical view only.
 * Scan capture.
