@@ -328,40 +328,44 @@ every register within 13.2 um.
 As built
 ~~~~~~~~
 
-In the build of ``6d71e5f`` the groups sit on their grid points after
-legalization. ``make spares-LEVEL`` counts them on the routed level, with
-leakage and power from sign-off's ``power`` check at TT on the workload:
+In release 2.0 (the release run of ``d718010``) the groups sit on their grid
+points after legalization. ``make spares-LEVEL`` counts them on the routed
+level, with leakage and power from sign-off's ``power`` check at TT on the
+workload, and ``scripts/spare_grid.py --placed`` measures the distances from
+the spare cells as placed:
 
 ======================================  ================  =================
 Figure                                  ``fcle_port``     ``zinnia_fcle``
 ======================================  ================  =================
 groups                                  16                72
 gates and ties                          176               792
-flops                                   16                47
-spare cells, share of placed instances  192 (0.95%)       839 (1.17%)
-area, share of cell area                19.4 um2 (0.57%)  79.8 um2 (0.69%)
-leakage                                 17.9 nW           75.1 nW
-flops' clock power (inside the cells)   16.7 uW           59.9 uW
-nearest group, worst register           13.5 um           24.3 um
+flops                                   16                49
+spare cells, share of placed instances  192 (0.95%)       841 (1.18%)
+area, share of cell area                19.4 um2 (0.57%)  80.4 um2 (0.70%)
+leakage                                 17.9 nW           75.5 nW
+flops' clock power (inside the cells)   17.0 uW           62.5 uW
+nearest group, worst register           13.2 um           23.6 um
 ======================================  ================  =================
 
 Each spare flop hangs on a leaf buffer of a built tree (the same report).
-In the port 8 flops are on the line clock, 6 on the receive clock and 2 on
-``core_clk``. At the top 45 are on ``core_clk`` and 2 on ``ring_clk``. The
-flops' clock power is 0.16% of the port's 10.55 mW and 0.07% of the top's
-83.83 mW. At the top 18 registers that the placer put into the gaps between
-the ports lie 40 to 51.9 um from a group. The run record Spare cells compares
-timing, clocks and hold cells with the build without spares.
+In the port 8 flops are on the line clock, 5 on the receive clock and 3 on
+``core_clk``. At the top 47 are on ``core_clk`` and 2 on ``ring_clk``. The
+flops' clock power is 0.16% of the port's 10.53 mW and 0.08% of the top's
+own 82.98 mW. At the top 21 of the 1,736 registers that the placer put into
+the keep-out around the ports lie 40 to 56.0 um from a group. Release 1.2's
+ECO still fits on the groups near it, kind by kind, on the placed spares.
+The run record Spare cells compares timing, clocks and hold cells with a
+build without spares.
 
 .. figure:: ../runs/pictures/fcle_port_spares.png
 
-   The routed port of ``6d71e5f``, drawn by ``make spare-picture-fcle_port``
-   from its final DEF: the 16 spare groups in red over the placed cells.
+   The routed port of release 2.0 (``d718010``), drawn by ``make
+   spare-picture-fcle_port`` from its final DEF: the 16 spare groups in red
+   over the placed cells.
 
 .. figure:: ../runs/pictures/zinnia_fcle_spares.png
 
-   The routed top of ``6d71e5f``, drawn by ``make spare-picture-zinnia_fcle``
-   from its final DEF: the 72 spare groups in red in the west strip, the
-   three SRAM channels and the north band, none in the port channel. SRAMs
-   and ports in grey-blue.
-
+   The routed top of release 2.0 (``d718010``), drawn by ``make
+   spare-picture-zinnia_fcle`` from its final DEF: the 72 spare groups in red
+   in the west strip, the three SRAM channels and the north band, none in
+   the port channel. SRAMs and ports in grey-blue.
