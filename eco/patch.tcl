@@ -311,7 +311,7 @@ proc place_new_cells {cells} {
 
 # EDGE LOADS
 # New cells that read a start signal take it from the nearest copy of that
-# signal in the start buffer tree (behind buffers and inverter pairs), through
+# signal in the start buffer tree (behind start buffers and inverter pairs), through
 # a new buffer, so that a far driver, such as a port's output, gets no long
 # new branch and a critical net no new loads. Returns the new buffers.
 proc signal_copies {net} {
@@ -326,7 +326,10 @@ proc signal_copies {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|HB|INV)} $master] || [is_spare $inst]} {
+      # The new cone's own inverters would offer copies that it drives
+      # itself, and a buffer hung there closes a loop.
+      if {![regexp {^(BUF|HB|INV)} $master] || [is_spare $inst]
+          || [string match $::env(ECO_PREFIX)_* [$inst getName]]} {
         continue
       }
       set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
