@@ -341,7 +341,7 @@ faults were found and the plan was fixed for each.
      - high
      - The ECO kit is wired to release 1.2: it applies release 1.2's patch, which the folded RTL already holds, starts from this build's own level folders, links release 1.1's floorplan database into the ECO'd level, and its sign-off configurations carry that patch's ``[frozen]`` cells and counts. It cannot run on release 2.0's databases. Its sweep also treats a gate whose outputs drive nothing as dead, which is what a spare is, and the search for a nearer copy of a start signal takes a spare buffer's open output net for one, so a new cone can be hung on a spare.
      - The patch (``ECO_PATCH``, no default) and the start build (``ECO_START``) are make variables. Release 1.2's patch, configurations and 1.2-only targets leave main, and the specification (Functional ECO) says how an ECO's configuration is written from the level's. Spares (``spare_*``) are never swept, read or driven, and the layout step fails if one was removed or rewired.
-     - ``make eco-cones-fault`` in ``make signoff``; the trial ECO ``polarity`` (one status bit inverted at each level) on release 2.0's databases, also on a copy of the port's start database with stand-in spares, where the search took a spare's output net once the spare pattern matched nothing
+     - ``make eco-cones-fault`` in ``make signoff``; the trial ECO of one status bit at each level on release 2.0's routed databases (run record RTL revision 2 and spare cells), which kept every spare and found a loop in the edge-buffer search, fixed in ``0ba3b5e``
    * - RR-4
      - medium
      - The top's four reads past an array's end (the pool's slot table, the three-entry queues of the pool writers and of the receive stream, the register bridge's discard counters) are left undefined. The top's proof has to let the netlist hold any value there, and sign-off's ``equiv`` and ``rtl`` of the top can't be judged with undefined values not free.

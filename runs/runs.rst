@@ -1,9 +1,9 @@
 Runs
 ====
 
-===========  ======  =========  =======  ========  ========  =========  ========  =========  ==========
+===========  ======= =========  =======  ========  ========  =========  ========  =========  ==========
 Level        Commit  Stage      Mode     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count  Cell area
-===========  ======  =========  =======  ========  ========  =========  ========  =========  ==========
+===========  ======= =========  =======  ========  ========  =========  ========  =========  ==========
 fcle_port    459671c placement  gfc64    +36.6     0         -8.5       n/a       n/a        2,902 um2
 fcle_port    459671c placement  gfc32    +36.6     0         -8.5       n/a       n/a        2,902 um2
 fcle_port    459671c placement  shift    +4,157    0         -31.0      n/a       n/a        2,902 um2
@@ -53,7 +53,17 @@ zinnia_fcle  0c6d2ad ECO        gfc64    +59.1     0         +5.8       0       
 zinnia_fcle  0c6d2ad ECO        gfc32    +59.1     0         +5.8       0         0          11,466 um2
 zinnia_fcle  0c6d2ad ECO        shift    +3,069.6  0         +4.5       0         0          11,466 um2
 zinnia_fcle  0c6d2ad flat       shift    +3,011    0         +0.8       n/a       n/a        n/a
-===========  ======  =========  =======  ========  ========  =========  ========  =========  ==========
+fcle_port    c38c4ff sign-off   gfc64    +25.7     0         +8.0       0         0          3,352 um2
+zinnia_fcle  c38c4ff sign-off   gfc64    +68.0     0         -0.9       n/a       n/a        11,362 um2
+zinnia_fcle  c38c4ff sign-off   shift    +3,425.4  0         -2.3       n/a       n/a        11,362 um2
+fcle_port    d718010 sign-off   gfc64    +23.7     0         +6.5       0         0          3,371 um2
+fcle_port    d718010 sign-off   gfc32    +23.7     0         +6.5       0         0          3,371 um2
+fcle_port    d718010 sign-off   shift    +4,008.7  0         +10.6      0         0          3,371 um2
+zinnia_fcle  d718010 sign-off   gfc64    +89.1     0         +7.3       0         0          11,473 um2
+zinnia_fcle  d718010 sign-off   gfc32    +89.1     0         +7.3       0         0          11,473 um2
+zinnia_fcle  d718010 sign-off   shift    +3,174.3  0         +5.0       0         0          11,473 um2
+zinnia_fcle  d718010 flat       gfc32    +81.8     0         +2.3       n/a       n/a        n/a
+===========  ======= =========  =======  ========  ========  =========  ========  =========  ==========
 
 The runs of bba0f3b have ``CDC_DEPTH`` 12 and the fixed transmit reader. The
 port then synthesizes to 17,901 cells and places 19,768 instances (60.1%
@@ -67,7 +77,7 @@ Placement figures are at the slow corner with placement parasitics and ideal
 clocks, so hold is before any repair. Sign-off rows, and the ECO rows of release 1.2's ECO'd layouts, give setup at SS and the
 least hold slack over SS, TT and FF; the top's cell area leaves out its
 macros there. The flat row of ``2956cbb`` is flat timing of the top with its four routed
-ports at FF. DRC
+ports at FF. The top's rows of ``c38c4ff`` come from sign-off's ``slack`` and ``electrical`` checks alone, on the first build of RTL revision 2 before the spares and the frozen pins (run record Spare cells). DRC
 counts are the markers in rules that sign-off judges. The top's cell area includes its 12
 SRAMs and the four ports' outlines, and the top is timed through the port's
 placed views, which carry no clock tree.
@@ -88,3 +98,6 @@ Records of the runs that decided something:
 * ``release_1.1.rst``, ``hold_cells_1.1.rst``: the release run of ``75d46e4``, and the hold cells recovered at their causes.
 * ``eco_1.2.rst``: the functional ECO of release 1.2, its patch, cones, frozen figures and the new case on release 1.1.
 * ``release_1.2.rst``: the release run of ``0c6d2ad``, with SIGNOFF PASS at both levels with the ECO configurations.
+* ``spare_cells.rst``: the spare stage's cost in timing, clocks and hold cells, against a build without spares.
+* ``revision_2.0.rst``: RTL revision 2 with each change's reason and proof, the spare grid and counts, the abstract against release 1.2's, and the figures before and after.
+* ``release_2.0.rst``: the release run of ``d718010``, with SIGNOFF PASS at both levels.
