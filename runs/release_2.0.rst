@@ -143,7 +143,9 @@ constraints check, and the flow's part with both equivalence proofs). Both
 took longer than release 1.2's runs (1,066 and 1,122 s, also beside a release
 run), mostly in the flow's part (775 and 814 s), which places both levels
 with their spare cells and proves the top with undefined values no longer
-free.
+free. A later run on ``cacb09c`` (the release commit with the ECO kit's fix and
+the tools note), which had the machine to itself after its first five
+minutes, passed in 1,051 s.
 
 Not run or not judged
 ---------------------

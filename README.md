@@ -46,7 +46,7 @@ Closed:
 * Spare cells at both levels, counted, drawn and classed apart from the hold cells; the ECO kit (`eco/`), which takes a patch and a start build and keeps the spares, with its cone comparison seen to fail in `make signoff`.
 * Sign-off of both levels in one clean run (SIGNOFF PASS, release bars), and every project check in `make signoff`: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, the hold cells by cause with their limits, the spare counts and pictures, the abstract comparison's fault check, the hand-off folder and the figures of the integration notes.
 * The abstract compared with release 1.2's LEFs before the release run and on the release run's views: equal (`runs/revision_2.0.rst`).
-* CI (`.ci/run`, which calls `make ci`) passed on fresh clones of `b6a24fe` (1,249 s) and `d718010` (1,374 s) with an empty HOME, 5 passed, 0 failed each, both run beside a release run at low priority, which made them 21 and 23 minutes long.
+* CI (`.ci/run`, which calls `make ci`) passed on fresh clones of `b6a24fe` (1,249 s) and `d718010` (1,374 s), both beside a release run at low priority, and of `cacb09c` (1,051 s, with the machine to itself after its first five minutes), with an empty HOME: 5 passed, 0 failed each.
 
 Open: nothing is on the pending list, which is `tb/pending` (empty).
 
