@@ -511,6 +511,11 @@ def main():
     report.append("spares used by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(count_by(used, 1).items())))
     report.append("spares used by group: " + ", ".join(f"{group} {count}" for group, count in sorted(count_by(used, 2).items())))
     report.append("spares left by kind: " + ", ".join(f"{kind} {len(names)}" for kind, names in sorted(spares.free.items())))
+    left = defaultdict(int)
+    for names in spares.free.values():
+        for group, _ in names:
+            left[group] += 1
+    report.append("spare gates left by group: " + ", ".join(f"{group} {left[group]}" for group in sorted(spares.groups)))
     report.append(f"new nets: {net_count}")
     with open(args.report, "w", encoding="utf-8") as stream:
         stream.write("\n".join(report) + "\n")
