@@ -31,6 +31,12 @@ help:
 	@echo "make eco-equivalence-LEVEL                 the ECO'd netlist against the patched RTL"
 	@echo "make eco-picture-LEVEL                     the ECO'd layout, and a picture with its new cells marked"
 	@echo "make eco-cones-fault                       the cone comparison on the port's own netlist, which must find a changed gate"
+	@echo "make eco-metal-fcle_port                   the port's metal-only ECO of ECO_PATCH on its spare cells, lower layers only"
+	@echo "make eco-metal-abstract-fcle_port          its LEF and timing views, and the LEF against the start build's"
+	@echo "make eco-metal-picture-fcle_port           the metal-only ECO'd port with the used spares marked"
+	@echo "make eco-metal-fault                       the metal-only step on a patch too large for the nearby spares, which must fail,"
+	@echo "                                           and its layer comparison on a DEF with a moved M4 wire, which must fail"
+	@echo "make eco-metal-edit-fault                  the metal-only edit with one pin more than its plan, which must fail"
 	@echo "make spare-picture-LEVEL                   the routed level with its spare groups marked"
 	@echo "make spares-LEVEL                          spare cells of the routed level by master, with area and power"
 
@@ -203,6 +209,51 @@ eco-picture-%:
 
 eco-equivalence-%:
 	$(ECO) LEVEL=$* equivalence
+
+# METAL-ONLY ECO
+# The port's patch on its spare cells, with the start build's base layers and
+# every layer from V3 up kept (eco/metal.mk). The flow's final and GDS stages
+# take the ECO'd database as they take the functional ECO's.
+ECO_METAL = $(MAKE) --no-print-directory -f eco/metal.mk BUILD=$(BUILD) THREADS=$(THREADS) \
+  ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD)
+
+eco-metal-fcle_port: eco-synth-fcle_port
+	$(ECO_METAL) LEVEL=fcle_port layout
+	$(ECO_FLOW) LEVEL=fcle_port -o $(ECO_BUILD)/fcle_port/6_eco.odb final gds
+	$(ECO_METAL) LEVEL=fcle_port compare
+
+# The ECO'd port's views, and its LEF against the start build's, which must
+# be equal.
+eco-metal-abstract-fcle_port: eco-abstract-fcle_port
+	python3 flow/handoff/compare_lef.py --reference $(ECO_START)/fcle_port/fcle_port.lef \
+	  --new $(ECO_BUILD)/fcle_port/fcle_port.lef --report $(ECO_BUILD)/fcle_port/reports/metal_lef_compare.txt
+
+eco-metal-picture-fcle_port:
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_BUILD)/fcle_port/final.def --lef $(SPARE_LEFS) \
+	  --names $$(sed -n 's/^\(pin\|output\) \(spare_[^ ]*\) .*/\2/p' $(ECO_BUILD)/fcle_port/metal.plan | sort -u) \
+	  --prefix spare_ --out $(ECO_BUILD)/fcle_port/metal_spares.png
+
+# The step must fail on a patch that the nearby spares cannot carry: the link
+# controller's twelve credit count bits inverted, one gate a bit in the
+# groups around it. Its sources and synthesis go to a folder of their own.
+# The transmit word would fail sooner, on its D nets' upper-layer wires.
+METAL_FAULT_BUILD = $(BUILD)/eco_capacity_fault
+METAL_FAULT_PATCH = eco/faults/metal_capacity.patch
+eco-metal-fault:
+	$(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(METAL_FAULT_PATCH) \
+	  ECO_START=$(ECO_START) ECO_BUILD=$(METAL_FAULT_BUILD) LEVEL=fcle_port synth
+	@! $(MAKE) --no-print-directory -f eco/metal.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(METAL_FAULT_PATCH) \
+	  ECO_START=$(ECO_START) ECO_BUILD=$(METAL_FAULT_BUILD) LEVEL=fcle_port delta > $(METAL_FAULT_BUILD)/delta.log 2>&1 \
+	  || { echo "eco-metal-fault: the step took $(METAL_FAULT_PATCH)"; exit 1; }
+	@grep -q '^metal: capacity: ' $(METAL_FAULT_BUILD)/fcle_port/metal_delta.log \
+	  || { echo "eco-metal-fault: the step failed, but not on capacity"; tail -3 $(METAL_FAULT_BUILD)/delta.log; exit 1; }
+	@grep '^metal: capacity: ' $(METAL_FAULT_BUILD)/fcle_port/metal_delta.log
+	@echo "eco-metal-fault: the step failed on $(METAL_FAULT_PATCH) for want of nearby spares, as it must"
+	$(ECO_METAL) LEVEL=fcle_port compare-fault
+
+# With ECO_PATCH, after eco-metal-fcle_port.
+eco-metal-edit-fault:
+	$(ECO_METAL) LEVEL=fcle_port edit-fault
 
 # On the port's own synthesized netlist, with no patch.
 eco-cones-fault:

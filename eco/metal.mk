@@ -1,9 +1,7 @@
 # METAL-ONLY ECO
-# A patch of rtl/ and tb/ put onto the spare cells of a start build's routed
-# level, with its base layers and its upper layers kept. The patched RTL is
-# synthesized by the kit's own steps (eco/eco.mk); this step finds the delta
-# at the changed registers' D nets, maps it onto nearby spares, rewires them
-# in the start database and routes the changed nets again on the lower layers.
+# A patch put onto the spare cells of a start build's routed port, with its
+# base layers and every layer from V3 up kept. The patched RTL comes from the
+# kit's own synthesis step (eco/eco.mk).
 BUILD ?= build
 THREADS ?= 4
 TOOL_THREADS = $(THREADS)

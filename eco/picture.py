@@ -7,7 +7,8 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
-LAYERS = {"macro": (1, 0, "#8080a0"), "cell": (2, 0, "#c8c8c8"), "new": (3, 0, "#e00000"), "die": (4, 0, "#000000")}
+LAYERS = {"macro": (1, 0, "#8080a0"), "cell": (2, 0, "#c8c8c8"), "new": (3, 0, "#e00000"), "die": (4, 0, "#000000"),
+          "named": (5, 0, "#0000e0")}
 
 
 def macro_sizes(lef_files):
@@ -29,6 +30,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--names", nargs="*", default=[], help="cells marked apart, larger, such as the spares that an ECO used")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -50,7 +52,8 @@ def main():
                                               db.Point(box.left, box.bottom)], 200))
 
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    counts = {"macro": 0, "cell": 0, "new": 0}
+    counts = {"macro": 0, "cell": 0, "new": 0, "named": 0}
+    names = set(args.names)
     for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)", components):
         name, master, x, y, orientation = match.groups()
         if master.startswith(("FILLER", "DECAP", "TAPCELL")) or master not in sizes:
@@ -59,19 +62,23 @@ def main():
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         kind = "new" if name.startswith(args.prefix) else ("cell" if "_ASAP7_" in master else "macro")
+        if name.replace("\\", "") in names:
+            kind = "named"
         counts[kind] += 1
         left = int(int(x) * scale)
         bottom = int(int(y) * scale)
         shape = db.Box(left, bottom, left + int(width * 1000), bottom + int(height * 1000))
         if kind == "new":
             shape = shape.enlarged(600, 600)
+        elif kind == "named":
+            shape = shape.enlarged(1200, 1200)
         top.shapes(index[kind]).insert(shape)
 
     view = lay.LayoutView()
     cell_view = view.create_layout(True)
     view.cellview(cell_view).layout().assign(layout)
     view.select_cell(view.cellview(cell_view).layout().cell("level").cell_index(), cell_view)
-    for key in ("die", "macro", "cell", "new"):
+    for key in ("die", "macro", "cell", "new", "named"):
         number, datatype, color = LAYERS[key]
         properties = lay.LayerProperties()
         properties.source = f"{number}/{datatype}@1"
@@ -85,7 +92,10 @@ def main():
     view.zoom_fit()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.out, args.width, height)
-    print(f"picture: {counts['new']} cells marked ({args.prefix}*), {counts['cell']} other cells, {counts['macro']} macros in {args.out}")
+    if len(names) != counts["named"]:
+        raise SystemExit(f"picture: {len(names) - counts['named']} of the named cells are not in {args.def_file}")
+    named = f", {counts['named']} named cells marked apart" if names else ""
+    print(f"picture: {counts['new']} cells marked ({args.prefix}*){named}, {counts['cell']} other cells, {counts['macro']} macros in {args.out}")
 
 
 if __name__ == "__main__":
