@@ -306,3 +306,50 @@ An ECO'd level is signed off with a configuration of its own, written for that E
 * At the top, the macro entry of ``fcle_port`` names the ECO'd port's LEF, GDS, Liberty views and sign-off report.
 
 The port's ECO is released only with the top's.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The port can also take a small patch on its spare cells alone, so that every base layer and every layer from V3 up stays as release 2.0 built it. The patched RTL goes through the kit's own source and synthesis steps. The delta is then found at the changed registers' D nets of the start build's routed netlist, which holds the spares, hold cells and scan:
+
+* The changed registers are found by the kit's comparison on random states, registers matched by name. Only D inputs may change, and no register may be added.
+* For each changed register we look for the cheapest function of its old D net and at most two start nets that equal a signal of the new cone, or its complement, on every random state (scan_en held low). Start nets with a wire on V3 or above, clock nets and the spares' own nets are never taken.
+* The function is mapped onto the spare kinds (inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2 and the ties). Each gate takes the nearest free spare of its kind to the cells that it joins, the register for the gate on D and the drivers of the start nets for the gates that read them.
+
+The edit rewires those spares and the registers' D pins in the start build's final database. No cell is added, removed, moved or resized, and a D net that nothing reads any more leaves its driver with an open output. The used spares and their tie nets lose dont_touch for the edit only. The edit fails unless exactly the pins of its plan changed, and unless no touched start net has a wire on V3 or above. The changed nets are then routed on M2 and M3 (M1 for pin access) in a scratch session from the patched DEF, in which every other net is held as special wires. Their wiring is spliced into the patched DEF and put into the database, whose DEF must equal the spliced one. The flow's final, GDS and view stages follow as for the functional ECO, and they change nothing in the layout.
+
+=====================================  ==============================================================
+Target                                 Does
+=====================================  ==============================================================
+``make eco-metal-fcle_port``           delta, edit, routing, final stage and GDS of ``ECO_PATCH``, and
+                                       the comparison of the ECO'd DEF with the start DEF by layer
+``make eco-metal-abstract-fcle_port``  the ECO'd port's LEF and timing views, and the LEF against the
+                                       start build's, which must be equal
+``make eco-equivalence-fcle_port``     the ECO'd netlist against the patched RTL
+``make eco-metal-picture-fcle_port``   the ECO'd port with the used spares marked
+``make eco-metal-fault``               the step on a patch that inverts the link controller's twelve
+                                       credit count bits, which must fail for want of nearby spares,
+                                       and the layer comparison on a DEF with one M4 wire moved,
+                                       which must fail
+``make eco-metal-edit-fault``          the edit with one pin more than its plan, which must fail
+=====================================  ==============================================================
+
+``ECO_PATCH``, ``ECO_START`` and ``ECO_BUILD`` are the kit's. A spare may lie at most 25 um (``METAL_REACH``) from each cell that it joins, the reach for which the spare grid was sized (floorplan note, Spare cells). The step writes, in ``$(ECO_BUILD)/fcle_port``:
+
+======================================  ===========================================================
+File                                    Contents
+======================================  ===========================================================
+``metal.plan``                          the spare pins, register D pins and new nets of the delta
+``reports/metal_delta.txt``             the changed registers with their functions, the spares used
+                                        with their group and distance, and the spares left
+``metal_patched.odb``, ``.def``         the start database after the edit, changed nets unrouted
+``metal_nets.txt``                      the nets routed again
+``metal_routed.def``                    the scratch session's routed design
+``metal_spliced.def``                   the patched DEF with the new wiring
+``metal_wires.txt``                     the new wiring as steps for the database
+``6_eco.odb``, ``6_eco.def``            the ECO'd database
+``final.*``, ``fcle_port*.lef/.lib``    the level's final outputs and views, from the flow's stages
+``reports/metal_compare.txt``           shapes by layer in both DEFs, and the nets routed again
+======================================  ===========================================================
+
+The step has limits. It rewires D inputs only, so a change of an output port, a clock, an enable pin of a clock gate or a new register fails with its reason, and the spare flops stay unused. A delta is a function of the old D net and at most two start nets of at most six gates per register. A register whose old D net, or every start net that would serve, has wires on V3 or above can't be changed. The top takes no metal-only ECO yet. The ECO'd port is signed off as the functional ECO is, but ``[frozen]`` keeps base layers in place of placement and holds layers V3, M4, V4 and M5 of the start build's ``final.def``.
