@@ -3,6 +3,7 @@
 import argparse
 import itertools
 import math
+import random
 import os
 import re
 import sys
@@ -12,6 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cones  # noqa: E402
 
 MASK = cones.MASK
+# A changed register's new D and old D depend on at most this many register
+# outputs and input ports, over every value of which the delta is compared.
+EXHAUSTIVE_VARIABLES = 22
 SPARE = re.compile(r"^spare_(\d+)_([a-z]+[0-9]*)_(\d+)$")
 
 # Gate kinds of the spare groups, with their function over input words.
@@ -255,17 +259,64 @@ class Spares:
 
 
 # DELTA
-def word_index(netlist, simulator, skip):
-    """Start nets by their word on the random states."""
-    index = defaultdict(list)
-    for net in netlist.driver:
-        if skip(net):
+def support(netlist, net, functions, memo, within=None):
+    """The boundary keys that a net depends on, or None once one falls outside 'within'."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
             continue
-        index[simulator.value(net)].append(net)
-    return index
+        instance, pin = netlist.driver[current]
+        if instance is None or cones.is_boundary(netlist.instances[instance][0]):
+            key = ("port", pin) if instance is None else ("output", cones.base_name(instance), pin)
+            memo[current] = frozenset([key]) if within is None or key in within else None
+            stack.pop()
+            continue
+        master, pins = netlist.instances[instance]
+        inputs = [name for pin_name, name in pins.items() if pin_name not in functions[master]]
+        missing = [name for name in inputs if name not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        keys = set()
+        for name in inputs:
+            if memo[name] is None:
+                keys = None
+                break
+            keys |= memo[name]
+        memo[current] = None if keys is None else frozenset(keys)
+        stack.pop()
+    return memo[net]
+
+
+def exhaustive_simulator(netlist, functions, variables, held_low):
+    """A simulator whose words run through every value of the variables; other boundary nets get random words."""
+    width = 1 << len(variables)
+    position = {key: index for index, key in enumerate(variables)}
+    simulator = cones.Simulator(netlist, functions)
+    for net, (instance, pin) in netlist.driver.items():
+        if instance is not None and not cones.is_boundary(netlist.instances[instance][0]):
+            continue
+        key = simulator.source_key(net)
+        if key in position:
+            period = 1 << position[key]
+            word = ((1 << period) - 1) << period
+            length = 2 * period
+            while length < width:
+                word |= word << length
+                length *= 2
+            simulator.values[net] = word & ((1 << width) - 1)
+        elif key[0] == "port" and key[1] in held_low:
+            simulator.values[net] = 0
+        else:
+            simulator.values[net] = random.Random(repr(key)).getrandbits(width)
+    return simulator
 
 
 def main():
+    global MASK
+    random_mask = MASK
     parser = argparse.ArgumentParser()
     parser.add_argument("--start-synth", required=True, help="the start build's synthesized netlist")
     parser.add_argument("--new", required=True, help="the patched RTL's synthesized netlist")
@@ -342,7 +393,6 @@ def main():
             return True
         return net.startswith("spare_") or net.startswith("clknet")
 
-    index = word_index(start, simulators["start"], skip)
     trees = {variables: gate_trees(variables) for variables in (1, 2, 3)}
     spares = Spares(start, layout, lef_pins)
 
@@ -355,7 +405,7 @@ def main():
     # RECTIFICATION
     # Each changed register's new D as the cheapest function of its old D net
     # and at most two start nets that equal signals of its new cone (or their
-    # complements), on every random state.
+    # complements), over every value of the cone's support.
     changes = []
     for key in changed:
         register = frozen_registers[key[1]]
@@ -363,14 +413,36 @@ def main():
         if start_name is None:
             fail(f"register {register} is not in the routed netlist")
         old_net = start.instances[start_name][1].get("D")
+        MASK = cones.MASK = random_mask
         frozen_d = simulators["frozen"].value(frozen_ends[key][2])
         old_word = simulators["start"].value(old_net)
         if old_word != frozen_d:
             fail(f"{start_name}/D of the routed netlist differs from the start synthesis")
-        target = simulators["new"].value(new_ends[key][2])
         register_place = layout.location(start_name)
         if held_shapes(old_net):
             fail(f"the D net {old_net} of {start_name} has wires on {', '.join(held_shapes(old_net))}, which stay as they are")
+
+        # Random states miss rare register values, so the words of this
+        # register run through every value of the outputs and ports that its
+        # new and old D depend on. Only start nets within that support can
+        # then equal a cone signal, and the function found is exact.
+        variables = set(support(new, new_ends[key][2], functions, {}))
+        variables |= support(start, old_net, functions, {})
+        variables = sorted(entry for entry in variables if not (entry[0] == "port" and entry[1] in args.hold_low))
+        if len(variables) > EXHAUSTIVE_VARIABLES:
+            fail(f"the new and old D of {start_name} depend on {len(variables)} register outputs and ports, "
+                 f"more than the {EXHAUSTIVE_VARIABLES} whose every value the step compares")
+        MASK = cones.MASK = (1 << (1 << len(variables))) - 1
+        exhaustive_new = exhaustive_simulator(new, functions, variables, args.hold_low)
+        exhaustive_start = exhaustive_simulator(start, functions, variables, args.hold_low)
+        within = set(variables)
+        memo = {}
+        index = defaultdict(list)
+        for net in start.driver:
+            if not skip(net) and support(start, net, functions, memo, within) is not None:
+                index[exhaustive_start.value(net)].append(net)
+        old_word = exhaustive_start.value(old_net)
+        target = exhaustive_new.value(new_ends[key][2])
 
         cone_nets = set()
         for instance in cones.cone(new, [new_ends[key][2]]):
@@ -381,7 +453,7 @@ def main():
         candidates = {}
         rejected = set()
         for net in sorted(cone_nets):
-            word = simulators["new"].value(net)
+            word = exhaustive_new.value(net)
             for value in (word, ~word & MASK):
                 if value in (0, MASK) or value in candidates or value == old_word:
                     continue
