@@ -30,6 +30,28 @@ def clock_drivers(netlist, flops):
     return {flop: (wanted.get(flop), drivers.get(wanted.get(flop))) for flop in flops}
 
 
+# A spare is used once a pin other than its clock is on a net that is not
+# one of its group's tie nets. Spares that no ECO has touched have their
+# inputs on those nets and their outputs open.
+def used_spares(netlist, spares, prefix):
+    tie = re.compile(rf"^{re.escape(prefix)}\d+_(low|high)$")
+    used = set()
+    found = set()
+    for master, name, pins in INSTANCE.findall(open(netlist).read()):
+        name = name.lstrip("\\")
+        if name not in spares:
+            continue
+        found.add(name)
+        for pin, net in PIN.findall(pins):
+            net = net.strip()
+            if pin != "CLK" and net and not tie.match(net):
+                used.add(name)
+    missing = sorted(set(spares) - found)
+    if missing:
+        sys.exit(f"spare_report: {len(missing)} spare cells are not in {netlist}, such as {missing[0]}")
+    return used
+
+
 def lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -96,23 +118,26 @@ def main():
     level_leakage = sum(float(row["leakage_w"]) for row in rows.values())
     level_total = sum(float(row["total_w"]) for row in rows.values())
 
-    by_master = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    used = used_spares(args.netlist, spares, args.prefix)
+    by_master = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0])
     for name, master in spares.items():
         entry = by_master[master]
         entry[0] += 1
         entry[1] += sizes[master]
         entry[2] += float(rows[name]["leakage_w"])
         entry[3] += float(rows[name]["total_w"])
+        entry[4] += name in used
     groups = {re.match(rf"{re.escape(args.prefix)}(\d+)_", name).group(1) for name in spares}
 
     lines = [f"Spare cells of {args.level}: {args.def_file}, power from {args.power}", "",
-             f"{'master':24s} {'count':>6s} {'area um2':>9s} {'leakage nW':>11s} {'total uW':>9s}"]
-    totals = [0, 0.0, 0.0, 0.0]
+             f"{'master':24s} {'count':>6s} {'used':>5s} {'area um2':>9s} {'leakage nW':>11s} {'total uW':>9s}"]
+    totals = [0, 0.0, 0.0, 0.0, 0]
     for master in sorted(by_master):
-        count, area, leakage, total = by_master[master]
-        lines.append(f"{master:24s} {count:6d} {area:9.2f} {leakage * 1e9:11.2f} {total * 1e6:9.3f}")
+        count, area, leakage, total, taken = by_master[master]
+        lines.append(f"{master:24s} {count:6d} {taken:5d} {area:9.2f} {leakage * 1e9:11.2f} {total * 1e6:9.3f}")
         totals = [a + b for a, b in zip(totals, by_master[master])]
-    lines.append(f"{'all spares':24s} {totals[0]:6d} {totals[1]:9.2f} {totals[2] * 1e9:11.2f} {totals[3] * 1e6:9.3f}")
+    lines.append(f"{'all spares':24s} {totals[0]:6d} {totals[4]:5d} {totals[1]:9.2f} {totals[2] * 1e9:11.2f} "
+                 f"{totals[3] * 1e6:9.3f}")
     lines.append("")
 
     flops = [name for name, master in spares.items() if master == args.flop]
@@ -120,6 +145,7 @@ def main():
     capacitance = clock_capacitance(args.lib, args.flop)
     lines += [
         f"groups: {len(groups)}",
+        f"used: {totals[4]} of {totals[0]} spare cells are wired into the logic, {totals[0] - totals[4]} are left",
         f"share of the level: {totals[0]} of {placed} placed instances ({100.0 * totals[0] / placed:.2f}%), "
         f"{totals[1]:.1f} of {placed_area:.1f} um2 of cells ({100.0 * totals[1] / placed_area:.2f}%)",
         f"leakage: {totals[2] * 1e9:.2f} nW of the level's {level_leakage * 1e9:.1f} nW ({100.0 * totals[2] / level_leakage:.3f}%)",
