@@ -8,7 +8,7 @@ help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
 	@echo "make cts-LEVEL, route-LEVEL, final-LEVEL   flow of a level through a stage"
 	@echo "make gds-LEVEL                             a level to GDS, with its hand-off files"
-	@echo "make signoff                               both levels to GDS, sign-off and the project's own checks"
+	@echo "make signoff                               release 2.1: release 2.0 built, the port's metal-only ECO, sign-off and every check"
 	@echo "make reports-LEVEL                         placed timing of every mode at the slow corner"
 	@echo "make abstract-fcle_port                    the port's LEF and timing views for the top"
 	@echo "make equivalence-LEVEL                     placed netlist against the RTL"
@@ -39,6 +39,9 @@ help:
 	@echo "make eco-metal-edit-fault                  the metal-only edit with one pin more than its plan, which must fail"
 	@echo "make spare-picture-LEVEL                   the routed level with its spare groups marked"
 	@echo "make spares-LEVEL                          spare cells of the routed level by master, with area and power"
+	@echo "make eco-unchanged-LEVEL                   a level without a change of its own in the ECO build, its GDS merged anew"
+	@echo "make signoff-eco-LEVEL                     sign-off of a level's ECO'd layout"
+	@echo "make eco-CHECK                             a project check (scan-shift-LEVEL, measure, handoff, ...) on the ECO'd layouts"
 
 # FLOW STAGES
 synth-%:
@@ -166,10 +169,10 @@ signoff-fcle_port: gds-fcle_port abstract-fcle_port
 signoff-zinnia_fcle: gds-zinnia_fcle
 	signoff run signoff/zinnia_fcle.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/zinnia_fcle
 
-# The steps run in phases, side by side where they do not depend on each
-# other (scripts/signoff_steps.sh).
+# Release 2.1. The steps run in phases, side by side where they do not
+# depend on each other (scripts/signoff_steps.sh).
 signoff:
-	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
+	ECO_PATCH=$(ECO_PATCH) STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
 
 # FUNCTIONAL ECO
 # A patch of rtl/ and tb/ (ECO_PATCH, a 'git diff') put into the routed
@@ -178,6 +181,11 @@ signoff:
 # $(ECO_BUILD).
 ECO_PATCH ?=
 ECO_START ?= $(BUILD)
+
+# Release 2.1's patch, which the release's run takes unless RELEASE_PATCH
+# names another.
+RELEASE_PATCH ?= eco/link_reset.patch
+signoff: ECO_PATCH = $(RELEASE_PATCH)
 ECO_BUILD ?= $(BUILD)/eco
 ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) \
   ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD)
@@ -198,8 +206,10 @@ eco-fcle_port eco-zinnia_fcle: eco-%: eco-synth-%
 	$(ECO) LEVEL=$* layout
 	$(ECO_FLOW) LEVEL=$* -o $(ECO_BUILD)/$*/6_eco.odb final gds
 
+# From the ECO'd port's final database, whichever ECO wrote it: -o keeps
+# the flow from remaking the stages before it.
 eco-abstract-fcle_port:
-	$(ECO_FLOW) LEVEL=fcle_port -o $(ECO_BUILD)/fcle_port/6_eco.odb abstract
+	$(ECO_FLOW) LEVEL=fcle_port -o $(ECO_BUILD)/fcle_port/final.def abstract
 
 # Pictures of an ECO'd level: the flow's own, and one with the new cells
 # marked. -o keeps the flow from remaking the stages.
@@ -258,6 +268,85 @@ eco-metal-edit-fault:
 # On the port's own synthesized netlist, with no patch.
 eco-cones-fault:
 	$(ECO) LEVEL=fcle_port cones-fault
+
+# RELEASE 2.1
+# Release 2.0's routed port with the patch wired into its spare cells on the
+# lower layers (the metal-only ECO), and release 2.0's routed top unchanged,
+# read with the ECO'd port. Every check of the release runs on the layouts in
+# $(ECO_BUILD), by the same target with that folder as its build.
+ECO_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(THREADS)
+ECO_LAYOUTS = $(patsubst $(BUILD)/%,%,$(ECO_BUILD))
+ECO_SOURCE = $(ECO_BUILD)/source
+
+# $(call copy_unchanged,FROM,TO,FILES) copies each file whose content
+# differs, so that the stages after it see no new date.
+define copy_unchanged
+@mkdir -p $(2)
+@for file in $(3); do \
+  test -f $(1)/$$file || { echo "copy: no $(1)/$$file"; exit 1; }; \
+  cmp -s $(1)/$$file $(2)/$$file || cp $(1)/$$file $(2)/$$file || exit 1; \
+done
+endef
+
+# A level without a change of its own: its final files from the start
+# build, and its GDS merged anew with the ECO'd port's.
+ECO_UNCHANGED_FILES = synth.v final.def final.v final.spef final.odb
+eco-unchanged-%:
+	$(call copy_unchanged,$(ECO_START)/$*,$(ECO_BUILD)/$*,$(ECO_UNCHANGED_FILES))
+	$(ECO_FLOW) LEVEL=$* -o $(ECO_BUILD)/$*/final.def gds
+
+signoff-eco-fcle_port signoff-eco-zinnia_fcle: signoff-eco-%:
+	signoff run signoff/$*-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_BUILD)/signoff/$*
+
+ECO_CHECKS = scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle \
+  hold-cells-fcle_port hold-cells-zinnia_fcle hold-cells-limit-fault spares-fcle_port spares-zinnia_fcle \
+  spare-picture-fcle_port spare-picture-zinnia_fcle
+$(addprefix eco-,$(ECO_CHECKS)): eco-%:
+	$(ECO_CHECK) $*
+
+# The top runs in RTL around the port's netlist, so it takes the patched
+# sources.
+ECO_RTL_TOP = $(ECO_SOURCE)/rtl/common/fcle_pkg.sv \
+  $(filter-out %/fcle_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv))) $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
+ECO_BENCH = $(ECO_SOURCE)/tb/fcle_model.sv $(filter-out %/fcle_model.sv,$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv))) \
+  tests/rate_switch/rate_switch_monitor.sv
+
+eco-rate-switch eco-rate-switch-sdf: eco-%:
+	@test -f $(ECO_SOURCE)/patched || { echo "$@: no patched sources in $(ECO_SOURCE), run make eco-source"; exit 1; }
+	$(ECO_CHECK) $* RATE_SWITCH_RTL="$(ECO_RTL_TOP)" RATE_SWITCH_BENCH="$(ECO_BENCH)"
+
+# The ECO changes no floorplan, so the floorplan measurements read the start
+# build's, through a link beside each ECO'd database.
+eco-measure:
+	@for level in fcle_port zinnia_fcle; do \
+	  mkdir -p $(ECO_BUILD)/$$level; \
+	  ln -sfn $$(realpath --relative-to=$(ECO_BUILD)/$$level $(ECO_START)/$$level/1_floorplan.odb) \
+	    $(ECO_BUILD)/$$level/1_floorplan.odb || exit 1; \
+	done
+	$(ECO_CHECK) measure
+
+# The release's hand-off comes from the ECO'd layouts alone, so the folder
+# is built anew.
+eco-handoff:
+	rm -rf $(BUILD)/handoff $(BUILD)/handoff_work
+	$(ECO_CHECK) handoff HANDOFF=$(BUILD)/handoff
+
+# The start build's hand-off LEFs, which the ECO'd levels' LEFs must equal.
+ECO_REFERENCE = $(BUILD)/handoff_start
+eco-reference-lefs:
+	$(MAKE) --no-print-directory -f flow/handoff.mk BUILD=$(ECO_START) THREADS=$(THREADS) HANDOFF=$(ECO_REFERENCE) \
+	  $(ECO_REFERENCE)/lef/fcle_port.lef $(ECO_REFERENCE)/lef/zinnia_fcle.lef
+
+eco-abstract-compare:
+	$(ECO_CHECK) abstract-compare HANDOFF=$(BUILD)/handoff ABSTRACT_REFERENCE=$(ECO_REFERENCE)/lef
+
+eco-abstract-compare-fault:
+	$(ECO_CHECK) abstract-compare-fault HANDOFF=$(BUILD)/handoff
+
+eco-integration-figures eco-integration-figures-fault: eco-%:
+	$(MAKE) --no-print-directory $* FIGURES_LAYOUTS=$(ECO_LAYOUTS)
+
+include eco/metal_standin.mk
 
 # INTEGRATION NOTES
 # Every figure of the integration notes, read from one run's build folder

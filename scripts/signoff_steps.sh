@@ -46,19 +46,25 @@ phase() {
   done
 }
 
-# The port to GDS with its views; then the port's sign-off beside the top's
-# layout and the cone comparison's fault check; then the top's sign-off,
-# which needs the port's report, beside the netlist simulations; then the
-# measurements and the spare counts, which read both sign-off runs, beside
-# the hand-off views and the abstract comparison's fault check; last the
-# figures of the integration notes, which read all of these.
-phase "gds-fcle_port abstract-fcle_port"
-phase "signoff-fcle_port" "gds-zinnia_fcle eco-cones-fault"
-phase "signoff-zinnia_fcle" \
-  "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch rate-switch-sdf"
-phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle" "handoff abstract-compare-fault" \
-  "spares-fcle_port spares-zinnia_fcle spare-picture-fcle_port spare-picture-zinnia_fcle"
-phase "integration-figures integration-figures-fault"
+# Release 2.1. Release 2.0's port with its views, beside the patched
+# sources and their synthesis; then the port's metal-only ECO, its views and
+# its sign-off, beside release 2.0's top with its hand-off LEFs and the fault
+# checks that read release 2.0's port; then the top's files with the ECO'd
+# port's GDS; then the top's sign-off, which needs the port's report, beside
+# the netlist simulations; then the measurements and the spare counts, which
+# read both sign-off runs, beside the hand-off views and the abstract
+# comparison; last the figures of the integration notes, which read all of
+# these.
+phase "gds-fcle_port abstract-fcle_port" "eco-source eco-synth-fcle_port"
+phase "eco-metal-fcle_port eco-abstract-fcle_port signoff-eco-fcle_port" "gds-zinnia_fcle eco-reference-lefs" \
+  "eco-cones-fault check-floorplan-fault eco-metal-fault"
+phase "eco-unchanged-zinnia_fcle"
+phase "signoff-eco-zinnia_fcle" \
+  "eco-scan-shift-fcle_port eco-scan-shift-zinnia_fcle eco-four-state-fcle_port eco-four-state-zinnia_fcle eco-rate-switch eco-rate-switch-sdf"
+phase "eco-measure eco-hold-cells-fcle_port eco-hold-cells-zinnia_fcle eco-hold-cells-limit-fault" \
+  "eco-handoff eco-abstract-compare eco-abstract-compare-fault" \
+  "eco-spares-fcle_port eco-spares-zinnia_fcle eco-spare-picture-fcle_port eco-spare-picture-zinnia_fcle"
+phase "eco-integration-figures eco-integration-figures-fault"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
