@@ -80,23 +80,24 @@ Weaknesses, listed but not targets:
 
 ## Running it
 
-The test command is `make ci`. It runs sign-off's function checks of both levels (coverage and mutants included), the unit benches, the constraints-note check, the flow of the port through global placement with its floorplan check and equivalence proof, sign-off's early check of both levels, and the top through global placement with its equivalence proof. It ends on a line `N passed, N failed`.
+The test command is `make ci`. It runs sign-off's function checks of both levels (coverage and mutants included) on release 2.1's patched RTL and bench, with the lock judged on the checkout's own files, the unit benches, the constraints-note check, the flow of the port through global placement with its floorplan check and equivalence proof, sign-off's early check of both levels, and the top through global placement with its equivalence proof. It ends on a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks, the spare counts and pictures, the hand-off folder and the figures of the integration notes; ends on `N passed, N failed`. `SIGNOFF_OPTIONS=--release` gives release runs |
+| `make signoff` | release 2.1: release 2.0 of both levels from a clean checkout, the port's metal-only ECO of `eco/link_reset.patch` (`RELEASE_PATCH`) with its views, the top unchanged with the ECO'd port's GDS merged, the sign-off command on `fcle_port-eco` and `zinnia_fcle-eco`, and every project check on the layouts in `build/eco`, with the spare counts, the abstract against release 2.0's LEFs, the fault checks, the hand-off folder and the figures of the integration notes; ends on `N passed, N failed`. `SIGNOFF_OPTIONS=--release` gives release runs |
+| `make eco-unchanged-LEVEL`, `make signoff-eco-LEVEL`, `make eco-CHECK` | a level without a change of its own copied into `build/eco` with its GDS merged anew; sign-off of a level's ECO'd layout; a project check (`scan-shift-LEVEL`, `measure`, `handoff`, `spares-LEVEL` and the others of `make signoff`) on the layouts in `build/eco` |
 | `make eco-fcle_port`, `make eco-zinnia_fcle`, `make eco-equivalence-LEVEL` with `ECO_PATCH=FILE` | a level's functional ECO of a patch on the final database of a start build (`ECO_START`, this build by default), and its proof against the patched RTL (specification, Functional ECO) |
 | `make eco-cones-fault` | the cone comparison seen to fail on the port's own netlist |
 | `make gds-fcle_port`, `make gds-zinnia_fcle` | a level to GDS with its netlist, DEF and SPEF; the port also writes its LEF and Liberty views |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | the flow of a level up to a stage |
 | `make handoff` | the hand-off folder (the rate-switch logs come from `build/rate_switch/`) |
-| `make integration-figures`, `make integration-figures-fault` | every figure of the integration notes from one run's build folder, with the file that gives it (`FIGURES_BUILD`, and `FIGURES_LAYOUTS=eco` for release 1.2's run), and the same seen to fail on a copy of the run with one figure removed |
+| `make integration-figures`, `make integration-figures-fault` | every figure of the integration notes from one run's build folder, with the file that gives it (`FIGURES_BUILD`, and `FIGURES_LAYOUTS=eco` for the runs of releases 1.2 and 2.1), and the same seen to fail on a copy of the run with one figure removed |
 | `make measure`, `make hold-cells-LEVEL` | the project's measurements of the targets that sign-off does not take, and the hold cells by cause against the level's limit |
 | `make hold-cells-limit-fault`, `make hold-margin-LEVEL` | the hold-cell limit seen to fail on the port's own records; the flow's hold slack against sign-off's, endpoint by endpoint (needs a sign-off run of the level) |
 | `make scan-shift-LEVEL`, `four-state-LEVEL`, `rate-switch`, `rate-switch-sdf` | the netlist simulations |
 | `make check-constraints`, `make equivalence-LEVEL` | the constraints note against the SDCs, and the placed netlist against the RTL |
 | `make picture-LEVEL`, `make spare-picture-LEVEL` | the routed layout as a picture, and one with the spare groups marked |
-| `make spares-LEVEL` | the spare cells of a routed level by master, with area, leakage and the spare flops' clock power (needs the level's sign-off run) |
+| `make spares-LEVEL` | the spare cells of a routed level by master, with the count that an ECO used and left, area, leakage and the spare flops' clock power (needs the level's sign-off run) |
 | `make abstract-compare ABSTRACT_REFERENCE=DIR`, `make abstract-compare-fault` | both levels' hand-off LEFs against a release's LEFs in DIR, and the comparison seen to fail on a broken LEF |
 | `make units`, `make model`, `tb/run.sh [RUN...]` | unit benches, Murphi models, the top-level bench |
 
