@@ -286,13 +286,14 @@ define copy_unchanged
 @mkdir -p $(2)
 @for file in $(3); do \
   test -f $(1)/$$file || { echo "copy: no $(1)/$$file"; exit 1; }; \
+  mkdir -p $$(dirname $(2)/$$file); \
   cmp -s $(1)/$$file $(2)/$$file || cp $(1)/$$file $(2)/$$file || exit 1; \
 done
 endef
 
-# A level without a change of its own: its final files from the start
-# build, and its GDS merged anew with the ECO'd port's.
-ECO_UNCHANGED_FILES = synth.v final.def final.v final.spef final.odb
+# A level without a change of its own: its final files and the flow's clock
+# report from the start build, and its GDS merged anew with the ECO'd port's.
+ECO_UNCHANGED_FILES = synth.v final.def final.v final.spef final.odb reports/clock_latency.txt
 eco-unchanged-%:
 	$(call copy_unchanged,$(ECO_START)/$*,$(ECO_BUILD)/$*,$(ECO_UNCHANGED_FILES))
 	$(ECO_FLOW) LEVEL=$* -o $(ECO_BUILD)/$*/final.def gds
