@@ -39,6 +39,7 @@ help:
 	@echo "make eco-metal-edit-fault                  the metal-only edit with one pin more than its plan, which must fail"
 	@echo "make spare-picture-LEVEL                   the routed level with its spare groups marked"
 	@echo "make spares-LEVEL                          spare cells of the routed level by master, with area and power"
+	@echo "make lrr-fill-case                         the open link-reset case on release 2.0's and the patched RTL (fails)"
 	@echo "make eco-unchanged-LEVEL                   a level without a change of its own in the ECO build, its GDS merged anew"
 	@echo "make signoff-eco-LEVEL                     sign-off of a level's ECO'd layout"
 	@echo "make eco-CHECK                             a project check (scan-shift-LEVEL, measure, handoff, ...) on the ECO'd layouts"
@@ -292,10 +293,13 @@ done
 endef
 
 # A level without a change of its own: its final files and the flow's clock
-# report from the start build, and its GDS merged anew with the ECO'd port's.
-ECO_UNCHANGED_FILES = synth.v final.def final.v final.spef final.odb reports/clock_latency.txt
+# report from the start build, its DEF written anew from the start build's
+# final database, and its GDS merged anew with the ECO'd port's.
+ECO_UNCHANGED_FILES = synth.v final.v final.spef final.odb reports/clock_latency.txt
 eco-unchanged-%:
 	$(call copy_unchanged,$(ECO_START)/$*,$(ECO_BUILD)/$*,$(ECO_UNCHANGED_FILES))
+	@$(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(ECO_PATCH) \
+	  ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) LEVEL=$* unchanged
 	$(ECO_FLOW) LEVEL=$* -o $(ECO_BUILD)/$*/final.def gds
 
 signoff-eco-fcle_port signoff-eco-zinnia_fcle: signoff-eco-%:
@@ -349,7 +353,33 @@ eco-abstract-compare-fault:
 eco-integration-figures eco-integration-figures-fault: eco-%:
 	$(MAKE) --no-print-directory $* FIGURES_LAYOUTS=$(ECO_LAYOUTS)
 
-include eco/metal_standin.mk
+# OPEN CASE
+# The credit run with +lrr_fill, on release 2.0's RTL and on the patched RTL,
+# both with the patched bench: a frame sent right behind LRR when the peer
+# ends a link reset in LRR_RX (D-2 in the review table). Its fix needs
+# registers whose D nets have wires from V3 up, which the metal-only step
+# never touches, so the case stays open for the next base-layer revision and
+# fails on both.
+LRR_FILL_BUILD = $(BUILD)/lrr_fill
+lrr_fill_rtl = $(1)/rtl/common/fcle_pkg.sv $(filter-out %/fcle_pkg.sv,$(sort $(wildcard $(1)/rtl/common/*.sv))) \
+  $(sort $(wildcard $(1)/rtl/port/*.sv)) $(sort $(wildcard $(1)/rtl/top/*.sv))
+LRR_FILL_BENCH = $(sort $(wildcard $(ECO_SOURCE)/tb/models/*.sv)) $(ECO_SOURCE)/tb/fcle_model.sv \
+  $(filter-out %/fcle_model.sv,$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv)))
+
+lrr-fill-case:
+	@test -f $(ECO_SOURCE)/patched || { echo "$@: no patched sources in $(ECO_SOURCE), run make eco-source"; exit 1; }
+	@mkdir -p $(LRR_FILL_BUILD)/release_2.0 $(LRR_FILL_BUILD)/patched
+	@printf '%s\n' $(call lrr_fill_rtl,.) $(LRR_FILL_BENCH) > $(LRR_FILL_BUILD)/release_2.0/files.f
+	@printf '%s\n' $(call lrr_fill_rtl,$(ECO_SOURCE)) $(LRR_FILL_BENCH) > $(LRR_FILL_BUILD)/patched/files.f
+	@failed=0; for rtl in release_2.0 patched; do \
+	  $(call simulate_netlist,$(LRR_FILL_BUILD)/$$rtl/files.f,$(LRR_FILL_BUILD)/$$rtl,zinnia_fcle_tb,+test=credit +lrr_fill +period_ns=0.888) \
+	    > $(LRR_FILL_BUILD)/$$rtl/sim.log 2>&1; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(LRR_FILL_BUILD)/$$rtl/sim.log | tail -1); \
+	  echo "lrr-fill-case, $$rtl RTL: $${result:-no BENCH line}"; \
+	  grep -m1 '^ERROR' $(LRR_FILL_BUILD)/$$rtl/sim.log | sed 's/^/  /'; \
+	  test "$$result" = "BENCH PASS" || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "lrr-fill-case: fails on $$failed of 2, listed open (review table, D-2)"; exit 1; }
 
 # INTEGRATION NOTES
 # Every figure of the integration notes, read from one run's build folder

@@ -47,18 +47,19 @@ phase() {
 }
 
 # Release 2.1. Release 2.0's port with its views, beside the patched
-# sources and their synthesis; then the port's metal-only ECO, its views and
-# its sign-off, beside release 2.0's top with its hand-off LEFs and the fault
-# checks that read release 2.0's port; then the top's files with the ECO'd
-# port's GDS, beside the metal step's fault check; then the top's sign-off,
+# sources and their synthesis; then the port's metal-only ECO, its views,
+# its proof and its sign-off, beside release 2.0's top with its hand-off
+# LEFs, and the fault checks and the open case, which read release 2.0's
+# port or the sources; then the top's files with the ECO'd port's GDS,
+# beside the metal step's fault checks and picture; then the top's sign-off,
 # which needs the port's report, beside the netlist simulations; then the
 # measurements and the spare counts, which read both sign-off runs, beside
 # the hand-off views and the abstract comparison; last the figures of the
 # integration notes, which read all of these.
 phase "gds-fcle_port abstract-fcle_port" "eco-source eco-synth-fcle_port"
-phase "eco-metal-fcle_port eco-abstract-fcle_port signoff-eco-fcle_port" "gds-zinnia_fcle eco-reference-lefs" \
-  "eco-cones-fault check-floorplan-fault"
-phase "eco-unchanged-zinnia_fcle" "eco-metal-fault"
+phase "eco-metal-fcle_port eco-metal-abstract-fcle_port eco-equivalence-fcle_port signoff-eco-fcle_port" \
+  "gds-zinnia_fcle eco-reference-lefs" "eco-cones-fault check-floorplan-fault lrr-fill-case"
+phase "eco-unchanged-zinnia_fcle" "eco-metal-fault eco-metal-edit-fault eco-metal-picture-fcle_port"
 phase "signoff-eco-zinnia_fcle" \
   "eco-scan-shift-fcle_port eco-scan-shift-zinnia_fcle eco-four-state-fcle_port eco-four-state-zinnia_fcle eco-rate-switch eco-rate-switch-sdf"
 phase "eco-measure eco-hold-cells-fcle_port eco-hold-cells-zinnia_fcle eco-hold-cells-limit-fault" \
