@@ -352,3 +352,73 @@ faults were found and the plan was fixed for each.
      - Found while building, not in the plan's review. The floorplan's pin placer spaces each region's pins by the netlist, so RTL revision 2 moved 321 of the port's 356 pins and 1,171 of the top's 1,277 (build of c38c4ff against release 1.2's LEFs), and the abstract was no longer release 1.2's.
      - Every signal pin of both levels is put back on the layer and shape of release 1.2's LEF after the pin plan (``flow/pins/LEVEL.pins``, generated from that release's hand-off LEFs). Size, pins, shapes and order are compared with release 1.2's LEFs before and after the release run.
      - ``make abstract-compare ABSTRACT_REFERENCE=DIR`` on the working build and on the release run's views (release record); ``make abstract-compare-fault`` in ``make signoff``
+
+Review of the link reset, release 2.1
+-------------------------------------
+
+Release 2.1 changes RTL revision 2 in metal only. The link reset of the port was worked through the RTL of revision 2 again, starting from one failing case, and three faults were kept. Each row's bench step fails on release 2.0's RTL. The fixes of D-1 and D-1b change the D inputs of existing registers with existing signals, add no flop and fit the spare cells near them. D-2 does not, and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D-1
+     - high
+     - Port 0 is active at LOGIN 3 and BB_SC_N 0, the host stalls ``m_axis`` in the middle of one of port 0's frames, and the peer sends LR. On the edge that leaves ACTIVE, ``flush_start`` sets ``flush_again``, but ``flushed`` still reads 1 from the last link reset, so ``send_code`` takes LRR for one cycle and ``lrr_sent`` is set while the port already sends LR again. The peer's LRR then takes the port to LRR_RX, which sends IDLE before the flush has ended. The peer goes active and sends three frames that the port drops, and then waits for three R_RDYs that never come, so it can't send until the next link reset.
+     - LR_RX sends LRR only when flushed and not in the cycle of ``flush_start``. Only the D input of ``send_code`` changes: bit 0 is forced to 1 and bit 1 to 0 while ``flush_start`` (the D input of ``credit_clear``) is high.
+     - reset_link (the new step: LR from the peer while ``m_axis`` holds port 0's frame)
+   * - D-1b
+     - high
+     - A core reset in LR_RX after the port's LRR voids the flush (``flush_again`` rises and ``flushed`` falls), but ``lrr_sent`` stays set. The peer's LRR takes the port to LRR_RX, which sends IDLE at once, so the peer goes active and sends frames that the port drops while it waits for the core side.
+     - A core reset clears ``lrr_sent`` (its D input ANDed with the synchronized ``core_ok``), so LR_RX leaves only after it has sent LRR again, flushed. A core reset that arrives once the port is in LRR_RX still lets it send IDLE. Sending LR there while not flushed was tried too: the metal-only step found no function of ``send_code``'s old D net and at most two start nets without wires from V3 up that gives it, so that case waits for the next base-layer revision, with no bench step yet.
+     - reset_core (the new step: a core reset after port 0's LRR, with the peer's LRR sent during it)
+   * - D-2
+     - high
+     - Port 1 starts a link reset and waits in LRR_RX, and the peer starts again with LR (its own lclk reset and enable). The port goes to LR_RX already flushed, sends LRR at once and goes active on the peer's IDLE with a frame at its transmit head, whose SOF follows LRR with no fill word. A peer that leaves LRR_RX on IDLE alone, as the specification's table says and as a port of this design does, drops the frame, and one credit is lost until the next link reset. The same happens whenever LR_RX ends with a frame waiting. The bench's peer also left LRR_RX on SOF or R_RDY, which hid the fault.
+     - Open for the next base-layer revision. Holding off the first frame for two active cycles (``gap_done`` or the credit engine's ``ok`` ANDed with ``link_active`` and the inverse of ``link_reset_done``) changes D nets with wires on V3, M4, V4 and M5, and ``link_active``'s own D net has them too, so the metal-only step refuses every form tried.
+     - ``make lrr-fill-case`` (the credit run with ``+lrr_fill`` and a peer that leaves LRR_RX on IDLE alone), which fails on release 2.0's and 2.1's RTL
+
+Review of the metal-only ECO, release 2.1
+-----------------------------------------
+
+The plan of release 2.1 (the fix of D-1 put onto release 2.0's spare cells with the base layers kept) was reviewed before its scripts were written. Five faults were found and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MR-1
+     - high
+     - The kit's cone copy on D-1 copies both ``send_code`` D cones, 40 cells in release 2.0's netlist, 38 of them the state register's next-state logic, of masters that no spare group holds (AND4, AND5, AO32, OR3, OA331, AO221 and more). The six groups within 25 um offer 6 NAND2, 6 NOR2 and 18 INV, so the kit's own capacity check fails on the fix.
+     - A metal-only step that computes a delta: the new cone is cut at start nets that equal its signals, and only the rest is mapped onto spare kinds.
+     - the proof of the ECO'd port against the patched RTL; sign-off ``equiv``, ``rtl`` and ``frozen`` of ``fcle_port-eco``
+   * - MR-2
+     - high
+     - Gating ``flushed`` moves a pin off a net with an M4 segment and a V3-M4 via, and tying the dead AO221s' inputs takes pins off a net with M4 segments and an M5 trunk. Rerouting them on M1 to M3 changes M4, V4 and M5, as in release 1.2's ECO.
+     - The delta touches only start nets with no shapes on V3 and above, dead gates keep their inputs connected, and the step fails before routing if a touched net has such a shape.
+     - ``[frozen]`` layers V3, M4, V4 and M5 in ``fcle_port-eco``; the step's layer comparison and its fault check
+   * - MR-3
+     - medium
+     - A back-to-back case in the port's loopback unit bench can't serve: the kit rejects a patch outside ``rtl/`` and ``tb/``, the unit bench's file list reads the checkout's RTL, sign-off's gate simulation runs only the design file's runs, and the bench sets a FIFO depth that the netlist does not have.
+     - The cases go into the top-level bench inside the patch, as steps of existing runs, so they run on the RTL and in the gate simulation of both netlists.
+     - sign-off ``bench`` and ``gatesim`` of both ECO configurations; the cases on release 2.0's RTL and netlists
+   * - MR-4
+     - medium
+     - With D-1 fixed, an initiator by software request and a responder with a frame waiting both pass through LRR_RX and send IDLE before going active, so the planned test of a SOF right after LRR passes on release 2.0 and shows nothing.
+     - The D-2 case is built on the path where the port, parked in LRR_RX after initiating, sees the peer restart LR, with a bench peer that leaves LRR_RX on IDLE alone.
+     - ``make lrr-fill-case`` (D-2, open)
+   * - MR-5
+     - low
+     - Spare gates, ties and tie nets are dont_touch, so wiring them stops the database. The functional kit refuses to read or drive a spare, and it removes and replaces fillers, runs detailed placement and adds edge buffers and hold cells, each of which breaks ``base_layers``.
+     - The metal-only step is a script of its own. It clears dont_touch only on the spares and tie nets that it uses and sets it again, checks that exactly the listed pins changed, and leaves fill, placement, the clock tree and repair alone. The specification's Functional ECO section has the metal-only mode.
+     - ``[frozen]`` base_layers with cells added, removed, resized and moved at 0; ``make eco-metal-edit-fault``

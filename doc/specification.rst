@@ -121,10 +121,24 @@ State       Sends               Leaves
 ==========  ==================  ===============================================================
 OFFLINE     OLS                 to LR_TX when CTRL bit 0 is set
 LR_TX       LR                  to LR_RX on LR; to LRR_RX on LRR once flushed
-LR_RX       LR, then LRR        sends LRR once flushed; to ACTIVE on IDLE, or to LRR_RX on LRR, after LRR was sent
+LR_RX       LR, then LRR        sends LRR once flushed, never in the cycle that starts the
+                                flush; to ACTIVE on IDLE, or to LRR_RX on LRR, after LRR was
+                                sent and no core reset since
 LRR_RX      IDLE                to ACTIVE on IDLE; to LR_RX on LR
 ACTIVE      frames and fills    to LR_RX on LR; to LR_TX on any initiator trigger
 ==========  ==================  ===============================================================
+
+Flushed means that the flush of this link reset has ended and the core side is out of reset. The port must not send LRR before that, because a peer that receives it can go active and send frames that this port would drop, and the peer's credit for them would never come back. Two cases are covered by name, and a third is open:
+
+* The flush starts in the cycle in which the port leaves ACTIVE on LR, and flushed does not yet show it in that cycle. The port sends LR then, not LRR. Release 2.0 sent one cycle of LRR there and took it for the LRR that LR_RX sends, so with a frame of the port held on m_axis the peer went active on the port's IDLE in LRR_RX while the flush still waited (D-1; bench run reset_link, LR from the peer with m_axis stalled).
+* A core reset voids a finished flush, so flushed falls while LRR may already have been sent. The core reset also clears the record that LRR was sent, so LR_RX sends LR again and leaves for LRR_RX or ACTIVE only after it has sent LRR once more, flushed. Release 2.0 left for LRR_RX on the peer's answer to the LRR sent before the core reset and sent IDLE there (D-1b; bench run reset_core, a core reset after the port's LRR).
+* Open until the next base-layer revision: a port that enters ACTIVE from LR_RX has just sent LRR, and its peer waits in LRR_RX, which it leaves on IDLE alone. A frame waiting at the transmit head can start in the first active cycle, so its SOF follows LRR with no fill word, and such a peer drops the frame and its credit (D-2). The fix holds off the first frame for two active cycles, on registers whose D nets have wires on V3 and above, which a metal-only change must leave alone. The case runs with ``+lrr_fill`` in the credit run (``make lrr-fill-case``) and fails on release 2.0 and 2.1 alike. The sign-off runs leave it out.
+
+A core reset that arrives after the port has entered LRR_RX also voids the flush, and LRR_RX keeps sending IDLE. The next base-layer revision should send LR in LRR_RX while not flushed. The metal-only step found no way to build that from start nets without wires from V3 up. No bench step covers this case yet.
+
+The port recognizes LR, LRR and IDLE on a single word, as it does NOS and OLS, where FC-FS asks for three LR or LRR in a row. We keep this because every word of the table is sent without a break until the peer answers, so a true word is followed by more of the same, and a false one (a line error that gives another valid ordered set) leads to a state that the peer's next words correct through the table: a false LR ends the active state in a link reset, and a false LRR in LR_TX or LR_RX is left again on the peer's LR. Neither loses credit, because every return to ACTIVE goes through a flush and clears BB_Credit_CNT. Three words in a row would need new counters in the receive path.
+
+After an rx_clk reset the elastic store's read side starts before the first entry of the write side arrives, and it reads IDLE for the missing words for a few lclk cycles. In LR_RX after LRR, or in LRR_RX, such an IDLE can take the port to ACTIVE before its peer has sent IDLE. If the peer is still in LR_TX, its LR starts the next link reset at once, and frames sent in between are lost as in any link reset, with no credit lost. If the peer is in LRR_RX or LR_RX after LRR, the port has sent or is about to send IDLE itself, so the early step changes nothing. The next base-layer revision should take IDLE for these transitions only while the word lock is seen in lclk.
 
 Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. A primitive sequence counts only when it is recognized in the present state. Clearing CTRL bit 0 takes the port to OFFLINE from any state. After link_rst_n the port is disabled and sends OLS. Software sets CTRL bit 0 again no earlier than three round trips of the line after the reset ends, so that no LRR of the old exchange is taken for the new one. There is no timeout: a port whose peer never answers stays in LR_TX, which software sees in the LINK register.
 
@@ -247,7 +261,7 @@ The receive pool and the transmit buffer hold 14,518 flops, 86% of the top's.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. Release 2.0 is a base-layer revision, and its RTL (revision 2) holds every change of the change list below. Revision 2 is frozen at commit ``4ce788f``. From a freeze on, an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
+The RTL was first frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. Release 2.0 is a base-layer revision, and its RTL (revision 2) holds every change of the change list below up to release 2.0. Revision 2 is frozen at commit ``4ce788f``. Release 2.1 keeps revision 2 and changes it in metal only, by the patch ``eco/link_reset.patch`` put onto release 2.0's spare cells. From a freeze on, an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
 
 Change list
 -----------
@@ -269,6 +283,9 @@ Release    Change                                                             Re
            of the three-entry queues reads entry 2 (``pool_writer``,          behaviour changes (sections Receive pool and Register
            ``axis_rx_out``), and the discard counter index is taken modulo 4  ring).
            (``reg_bridge``).
+2.1        LR_RX sends LRR only once flushed and not in the cycle that      Design review D-1 and D-1b; the bench's runs
+           starts the flush (``send_code``), and a core reset clears         reset_link and reset_core, whose new steps fail
+           ``lrr_sent`` (``link_ctrl``).                                      on release 2.0. Made in metal only in release 2.1.
 =========  =================================================================  ======================================================
 
 Functional ECO
