@@ -330,7 +330,7 @@ Metal-only ECO
 The port can also take a small patch on its spare cells alone, so that every base layer and every layer from V3 up stays as release 2.0 built it. The patched RTL goes through the kit's own source and synthesis steps. The delta is then found at the changed registers' D nets of the start build's routed netlist, which holds the spares, hold cells and scan:
 
 * The changed registers are found by the kit's comparison on random states, registers matched by name. Only D inputs may change, and no register may be added.
-* For each changed register we look for the cheapest function of its old D net and at most two start nets that equal a signal of the new cone, or its complement, on every random state (scan_en held low). Start nets with a wire on V3 or above, clock nets and the spares' own nets are never taken.
+* For each changed register we look for the cheapest function of its old D net and at most two start nets that equal a signal of the new cone, or its complement, over every value of the register outputs and input ports that the register's new and old D depend on (scan_en held low, at most 22 of them). Random states are not enough here: on 4,096 of them a trial patch took a function that differed from the new synthesis in 24 of the 131,072 values of its support. Start nets with a wire on V3 or above, clock nets and the spares' own nets are never taken.
 * The function is mapped onto the spare kinds (inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2 and the ties). Each gate takes the nearest free spare of its kind to the cells that it joins, the register for the gate on D and the drivers of the start nets for the gates that read them.
 
 The edit rewires those spares and the registers' D pins in the start build's final database. No cell is added, removed, moved or resized, and a D net that nothing reads any more leaves its driver with an open output. The used spares and their tie nets lose dont_touch for the edit only. The edit fails unless exactly the pins of its plan changed, and unless no touched start net has a wire on V3 or above. The changed nets are then routed on M2 and M3 (M1 for pin access) in a scratch session from the patched DEF, in which every other net is held as special wires. Their wiring is spliced into the patched DEF and put into the database, whose DEF must equal the spliced one. The flow's final, GDS and view stages follow as for the functional ECO, and they change nothing in the layout.
@@ -369,4 +369,4 @@ File                                    Contents
 ``reports/metal_compare.txt``           shapes by layer in both DEFs, and the nets routed again
 ======================================  ===========================================================
 
-The step has limits. It rewires D inputs only, so a change of an output port, a clock, an enable pin of a clock gate or a new register fails with its reason, and the spare flops stay unused. A delta is a function of the old D net and at most two start nets of at most six gates per register. A register whose old D net, or every start net that would serve, has wires on V3 or above can't be changed. The top takes no metal-only ECO yet. The ECO'd port is signed off as the functional ECO is, but ``[frozen]`` keeps base layers in place of placement and holds layers V3, M4, V4 and M5 of the start build's ``final.def``.
+The step has limits. It rewires D inputs only, so a change of an output port, a clock, an enable pin of a clock gate or a new register fails with its reason, and the spare flops stay unused. A delta is a function of the old D net and at most two start nets of at most six gates per register, and the new and old D of a changed register may depend on at most 22 register outputs and input ports. A register whose old D net, or every start net that would serve, has wires on V3 or above can't be changed. The top takes no metal-only ECO yet. The ECO'd port is signed off as the functional ECO is, but ``[frozen]`` keeps base layers in place of placement and holds layers V3, M4, V4 and M5 of the start build's ``final.def``.
