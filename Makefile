@@ -246,10 +246,12 @@ eco-metal-picture-fcle_port:
 	  --names $$(sed -n 's/^\(pin\|output\) \(spare_[^ ]*\) .*/\2/p' $(ECO_BUILD)/fcle_port/metal.plan | sort -u) \
 	  --prefix spare_ --out $(ECO_BUILD)/fcle_port/metal_spares.png
 
-# The step must fail on a patch that the nearby spares cannot carry: the link
-# controller's twelve credit count bits inverted, one gate a bit in the
-# groups around it. Its sources and synthesis go to a folder of their own.
-# The transmit word would fail sooner, on its D nets' upper-layer wires.
+# The step must fail on a patch that the nearby spares cannot carry: the six
+# bits of the link controller's rdy_target inverted, an XOR2 a bit, where
+# the groups around it hold three. Its sources and synthesis go to a folder
+# of their own. The transmit word would fail sooner, on its D nets'
+# upper-layer wires, and the credit counts on their support of 34 outputs
+# and ports.
 METAL_FAULT_BUILD = $(BUILD)/eco_capacity_fault
 METAL_FAULT_PATCH = eco/faults/metal_capacity.patch
 eco-metal-fault:

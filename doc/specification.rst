@@ -344,8 +344,9 @@ Target                                 Does
                                        start build's, which must be equal
 ``make eco-equivalence-fcle_port``     the ECO'd netlist against the patched RTL
 ``make eco-metal-picture-fcle_port``   the ECO'd port with the used spares marked
-``make eco-metal-fault``               the step on a patch that inverts the link controller's twelve
-                                       credit count bits, which must fail for want of nearby spares,
+``make eco-metal-fault``               the step on a patch that inverts the six bits of the link
+                                       controller's rdy_target, which must fail for want of nearby
+                                       spares (three XOR2 short),
                                        and the layer comparison on a DEF with one M4 wire moved,
                                        which must fail
 ``make eco-metal-edit-fault``          the edit with one pin more than its plan, which must fail
