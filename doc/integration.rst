@@ -9,11 +9,19 @@ These notes give what the chip needs to place, supply, clock and connect it.
 Behaviour behind the pins is in the specification and the interface note, and
 we only point to them here.
 
-Release 2.0 (``d718010``) is a base-layer revision of release 1.2 with the
-same abstract (die, core, pins, macro places, power grid and clock plan). It
-carries RTL revision 2, which keeps release 1.2's rule for ``m_axis``, and
-spare cells at both levels (floorplan note, Spare cells). Every figure below
-is from the release run of d718010.
+Release 2.1 (``f9911d2``) is release 2.0's layout with the port's
+link-reset faults D-1 and D-1b fixed on its spare cells, in the metal layers
+below V3 alone (run record Metal-only ECO of release 2.1). The abstract of
+both levels, the top's layout and every figure of the boundary are release
+2.0's. Every figure below is from the release run of f9911d2.
+
+A peer sees two changes of the link reset (specification, Link reset). The
+port sends LRR only once its flush has ended, also when it leaves ACTIVE on
+the peer's LR, and after a core reset in a link reset it sends LRR again,
+flushed, before it takes the peer's LRR or IDLE. A third fault stays open
+until the next base-layer revision: a port that ends a link reset from LR_RX
+with a frame waiting can send the frame's SOF right behind LRR, which a peer
+that leaves LRR_RX on IDLE alone drops with its credit (review table, D-2).
 
 Since release 1.2, ``m_axis`` shows frames cut after at most one word in a
 new way (interface note, Partition ports). Every frame carries its own SOF
@@ -24,19 +32,20 @@ one beat with data carries its own words, where before release 1.2 it could
 carry words of an older frame.
 
 The figures come from one run of ``make signoff`` on a clean checkout of
-commit d718010, which holds the layouts of both levels. The same run signed
-off the port and the top, ran ``make measure``, counted the hold cells and
-built the hand-off folder.
+commit f9911d2, which built release 2.0's layouts of both levels and the
+port's metal-only ECO. The same run signed off the ECO'd port and the top
+around it, ran ``make measure``, counted the hold cells and built the
+hand-off folder.
 
 =========  ==================================================================================
 Run        Layout and reports
 =========  ==================================================================================
-d718010    the routed port and the routed top, each with its own sign-off run, timed
-           flat through four ports by ``make measure``
+f9911d2    the ECO'd port and release 2.0's routed top around it, each with its own
+           sign-off run, timed flat through four ports by ``make measure``
 =========  ==================================================================================
 
 Both levels are signed off in that run with the sign-off command's release
-bars (SIGNOFF PASS for ``fcle_port`` and for ``zinnia_fcle``). The top's size
+bars (SIGNOFF PASS for ``fcle_port-eco`` and for ``zinnia_fcle-eco``). The top's size
 check passes with 60,925 cells against 183,000 allowed, and its levels check
 passes on the port's own sign-off report of the same run. Flat timing through
 the four ports meets hold in shift at FF with 3.4 ps to spare.
@@ -77,7 +86,7 @@ Pin                Period      Edge   Layer  Position (um)        What the chip 
 =================  ==========  =====  =====  ===================  ==========================================
 
 Positions are along the edge from the die's south-west corner, in the layout
-of d718010, and are given for ports 0 to 3 where there are four. The chip must
+of f9911d2, and are given for ports 0 to 3 where there are four. The chip must
 keep to these rules:
 
 * ``lclk32`` is ``lclk64`` divided by two, with each rising edge on a rising
@@ -105,19 +114,19 @@ common-path credit. The limits are 600 ps of insertion for ``core_clk`` and
 ``lclk`` and 80 ps for the receive clocks.
 
 ========================================  ============  ============  ============
-Figure (gfc64 unless named)               SS d718010    TT d718010    FF d718010
+Figure (gfc64 unless named)               SS f9911d2    TT f9911d2    FF f9911d2
 ========================================  ============  ============  ============
 ``core_clk``, worst sink                  359.2 ps      289.8 ps      253.8 ps
 ``core_clk`` skew, top's registers        22.4 ps       18.0 ps       16.0 ps
 ``core_clk`` skew within each port        5.6 ps        3.8 ps        3.8 ps
 ``core_clk`` at the 12 SRAM clock pins    246.9-249.6   195.1-196.9   166.8-170.4
 ``lclk`` through the mux, gfc64           412.9-459.8   311.7-356.4   258.3-302.2
-``lclk`` through the mux, gfc32           394.0-440.6   298.5-343.1   248.2-291.7
+``lclk`` through the mux, gfc32           394.0-440.6   298.5-343.1   248.2-291.8
 ``lclk``, worst sink in either mode       459.8 ps      356.4 ps      302.2 ps
 ``lclk`` skew within each port            8.0 ps        7.5 ps        7.9 ps
 ``lclk64`` at the mux synchronizers       315.1 ps      244.4 ps      207.6 ps
 ``lclk32`` at the mux synchronizers       298.0 ps      232.7 ps      198.6 ps
-``pcsN_rx_clk``, worst sink               172.8-173.1   130.7-130.8   108.9 ps
+``pcsN_rx_clk``, worst sink               172.9-173.2   130.7-130.9   108.9-109.0
 ``pcsN_rx_clk`` skew within its port      5.3 ps        4.9 ps        5.0 ps
 ``ring_clk``, worst sink                  266.4 ps      208.7 ps      179.5 ps
 ========================================  ============  ============  ============
@@ -132,7 +141,7 @@ their clock at the top's own registers, which sign-off reports at every
 corner.
 
 ========================================  ============  ============  ============
-Mean arrival at the top's registers       SS d718010    TT d718010    FF d718010
+Mean arrival at the top's registers       SS f9911d2    TT f9911d2    FF f9911d2
 ========================================  ============  ============  ============
 ``core_clk``                              307.2 ps      238.9 ps      203.0 ps
 ``ring_clk``                              245.1 ps      192.0 ps      164.6 ps
@@ -143,12 +152,12 @@ The same flat timing gives the skew of ``ring_clk``, the tree of ``scan_clk``
 in shift and the delay of the forwarded clocks.
 
 ========================================  ============  ============  ============
-Figure                                    SS d718010    TT d718010    FF d718010
+Figure                                    SS f9911d2    TT f9911d2    FF f9911d2
 ========================================  ============  ============  ============
 ``ring_clk`` skew, top's registers        8.0 ps        7.2 ps        9.0 ps
 ``scan_clk`` in shift, worst sink         424.7 ps      334.1 ps      286.7 ps
 ``scan_clk`` skew, top's registers        80.4 ps       62.5 ps       54.6 ps
-``scan_clk`` skew within each port        115.0 ps      89.9 ps       76.6 ps
+``scan_clk`` skew within each port        115.1 ps      89.9 ps       76.6 ps
 ``scan_clk`` spread over a port's pins    24.9 ps       27.5 ps       29.3 ps
 ``scan_clk`` at ports' ``core_clk`` pins  210.7-259.5   164.8-211.9   141.1-187.2
 ``lclk64`` to ``pcsN_tx_clk``, late       491.5-512.4   372.4-392.7   303.8-329.1
@@ -156,7 +165,7 @@ Figure                                    SS d718010    TT d718010    FF d718010
 ``lclk32`` to ``pcsN_tx_clk``, late       471.6-493.2   358.8-379.4   293.6-318.7
 ``lclk32`` to ``pcsN_tx_clk``, early      402.9-421.4   307.9-325.4   254.1-274.6
 ``scan_clk`` to ``pcsN_tx_clk``, late     456.7-477.3   349.5-370.4   287.6-313.7
-``scan_clk`` to ``pcsN_tx_clk``, early    390.0-407.5   301.3-318.0   249.3-270.8
+``scan_clk`` to ``pcsN_tx_clk``, early    390.0-407.5   301.3-318.0   249.4-270.8
 SRAM clock pins ahead of their drivers    82.3 ps       59.9 ps       47.7 ps
 ========================================  ============  ============  ============
 
@@ -173,7 +182,7 @@ Clocks of the port
 ~~~~~~~~~~~~~~~~~~
 
 Another top that places ``fcle_port`` needs the figures below, taken at the
-port's own pins in run d718010. The worst sink and skew come from ``make
+port's own pins in run f9911d2. The worst sink and skew come from ``make
 measure-clocks-fcle_port`` and the mean from the port's sign-off run, all in
 gfc64. In gfc32 the ``lclk`` worst sink is at most 0.4 ps earlier.
 
@@ -181,11 +190,11 @@ gfc64. In gfc32 the ``lclk`` worst sink is at most 0.4 ps earlier.
 Clock pin           Edge   Layer  Position (um)  SS worst, skew,     TT worst, skew,     FF worst, skew,
                                                  mean (ps)           mean (ps)           mean (ps)
 ==================  =====  =====  =============  ==================  ==================  ==================
-``core_clk``        west   M4     y 11.82        109.7, 5.6, 98.3    84.0, 3.8, 75.6     70.5, 3.8, 63.6
+``core_clk``        west   M4     y 11.82        109.7, 5.6, 98.4    84.0, 3.8, 75.6     70.5, 3.8, 63.6
 ``lclk64``          west   M4     y 12.97        70.2, 0.0, 65.1     52.4, 0.0, 48.7     43.4, 0.0, 40.5
 ``lclk32``          west   M4     y 13.12        72.2, 0.0, 66.8     53.8, 0.0, 49.9     44.5, 0.0, 41.4
 ``lclk`` (mux)      none                         214.9, 8.0, 194.7   164.4, 7.5, 148.7   138.0, 7.9, 124.6
-``rx_clk``          east   M4     y 32.84        172.0, 5.3, 156.2   130.0, 4.9, 118.1   108.3, 5.0, 98.3
+``rx_clk``          east   M4     y 32.84        172.1, 5.3, 156.2   130.1, 4.9, 118.1   108.3, 5.0, 98.3
 ``scan_clk``        west   M4     y 12.68        164.8, 97.1, 130.1  126.8, 76.2, 100.1  107.0, 65.1, 84.4
 ``pcs_tx_clk``      east   M4     y 12.40        239.1, 239.1        180.5, 180.2        149.4, 149.0
 ==================  =====  =====  =============  ==================  ==================  ==================
@@ -200,7 +209,7 @@ such a top:
   that pin in shift.
 * The port's timing view carries no removal check for ``rx_rst_n``, so the
   top must time that path flat. Ours puts an HB2 delay cell in front of each
-  port's ``rx_rst_n`` pin (d718010).
+  port's ``rx_rst_n`` pin (f9911d2).
 
 Resets
 ------
@@ -257,7 +266,7 @@ behind the test bypass, and the transmit bus changes after its rising edge. In
 shift it carries ``scan_clk``. When software changes a port's speed, the
 forwarded clock stops low for a few cycles and restarts at the new rate, and
 the PCS must follow it on its own (interface note, Where requests meet). The
-rate-switch run on the routed port netlist of d718010 in zero delay shows no
+rate-switch run on the routed port netlist of f9911d2 in zero delay shows no
 phase under 588 ps, and traffic passes again within 5.0 ``lclk32`` cycles of
 the CTRL write reaching the ``lclk`` domain, against 16 allowed. With the
 port's SDF at the slow corner the mux output shows low phases of 583 ps. The
@@ -271,7 +280,7 @@ Host streams
 165.0 um. Both buses are timed on ``core_clk`` with 40% of the period
 (355.2 ps) outside the block in each direction and a minimum of 0 ps. The 40%
 count from the mean arrival of ``core_clk`` at the top's registers (307.2 ps
-at SS in d718010), so the chip's host logic must be clocked from a tree
+at SS in f9911d2), so the chip's host logic must be clocked from a tree
 balanced to that arrival, or the difference comes out of its 40%. Setup
 uncertainty is 26.7 ps.
 
@@ -297,7 +306,7 @@ Register ring
 ``ring_in_*`` and ``ring_out_*`` are on M6 at the west edge, y 186.5 to
 227.0 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
 the block, counted from the mean arrival of ``ring_clk`` at the top's
-registers (245.1 ps at SS in d718010). The node passes each word on one
+registers (245.1 ps at SS in f9911d2). The node passes each word on one
 ``ring_clk`` cycle later. Words that arrive in the first 4 ``ring_clk`` cycles
 after ``ring_rst_n`` is released are passed on as operation 0 and not acted
 on. The packet format and the register map are in the interface note
@@ -328,7 +337,7 @@ Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
 
 The lengths and polarities are from ``make scan-shift-zinnia_fcle`` on the
-routed netlists of both levels in d718010, which shifted 384,378 bits through all
+routed netlists of both levels in f9911d2, which shifted 384,378 bits through all
 20 chains in 21,036 cycles with no wrong or unknown bit. Every scan flop is an
 SDFH, whose only output is QN, so each flop inverts the bit it passes on. The
 last column gives the polarity at ``scan_out`` of a bit shifted in at
@@ -364,10 +373,10 @@ The power figures are sign-off's, at TT on the activity of the bench's
 ===========================================  ==========  ========
 Part                                         Power       Run
 ===========================================  ==========  ========
-Each port                                    10.53 mW    d718010
-12 SRAMs, 3.21 mW each                       38.56 mW    d718010
-Rest of the top                              44.42 mW    d718010
-Whole block (the top's 82.98 mW and four     125.08 mW   d718010
+Each port                                    10.53 mW    f9911d2
+12 SRAMs, 3.21 mW each                       38.56 mW    f9911d2
+Rest of the top                              44.42 mW    f9911d2
+Whole block (the top's 82.98 mW and four     125.08 mW   f9911d2
 ports)
 ===========================================  ==========  ========
 
@@ -382,12 +391,12 @@ any drop in the chip's grid up to the top's M7 pins adds to these figures.
 ===========  =================  =================  =====  ========
 Level        VDD                VSS                Share  Run
 ===========  =================  =================  =====  ========
-fcle_port    0.20% (1.39 mV)    0.19% (1.33 mV)    1%     d718010
-zinnia_fcle  0.95% (6.64 mV)    0.95% (6.63 mV)    2%     d718010
-Sum          1.15%                                 3%     d718010
+fcle_port    0.20% (1.39 mV)    0.19% (1.33 mV)    1%     f9911d2
+zinnia_fcle  0.95% (6.64 mV)    0.95% (6.63 mV)    2%     f9911d2
+Sum          1.15%                                 3%     f9911d2
 ===========  =================  =================  =====  ========
 
-The sum is from ``make measure-ir``. In the run of d718010 sign-off counts
+The sum is from ``make measure-ir``. In the run of f9911d2 sign-off counts
 each port instance at the 10.53 mW of the port's own run, and the top's worst
 drop lies at the ports (6.64 mV at ``u_port2``), so the top's 0.95%
 includes the current that the ports draw through the top's grid. The chip's
@@ -399,20 +408,20 @@ Routing layers and keep-outs
 ===========  ===============  ==================================================  ===============
 Level        Signal routing   Wire by layer (um), from sign-off                   Abstract blocks
 ===========  ===============  ==================================================  ===============
-fcle_port    M2 to M5         M2 22,945, M3 36,828, M4 27,275, M5 7,736           M1 to M5
+fcle_port    M2 to M5         M2 23,061, M3 36,906, M4 27,275, M5 7,736           M1 to M5
 zinnia_fcle  M2 to M7         M2 85,074, M3 202,875, M4 115,672, M5 199,459,      M1 to M7
                               M6 171,464, M7 127,926
 ===========  ===============  ==================================================  ===============
 
-Both levels' figures are from d718010. Each abstract
+Both levels' figures are from f9911d2. Each abstract
 blocks its layers over the whole outline, so the top crosses the ports on M6
 and M7 only, and the chip can route over the top on M8 and M9 only. Clock nets
 keep to M4 and above at both levels, and the top's clock trunk keeps to M6 and
 M7. Inside the top every SRAM and port has a placement halo of 1 um, and the
 channels beside the SRAMs are at most 12 um wide (11.79 um at the floorplan of
-d718010).
+f9911d2).
 
-The top's signal pins, in the layout of d718010:
+The top's signal pins, in the layout of f9911d2:
 
 ==========================================  =====  =====  =====  ======================
 Pins                                        Count  Edge   Layer  Span (um)
@@ -443,7 +452,7 @@ estimates:
   ends at an SRAM, in sign-off, in flat timing and in the top's timing views of
   the hand-off.
 * The lead of the SRAM clock pins over the registers that drive them (82.3 ps
-  at SS in d718010), which was set against the SRAM's hold need (DR-10).
+  at SS in f9911d2), which was set against the SRAM's hold need (DR-10).
 * The SRAMs' 38.56 mW, and with it the top's 82.98 mW and the block's
   125.08 mW.
 * The top's static drop, which carries the SRAMs' current from the same view.

@@ -63,7 +63,16 @@ zinnia_fcle  d718010 sign-off   gfc64    +89.1     0         +7.3       0       
 zinnia_fcle  d718010 sign-off   gfc32    +89.1     0         +7.3       0         0          11,473 um2
 zinnia_fcle  d718010 sign-off   shift    +3,174.3  0         +5.0       0         0          11,473 um2
 zinnia_fcle  d718010 flat       gfc32    +81.8     0         +2.3       n/a       n/a        n/a
+fcle_port    f9911d2 sign-off   gfc64    +23.7     0         +6.5       0         0          3,371 um2
+fcle_port    f9911d2 sign-off   gfc32    +23.7     0         +6.5       0         0          3,371 um2
+fcle_port    f9911d2 sign-off   shift    +4,008.6  0         +10.5      0         0          3,371 um2
+zinnia_fcle  f9911d2 sign-off   gfc64    +89.1     0         +7.3       0         0          11,473 um2
+zinnia_fcle  f9911d2 sign-off   gfc32    +89.1     0         +7.3       0         0          11,473 um2
+zinnia_fcle  f9911d2 sign-off   shift    +3,174.3  0         +5.0       0         0          11,473 um2
+zinnia_fcle  f9911d2 flat       gfc32    +81.8     0         +2.3       n/a       n/a        n/a
 ===========  ======= =========  =======  ========  ========  =========  ========  =========  ==========
+
+The sign-off rows of f9911d2 are the ECO configurations ``fcle_port-eco`` and ``zinnia_fcle-eco`` of release 2.1, on the metal-only ECO'd port and release 2.0's top.
 
 The runs of bba0f3b have ``CDC_DEPTH`` 12 and the fixed transmit reader. The
 port then synthesizes to 17,901 cells and places 19,768 instances (60.1%
@@ -101,3 +110,5 @@ Records of the runs that decided something:
 * ``spare_cells.rst``: the spare stage's cost in timing, clocks and hold cells, against a build without spares.
 * ``revision_2.0.rst``: RTL revision 2 with each change's reason and proof, the spare grid and counts, the abstract against release 1.2's, and the figures before and after.
 * ``release_2.0.rst``: the release run of ``d718010``, with SIGNOFF PASS at both levels.
+* ``eco_2.1.rst``: the metal-only ECO of release 2.1, its defects and cases, the delta on named spares, the layers and the figures before and after.
+* ``release_2.1.rst``: the release run of ``f9911d2``, with SIGNOFF PASS of both ECO configurations.
