@@ -147,44 +147,44 @@ Partition ports (fcle_port)
 
 The port partition sees the top's clocks and one PCS link. Signals on its core side are in the core_clk domain and registered in the partition, except cfg_ack, sts_rdata and flush_req, which come from lclk registers and are synchronized by the top.
 
-==================  ===  =====  ==================================================================
-Port                Dir  Width  Description
-==================  ===  =====  ==================================================================
-lclk64, lclk32      in   1      Link word clocks from the corner
-core_clk            in   1      Core clock, already bypassed to scan_clk at the top
-rx_clk              in   1      Recovered clock of this link
-scan_clk            in   1      Scan clock
-test_mode, scan_en  in   1      As at the top
-scan_in, scan_out   in/out 4    This port's four chains
-link_rst_n          in   1      Asynchronous reset of the port's lclk domain
-rx_rst_n            in   1      Asynchronous reset of the port's rx_clk domain
-core_srst_n         in   1      Core domain reset, synchronous to core_clk
-rx_data, rx_ctrl    in   72     PCS receive bus
-pcs_tx_clk          out  1      Forwarded transmit clock (the port's lclk)
-tx_data, tx_ctrl    out  72     PCS transmit bus
-rxq_valid           out  1      Receive beat valid
-rxq_ready           in   1      Receive beat taken
-rxq_data[63:0]      out  64     Two words, the earlier in bits 31:0
-rxq_sof, rxq_eof    out  1      First and last beat of a frame
-rxq_half            out  1      With rxq_eof: only bits 31:0 hold a word
-rxq_code[1:0]       out  2      SOF code on the first beat, EOF code on any other last beat
-rxq_status[1:0]     out  2      On the last beat: bit 0 CRC error, bit 1 frame error
-txq_valid           in   1      Transmit beat valid
-txq_ready           out  1      Transmit beat taken
-txq_data[63:0]      in   64     As rxq_data
-txq_sof, txq_eof    in   1      As rxq_sof, rxq_eof
-txq_half            in   1      As rxq_half
-txq_code[1:0]       in   2      As rxq_code
-rdy_count[5:0]      in   6      Gray code of the count of R_RDYs owed to the peer, modulo 64
-flush_req           out  1      The port asks the core side to flush its frames (link reset)
-flush_ack           in   1      The core side has flushed the port
-cfg_req             in   1      Register access request, four-phase
-cfg_write           in   1      1 for a write, 0 for a read, held with cfg_req
-cfg_addr[3:0]       in   4      Register offset, held with cfg_req
-cfg_wdata[15:0]     in   16     Write data, held with cfg_req
-cfg_ack             out  1      Access done; falls after cfg_req falls
-sts_rdata[15:0]     out  16     Read data, stable while cfg_ack is high
-==================  ===  =====  ==================================================================
+==================  ======  =====  ==================================================================
+Port                Dir     Width  Description
+==================  ======  =====  ==================================================================
+lclk64, lclk32      in      1      Link word clocks from the corner
+core_clk            in      1      Core clock, already bypassed to scan_clk at the top
+rx_clk              in      1      Recovered clock of this link
+scan_clk            in      1      Scan clock
+test_mode, scan_en  in      1      As at the top
+scan_in, scan_out   in/out  4      This port's four chains
+link_rst_n          in      1      Asynchronous reset of the port's lclk domain
+rx_rst_n            in      1      Asynchronous reset of the port's rx_clk domain
+core_srst_n         in      1      Core domain reset, synchronous to core_clk
+rx_data, rx_ctrl    in      72     PCS receive bus
+pcs_tx_clk          out     1      Forwarded transmit clock (the port's lclk)
+tx_data, tx_ctrl    out     72     PCS transmit bus
+rxq_valid           out     1      Receive beat valid
+rxq_ready           in      1      Receive beat taken
+rxq_data[63:0]      out     64     Two words, the earlier in bits 31:0
+rxq_sof, rxq_eof    out     1      First and last beat of a frame
+rxq_half            out     1      With rxq_eof: only bits 31:0 hold a word
+rxq_code[1:0]       out     2      SOF code on the first beat, EOF code on any other last beat
+rxq_status[1:0]     out     2      On the last beat: bit 0 CRC error, bit 1 frame error
+txq_valid           in      1      Transmit beat valid
+txq_ready           out     1      Transmit beat taken
+txq_data[63:0]      in      64     As rxq_data
+txq_sof, txq_eof    in      1      As rxq_sof, rxq_eof
+txq_half            in      1      As rxq_half
+txq_code[1:0]       in      2      As rxq_code
+rdy_count[5:0]      in      6      Gray code of the count of R_RDYs owed to the peer, modulo 64
+flush_req           out     1      The port asks the core side to flush its frames (link reset)
+flush_ack           in      1      The core side has flushed the port
+cfg_req             in      1      Register access request, four-phase
+cfg_write           in      1      1 for a write, 0 for a read, held with cfg_req
+cfg_addr[3:0]       in      4      Register offset, held with cfg_req
+cfg_wdata[15:0]     in      16     Write data, held with cfg_req
+cfg_ack             out     1      Access done; falls after cfg_req falls
+sts_rdata[15:0]     out     16     Read data, stable while cfg_ack is high
+==================  ======  =====  ==================================================================
 
 A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat there. On rxq a frame closed early with a frame error can be as short as one beat, and SOF and EOF then share it. Its rxq_code then carries the SOF code, and the core side takes EOFa as the EOF code of every last beat that has rxq_status bit 1 set. A first beat that the port replaces by a closing beat because the receive FIFO is full keeps its SOF code in the same way. Every frame on m_axis therefore carries its own SOF code, and every frame with the frame error bit ends with EOFa, whatever its length. Beats of a frame need not be back to back.
 
@@ -259,7 +259,7 @@ Where requests meet
 Case                                                       Outcome
 =========================================================  ===================================================================
 Ring write and ring read of one register                   Packets are served in ring order. A read after the write returns the written value, even before it reaches the register's own domain.
-Two ring writes to port registers less than 2 us apart      Up to four writes wait in order. A fifth leaves the node not done (operation 1, hop 0).
+Two ring writes to port registers less than 2 us apart     Up to four writes wait in order. A fifth leaves the node not done (operation 1, hop 0).
 Ring write while the target domain is in reset             The write stays queued until the domain leaves reset, then takes effect. The copy keeps the written value.
 Ring read of a status register while it counts             The read returns the last copy, at most 2 us old.
 Software link reset request while a link reset runs        The request is taken as part of the running link reset.
@@ -275,6 +275,6 @@ s_axis frame for a port whose region is short of room      Not possible under th
 m_axis stalled while a port's frames fill the pool         Frames that find no slot are discarded and counted. Each still owes its R_RDY.
 Core reset while a frame is on m_axis                      m_axis_tvalid falls at once. The frame is lost, and the peer's credit is restored by the link reset that follows.
 LR from the peer while the port's frame is held on m_axis  The port sends LR until the frame has left and the flush has ended, and only then LRR, so the peer sends no frame before.
-Core reset in LR_RX after the port sent LRR               The flush runs again, and the port sends LR until it ends and then LRR once more.
+Core reset in LR_RX after the port sent LRR                The flush runs again, and the port sends LR until it ends and then LRR once more.
 Frame at the transmit head when LR_RX ends                 Open (specification, Link reset): the SOF can follow LRR with no fill word.
 =========================================================  ===================================================================

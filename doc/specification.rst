@@ -283,8 +283,8 @@ Release    Change                                                             Re
            of the three-entry queues reads entry 2 (``pool_writer``,          behaviour changes (sections Receive pool and Register
            ``axis_rx_out``), and the discard counter index is taken modulo 4  ring).
            (``reg_bridge``).
-2.1        LR_RX sends LRR only once flushed and not in the cycle that      Design review D-1 and D-1b; the bench's runs
-           starts the flush (``send_code``), and a core reset clears         reset_link and reset_core, whose new steps fail
+2.1        LR_RX sends LRR only once flushed and not in the cycle that        Design review D-1 and D-1b; the bench's runs
+           starts the flush (``send_code``), and a core reset clears          reset_link and reset_core, whose new steps fail
            ``lrr_sent`` (``link_ctrl``).                                      on release 2.0. Made in metal only in release 2.1.
 =========  =================================================================  ======================================================
 

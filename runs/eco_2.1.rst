@@ -54,13 +54,13 @@ D-2         credit      only with ``+lrr_fill`` (``make lrr-fill-case``): port 1
                         leaves LRR_RX on IDLE alone
 ==========  ==========  =====================================================================
 
-==========  ===================  ===================  ==================  ===================
-Case        Release 2.0 RTL      Release 2.0 netlists Patched RTL         ECO'd netlists
-==========  ===================  ===================  ==================  ===================
-D-1         fails                fails                passes              pass
-D-1b        fails                fails                passes              pass
-D-2         fails                not run              fails (open)        not run
-==========  ===================  ===================  ==================  ===================
+==========  ===============  ====================  ===============  ===============
+Case        Release 2.0 RTL  Release 2.0 netlists  Patched RTL      ECO'd netlists
+==========  ===============  ====================  ===============  ===============
+D-1         fails            fail                  passes           pass
+D-1b        fails            fail                  passes           pass
+D-2         fails            not run               fails (open)     not run
+==========  ===============  ====================  ===============  ===============
 
 The first lines of the failures, the same from every start of sign-off's
 gate simulation of release 2.0's port netlists (synthesized and routed,
