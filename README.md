@@ -4,7 +4,7 @@ Zinnia-FCLE is the link layer of a four-port 64GFC/32GFC Fibre Channel host adap
 
 ![Routed top: ports on the east edge, the SRAM array west of them, routing on M2 to M4 shown](doc/zinnia_fcle.png)
 
-Release 2.1 is commit `f9911d2`. It is release 2.0 (`d718010`) with two faults of the port's link reset fixed in the metal layers alone, on release 2.0's spare cells: LRR waited for the flush in the wrong cycle, and a core reset did not void the LRR already sent (review table, D-1 and D-1b). Release 2.0's routed port is rewired on seven spare gates with new wires on M1 to M3, its base layers and every layer from V3 up unchanged, and the top is release 2.0's layout around four copies of it, with the same abstract at both levels. The change is the patch `eco/link_reset.patch` of `rtl/` and `tb/`, which `make` applies to a copy: main's RTL stays RTL revision 2 (frozen at `4ce788f`), and release 2.0 still builds from its commit. Both ECO configurations (`fcle_port-eco`, `zinnia_fcle-eco`) are signed off: SIGNOFF PASS at both, as release runs (`signoff run --release`), in one run of `make signoff` from a clean checkout of that commit (36 steps passed; the one failed step is the open case D-2), which built release 2.0 of both levels, made the metal-only ECO, ran every project check on the ECO'd layouts and built the hand-off folder (`runs/release_2.1.rst`). A third fault of the link reset (D-2) needs a base-layer revision and stays open, with its failing case. The figures below come from that run unless a row names another; release 2.0's are in brackets where they moved. The ECO is recorded in `runs/eco_2.1.rst`, and the release notes are `doc/release_2.1.rst`, `doc/release_2.0.rst`, `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`. Releases 1.0 to 2.0 build from their own commits.
+Release 2.1 is commit `f9911d2`. It is release 2.0 (`d718010`) with two faults of the port's link reset fixed in the metal layers alone, on release 2.0's spare cells: a port that left ACTIVE on LR sent one cycle of LRR before its flush and counted it as sent, and a core reset did not void the LRR already sent (review table, D-1 and D-1b). Release 2.0's routed port is rewired on seven spare gates with new wires on M1 to M3, its base layers and every layer from V3 up unchanged, and the top is release 2.0's layout around four copies of it, with the same abstract at both levels. The change is the patch `eco/link_reset.patch` of `rtl/` and `tb/`, which `make` applies to a copy: main's RTL stays RTL revision 2 (frozen at `4ce788f`), and release 2.0 still builds from its commit. Both ECO configurations (`fcle_port-eco`, `zinnia_fcle-eco`) are signed off: SIGNOFF PASS at both, as release runs (`signoff run --release`), in one run of `make signoff` from a clean checkout of that commit (36 steps passed; the one failed step is the open case D-2), which built release 2.0 of both levels, made the metal-only ECO, ran every project check on the ECO'd layouts and built the hand-off folder (`runs/release_2.1.rst`). A third fault of the link reset (D-2) needs a base-layer revision and stays open, with its failing case. The figures below come from that run unless a row names another; release 2.0's are in brackets where they moved. The ECO is recorded in `runs/eco_2.1.rst`, and the release notes are `doc/release_2.1.rst`, `doc/release_2.0.rst`, `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`. Releases 1.0 to 2.0 build from their own commits.
 
 ## Targets
 
