@@ -76,7 +76,11 @@ three random starts and all ones, with the patched bench):
 The netlist runs on release 2.0 used a scratch sign-off configuration with
 ``--only gatesim`` and the two runs that hold the cases, on the working
 build of ``12479c8`` (not committed). The pass on the ECO'd netlists is
-sign-off's ``gatesim`` of both ECO configurations in the release run.
+sign-off's ``gatesim`` of both ECO configurations in the release run. The
+top's gate simulation takes the port from its RTL, since the port's macro
+entry names no model, so it says nothing of the port's netlists: on release
+2.0's top netlist with the patched port RTL the same two runs pass (4 of 4
+items, the same scratch method). The port's netlists carry the evidence.
 
 The delta
 ---------
