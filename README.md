@@ -19,7 +19,7 @@ Release 2.1 is commit `f9911d2`. It is release 2.0 (`d718010`) with two faults o
 | Skew | 100 ps (lclk, core_clk), 80 ps (rx_clk) | core_clk 22.4 ps within the top's registers; within each port core_clk 5.6 ps, lclk 8.0 ps, rx_clk 5.3 ps | `make measure` |
 | Outline | port at most 5,770 um2; top at most 99,800 um2, 1.35 to 1.45 high over wide | port 87.912 x 65.61 um (5,767.9 um2); top 267.57 x 372.87 um (99,768.8 um2, 1.394), release 2.0's | sign-off `goals` |
 | Metal-only change | no cell added, removed, resized or moved; port's V3 to M5 unchanged; top unchanged on every layer | port: 0, 0, 0, 0, 16 nets routed again on M1 to M3, V3 to M5 unchanged; top: 0, 0, 0, 0, 0 nets rerouted, every layer kept | sign-off `frozen`, `goals` |
-| The new cases | fail on release 2.0, pass on 2.1 | D-1 (reset_link) and D-1b (reset_core) fail on release 2.0's RTL and port netlists and pass on the patched RTL and both ECO'd netlists; D-2 open (`make lrr-fill-case` fails on both) | sign-off `bench`, `gatesim`; `runs/eco_2.1.rst` |
+| The new cases | fail on release 2.0, pass on 2.1 | D-1 (reset_link) and D-1b (reset_core) fail on release 2.0's RTL and port netlists and pass on the patched RTL, the ECO'd port's netlists and the top's netlist (whose gate simulation runs the port from its patched RTL); D-2 open (`make lrr-fill-case` fails on both) | sign-off `bench`, `gatesim`; `runs/eco_2.1.rst` |
 | Same abstract as release 2.0 | pins and size equal | both LEFs equal to release 2.0's in size, pins, pin shapes and order (and so to release 1.2's) | `make eco-abstract-compare` |
 | Starting utilization | ports 58%, top 52% | 57.91% and 51.98% of the core at the floorplan, release 2.0's floorplans | `make measure` |
 | Top channels | at most 12 um | 11.79 um | `make measure` |
