@@ -137,7 +137,11 @@ final database and touched 9 start nets, none with a wire on V3 or above.
 The 16 nets whose pins changed were routed in a scratch session from the
 patched DEF, with the other 20,170 nets held as special wires, and their
 wiring was put into the database. The final stage, the GDS and the views
-followed, and the LEF equals release 2.0's.
+followed, and the LEF equals release 2.0's. The timing views differ from
+release 2.0's in table values (8,624 of the slow view's 32,677 lines), from
+the parasitics extracted anew around the new wires; the top's sign-off on
+them gives release 2.0's slack in every mode and corner, and flat timing
+gives the same worst figures.
 
 =====  ============  ============  =======
 Layer  Release 2.0   Release 2.1   Change
