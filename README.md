@@ -45,7 +45,8 @@ Closed:
 * RTL revision 2 of both levels, frozen at `4ce788f`, and release 2.1's patch of it (`eco/link_reset.patch`): LR_RX sends LRR only once flushed and never in the cycle that starts the flush (D-1), and a core reset clears the record that LRR was sent (D-1b). The patch's bench cases, steps of the reset_link and reset_core runs of the top-level bench, fail on release 2.0's RTL and port netlists and pass on the patched RTL and on both ECO'd netlists in sign-off.
 * The metal-only ECO step (`make eco-metal-fcle_port`): the delta found over every value of each changed register's support, seven spare gates within 21.4 um of what they join, the edit with its check of the changed pins, 16 nets routed on M1 to M3 with every other net held, the layer comparison, the views with the LEF equal to release 2.0's, and the proof of the ECO'd port against the patched RTL. Its capacity check, layer comparison and pin check are each seen to fail in `make signoff` (`make eco-metal-fault`, `make eco-metal-edit-fault`).
 * Sign-off of both ECO configurations in one clean run (SIGNOFF PASS, release bars), with `[frozen]` on release 2.0's final DEFs: no cell added, removed, resized or moved at either level, the port's V3 to M5 and the top's every layer unchanged, no net of the top rerouted. Every project check ran on the ECO'd layouts in the same `make signoff`: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, the hold cells by cause with their limits, the spare counts (used and left) and pictures, the abstract comparison against release 2.0's LEFs with its fault check, the kit's fault checks, the hand-off folder and the figures of the integration notes.
-* CI (`.ci/run`, which calls `make ci`) runs sign-off's function checks on the ECO configurations (patched RTL and bench) with the lock judged on the checkout's own `tb/`. It passed on a fresh clone of `f9911d2` with an empty HOME, beside the release run at low priority, in 1,020 s (5 passed, 0 failed).
+* `runs/signoff.csv` holds the ECO configurations' figures from release 2.1's layouts and the levels' own from release 2.0's; no recorded figure is older than release 2.0.
+* CI (`.ci/run`, which calls `make ci`) runs sign-off's function checks on the ECO configurations (patched RTL and bench) with the lock judged on the checkout's own `tb/`. It passed on fresh clones of `f9911d2` (1,020 s, beside the release run at low priority) and of `9bb568d` (878 s) with an empty HOME, 5 passed, 0 failed each.
 
 Open:
 
