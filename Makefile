@@ -114,18 +114,17 @@ ci-flow:
 	$(MAKE) --no-print-directory equivalence-zinnia_fcle
 
 # FUNCTION
-# Sign-off's function checks of both levels on the release's patched RTL and
-# bench; the port is tested where it stands in the top's bench. The lock
-# compares the checkout's own files, so it judges main's tb/.
+# Sign-off's function checks of both levels on the RTL and bench of the
+# checkout; the port is tested where it stands in the top's bench.
 # Mutants repeat the bench many times, so this step takes more cores when it runs alone.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= $(THREADS)
 
-function-zinnia_fcle: eco-source
-	signoff run signoff/zinnia_fcle-eco.toml --only $(SIGNOFF_FUNCTION) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
+function-zinnia_fcle:
+	signoff run signoff/zinnia_fcle.toml --only $(SIGNOFF_FUNCTION) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/zinnia_fcle.function
 
-function-fcle_port: eco-source
-	signoff run signoff/fcle_port-eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
+function-fcle_port:
+	signoff run signoff/fcle_port.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
 
 # UNIT BENCHES
 units:
@@ -188,7 +187,7 @@ ECO_START ?= $(BUILD)
 # Release 2.1's patch, which the release's own targets take unless
 # RELEASE_PATCH names another.
 RELEASE_PATCH ?= eco/link_reset.patch
-signoff function-zinnia_fcle function-fcle_port: ECO_PATCH = $(RELEASE_PATCH)
+signoff: ECO_PATCH = $(RELEASE_PATCH)
 ECO_BUILD ?= $(BUILD)/eco
 ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) \
   ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD)

@@ -244,12 +244,14 @@ module link_ctrl
       link_reset_done <= (state_next == LINK_ACTIVE) & (state != LINK_ACTIVE);
       case (state_next)
         LINK_LR_TX: send_code <= SEND_LR;
-        LINK_LR_RX: send_code <= flushed ? SEND_LRR : SEND_LR;
+        // The flush that starts on this edge isn't seen in flushed yet.
+        LINK_LR_RX: send_code <= (flushed && !flush_start) ? SEND_LRR : SEND_LR;
         LINK_LRR_RX: send_code <= SEND_IDLE;
         LINK_ACTIVE: send_code <= SEND_IDLE;
         default: send_code <= SEND_OLS;
       endcase
-      if (state_next != LINK_LR_RX) begin
+      // A core reset voids the flush, so the LRR sent before it no longer counts.
+      if (state_next != LINK_LR_RX || !core_ok) begin
         lrr_sent <= 1'b0;
       end else if (send_code == SEND_LRR && state == LINK_LR_RX) begin
         lrr_sent <= 1'b1;
