@@ -38,13 +38,18 @@ EQUIVALENCE_BOXES =
 PLACE_DENSITY = 0.66
 
 # SPARE CELLS
-# A group of gates, ties and a flop at about every 21 by 16 um, so that every
-# register has one within 25 um (floorplan note, Spare cells).
+# Groups of gates, ties and a flop on the points of a 21 by 16 um grid that
+# registers lie near, and more beside the farthest registers, until every
+# register has one within 20 um and the groups make about 1% of the
+# instances (floorplan note, Spare cells).
 SPARE_PITCH = 21 16
 SPARE_GATES = INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
               AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1
 SPARE_FLOPS = 1
 SPARE_KEEPOUT =
+export SPARE_REACH = 25
+export SPARE_MARGIN = 5  # for legalization
+export SPARE_SHARE = 1.0
 
 # HOLD MARGINS
 # Derived in the budgets note from the difference between the flow's wires

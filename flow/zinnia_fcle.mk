@@ -49,15 +49,20 @@ EQUIVALENCE_UNDEFINED = none
 PLACE_DENSITY = 0.60
 
 # SPARE CELLS
-# A group at about every 30 um in the west strip, the SRAM channels and the
-# north band, so that registers have one within 40 um (floorplan note, Spare
-# cells). The port channel stays clear for the trunk's taps and the ports'
+# Groups on the points of a 30 um grid that registers lie near, in the west
+# strip and the SRAM channels, and more beside the farthest registers, until
+# registers have one within 35 um and the groups make about 1% of the
+# instances (floorplan note, Spare cells). No group lies within 12 um of a
+# port, so the port channel stays clear for the trunk's taps and the ports'
 # pins.
 SPARE_PITCH = 30 30
 SPARE_GATES = INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
               AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1
 SPARE_FLOPS = 1
 SPARE_KEEPOUT = fcle_port 12
+export SPARE_REACH = 40
+export SPARE_MARGIN = 5  # for legalization
+export SPARE_SHARE = 1.0
 
 # HOLD MARGINS
 # Derived in the budgets note from the difference between the flow's wires
