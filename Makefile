@@ -441,6 +441,53 @@ spares-%:
 	  --netlist $(BUILD)/$*/final.v --power $(SIGNOFF_RUNS)/$*/power/instances.tsv --lib $(TT_LIBS) \
 	  --flop $(SPARE_FLOP) --tree-cells $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) --out $(BUILD)/$*/reports/spares.txt
 
+# The groups as placed on a level's DEF: every register within the reach,
+# no group without a register in it, the share, and release 1.2's ECO and
+# D-1's delta on the groups near them. SPARE_GRID_STAGE=3_place.def checks
+# the placement.
+SPARE_GRID_STAGE ?= final.def
+spare_grid = $(PYTHON_EXE) scripts/spare_grid.py --placed --lef $(SPARE_LEFS)
+
+spare-grid-%:
+	@mkdir -p $(BUILD)/$*/reports
+	@$(spare_grid) --level $* --def $(BUILD)/$*/$(SPARE_GRID_STAGE) > $(BUILD)/$*/reports/spare_grid.txt; \
+	status=$$?; cat $(BUILD)/$*/reports/spare_grid.txt; exit $$status
+
+# Four bad inputs from the port's DEF, each of which must fail on its own
+# item: a reach 1 um under the worst register's distance, a copy without the
+# spare NOR2s, which release 1.2's ECO and D-1's delta both need, a copy
+# with group 0 moved 200 um off the core, and a copy with groups 0 to 7
+# alone.
+SPARE_FAULT = $(BUILD)/spare_grid_fault
+SPARE_FAULT_DEF = $(BUILD)/fcle_port/$(SPARE_GRID_STAGE)
+spare-grid-fault:
+	@rm -rf $(SPARE_FAULT) && mkdir -p $(SPARE_FAULT)
+	@$(spare_grid) --level fcle_port --def $(SPARE_FAULT_DEF) > $(SPARE_FAULT)/good.txt \
+	  || { echo "spare-grid-fault: the port's own DEF fails, see $(SPARE_FAULT)/good.txt"; exit 1; }
+	@worst=$$(sed -n 's/.* worst \([0-9.]*\) um (.*/\1/p' $(SPARE_FAULT)/good.txt | head -1); \
+	test -n "$$worst" || { echo "spare-grid-fault: no worst register in $(SPARE_FAULT)/good.txt"; exit 1; }; \
+	reach=$$(python3 -c "print($$worst - 1)"); \
+	! $(spare_grid) --level fcle_port --def $(SPARE_FAULT_DEF) --reach $$reach > $(SPARE_FAULT)/reach.txt \
+	  || { echo "spare-grid-fault: a reach of $$reach um passed"; exit 1; }; \
+	grep '^FAIL reach: ' $(SPARE_FAULT)/reach.txt \
+	  || { echo "spare-grid-fault: no FAIL reach at $$reach um"; exit 1; }
+	@sed '/^ *- spare_[0-9]*_nor2_/d' $(SPARE_FAULT_DEF) > $(SPARE_FAULT)/no_nor2.def
+	@! $(spare_grid) --level fcle_port --def $(SPARE_FAULT)/no_nor2.def > $(SPARE_FAULT)/no_nor2.txt \
+	  || { echo "spare-grid-fault: the copy without NOR2s passed"; exit 1; }
+	@grep "^FAIL release 1.2's ECO.*NOR2" $(SPARE_FAULT)/no_nor2.txt && grep "^FAIL D-1's delta.*NOR2" $(SPARE_FAULT)/no_nor2.txt \
+	  || { echo "spare-grid-fault: the copy without NOR2s failed, but not on NOR2"; exit 1; }
+	@sed -E '/^ *- spare_0_/s/\( -?[0-9]+ -?[0-9]+ \)/( -200000 -200000 )/' $(SPARE_FAULT_DEF) > $(SPARE_FAULT)/far_group.def
+	@! $(spare_grid) --level fcle_port --def $(SPARE_FAULT)/far_group.def > $(SPARE_FAULT)/far_group.txt \
+	  || { echo "spare-grid-fault: the copy with spare_0 off the core passed"; exit 1; }
+	@grep '^FAIL lonely: 1 group with .*(spare_0)' $(SPARE_FAULT)/far_group.txt \
+	  || { echo "spare-grid-fault: the copy with spare_0 off the core failed, but not on spare_0"; exit 1; }
+	@sed '/^ *- spare_\([89]\|[1-9][0-9]\)_/d' $(SPARE_FAULT_DEF) > $(SPARE_FAULT)/eight_groups.def
+	@! $(spare_grid) --level fcle_port --def $(SPARE_FAULT)/eight_groups.def > $(SPARE_FAULT)/eight_groups.txt \
+	  || { echo "spare-grid-fault: the copy with eight groups passed"; exit 1; }
+	@grep '^FAIL share: ' $(SPARE_FAULT)/eight_groups.txt \
+	  || { echo "spare-grid-fault: the copy with eight groups failed, but not on the share"; exit 1; }
+	@echo "spare-grid-fault: the check failed on the short reach, the missing NOR2s, the far group and the low share, as it must"
+
 include flow/netlist_sim.mk
 include flow/rate_switch.mk
 include flow/measure.mk

@@ -51,6 +51,14 @@ export SPARE_REACH = 25
 export SPARE_MARGIN = 5  # for legalization
 export SPARE_SHARE = 1.0
 
+# Release 1.2's ECO, the change that the groups were sized for: its cone
+# cells' box in um and their kinds, from its routed port. D-1's delta of
+# release 2.1, on the registers that it changed (Metal-only ECO of release 2.1).
+SPARE_ECO_BOX = 1.8 15.4 35.0 38.9
+SPARE_ECO_CONE = INV 13 NAND2 6 NOR2 2 AOI22 5 OAI22 1
+SPARE_DELTA_REGISTERS = u_link_ctrl.send_code u_link_ctrl.lrr_sent
+SPARE_DELTA = INV 3 NOR2 3 NAND2 1
+
 # HOLD MARGINS
 # Derived in the budgets note from the difference between the flow's wires
 # and sign-off's extraction, measured endpoint by endpoint on the routed port.

@@ -64,6 +64,11 @@ export SPARE_REACH = 40
 export SPARE_MARGIN = 5  # for legalization
 export SPARE_SHARE = 1.0
 
+# Release 1.2's ECO around the pool writers: its cone cells' box in um and
+# their kinds, from its routed top.
+SPARE_ECO_BOX = 47.1 103.7 109.8 212.8
+SPARE_ECO_CONE = INV 76 BUF 6 NAND2 18 NOR2 28 AOI22 27 OAI22 28 XOR2 1
+
 # HOLD MARGINS
 # Derived in the budgets note from the difference between the flow's wires
 # and sign-off's extraction, measured endpoint by endpoint on the routed top.

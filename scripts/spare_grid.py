@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-# Spare-cell grid of a level, laid over a routed DEF: the groups that the place
-# stage would make there, each register's distance to its nearest group, and
-# the gates that the groups near a functional ECO's new cells offer against
-# what that ECO needed.
 
 import argparse
 import math
@@ -33,17 +29,26 @@ def kind_of(master):
     for pattern, kind in MAPPING:
         if pattern.match(master):
             return kind
-    sys.exit(f"spare_grid: no spare kind for {master}")
+    return None
 
 
 def settings(path):
     values = {}
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
-        match = re.match(r"^(SPARE_\w+)\s*\??=\s*(.*?)\s*(#.*)?$", line)
+        match = re.match(r"^(?:export\s+)?(SPARE_\w+)\s*\??=\s*(.*?)\s*(#.*)?$", line)
         if match:
             values[match.group(1)] = match.group(2).split()
     return values
+
+
+def kind_counts(words, name):
+    counts = Counter()
+    for kind, count in zip(words[0::2], words[1::2]):
+        if kind not in KINDS:
+            sys.exit(f"spare_grid: {name} names {kind}, not a spare kind")
+        counts[kind] += int(count)
+    return counts
 
 
 def lef_sizes(paths):
@@ -57,11 +62,6 @@ def lef_sizes(paths):
     return sizes
 
 
-def registers_of(layout, prefix):
-    return [(name, centre(box)) for name, (master, box) in layout.cells.items()
-            if REGISTER.match(master) and not name.startswith(prefix)]
-
-
 class Layout:
     def __init__(self, path, sizes):
         text = open(path).read()
@@ -70,7 +70,10 @@ class Layout:
         for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
             left = int(x) / units
             self.rows.append((int(y) / units, left, left + int(count) * int(step) / units))
-        self.row_height = min(b - a for a, b in zip(sorted({r[0] for r in self.rows}), sorted({r[0] for r in self.rows})[1:]))
+        if not self.rows:
+            sys.exit(f"spare_grid: no rows in {path}")
+        heights = sorted({r[0] for r in self.rows})
+        self.row_height = min(b - a for a, b in zip(heights, heights[1:]))
         self.core = (min(r[1] for r in self.rows), min(r[0] for r in self.rows),
                      max(r[2] for r in self.rows), max(r[0] for r in self.rows) + self.row_height)
 
@@ -104,11 +107,30 @@ def box_distance(point, box):
     return math.hypot(dx, dy)
 
 
+def in_keepout(point, layout, keepout):
+    return any(master in keepout and box_distance(point, box) < keepout[master] for master, box in layout.macros)
+
+
+def registers_of(layout, prefix):
+    return [(name, centre(box)) for name, (master, box) in layout.cells.items()
+            if REGISTER.match(master) and not name.startswith(prefix)]
+
+
+def nearest(point, groups):
+    return min(math.hypot(point[0] - g[0], point[1] - g[1]) for g in groups)
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
+
+
 # GRID
-# Grid lines run at about the pitch over the core's height, at half a pitch
-# from its edges, each on the row it falls in. Every row segment there gets
-# groups spaced evenly at about the pitch, at least one. Groups within the
-# keep-out of a listed macro are dropped.
+# The place stage's first step: grid lines at about the pitch over the
+# core's height, half a pitch from its edges, each on the row it falls in.
+# Every row segment there gets points spaced evenly at about the pitch, and
+# points within the keep-out of a listed macro are dropped. Each point
+# offers a full group.
 def grid(layout, pitch_x, pitch_y, keepout):
     left, bottom, right, top = layout.core
     lines = max(1, round((top - bottom) / pitch_y))
@@ -126,159 +148,208 @@ def grid(layout, pitch_x, pitch_y, keepout):
     return points
 
 
-def nearest(point, groups):
-    return min(math.hypot(point[0] - g[0], point[1] - g[1]) for g in groups)
-
-
-# Only a group with a register in its region (the registers nearest to it)
-# gets flops.
-def flopped_groups(points, registers):
-    owners = set()
-    for point in registers:
-        owners.add(min(range(len(points)), key=lambda index: math.hypot(point[0] - points[index][0], point[1] - points[index][1])))
-    return [points[index] for index in sorted(owners)]
-
-
-def percentile(values, share):
-    ordered = sorted(values)
-    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
-
-
-def eco_cells(changes, prefix):
-    found = []
-    for line in open(changes):
-        words = line.split()
-        if len(words) >= 3 and words[0] == "added" and words[1].startswith(prefix):
-            found.append((words[1], words[2]))
-    if not found:
-        sys.exit(f"spare_grid: no added {prefix}* cells in {changes}")
-    return found
-
-
-def placed_groups(layout, prefix):
+# A group is the centre of its cells as placed, with the gates that it
+# still offers by kind. A gate with an output on a net is taken.
+def placed_groups(layout, prefix, used):
     members = {}
     for name, (master, box) in layout.cells.items():
         match = re.match(rf"{re.escape(prefix)}(\d+)_", name)
         if match:
-            members.setdefault(match.group(1), []).append(centre(box))
-    return [(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) for points in members.values()]
+            entry = members.setdefault(int(match.group(1)), {"points": [], "kinds": Counter()})
+            entry["points"].append(centre(box))
+            kind = kind_of(master)
+            if kind and name not in used:
+                entry["kinds"][kind] += 1
+    groups = []
+    for number in sorted(members):
+        points = members[number]["points"]
+        groups.append((number, (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)),
+                       members[number]["kinds"]))
+    return groups
 
 
-def in_keepout(point, layout, keepout):
-    return any(master in keepout and box_distance(point, box) < keepout[master] for master, box in layout.macros)
+# Spare cells whose output drives a net. A DEF without nets has none.
+def used_spares(path, prefix):
+    text = open(path).read()
+    if "\nNETS" not in text:
+        return set()
+    used = set()
+    for net in re.finditer(r"\n\s*- (\S+)(.*?);", text[text.index("\nNETS"):], re.S):
+        if re.match(rf"{re.escape(prefix)}\d+_(low|high)$", net.group(1)):
+            continue
+        for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net.group(2)):
+            if cell.startswith(prefix) and pin in ("Y", "QN", "H", "L"):
+                used.add(cell.replace("\\", ""))
+    return used
+
+
+# Groups by where they lie: west of every macro, north of every macro, at the
+# edge of a keep-out, or among the macros.
+def regions(points, layout, keepout, reach):
+    if not layout.macros:
+        return Counter({"core": len(points)})
+    west = min(box[0] for _, box in layout.macros)
+    north = max(box[3] for _, box in layout.macros)
+    found = Counter()
+    for point in points:
+        edge = [box_distance(point, box) - keepout[master] for master, box in layout.macros if master in keepout]
+        if point[0] < west:
+            found["west strip"] += 1
+        elif point[1] > north:
+            found["north band"] += 1
+        elif edge and min(edge) < reach / 4:
+            found["keep-out edge"] += 1
+        else:
+            found["macro channels"] += 1
+    return found
+
+
+def fit(title, needed, offered, count):
+    print(f"{title}: {sum(needed.values())} cells on {count} groups offering {sum(offered.values())} gates")
+    print("  kind    needed  offered")
+    for kind in KINDS:
+        print(f"  {kind:6s} {needed[kind]:7d}  {offered[kind]:7d}")
+    short = [kind for kind in KINDS if needed[kind] > offered[kind]]
+    if short:
+        print(f"FAIL {title}: too few {', '.join(short)} on the groups near it")
+    return not short
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--def", dest="def_files", nargs="+", required=True, help="routed DEFs whose registers count")
-    parser.add_argument("--eco-def", help="the ECO's routed DEF, default the first of --def")
+    parser.add_argument("--def", dest="def_files", nargs="+", required=True, help="DEFs whose registers count")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", help="the level's make settings, default flow/LEVEL.mk")
-    parser.add_argument("--changes", required=True, help="the ECO's list of changes")
-    parser.add_argument("--eco-prefix", default="eco_cell_")
     parser.add_argument("--placed", action="store_true", help="groups from the spare cells in each DEF, not from the grid")
     parser.add_argument("--spare-prefix", default="spare_")
-    parser.add_argument("--reach", type=float, required=True, help="um from every register to a group")
+    parser.add_argument("--reach", type=float, help="um from every register to a group, default SPARE_REACH")
+    parser.add_argument("--share-tolerance", type=float, default=0.3,
+                        help="largest departure of the spare share from SPARE_SHARE, as a fraction of it")
     parser.add_argument("--pitch", type=float, nargs=2, help="another pitch to try, x and y in um")
     parser.add_argument("--table", type=float, nargs="*", help="pitches to compare, one value for both axes")
     arguments = parser.parse_args()
 
     values = settings(arguments.settings or f"flow/{arguments.level}.mk")
+    for name in ("SPARE_PITCH", "SPARE_GATES", "SPARE_FLOPS", "SPARE_REACH", "SPARE_SHARE", "SPARE_ECO_BOX", "SPARE_ECO_CONE"):
+        if name not in values:
+            sys.exit(f"spare_grid: no {name} in the settings")
+    reach = arguments.reach if arguments.reach is not None else float(values["SPARE_REACH"][0])
+    target_share = float(values["SPARE_SHARE"][0])
     pitch_x, pitch_y = arguments.pitch or [float(v) for v in values["SPARE_PITCH"]]
     keepout = dict(zip(values.get("SPARE_KEEPOUT", [])[0::2], map(float, values.get("SPARE_KEEPOUT", [])[1::2])))
     gates = dict(zip(values["SPARE_GATES"][0::2], map(int, values["SPARE_GATES"][1::2])))
     flops = int(values["SPARE_FLOPS"][0])
     offered = Counter({kind_of(master): count for master, count in gates.items()})
     group_gates = sum(gates.values())
+    group_cells = group_gates + 2 + flops
 
-    def cell_count(points, layout):
-        registers = [point for name, point in registers_of(layout, arguments.spare_prefix)]
-        return len(points) * (group_gates + 2) + flops * len(flopped_groups(points, registers))
+    # ECO FIGURES
+    # Release 1.2's ECO, its cone cells' box and kinds, judged by the groups
+    # within the reach of that box. D-1's delta, judged by the groups within
+    # the port's reach of the registers that it changed.
+    eco_box = [float(v) for v in values["SPARE_ECO_BOX"]]
+    eco_cone = kind_counts(values["SPARE_ECO_CONE"], "SPARE_ECO_CONE")
+    delta_registers = values.get("SPARE_DELTA_REGISTERS", [])
+    delta = kind_counts(values.get("SPARE_DELTA", []), "SPARE_DELTA")
 
     sizes = lef_sizes(arguments.lef)
     layouts = [Layout(path, sizes) for path in arguments.def_files]
     first = layouts[0]
     print(f"level {arguments.level}: core {first.core[0]:.2f} {first.core[1]:.2f} {first.core[2]:.2f} {first.core[3]:.2f} um, "
-          f"group of {group_gates} gates and 2 ties, and {flops} flop{'s' if flops > 1 else ''} where its region holds a register")
-
-    # ECO
-    eco = Layout(arguments.eco_def, sizes) if arguments.eco_def else first
-    cells = eco_cells(arguments.changes, arguments.eco_prefix)
-    boxes = [eco.cells[name][1] for name, _ in cells]
-    region = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
-    needed = Counter(kind_of(master) for _, master in cells)
-
-    def near_region(points):
-        return [p for p in points if box_distance(p, region) <= arguments.reach]
-
-    def short_kinds(count):
-        return [kind for kind in KINDS if needed[kind] > offered[kind] * count]
+          f"group of {group_gates} gates, 2 ties and {flops} flop{'s' if flops > 1 else ''}, reach {reach:g} um")
 
     # PITCHES
     if arguments.table:
-        print(f"pitch  groups  cells  share  worst register  beyond {arguments.reach:g} um  near ECO  gates  short")
+        print(f"pitch  groups  cells  share  worst register  beyond {reach:g} um  near ECO  gates  short")
         for pitch in arguments.table:
             points = grid(first, pitch, pitch, keepout)
-            distances = [nearest(point, points) for name, point in registers_of(first, arguments.spare_prefix) if not in_keepout(point, first, keepout)]
-            cells_added = cell_count(points, first)
-            near = near_region(points)
-            print(f"{pitch:5.1f}  {len(points):6d}  {cells_added:5d}  {100.0 * cells_added / len(first.cells):4.2f}%"
-                  f"  {max(distances):9.1f} um  {sum(d > arguments.reach for d in distances):9d}  {len(near):8d}"
-                  f"  {group_gates * len(near):5d}  {', '.join(short_kinds(len(near))) or '-'}")
+            distances = [nearest(point, points) for name, point in registers_of(first, arguments.spare_prefix)
+                         if not in_keepout(point, first, keepout)]
+            near = [p for p in points if box_distance(p, eco_box) <= reach]
+            short = [kind for kind in KINDS if eco_cone[kind] > offered[kind] * len(near)]
+            cells = len(points) * group_cells
+            print(f"{pitch:5.1f}  {len(points):6d}  {cells:5d}  {100.0 * cells / len(first.cells):4.2f}%"
+                  f"  {max(distances):9.1f} um  {sum(d > reach for d in distances):9d}  {len(near):8d}"
+                  f"  {group_gates * len(near):5d}  {', '.join(short) or '-'}")
 
-    # REGISTERS
     failed = False
     for path, layout in zip(arguments.def_files, layouts):
+        # GROUPS
         if arguments.placed:
-            points = placed_groups(layout, arguments.spare_prefix)
+            groups = placed_groups(layout, arguments.spare_prefix, used_spares(path, arguments.spare_prefix))
             spares = sum(name.startswith(arguments.spare_prefix) for name in layout.cells)
             source = "spare cells as placed"
         else:
-            points = grid(layout, pitch_x, pitch_y, keepout)
-            spares = cell_count(points, layout)
+            groups = [(index, point, Counter({kind: count for kind, count in offered.items()}))
+                      for index, point in enumerate(grid(layout, pitch_x, pitch_y, keepout))]
+            spares = len(groups) * group_cells
             source = f"grid at {pitch_x:g} x {pitch_y:g} um"
-        if not points:
+        if not groups:
             print(f"FAIL {path}: no spare groups")
-            return 1
-        measured = [(nearest(point, points), name, in_keepout(point, layout, keepout)) for name, point in registers_of(layout, arguments.spare_prefix)]
-        judged = sorted(entry[:2] for entry in measured if not entry[2])
-        kept_out = sorted(entry[:2] for entry in measured if entry[2])
+            failed = True
+            continue
+        points = [point for _, point, _ in groups]
         placed = len(layout.cells)
-        worst, worst_name = judged[-1]
-        beyond = sum(distance > arguments.reach for distance, _ in judged)
-        print(f"{path} ({source}): {len(points)} groups, {spares} spare cells, {100.0 * spares / placed:.2f}% of "
-              f"{placed} placed instances")
-        print(f"  {len(judged)} registers: nearest group median {judged[len(judged) // 2][0]:.1f} um, 99% within "
-              f"{percentile([d for d, _ in judged], 0.99):.1f} um, worst {worst:.1f} um ({worst_name}), "
-              f"{beyond} beyond {arguments.reach:g} um")
-        if kept_out:
-            print(f"  {len(kept_out)} registers in the keep-out of {', '.join(keepout)}: worst {kept_out[-1][0]:.1f} um, "
-                  f"{sum(d > arguments.reach for d, _ in kept_out)} beyond {arguments.reach:g} um")
-        if beyond:
-            print(f"FAIL reach: {beyond} registers of {path} lie over {arguments.reach:g} um from a group")
+        share = 100.0 * spares / placed
+        print(f"{path} ({source}): {len(groups)} groups, {spares} spare cells, {share:.2f}% of {placed} placed instances")
+        print("  groups by region: " + ", ".join(f"{name} {count}" for name, count in
+                                                 sorted(regions(points, layout, keepout, reach).items())))
+        if abs(share - target_share) > arguments.share_tolerance * target_share:
+            print(f"FAIL share: {share:.2f}% of placed instances, against {target_share:g}% "
+                  f"within {100 * arguments.share_tolerance:g}% of it")
             failed = True
 
-    # ECO
-    points = placed_groups(first, arguments.spare_prefix) if arguments.placed else grid(first, pitch_x, pitch_y, keepout)
-    near = near_region(points)
-    registers = [point for name, point in registers_of(first, arguments.spare_prefix)]
-    near_flops = flops * len(near_region(flopped_groups(points, registers)))
-    print(f"eco: {len(cells)} cone cells in {region[0]:.1f} {region[1]:.1f} {region[2]:.1f} {region[3]:.1f} um; "
-          f"{len(near)} groups within {arguments.reach:g} um of that box offer {group_gates * len(near)} gates "
-          f"and {near_flops} flops")
-    print("  kind    cone  offered")
-    for kind in KINDS:
-        print(f"  {kind:6s} {needed[kind]:5d}  {offered[kind] * len(near):7d}")
-    short = short_kinds(len(near))
-    if group_gates * len(near) < len(cells):
-        print(f"FAIL eco: {group_gates * len(near)} gates near the ECO's cells, {len(cells)} cone cells")
-        failed = True
-    if short:
-        print(f"FAIL mapping: too few {', '.join(short)} near the ECO's cells")
-        failed = True
-    if not failed:
-        print("PASS spare grid")
+        # REACH
+        registers = registers_of(layout, arguments.spare_prefix)
+        if not registers:
+            print(f"FAIL {path}: no registers")
+            failed = True
+            continue
+        measured = [(nearest(point, points), name, in_keepout(point, layout, keepout)) for name, point in registers]
+        judged = sorted(entry[:2] for entry in measured if not entry[2])
+        kept_out = sorted(entry[:2] for entry in measured if entry[2])
+        worst, worst_name = judged[-1]
+        beyond = sum(distance > reach for distance, _ in judged)
+        print(f"  {len(judged)} registers: nearest group median {judged[len(judged) // 2][0]:.1f} um, 99% within "
+              f"{percentile([d for d, _ in judged], 0.99):.1f} um, worst {worst:.1f} um ({worst_name}), "
+              f"{beyond} beyond {reach:g} um")
+        if kept_out:
+            kept_beyond = sum(d > reach for d, _ in kept_out)
+            beyond += kept_beyond
+            print(f"  {len(kept_out)} registers in the keep-out of {', '.join(keepout)}: worst {kept_out[-1][0]:.1f} um "
+                  f"({kept_out[-1][1]}), {kept_beyond} beyond {reach:g} um")
+        if beyond:
+            print(f"FAIL reach: {beyond} registers lie over {reach:g} um from a group")
+            failed = True
+
+        # GROUPS WITHOUT REGISTERS
+        register_points = [point for _, point in registers]
+        lonely = [number for number, point, _ in groups if nearest(point, register_points) > reach]
+        if lonely:
+            print(f"FAIL lonely: {len(lonely)} group{'s' if len(lonely) > 1 else ''} with no register within {reach:g} um "
+                  f"(spare_{', spare_'.join(map(str, lonely[:8]))}{', ...' if len(lonely) > 8 else ''})")
+            failed = True
+
+        # RELEASE 1.2'S ECO
+        near = [kinds for _, point, kinds in groups if box_distance(point, eco_box) <= reach]
+        failed |= not fit(f"release 1.2's ECO in {' '.join(f'{v:g}' for v in eco_box)} um", eco_cone, sum(near, Counter()),
+                          len(near))
+
+        # D-1
+        if delta_registers:
+            changed = [(name, point) for name, point in registers
+                       if any(name.startswith(prefix) for prefix in delta_registers)]
+            if not changed:
+                print(f"FAIL D-1: no register named {' or '.join(delta_registers)}")
+                failed = True
+                continue
+            near = [kinds for _, point, kinds in groups
+                    if any(math.hypot(point[0] - p[0], point[1] - p[1]) <= reach for _, p in changed)]
+            failed |= not fit(f"D-1's delta on {len(changed)} registers within {reach:g} um", delta,
+                              sum(near, Counter()), len(near))
+
+    print("FAIL spare grid" if failed else "PASS spare grid")
     return 1 if failed else 0
 
 
