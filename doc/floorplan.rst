@@ -220,22 +220,38 @@ buffer is not one of the hold cells (``HB*``), so the hold-cell count of
 ``make hold-cells-LEVEL`` is not changed by it, and the measurement names the
 spare buffers as such.
 
-Grid
-~~~~
+Placement
+~~~~~~~~~
 
 The spare stage (``flow/spares.tcl``) runs in the place stage after global
 placement and the scan stitch and before the port buffers, so that no chain
 takes a spare flop and legalization settles the groups with the port
-buffers and the repairs. It finds the rows, the core and the macros by query.
-Grid lines run across the core at about the pitch, half a pitch in from its
-edges, each on the row that it falls in. Every row segment on a line gets
-groups spaced evenly at about the pitch, at least one. Rows stop at the
-macros' halos, so at the top the strip west of the SRAMs, each register
-channel and the band above the macros get groups of their own, and no group
-lies over a macro. Groups within 12 um of a port are dropped, which keeps
-the port channel and the gaps between the ports clear for the trunk's taps
-and the ports' pins. The groups stay half a pitch (8 to 15 um) from the core
-edges, clear of the pins and their port buffers.
+buffers and the repairs. It reads the rows, the macros and the placed
+registers from the database and puts the groups where the registers are:
+
+* A grid is laid first. Lines run across the core at about the pitch, half
+  a pitch in from its edges, each on the row that it falls in, and every row
+  segment on a line gets points spaced evenly at about the pitch. Rows stop
+  at the macros' halos, so no point lies over a macro, and points within
+  12 um of a port are dropped.
+* A grid point is kept only if some register lies nearer to it than to any
+  other point, and within the reach (25 um in the port, 40 um at the top).
+  At the top this drops the empty band above the macros and the far west of
+  the strip.
+* Groups are then added one at a time at the legal row point nearest the
+  register that lies farthest from any group. A legal point lies on a row
+  segment, a half group from its ends and at least 12 um from every port
+  with the whole group, so the port channel and the gaps between the ports
+  stay clear for the trunk's taps and the ports' pins. Adding stops once
+  every register lies within the reach less 5 um, a margin for
+  legalization, and the groups make up about 1% of the instances.
+* A group left with no register within the reach is dropped, and the
+  groups are numbered from the southwest corner, row by row.
+
+A register that no legal point brings nearer is skipped by the adding step.
+The stage fails where such a register lies outside a keep-out and beyond
+the reach, and reports those inside a keep-out, which the spare check then
+fails.
 
 A group's flop takes the clock net of most registers in its region (the
 registers nearer to it than to any other group). It joins that net before
@@ -243,18 +259,46 @@ the tree is built, so the tree builder gives it a leaf like any register. At
 the top the registers' net is the core bypass output, which the clock plan
 splits into the SRAM, port and register roots, so the spare flops go with the
 registers onto the register root, and the ring's onto the ring tree. A group
-whose region holds no register gets no flop, since no domain owns a register
-there. At the top these are the 25 groups of the band and the far west of
-the strip. Their flops, on the register root in a first run, drew the tree
-into empty rows and spread the top's own registers from 19.9 ps to 28.9 ps
-of core_clk skew (gfc64, slow corner). Without them the skew is 20.5 ps.
+whose region holds no register gets no flop. Release 2.0's fixed grid left
+25 such groups at the top, in the band and the far west of the strip, and
+their flops, on the register root in a first run, drew the tree into empty
+rows and spread the top's own registers from 19.9 ps to 28.9 ps of core_clk
+skew (gfc64, slow corner).
 
-===============  ==========  ======  =====  ======================
-Level            Pitch       Groups  Flops  Keep-out
-===============  ==========  ======  =====  ======================
-``fcle_port``    21 x 16 um  16      16     none
-``zinnia_fcle``  30 x 30 um  72      47     12 um around each port
-===============  ==========  ======  =====  ======================
+===============  ==========  =====  ======  =====  ======================
+Level            Pitch       Reach  Margin  Share  Keep-out
+===============  ==========  =====  ======  =====  ======================
+``fcle_port``    21 x 16 um  25 um  5 um    1%     none
+``zinnia_fcle``  30 x 30 um  40 um  5 um    1%     12 um around each port
+===============  ==========  =====  ======  =====  ======================
+
+Check
+~~~~~
+
+``make spare-grid-LEVEL`` runs ``scripts/spare_grid.py --placed`` on the
+level's final DEF (``SPARE_GRID_STAGE=3_place.def`` for the placement). It
+takes each group at the centre of its placed cells and fails on any of:
+
+* a register, inside a keep-out or not, farther than the reach from every
+  group.
+* a group with no register within the reach.
+* a spare share more than 30% away from 1% of the placed instances.
+* too few unused gates of a kind near release 1.2's ECO, within the reach of
+  the box of its cone cells, or near D-1's delta of release 2.1 (3 INV, 3
+  NOR2 and 1 NAND2), within 25 um of ``send_code`` and ``lrr_sent`` of the
+  link controller.
+
+A revision-3 checkout cannot build release 1.2, so its ECO enters as
+figures in the level's settings, the box and the kinds of the table below.
+``make spare-grid-fault`` sees the check fail on the port's DEF with a reach
+1 um under its worst register, without the spare NOR2s, with group 0 moved
+off the core, and with groups 0 to 7 alone.
+
+Note that the top can fail the reach on registers that the placer puts into
+the gaps between the ports, up to 20 um east of the port channel. The SRAMs
+and their halos fill the rows west of the channel, so the nearest legal
+points lie in the gaps between SRAM rows, up to 46 um away. Such registers
+are met only once the gaps between the ports hold no registers.
 
 Derivation
 ~~~~~~~~~~
@@ -325,8 +369,8 @@ already be met by 9 groups at 25 um. With the same group, about 1% of its
 19,998 placed instances gives 16 groups at 21 by 16 um (0.96%), which puts
 every register within 13.2 um.
 
-As built
-~~~~~~~~
+Release 2.0
+~~~~~~~~~~~
 
 In release 2.0 (the release run of ``d718010``) the groups sit on their grid
 points after legalization. ``make spares-LEVEL`` counts them on the routed
