@@ -64,7 +64,11 @@ ports, across the SRAM array and into the top logic to the west, whose
 AXI4-Stream pins are on the south edge.
 
 * The ports form a column flush with the core's east edge, port 0 on top and
-  port 3 on the core's south edge, 2.16 um apart. Starting the column at the
+  port 3 on the core's south edge, 3.51 um apart (2.16 um rounded up to the
+  macro grid). The rows between two ports keep only their east 30 um
+  (``PORT_GAP_OPEN``), where the PCS pins' buffers stand. In release 2.0 the
+  placer also put port 1's configuration registers into the west end of a
+  gap, beside the port's west-edge pins, out of reach of every spare group. Starting the column at the
   south edge keeps the trunk from the southwest clock corner to port 0, the
   farthest, as short as the port order allows (about 375 um of Manhattan
   distance to its clock pins).
@@ -294,11 +298,12 @@ figures in the level's settings, the box and the kinds of the table below.
 1 um under its worst register, without the spare NOR2s, with group 0 moved
 off the core, and with groups 0 to 7 alone.
 
-Note that the top can fail the reach on registers that the placer puts into
-the gaps between the ports, up to 20 um east of the port channel. The SRAMs
-and their halos fill the rows west of the channel, so the nearest legal
-points lie in the gaps between SRAM rows, up to 46 um away. Such registers
-are met only once the gaps between the ports hold no registers.
+The top's registers in the keep-out round the ports lie in the port channel
+and the east ends of the gaps between the ports, within reach of the groups
+at the keep-out's edge and in the nearest SRAM channel. Before the gaps lost
+their west rows (Port column, above), the placer put port 1's configuration
+registers up to 20 um into a gap, and the nearest legal point for a group
+lay 46 um away.
 
 Derivation
 ~~~~~~~~~~

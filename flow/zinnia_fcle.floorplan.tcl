@@ -70,6 +70,36 @@ if {$y - $port_gap > $core_top} {
   flow_fail "the port column is [format %.1f [expr {$y - $port_gap - $core_bottom}]] um high, over the core"
 }
 
+# PORT GAPS
+# The rows between two ports keep only their east end, for the PCS pins'
+# buffers. A register placed further west there would be out of reach of
+# every spare group, since no group may stand so near a port.
+set boxes [lsort -integer -index 1 [lmap inst $ports {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set gap_right [expr {[lindex $boxes 0 2] - round($::env(PORT_GAP_OPEN) * $dbu)}]
+foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [lindex $lower 3] || [$box yMax] > [lindex $upper 1] || [$box xMax] <= $gap_right} {
+      continue
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set width [$site getWidth]
+    set west_sites [expr {([lindex $lower 0] - [$box xMin]) / $width}]
+    set east [expr {[$box xMin] + int(ceil(double($gap_right - [$box xMin]) / $width)) * $width}]
+    set east_sites [expr {([$box xMax] - $east) / $width}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $width
+    }
+    odb::dbRow_create $block ${name}_east $site $east [$box yMin] $orient HORIZONTAL $east_sites $width
+  }
+}
+
 # SRAM ARRAY
 # Columns from east to west, each SRAM with its channel on the west side. The
 # channel between the array and the port column holds the registers of the

@@ -18,6 +18,7 @@ SRAM_CHANNEL = 12.0
 SRAM_ROW_GAP = 4.32
 PORT_GAP = 2.16
 PORT_CHANNEL = 12.0
+PORT_GAP_OPEN = 30.0  # east end of each gap, for the PCS buffers
 TX_SRAM_PATTERN = *tx*
 
 MIN_ROUTING_LAYER = M2
