@@ -183,9 +183,28 @@ module tx_framer
     end
   end
 
+  // FIRST FRAME HOLD-OFF
+  // After every entry to the active state the first SOF waits for HOLD_CYCLES
+  // cycles of fill. A peer still in LRR_RX goes active only a few cycles after
+  // our first IDLE, and drops a frame that comes sooner.
+  localparam logic [2:0] HOLD_CYCLES = 3'd4;
+
+  logic [2:0] active_cycles;
+  logic       hold_done;
+
+  assign hold_done = (active_cycles == HOLD_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || !link_active) begin
+      active_cycles <= '0;
+    end else if (!hold_done) begin
+      active_cycles <= active_cycles + 3'd1;
+    end
+  end
+
   // A frame starts only after a whole cycle without frame words, which leaves at
   // least two words between EOF and SOF, and only when no primitive waits.
-  assign start = (state == GAP) & link_active & gap_done & head_valid & head_sof & credit_ok & !rrdy_req & !bbscs_req & !bbscr_req;
+  assign start = (state == GAP) & link_active & hold_done & gap_done & head_valid & head_sof & credit_ok & !rrdy_req & !bbscs_req & !bbscr_req;
 
   // A frame is cut with EOFa when the link leaves the active state, when the FIFO
   // runs dry, or when a new frame begins before this one ended.
