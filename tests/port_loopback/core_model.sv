@@ -189,6 +189,7 @@ module core_model #(
   logic flush_seen;
   logic flush_meta;
   int   flush_delay = 0;
+  int   flush_cycles = 20;                  // from the synchronized flush_req to flush_ack
   int   flushes = 0;
 
   initial begin
@@ -203,7 +204,7 @@ module core_model #(
       flush_delay = 0;
     end else if (flush_seen && !flush_ack) begin
       flush_delay++;
-      if (flush_delay == 20) begin
+      if (flush_delay == flush_cycles) begin
         rdy_pending = 0;
         flush_ack <= 1'b1;
         flushes++;

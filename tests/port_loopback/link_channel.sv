@@ -64,6 +64,61 @@ module link_channel
     return entry[32] && entry[31:0] inside {OS_IDLE, OS_ARB_FF};
   endfunction
 
+  // FILL DELETION
+  // One fill word is deleted from the run that follows LRR, where the receiver's
+  // elastic store would delete it when its rx_clk runs fast, and one is inserted
+  // after the next EOF, which gives the line its delay back. A run with fewer
+  // than two fill words loses none.
+  int delete_after_lrr = 0;                 // runs after LRR still to lose a fill word
+  int fills_deleted = 0;
+  int runs_too_short = 0;
+  bit lrr_run = 0;                          // LRR sent, and only fill words since
+  bit fill_before = 0;                      // the last word on the line is a fill word
+  bit insert_owed = 0;
+  bit insert_due = 0;
+
+  // WORDS FROM LRR TO SOF
+  int words_after_lrr = -1;
+  int sof_after_lrr = -1;                   // words between the last LRR and the SOF after it
+
+  function automatic void push_word(input logic [32:0] entry);
+    bit fill;
+    fill = is_fill(entry);
+    if (entry[32] && entry[31:0] == OS_LRR) begin
+      words_after_lrr = 0;
+    end else if (entry[32] && entry[31:0] inside {OS_SOFI3, OS_SOFN3, OS_SOFI2, OS_SOFN2} && words_after_lrr >= 0) begin
+      sof_after_lrr = words_after_lrr;
+      words_after_lrr = -1;
+    end else if (words_after_lrr >= 0) begin
+      words_after_lrr++;
+    end
+
+    if (entry[32] && entry[31:0] == OS_LRR) begin
+      lrr_run = 1;
+    end else if (!fill && lrr_run) begin
+      lrr_run = 0;
+      if (delete_after_lrr > 0) begin
+        delete_after_lrr--;
+        runs_too_short++;
+      end
+    end else if (fill && fill_before && lrr_run && delete_after_lrr > 0) begin
+      delete_after_lrr--;
+      fills_deleted++;
+      lrr_run = 0;
+      insert_owed = 1;
+      return;
+    end
+    if (insert_owed && entry[32] && entry[31:0] inside {OS_EOFN, OS_EOFT, OS_EOFNI, OS_EOFA}) begin
+      insert_owed = 0;
+      insert_due = 1;
+    end else if (insert_due && fill && fill_before) begin
+      insert_due = 0;
+      line.push_back(entry);
+    end
+    line.push_back(entry);
+    fill_before = fill;
+  endfunction
+
   function automatic logic [32:0] next_out();
     logic [32:0] entry;
     entry = line.pop_front();
@@ -234,8 +289,8 @@ module link_channel
       end
     end
 
-    line.push_back({control[0], word[0]});
-    line.push_back({control[1], word[1]});
+    push_word({control[0], word[0]});
+    push_word({control[1], word[1]});
     for (int position = 0; position < 2; position++) begin
       if (LATE_BB_SC) begin
         {control[position], word[position]} = next_out();

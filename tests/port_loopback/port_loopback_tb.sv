@@ -317,6 +317,66 @@ module port_loopback_tb;
     $display("%s: both ports active at %0t", phase, $time);
   endtask
 
+  // LINK RESET WITH A FRAME WAITING
+  // The other port's software link reset takes the responder through LR_RX with a
+  // frame queued, and the line deletes a fill word from the responder's IDLE after
+  // its LRR. The initiator leaves LRR_RX on that IDLE and must take the frame, and
+  // its R_RDY must come back.
+  localparam int FIRST_SOF_FILL_WORDS = 8;
+
+  bit head_waiting [2] = '{0, 0};
+
+  for (genvar p = 0; p < 2; p++) begin : g_head
+    always @(negedge pcs_tx_clk[p]) begin
+      if (g_port[p].u_port.u_link_ctrl.link_reset_done) begin
+        head_waiting[p] = g_port[p].u_port.u_framer.head_valid && g_port[p].u_port.u_framer.head_sof;
+      end
+    end
+  end
+
+  task automatic responder_case(input int responder, input logic [15:0] ctrl, input string phase);
+    int          initiator;
+    int          deleted_before;
+    int          received_before;
+    logic [15:0] credit;
+    initiator = 1 - responder;
+    received_before = received[initiator];
+    // The initiator's slow flush lets the frame reach the responder's transmit head in
+    // time, and makes the initiator's LRR short, so the responder sends only a few IDLEs
+    // in LRR_RX before it goes active.
+    if (responder == 0) begin
+      deleted_before = g_port[0].u_channel.fills_deleted;
+      g_port[0].u_channel.delete_after_lrr = 1;
+      g_port[1].u_core.flush_cycles = 200;
+    end else begin
+      deleted_before = g_port[1].u_channel.fills_deleted;
+      g_port[1].u_channel.delete_after_lrr = 1;
+      g_port[0].u_core.flush_cycles = 200;
+    end
+    head_waiting[responder] = 0;
+    write_register(initiator, PREG_CTRL, ctrl);
+    do begin
+      @(posedge lclk64);
+    end while (responder == 0 ? g_port[0].u_port.link_active : g_port[1].u_port.link_active);
+    queued[responder] += 1;
+    send_frames(0, phase);
+    wait_active(phase);
+    g_port[0].u_core.flush_cycles = 20;
+    g_port[1].u_core.flush_cycles = 20;
+    #500;
+    check(received[initiator] == received_before + 1, $sformatf("%s: port %0d took %0d frames of port %0d, expected 1", phase, initiator, received[initiator] - received_before, responder));
+    if (responder == 0) begin
+      check(g_port[0].u_channel.fills_deleted == deleted_before + 1, $sformatf("%s: no fill word deleted after the LRR of port 0", phase));
+      check(g_port[0].u_channel.sof_after_lrr >= FIRST_SOF_FILL_WORDS, $sformatf("%s: port 0 sent its SOF %0d words after LRR, expected at least %0d", phase, g_port[0].u_channel.sof_after_lrr, FIRST_SOF_FILL_WORDS));
+    end else begin
+      check(g_port[1].u_channel.fills_deleted == deleted_before + 1, $sformatf("%s: no fill word deleted after the LRR of port 1", phase));
+      check(g_port[1].u_channel.sof_after_lrr >= FIRST_SOF_FILL_WORDS, $sformatf("%s: port 1 sent its SOF %0d words after LRR, expected at least %0d", phase, g_port[1].u_channel.sof_after_lrr, FIRST_SOF_FILL_WORDS));
+    end
+    check(head_waiting[responder], $sformatf("%s: no frame at the transmit head of port %0d when it went active", phase, responder));
+    read_register(responder, PREG_CREDIT, credit);
+    check(credit[7:0] == 8'd0, $sformatf("%s: port %0d BB_Credit_CNT %0d when idle", phase, responder, credit[7:0]));
+  endtask
+
   task automatic send_frames(input int count, input string phase);
     int waited;
     queued[0] += count;
@@ -537,6 +597,16 @@ module port_loopback_tb;
     credit_check = 1'b1;
     send_frames(10, "after NOS");
 
+    // Each port as the responder with a frame queued, at 64GFC and then at 32GFC
+    responder_case(0, 16'h0039, "port 0 responds at 64GFC");
+    responder_case(1, 16'h0039, "port 1 responds at 64GFC");
+    write_register(0, PREG_CTRL, 16'h0033);
+    write_register(1, PREG_CTRL, 16'h0033);
+    #300;
+    wait_active("rate switch to 32GFC again");
+    responder_case(0, 16'h003B, "port 0 responds at 32GFC");
+    responder_case(1, 16'h003B, "port 1 responds at 32GFC");
+
     // RESULT
     for (int p = 0; p < 2; p++) begin
       errors += model_errors[p];
@@ -551,7 +621,7 @@ module port_loopback_tb;
       $display("port %0d: %0d link resets", p, value);
     end
     $display("longest rate switch %0.3f ns (%0.1f lclk32 cycles)", longest_switch, longest_switch / 2.352);
-    check(switches == 5, $sformatf("%0d of 5 rate switches measured", switches));
+    check(switches == 7, $sformatf("%0d of 7 rate switches measured", switches));
     check(longest_switch < 16 * 2.352, "rate switch within 16 lclk32 cycles");
     errors += credit_errors;
     if (errors == 0) begin
