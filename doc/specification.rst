@@ -128,11 +128,11 @@ LRR_RX      IDLE                to ACTIVE on IDLE; to LR_RX on LR
 ACTIVE      frames and fills    to LR_RX on LR; to LR_TX on any initiator trigger
 ==========  ==================  ===============================================================
 
-Flushed means that the flush of this link reset has ended and the core side is out of reset. The port must not send LRR before that, because a peer that receives it can go active and send frames that this port would drop, and the peer's credit for them would never come back. Two cases are covered by name, and a third is open:
+Flushed means that the flush of this link reset has ended and the core side is out of reset. The port must not send LRR before that, because a peer that receives it can go active and send frames that this port would drop, and the peer's credit for them would never come back. Three cases are covered by name:
 
 * The flush starts in the cycle in which the port leaves ACTIVE on LR, and flushed does not yet show it in that cycle. The port sends LR then, not LRR. Release 2.0 sent one cycle of LRR there and took it for the LRR that LR_RX sends, so with a frame of the port held on m_axis the peer went active on the port's IDLE in LRR_RX while the flush still waited (D-1; bench run reset_link, LR from the peer with m_axis stalled).
 * A core reset voids a finished flush, so flushed falls while LRR may already have been sent. The core reset also clears the record that LRR was sent, so LR_RX sends LR again and leaves for LRR_RX or ACTIVE only after it has sent LRR once more, flushed. Release 2.0 left for LRR_RX on the peer's answer to the LRR sent before the core reset and sent IDLE there (D-1b; bench run reset_core, a core reset after the port's LRR).
-* Open until the next base-layer revision: a port that enters ACTIVE from LR_RX has just sent LRR, and its peer waits in LRR_RX, which it leaves on IDLE alone. A frame waiting at the transmit head can start in the first active cycle, so its SOF follows LRR with no fill word, and such a peer drops the frame and its credit (D-2). The fix holds off the first frame for two active cycles, on registers whose D nets have wires on V3 and above, which a metal-only change must leave alone. The case runs with ``+lrr_fill`` in the credit run (``make lrr-fill-case``) and fails on release 2.0 and 2.1 alike. The sign-off runs leave it out.
+* A port that enters ACTIVE from LR_RX has just sent LRR, and its peer waits in LRR_RX, which it leaves on IDLE alone. Release 2.1 could start a waiting frame in the first active cycle, so its SOF followed LRR with no fill word, and such a peer dropped the frame and its credit (D-2). Two ports that both finish through LRR_RX meet the same fault, because the port that goes active last may have sent as few as four IDLEs. The first SOF after every entry to ACTIVE now waits for eight fill words (see First frame after a link reset; bench run credit, and the port loopback's responder cases).
 
 A core reset that arrives after the port has entered LRR_RX also voids the flush, and LRR_RX keeps sending IDLE. The next base-layer revision should send LR in LRR_RX while not flushed. The metal-only step found no way to build that from start nets without wires from V3 up. No bench step covers this case yet.
 
@@ -154,6 +154,23 @@ A host that stalls m_axis in the middle of one of port p's frames therefore dela
 flush_req rises only while flush_ack is low, no beat of a closed frame is still on its way through the CRC checker, and the receive FIFO is empty as its write side sees it, so no beat of a closed frame reaches the pool after the flush. rdy_count of port p does not change while flush_ack is high, and the port copies it one lclk cycle or more after it first sees flush_ack. The core side takes link_rst_n[p] through a synchronizer. While port p is in reset it holds flush_ack low and forgets any request.
 
 The link reset therefore leaves the peer with full credit and port p with all three of its slots free, so credit always stands for a free slot.
+
+First frame after a link reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A peer of this design in LRR_RX, or in LR_RX after its LRR, acts on the first IDLE that its elastic store delivers. Counted in the peer's lclk cycles from the cycle n of that IDLE:
+
+=====  ==========================================================================
+Cycle  Peer
+=====  ==========================================================================
+n      IDLE in word 0 or word 1 at the output of the elastic store
+n + 1  rx_idle registered, the state machine moves to ACTIVE
+n + 2  link_active high, the CRC checker opens a frame on an SOF from word 0 on
+=====  ==========================================================================
+
+An SOF in cycle n or n + 1 is dropped, and its frame with it. With the first IDLE in word 0 the SOF therefore needs four fill words ahead of it at the peer's checker. The first IDLE can fall in either word, because the aligner and any earlier deletion can shift the stream by one word against the sender's cycles. The peer's elastic store may delete one fill word from the run, since it deletes wherever two fill words stand in a row, which raises the need to five. At 200 ppm a deletion comes at most once in 5,000 words, so a second one in the same run is not possible. The framer sends fill words in pairs and the SOF in word 0, so six is the least even count that works. We take eight (four lclk cycles), which leaves one cycle of margin and matches what the bench's peer waits after it goes active.
+
+The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches four. The first SOF after every entry to ACTIVE therefore follows at least eight fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait at the transmit head. The flush leaves no R_RDY or BB_SCs due, so these eight words are fill. The hold-off follows only a link reset and does not change the line rate of a running link. Release 2.1's specification planned a hold-off of two active cycles, four fill words, which meets the count only without a deletion and without margin.
 
 Receive pool
 ------------
@@ -286,6 +303,11 @@ Release    Change                                                             Re
 2.1        LR_RX sends LRR only once flushed and not in the cycle that        Design review D-1 and D-1b; the bench's runs
            starts the flush (``send_code``), and a core reset clears          reset_link and reset_core, whose new steps fail
            ``lrr_sent`` (``link_ctrl``).                                      on release 2.0. Made in metal only in release 2.1.
+R-2        The first SOF after every entry to ACTIVE waits for four cycles    Design review D-2; a peer of this design in LRR_RX
+           of fill, eight words (``tx_framer``).                              drops an SOF that comes sooner, and the credit
+                                                                              with it (First frame after a link reset). The
+                                                                              credit run's two link-reset steps and the port
+                                                                              loopback's responder cases fail on release 2.1.
 =========  =================================================================  ======================================================
 
 Functional ECO
