@@ -202,12 +202,12 @@ handoff-fault: $(HANDOFF)/MANIFEST.txt
 # Each level's hand-off LEF against a release's, given as a folder that
 # holds fcle_port.lef and zinnia_fcle.lef. Size, pins, pin shapes and pin
 # order must be equal, so that the level drops in where the release stood;
-# obstructions may differ and are listed.
-ABSTRACT_REFERENCE ?=
+# obstructions may differ and are listed. Release 2.0's LEFs are committed,
+# since its commit's flow no longer builds from this checkout.
+ABSTRACT_REFERENCE ?= flow/handoff/reference/release_2.0
 ABSTRACT_COMPARE = $(HANDOFF_WORK)/abstract_compare
 .PHONY: abstract-compare abstract-compare-fault
 abstract-compare: $(HANDOFF)/lef/fcle_port.lef $(HANDOFF)/lef/zinnia_fcle.lef
-	@test -n "$(ABSTRACT_REFERENCE)" || { echo "abstract-compare: give ABSTRACT_REFERENCE, a folder with a release's LEFs"; exit 1; }
 	@mkdir -p $(ABSTRACT_COMPARE)
 	@status=0; for level in $(HANDOFF_LEVELS); do \
 	  $(PYTHON) flow/handoff/compare_lef.py --reference $(ABSTRACT_REFERENCE)/$$level.lef --new $(HANDOFF)/lef/$$level.lef \
