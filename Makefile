@@ -41,6 +41,8 @@ help:
 	@echo "make spares-LEVEL                          spare cells of the routed level by master, with area and power"
 	@echo "make lrr-fill-case                         the open link-reset case on release 2.0's and the patched RTL (fails)"
 	@echo "make eco-unchanged-LEVEL                   a level without a change of its own in the ECO build, its GDS merged anew"
+	@echo "make eco-unchanged-compare-LEVEL           that level's DEF against the start build's, comment lines aside"
+	@echo "make eco-unchanged-fault                   the same comparison on a DEF with one cell moved, which must fail"
 	@echo "make signoff-eco-LEVEL                     sign-off of a level's ECO'd layout"
 	@echo "make eco-CHECK                             a project check (scan-shift-LEVEL, measure, handoff, ...) on the ECO'd layouts"
 
@@ -303,6 +305,32 @@ eco-unchanged-%:
 	  ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) LEVEL=$* unchanged
 	$(ECO_FLOW) LEVEL=$* -o $(ECO_BUILD)/$*/final.def gds
 
+# Sign-off's frozen check neither reads the start build's database nor
+# compares a DEF with its own copy, so an unchanged level's DEF is checked
+# here against the start build's final DEF.
+eco-unchanged-compare-%:
+	@$(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) \
+	  ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) LEVEL=$* unchanged-compare
+
+# The comparison on a copy of the start build's port DEF with one cell moved
+# by a site, which must fail on that line.
+UNCHANGED_FAULT = $(BUILD)/eco_unchanged_fault
+eco-unchanged-fault:
+	@mkdir -p $(UNCHANGED_FAULT)
+	@awk '/^COMPONENTS / { components = 1 } components && !done && / \+ PLACED \( [0-9]+ [0-9]+ \) / { \
+	  match($$0, /\( [0-9]+ [0-9]+ \)/); split(substr($$0, RSTART + 2, RLENGTH - 4), point, " "); \
+	  sub(/\( [0-9]+ [0-9]+ \)/, "( " point[1] + 54 " " point[2] " )"); done = 1 } { print }' \
+	  $(ECO_START)/fcle_port/final.def > $(UNCHANGED_FAULT)/moved.def
+	@! cmp -s $(ECO_START)/fcle_port/final.def $(UNCHANGED_FAULT)/moved.def || { echo "eco-unchanged-fault: no cell to move"; exit 1; }
+	@! $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_START=$(ECO_START) \
+	  ECO_BUILD=$(UNCHANGED_FAULT) LEVEL=fcle_port UNCHANGED_DEF=$(UNCHANGED_FAULT)/moved.def unchanged-compare \
+	  > $(UNCHANGED_FAULT)/compare.log 2>&1 || { echo "eco-unchanged-fault: the DEF with a moved cell passed"; exit 1; }
+	@grep '^unchanged-compare: FAIL .*, lines changed: 1$$' $(UNCHANGED_FAULT)/compare.log \
+	  || { echo "eco-unchanged-fault: the comparison failed, but not on the one line"; cat $(UNCHANGED_FAULT)/compare.log; exit 1; }
+	@echo "eco-unchanged-fault: the DEF with one cell moved failed on that line, as it must"
+
+# A level's ECO configuration, written for that ECO and kept on the commit of
+# the release that ships it (specification, Functional ECO).
 signoff-eco-fcle_port signoff-eco-zinnia_fcle: signoff-eco-%:
 	signoff run signoff/$*-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_BUILD)/signoff/$*
 

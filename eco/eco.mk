@@ -16,7 +16,7 @@ OUT = $(ECO_BUILD)/$(LEVEL)
 STAMPS = $(OUT)/stamps
 
 # Only the comparison's fault check runs without a patch.
-ifneq ($(filter-out cones-fault unchanged,$(or $(MAKECMDGOALS),source)),)
+ifneq ($(filter-out cones-fault unchanged unchanged-compare,$(or $(MAKECMDGOALS),source)),)
 ifeq ($(strip $(ECO_PATCH)),)
 $(error eco: no patch given; run with ECO_PATCH=FILE, a 'git diff' of rtl/ and tb/ against the start build's checkout)
 endif
@@ -35,7 +35,7 @@ include tools/tools.mk
 START_PORT = $(ECO_START)/fcle_port
 MACRO_LIB_FILES := $(subst $(BUILD)/fcle_port/,$(START_PORT)/,$(MACRO_LIB_FILES))
 
-.PHONY: source synth patch layout unchanged equivalence cones-fault
+.PHONY: source synth patch layout unchanged unchanged-compare equivalence cones-fault
 
 # PATCHED SOURCES
 # The checkout's RTL and bench, copied and patched, and each level's design
@@ -151,21 +151,34 @@ $(OUT)/6_eco.odb: $(STAMPS)/layout
 
 # UNCHANGED LEVEL
 # A level that the ECO leaves as it is gets its DEF written by the router
-# from the start build's final database, under a first comment line that
-# names that database. Sign-off's frozen check refuses a start file whose
-# content, its tool header aside, equals the final one, and the comment
-# line lets it compare the two layouts.
+# from the start build's final database, with nothing added. Its ECO
+# configuration's [frozen] starts from that database.
 unchanged: $(OUT)/final.def
 
 $(OUT)/final.def: $(START)/final.odb eco/unchanged.tcl
 	@echo "eco: $(LEVEL) unchanged, its DEF written from $(START)/final.odb"
 	@mkdir -p $(OUT)
-	@UNCHANGED_DATABASE=$(START)/final.odb UNCHANGED_DEF=$@.layout $(LAYOUT) -log $(OUT)/unchanged.log eco/unchanged.tcl \
+	@UNCHANGED_DATABASE=$(START)/final.odb UNCHANGED_DEF=$@.new $(LAYOUT) -log $(OUT)/unchanged.log eco/unchanged.tcl \
 	  > /dev/null 2>&1 || { tail -5 $(OUT)/unchanged.log; exit 1; }
 	@$(CHECK_LAYOUT_LOG) $(OUT)/unchanged.log
-	@{ echo "# $(LEVEL) unchanged by the ECO, written from $(START)/final.odb"; cat $@.layout; } > $@.new
-	@rm -f $@.layout
 	@mv $@.new $@
+
+# The unchanged DEF's body against the start build's final DEF, comment
+# lines aside. UNCHANGED_DEF names another DEF for the check's fault.
+UNCHANGED_DEF ?= $(OUT)/final.def
+unchanged-compare: $(UNCHANGED_DEF) $(START)/final.def
+	@mkdir -p $(OUT)/reports
+	@grep -v '^#' $(START)/final.def > $(OUT)/reports/start_body.def
+	@grep -v '^#' $(UNCHANGED_DEF) > $(OUT)/reports/unchanged_body.def
+	@diff $(OUT)/reports/start_body.def $(OUT)/reports/unchanged_body.def > $(OUT)/reports/unchanged_compare.txt; \
+	  status=$$?; rm -f $(OUT)/reports/start_body.def $(OUT)/reports/unchanged_body.def; \
+	  case $$status in \
+	    0) echo "unchanged-compare: PASS $(UNCHANGED_DEF) equals $(START)/final.def but for comment lines" ;; \
+	    1) echo "unchanged-compare: FAIL $(UNCHANGED_DEF) differs from $(START)/final.def," \
+	         "lines changed: $$(grep -c '^>' $(OUT)/reports/unchanged_compare.txt)"; \
+	       head -4 $(OUT)/reports/unchanged_compare.txt; exit 1 ;; \
+	    *) echo "unchanged-compare: FAIL the comparison did not run"; exit 1 ;; \
+	  esac
 
 # EQUIVALENCE
 # The ECO'd netlist, scan included, against the patched RTL with scan_en low.
