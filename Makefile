@@ -34,8 +34,8 @@ help:
 	@echo "make eco-metal-fcle_port                   the port's metal-only ECO of ECO_PATCH on its spare cells, lower layers only"
 	@echo "make eco-metal-abstract-fcle_port          its LEF and timing views, and the LEF against the start build's"
 	@echo "make eco-metal-picture-fcle_port           the metal-only ECO'd port with the used spares marked"
-	@echo "make eco-metal-fault                       the metal-only step on a patch too large for the nearby spares, which must fail,"
-	@echo "                                           and its layer comparison on a DEF with a moved M4 wire, which must fail"
+	@echo "make eco-metal-fault                       the metal-only step on a patch that needs more XOR2 than the port holds, which must fail"
+	@echo "make eco-metal-layer-fault                 its layer comparison on a DEF with a moved M4 wire, which must fail"
 	@echo "make eco-metal-edit-fault                  the metal-only edit with one pin more than its plan, which must fail"
 	@echo "make spare-picture-LEVEL                   the routed level with its spare groups marked"
 	@echo "make spares-LEVEL                          spare cells of the routed level by master, with area and power"
@@ -247,24 +247,31 @@ eco-metal-picture-fcle_port:
 	  --names $$(sed -n 's/^\(pin\|output\) \(spare_[^ ]*\) .*/\2/p' $(ECO_BUILD)/fcle_port/metal.plan | sort -u) \
 	  --prefix spare_ --out $(ECO_BUILD)/fcle_port/metal_spares.png
 
-# The step must fail on a patch that the nearby spares cannot carry: the six
-# bits of the link controller's rdy_target inverted, an XOR2 a bit, where
-# the groups around it hold three. Its sources and synthesis go to a folder
-# of their own. The transmit word would fail sooner, on its D nets'
-# upper-layer wires, and the credit counts on their support of 34 outputs
-# and ports.
+# The step must fail on a patch that needs more of one spare kind than the
+# whole port holds, so that it fails wherever the groups stand: the receive
+# word register XORed with two rotations of its input, two XOR2 a bit. Its
+# sources and synthesis go to a folder of their own.
 METAL_FAULT_BUILD = $(BUILD)/eco_capacity_fault
 METAL_FAULT_PATCH = eco/faults/metal_capacity.patch
+METAL_FAULT_LOG = $(METAL_FAULT_BUILD)/fcle_port/metal_delta.log
 eco-metal-fault:
 	$(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(METAL_FAULT_PATCH) \
 	  ECO_START=$(ECO_START) ECO_BUILD=$(METAL_FAULT_BUILD) LEVEL=fcle_port synth
+	@rm -f $(METAL_FAULT_LOG)
 	@! $(MAKE) --no-print-directory -f eco/metal.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(METAL_FAULT_PATCH) \
 	  ECO_START=$(ECO_START) ECO_BUILD=$(METAL_FAULT_BUILD) LEVEL=fcle_port delta > $(METAL_FAULT_BUILD)/delta.log 2>&1 \
 	  || { echo "eco-metal-fault: the step took $(METAL_FAULT_PATCH)"; exit 1; }
-	@grep -q '^metal: capacity: ' $(METAL_FAULT_BUILD)/fcle_port/metal_delta.log \
+	@grep '^metal: capacity: ' $(METAL_FAULT_LOG) \
 	  || { echo "eco-metal-fault: the step failed, but not on capacity"; tail -3 $(METAL_FAULT_BUILD)/delta.log; exit 1; }
-	@grep '^metal: capacity: ' $(METAL_FAULT_BUILD)/fcle_port/metal_delta.log
-	@echo "eco-metal-fault: the step failed on $(METAL_FAULT_PATCH) for want of nearby spares, as it must"
+	@sed -n 's/^metal: capacity: .* the delta needs \([0-9]*\) \([a-z0-9]*\), and the port has \([0-9]*\) free in all$$/\1 \2 \3/p' \
+	  $(METAL_FAULT_LOG) | awk '$$1 > $$3 { print "eco-metal-fault: the delta needs " $$1 " " $$2 ", more than the " $$3 \
+	  " of the whole port, so the step fails wherever the groups stand, as it must"; found = 1 } END { exit !found }' \
+	  || { echo "eco-metal-fault: the step failed on nearby spares alone, not on more than the port holds"; exit 1; }
+
+# The layer comparison on the start DEF with one M4 wire moved. It and the
+# edit's check belong to a real metal-only change, so they run with the
+# next one and stay out of make signoff.
+eco-metal-layer-fault:
 	$(ECO_METAL) LEVEL=fcle_port compare-fault
 
 # With ECO_PATCH, after eco-metal-fcle_port.

@@ -335,6 +335,8 @@ The port can also take a small patch on its spare cells alone, so that every bas
 * For each changed register we look for the cheapest function of its old D net and at most two start nets that equal a signal of the new cone, or its complement, over every value of the register outputs and input ports that the register's new and old D depend on (scan_en held low, at most 22 of them). Random states are not enough here: on 4,096 of them a trial patch took a function that differed from the new synthesis in 24 of the 131,072 values of its support. Start nets with a wire on V3 or above, clock nets and the spares' own nets are never taken.
 * The function is mapped onto the spare kinds (inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2 and the ties). Each gate takes the nearest free spare of its kind to the cells that it joins, the register for the gate on D and the drivers of the start nets for the gates that read them.
 
+A register that can't be changed is listed and the others go on, so that a failing run gives every reason at once. Each kind that runs short gets one capacity line with the count needed in all and the count that the whole port holds.
+
 The edit rewires those spares and the registers' D pins in the start build's final database. No cell is added, removed, moved or resized, and a D net that nothing reads any more leaves its driver with an open output. The used spares and their tie nets lose dont_touch for the edit only. The edit fails unless exactly the pins of its plan changed, and unless no touched start net has a wire on V3 or above. The changed nets are then routed on M2 and M3 (M1 for pin access) in a scratch session from the patched DEF, in which every other net is held as special wires. Their wiring is spliced into the patched DEF and put into the database, whose DEF must equal the spliced one. The flow's final, GDS and view stages follow as for the functional ECO, and they change nothing in the layout.
 
 =====================================  ==============================================================
@@ -346,13 +348,14 @@ Target                                 Does
                                        start build's, which must be equal
 ``make eco-equivalence-fcle_port``     the ECO'd netlist against the patched RTL
 ``make eco-metal-picture-fcle_port``   the ECO'd port with the used spares marked
-``make eco-metal-fault``               the step on a patch that inverts the six bits of the link
-                                       controller's rdy_target, which must fail for want of nearby
-                                       spares (three XOR2 short),
-                                       and the layer comparison on a DEF with one M4 wire moved,
-                                       which must fail
+``make eco-metal-fault``               the step on a patch that needs more XOR2 than the whole port
+                                       holds, which must fail on capacity
+``make eco-metal-layer-fault``         the layer comparison on a DEF with one M4 wire moved, which
+                                       must fail
 ``make eco-metal-edit-fault``          the edit with one pin more than its plan, which must fail
 =====================================  ==============================================================
+
+The capacity fault XORs each bit of the receive word register (``word_data`` of ``rx_crc_check``) with two rotations of its input, two XOR2 a bit. On release 2.0's routed port the delta needed 78 XOR2 against the 16 of the whole port, so the step fails on capacity wherever the groups are placed. The check requires the step's capacity line to show more needed than the port holds. The layer and edit fault checks belong to a real metal-only change and run with the next one, so ``make signoff`` leaves them out.
 
 ``ECO_PATCH``, ``ECO_START`` and ``ECO_BUILD`` are the kit's. A spare may lie at most 25 um (``METAL_REACH``) from each cell that it joins, the reach for which the spare grid was sized (floorplan note, Spare cells). The step writes, in ``$(ECO_BUILD)/fcle_port``:
 

@@ -37,6 +37,10 @@ def fail(message):
     raise SystemExit(f"metal: {message}")
 
 
+def fail_all(messages):
+    raise SystemExit("\n".join(f"metal: {message}" for message in messages))
+
+
 # LAYOUT
 def layer_order(tech_lef):
     layers = []
@@ -405,8 +409,11 @@ def main():
     # RECTIFICATION
     # Each changed register's new D as the cheapest function of its old D net
     # and at most two start nets that equal signals of its new cone (or their
-    # complements), over every value of the cone's support.
+    # complements), over every value of the cone's support. A register that
+    # can't be changed is listed, and the others go on to the spares, so that
+    # one run gives every reason.
     changes = []
+    problems = []
     for key in changed:
         register = frozen_registers[key[1]]
         start_name = start_registers.get(key[1])
@@ -420,7 +427,9 @@ def main():
             fail(f"{start_name}/D of the routed netlist differs from the start synthesis")
         register_place = layout.location(start_name)
         if held_shapes(old_net):
-            fail(f"the D net {old_net} of {start_name} has wires on {', '.join(held_shapes(old_net))}, which stay as they are")
+            problems.append(f"the D net {old_net} of {start_name} has wires on {', '.join(held_shapes(old_net))}, "
+                            f"which stay as they are")
+            continue
 
         # Random states miss rare register values, so the words of this
         # register run through every value of the outputs and ports that its
@@ -430,8 +439,9 @@ def main():
         variables |= support(start, old_net, functions, {})
         variables = sorted(entry for entry in variables if not (entry[0] == "port" and entry[1] in args.hold_low))
         if len(variables) > EXHAUSTIVE_VARIABLES:
-            fail(f"the new and old D of {start_name} depend on {len(variables)} register outputs and ports, "
-                 f"more than the {EXHAUSTIVE_VARIABLES} whose every value the step compares")
+            problems.append(f"the new and old D of {start_name} depend on {len(variables)} register outputs and ports, "
+                            f"more than the {EXHAUSTIVE_VARIABLES} whose every value the step compares")
+            continue
         MASK = cones.MASK = (1 << (1 << len(variables))) - 1
         exhaustive_new = exhaustive_simulator(new, functions, variables, args.hold_low)
         exhaustive_start = exhaustive_simulator(start, functions, variables, args.hold_low)
@@ -485,8 +495,10 @@ def main():
             if best is not None and best[0][0] <= count + 1:
                 break
         if best is None:
-            fail(f"no function of {old_net} and up to two start nets of its new cone gives the new D of {start_name} "
-                 f"({len(candidates)} start nets equal cone signals, {len(rejected)} more have wires on held layers)")
+            problems.append(f"no function of {old_net} and up to two start nets of its new cone gives the new D of "
+                            f"{start_name} ({len(candidates)} start nets equal cone signals, {len(rejected)} more have "
+                            f"wires on held layers)")
+            continue
         (cost, _, _), inputs, tree = best
         changes.append({"register": start_name, "old": old_net, "inputs": inputs, "tree": tree, "gates": cost,
                         "candidates": len(candidates), "rejected": len(rejected), "place": register_place})
@@ -527,6 +539,8 @@ def main():
             taken = spares.take(kind, points, args.reach)
             if taken is None:
                 missing[kind] += 1
+                for child in node[1:]:
+                    build(child, points[0], None)
                 return ("missing", kind)
             far, group, name = taken
             here = layout.location(name)
@@ -551,7 +565,8 @@ def main():
             source = inputs[tree[1]]
             lines.append(f"endpoint {start_name} D {source}")
         elif tree[0] == "tie":
-            fail(f"the new D of {start_name} is a constant, which the metal-only step does not tie")
+            problems.append(f"the new D of {start_name} is a constant, which the metal-only step does not tie")
+            continue
         else:
             root = f"{args.prefix}_net_{net_count}"
             net_count += 1
@@ -563,11 +578,16 @@ def main():
         plan += lines
         change["lines"] = lines
 
-    if missing:
-        have = ", ".join(f"{spares.total.get(kind, 0)} {kind}" for kind in sorted(missing))
-        short = ", ".join(f"{count} {kind}" for kind, count in sorted(missing.items()))
-        fail(f"capacity: the spare groups within {args.reach:g} um of the changed registers and their source nets "
-             f"cannot carry the delta: {short} more needed (the port has {have} free in all)")
+    # One line a kind that ran short, with what the whole port holds: a delta
+    # that needs more than that fails wherever the groups stand.
+    needed = count_by(used, 1)
+    for kind, count in sorted(missing.items()):
+        needed[kind] += count
+        problems.append(f"capacity: {count} {kind} more needed than the spare groups within {args.reach:g} um of the "
+                        f"changed registers and their source nets hold; the delta needs {needed[kind]} {kind}, and "
+                        f"the port has {spares.total.get(kind, 0)} free in all")
+    if problems:
+        fail_all(problems)
 
     with open(args.plan, "w", encoding="utf-8") as stream:
         stream.write("\n".join(plan) + "\n")
