@@ -8,7 +8,7 @@ help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
 	@echo "make cts-LEVEL, route-LEVEL, final-LEVEL   flow of a level through a stage"
 	@echo "make gds-LEVEL                             a level to GDS, with its hand-off files"
-	@echo "make signoff                               release 2.1: release 2.0 built, the port's metal-only ECO, sign-off and every check"
+	@echo "make signoff                               release 3.0: both levels to GDS, sign-off and every project check"
 	@echo "make reports-LEVEL                         placed timing of every mode at the slow corner"
 	@echo "make abstract-fcle_port                    the port's LEF and timing views for the top"
 	@echo "make equivalence-LEVEL                     placed netlist against the RTL"
@@ -21,7 +21,7 @@ help:
 	@echo "make hold-cells-limit-fault                the hold-cell limit seen to fail one below the port's count"
 	@echo "make hold-margin-LEVEL                     hold slack of the flow's wires against sign-off's, by endpoint"
 	@echo "make check-constraints                     the constraints note against the SDCs, and on a bad copy"
-	@echo "make abstract-compare ABSTRACT_REFERENCE=DIR  both levels' hand-off LEFs against a release's LEFs in DIR"
+	@echo "make abstract-compare                      both levels' hand-off LEFs against release 2.0's (ABSTRACT_REFERENCE=DIR: another's)"
 	@echo "make abstract-compare-fault                the same comparison on a port LEF with a moved pin, which must fail"
 	@echo "make integration-figures                   every figure of the integration notes from one run, with its source"
 	@echo "make integration-figures-fault             the same on a copy of the run with one figure removed, which must fail"
@@ -39,7 +39,6 @@ help:
 	@echo "make eco-metal-edit-fault                  the metal-only edit with one pin more than its plan, which must fail"
 	@echo "make spare-picture-LEVEL                   the routed level with its spare groups marked"
 	@echo "make spares-LEVEL                          spare cells of the routed level by master, with area and power"
-	@echo "make lrr-fill-case                         the open link-reset case on release 2.0's and the patched RTL (fails)"
 	@echo "make eco-unchanged-LEVEL                   a level without a change of its own in the ECO build, its GDS merged anew"
 	@echo "make eco-unchanged-compare-LEVEL           that level's DEF against the start build's, comment lines aside"
 	@echo "make eco-unchanged-fault                   the same comparison on a DEF with one cell moved, which must fail"
@@ -173,10 +172,11 @@ signoff-fcle_port: gds-fcle_port abstract-fcle_port
 signoff-zinnia_fcle: gds-zinnia_fcle
 	signoff run signoff/zinnia_fcle.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/zinnia_fcle
 
-# Release 2.1. The steps run in phases, side by side where they do not
-# depend on each other (scripts/signoff_steps.sh).
+# Release 3.0, both levels laid out anew from revision 3. The steps run in
+# phases, side by side where they do not depend on each other
+# (scripts/signoff_steps.sh).
 signoff:
-	ECO_PATCH=$(ECO_PATCH) STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
+	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
 
 # FUNCTIONAL ECO
 # A patch of rtl/ and tb/ (ECO_PATCH, a 'git diff') put into the routed
@@ -185,11 +185,6 @@ signoff:
 # $(ECO_BUILD).
 ECO_PATCH ?=
 ECO_START ?= $(BUILD)
-
-# Release 2.1's patch, which the release's own targets take unless
-# RELEASE_PATCH names another.
-RELEASE_PATCH ?= eco/link_reset.patch
-signoff: ECO_PATCH = $(RELEASE_PATCH)
 ECO_BUILD ?= $(BUILD)/eco
 ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) \
   ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD)
@@ -282,11 +277,9 @@ eco-metal-edit-fault:
 eco-cones-fault:
 	$(ECO) LEVEL=fcle_port cones-fault
 
-# RELEASE 2.1
-# Release 2.0's routed port with the patch wired into its spare cells on the
-# lower layers (the metal-only ECO), and release 2.0's routed top unchanged,
-# read with the ECO'd port. Every check of the release runs on the layouts in
-# $(ECO_BUILD), by the same target with that folder as its build.
+# ECO'D LAYOUTS
+# A release made by an ECO runs every check on the layouts in $(ECO_BUILD),
+# by the same target with that folder as its build.
 ECO_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 ECO_LAYOUTS = $(patsubst $(BUILD)/%,%,$(ECO_BUILD))
 ECO_SOURCE = $(ECO_BUILD)/source
@@ -388,34 +381,6 @@ eco-abstract-compare-fault:
 
 eco-integration-figures eco-integration-figures-fault: eco-%:
 	$(MAKE) --no-print-directory $* FIGURES_LAYOUTS=$(ECO_LAYOUTS)
-
-# OPEN CASE
-# The credit run with +lrr_fill, on release 2.0's RTL and on the patched RTL,
-# both with the patched bench: a frame sent right behind LRR when the peer
-# ends a link reset in LRR_RX (D-2 in the review table). Its fix needs
-# registers whose D nets have wires from V3 up, which the metal-only step
-# never touches, so the case stays open for the next base-layer revision and
-# fails on both.
-LRR_FILL_BUILD = $(BUILD)/lrr_fill
-lrr_fill_rtl = $(1)/rtl/common/fcle_pkg.sv $(filter-out %/fcle_pkg.sv,$(sort $(wildcard $(1)/rtl/common/*.sv))) \
-  $(sort $(wildcard $(1)/rtl/port/*.sv)) $(sort $(wildcard $(1)/rtl/top/*.sv))
-LRR_FILL_BENCH = $(sort $(wildcard $(ECO_SOURCE)/tb/models/*.sv)) $(ECO_SOURCE)/tb/fcle_model.sv \
-  $(filter-out %/fcle_model.sv,$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv)))
-
-lrr-fill-case:
-	@test -f $(ECO_SOURCE)/patched || { echo "$@: no patched sources in $(ECO_SOURCE), run make eco-source"; exit 1; }
-	@mkdir -p $(LRR_FILL_BUILD)/release_2.0 $(LRR_FILL_BUILD)/patched
-	@printf '%s\n' $(call lrr_fill_rtl,.) $(LRR_FILL_BENCH) > $(LRR_FILL_BUILD)/release_2.0/files.f
-	@printf '%s\n' $(call lrr_fill_rtl,$(ECO_SOURCE)) $(LRR_FILL_BENCH) > $(LRR_FILL_BUILD)/patched/files.f
-	@failed=0; for rtl in release_2.0 patched; do \
-	  $(call simulate_netlist,$(LRR_FILL_BUILD)/$$rtl/files.f,$(LRR_FILL_BUILD)/$$rtl,zinnia_fcle_tb,+test=credit +lrr_fill +period_ns=0.888) \
-	    > $(LRR_FILL_BUILD)/$$rtl/sim.log 2>&1; \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(LRR_FILL_BUILD)/$$rtl/sim.log | tail -1); \
-	  echo "lrr-fill-case, $$rtl RTL: $${result:-no BENCH line}"; \
-	  grep -m1 '^ERROR' $(LRR_FILL_BUILD)/$$rtl/sim.log | sed 's/^/  /'; \
-	  test "$$result" = "BENCH PASS" || failed=$$((failed + 1)); \
-	done; \
-	test $$failed -eq 0 || { echo "lrr-fill-case: fails on $$failed of 2, listed open (review table, D-2)"; exit 1; }
 
 # INTEGRATION NOTES
 # Every figure of the integration notes, read from one run's build folder

@@ -18,25 +18,6 @@ fcle_port,setup_slack_ns,0.023674
 fcle_port,synth_cells,17830
 fcle_port,timed_endpoints,29835
 fcle_port,wire_length_um,94783.7
-fcle_port-eco,bench_line_rate_pct,99.94
-fcle_port-eco,bench_line_rate_pct_gfc32,90.75
-fcle_port-eco,bench_line_rate_pct_mixed,99.65
-fcle_port-eco,bench_line_rate_pct_withheld,99.76
-fcle_port-eco,bench_min_phase_ps,588
-fcle_port-eco,bench_switch_lclk32_cycles,3.5
-fcle_port-eco,cell_area_um2,3371.49
-fcle_port-eco,core_area_um2,5440.96
-fcle_port-eco,die_area_um2,5767.91
-fcle_port-eco,excepted_endpoints,1858
-fcle_port-eco,exceptions,27
-fcle_port-eco,hold_slack_ns,0.006508
-fcle_port-eco,max_delays_ns,9.12
-fcle_port-eco,period_ns,0.888
-fcle_port-eco,power_mw,10.5259
-fcle_port-eco,setup_slack_ns,0.023732
-fcle_port-eco,synth_cells,17895
-fcle_port-eco,timed_endpoints,29835
-fcle_port-eco,wire_length_um,94977.4
 zinnia_fcle,bench_line_rate_pct,99.94
 zinnia_fcle,bench_line_rate_pct_gfc32,90.75
 zinnia_fcle,bench_line_rate_pct_mixed,99.65
@@ -57,23 +38,3 @@ zinnia_fcle,setup_slack_ns,0.089142
 zinnia_fcle,synth_cells,61049
 zinnia_fcle,timed_endpoints,110409
 zinnia_fcle,wire_length_um,902471
-zinnia_fcle-eco,bench_line_rate_pct,99.94
-zinnia_fcle-eco,bench_line_rate_pct_gfc32,90.75
-zinnia_fcle-eco,bench_line_rate_pct_mixed,99.65
-zinnia_fcle-eco,bench_line_rate_pct_withheld,99.76
-zinnia_fcle-eco,bench_min_phase_ps,588
-zinnia_fcle-eco,bench_switch_lclk32_cycles,3.5
-zinnia_fcle-eco,cell_area_um2,11473.1
-zinnia_fcle-eco,core_area_um2,97020.8
-zinnia_fcle-eco,die_area_um2,99768.8
-zinnia_fcle-eco,die_aspect,1.39354
-zinnia_fcle-eco,excepted_endpoints,6672
-zinnia_fcle-eco,exceptions,19
-zinnia_fcle-eco,hold_slack_ns,0.005028
-zinnia_fcle-eco,max_delays_ns,0.888
-zinnia_fcle-eco,period_ns,0.888
-zinnia_fcle-eco,power_mw,125.083
-zinnia_fcle-eco,setup_slack_ns,0.089142
-zinnia_fcle-eco,synth_cells,61049
-zinnia_fcle-eco,timed_endpoints,110409
-zinnia_fcle-eco,wire_length_um,902471

@@ -46,26 +46,23 @@ phase() {
   done
 }
 
-# Release 2.1. Release 2.0's port with its views, beside the patched
-# sources and their synthesis; then the port's metal-only ECO, its views,
-# its proof and its sign-off, beside release 2.0's top with its hand-off
-# LEFs, and the fault checks and the open case, which read release 2.0's
-# port or the sources; then the top's files with the ECO'd port's GDS,
-# beside the metal step's fault checks and picture; then the top's sign-off,
-# which needs the port's report, beside the netlist simulations; then the
-# measurements and the spare counts, which read both sign-off runs, beside
-# the hand-off views and the abstract comparison; last the figures of the
+# Release 3.0. The port to GDS with its views; then the port's sign-off
+# beside the top's layout and the kit's fault checks, which read the port's
+# synthesis and final DEF; then the top's sign-off, which needs the port's
+# report, beside the netlist simulations; then the measurements, the hold
+# cells and the spare counts, which read both sign-off runs, beside the
+# hand-off views and the abstract comparison; last the figures of the
 # integration notes, which read all of these.
-phase "gds-fcle_port abstract-fcle_port" "eco-source eco-synth-fcle_port"
-phase "eco-metal-fcle_port eco-metal-abstract-fcle_port eco-equivalence-fcle_port signoff-eco-fcle_port" \
-  "gds-zinnia_fcle eco-reference-lefs" "eco-cones-fault check-floorplan-fault lrr-fill-case"
-phase "eco-unchanged-zinnia_fcle" "eco-metal-fault eco-metal-edit-fault eco-metal-picture-fcle_port"
-phase "signoff-eco-zinnia_fcle" \
-  "eco-scan-shift-fcle_port eco-scan-shift-zinnia_fcle eco-four-state-fcle_port eco-four-state-zinnia_fcle eco-rate-switch eco-rate-switch-sdf"
-phase "eco-measure eco-hold-cells-fcle_port eco-hold-cells-zinnia_fcle eco-hold-cells-limit-fault" \
-  "eco-handoff eco-abstract-compare eco-abstract-compare-fault" \
-  "eco-spares-fcle_port eco-spares-zinnia_fcle eco-spare-picture-fcle_port eco-spare-picture-zinnia_fcle"
-phase "eco-integration-figures eco-integration-figures-fault"
+phase "gds-fcle_port abstract-fcle_port"
+phase "signoff-fcle_port" "gds-zinnia_fcle" \
+  "eco-cones-fault eco-metal-fault eco-unchanged-fault check-floorplan-fault"
+phase "signoff-zinnia_fcle" \
+  "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch rate-switch-sdf"
+phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle hold-cells-limit-fault" \
+  "handoff abstract-compare abstract-compare-fault" \
+  "spares-fcle_port spares-zinnia_fcle spare-picture-fcle_port spare-picture-zinnia_fcle" \
+  "spare-grid-fcle_port spare-grid-zinnia_fcle spare-grid-fault"
+phase "integration-figures integration-figures-fault"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

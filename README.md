@@ -84,17 +84,16 @@ Weaknesses, listed but not targets:
 
 ## Running it
 
-The test command is `make ci`. It runs sign-off's function checks of both levels (coverage and mutants included) on release 2.1's patched RTL and bench, with the lock judged on the checkout's own files, the unit benches, the constraints-note check, the flow of the port through global placement with its floorplan check and equivalence proof, sign-off's early check of both levels, and the top through global placement with its equivalence proof. It ends on a line `N passed, N failed`.
+The test command is `make ci`. It runs sign-off's function checks of both levels (coverage and mutants included) on the checkout's RTL and bench, the unit benches, the constraints-note check, the flow of the port through global placement with its floorplan check and equivalence proof, sign-off's early check of both levels, and the top through global placement with its equivalence proof. It ends on a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | release 2.1: release 2.0 of both levels from a clean checkout, the port's metal-only ECO of `eco/link_reset.patch` (`RELEASE_PATCH`) with its views, the top unchanged with the ECO'd port's GDS merged, the sign-off command on `fcle_port-eco` and `zinnia_fcle-eco`, and every project check on the layouts in `build/eco`, with the spare counts, the abstract against release 2.0's LEFs, the fault checks, the hand-off folder and the figures of the integration notes; ends on `N passed, N failed`. `SIGNOFF_OPTIONS=--release` gives release runs |
-| `make eco-unchanged-LEVEL`, `make signoff-eco-LEVEL`, `make eco-CHECK` | a level without a change of its own copied into `build/eco` with its GDS merged anew; sign-off of a level's ECO'd layout; a project check (`scan-shift-LEVEL`, `measure`, `handoff`, `spares-LEVEL` and the others of `make signoff`) on the layouts in `build/eco` |
+| `make signoff` | release 3.0: both levels from a clean checkout to GDS with their views, the sign-off command on `fcle_port` and `zinnia_fcle`, and every project check: the netlist simulations, the measurements, the hold cells, the spare counts, pictures and grid, the abstract against release 2.0's committed LEFs, the fault checks, the hand-off folder and the figures of the integration notes; ends on `N passed, N failed`. `SIGNOFF_OPTIONS=--release` gives release runs |
+| `make eco-unchanged-LEVEL`, `make eco-unchanged-compare-LEVEL`, `make eco-unchanged-fault`, `make signoff-eco-LEVEL`, `make eco-CHECK` | a level without a change of its own copied into `build/eco` with its GDS merged anew, its DEF against the start build's, and that comparison seen to fail; sign-off of a level's ECO'd layout; a project check (`scan-shift-LEVEL`, `measure`, `handoff`, `spares-LEVEL` and the others of `make signoff`) on the layouts in `build/eco` |
 | `make eco-fcle_port`, `make eco-zinnia_fcle`, `make eco-equivalence-LEVEL` with `ECO_PATCH=FILE` | a level's functional ECO of a patch on the final database of a start build (`ECO_START`, this build by default), and its proof against the patched RTL (specification, Functional ECO) |
 | `make eco-cones-fault` | the cone comparison seen to fail on the port's own netlist |
 | `make eco-metal-fcle_port`, `make eco-metal-abstract-fcle_port`, `make eco-metal-picture-fcle_port` with `ECO_PATCH=FILE` | the port's metal-only ECO of a patch on its spare cells, lower layers only, with the layer comparison; its views with the LEF against the start build's; a picture with the used spares marked (specification, Functional ECO) |
-| `make eco-metal-fault`, `make eco-metal-edit-fault` | the metal-only step seen to fail on a patch too large for the nearby spares and on a DEF with a moved M4 wire, and its edit on a plan with one pin too many |
-| `make lrr-fill-case` | the open D-2 case on release 2.0's and the patched RTL, which fails on both |
+| `make eco-metal-fault`, `make eco-metal-layer-fault`, `make eco-metal-edit-fault` | the metal-only step seen to fail on a patch that needs more XOR2 than the port holds, its layer comparison on a DEF with a moved M4 wire, and its edit on a plan with one pin too many |
 | `make gds-fcle_port`, `make gds-zinnia_fcle` | a level to GDS with its netlist, DEF and SPEF; the port also writes its LEF and Liberty views |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | the flow of a level up to a stage |
 | `make handoff` | the hand-off folder (the rate-switch logs come from `build/rate_switch/`) |
@@ -105,7 +104,7 @@ The test command is `make ci`. It runs sign-off's function checks of both levels
 | `make check-constraints`, `make equivalence-LEVEL` | the constraints note against the SDCs, and the placed netlist against the RTL |
 | `make picture-LEVEL`, `make spare-picture-LEVEL` | the routed layout as a picture, and one with the spare groups marked |
 | `make spares-LEVEL` | the spare cells of a routed level by master, with the count that an ECO used and left, area, leakage and the spare flops' clock power (needs the level's sign-off run) |
-| `make abstract-compare ABSTRACT_REFERENCE=DIR`, `make abstract-compare-fault` | both levels' hand-off LEFs against a release's LEFs in DIR, and the comparison seen to fail on a broken LEF |
+| `make abstract-compare`, `make abstract-compare-fault` | both levels' hand-off LEFs against release 2.0's, committed in `flow/handoff/reference/release_2.0` (`ABSTRACT_REFERENCE=DIR` for another release's), and the comparison seen to fail on a broken LEF |
 | `make units`, `make model`, `tb/run.sh [RUN...]` | unit benches, Murphi models, the top-level bench |
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the four tools that `tools/README.rst` lists with the steps they run, Verilator, OpenROAD for the pictures, KLayout for the GDS merge, and rumur for `make model`. Build output goes to `build/`.
@@ -118,7 +117,7 @@ The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a 
 | `tb/`, `tests/` | top-level testbench and reference model; unit benches, netlist benches and their faults |
 | `constraints/` | SDCs of both levels for gfc64, gfc32 and shift, and the view SDCs |
 | `flow/`, `tools/` | stage scripts, settings, measurements and the hand-off; the tool layer |
-| `eco/` | the ECO kit: release 2.1's patch, the cone comparison and level scripts of the functional ECO, the metal-only step, the fault patch and the writer of the patched sources' design files |
+| `eco/` | the ECO kit: the cone comparison and level scripts of the functional ECO, the metal-only step, the fault patch and the writer of the patched sources' design files |
 | `scripts/` | the sign-off run's phases, the stage input records, the constraints-note check, the reader of the integration notes' figures and small generators |
 | `model/` | Murphi models and cycle models of the bank schedules |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and design files |
