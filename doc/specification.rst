@@ -355,7 +355,7 @@ Target                                 Does
 ``make eco-metal-edit-fault``          the edit with one pin more than its plan, which must fail
 =====================================  ==============================================================
 
-The capacity fault XORs each bit of the receive word register (``word_data`` of ``rx_crc_check``) with two rotations of its input, two XOR2 a bit. On release 2.0's routed port the delta needed 78 XOR2 against the 16 of the whole port, so the step fails on capacity wherever the groups are placed. The check requires the step's capacity line to show more needed than the port holds. The layer and edit fault checks belong to a real metal-only change and run with the next one, so ``make signoff`` leaves them out.
+The capacity fault XORs each bit of the receive word register (``word_data`` of ``rx_crc_check``) with two rotations of its input, two XOR2 a bit. On release 2.0's routed port 39 of its 64 bits could be changed, and their delta needed 78 XOR2 against the 16 of the whole port, so the step fails on capacity wherever the groups are placed. The check requires the step's capacity line to show more needed than the port holds. The layer and edit fault checks belong to a real metal-only change and run with the next one, so ``make signoff`` leaves them out.
 
 ``ECO_PATCH``, ``ECO_START`` and ``ECO_BUILD`` are the kit's. A spare may lie at most 25 um (``METAL_REACH``) from each cell that it joins, the reach for which the spare grid was sized (floorplan note, Spare cells). The step writes, in ``$(ECO_BUILD)/fcle_port``:
 
