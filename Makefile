@@ -8,7 +8,7 @@ help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
 	@echo "make cts-LEVEL, route-LEVEL, final-LEVEL   flow of a level through a stage"
 	@echo "make gds-LEVEL                             a level to GDS, with its hand-off files"
-	@echo "make signoff                               release 2.1: release 2.0 built, the port's metal-only ECO, sign-off and every check"
+	@echo "make signoff                               release 3.0: both levels to GDS, sign-off and every project check"
 	@echo "make reports-LEVEL                         placed timing of every mode at the slow corner"
 	@echo "make abstract-fcle_port                    the port's LEF and timing views for the top"
 	@echo "make equivalence-LEVEL                     placed netlist against the RTL"
@@ -21,7 +21,7 @@ help:
 	@echo "make hold-cells-limit-fault                the hold-cell limit seen to fail one below the port's count"
 	@echo "make hold-margin-LEVEL                     hold slack of the flow's wires against sign-off's, by endpoint"
 	@echo "make check-constraints                     the constraints note against the SDCs, and on a bad copy"
-	@echo "make abstract-compare ABSTRACT_REFERENCE=DIR  both levels' hand-off LEFs against a release's LEFs in DIR"
+	@echo "make abstract-compare                      both levels' hand-off LEFs against release 2.0's (ABSTRACT_REFERENCE=DIR: another's)"
 	@echo "make abstract-compare-fault                the same comparison on a port LEF with a moved pin, which must fail"
 	@echo "make integration-figures                   every figure of the integration notes from one run, with its source"
 	@echo "make integration-figures-fault             the same on a copy of the run with one figure removed, which must fail"
@@ -34,13 +34,14 @@ help:
 	@echo "make eco-metal-fcle_port                   the port's metal-only ECO of ECO_PATCH on its spare cells, lower layers only"
 	@echo "make eco-metal-abstract-fcle_port          its LEF and timing views, and the LEF against the start build's"
 	@echo "make eco-metal-picture-fcle_port           the metal-only ECO'd port with the used spares marked"
-	@echo "make eco-metal-fault                       the metal-only step on a patch too large for the nearby spares, which must fail,"
-	@echo "                                           and its layer comparison on a DEF with a moved M4 wire, which must fail"
+	@echo "make eco-metal-fault                       the metal-only step on a patch that needs more XOR2 than the port holds, which must fail"
+	@echo "make eco-metal-layer-fault                 its layer comparison on a DEF with a moved M4 wire, which must fail"
 	@echo "make eco-metal-edit-fault                  the metal-only edit with one pin more than its plan, which must fail"
 	@echo "make spare-picture-LEVEL                   the routed level with its spare groups marked"
 	@echo "make spares-LEVEL                          spare cells of the routed level by master, with area and power"
-	@echo "make lrr-fill-case                         the open link-reset case on release 2.0's and the patched RTL (fails)"
 	@echo "make eco-unchanged-LEVEL                   a level without a change of its own in the ECO build, its GDS merged anew"
+	@echo "make eco-unchanged-compare-LEVEL           that level's DEF against the start build's, comment lines aside"
+	@echo "make eco-unchanged-fault                   the same comparison on a DEF with one cell moved, which must fail"
 	@echo "make signoff-eco-LEVEL                     sign-off of a level's ECO'd layout"
 	@echo "make eco-CHECK                             a project check (scan-shift-LEVEL, measure, handoff, ...) on the ECO'd layouts"
 
@@ -171,10 +172,11 @@ signoff-fcle_port: gds-fcle_port abstract-fcle_port
 signoff-zinnia_fcle: gds-zinnia_fcle
 	signoff run signoff/zinnia_fcle.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/zinnia_fcle
 
-# Release 2.1. The steps run in phases, side by side where they do not
-# depend on each other (scripts/signoff_steps.sh).
+# Release 3.0, both levels laid out anew from revision 3. The steps run in
+# phases, side by side where they do not depend on each other
+# (scripts/signoff_steps.sh).
 signoff:
-	ECO_PATCH=$(ECO_PATCH) STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
+	STEP_LOGS=$(BUILD)/signoff-steps sh scripts/signoff_steps.sh
 
 # FUNCTIONAL ECO
 # A patch of rtl/ and tb/ (ECO_PATCH, a 'git diff') put into the routed
@@ -183,11 +185,6 @@ signoff:
 # $(ECO_BUILD).
 ECO_PATCH ?=
 ECO_START ?= $(BUILD)
-
-# Release 2.1's patch, which the release's own targets take unless
-# RELEASE_PATCH names another.
-RELEASE_PATCH ?= eco/link_reset.patch
-signoff: ECO_PATCH = $(RELEASE_PATCH)
 ECO_BUILD ?= $(BUILD)/eco
 ECO = $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) \
   ECO_PATCH=$(ECO_PATCH) ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD)
@@ -245,24 +242,31 @@ eco-metal-picture-fcle_port:
 	  --names $$(sed -n 's/^\(pin\|output\) \(spare_[^ ]*\) .*/\2/p' $(ECO_BUILD)/fcle_port/metal.plan | sort -u) \
 	  --prefix spare_ --out $(ECO_BUILD)/fcle_port/metal_spares.png
 
-# The step must fail on a patch that the nearby spares cannot carry: the six
-# bits of the link controller's rdy_target inverted, an XOR2 a bit, where
-# the groups around it hold three. Its sources and synthesis go to a folder
-# of their own. The transmit word would fail sooner, on its D nets'
-# upper-layer wires, and the credit counts on their support of 34 outputs
-# and ports.
+# The step must fail on a patch that needs more of one spare kind than the
+# whole port holds, so that it fails wherever the groups stand: the receive
+# word register XORed with two rotations of its input, two XOR2 a bit. Its
+# sources and synthesis go to a folder of their own.
 METAL_FAULT_BUILD = $(BUILD)/eco_capacity_fault
 METAL_FAULT_PATCH = eco/faults/metal_capacity.patch
+METAL_FAULT_LOG = $(METAL_FAULT_BUILD)/fcle_port/metal_delta.log
 eco-metal-fault:
 	$(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(METAL_FAULT_PATCH) \
 	  ECO_START=$(ECO_START) ECO_BUILD=$(METAL_FAULT_BUILD) LEVEL=fcle_port synth
+	@rm -f $(METAL_FAULT_LOG)
 	@! $(MAKE) --no-print-directory -f eco/metal.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_PATCH=$(METAL_FAULT_PATCH) \
 	  ECO_START=$(ECO_START) ECO_BUILD=$(METAL_FAULT_BUILD) LEVEL=fcle_port delta > $(METAL_FAULT_BUILD)/delta.log 2>&1 \
 	  || { echo "eco-metal-fault: the step took $(METAL_FAULT_PATCH)"; exit 1; }
-	@grep -q '^metal: capacity: ' $(METAL_FAULT_BUILD)/fcle_port/metal_delta.log \
+	@grep '^metal: capacity: ' $(METAL_FAULT_LOG) \
 	  || { echo "eco-metal-fault: the step failed, but not on capacity"; tail -3 $(METAL_FAULT_BUILD)/delta.log; exit 1; }
-	@grep '^metal: capacity: ' $(METAL_FAULT_BUILD)/fcle_port/metal_delta.log
-	@echo "eco-metal-fault: the step failed on $(METAL_FAULT_PATCH) for want of nearby spares, as it must"
+	@sed -n 's/^metal: capacity: .* the delta needs \([0-9]*\) \([a-z0-9]*\), and the port has \([0-9]*\) free in all$$/\1 \2 \3/p' \
+	  $(METAL_FAULT_LOG) | awk '$$1 > $$3 { print "eco-metal-fault: the delta needs " $$1 " " $$2 ", more than the " $$3 \
+	  " of the whole port, so the step fails wherever the groups stand, as it must"; found = 1 } END { exit !found }' \
+	  || { echo "eco-metal-fault: the step failed on nearby spares alone, not on more than the port holds"; exit 1; }
+
+# The layer comparison on the start DEF with one M4 wire moved. It and the
+# edit's check belong to a real metal-only change, so they run with the
+# next one and stay out of make signoff.
+eco-metal-layer-fault:
 	$(ECO_METAL) LEVEL=fcle_port compare-fault
 
 # With ECO_PATCH, after eco-metal-fcle_port.
@@ -273,11 +277,9 @@ eco-metal-edit-fault:
 eco-cones-fault:
 	$(ECO) LEVEL=fcle_port cones-fault
 
-# RELEASE 2.1
-# Release 2.0's routed port with the patch wired into its spare cells on the
-# lower layers (the metal-only ECO), and release 2.0's routed top unchanged,
-# read with the ECO'd port. Every check of the release runs on the layouts in
-# $(ECO_BUILD), by the same target with that folder as its build.
+# ECO'D LAYOUTS
+# A release made by an ECO runs every check on the layouts in $(ECO_BUILD),
+# by the same target with that folder as its build.
 ECO_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 ECO_LAYOUTS = $(patsubst $(BUILD)/%,%,$(ECO_BUILD))
 ECO_SOURCE = $(ECO_BUILD)/source
@@ -303,6 +305,32 @@ eco-unchanged-%:
 	  ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) LEVEL=$* unchanged
 	$(ECO_FLOW) LEVEL=$* -o $(ECO_BUILD)/$*/final.def gds
 
+# Sign-off's frozen check neither reads the start build's database nor
+# compares a DEF with its own copy, so an unchanged level's DEF is checked
+# here against the start build's final DEF.
+eco-unchanged-compare-%:
+	@$(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) \
+	  ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) LEVEL=$* unchanged-compare
+
+# The comparison on a copy of the start build's port DEF with one cell moved
+# by a site, which must fail on that line.
+UNCHANGED_FAULT = $(BUILD)/eco_unchanged_fault
+eco-unchanged-fault:
+	@mkdir -p $(UNCHANGED_FAULT)
+	@awk '/^COMPONENTS / { components = 1 } components && !done && / \+ PLACED \( [0-9]+ [0-9]+ \) / { \
+	  match($$0, /\( [0-9]+ [0-9]+ \)/); split(substr($$0, RSTART + 2, RLENGTH - 4), point, " "); \
+	  sub(/\( [0-9]+ [0-9]+ \)/, "( " point[1] + 54 " " point[2] " )"); done = 1 } { print }' \
+	  $(ECO_START)/fcle_port/final.def > $(UNCHANGED_FAULT)/moved.def
+	@! cmp -s $(ECO_START)/fcle_port/final.def $(UNCHANGED_FAULT)/moved.def || { echo "eco-unchanged-fault: no cell to move"; exit 1; }
+	@! $(MAKE) --no-print-directory -f eco/eco.mk BUILD=$(BUILD) THREADS=$(THREADS) ECO_START=$(ECO_START) \
+	  ECO_BUILD=$(UNCHANGED_FAULT) LEVEL=fcle_port UNCHANGED_DEF=$(UNCHANGED_FAULT)/moved.def unchanged-compare \
+	  > $(UNCHANGED_FAULT)/compare.log 2>&1 || { echo "eco-unchanged-fault: the DEF with a moved cell passed"; exit 1; }
+	@grep '^unchanged-compare: FAIL .*, lines changed: 1$$' $(UNCHANGED_FAULT)/compare.log \
+	  || { echo "eco-unchanged-fault: the comparison failed, but not on the one line"; cat $(UNCHANGED_FAULT)/compare.log; exit 1; }
+	@echo "eco-unchanged-fault: the DEF with one cell moved failed on that line, as it must"
+
+# A level's ECO configuration, written for that ECO and kept on the commit of
+# the release that ships it (specification, Functional ECO).
 signoff-eco-fcle_port signoff-eco-zinnia_fcle: signoff-eco-%:
 	signoff run signoff/$*-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(ECO_BUILD)/signoff/$*
 
@@ -353,34 +381,6 @@ eco-abstract-compare-fault:
 
 eco-integration-figures eco-integration-figures-fault: eco-%:
 	$(MAKE) --no-print-directory $* FIGURES_LAYOUTS=$(ECO_LAYOUTS)
-
-# OPEN CASE
-# The credit run with +lrr_fill, on release 2.0's RTL and on the patched RTL,
-# both with the patched bench: a frame sent right behind LRR when the peer
-# ends a link reset in LRR_RX (D-2 in the review table). Its fix needs
-# registers whose D nets have wires from V3 up, which the metal-only step
-# never touches, so the case stays open for the next base-layer revision and
-# fails on both.
-LRR_FILL_BUILD = $(BUILD)/lrr_fill
-lrr_fill_rtl = $(1)/rtl/common/fcle_pkg.sv $(filter-out %/fcle_pkg.sv,$(sort $(wildcard $(1)/rtl/common/*.sv))) \
-  $(sort $(wildcard $(1)/rtl/port/*.sv)) $(sort $(wildcard $(1)/rtl/top/*.sv))
-LRR_FILL_BENCH = $(sort $(wildcard $(ECO_SOURCE)/tb/models/*.sv)) $(ECO_SOURCE)/tb/fcle_model.sv \
-  $(filter-out %/fcle_model.sv,$(sort $(wildcard $(ECO_SOURCE)/tb/*.sv)))
-
-lrr-fill-case:
-	@test -f $(ECO_SOURCE)/patched || { echo "$@: no patched sources in $(ECO_SOURCE), run make eco-source"; exit 1; }
-	@mkdir -p $(LRR_FILL_BUILD)/release_2.0 $(LRR_FILL_BUILD)/patched
-	@printf '%s\n' $(call lrr_fill_rtl,.) $(LRR_FILL_BENCH) > $(LRR_FILL_BUILD)/release_2.0/files.f
-	@printf '%s\n' $(call lrr_fill_rtl,$(ECO_SOURCE)) $(LRR_FILL_BENCH) > $(LRR_FILL_BUILD)/patched/files.f
-	@failed=0; for rtl in release_2.0 patched; do \
-	  $(call simulate_netlist,$(LRR_FILL_BUILD)/$$rtl/files.f,$(LRR_FILL_BUILD)/$$rtl,zinnia_fcle_tb,+test=credit +lrr_fill +period_ns=0.888) \
-	    > $(LRR_FILL_BUILD)/$$rtl/sim.log 2>&1; \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(LRR_FILL_BUILD)/$$rtl/sim.log | tail -1); \
-	  echo "lrr-fill-case, $$rtl RTL: $${result:-no BENCH line}"; \
-	  grep -m1 '^ERROR' $(LRR_FILL_BUILD)/$$rtl/sim.log | sed 's/^/  /'; \
-	  test "$$result" = "BENCH PASS" || failed=$$((failed + 1)); \
-	done; \
-	test $$failed -eq 0 || { echo "lrr-fill-case: fails on $$failed of 2, listed open (review table, D-2)"; exit 1; }
 
 # INTEGRATION NOTES
 # Every figure of the integration notes, read from one run's build folder

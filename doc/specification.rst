@@ -278,7 +278,7 @@ The receive pool and the transmit buffer hold 14,518 flops, 86% of the top's.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. Release 2.0 is a base-layer revision, and its RTL (revision 2) holds every change of the change list below up to release 2.0. Revision 2 is frozen at commit ``4ce788f``. Release 2.1 keeps revision 2 and changes it in metal only, by the patch ``eco/link_reset.patch`` put onto release 2.0's spare cells. From a freeze on, an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
+The RTL was first frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. Release 2.0 is a base-layer revision, and its RTL (revision 2) holds every change of the change list below up to release 2.0. Revision 2 is frozen at commit ``4ce788f``. Release 2.1 keeps revision 2 and changes it in metal only, by a patch put onto release 2.0's spare cells, which release 2.1's commit ``f9911d2`` holds with its ECO configurations. From a freeze on, an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
 
 Change list
 -----------
@@ -346,6 +346,8 @@ An ECO'd level is signed off with a configuration of its own, written for that E
 
 The port's ECO is released only with the top's.
 
+A level that the ECO leaves as it is (``make eco-unchanged-LEVEL``) takes its final files from the start build, and the router writes its DEF from the start build's final database with nothing added. Its GDS is merged anew with the ECO'd port's. Its configuration keeps ``[frozen]``, which gives the goals their figures, with ``start`` on the start build's ``final.odb``. Sign-off can't judge that pair yet. Its frozen check stops on the database ("incompatible database schema revision 0.139 > 0.129"), and it refuses the start build's DEF as "frozen.start is the final layout itself", both seen on release 2.1's unchanged top. At the kit's next use the frozen check and each goal on one of its figures (``cells_added`` to ``nets_rerouted``) therefore stand in the pending list as ``tool:`` rows of the level's ECO configuration. In their place ``make eco-unchanged-compare-LEVEL`` compares the body of the level's DEF with the start build's ``final.def``, comment lines aside, and ``make eco-unchanged-fault`` sees that comparison fail on a copy of the port's DEF with one cell moved by a site.
+
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
@@ -354,6 +356,8 @@ The port can also take a small patch on its spare cells alone, so that every bas
 * The changed registers are found by the kit's comparison on random states, registers matched by name. Only D inputs may change, and no register may be added.
 * For each changed register we look for the cheapest function of its old D net and at most two start nets that equal a signal of the new cone, or its complement, over every value of the register outputs and input ports that the register's new and old D depend on (scan_en held low, at most 22 of them). Random states are not enough here: on 4,096 of them a trial patch took a function that differed from the new synthesis in 24 of the 131,072 values of its support. Start nets with a wire on V3 or above, clock nets and the spares' own nets are never taken.
 * The function is mapped onto the spare kinds (inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2 and the ties). Each gate takes the nearest free spare of its kind to the cells that it joins, the register for the gate on D and the drivers of the start nets for the gates that read them.
+
+A register that can't be changed is listed and the others go on, so that a failing run gives every reason at once. Each kind that runs short gets one capacity line with the count needed in all and the count that the whole port holds.
 
 The edit rewires those spares and the registers' D pins in the start build's final database. No cell is added, removed, moved or resized, and a D net that nothing reads any more leaves its driver with an open output. The used spares and their tie nets lose dont_touch for the edit only. The edit fails unless exactly the pins of its plan changed, and unless no touched start net has a wire on V3 or above. The changed nets are then routed on M2 and M3 (M1 for pin access) in a scratch session from the patched DEF, in which every other net is held as special wires. Their wiring is spliced into the patched DEF and put into the database, whose DEF must equal the spliced one. The flow's final, GDS and view stages follow as for the functional ECO, and they change nothing in the layout.
 
@@ -366,13 +370,14 @@ Target                                 Does
                                        start build's, which must be equal
 ``make eco-equivalence-fcle_port``     the ECO'd netlist against the patched RTL
 ``make eco-metal-picture-fcle_port``   the ECO'd port with the used spares marked
-``make eco-metal-fault``               the step on a patch that inverts the six bits of the link
-                                       controller's rdy_target, which must fail for want of nearby
-                                       spares (three XOR2 short),
-                                       and the layer comparison on a DEF with one M4 wire moved,
-                                       which must fail
+``make eco-metal-fault``               the step on a patch that needs more XOR2 than the whole port
+                                       holds, which must fail on capacity
+``make eco-metal-layer-fault``         the layer comparison on a DEF with one M4 wire moved, which
+                                       must fail
 ``make eco-metal-edit-fault``          the edit with one pin more than its plan, which must fail
 =====================================  ==============================================================
+
+The capacity fault XORs each bit of the receive word register (``word_data`` of ``rx_crc_check``) with two rotations of its input, two XOR2 a bit. On release 2.0's routed port 39 of its 64 bits could be changed, and their delta needed 78 XOR2 against the 16 of the whole port, so the step fails on capacity wherever the groups are placed. The check requires the step's capacity line to show more needed than the port holds. The layer and edit fault checks belong to a real metal-only change and run with the next one, so ``make signoff`` leaves them out.
 
 ``ECO_PATCH``, ``ECO_START`` and ``ECO_BUILD`` are the kit's. A spare may lie at most 25 um (``METAL_REACH``) from each cell that it joins, the reach for which the spare grid was sized (floorplan note, Spare cells). The step writes, in ``$(ECO_BUILD)/fcle_port``:
 
