@@ -380,8 +380,8 @@ Release 2.1 changes RTL revision 2 in metal only. The link reset of the port was
    * - D-2
      - high
      - Port 1 starts a link reset and waits in LRR_RX, and the peer starts again with LR (its own lclk reset and enable). The port goes to LR_RX already flushed, sends LRR at once and goes active on the peer's IDLE with a frame at its transmit head, whose SOF follows LRR with no fill word. A peer that leaves LRR_RX on IDLE alone, as the specification's table says and as a port of this design does, drops the frame, and one credit is lost until the next link reset. The same happens whenever LR_RX ends with a frame waiting. The bench's peer also left LRR_RX on SOF or R_RDY, which hid the fault.
-     - Open for the next base-layer revision. Holding off the first frame for two active cycles (``gap_done`` or the credit engine's ``ok`` ANDed with ``link_active`` and the inverse of ``link_reset_done``) changes D nets with wires on V3, M4, V4 and M5, and ``link_active``'s own D net has them too, so the metal-only step refuses every form tried.
-     - ``make lrr-fill-case`` (the credit run with ``+lrr_fill`` and a peer that leaves LRR_RX on IDLE alone), which fails on release 2.0's and 2.1's RTL
+     - Open in release 2.1: holding off the first frame for two active cycles (``gap_done`` or the credit engine's ``ok`` ANDed with ``link_active`` and the inverse of ``link_reset_done``) changes D nets with wires on V3, M4, V4 and M5, and ``link_active``'s own D net has them too, so the metal-only step refuses every form tried. Fixed in RTL revision 3 (change R-2) with the hold-off of R3-1 below, not two cycles.
+     - credit run, the responder step and the step with both ends finishing through LRR_RX; the port's loopback bench; each fails on release 2.1's RTL (see R3-1)
 
 Review of the metal-only ECO, release 2.1
 -----------------------------------------
@@ -422,3 +422,45 @@ The plan of release 2.1 (the fix of D-1 put onto release 2.0's spare cells with 
      - Spare gates, ties and tie nets are dont_touch, so wiring them stops the database. The functional kit refuses to read or drive a spare, and it removes and replaces fillers, runs detailed placement and adds edge buffers and hold cells, each of which breaks ``base_layers``.
      - The metal-only step is a script of its own. It clears dont_touch only on the spares and tie nets that it uses and sets it again, checks that exactly the listed pins changed, and leaves fill, placement, the clock tree and repair alone. The specification's Functional ECO section has the metal-only mode.
      - ``[frozen]`` base_layers with cells added, removed, resized and moved at 0; ``make eco-metal-edit-fault``
+
+Review of the plan for release 3.0
+----------------------------------
+
+Release 3.0 is the second base-layer revision. The plan (RTL revision 3 with the link-reset faults that metal could not reach, both levels laid out anew on release 2.0's abstract, spare groups where the logic is) was reviewed before its changes were made. Five faults were found and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R3-1
+     - high
+     - Two ports of this design, A the responder with a frame queued. A goes active and, with a hold-off of two active cycles, sends four IDLEs and then its SOF. B, in LRR_RX, registers the IDLE one cycle later and raises ``link_active`` the cycle after, and its receive checker starts a frame only while ``link_active`` is high. If B's elastic store deletes one of those IDLEs, the SOF arrives one cycle early and the whole frame is dropped with its credit. With no deletion the SOF has no margin. The same happens with no hold-off when both ends finish through LRR_RX. The bench's peer went active at once, so it could not see this.
+     - The first SOF after every entry to ACTIVE, from LR_RX and from LRR_RX, waits for eight fill words, derived from the receiver's delay from IDLE to active and one deleted fill word, with a cycle of margin (specification, First frame after a link reset). The strict peer checks that count and enters ACTIVE with the port's own delay.
+     - credit run steps on the D-2 path and with both ends finishing through LRR_RX; the port's loopback bench with each port as the responder at 64GFC and 32GFC; each fails on release 2.1's RTL, and the credit steps on release 2.1's port netlists
+   * - R3-2
+     - medium
+     - The planned rx-reset step for the made-up IDLE: the bench peer had no line delay and left LR_TX about two cycles after the port's LRR, so by the end of a 40 ns rx reset the peer was already in LRR_RX and the early step changed nothing. The rx reset marks both directions optional, the run had no count of link resets, and an SOF reaching a peer in LR_TX was not flagged, so the step passed on release 2.1.
+     - A peer setting holds the peer in LR_TX for a set time after LRR, longer than the reset and relock; the reset starts right after the port's first LRR; the run ends with a count of link resets against the peer's activations, and the peer fails on an SOF received in LR_TX. The store run dry gets its own step at the bench's largest ppm offset, or the specification shows that it cannot happen.
+     - reset_rx steps (change R-4), which fail on release 2.1's RTL and pass on revision 3, in the bench and gate simulation
+   * - R3-3
+     - medium
+     - Dropping ``[frozen]`` from an unchanged level's ECO configuration: its goals on cells added, removed, resized, moved and nets rerouted read figures that only the frozen check gives, so the goals check fails. Without the goals nothing shows that the level is unchanged, and an ECO configuration is asked to carry a ``[frozen]`` table.
+     - ``[frozen]`` stays, with its start on the start build's final database, and the DEF is written without an added line. If sign-off still refuses to compare a layout with itself, the item is a 'tool:' pending row with the DEF's body compared as the stand-in check.
+     - the unchanged level's sign-off at the kit's next use; ``make eco-unchanged-compare-LEVEL`` and ``make eco-unchanged-fault``
+   * - R3-4
+     - medium
+     - The metal-only fault checks on a new layout: the capacity fault relied on the groups near ``rdy_target`` holding three XOR2, which depends on where the placer puts those registers, and on an interior grid point eight groups lie within reach and the patch is carried. The edit fault check needs a metal-only change that succeeded, and release 2.1's patch is folded into the RTL.
+     - The capacity fault patch needs more of one kind than the whole port holds. The edit and layer fault checks wait for the next real metal-only change.
+     - ``make eco-metal-fault`` in ``make signoff``
+   * - R3-5
+     - low
+     - The abstract comparison and the spare grid check on a clean revision-3 checkout: both read release 2.0's LEFs and release 1.2's ECO box from builds of those releases, which a revision-3 checkout cannot make, so the steps could not run and would fail.
+     - Release 2.0's hand-off LEFs are committed as generated files naming their commit and make target, and release 1.2's ECO box enters the spare check as figures.
+     - ``make abstract-compare`` and ``make spare-grid-LEVEL`` in ``make signoff``
+
+One case was checked and dropped: the top's registers in the port keep-out can be reached from the groups of the nearest SRAM channel (about 29 um), so the 40 um reach can be met without groups between the ports. Building the spare rule then found registers that the placer put into the west end of a gap between two ports, 46 um from the nearest legal point, and the rows there were taken out (floorplan note, Top and Spare cells).

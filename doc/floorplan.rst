@@ -301,7 +301,7 @@ off the core, and with groups 0 to 7 alone.
 The top's registers in the keep-out round the ports lie in the port channel
 and the east ends of the gaps between the ports, within reach of the groups
 at the keep-out's edge and in the nearest SRAM channel. Before the gaps lost
-their west rows (Port column, above), the placer put port 1's configuration
+their west rows (Top, above), the placer put port 1's configuration
 registers up to 20 um into a gap, and the nearest legal point for a group
 lay 46 um away.
 
