@@ -246,7 +246,8 @@ module link_ctrl
         LINK_LR_TX: send_code <= SEND_LR;
         // The flush that starts on this edge isn't seen in flushed yet.
         LINK_LR_RX: send_code <= (flushed && !flush_start) ? SEND_LRR : SEND_LR;
-        LINK_LRR_RX: send_code <= SEND_IDLE;
+        // A core reset here voids the flush, so LR goes out until it has run again.
+        LINK_LRR_RX: send_code <= flushed ? SEND_IDLE : SEND_LR;
         LINK_ACTIVE: send_code <= SEND_IDLE;
         default: send_code <= SEND_OLS;
       endcase
