@@ -57,12 +57,6 @@ module rx_elastic
     return value;
   endfunction
 
-  // A frame counts as open after its SOF and while data words follow.
-  function automatic logic still_open(input logic open, input logic [3:0] kind);
-    return (kind == KIND_SOF) || (open && kind == KIND_DATA);
-  endfunction
-
-  localparam word_t IDLE_WORD = '{code: 2'd0, kind: KIND_IDLE, data: OS_IDLE};
   localparam word_t ERROR_WORD = '{code: 2'd0, kind: KIND_ERROR, data: 32'd0};
 
   logic [2*$bits(word_t)-1:0] store [DEPTH];
@@ -91,7 +85,6 @@ module rx_elastic
   logic [POINTER_BITS-1:0] rd_gray;
   logic [POINTER_BITS-1:0] wr_gray_seen;
   logic                    insert_q;
-  logic                    frame_open;
   logic                    rd_hold_valid;
   word_t                   rd_hold;
 
@@ -246,7 +239,8 @@ module rx_elastic
 
   // READ SIDE
   // Two words leave every cycle. A fill word is repeated while the store runs low,
-  // and an IDLE (or an error word inside a frame) stands in for a word not there.
+  // and an error word stands in for a word not there. It must never be a fill word,
+  // because the link reset would take it for the peer's IDLE.
   word_t                   head0;
   word_t                   head1;
   logic                    available;
@@ -255,7 +249,6 @@ module rx_elastic
   word_t                   out1;
   logic                    rd_hold_valid_next;
   word_t                   rd_hold_next;
-  logic                    open0;
   logic                    insert_held;     // repeat the held fill word
   logic                    insert_head;     // repeat the first fill word of the head entry
   logic [POINTER_BITS-1:0] rd_pointer_next;
@@ -284,9 +277,8 @@ module rx_elastic
     end else if (available) begin
       out0 = head0;
     end else begin
-      out0 = frame_open ? ERROR_WORD : IDLE_WORD;
+      out0 = ERROR_WORD;
     end
-    open0 = still_open(frame_open, out0.kind);
 
     if (insert_held) begin
       out1 = rd_hold;
@@ -295,7 +287,7 @@ module rx_elastic
     end else if (available) begin
       out1 = head1;
     end else begin
-      out1 = open0 ? ERROR_WORD : IDLE_WORD;
+      out1 = ERROR_WORD;
     end
 
     rd_hold_valid_next = rd_hold_valid;
@@ -326,7 +318,6 @@ module rx_elastic
       rd_select <= DEPTH'(1);
       rd_gray <= '0;
       insert_q <= 1'b0;
-      frame_open <= 1'b0;
       rd_hold_valid <= 1'b0;
       ew_valid <= 1'b0;
       ew_kind0 <= KIND_ERROR;
@@ -340,7 +331,6 @@ module rx_elastic
       end
       rd_gray <= to_gray(rd_pointer_next);
       insert_q <= (rd_level < POINTER_BITS'(INSERT_LEVEL));
-      frame_open <= still_open(open0, out1.kind);
       rd_hold_valid <= rd_hold_valid_next;
       ew_valid <= 1'b1;
       ew_kind0 <= out0.kind;
