@@ -124,7 +124,8 @@ LR_TX       LR                  to LR_RX on LR; to LRR_RX on LRR once flushed
 LR_RX       LR, then LRR        sends LRR once flushed, never in the cycle that starts the
                                 flush; to ACTIVE on IDLE, or to LRR_RX on LRR, after LRR was
                                 sent and no core reset since
-LRR_RX      IDLE                to ACTIVE on IDLE; to LR_RX on LR
+LRR_RX      IDLE once flushed,  to ACTIVE on IDLE once flushed; to LR_RX on LR
+            else LR
 ACTIVE      frames and fills    to LR_RX on LR; to LR_TX on any initiator trigger
 ==========  ==================  ===============================================================
 
@@ -134,11 +135,7 @@ Flushed means that the flush of this link reset has ended and the core side is o
 * A core reset voids a finished flush, so flushed falls while LRR may already have been sent. The core reset also clears the record that LRR was sent, so LR_RX sends LR again and leaves for LRR_RX or ACTIVE only after it has sent LRR once more, flushed. Release 2.0 left for LRR_RX on the peer's answer to the LRR sent before the core reset and sent IDLE there (D-1b; bench run reset_core, a core reset after the port's LRR).
 * Open until the next base-layer revision: a port that enters ACTIVE from LR_RX has just sent LRR, and its peer waits in LRR_RX, which it leaves on IDLE alone. A frame waiting at the transmit head can start in the first active cycle, so its SOF follows LRR with no fill word, and such a peer drops the frame and its credit (D-2). The fix holds off the first frame for two active cycles, on registers whose D nets have wires on V3 and above, which a metal-only change must leave alone. The case runs with ``+lrr_fill`` in the credit run (``make lrr-fill-case``) and fails on release 2.0 and 2.1 alike. The sign-off runs leave it out.
 
-A core reset that arrives after the port has entered LRR_RX also voids the flush, and LRR_RX keeps sending IDLE. The next base-layer revision should send LR in LRR_RX while not flushed. The metal-only step found no way to build that from start nets without wires from V3 up. No bench step covers this case yet.
-
 The port recognizes LR, LRR and IDLE on a single word, as it does NOS and OLS, where FC-FS asks for three LR or LRR in a row. We keep this because every word of the table is sent without a break until the peer answers, so a true word is followed by more of the same, and a false one (a line error that gives another valid ordered set) leads to a state that the peer's next words correct through the table: a false LR ends the active state in a link reset, and a false LRR in LR_TX or LR_RX is left again on the peer's LR. Neither loses credit, because every return to ACTIVE goes through a flush and clears BB_Credit_CNT. Three words in a row would need new counters in the receive path.
-
-After an rx_clk reset the elastic store's read side starts before the first entry of the write side arrives, and it reads IDLE for the missing words for a few lclk cycles. In LR_RX after LRR, or in LRR_RX, such an IDLE can take the port to ACTIVE before its peer has sent IDLE. If the peer is still in LR_TX, its LR starts the next link reset at once, and frames sent in between are lost as in any link reset, with no credit lost. If the peer is in LRR_RX or LR_RX after LRR, the port has sent or is about to send IDLE itself, so the early step changes nothing. The next base-layer revision should take IDLE for these transitions only while the word lock is seen in lclk.
 
 Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. A primitive sequence counts only when it is recognized in the present state. Clearing CTRL bit 0 takes the port to OFFLINE from any state. After link_rst_n the port is disabled and sends OLS. Software sets CTRL bit 0 again no earlier than three round trips of the line after the reset ends, so that no LRR of the old exchange is taken for the new one. There is no timeout: a port whose peer never answers stays in LR_TX, which software sees in the LINK register.
 
@@ -154,6 +151,36 @@ A host that stalls m_axis in the middle of one of port p's frames therefore dela
 flush_req rises only while flush_ack is low, no beat of a closed frame is still on its way through the CRC checker, and the receive FIFO is empty as its write side sees it, so no beat of a closed frame reaches the pool after the flush. rdy_count of port p does not change while flush_ack is high, and the port copies it one lclk cycle or more after it first sees flush_ack. The core side takes link_rst_n[p] through a synchronizer. While port p is in reset it holds flush_ack low and forgets any request.
 
 The link reset therefore leaves the peer with full credit and port p with all three of its slots free, so credit always stands for a free slot.
+
+Core reset in LRR_RX and made-up words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset that arrives after the port has entered LRR_RX voids the flush like any other, and the port must not send IDLE until it has flushed again. LRR_RX therefore sends LR while not flushed. The port stays in LRR_RX, and the peer's next step depends on where the port's IDLE had taken it:
+
+======================================  ==============================  ==========================================
+Peer when the port's LR arrives         Peer                            Port
+======================================  ==============================  ==========================================
+LR_RX after its LRR                     stays in LR_RX and sends LRR    sends IDLE once flushed, and goes to
+                                                                        ACTIVE on the peer's IDLE
+ACTIVE, left LR_RX on the port's IDLE   goes to LR_RX, clears its       as above, and drops the peer's frames
+                                        credit count and sends LRR      that arrive before it is active
+======================================  ==============================  ==========================================
+
+Release 2.1 kept sending IDLE there, so a peer still in LR_RX went active and its frames were dropped by a port that had not flushed, with their credit lost (bench run reset_core, core reset with port 0 in LRR_RX).
+
+The elastic store makes up a word whenever its read side finds nothing to read: after an rx_clk reset, until the first entry of the write side arrives, and when it has run dry. The made-up word is an error word, never IDLE, so it can't end a link reset. In LR_RX after LRR, or in LRR_RX, the port waits for the peer's own IDLE. Release 2.1 made up IDLE outside a frame, which took the port to ACTIVE while its peer was still in LR_TX, and the port sent frames that the peer dropped (bench run reset_rx, rx reset after the port's first LRR with the peer's line delay, and the store run dry).
+
+The store can run dry. While fill words arrive, its read side repeats one whenever it sees fewer than 4 entries, so it holds about 4 entries. A stream without fill words (LR, LRR, NOS or OLS) gives it nothing to repeat, and with rx_clk slower than lclk the store loses one entry every 1/ppm cycles of lclk. A peer whose host stalls its flush sends LR for as long as the stall lasts, with no timeout, so a port in LR_RX after LRR can see the store run dry. The margin from a full 4 entries is:
+
+======  ===========  ===========
+Offset  64GFC        32GFC
+======  ===========  ===========
+100     47.0 us      94.1 us
+150     31.4 us      62.7 us
+200     23.5 us      47.0 us
+======  ===========  ===========
+
+The offset is rx_clk slower than lclk, in ppm. The bench's step runs at 200 ppm and 64GFC with LR held for 36 us after the port's answer. On release 2.1 the first made-up IDLE came 22.5 us after the answer, and one more every 5.9 us (one entry at 200 ppm).
 
 Receive pool
 ------------
@@ -286,6 +313,13 @@ Release    Change                                                             Re
 2.1        LR_RX sends LRR only once flushed and not in the cycle that        Design review D-1 and D-1b; the bench's runs
            starts the flush (``send_code``), and a core reset clears          reset_link and reset_core, whose new steps fail
            ``lrr_sent`` (``link_ctrl``).                                      on release 2.0. Made in metal only in release 2.1.
+rev. 3     R-3. LRR_RX sends LR while not flushed (``send_code``,             A core reset after the port has entered LRR_RX
+           ``link_ctrl``).                                                    let it send IDLE unflushed, found in release 2.1,
+                                                                              which the metal-only change could not fix. The
+                                                                              bench's reset_core step fails on release 2.1.
+rev. 3     R-4. The elastic store makes up an error word, never IDLE, for     A made-up IDLE could end a link reset while the
+           a word that is not there; the flop that chose between the two      peer was still in LR_TX. The bench's reset_rx
+           goes (``rx_elastic``).                                             steps fail on release 2.1.
 =========  =================================================================  ======================================================
 
 Functional ECO
