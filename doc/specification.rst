@@ -180,7 +180,7 @@ Offset  64GFC        32GFC
 200     23.5 us      47.0 us
 ======  ===========  ===========
 
-The offset is rx_clk slower than lclk, in ppm. The bench's step runs at 200 ppm and 64GFC with LR held for 36 us after the port's answer. On release 2.1 the first made-up IDLE came 22.5 us after the answer, and one more every 5.9 us (one entry at 200 ppm).
+The offset is rx_clk slower than lclk, in ppm. The bench's step runs at 200 ppm and 64GFC with LR held for 36 us after the port's answer. On release 2.1 the first made-up IDLE came about 22.4 us after the answer, and one more every 5.9 us (one entry at 200 ppm).
 
 Receive pool
 ------------
