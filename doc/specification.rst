@@ -124,7 +124,8 @@ LR_TX       LR                  to LR_RX on LR; to LRR_RX on LRR once flushed
 LR_RX       LR, then LRR        sends LRR once flushed, never in the cycle that starts the
                                 flush; to ACTIVE on IDLE, or to LRR_RX on LRR, after LRR was
                                 sent and no core reset since
-LRR_RX      IDLE                to ACTIVE on IDLE; to LR_RX on LR
+LRR_RX      IDLE once flushed,  to ACTIVE on IDLE once flushed; to LR_RX on LR
+            else LR
 ACTIVE      frames and fills    to LR_RX on LR; to LR_TX on any initiator trigger
 ==========  ==================  ===============================================================
 
@@ -134,11 +135,7 @@ Flushed means that the flush of this link reset has ended and the core side is o
 * A core reset voids a finished flush, so flushed falls while LRR may already have been sent. The core reset also clears the record that LRR was sent, so LR_RX sends LR again and leaves for LRR_RX or ACTIVE only after it has sent LRR once more, flushed. Release 2.0 left for LRR_RX on the peer's answer to the LRR sent before the core reset and sent IDLE there (D-1b; bench run reset_core, a core reset after the port's LRR).
 * A port that enters ACTIVE from LR_RX has just sent LRR, and its peer waits in LRR_RX, which it leaves on IDLE alone. Release 2.1 could start a waiting frame in the first active cycle, so its SOF followed LRR with no fill word, and such a peer dropped the frame and its credit (D-2). Two ports that both finish through LRR_RX meet the same fault, because the port that goes active last may have sent as few as four IDLEs. The first SOF after every entry to ACTIVE now waits for eight fill words (see First frame after a link reset; bench run credit, and the port loopback's responder cases).
 
-A core reset that arrives after the port has entered LRR_RX also voids the flush, and LRR_RX keeps sending IDLE. The next base-layer revision should send LR in LRR_RX while not flushed. The metal-only step found no way to build that from start nets without wires from V3 up. No bench step covers this case yet.
-
 The port recognizes LR, LRR and IDLE on a single word, as it does NOS and OLS, where FC-FS asks for three LR or LRR in a row. We keep this because every word of the table is sent without a break until the peer answers, so a true word is followed by more of the same, and a false one (a line error that gives another valid ordered set) leads to a state that the peer's next words correct through the table: a false LR ends the active state in a link reset, and a false LRR in LR_TX or LR_RX is left again on the peer's LR. Neither loses credit, because every return to ACTIVE goes through a flush and clears BB_Credit_CNT. Three words in a row would need new counters in the receive path.
-
-After an rx_clk reset the elastic store's read side starts before the first entry of the write side arrives, and it reads IDLE for the missing words for a few lclk cycles. In LR_RX after LRR, or in LRR_RX, such an IDLE can take the port to ACTIVE before its peer has sent IDLE. If the peer is still in LR_TX, its LR starts the next link reset at once, and frames sent in between are lost as in any link reset, with no credit lost. If the peer is in LRR_RX or LR_RX after LRR, the port has sent or is about to send IDLE itself, so the early step changes nothing. The next base-layer revision should take IDLE for these transitions only while the word lock is seen in lclk.
 
 Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. A primitive sequence counts only when it is recognized in the present state. Clearing CTRL bit 0 takes the port to OFFLINE from any state. After link_rst_n the port is disabled and sends OLS. Software sets CTRL bit 0 again no earlier than three round trips of the line after the reset ends, so that no LRR of the old exchange is taken for the new one. There is no timeout: a port whose peer never answers stays in LR_TX, which software sees in the LINK register.
 
@@ -160,7 +157,8 @@ First frame after a link reset
 
 A peer of this design in LRR_RX, or in LR_RX after its LRR, acts on the first IDLE that its elastic store delivers. Counted in the peer's lclk cycles from the cycle n of that IDLE:
 
-=====  ==========================================================================
+=====  ===================================================================
+
 Cycle  Peer
 =====  ==========================================================================
 n      IDLE in word 0 or word 1 at the output of the elastic store
@@ -171,6 +169,36 @@ n + 2  link_active high, the CRC checker opens a frame on an SOF from word 0 on
 An SOF in cycle n or n + 1 is dropped, and its frame with it. With the first IDLE in word 0 the SOF therefore needs four fill words ahead of it at the peer's checker. The first IDLE can fall in either word, because the aligner and any earlier deletion can shift the stream by one word against the sender's cycles. The peer's elastic store may delete one fill word from the run, since it deletes wherever two fill words stand in a row, which raises the need to five. At 200 ppm a deletion comes at most once in 5,000 words, so a second one in the same run is not possible. The framer sends fill words in pairs and the SOF in word 0, so six is the least even count that works. We take eight (four lclk cycles), which leaves one cycle of margin and matches what the bench's peer waits after it goes active.
 
 The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches four. The first SOF after every entry to ACTIVE therefore follows at least eight fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait at the transmit head. The flush leaves no R_RDY or BB_SCs due, so these eight words are fill. The hold-off follows only a link reset and does not change the line rate of a running link. Release 2.1's specification planned a hold-off of two active cycles, four fill words, which meets the count only without a deletion and without margin.
+=======
+Core reset in LRR_RX and made-up words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset that arrives after the port has entered LRR_RX voids the flush like any other, and the port must not send IDLE until it has flushed again. LRR_RX therefore sends LR while not flushed. The port stays in LRR_RX, and the peer's next step depends on where the port's IDLE had taken it:
+
+======================================  ==============================  ==========================================
+Peer when the port's LR arrives         Peer                            Port
+======================================  ==============================  ==========================================
+LR_RX after its LRR                     stays in LR_RX and sends LRR    sends IDLE once flushed, and goes to
+                                                                        ACTIVE on the peer's IDLE
+ACTIVE, left LR_RX on the port's IDLE   goes to LR_RX, clears its       as above, and drops the peer's frames
+                                        credit count and sends LRR      that arrive before it is active
+======================================  ==============================  ==========================================
+
+Release 2.1 kept sending IDLE there, so a peer still in LR_RX went active and its frames were dropped by a port that had not flushed, with their credit lost (bench run reset_core, core reset with port 0 in LRR_RX).
+
+The elastic store makes up a word whenever its read side finds nothing to read: after an rx_clk reset, until the first entry of the write side arrives, and when it has run dry. The made-up word is an error word, never IDLE, so it can't end a link reset. In LR_RX after LRR, or in LRR_RX, the port waits for the peer's own IDLE. Release 2.1 made up IDLE outside a frame, which took the port to ACTIVE while its peer was still in LR_TX, and the port sent frames that the peer dropped (bench run reset_rx, rx reset after the port's first LRR with the peer's line delay, and the store run dry).
+
+The store can run dry. While fill words arrive, its read side repeats one whenever it sees fewer than 4 entries, so it holds about 4 entries. A stream without fill words (LR, LRR, NOS or OLS) gives it nothing to repeat, and with rx_clk slower than lclk the store loses one entry every 1/ppm cycles of lclk. A peer whose host stalls its flush sends LR for as long as the stall lasts, with no timeout, so a port in LR_RX after LRR can see the store run dry. The margin from a full 4 entries is:
+
+======  ===========  ===========
+Offset  64GFC        32GFC
+======  ===========  ===========
+100     47.0 us      94.1 us
+150     31.4 us      62.7 us
+200     23.5 us      47.0 us
+======  ===========  ===========
+
+The offset is rx_clk slower than lclk, in ppm. The bench's step runs at 200 ppm and 64GFC with LR held for 36 us after the port's answer. On release 2.1 the first made-up IDLE came about 22.4 us after the answer, and one more every 5.9 us (one entry at 200 ppm).
 
 Receive pool
 ------------
@@ -303,11 +331,23 @@ Release    Change                                                             Re
 2.1        LR_RX sends LRR only once flushed and not in the cycle that        Design review D-1 and D-1b; the bench's runs
            starts the flush (``send_code``), and a core reset clears          reset_link and reset_core, whose new steps fail
            ``lrr_sent`` (``link_ctrl``).                                      on release 2.0. Made in metal only in release 2.1.
-R-2        The first SOF after every entry to ACTIVE waits for four cycles    Design review D-2; a peer of this design in LRR_RX
-           of fill, eight words (``tx_framer``).                              drops an SOF that comes sooner, and the credit
-                                                                              with it (First frame after a link reset). The
-                                                                              credit run's two link-reset steps and the port
-                                                                              loopback's responder cases fail on release 2.1.
+3.0        R-1. Release 2.1's patch folded into the RTL and the bench:        Release 3.0 is a base-layer revision, whose RTL
+           LR_RX sends LRR only once flushed and not in the cycle that        holds every change since release 2.0, D-1 and
+           starts the flush, and a core reset clears ``lrr_sent``             D-1b included.
+           (``link_ctrl``).
+3.0        R-2. The first SOF after every entry to ACTIVE waits for four      Design review D-2 and R3-1; a peer of this design
+           cycles of fill, eight words (``tx_framer``).                       in LRR_RX drops an SOF that comes sooner, and the
+                                                                              credit with it (First frame after a link reset).
+                                                                              The credit run's two link-reset steps and the
+                                                                              port loopback's responder cases fail on release
+                                                                              2.1.
+3.0        R-3. LRR_RX sends LR while not flushed (``send_code``,             A core reset after the port has entered LRR_RX
+           ``link_ctrl``).                                                    let it send IDLE unflushed, found in release 2.1,
+                                                                              which the metal-only change could not fix. The
+                                                                              bench's reset_core step fails on release 2.1.
+3.0        R-4. The elastic store makes up an error word, never IDLE, for     Design review R3-2; a made-up IDLE could end a
+           a word that is not there; the flop that chose between the two      link reset while the peer was still in LR_TX.
+           goes (``rx_elastic``).                                             The bench's reset_rx steps fail on release 2.1.
 =========  =================================================================  ======================================================
 
 Functional ECO
