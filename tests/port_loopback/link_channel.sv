@@ -68,7 +68,9 @@ module link_channel
   // One fill word is deleted from the run that follows LRR, where the receiver's
   // elastic store would delete it when its rx_clk runs fast, and one is inserted
   // after the next EOF, which gives the line its delay back. A run with fewer
-  // than two fill words loses none.
+  // than two fill words loses none. The ports' own stores delete at the bench's
+  // ppm offset too, but at 200 ppm only once in 5,000 words, so one would
+  // land in the few fill words after LRR only by chance.
   int delete_after_lrr = 0;                 // runs after LRR still to lose a fill word
   int fills_deleted = 0;
   int runs_too_short = 0;

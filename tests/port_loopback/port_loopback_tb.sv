@@ -8,13 +8,41 @@ module port_loopback_tb;
   localparam int LOGIN = 3;
 
   // CLOCKS
-  logic lclk64 = 1'b0;
-  logic lclk32 = 1'b0;
+  // Each port has its own line clocks, and port 1's period is longer than port 0's
+  // by +ppm=N (200 by default, negative for a faster port 1), as at the two ends
+  // of a real link. Edges lie on a real-valued grid, so that an offset far below
+  // the time step still adds up.
+  real  ppm = 200.0;
+  real  scale [2] = '{1.0, 1.0};         // period over the nominal one
+  logic lclk64 [2];
+  logic lclk32 [2];
   logic core_clk = 1'b0;
   logic scan_clk = 1'b0;
 
-  always #0.588 lclk64 = !lclk64;
-  always @(posedge lclk64) lclk32 <= !lclk32;
+  initial begin
+    void'($value$plusargs("ppm=%f", ppm));
+    scale[1] = 1.0 + ppm * 1.0e-6;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_clock
+    real  next_edge = 0.588;
+    logic clock64 = 1'b0;
+    logic clock32 = 1'b0;
+
+    /* verilator lint_off ZERODLY */
+    always begin
+      #(next_edge - $realtime);
+      clock64 = !clock64;
+      next_edge = next_edge + 0.588 * scale[p];
+    end
+    /* verilator lint_on ZERODLY */
+
+    always @(posedge clock64) clock32 <= !clock32;
+
+    assign lclk64[p] = clock64;
+    assign lclk32[p] = clock32;
+  end
+
   always #0.444 core_clk = !core_clk;
   always #5 scan_clk = !scan_clk;
 
@@ -60,8 +88,8 @@ module port_loopback_tb;
     fcle_port #(
       .CDC_DEPTH (8)
     ) u_port (
-      .lclk64      (lclk64),
-      .lclk32      (lclk32),
+      .lclk64      (lclk64[p]),
+      .lclk32      (lclk32[p]),
       .core_clk    (core_clk),
       .rx_clk      (pcs_tx_clk[1 - p]),
       .scan_clk    (scan_clk),
@@ -152,7 +180,10 @@ module port_loopback_tb;
   // CREDIT ON THE WIRE
   // While no word is lost, a port never has more frames out than its login
   // credit and never gets more R_RDYs than it sent frames. Both counts restart
-  // at each link reset.
+  // at each link reset, and a port's frames and the R_RDYs for them also restart
+  // while the port is not active. The port that has not yet seen the other's
+  // LR can still send an R_RDY of the old login, and with the ports on clocks
+  // of their own it can fall between two link reset words.
   bit credit_check = 1'b0;
   int credit_errors = 0;
   int most_outstanding = 0;
@@ -168,7 +199,7 @@ module port_loopback_tb;
   int queued [2] = '{0, 0};
 
   for (genvar p = 0; p < 2; p++) begin : g_mirror
-    always @(negedge core_clk or negedge lclk64) begin
+    always @(negedge core_clk or negedge lclk64[p]) begin
       sofs[p] = g_port[p].u_channel.sof_count;
       rrdys[p] = g_port[p].u_channel.rrdy_count;
       bbscs[p] = g_port[p].u_channel.bbscs_count;
@@ -186,17 +217,19 @@ module port_loopback_tb;
   int sof_base [2] = '{0, 0};
   int rrdy_base [2] = '{0, 0};
 
-  always @(negedge lclk64) begin
+  always @(negedge lclk64[0] or negedge lclk64[1]) begin
     int words;
     int outstanding;
     words = g_port[0].u_channel.lr_count + g_port[0].u_channel.lrr_count + g_port[1].u_channel.lr_count + g_port[1].u_channel.lrr_count;
-    if (words != link_reset_words) begin
-      link_reset_words = words;
+    if (words != link_reset_words || !g_port[0].u_port.link_active) begin
       sof_base[0] = g_port[0].u_channel.sof_count;
-      sof_base[1] = g_port[1].u_channel.sof_count;
-      rrdy_base[0] = g_port[0].u_channel.rrdy_count;
       rrdy_base[1] = g_port[1].u_channel.rrdy_count;
     end
+    if (words != link_reset_words || !g_port[1].u_port.link_active) begin
+      sof_base[1] = g_port[1].u_channel.sof_count;
+      rrdy_base[0] = g_port[0].u_channel.rrdy_count;
+    end
+    link_reset_words = words;
     for (int p = 0; p < 2; p++) begin
       outstanding = (p == 0) ? (g_port[0].u_channel.sof_count - sof_base[0]) - (g_port[1].u_channel.rrdy_count - rrdy_base[1]) : (g_port[1].u_channel.sof_count - sof_base[1]) - (g_port[0].u_channel.rrdy_count - rrdy_base[0]);
       if (credit_check && outstanding > most_outstanding) begin
@@ -222,6 +255,30 @@ module port_loopback_tb;
       end
       if (g_port[p].u_port.ev_sof_after) begin
         sof_after_bbscs[p]++;
+      end
+    end
+  end
+
+  // ELASTIC STORES
+  // Fill words deleted on the write side and repeated on the read side of each
+  // port's store. The run's totals include the moves after every start, rate
+  // switch and reset of a port, which come at 0 ppm as well, so the offset is
+  // judged on the steady run alone.
+  int store_deleted [2] = '{0, 0};
+  int store_inserted [2] = '{0, 0};
+
+  for (genvar p = 0; p < 2; p++) begin : g_elastic
+    always @(posedge g_port[p].u_port.u_rx_elastic.rx_clk) begin
+      if (g_port[p].u_port.u_rx_elastic.rx_srst_n && g_port[p].u_port.u_rx_elastic.wr_running
+          && g_port[p].u_port.u_rx_elastic.al_valid && g_port[p].u_port.u_rx_elastic.delete) begin
+        store_deleted[p]++;
+      end
+    end
+
+    always @(posedge g_port[p].u_port.u_rx_elastic.lclk) begin
+      if (g_port[p].u_port.u_rx_elastic.link_srst_n && g_port[p].u_port.u_rx_elastic.rd_running
+          && (g_port[p].u_port.u_rx_elastic.insert_held || g_port[p].u_port.u_rx_elastic.insert_head)) begin
+        store_inserted[p]++;
       end
     end
   end
@@ -356,7 +413,7 @@ module port_loopback_tb;
     head_waiting[responder] = 0;
     write_register(initiator, PREG_CTRL, ctrl);
     do begin
-      @(posedge lclk64);
+      @(posedge lclk64[responder]);
     end while (responder == 0 ? g_port[0].u_port.link_active : g_port[1].u_port.link_active);
     queued[responder] += 1;
     send_frames(0, phase);
@@ -391,6 +448,8 @@ module port_loopback_tb;
   endtask
 
   // SEQUENCE
+  localparam int STEADY_FRAMES = 1000;
+
   logic [15:0] value;
   int          resets_before [2];
   int          resent_before;
@@ -399,6 +458,11 @@ module port_loopback_tb;
   int          edges_before;
   int          sent_before [2] = '{0, 0};
   int          received_before [2] = '{0, 0};
+  int          steady_deleted [2];
+  int          steady_inserted [2];
+  int          fast_fed;
+  realtime     steady_start;
+  realtime     steady_time;
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -574,7 +638,7 @@ module port_loopback_tb;
       send_frames(20, "link reset in mid-frame");
       begin
         do begin
-          @(posedge lclk64);
+          @(posedge lclk64[1]);
         end while (!(g_port[1].u_port.u_rx_crc_check.open_q && tx_ctrl[1] == 8'h00));
         write_register(1, PREG_CTRL, 16'h0039);
       end
@@ -597,6 +661,26 @@ module port_loopback_tb;
     credit_check = 1'b1;
     send_frames(10, "after NOS");
 
+    // Steady run at the offset. Frames both ways at 64GFC with no reset and no
+    // rate switch, so that every fill word deleted or inserted here comes from
+    // the ppm offset. The store fed by the faster clock must delete and the
+    // other must insert. The run takes about 33 us, eleven words of slip at
+    // 200 ppm, and fails at 0 ppm.
+    fast_fed = (ppm > 0.0) ? 1 : 0;
+    for (int p = 0; p < 2; p++) begin
+      steady_deleted[p] = store_deleted[p];
+      steady_inserted[p] = store_inserted[p];
+    end
+    steady_start = $realtime;
+    send_frames(STEADY_FRAMES, "steady run at the offset");
+    steady_time = $realtime - steady_start;
+    for (int p = 0; p < 2; p++) begin
+      steady_deleted[p] = store_deleted[p] - steady_deleted[p];
+      steady_inserted[p] = store_inserted[p] - steady_inserted[p];
+    end
+    check(steady_deleted[fast_fed] > 0, $sformatf("steady run: port %0d elastic store deleted no fill word at %0.1f ppm", fast_fed, ppm));
+    check(steady_inserted[1 - fast_fed] > 0, $sformatf("steady run: port %0d elastic store inserted no fill word at %0.1f ppm", 1 - fast_fed, ppm));
+
     // Each port as the responder with a frame queued, at 64GFC and then at 32GFC
     responder_case(0, 16'h0039, "port 0 responds at 64GFC");
     responder_case(1, 16'h0039, "port 1 responds at 64GFC");
@@ -612,7 +696,9 @@ module port_loopback_tb;
       errors += model_errors[p];
       $display("port %0d: %0d frames sent, %0d received, %0d cut, %0d R_RDYs, %0d BB_SCs, %0d BB_SCr, shortest lclk phase %0.3f ns", p, sofs[p], received[p], aborts[p], rrdys[p], bbscs[p], bbscr[p], shortest_phase[p]);
       $display("port %0d: %0d cycles of BB_SCr then R_RDY, %0d of BB_SCs then SOF", p, rrdy_after_bbscr[p], sof_after_bbscs[p]);
-      check(shortest_phase[p] >= 0.587, $sformatf("port %0d lclk phase of %0.3f ns", p, shortest_phase[p]));
+      check(shortest_phase[p] >= 0.587 * scale[p], $sformatf("port %0d lclk phase of %0.3f ns", p, shortest_phase[p]));
+      $display("port %0d: elastic store deleted %0d fill words and inserted %0d, %0d and %0d of them in the steady run of %0.1f us at %0.1f ppm",
+               p, store_deleted[p], store_inserted[p], steady_deleted[p], steady_inserted[p], steady_time / 1000.0, ppm);
     end
     check(most_outstanding == LOGIN, $sformatf("login credit reached: at most %0d frames out", most_outstanding));
     check(rrdy_after_bbscr[0] + rrdy_after_bbscr[1] > 0 && sof_after_bbscs[0] + sof_after_bbscs[1] > 0, "both line orders met in one cycle");
