@@ -208,6 +208,21 @@ proc buffer_clock_port {port cell} {
   }
 }
 
+# The same in front of the buffer that drives an output port.
+proc delay_port {port cell} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    flow_fail "output $port is not driven by a port buffer"
+  }
+  return [delay_pin [$driver getName]/A $cell]
+}
+
 # A delay cell in front of an instance pin, kept as placed. It serves a
 # hold check that the level cannot see, such as one inside a hardened
 # block's view.

@@ -12,6 +12,11 @@ foreach port $::env(CLOCK_PORT_BUFFERS) {
   buffer_clock_port $port $::env(CTS_ROOT_BUFFER)
 }
 set hold_cells [lmap pin $::env(HOLD_DELAY_PINS) {delay_pin $pin $::env(HOLD_DELAY_CELL)}]
+if {$::env(HOLD_DELAY_PORTS) ne ""} {
+  foreach port [get_ports $::env(HOLD_DELAY_PORTS)] {
+    lappend hold_cells [delay_port [get_full_name $port] $::env(HOLD_DELAY_CELL)]
+  }
+}
 detailed_placement
 if {[llength $hold_cells] > 0} {
   set_dont_touch [get_cells $hold_cells]

@@ -100,4 +100,5 @@ CLOCK_PORT_BUFFERS = scan_clk
 
 # No pin needs a hold cell that the port cannot see itself.
 HOLD_DELAY_PINS =
+HOLD_DELAY_PORTS =
 HOLD_DELAY_CELL =

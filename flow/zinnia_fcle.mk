@@ -128,4 +128,9 @@ PICTURE_RESOLUTION = 0.5
 # flat timing found the reset synchronizers 13 ps short in shift at FF, so
 # each port's rx_rst_n pin gets a delay cell.
 HOLD_DELAY_PINS = u_port0/rx_rst_n u_port1/rx_rst_n u_port2/rx_rst_n u_port3/rx_rst_n
+# The ring outputs are timed against the mean arrival of scan_clk in shift.
+# Flat timing counts the ports' registers in that mean, which puts it about
+# 10 ps later than the top alone sees it, and found ring_out_start 2.5 ps
+# short at FF, so each ring output's port buffer gets a delay cell too.
+HOLD_DELAY_PORTS = ring_out_start ring_out_data[*]
 HOLD_DELAY_CELL = HB2xp67_ASAP7_75t_R
