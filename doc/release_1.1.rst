@@ -50,15 +50,15 @@ Figures
 Figure (release run; 1.0 in brackets)  fcle_port               zinnia_fcle
 =====================================  ======================  ======================
 Sign-off verdict, release bars         SIGNOFF PASS            SIGNOFF PASS
-Hold cells (limit)                     346 (410) [820]     610 (1,148) [2,296]
-Worst setup slack, SS                  +33.7 ps [+25.3]  +64.7 ps [+57.3]
-Worst hold slack, SS, TT and FF        +2.6 ps [+7.4]    +4.7 ps [+12.9]
+Hold cells (limit)                     346 (410) [820]         610 (1,148) [2,296]
+Worst setup slack, SS                  +33.7 ps [+25.3]        +64.7 ps [+57.3]
+Worst hold slack, SS, TT and FF        +2.6 ps [+7.4]          +4.7 ps [+12.9]
 Flat timing, worst hold (shift, FF)                            +0.5 ps [+2.0]
-Placed instances                       19,958 [20,307]    71,502 [73,230]
-Cell area                              3,370.1 um2 [3,391]   11,449.2 um2 [11,558]
-Power, workload at TT                  10.51 mW [10.54]   125.77 mW [126.1]
-Leakage at TT (share)                  0.0098 mW (0.09%)  1.58 mW (1.89%)
-Static IR drop (share)                 0.19% (1%)           0.95% (2%)
+Placed instances                       19,958 [20,307]         71,502 [73,230]
+Cell area                              3,370.1 um2 [3,391]     11,449.2 um2 [11,558]
+Power, workload at TT                  10.51 mW [10.54]        125.77 mW [126.1]
+Leakage at TT (share)                  0.0098 mW (0.09%)       1.58 mW (1.89%)
+Static IR drop (share)                 0.19% (1%)              0.95% (2%)
 Line rate, four ports at 64GFC                                 99.94%
 Rate switch, zero delay                588 ps, 5.00 lclk32
 =====================================  ======================  ======================

@@ -157,8 +157,7 @@ First frame after a link reset
 
 A peer of this design in LRR_RX, or in LR_RX after its LRR, acts on the first IDLE that its elastic store delivers. Counted in the peer's lclk cycles from the cycle n of that IDLE:
 
-=====  ===================================================================
-
+=====  ==========================================================================
 Cycle  Peer
 =====  ==========================================================================
 n      IDLE in word 0 or word 1 at the output of the elastic store
@@ -169,7 +168,7 @@ n + 2  link_active high, the CRC checker opens a frame on an SOF from word 0 on
 An SOF in cycle n or n + 1 is dropped, and its frame with it. With the first IDLE in word 0 the SOF therefore needs four fill words ahead of it at the peer's checker. The first IDLE can fall in either word, because the aligner and any earlier deletion can shift the stream by one word against the sender's cycles. The peer's elastic store may delete one fill word from the run, since it deletes wherever two fill words stand in a row, which raises the need to five. At 200 ppm a deletion comes at most once in 5,000 words, so a second one in the same run is not possible. The framer sends fill words in pairs and the SOF in word 0, so six is the least even count that works. We take eight (four lclk cycles), which leaves one cycle of margin and matches what the bench's peer waits after it goes active.
 
 The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches four. The first SOF after every entry to ACTIVE therefore follows at least eight fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait at the transmit head. The flush leaves no R_RDY or BB_SCs due, so these eight words are fill. The hold-off follows only a link reset and does not change the line rate of a running link. Release 2.1's specification planned a hold-off of two active cycles, four fill words, which meets the count only without a deletion and without margin.
-=======
+
 Core reset in LRR_RX and made-up words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

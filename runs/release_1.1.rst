@@ -86,11 +86,11 @@ Hold cells and size
 =========================  ======================  ======================
 Figure (1.0 in brackets)   fcle_port               zinnia_fcle
 =========================  ======================  ======================
-Hold cells                 346 [820]           610 [2,296]
-Placed instances           19,958 [20,307]    71,502 [73,230]
-Cell area                  3,370.1 um2 [3,391]   11,449.2 um2 [11,558]
-Power, workload at TT      10.51 mW [10.54]   125.77 mW [126.1]
-Leakage at TT              0.0098 mW            1.58 mW
+Hold cells                 346 [820]               610 [2,296]
+Placed instances           19,958 [20,307]         71,502 [73,230]
+Cell area                  3,370.1 um2 [3,391]     11,449.2 um2 [11,558]
+Power, workload at TT      10.51 mW [10.54]        125.77 mW [126.1]
+Leakage at TT              0.0098 mW               1.58 mW
 =========================  ======================  ======================
 
 The top's cell area leaves out its macros; its power counts the ports from
