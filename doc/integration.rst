@@ -9,19 +9,36 @@ These notes give what the chip needs to place, supply, clock and connect it.
 Behaviour behind the pins is in the specification and the interface note, and
 we only point to them here.
 
-Release 2.1 (``f9911d2``) is release 2.0's layout with the port's
-link-reset faults D-1 and D-1b fixed on its spare cells, in the metal layers
-below V3 alone (run record Metal-only ECO of release 2.1). The abstract of
-both levels, the top's layout and every figure of the boundary are release
-2.0's. Every figure below is from the release run of f9911d2.
+Release 3.0 (``451482f``) is the second base-layer revision, after release
+2.0. It carries RTL revision 3, frozen at ``62d42da``, which holds release
+2.1's metal-only fix and the link-reset fixes that the metal layers could not
+reach (specification, Change list, R-1 to R-4). Both levels were laid out
+anew on release 2.0's outline, pins and pin order, and their abstracts equal
+release 2.0's. The chip places, supplies and connects the block as it did
+release 2.0. The spare groups now sit where the registers are (floorplan
+note, Spare cells). Every figure below is from the release run of 451482f.
 
-A peer sees two changes of the link reset (specification, Link reset). The
-port sends LRR only once its flush has ended, also when it leaves ACTIVE on
-the peer's LR, and after a core reset in a link reset it sends LRR again,
-flushed, before it takes the peer's LRR or IDLE. A third fault stays open
-until the next base-layer revision: a port that ends a link reset from LR_RX
-with a frame waiting can send the frame's SOF right behind LRR, which a peer
-that leaves LRR_RX on IDLE alone drops with its credit (review table, D-2).
+A peer sees these changes of the link reset (specification, Link reset):
+
+* The port sends LRR only once its flush has ended, and not in the cycle that
+  starts the flush. A core reset clears the record that LRR was sent, so the
+  port sends LRR again, flushed, before it takes the peer's LRR or IDLE.
+  Release 2.1 made both fixes in metal, and revision 3 has them in the RTL.
+* The first SOF after each entry to ACTIVE, from LR_RX or LRR_RX, follows at
+  least eight fill words, four ``lclk`` cycles (specification, First frame
+  after a link reset). Release 2.1 could send it right behind LRR, and a peer
+  that leaves LRR_RX on IDLE alone dropped the frame and its credit (design
+  review, D-2).
+* LRR_RX sends LR while the port is not flushed. After a core reset in LRR_RX
+  the port sends LR until it has flushed again, and only then IDLE, where
+  release 2.1 went on sending IDLE unflushed.
+* The elastic store makes up an error word, not IDLE, for a word that is not
+  there (an empty store after an ``rx_clk`` reset, or a store run dry). A
+  made-up word cannot end a link reset, and the port waits for the peer's own
+  IDLE (specification, Core reset in LRR_RX and made-up words).
+
+The host's rules are unchanged. A frame that waits at a port's transmit head
+when the port enters ACTIVE leaves after the eight fill words.
 
 Since release 1.2, ``m_axis`` shows frames cut after at most one word in a
 new way (interface note, Partition ports). Every frame carries its own SOF
@@ -31,24 +48,24 @@ frame with bit 5 as a sign of a cut frame must read bit 5 instead. A frame of
 one beat with data carries its own words, where before release 1.2 it could
 carry words of an older frame.
 
-The figures come from one run of ``make signoff`` on a clean checkout of
-commit f9911d2, which built release 2.0's layouts of both levels and the
-port's metal-only ECO. The same run signed off the ECO'd port and the top
-around it, ran ``make measure``, counted the hold cells and built the
-hand-off folder.
+The figures come from one run of ``make signoff SIGNOFF_OPTIONS=--release``
+on a clean checkout of commit 451482f. That run built both levels to GDS,
+signed off the port and the top around it, ran every check of the project
+with ``make measure`` and the hold-cell count among them, and built the
+hand-off folder, whose abstracts it compared with release 2.0's.
 
 =========  ==================================================================================
 Run        Layout and reports
 =========  ==================================================================================
-f9911d2    the ECO'd port and release 2.0's routed top around it, each with its own
-           sign-off run, timed flat through four ports by ``make measure``
+451482f    the port and the top of revision 3, both routed anew, each with its own sign-off
+           run, timed flat through four ports by ``make measure``
 =========  ==================================================================================
 
 Both levels are signed off in that run with the sign-off command's release
-bars (SIGNOFF PASS for ``fcle_port-eco`` and for ``zinnia_fcle-eco``). The top's size
-check passes with 60,925 cells against 183,000 allowed, and its levels check
+bars (SIGNOFF PASS for ``fcle_port`` and for ``zinnia_fcle``). The top's size
+check passes with 60,832 cells against 183,000 allowed, and its levels check
 passes on the port's own sign-off report of the same run. Flat timing through
-the four ports meets hold in shift at FF with 3.4 ps to spare.
+the four ports meets hold in shift at FF with 11.3 ps to spare.
 
 Outline and placement
 ---------------------
@@ -86,7 +103,7 @@ Pin                Period      Edge   Layer  Position (um)        What the chip 
 =================  ==========  =====  =====  ===================  ==========================================
 
 Positions are along the edge from the die's south-west corner, in the layout
-of f9911d2, and are given for ports 0 to 3 where there are four. The chip must
+of 451482f, and are given for ports 0 to 3 where there are four. The chip must
 keep to these rules:
 
 * ``lclk32`` is ``lclk64`` divided by two, with each rising edge on a rising
@@ -114,21 +131,21 @@ common-path credit. The limits are 600 ps of insertion for ``core_clk`` and
 ``lclk`` and 80 ps for the receive clocks.
 
 ========================================  ============  ============  ============
-Figure (gfc64 unless named)               SS f9911d2    TT f9911d2    FF f9911d2
+Figure (gfc64 unless named)               SS 451482f    TT 451482f    FF 451482f
 ========================================  ============  ============  ============
-``core_clk``, worst sink                  359.2 ps      289.8 ps      253.8 ps
-``core_clk`` skew, top's registers        22.4 ps       18.0 ps       16.0 ps
-``core_clk`` skew within each port        5.6 ps        3.8 ps        3.8 ps
-``core_clk`` at the 12 SRAM clock pins    246.9-249.6   195.1-196.9   166.8-170.4
-``lclk`` through the mux, gfc64           412.9-459.8   311.7-356.4   258.3-302.2
-``lclk`` through the mux, gfc32           394.0-440.6   298.5-343.1   248.2-291.8
-``lclk``, worst sink in either mode       459.8 ps      356.4 ps      302.2 ps
-``lclk`` skew within each port            8.0 ps        7.5 ps        7.9 ps
-``lclk64`` at the mux synchronizers       315.1 ps      244.4 ps      207.6 ps
-``lclk32`` at the mux synchronizers       298.0 ps      232.7 ps      198.6 ps
-``pcsN_rx_clk``, worst sink               172.9-173.2   130.7-130.9   108.9-109.0
-``pcsN_rx_clk`` skew within its port      5.3 ps        4.9 ps        5.0 ps
-``ring_clk``, worst sink                  266.4 ps      208.7 ps      179.5 ps
+``core_clk``, worst sink                  339.4 ps      273.4 ps      239.4 ps
+``core_clk`` skew, top's registers        19.8 ps       16.7 ps       16.0 ps
+``core_clk`` skew within each port        5.1 ps        3.6 ps        3.8 ps
+``core_clk`` at the 12 SRAM clock pins    243.8-250.0   190.9-194.3   161.6-167.3
+``lclk`` through the mux, gfc64           379.3-425.4   285.9-330.0   236.9-280.1
+``lclk`` through the mux, gfc32           390.3-438.7   295.3-341.5   245.4-290.7
+``lclk``, worst sink in either mode       438.7 ps      341.5 ps      290.7 ps
+``lclk`` skew within each port            8.8 ps        7.2 ps        7.5 ps
+``lclk64`` at the mux synchronizers       296.8 ps      232.3 ps      198.7 ps
+``lclk32`` at the mux synchronizers       312.0 ps      245.3 ps      210.5 ps
+``pcsN_rx_clk``, worst sink               155.5-155.8   117.4-117.6   97.8-97.9
+``pcsN_rx_clk`` skew within its port      4.0 ps        4.1 ps        4.4 ps
+``ring_clk``, worst sink                  259.2 ps      202.3 ps      174.9 ps
 ========================================  ============  ============  ============
 
 A range runs from the earliest port, or SRAM, to the latest, in ps. For
@@ -141,32 +158,32 @@ their clock at the top's own registers, which sign-off reports at every
 corner.
 
 ========================================  ============  ============  ============
-Mean arrival at the top's registers       SS f9911d2    TT f9911d2    FF f9911d2
+Mean arrival at the top's registers       SS 451482f    TT 451482f    FF 451482f
 ========================================  ============  ============  ============
-``core_clk``                              307.2 ps      238.9 ps      203.0 ps
-``ring_clk``                              245.1 ps      192.0 ps      164.6 ps
-``scan_clk`` in shift                     306.6 ps      238.0 ps      202.0 ps
+``core_clk``                              301.0 ps      235.0 ps      200.5 ps
+``ring_clk``                              237.5 ps      186.6 ps      160.6 ps
+``scan_clk`` in shift                     300.4 ps      234.0 ps      199.4 ps
 ========================================  ============  ============  ============
 
 The same flat timing gives the skew of ``ring_clk``, the tree of ``scan_clk``
 in shift and the delay of the forwarded clocks.
 
 ========================================  ============  ============  ============
-Figure                                    SS f9911d2    TT f9911d2    FF f9911d2
+Figure                                    SS 451482f    TT 451482f    FF 451482f
 ========================================  ============  ============  ============
-``ring_clk`` skew, top's registers        8.0 ps        7.2 ps        9.0 ps
-``scan_clk`` in shift, worst sink         424.7 ps      334.1 ps      286.7 ps
-``scan_clk`` skew, top's registers        80.4 ps       62.5 ps       54.6 ps
-``scan_clk`` skew within each port        115.1 ps      89.9 ps       76.6 ps
-``scan_clk`` spread over a port's pins    24.9 ps       27.5 ps       29.3 ps
-``scan_clk`` at ports' ``core_clk`` pins  210.7-259.5   164.8-211.9   141.1-187.2
-``lclk64`` to ``pcsN_tx_clk``, late       491.5-512.4   372.4-392.7   303.8-329.1
-``lclk64`` to ``pcsN_tx_clk``, early      420.8-438.5   320.6-337.5   263.2-284.0
-``lclk32`` to ``pcsN_tx_clk``, late       471.6-493.2   358.8-379.4   293.6-318.7
-``lclk32`` to ``pcsN_tx_clk``, early      402.9-421.4   307.9-325.4   254.1-274.6
-``scan_clk`` to ``pcsN_tx_clk``, late     456.7-477.3   349.5-370.4   287.6-313.7
-``scan_clk`` to ``pcsN_tx_clk``, early    390.0-407.5   301.3-318.0   249.4-270.8
-SRAM clock pins ahead of their drivers    82.3 ps       59.9 ps       47.7 ps
+``ring_clk`` skew, top's registers        12.6 ps       9.2 ps        9.9 ps
+``scan_clk`` in shift, worst sink         386.4 ps      304.8 ps      262.5 ps
+``scan_clk`` skew, top's registers        88.7 ps       68.4 ps       58.7 ps
+``scan_clk`` skew within each port        98.9 ps       75.5 ps       63.3 ps
+``scan_clk`` spread over a port's pins    26.2 ps       17.6 ps       16.4 ps
+``scan_clk`` at ports' ``core_clk`` pins  193.6-240.0   150.9-195.6   129.0-172.8
+``lclk64`` to ``pcsN_tx_clk``, late       460.4-481.0   348.9-368.6   284.0-308.2
+``lclk64`` to ``pcsN_tx_clk``, early      393.2-410.7   299.3-316.0   245.7-265.5
+``lclk32`` to ``pcsN_tx_clk``, late       472.4-494.3   358.4-380.1   292.5-318.8
+``lclk32`` to ``pcsN_tx_clk``, early      403.5-422.1   308.3-326.0   253.0-274.6
+``scan_clk`` to ``pcsN_tx_clk``, late     421.1-442.0   323.4-343.4   266.7-290.6
+``scan_clk`` to ``pcsN_tx_clk``, early    362.0-379.8   279.2-296.3   232.3-251.8
+SRAM clock pins ahead of their drivers    77.7 ps       59.2 ps       49.0 ps
 ========================================  ============  ============  ============
 
 The ``scan_clk`` rows hold in shift. The spread is the largest difference,
@@ -182,21 +199,21 @@ Clocks of the port
 ~~~~~~~~~~~~~~~~~~
 
 Another top that places ``fcle_port`` needs the figures below, taken at the
-port's own pins in run f9911d2. The worst sink and skew come from ``make
+port's own pins in run 451482f. The worst sink and skew come from ``make
 measure-clocks-fcle_port`` and the mean from the port's sign-off run, all in
-gfc64. In gfc32 the ``lclk`` worst sink is at most 0.4 ps earlier.
+gfc64. In gfc32 the ``lclk`` worst sink is at most 0.5 ps later.
 
 ==================  =====  =====  =============  ==================  ==================  ==================
 Clock pin           Edge   Layer  Position (um)  SS worst, skew,     TT worst, skew,     FF worst, skew,
                                                  mean (ps)           mean (ps)           mean (ps)
 ==================  =====  =====  =============  ==================  ==================  ==================
-``core_clk``        west   M4     y 11.82        109.7, 5.6, 98.4    84.0, 3.8, 75.6     70.5, 3.8, 63.6
-``lclk64``          west   M4     y 12.97        70.2, 0.0, 65.1     52.4, 0.0, 48.7     43.4, 0.0, 40.5
-``lclk32``          west   M4     y 13.12        72.2, 0.0, 66.8     53.8, 0.0, 49.9     44.5, 0.0, 41.4
-``lclk`` (mux)      none                         214.9, 8.0, 194.7   164.4, 7.5, 148.7   138.0, 7.9, 124.6
-``rx_clk``          east   M4     y 32.84        172.1, 5.3, 156.2   130.1, 4.9, 118.1   108.3, 5.0, 98.3
-``scan_clk``        west   M4     y 12.68        164.8, 97.1, 130.1  126.8, 76.2, 100.1  107.0, 65.1, 84.4
-``pcs_tx_clk``      east   M4     y 12.40        239.1, 239.1        180.5, 180.2        149.4, 149.0
+``core_clk``        west   M4     y 11.82        109.5, 5.1, 98.4    83.9, 3.6, 75.5     70.6, 3.8, 63.3
+``lclk64``          west   M4     y 12.97        76.4, 0.0, 70.3     56.7, 0.0, 52.4     46.6, 0.0, 43.3
+``lclk32``          west   M4     y 13.12        78.8, 0.0, 73.0     58.3, 0.0, 54.2     47.8, 0.0, 44.6
+``lclk`` (mux)      none                         205.0, 8.8, 185.3   154.4, 7.2, 139.9   128.0, 7.5, 115.8
+``rx_clk``          east   M4     y 32.84        154.7, 4.0, 141.2   116.8, 4.1, 106.9   97.3, 4.4, 89.2
+``scan_clk``        west   M4     y 12.68        164.5, 92.4, 130.1  126.1, 72.0, 100.0  106.3, 61.3, 84.3
+``pcs_tx_clk``      east   M4     y 12.40        231.1, 231.6        172.0, 172.1        139.8, 139.8
 ==================  =====  =====  =============  ==================  ==================  ==================
 
 The ``lclk64`` and ``lclk32`` rows cover their direct sinks alone, the
@@ -209,7 +226,14 @@ such a top:
   that pin in shift.
 * The port's timing view carries no removal check for ``rx_rst_n``, so the
   top must time that path flat. Ours puts an HB2 delay cell in front of each
-  port's ``rx_rst_n`` pin (f9911d2).
+  port's ``rx_rst_n`` pin (451482f).
+
+Since release 3.0 our top also puts an HB2 delay cell in front of the port
+buffer of each ring output (``ring_out_start`` and ``ring_out_data[15:0]``).
+Flat timing in shift times these outputs against a mean arrival of
+``scan_clk`` that counts the ports' registers as well. That arrival is later
+than the one the top sees alone, and without the cells these outputs fell
+short of hold at FF. The port itself has no such cells.
 
 Resets
 ------
@@ -266,10 +290,10 @@ behind the test bypass, and the transmit bus changes after its rising edge. In
 shift it carries ``scan_clk``. When software changes a port's speed, the
 forwarded clock stops low for a few cycles and restarts at the new rate, and
 the PCS must follow it on its own (interface note, Where requests meet). The
-rate-switch run on the routed port netlist of f9911d2 in zero delay shows no
+rate-switch run on the routed port netlist of 451482f in zero delay shows no
 phase under 588 ps, and traffic passes again within 5.0 ``lclk32`` cycles of
 the CTRL write reaching the ``lclk`` domain, against 16 allowed. With the
-port's SDF at the slow corner the mux output shows low phases of 583 ps. The
+port's SDF at the slow corner the mux output shows low phases of 584 ps. The
 budget notes (Rate switch) leave duty cycle to sign-off's pulse-width check,
 which passes at both levels.
 
@@ -279,8 +303,8 @@ Host streams
 ``s_axis_*`` and ``m_axis_*`` are on M7 at the south edge, x 32.3 to
 165.0 um. Both buses are timed on ``core_clk`` with 40% of the period
 (355.2 ps) outside the block in each direction and a minimum of 0 ps. The 40%
-count from the mean arrival of ``core_clk`` at the top's registers (307.2 ps
-at SS in f9911d2), so the chip's host logic must be clocked from a tree
+count from the mean arrival of ``core_clk`` at the top's registers (301.0 ps
+at SS in 451482f), so the chip's host logic must be clocked from a tree
 balanced to that arrival, or the difference comes out of its 40%. Setup
 uncertainty is 26.7 ps.
 
@@ -306,7 +330,7 @@ Register ring
 ``ring_in_*`` and ``ring_out_*`` are on M6 at the west edge, y 186.5 to
 227.0 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
 the block, counted from the mean arrival of ``ring_clk`` at the top's
-registers (245.1 ps at SS in f9911d2). The node passes each word on one
+registers (237.5 ps at SS in 451482f). The node passes each word on one
 ``ring_clk`` cycle later. Words that arrive in the first 4 ``ring_clk`` cycles
 after ``ring_rst_n`` is released are passed on as operation 0 and not acted
 on. The packet format and the register map are in the interface note
@@ -327,8 +351,8 @@ registers.
 Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
 4p     port p   receive clock bypass                        1664   true
-4p+1   port p   ``lclk`` bypass, first half of one snake    1113   inverted
-4p+2   port p   ``lclk`` bypass, second half                1113   inverted
+4p+1   port p   ``lclk`` bypass, first half of one snake    1114   true
+4p+2   port p   ``lclk`` bypass, second half                1114   true
 4p+3   port p   ``core_clk``                                974    true
 16     top      ``core_clk`` bypass, first third            5234   true
 17     top      ``core_clk`` bypass, second third           5234   true
@@ -337,7 +361,7 @@ Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
 
 The lengths and polarities are from ``make scan-shift-zinnia_fcle`` on the
-routed netlists of both levels in f9911d2, which shifted 384,378 bits through all
+routed netlists of both levels in 451482f, which shifted 384,370 bits through all
 20 chains in 21,036 cycles with no wrong or unknown bit. Every scan flop is an
 SDFH, whose only output is QN, so each flop inverts the bit it passes on. The
 last column gives the polarity at ``scan_out`` of a bit shifted in at
@@ -373,10 +397,10 @@ The power figures are sign-off's, at TT on the activity of the bench's
 ===========================================  ==========  ========
 Part                                         Power       Run
 ===========================================  ==========  ========
-Each port                                    10.53 mW    f9911d2
-12 SRAMs, 3.21 mW each                       38.56 mW    f9911d2
-Rest of the top                              44.42 mW    f9911d2
-Whole block (the top's 82.98 mW and four     125.08 mW   f9911d2
+Each port                                    10.53 mW    451482f
+12 SRAMs, 3.22 mW each                       38.68 mW    451482f
+Rest of the top                              44.78 mW    451482f
+Whole block (the top's 83.46 mW and four     125.58 mW   451482f
 ports)
 ===========================================  ==========  ========
 
@@ -391,12 +415,12 @@ any drop in the chip's grid up to the top's M7 pins adds to these figures.
 ===========  =================  =================  =====  ========
 Level        VDD                VSS                Share  Run
 ===========  =================  =================  =====  ========
-fcle_port    0.20% (1.39 mV)    0.19% (1.33 mV)    1%     f9911d2
-zinnia_fcle  0.95% (6.64 mV)    0.95% (6.63 mV)    2%     f9911d2
-Sum          1.15%                                 3%     f9911d2
+fcle_port    0.18% (1.27 mV)    0.18% (1.23 mV)    1%     451482f
+zinnia_fcle  0.95% (6.64 mV)    0.95% (6.64 mV)    2%     451482f
+Sum          1.13%                                 3%     451482f
 ===========  =================  =================  =====  ========
 
-The sum is from ``make measure-ir``. In the run of f9911d2 sign-off counts
+The sum is from ``make measure-ir``. In the run of 451482f sign-off counts
 each port instance at the 10.53 mW of the port's own run, and the top's worst
 drop lies at the ports (6.64 mV at ``u_port2``), so the top's 0.95%
 includes the current that the ports draw through the top's grid. The chip's
@@ -408,20 +432,20 @@ Routing layers and keep-outs
 ===========  ===============  ==================================================  ===============
 Level        Signal routing   Wire by layer (um), from sign-off                   Abstract blocks
 ===========  ===============  ==================================================  ===============
-fcle_port    M2 to M5         M2 23,061, M3 36,906, M4 27,275, M5 7,736           M1 to M5
-zinnia_fcle  M2 to M7         M2 85,074, M3 202,875, M4 115,672, M5 199,459,      M1 to M7
-                              M6 171,464, M7 127,926
+fcle_port    M2 to M5         M2 23,049, M3 37,476, M4 27,598, M5 7,651           M1 to M5
+zinnia_fcle  M2 to M7         M2 84,592, M3 209,091, M4 122,211, M5 225,383,      M1 to M7
+                              M6 184,165, M7 137,539
 ===========  ===============  ==================================================  ===============
 
-Both levels' figures are from f9911d2. Each abstract
+Both levels' figures are from 451482f. Each abstract
 blocks its layers over the whole outline, so the top crosses the ports on M6
 and M7 only, and the chip can route over the top on M8 and M9 only. Clock nets
 keep to M4 and above at both levels, and the top's clock trunk keeps to M6 and
 M7. Inside the top every SRAM and port has a placement halo of 1 um, and the
 channels beside the SRAMs are at most 12 um wide (11.79 um at the floorplan of
-f9911d2).
+451482f).
 
-The top's signal pins, in the layout of f9911d2:
+The top's signal pins, in the layout of 451482f:
 
 ==========================================  =====  =====  =====  ======================
 Pins                                        Count  Edge   Layer  Span (um)
@@ -451,10 +475,10 @@ estimates:
 * Setup and hold slack of the top at SS and FF on every path that starts or
   ends at an SRAM, in sign-off, in flat timing and in the top's timing views of
   the hand-off.
-* The lead of the SRAM clock pins over the registers that drive them (82.3 ps
-  at SS in f9911d2), which was set against the SRAM's hold need (DR-10).
-* The SRAMs' 38.56 mW, and with it the top's 82.98 mW and the block's
-  125.08 mW.
+* The lead of the SRAM clock pins over the registers that drive them (77.7 ps
+  at SS in 451482f), which was set against the SRAM's hold need (DR-10).
+* The SRAMs' 38.68 mW, and with it the top's 83.46 mW and the block's
+  125.58 mW.
 * The top's static drop, which carries the SRAMs' current from the same view.
 
 Hand-off views
