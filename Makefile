@@ -2,13 +2,15 @@ BUILD ?= build
 THREADS ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: help ci ci-flow units check-floorplan-fault check-constraints function-zinnia_fcle function-fcle_port signoff
+.PHONY: help ci ci-flow units check-floorplan-fault check-constraints function-zinnia_fcle function-fcle_port signoff \
+  revision-cases revision-case-run
 
 help:
 	@echo "make place-fcle_port, place-zinnia_fcle   flow of a level through global placement"
 	@echo "make cts-LEVEL, route-LEVEL, final-LEVEL   flow of a level through a stage"
 	@echo "make gds-LEVEL                             a level to GDS, with its hand-off files"
 	@echo "make signoff                               release 3.0: both levels to GDS, sign-off and every project check"
+	@echo "make revision-cases                        revision 3's new bench runs on release 2.1 (must fail) and revision 3 (must pass)"
 	@echo "make reports-LEVEL                         placed timing of every mode at the slow corner"
 	@echo "make abstract-fcle_port                    the port's LEF and timing views for the top"
 	@echo "make equivalence-LEVEL                     placed netlist against the RTL"
@@ -493,3 +495,23 @@ include flow/rate_switch.mk
 include flow/measure.mk
 include flow/measure/hold_cells.mk
 include flow/handoff.mk
+
+# REVISION CASES
+# Revision 3's new bench runs on release 2.1 and on revision 3, in RTL and
+# with each one's port netlists, in one table (scripts/revision_cases.sh).
+# REVISION_PORT names a finished port build to read in place of this
+# checkout's. The section follows the includes, since the rule of a run needs
+# CELL_WRAPPERS.
+revision-cases:
+	BUILD=$(BUILD) THREADS=$(THREADS) MAKE="$(MAKE)" sh scripts/revision_cases.sh
+
+# One run of the script, from CASE_DIR/files.f. A netlist run takes the kit's
+# cell models in front of it. The status is left in CASE_DIR/status.
+CASE_TIMEOUT ?= 1800
+revision-case-run: TOOL_THREADS = $(THREADS)
+revision-case-run: $(CELL_WRAPPERS)
+	@printf '%s\n' $(if $(CASE_NETLIST),$(foreach file,$(KIT_CELL_MODELS) $(CELL_WRAPPERS),'$(call simulator_library,$(file))')) \
+	  > $(CASE_DIR)/run.f
+	@cat $(CASE_DIR)/files.f >> $(CASE_DIR)/run.f
+	@timeout $(CASE_TIMEOUT) $(call simulate_netlist,$(CASE_DIR)/run.f,$(CASE_DIR),$(CASE_TOP),$(CASE_ARGUMENTS)) \
+	  > $(CASE_DIR)/sim.log 2>&1; echo $$? > $(CASE_DIR)/status
