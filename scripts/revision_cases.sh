@@ -51,19 +51,21 @@ fi
 # folder with synth.v and final.v) stand in for the checkout's when given.
 release_rtl=${RELEASE_RTL:-$release/build/eco/source/rtl}
 release_port=${RELEASE_PORT:-$release/build/eco/fcle_port}
-release_rtl_fault=
-release_synth_fault=
-release_routed_fault=
+source_fault=
 if [ -z "${RELEASE_RTL:-}" ] || [ -z "${RELEASE_PORT:-}" ]; then
   step release_source release_make eco-source ECO_PATCH=eco/link_reset.patch \
-    || release_rtl_fault="the patched sources did not build, see $logs/release_source.log"
+    || source_fault="the patched sources did not build, see $logs/release_source.log"
 fi
-if [ -n "$release_rtl_fault" ]; then
-  release_synth_fault=$release_rtl_fault
-  release_routed_fault=$release_rtl_fault
-elif [ -z "${RELEASE_PORT:-}" ]; then
-  step release_synth release_make eco-synth-fcle_port ECO_PATCH=eco/link_reset.patch \
-    || release_synth_fault="the patched port's synthesis failed, see $logs/release_synth.log"
+release_rtl_fault=
+[ -n "${RELEASE_RTL:-}" ] || release_rtl_fault=$source_fault
+release_synth_fault=
+release_routed_fault=
+if [ -z "${RELEASE_PORT:-}" ]; then
+  release_synth_fault=$source_fault
+  if [ -z "$release_synth_fault" ]; then
+    step release_synth release_make eco-synth-fcle_port ECO_PATCH=eco/link_reset.patch \
+      || release_synth_fault="the patched port's synthesis failed, see $logs/release_synth.log"
+  fi
   release_routed_fault=$release_synth_fault
   if [ -z "$release_routed_fault" ]; then
     step release_2.0_port release_make final-fcle_port \
