@@ -418,3 +418,39 @@ build without spares.
    spare-picture-zinnia_fcle`` from its final DEF: the 72 spare groups in red
    in the west strip, the three SRAM channels and the north band, none in
    the port channel. SRAMs and ports in grey-blue.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 (the release run of ``451482f``) places the groups by the
+placement-aware rule above. The port keeps its 16 groups, since each of its
+grid points owns registers. At the top 49 grid points keep their group and 8
+groups are added where the farthest registers lie. The north band and the far west, where no register
+lies, keep only the groups that serve registers near them.
+
+======================================  ================  =================
+Figure                                  ``fcle_port``     ``zinnia_fcle``
+======================================  ================  =================
+groups                                  16                57
+gates and ties                          176               627
+flops                                   16                55
+spare cells, share of placed instances  192 (0.95%)       682 (0.95%)
+area, share of cell area                19.4 um2 (0.57%)  68.4 um2 (0.59%)
+leakage                                 17.9 nW           63.3 nW
+flops' clock power (inside the cells)   16.7 uW           65.5 uW
+nearest group, worst register           14.5 um           22.4 um
+worst register in the port keep-out                       32.8 um
+groups with no register within reach    0                 0
+======================================  ================  =================
+
+The top's groups lie in the SRAM channels (33), the west strip (17), the
+north band (4) and on the keep-out's edge (3). Release 1.2's ECO finds 288
+gates on the 32 groups near its box for its 184 cells, and D-1's delta finds
+54 gates on the 6 port groups near its registers (``make
+spare-grid-LEVEL``).
+
+.. figure:: ../runs/pictures/zinnia_fcle_spares_3.0.png
+
+   The routed top of release 3.0 (``451482f``), drawn by ``make
+   spare-picture-zinnia_fcle``: the 57 spare groups in red among the placed
+   cells. SRAMs and ports in grey-blue.

@@ -385,7 +385,7 @@ An ECO'd level is signed off with a configuration of its own, written for that E
 
 The port's ECO is released only with the top's.
 
-A level that the ECO leaves as it is (``make eco-unchanged-LEVEL``) takes its final files from the start build, and the router writes its DEF from the start build's final database with nothing added. Its GDS is merged anew with the ECO'd port's. Its configuration keeps ``[frozen]``, which gives the goals their figures, with ``start`` on the start build's ``final.odb``. Sign-off can't judge that pair yet. Its frozen check stops on the database ("incompatible database schema revision 0.139 > 0.129"), and it refuses the start build's DEF as "frozen.start is the final layout itself", both seen on release 2.1's unchanged top. At the kit's next use the frozen check and each goal on one of its figures (``cells_added`` to ``nets_rerouted``) therefore stand in the pending list as ``tool:`` rows of the level's ECO configuration. In their place ``make eco-unchanged-compare-LEVEL`` compares the body of the level's DEF with the start build's ``final.def``, comment lines aside, and ``make eco-unchanged-fault`` sees that comparison fail on a copy of the port's DEF with one cell moved by a site.
+A level that the ECO leaves as it is (``make eco-unchanged-LEVEL``) takes its final files from the start build, and the router writes its DEF from the start build's final database with nothing added. Its GDS is merged anew with the ECO'd port's. Its configuration keeps ``[frozen]``, which gives the goals their figures, with ``start`` on the start build's ``final.odb``. Sign-off can't judge that pair yet. Its frozen check stops on the database ("incompatible database schema revision 0.139 > 0.129"), and it refuses the start build's DEF as "frozen.start is the final layout itself", both seen on release 2.1's unchanged top and again, with sign-off 1.6d, on release 3.0's port. At the kit's next use the frozen check and each goal on one of its figures (``cells_added`` to ``nets_rerouted``) therefore stand in the pending list as ``tool:`` rows of the level's ECO configuration. In their place ``make eco-unchanged-compare-LEVEL`` compares the body of the level's DEF with the start build's ``final.def``, comment lines aside, and ``make eco-unchanged-fault`` sees that comparison fail on a copy of the port's DEF with one cell moved by a site.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
