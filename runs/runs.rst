@@ -70,9 +70,16 @@ zinnia_fcle  f9911d2 sign-off   gfc64    +89.1     0         +7.3       0       
 zinnia_fcle  f9911d2 sign-off   gfc32    +89.1     0         +7.3       0         0          11,473 um2
 zinnia_fcle  f9911d2 sign-off   shift    +3,174.3  0         +5.0       0         0          11,473 um2
 zinnia_fcle  f9911d2 flat       gfc32    +81.8     0         +2.3       n/a       n/a        n/a
+fcle_port    451482f sign-off   gfc64    +31.3     0         +2.2       0         0          3,374 um2
+fcle_port    451482f sign-off   gfc32    +31.3     0         +2.2       0         0          3,374 um2
+fcle_port    451482f sign-off   shift    +4,090.2  0         +9.5       0         0          3,374 um2
+zinnia_fcle  451482f sign-off   gfc64    +65.2     0         +7.6       0         0          11,502 um2
+zinnia_fcle  451482f sign-off   gfc32    +65.2     0         +7.6       0         0          11,502 um2
+zinnia_fcle  451482f sign-off   shift    +3,412.1  0         +5.1       0         0          11,502 um2
+zinnia_fcle  451482f flat       gfc64    +55.0     0         +4.7       n/a       n/a        n/a
 ===========  ======= =========  =======  ========  ========  =========  ========  =========  ==========
 
-The sign-off rows of f9911d2 are the ECO configurations ``fcle_port-eco`` and ``zinnia_fcle-eco`` of release 2.1, on the metal-only ECO'd port and release 2.0's top.
+The sign-off rows of f9911d2 are the ECO configurations ``fcle_port-eco`` and ``zinnia_fcle-eco`` of release 2.1, on the metal-only ECO'd port and release 2.0's top. The rows of 451482f are the levels' own configurations on release 3.0's layouts, which the recording run of ``109f9dd`` built the same, file for file.
 
 The runs of bba0f3b have ``CDC_DEPTH`` 12 and the fixed transmit reader. The
 port then synthesizes to 17,901 cells and places 19,768 instances (60.1%
@@ -112,3 +119,5 @@ Records of the runs that decided something:
 * ``release_2.0.rst``: the release run of ``d718010``, with SIGNOFF PASS at both levels.
 * ``eco_2.1.rst``: the metal-only ECO of release 2.1, its defects and cases, the delta on named spares, the layers and the figures before and after.
 * ``release_2.1.rst``: the release run of ``f9911d2``, with SIGNOFF PASS of both ECO configurations.
+* ``revision_3.0.rst``: RTL revision 3 with each change's failing cases on release 2.1, the bench's changes against release 2.1's, the layouts and spare grid before and after, and the cause of each figure that moved.
+* ``release_3.0.rst``: the release run of ``451482f``, with SIGNOFF PASS at both levels and no failed step.

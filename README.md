@@ -4,65 +4,61 @@ Zinnia-FCLE is the link layer of a four-port 64GFC/32GFC Fibre Channel host adap
 
 ![Routed top: ports on the east edge, the SRAM array west of them, routing on M2 to M4 shown](doc/zinnia_fcle.png)
 
-Release 2.1 is commit `f9911d2`. It is release 2.0 (`d718010`) with two faults of the port's link reset fixed in the metal layers alone, on release 2.0's spare cells: a port that left ACTIVE on LR sent one cycle of LRR before its flush and counted it as sent, and a core reset did not void the LRR already sent (review table, D-1 and D-1b). Release 2.0's routed port is rewired on seven spare gates with new wires on M1 to M3, its base layers and every layer from V3 up unchanged, and the top is release 2.0's layout around four copies of it, with the same abstract at both levels. The change is the patch `eco/link_reset.patch` of `rtl/` and `tb/`, which `make` applies to a copy: main's RTL stays RTL revision 2 (frozen at `4ce788f`), and release 2.0 still builds from its commit. Both ECO configurations (`fcle_port-eco`, `zinnia_fcle-eco`) are signed off: SIGNOFF PASS at both, as release runs (`signoff run --release`), in one run of `make signoff` from a clean checkout of that commit (36 steps passed; the one failed step is the open case D-2), which built release 2.0 of both levels, made the metal-only ECO, ran every project check on the ECO'd layouts and built the hand-off folder (`runs/release_2.1.rst`). A third fault of the link reset (D-2) needs a base-layer revision and stays open, with its failing case. The figures below come from that run unless a row names another; release 2.0's are in brackets where they moved. The ECO is recorded in `runs/eco_2.1.rst`, and the release notes are `doc/release_2.1.rst`, `doc/release_2.0.rst`, `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`. Releases 1.0 to 2.0 build from their own commits.
+Release 3.0 is commit `451482f`. It is the second base-layer revision: RTL revision 3 (frozen at `62d42da`) folds release 2.1's metal-only patch into the RTL and fixes the three faults of the link reset that the metal layers could not reach (review table, D-2, R3-1 to R3-5), and both levels are laid out anew on release 2.0's outline, pins and pin order, with the same abstract and with the spare groups where the registers are. Both levels are signed off with their own configurations: SIGNOFF PASS of `fcle_port` and `zinnia_fcle` as release runs (`signoff run --release`), in one run of `make signoff` from a clean checkout of that commit, which also ran every project check with no failed step and built the hand-off folder (`runs/release_3.0.rst`). The figures below come from that run unless a row names another; release 2.1's are in brackets where they moved. The revision is recorded in `runs/revision_3.0.rst`, and the release notes are `doc/release_3.0.rst`, `doc/release_2.1.rst`, `doc/release_2.0.rst`, `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`. Release 2.1 (`f9911d2`, a metal-only ECO of release 2.0), release 2.0 (`d718010`) and the releases before them build from their own commits.
 
 ## Targets
 
-| Target | Specification | Measured (`f9911d2`; release 2.0 in brackets where it moved) | Source |
+| Target | Specification | Measured (`451482f`; release 2.1 in brackets where it moved) | Source |
 |---|---|---|---|
-| Core clock, slow corner | 888 ps (1.125 GHz) | worst setup slack in every mode: port +23.7 ps, top +89.1 ps, as in release 2.0 | sign-off `slack` |
+| Core clock, slow corner | 888 ps (1.125 GHz) | worst setup slack in every mode: port +31.3 ps (+23.7), top +65.2 ps (+89.1) | sign-off `slack` |
 | Link clock | 1176 ps and 2352 ps | met in gfc64 and gfc32 at both levels | sign-off `slack` |
-| Hold, SS, TT and FF | met | port +6.5 ps (gfc64, FF), top +5.0 ps (shift, FF), as in release 2.0 | sign-off `slack` |
-| Flat timing across the hierarchy | setup and hold met in every mode at SS and FF | met; worst setup +81.8 ps at SS, worst hold +2.3 ps in gfc32 at FF | `make flat-timing` |
+| Hold, SS, TT and FF | met | port +2.2 ps (gfc64, FF; +6.5), top +5.1 ps (shift, FF; +5.0) | sign-off `slack` |
+| Flat timing across the hierarchy | setup and hold met in every mode at SS and FF | met; worst setup +55.0 ps at SS (+81.8), worst hold +4.7 ps in gfc64 at FF (+2.3) | `make flat-timing` |
 | Uncertainty, derates, port budgets | 3%, 10 ps, 5% (10% on SRAMs), AXI 40%, PCS 45%, ring 50% | in the SDCs; sign-off's `sdc` and `clocks` checks pass at both levels | sign-off |
-| Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | worst sink at SS, flat through the ports: core_clk 359.2 ps, lclk 459.8 ps, rx_clk 173.2 ps (173.1) | `make measure` |
-| Skew | 100 ps (lclk, core_clk), 80 ps (rx_clk) | core_clk 22.4 ps within the top's registers; within each port core_clk 5.6 ps, lclk 8.0 ps, rx_clk 5.3 ps | `make measure` |
+| Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | worst sink at SS, flat through the ports: core_clk 339.4 ps (359.2), lclk 438.7 ps (459.8), rx_clk 155.8 ps (173.2) | `make measure` |
+| Skew | 100 ps (lclk, core_clk), 80 ps (rx_clk) | core_clk 19.8 ps within the top's registers; within each port core_clk 5.1 ps, lclk 8.8 ps, rx_clk 4.0 ps | `make measure` |
 | Outline | port at most 5,770 um2; top at most 99,800 um2, 1.35 to 1.45 high over wide | port 87.912 x 65.61 um (5,767.9 um2); top 267.57 x 372.87 um (99,768.8 um2, 1.394), release 2.0's | sign-off `goals` |
-| Metal-only change | no cell added, removed, resized or moved; port's V3 to M5 unchanged; top unchanged on every layer | port: 0, 0, 0, 0, 16 nets routed again on M1 to M3, V3 to M5 unchanged; top: 0, 0, 0, 0, 0 nets rerouted, every layer kept | sign-off `frozen`, `goals` |
-| The new cases | fail on release 2.0, pass on 2.1 | D-1 (reset_link) and D-1b (reset_core) fail on release 2.0's RTL and port netlists and pass on the patched RTL, the ECO'd port's netlists and the top's netlist (whose gate simulation runs the port from its patched RTL); D-2 open (`make lrr-fill-case` fails on both) | sign-off `bench`, `gatesim`; `runs/eco_2.1.rst` |
-| Same abstract as release 2.0 | pins and size equal | both LEFs equal to release 2.0's in size, pins, pin shapes and order (and so to release 1.2's) | `make eco-abstract-compare` |
-| Starting utilization | ports 58%, top 52% | 57.91% and 51.98% of the core at the floorplan, release 2.0's floorplans | `make measure` |
+| Same abstract as release 2.0 | pins and size equal | both LEFs equal to release 2.0's committed hand-off LEFs in size, pins, pin shapes and order | `make abstract-compare` |
+| The new cases | fail on release 2.1, pass on release 3.0 | credit, reset_core and reset_rx runs fail on release 2.1's patched RTL and on its synthesized and routed port netlists, and pass on revision 3's RTL and port netlists; the port loopback's responder cases fail on release 2.1's RTL and pass on revision 3's (20 of 20 runs as expected, `runs/revision_3.0.rst`); every bench run passes in sign-off's bench and gate simulation of both levels | `make revision-cases` (which landed after the release commit, run on 7172714), sign-off `bench`, `gatesim` |
+| Spare cells | about 1% of placed instances, every register within 25 um (port) or 40 um (top) of a group | port 192 in 16 groups (0.95%), worst register 14.5 um; top 682 in 57 groups (0.95%), worst register 22.4 um, 32.8 um in the port keep-out, no group without a register in reach; release 1.2's ECO and D-1's delta fit on the groups near them | `make spare-grid-LEVEL` |
+| Starting utilization | ports 58%, top 52% | 58.07% and 51.98% of the core at the floorplan | `make measure` |
 | Top channels | at most 12 um | 11.79 um | `make measure` |
-| SLVT share | at most 35% of instances | port 1.21%, top 1.55%, flat 1.37% | `make measure` |
-| Static IR drop | 3% shared as 1% port, 2% top | port 0.20%, top 0.95% | sign-off `ir`, `make measure` |
-| Rate switch | no phase under 588 ps, traffic within 16 lclk32 cycles | ECO'd port netlist, zero delay: 588 ps, 5.00 cycles; with its SDF 5.39 cycles | `build/eco/rate_switch/rate_switch_run.log`, `rate_switch_sdf_run.log` of the run |
+| SLVT share | at most 35% of instances | port 1.20%, top 1.51%, flat 1.35% | `make measure` |
+| Static IR drop | 3% shared as 1% port, 2% top | port 0.18%, top 0.95% | sign-off `ir`, `make measure` |
+| Rate switch | no phase under 588 ps, traffic within 16 lclk32 cycles | port netlist, zero delay: 588 ps, 5.00 cycles; with its SDF 5.40 cycles | `build/rate_switch/rate_switch_run.log`, `rate_switch_sdf_run.log` of the run |
 | Line rate, four ports at 64GFC | at least 99% | 99.94% | bench run `workload` |
-| Size | cells at most 1.5 times the planned 48,000 (port) and 122,000 (top) | port 17,889 logic cells in the patched RTL's synthesis (17,824), 20,105 placed as in release 2.0; top 60,925 logic cells, 71,552 placed | sign-off `size`, `placement` |
-| Hold cells | at most 410 (port) and 1,148 (top) | port 341, top 479 | `make hold-cells-LEVEL` |
-| Spare cells | about 1% of placed instances, every register within 25 um (port) or 40 um (top) of a group | port 192 in 16 groups, 7 used by the ECO (3 INV, 3 NOR2, 1 NAND2 in groups 0, 1 and 4) and 185 left; top 841 in 72 groups, none used | `make spares-LEVEL`, `runs/eco_2.1.rst` |
-| Cell area | reported | port 3,371.5 um2, top 11,473.1 um2 without macros, release 2.0's | sign-off `placement` |
-| Coverage | 90% of lines and branches | top bench on the patched RTL: 98.1% and 96.5% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | top 96.7% and 80.0%; port 86.7% and 85.0%, as in release 2.0; the one survivor in the changed module is release 2.0's and changes nothing (`runs/eco_2.1.rst`) | sign-off `mutants` |
+| Size | cells at most 1.5 times the planned 48,000 (port) and 122,000 (top) | port 17,893 cells in synthesis (17,830), 20,135 placed; top 60,951 (61,049), 71,869 placed | sign-off `size`, `placement` |
+| Hold cells | at most 410 (port) and 1,148 (top) | port 347 (341), top 557 (479) | `make hold-cells-LEVEL` |
+| Cell area | reported | port 3,374.4 um2, top 11,502.4 um2 without macros | sign-off `placement` |
+| Coverage | 90% of lines and branches | top bench: 98.3% and 97.0% | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | top 96.7% and 85.0% (80.0); port 86.7% and 85.0% | sign-off `mutants` |
 | Scan | four chains a port, four at the top | every chain shifts at both levels | `make scan-shift-LEVEL` |
 | Four-state reset | no control output unknown after reset | port 8, top 10 control outputs known | `make four-state-LEVEL` |
-| Power (workload, TT) | reported | 125.08 mW: four ports of 10.53 mW and 82.98 mW of top, 38.56 mW of it in the SRAMs; leakage 0.0092 mW in a port and 1.58 mW at the top | sign-off `power` |
+| Power (workload, TT) | reported | 125.58 mW (125.08): four ports of 10.53 mW and 83.46 mW of top, 38.68 mW of it in the SRAMs; leakage 0.0087 mW in a port and 1.58 mW at the top | sign-off `power` |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification (with its change list, its link-reset table as release 2.1 has it, and the metal-only mode of the ECO kit), interface note, budgets, constraints (every exception with its reason, checked against the SDCs by `make check-constraints`), floorplan and clock plan (with the spare grid), integration notes measured from the release run, and the review table with the link-reset faults (D-1, D-1b, D-2) and the review of the metal-only plan (MR-1 to MR-5) (`doc/`); the Murphi models of the credit protocol (`make model`).
-* RTL revision 2 of both levels, frozen at `4ce788f`, and release 2.1's patch of it (`eco/link_reset.patch`): LR_RX sends LRR only once flushed and never in the cycle that starts the flush (D-1), and a core reset clears the record that LRR was sent (D-1b). The patch's bench cases, steps of the reset_link and reset_core runs of the top-level bench, fail on release 2.0's RTL and port netlists and pass on the patched RTL and on both ECO'd netlists in sign-off.
-* The metal-only ECO step (`make eco-metal-fcle_port`): the delta found over every value of each changed register's support, seven spare gates within 21.4 um of what they join, the edit with its check of the changed pins, 16 nets routed on M1 to M3 with every other net held, the layer comparison, the views with the LEF equal to release 2.0's, and the proof of the ECO'd port against the patched RTL. Its capacity check, layer comparison and pin check are each seen to fail in `make signoff` (`make eco-metal-fault`, `make eco-metal-edit-fault`).
-* Sign-off of both ECO configurations in one clean run (SIGNOFF PASS, release bars), with `[frozen]` on release 2.0's final DEFs: no cell added, removed, resized or moved at either level, the port's V3 to M5 and the top's every layer unchanged, no net of the top rerouted. Every project check ran on the ECO'd layouts in the same `make signoff`: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, the hold cells by cause with their limits, the spare counts (used and left) and pictures, the abstract comparison against release 2.0's LEFs with its fault check, the kit's fault checks, the hand-off folder and the figures of the integration notes.
-* `runs/signoff.csv` holds the ECO configurations' figures from release 2.1's layouts and the levels' own from release 2.0's; no recorded figure is older than release 2.0.
-* CI (`.ci/run`, which calls `make ci`) runs sign-off's function checks on the ECO configurations (patched RTL and bench) with the lock judged on the checkout's own `tb/`. It passed on fresh clones of `f9911d2` (1,020 s, beside the release run at low priority) and of `9bb568d` (878 s) with an empty HOME, 5 passed, 0 failed each.
+* Specification (with its change list, the link-reset table of revision 3, the first frame after a link reset, the core reset in LRR_RX and the elastic store's made-up words, and the freeze of revision 3), interface note, budgets, constraints (every exception with its reason, checked against the SDCs by `make check-constraints`), floorplan and clock plan (with the spare grid), integration notes measured from the release run, and the review table with the link-reset faults (D-1, D-1b, D-2) and the review of the plan of release 3.0 (R3-1 to R3-5) (`doc/`); the Murphi models of the credit protocol (`make model`).
+* RTL revision 3 of both levels, frozen at `62d42da`: release 2.1's fixes folded in (R-1), the first SOF after every entry to ACTIVE behind eight fill words (R-2, D-2), LR from LRR_RX while not flushed (R-3), and made-up words of the elastic store as error words (R-4). Each has bench steps that fail on release 2.1 and pass on revision 3 (`runs/revision_3.0.rst`).
+* Both levels laid out anew on release 2.0's outline, pins and pin order, with the abstract equal to release 2.0's, and signed off with the release bars in one clean run of `make signoff`, which ran every project check with no failed step: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, the hold cells by cause with their limits, the spare counts, pictures and grid, the abstract comparison with its fault check, the ECO kit's fault checks, the floorplan fault check, the hand-off folder and the figures of the integration notes.
+* `runs/signoff.csv` holds the figures of `fcle_port` and `zinnia_fcle` from release 3.0's layouts, the only configurations that main signs off.
+* CI (`.ci/run`, which calls `make ci`) passed on fresh clones of `451482f` (1,292 s, beside the release run at low priority) and of `109f9dd` (1,363 s, beside a sign-off run) with an empty HOME, 5 passed, 0 failed each. Both times are over the aim of about 20 minutes because a sign-off run shared the machine; alone, CI took 923 s on `9ce789b`.
 
 Open:
 
-* D-2: a port that ends a link reset from LR_RX with a frame waiting sends the frame's SOF right behind LRR, and a peer that leaves LRR_RX on IDLE alone drops the frame and its credit. Every fix tried changes a D net with wires on V3 and above, which a metal-only change must leave alone, so it waits for the next base-layer revision. Its case runs with `+lrr_fill` in the credit run, outside the sign-off runs, and `make lrr-fill-case` fails on release 2.0's and 2.1's RTL alike; `make signoff` counts it as its one failed step (`runs/release_2.1.rst`).
-* A core reset that arrives after the port has entered LRR_RX still lets it send IDLE before it is flushed again. The metal-only step found no way to send LR there from start nets without wires from V3 up. No bench step covers it yet (specification, Link reset).
-* Settled or listed in the specification (Link reset): the port acts on single LR, LRR and IDLE words (kept, with the reason), and an rx reset's made-up IDLE from the empty elastic store can end a link reset early (listed for the next base-layer revision).
 * Nothing is on sign-off's pending list, which is `tb/pending` (empty).
+* An unchanged level of a future metal-only ECO can't be judged by sign-off's frozen check. Sign-off 1.6d was tried again on release 3.0's port on 2026-12-26 and still refuses both starts: the start build's database ("incompatible database schema revision 0.139 > 0.129") and a DEF equal to the final one ("frozen.start is the final layout itself"). At the kit's next use the frozen check and each goal on one of its figures stand in the pending list as `tool:` rows of that configuration, and `make eco-unchanged-compare-LEVEL` compares the DEF's body with the start's in their place (specification, Functional ECO).
+* The edit and layer fault checks of the metal-only step (`make eco-metal-edit-fault`, `make eco-metal-layer-fault`) need a real metal-only change and wait for the next one, since revision 3 folds the only patch there was. The capacity fault check runs in `make signoff`.
 
 Weaknesses, listed but not targets:
 
-* The unchanged top's DEF carries a first comment line that names the start database, because sign-off's frozen check refuses a start whose file, its tool header aside, equals the final one ("frozen.start is the final layout itself"). With the line it compares the two layouts, and they are equal in every kept respect.
-* The metal-only step rewires D inputs only and rectifies at most two start nets and six gates per register, over at most 22 support variables; spare flops stay unused. A register whose D net has wires on V3 or above can't be changed, which is what keeps D-2 open.
-* Control mutants of the top are at 80.0%, as in release 2.0, over the bar of 70%. Its survivors are listed with their reasons (`runs/bench_and_mutants.rst`, `runs/revision_2.0.rst`).
-* Hold margins are thin by design: the top meets hold at FF by 5.0 ps and flat timing by 2.3 ps.
-* 21 registers of the top, in the keep-out around the ports, lie 40 to 56 um from the nearest spare group.
-* Hold cells that stay at their causes: 259 on the top's inputs and 163 on scan paths, 306 on the port's inputs (`make hold-cells-LEVEL`).
+* Hold margins are thin by design: the port meets hold at FF by 2.2 ps, the top by 5.1 ps and flat timing by 4.7 ps. The routed stage trims hold cells to a margin of 3 ps on the flow's own extraction.
+* The top's setup slack is 24 ps lower than release 2.1's, on the transmit readers' `request_word` to `request_left` paths, whose registers split high in the register tree and move with any change of its sinks (`runs/revision_3.0.rst`).
+* Mutant survivors are listed with their reasons (`runs/revision_3.0.rst`, `runs/bench_and_mutants.rst`).
+* The port loopback bench runs the two ports 200 ppm apart, the top-level bench's largest offset, and no run goes beyond it.
+* Hold cells that stay at their causes: 263 on the top's inputs and 199 on scan paths, 325 on the port's inputs (`make hold-cells-LEVEL`).
 * Streams of short frames (6 to 18 words, and a few other lengths) can't leave the pool at full rate on four ports at once, because every frame starts in bank 0; three credits bound such streams far lower still (specification, Receive pool).
 * The SRAM has a typical timing view only and an empty GDS cell; its timing at SS and FF and its power are derated estimates.
 * The hand-off manifest names the commit of the checkout that built the folder; the layouts carry no commit of their own.
@@ -105,6 +101,8 @@ The test command is `make ci`. It runs sign-off's function checks of both levels
 | `make picture-LEVEL`, `make spare-picture-LEVEL` | the routed layout as a picture, and one with the spare groups marked |
 | `make spares-LEVEL` | the spare cells of a routed level by master, with the count that an ECO used and left, area, leakage and the spare flops' clock power (needs the level's sign-off run) |
 | `make abstract-compare`, `make abstract-compare-fault` | both levels' hand-off LEFs against release 2.0's, committed in `flow/handoff/reference/release_2.0` (`ABSTRACT_REFERENCE=DIR` for another release's), and the comparison seen to fail on a broken LEF |
+| `make revision-cases` | revision 3's new bench runs on release 2.1's patched RTL and port netlists (built from `f9911d2`) and on this checkout's, in one table; fails on any run against its expectation |
+| `make spare-grid-LEVEL`, `make spare-grid-fault` | the placed spare groups against the reach, the share and release 1.2's ECO and D-1's delta, and that check seen to fail on broken inputs |
 | `make units`, `make model`, `tb/run.sh [RUN...]` | unit benches, Murphi models, the top-level bench |
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the four tools that `tools/README.rst` lists with the steps they run, Verilator, OpenROAD for the pictures, KLayout for the GDS merge, and rumur for `make model`. Build output goes to `build/`.
