@@ -375,8 +375,8 @@ Release 2.1 changes RTL revision 2 in metal only. The link reset of the port was
    * - D-1b
      - high
      - A core reset in LR_RX after the port's LRR voids the flush (``flush_again`` rises and ``flushed`` falls), but ``lrr_sent`` stays set. The peer's LRR takes the port to LRR_RX, which sends IDLE at once, so the peer goes active and sends frames that the port drops while it waits for the core side.
-     - A core reset clears ``lrr_sent`` (its D input ANDed with the synchronized ``core_ok``), so LR_RX leaves only after it has sent LRR again, flushed. A core reset that arrives once the port is in LRR_RX still lets it send IDLE. Sending LR there while not flushed was tried too: the metal-only step found no function of ``send_code``'s old D net and at most two start nets without wires from V3 up that gives it, so that case waits for the next base-layer revision, with no bench step yet.
-     - reset_core (the new step: a core reset after port 0's LRR, with the peer's LRR sent during it)
+     - A core reset clears ``lrr_sent`` (its D input ANDed with the synchronized ``core_ok``), so LR_RX leaves only after it has sent LRR again, flushed. A core reset that arrives once the port is in LRR_RX still lets it send IDLE. Sending LR there while not flushed was tried too: the metal-only step found no function of ``send_code``'s old D net and at most two start nets without wires from V3 up that gives it, so that case waited for the next base-layer revision. Fixed in RTL revision 3 (change R-3): LRR_RX sends LR while not flushed.
+     - reset_core (the new step: a core reset after port 0's LRR, with the peer's LRR sent during it); for R-3, reset_core's step with port 0 parked in LRR_RX, which fails on release 2.1's RTL and port netlists (``make revision-cases``)
    * - D-2
      - high
      - Port 1 starts a link reset and waits in LRR_RX, and the peer starts again with LR (its own lclk reset and enable). The port goes to LR_RX already flushed, sends LRR at once and goes active on the peer's IDLE with a frame at its transmit head, whose SOF follows LRR with no fill word. A peer that leaves LRR_RX on IDLE alone, as the specification's table says and as a port of this design does, drops the frame, and one credit is lost until the next link reset. The same happens whenever LR_RX ends with a frame waiting. The bench's peer also left LRR_RX on SOF or R_RDY, which hid the fault.
@@ -441,12 +441,12 @@ Release 3.0 is the second base-layer revision. The plan (RTL revision 3 with the
      - high
      - Two ports of this design, A the responder with a frame queued. A goes active and, with a hold-off of two active cycles, sends four IDLEs and then its SOF. B, in LRR_RX, registers the IDLE one cycle later and raises ``link_active`` the cycle after, and its receive checker starts a frame only while ``link_active`` is high. If B's elastic store deletes one of those IDLEs, the SOF arrives one cycle early and the whole frame is dropped with its credit. With no deletion the SOF has no margin. The same happens with no hold-off when both ends finish through LRR_RX. The bench's peer went active at once, so it could not see this.
      - The first SOF after every entry to ACTIVE, from LR_RX and from LRR_RX, waits for eight fill words, derived from the receiver's delay from IDLE to active and one deleted fill word, with a cycle of margin (specification, First frame after a link reset). The strict peer checks that count and enters ACTIVE with the port's own delay.
-     - credit run steps on the D-2 path and with both ends finishing through LRR_RX; the port's loopback bench with each port as the responder at 64GFC and 32GFC; each fails on release 2.1's RTL, and the credit steps on release 2.1's port netlists
+     - credit run steps on the D-2 path and with both ends finishing through LRR_RX; the port's loopback bench with each port as the responder at 64GFC and 32GFC; each fails on release 2.1's RTL, and the credit steps on release 2.1's synthesized and routed port netlists (``make revision-cases``)
    * - R3-2
      - medium
      - The planned rx-reset step for the made-up IDLE: the bench peer had no line delay and left LR_TX about two cycles after the port's LRR, so by the end of a 40 ns rx reset the peer was already in LRR_RX and the early step changed nothing. The rx reset marks both directions optional, the run had no count of link resets, and an SOF reaching a peer in LR_TX was not flagged, so the step passed on release 2.1.
      - A peer setting holds the peer in LR_TX for a set time after LRR, longer than the reset and relock; the reset starts right after the port's first LRR; the run ends with a count of link resets against the peer's activations, and the peer fails on an SOF received in LR_TX. The store run dry gets its own step at the bench's largest ppm offset, or the specification shows that it cannot happen.
-     - reset_rx steps (change R-4), which fail on release 2.1's RTL and pass on revision 3, in the bench and gate simulation
+     - reset_rx steps (change R-4), which fail on release 2.1's RTL and port netlists (``make revision-cases``) and pass on revision 3, in the bench and gate simulation
    * - R3-3
      - medium
      - Dropping ``[frozen]`` from an unchanged level's ECO configuration: its goals on cells added, removed, resized, moved and nets rerouted read figures that only the frozen check gives, so the goals check fails. Without the goals nothing shows that the level is unchanged, and an ECO configuration is asked to carry a ``[frozen]`` table.
