@@ -189,6 +189,14 @@ the noise:
   3 ps on the flow's own extraction, so sign-off's figure lands anywhere a
   few ps above zero. Flat timing reads the port's hold inside the top at
   +3.2 ps in gfc64 at FF.
+* The clock trees were built anew at both levels on the new placements, and
+  their insertion fell: the port's rx_clk from 172.1 to 154.7 ps and its mux
+  output lclk from 214.9 to 205.0 ps at SS, the top's worst core_clk sink
+  from 359.2 to 339.4 ps. We did not trace the cause further, since every
+  figure moved toward the limits' safe side. Skew stayed within 2.6 ps of
+  release 2.1's.
+* The top's power rose by 0.5 mW (0.4%), with the longer wire and the 78
+  more hold cells.
 * The port's setup slack rose by 7.6 ps, on ``core_srst_n`` into the receive
   FIFO, a path that no change of revision 3 touches.
 
