@@ -193,7 +193,7 @@ the noise:
   their insertion fell: the port's rx_clk from 172.1 to 154.7 ps and its mux
   output lclk from 214.9 to 205.0 ps at SS, the top's worst core_clk sink
   from 359.2 to 339.4 ps. We did not trace the cause further, since every
-  figure moved toward the limits' safe side. Skew stayed within 2.6 ps of
+  figure moved away from its limit. Skew stayed within 2.6 ps of
   release 2.1's.
 * The top's power rose by 0.5 mW (0.4%), with the longer wire and the 78
   more hold cells.
