@@ -174,7 +174,8 @@ release run at low priority, passed in 1,292 s (``5 passed, 0 failed``: the
 function checks of both levels with coverage and mutants, the unit benches,
 the constraints check, and the flow's part with both equivalence proofs). On
 ``109f9dd``, beside the recording run, it took 1,363 s. Both runs shared the
-machine with a sign-off run; alone, CI took 923 s on ``9ce789b``.
+machine with a sign-off run. Alone, CI took 1,221 s on ``7a055ad``, which
+holds the records of this release.
 
 Not run or not judged
 ---------------------

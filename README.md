@@ -44,7 +44,7 @@ Closed:
 * RTL revision 3 of both levels, frozen at `62d42da`: release 2.1's fixes folded in (R-1), the first SOF after every entry to ACTIVE behind eight fill words (R-2, D-2), LR from LRR_RX while not flushed (R-3), and made-up words of the elastic store as error words (R-4). Each has bench steps that fail on release 2.1 and pass on revision 3 (`runs/revision_3.0.rst`).
 * Both levels laid out anew on release 2.0's outline, pins and pin order, with the abstract equal to release 2.0's, and signed off with the release bars in one clean run of `make signoff`, which ran every project check with no failed step: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, the hold cells by cause with their limits, the spare counts, pictures and grid, the abstract comparison with its fault check, the ECO kit's fault checks, the floorplan fault check, the hand-off folder and the figures of the integration notes.
 * `runs/signoff.csv` holds the figures of `fcle_port` and `zinnia_fcle` from release 3.0's layouts, the only configurations that main signs off.
-* CI (`.ci/run`, which calls `make ci`) passed on fresh clones of `451482f` (1,292 s, beside the release run at low priority) and of `109f9dd` (1,363 s, beside a sign-off run) with an empty HOME, 5 passed, 0 failed each. Both times are over the aim of about 20 minutes because a sign-off run shared the machine; alone, CI took 923 s on `9ce789b`.
+* CI (`.ci/run`, which calls `make ci`) passed on fresh clones of `451482f` (1,292 s, beside the release run at low priority) and of `109f9dd` (1,363 s, beside a sign-off run) with an empty HOME, 5 passed, 0 failed each. On `7a055ad`, with the machine to itself, CI took 1,221 s (5 passed, 0 failed), about the aim of 20 minutes.
 
 Open:
 
