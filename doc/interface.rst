@@ -139,6 +139,7 @@ Host receive rules
 ~~~~~~~~~~~~~~~~~~
 
 * Frames of one port leave in the order they were received. Frames of different ports are interleaved whole, in a round-robin over ports that have a complete frame.
+* The round-robin turn is taken when the pool reader chooses a frame, ahead of m_axis. Between the reader and the pins stand the next frame, the frame being read, four pair registers, a three-beat output queue and the pin register. With m_axis stalled, one port can therefore have every frame with a beat in those registers, the frame being read and the next one chosen before a frame that another port completes later: up to seven frames of one beat, or three frames of more than eight beats.
 * m_axis_tvalid, once high, stays high with the beat unchanged until it is taken.
 * A frame that found no slot in the receive pool is discarded and counted in that port's discard register. It never appears on m_axis.
 
@@ -210,7 +211,7 @@ header  7:0     Register address
 data    15:0    Write data, or the read result
 ======  ======  ==================================================================
 
-A node passes a write or read with a non-zero hop count on with the count decreased by one. A write or read that reaches this node with a hop count of zero is carried out, and the packet leaves with operation 3 and, for a read, the register's value in the data word. A write that the node can't take (see the collision table) leaves unchanged, with operation 1 and hop count 0, so the master sees that it was not done. Operations 0 and 3 pass unchanged.
+A node passes a write or read with a non-zero hop count on with the count decreased by one. A write or read that reaches this node with a hop count of zero is carried out, and the packet leaves with operation 3 and, for a read, the register's value in the data word. A write that the node can't take (see the collision table) leaves unchanged, with operation 1 and hop count 0, so the master sees that it was not done. A write to a read-only register or to an unused address is reported done (operation 3) and changes nothing. Operations 0 and 3 pass unchanged.
 
 A read is answered from the ring domain's copy of the register, without waiting for the register's own domain. Writes are taken into the copy at once and reach the register's own domain later, in order. Status registers are copied into the ring domain continuously, each at least once every 2 microseconds. A 32-bit counter is read as two registers. A read of its low half takes a new sample of all 32 bits. A read of its high half returns the upper bits of that sample.
 
@@ -236,8 +237,9 @@ Offset  Name             Type  Fields                                           
                                (0 IDLE, 1 ARB(ff)), 3 link reset request (write 1, reads
                                0), 7:4 BB_SC_N (0 turns credit recovery off)
 0x1     LOGIN            RW    7:0 transmit login credit (BB_Credit), 1 to 255              0x0003
-0x2     LINK             RO    2:0 link state, 3 word lock, 4 speed in use, 15:8 credit     0x0000
-                               available to transmit
+0x2     LINK             RO    2:0 link state, 3 word lock, 4 speed in use, 15:8 credit     0x0300
+                               available to transmit (LOGIN less BB_Credit_CNT, in every
+                               link state; 0x0308 once the word lock is held)
 0x3     CREDIT           RO    7:0 BB_Credit_CNT, 15:8 R_RDYs owed and not yet sent          0x0000
 0x4     TX_FRAMES_L      RO    SOFs sent, cut frames included, bits 15:0                    0
 0x5     TX_FRAMES_H      RO    SOFs sent, bits 31:16                                        0

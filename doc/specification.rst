@@ -60,7 +60,7 @@ Receive path
 Word alignment
 ~~~~~~~~~~~~~~
 
-The aligner looks for K28.5 with its control flag in any of the eight byte lanes. It takes word lock at a byte offset after three ordered sets in a row at that offset, four bytes apart in multiples, and loses it after three words in a row that are neither a data word nor an ordered set at the locked offset. While locked it shifts the 128-bit window of the last two cycles so that each transmission word sits on a 32-bit lane, and classifies each word as data, one of the ordered sets of the interface note, another ordered set, or an error. Without lock every word is an error.
+The aligner looks for K28.5 with its control flag in any of the eight byte lanes. It counts K28.5 characters at one byte offset (the lane modulo four) and takes word lock at that offset on the third. Words without a K28.5 between them neither count nor restart the count, so the three need not be in consecutive words. A K28.5 at another offset restarts the count at that offset, and K28.5 characters at two offsets in one cycle restart it at one. The aligner loses lock after three words in a row that are neither a data word nor an ordered set at the locked offset. While locked it shifts the 128-bit window of the last two cycles so that each transmission word sits on a 32-bit lane, and classifies each word as data, one of the ordered sets of the interface note, another ordered set, or an error. Without lock every word is an error.
 
 Elastic store
 ~~~~~~~~~~~~~
@@ -207,11 +207,11 @@ The pool holds 15 frame slots of 17 rows in each of eight 256x128 banks (136 wor
 Slot use
 ~~~~~~~~
 
-* A frame takes a free slot of its own port, else a reserve slot that backs an early R_RDY of its own port (that backing then ends), else a free reserve slot, else it is discarded and counted in DISCARDS_p. A discarded frame owes its R_RDY at once.
+* A frame takes a free slot of its own port, else a free reserve slot if the claims below allow it, else it is discarded and counted in DISCARDS_p. A discarded frame owes its R_RDY at once.
 * A frame is complete when its last beat is written. Its R_RDY is owed at once if a free reserve slot can back it, and the backing holds that reserve slot until the frame's slot is freed. Otherwise its R_RDY is owed when its slot is freed.
 * A slot is freed when the last beat of its frame has left on m_axis.
 
-Each port claims the larger of the number of reserve slots it occupies and the number of its frames whose early R_RDY a reserve slot backs. The claims of all ports together never exceed three, and a frame may take a reserve slot only within its port's claim or while the sum of claims is below three. With three credits granted to each peer, a port can have at most three frames in flight beyond those whose R_RDY is held back, so a frame finds a slot whenever the peer keeps to its credit.
+Each port claims the larger of the number of reserve slots it occupies and the number of its frames whose early R_RDY a reserve slot backs. A backing ends only when the slot of its own frame is freed. It does not end when another frame of the port takes a reserve slot, because the peer still holds the credit that the early R_RDY gave. A frame may take a reserve slot while the sum of the claims is below three, or while its port occupies fewer reserve slots than it has backed frames. An early R_RDY is backed while the sum is below three, or while its port has backed fewer frames than it occupies reserve slots. The claims of all ports together therefore never exceed three. With three credits granted to each peer, a port can have at most three frames in flight beyond those whose R_RDY is held back, so a frame finds a slot whenever the peer keeps to its credit.
 
 Every frame starts in bank 0, and the reader reaches bank 0 once every four cycles, so each frame takes a whole number of four-cycle rounds on m_axis. The cycle model of the schedule finds that streams of frames of 6 to 18, 33 to 42 or 65 to 66 words therefore can't leave at full line rate on all four ports at once (6-word frames reach about 48%). Credit then holds the peers back and no frame is lost. Mixed and full-size traffic is not limited by this.
 
