@@ -88,7 +88,7 @@ Read pointer synchronizer                               2 lclk64             2.3
 Round trip                                              3 lclk64, 3 core     6.20
 ======================================================  ===================  =========
 
-6.20 ns is 5.3 lclk64 periods. At line rate one entry is written each lclk cycle, so the writer never waits while the FIFO holds at least six entries, which cover 7.06 ns. The reader runs faster than the writer, so occupancy stays low in the receive direction, and in the transmit direction the same round trip bounds the refill of the reader. Depth 6 leaves 0.86 ns, just under one core period, for a pointer bit that resolves a cycle late. The planned depth of 8 leaves 3.2 ns. The first synthesis placed the port at 16,843 instances with depth 8, well under the planned 24,000, so we set ``CDC_DEPTH`` to 12, the legal depth nearest that size, which also leaves the most margin here. At 32GFC the round trip is 4.1 lclk32 periods. The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``, so every depth from 6 to 12 changes one bit a step, and the unit testbench runs depths 6, 8 and 12.
+6.20 ns is 5.3 lclk64 periods. At line rate one entry is written each lclk cycle, so the writer never waits while the FIFO holds at least six entries, which cover 7.06 ns. The reader runs faster than the writer, so occupancy stays low in the receive direction, and in the transmit direction the same round trip bounds the refill of the reader. A synchronizer flop that goes metastable can resolve a cycle late, once on each side, which makes the round trip 8.26 ns, or 7.0 lclk64 periods. Depth 6 covers only the nominal round trip, and depth 7 is short of the late one by 0.03 ns, so ``CDC_DEPTH`` is 8, which leaves 1.15 ns beyond it. The size of the port is no reason for a deeper FIFO, since every entry adds about 140 flops to a port and clocks them every cycle. At 32GFC the round trip is 4.1 lclk32 periods. The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``, so every depth from 6 to 12 changes one bit a step, and the unit testbench runs depths 6, 8 and 12.
 
 Reset minimum lengths
 ---------------------

@@ -1,6 +1,6 @@
 // One Fibre Channel port: word alignment, framing, credit and the crossings to the core clock.
 module fcle_port #(
-  parameter int CDC_DEPTH = 12                  // 6 to 12; 12 brings the port nearest its planned size
+  parameter int CDC_DEPTH = 8                   // 6 to 12; 8 covers the round trip with a late synchronizer on each side
 ) (
   // CLOCKS AND TEST
   input  logic        lclk64,
