@@ -98,7 +98,6 @@ module tx_framer
   logic [31:0]  hold;                       // word 1 of the last beat taken
   logic [31:0]  crc;
   logic [1:0]   eof_code;
-  logic         gap_done;                   // the last cycle carried no frame word
 
   // CRC
   logic [31:0] crc_pair;
@@ -202,9 +201,34 @@ module tx_framer
     end
   end
 
-  // A frame starts only after a whole cycle without frame words, which leaves at
-  // least two words between EOF and SOF, and only when no primitive waits.
-  assign start = (state == GAP) & link_active & hold_done & gap_done & head_valid & head_sof & credit_ok & !rrdy_req & !bbscs_req & !bbscr_req;
+  // FILL RUN
+  // A frame starts only after three fill words in a row, and only when no
+  // primitive waits, so R_RDY and BB_SC lengthen the gap. Three in a row leave
+  // two in one cycle of any receiver's word pairing, where its elastic store can
+  // delete or insert one.
+  localparam logic [1:0] GAP_FILL_WORDS = 2'd3;
+
+  logic [1:0] fill_run;                     // fill words at the end of the last cycle, at most three
+  logic [1:0] fill_run_next;
+  logic       slot_fill;
+  logic       fill0;
+  logic       fill1;
+
+  assign slot_fill = link_active & !bbscr_req & !rrdy_req & !bbscs_req;
+
+  always_comb begin
+    if (!fill1) begin
+      fill_run_next = 2'd0;
+    end else if (!fill0) begin
+      fill_run_next = 2'd1;
+    end else if (fill_run == 2'd0) begin
+      fill_run_next = 2'd2;
+    end else begin
+      fill_run_next = GAP_FILL_WORDS;
+    end
+  end
+
+  assign start = (state == GAP) & link_active & hold_done & (fill_run == GAP_FILL_WORDS) & head_valid & head_sof & credit_ok & !rrdy_req & !bbscs_req & !bbscr_req;
 
   // A frame is cut with EOFa when the link leaves the active state, when the FIFO
   // runs dry, or when a new frame begins before this one ended.
@@ -218,6 +242,8 @@ module tx_framer
     word1 = fill_word;
     control0 = 1'b1;
     control1 = 1'b1;
+    fill0 = 1'b0;
+    fill1 = 1'b0;
     case (state)
       GAP: begin
         if (start) begin
@@ -229,6 +255,8 @@ module tx_framer
         end else begin
           word0 = slot_word;
           slot_open = 1'b1;
+          fill0 = slot_fill;
+          fill1 = link_active;
           // Beats without SOF are what is left of a cut frame.
           pop = head_valid & !head_sof;
         end
@@ -268,6 +296,7 @@ module tx_framer
         word0 = eof_word;
         word1 = slot_word;
         slot_open = 1'b1;
+        fill1 = slot_fill;
         state_next = GAP;
       end
     endcase
@@ -282,10 +311,10 @@ module tx_framer
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       state <= GAP;
-      gap_done <= 1'b0;
+      fill_run <= '0;
     end else begin
       state <= state_next;
-      gap_done <= (state == GAP) & !start;
+      fill_run <= fill_run_next;
     end
   end
 
