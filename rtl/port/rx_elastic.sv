@@ -151,8 +151,23 @@ module rx_elastic
   assign in_word1 = '{code: al_code1, kind: al_kind1, data: al_data[63:32]};
 
   // Only the second of two fill words in a row is deleted, so a gap between frames
-  // never shrinks below one fill word.
-  assign delete = delete_q & is_fill(in_word0.kind) & is_fill(in_word1.kind);
+  // never shrinks below one fill word. The pair may straddle two cycles, so the
+  // sender's word pairing does not matter.
+  logic                    wr_last_fill;    // word 1 of the last valid cycle is a fill word
+  logic                    delete_first;
+  word_t                   kept;
+
+  assign delete_first = delete_q & wr_last_fill & is_fill(in_word0.kind);
+  assign delete = delete_first | (delete_q & is_fill(in_word0.kind) & is_fill(in_word1.kind));
+  assign kept = delete_first ? in_word1 : in_word0;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_srst_n) begin
+      wr_last_fill <= 1'b0;
+    end else if (al_valid) begin
+      wr_last_fill <= is_fill(in_word1.kind);
+    end
+  end
 
   always_comb begin
     entry_ready = 1'b0;
@@ -165,11 +180,11 @@ module rx_elastic
         entry_ready = 1'b1;
       end else if (!wr_hold_valid) begin
         hold_valid_next = 1'b1;
-        hold_next = in_word0;
+        hold_next = kept;
       end else if (delete) begin
         entry_ready = 1'b1;
         entry0 = wr_hold;
-        entry1 = in_word0;
+        entry1 = kept;
         hold_valid_next = 1'b0;
       end else begin
         entry_ready = 1'b1;
@@ -240,7 +255,9 @@ module rx_elastic
   // READ SIDE
   // Two words leave every cycle. A fill word is repeated while the store runs low,
   // and an error word stands in for a word not there. It must never be a fill word,
-  // because the link reset would take it for the peer's IDLE.
+  // because the link reset would take it for the peer's IDLE. A fill word is
+  // repeated only next to another, the last word out or the word after it, so a
+  // pair split across two cycles counts too.
   word_t                   head0;
   word_t                   head1;
   logic                    available;
@@ -253,6 +270,7 @@ module rx_elastic
   logic                    insert_head;     // repeat the first fill word of the head entry
   logic [POINTER_BITS-1:0] rd_pointer_next;
   logic [POINTER_BITS-1:0] rd_level;
+  logic                    rd_last_fill;    // word 1 of the last cycle out is a fill word
 
   // The head is read through the one-hot select, which keeps the read mux shallow
   // and its select fanout to one entry's width.
@@ -268,8 +286,8 @@ module rx_elastic
   assign available = (wr_gray_seen != rd_gray);
 
   always_comb begin
-    insert_held = rd_hold_valid & available & insert_q & is_fill(rd_hold.kind) & is_fill(head0.kind);
-    insert_head = !rd_hold_valid & available & insert_q & is_fill(head0.kind) & is_fill(head1.kind);
+    insert_held = rd_hold_valid & available & insert_q & is_fill(rd_hold.kind) & (rd_last_fill | is_fill(head0.kind));
+    insert_head = !rd_hold_valid & available & insert_q & is_fill(head0.kind) & (rd_last_fill | is_fill(head1.kind));
     pop = available & !insert_held;
 
     if (rd_hold_valid) begin
@@ -343,6 +361,14 @@ module rx_elastic
   always_ff @(posedge lclk) begin
     rd_hold <= rd_hold_next;
     ew_data <= {out1.data, out0.data};
+  end
+
+  always_ff @(posedge lclk) begin
+    if (!link_srst_n) begin
+      rd_last_fill <= 1'b0;
+    end else begin
+      rd_last_fill <= is_fill(out1.kind);
+    end
   end
 
 endmodule
