@@ -15,6 +15,7 @@ module gap_line
 
   bit enabled = 0;                          // checks start once the link is up
   bit drop_rrdy = 0;                        // R_RDYs become IDLE on the way
+  bit shift = 0;                            // words reach the receiver one word later, paired anew
   int errors = 0;
   int sof_count = 0;
   int eof_count = 0;
@@ -226,6 +227,9 @@ module gap_line
     rx_ctrl = 8'h11;
   end
 
+  logic [31:0] carried_word = OS_IDLE;
+  logic        carried_control = 1'b1;
+
   always @(negedge clk) begin
     logic [31:0] word [2];
     logic        control [2];
@@ -244,8 +248,15 @@ module gap_line
         check_word(word[lane], control[lane]);
       end
     end
-    rx_data <= {word[1], word[0]};
-    rx_ctrl <= {3'b000, control[1], 3'b000, control[0]};
+    if (shift) begin
+      rx_data <= {word[0], carried_word};
+      rx_ctrl <= {3'b000, control[0], 3'b000, carried_control};
+    end else begin
+      rx_data <= {word[1], word[0]};
+      rx_ctrl <= {3'b000, control[1], 3'b000, control[0]};
+    end
+    carried_word = word[1];
+    carried_control = control[1];
   end
 
 endmodule

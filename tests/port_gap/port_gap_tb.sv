@@ -11,10 +11,13 @@ module port_gap_tb;
   // +ppm=N makes port 0's clocks N ppm slower than port 1's (negative: faster), so
   // port 1's rx_clk, which is port 0's transmit clock, runs N ppm below its lclk.
   // +speed=1 runs both ports at 32GFC. +peer=1 puts a model with the tightest
-  // gaps in the place of port 0's transmitter once the link is up.
+  // gaps in the place of port 0's transmitter once the link is up. +shift=1
+  // delays both lines by one word, so that each receiver pairs the words other
+  // than their sender.
   real ppm = 150.0;
   int  speed = 0;
   int  peer = 0;
+  int  shift = 0;
   int  frames = 300;                        // frames each way
 
   real  scale [2] = '{1.0, 1.0};
@@ -27,6 +30,7 @@ module port_gap_tb;
     void'($value$plusargs("ppm=%f", ppm));
     void'($value$plusargs("speed=%d", speed));
     void'($value$plusargs("peer=%d", peer));
+    void'($value$plusargs("shift=%d", shift));
     void'($value$plusargs("frames=%d", frames));
     scale[0] = 1.0 + ppm * 1.0e-6;
   end
@@ -286,8 +290,11 @@ module port_gap_tb;
       core_srst_n[p] = 1'b0;
     end
     #1;
-    $display("settings: %0.1f ppm, %0s, %0s, %0d frames", ppm, speed != 0 ? "32GFC" : "64GFC",
-             peer != 0 ? "peer with tight gaps in the place of port 0" : "two ports", frames);
+    $display("settings: %0.1f ppm, %0s, %0s, %0s, %0d frames", ppm, speed != 0 ? "32GFC" : "64GFC",
+             peer != 0 ? "peer with tight gaps in the place of port 0" : "two ports",
+             shift != 0 ? "lines one word late" : "lines in step", frames);
+    g_port[0].u_line.shift = (shift != 0);
+    g_port[1].u_line.shift = (shift != 0);
     word_ns = (speed != 0) ? 1.176 : 0.588;
     // The peer's frames have an even number of words, so their EOF always falls in word 0.
     if (peer != 0) begin
