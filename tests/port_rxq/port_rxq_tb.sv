@@ -9,7 +9,7 @@ module port_rxq_tb #(
   import port_rxq_pkg::*;
 
   localparam int LOGIN = 3;
-  localparam int ROUNDS = 12;
+  localparam int ROUNDS = 15;
 
   // CLOCKS
   // The partner's clock runs up to 100 ppm off the port's line clock, by seed.
@@ -147,6 +147,7 @@ module port_rxq_tb #(
   // be whole. One with it was cut, and only the words ahead of its last beat are
   // the frame's. Each closed frame owes one R_RDY.
   logic hold = 1'b0;
+  int   duty = 100;                         // percent of cycles with rxq_ready high after a hold
   int   frames_received = 0;
   int   frames_cut = 0;
   int   frames_one_beat = 0;                // cut frames of a single beat
@@ -189,7 +190,7 @@ module port_rxq_tb #(
       return;
     end
 
-    // Words ahead of a cut frame's last beat
+    // Words of every beat but the last of a cut frame
     cut = rxq_eof && rxq_status[STATUS_FRAME_ERROR];
     if (!cut) begin
       kept = (rxq_eof && rxq_half) ? 1 : 2;
@@ -213,10 +214,9 @@ module port_rxq_tb #(
       if (cut) begin
         if (current.crc) begin
           frames_cut++;
+          frames_one_beat += rxq_sof;
         end
-        if (rxq_sof) begin
-          frames_one_beat++;
-        end else if (rxq_code != EOF_A) begin
+        if (!rxq_sof && rxq_code != EOF_A) begin
           $display("ERROR rxq: cut frame %0d ends with EOF code %0d", current.id, rxq_code);
           errors++;
         end
@@ -239,7 +239,7 @@ module port_rxq_tb #(
       if (rxq_valid && rxq_ready) begin
         take_beat();
       end
-      rxq_ready <= !hold;
+      rxq_ready <= !hold && ($urandom_range(99) < duty);
 
       // One step of rdy_count a cycle at most, never while flushed
       if (rdy_pending > 0 && !flush_ack && $urandom_range(3) == 0) begin
@@ -333,8 +333,9 @@ module port_rxq_tb #(
   endtask
 
   // ROUNDS
-  // Frame lengths by round kind: 0 short, 1 mixed, 2 long, 3 runts among short ones.
-  function automatic frame_t make_frame(input int kind);
+  // Frame lengths by round kind: 0 short, 1 mixed, 2 long, 3 runts among short
+  // ones, 4 a long frame and then two short ones or runts at the least gap.
+  function automatic frame_t make_frame(input int kind, input int index);
     frame_t frame;
     frame.id = frames_queued;
     frame.crc = 1'b1;
@@ -344,6 +345,16 @@ module port_rxq_tb #(
       0: frame.words = $urandom_range(12, MIN_FRAME_WORDS);
       1: frame.words = $urandom_range(MAX_FRAME_WORDS, MIN_FRAME_WORDS);
       2: frame.words = $urandom_range(MAX_FRAME_WORDS, MAX_FRAME_WORDS - 100);
+      4: begin
+        if (index == 0) begin
+          frame.words = $urandom_range(MAX_FRAME_WORDS, 100);
+        end else if ($urandom_range(1) == 0) begin
+          frame.words = $urandom_range(MIN_FRAME_WORDS - 1);
+          frame.crc = 1'b0;
+        end else begin
+          frame.words = MIN_FRAME_WORDS;
+        end
+      end
       default: begin
         if ($urandom_range(1) == 0) begin
           frame.words = $urandom_range(MIN_FRAME_WORDS - 1);
@@ -370,13 +381,15 @@ module port_rxq_tb #(
       @(posedge core_clk);
       @(posedge core_clk);
     end
+    u_peer.gap_most = (kind == 4) ? 2 : 6;
     for (int i = 0; i < LOGIN; i++) begin
-      frame = make_frame(kind);
+      frame = make_frame(kind, i);
       expected.push_back(frame);
       u_peer.to_send.push_back(frame);
     end
     if (hold_ns > 0) begin
       repeat (hold_ns) #1;
+      duty = $urandom_range(1) == 0 ? 100 : $urandom_range(60, 10);
       hold = 1'b0;
     end
 
@@ -390,9 +403,10 @@ module port_rxq_tb #(
     check(hold_ns > 0 || frames_cut == cut_before, $sformatf("round %0d: %0d frames cut with rxq free", round, frames_cut - cut_before));
     check(u_peer.credit_count == 0 && u_peer.to_send.size() == 0,
           $sformatf("round %0d: the partner has %0d of %0d credits back", round, LOGIN - u_peer.credit_count, LOGIN));
-    $display("round %0d: kind %0d, rxq held %0d ns, %0d frames on rxq, %0d cut, partner credit %0d of %0d at %0t",
-             round, kind, hold_ns, frames_received - received_before, frames_cut - cut_before,
+    $display("round %0d: kind %0d, rxq held %0d ns then ready %0d%%, %0d frames on rxq, %0d cut, partner credit %0d of %0d at %0t",
+             round, kind, hold_ns, duty, frames_received - received_before, frames_cut - cut_before,
              LOGIN - u_peer.credit_count, LOGIN, $time);
+    duty = 100;
     if (frames_received != frames_queued) begin
       // The rest of the run would only count the same loss again.
       finish();
@@ -421,6 +435,7 @@ module port_rxq_tb #(
   int          kind;
 
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     #50;
     link_rst_n = 1'b1;
     rx_rst_n = 1'b1;
@@ -446,7 +461,7 @@ module port_rxq_tb #(
     // Rounds of three frames: every third with rxq free, the others with rxq
     // held for 1 to 3 us.
     for (int round = 0; round < ROUNDS; round++) begin
-      kind = round % 4;
+      kind = round % 5;
       run_round(round, kind, (round % 3 == 0) ? 0 : $urandom_range(3000, 1000));
     end
     check(frames_cut > 0, "no frame was cut by the full receive FIFO");
