@@ -365,8 +365,9 @@ module rx_crc_check
   // A beat is written when out_valid is high and the FIFO is not full. A beat that
   // meets a full FIFO is replaced in place by a closing beat (frame error, and EOFa
   // unless it is the frame's first beat, which keeps its SOF code), which waits for
-  // room, and the rest of that frame is discarded. A frame whose first beat arrives
-  // while a closing beat still waits is discarded whole.
+  // room, and the rest of that frame is discarded. A frame whose first beat finds
+  // the output register waiting, or other frames recorded ahead of it, is recorded
+  // by its SOF code alone and later written as one closing beat.
   logic        out_valid;
   logic [63:0] out_data;
   logic        out_sof;
@@ -377,15 +378,56 @@ module rx_crc_check
   logic        dropping;
   logic        dropped;
   logic        take;
+  logic        record;
+  logic        replay;
   logic [1:0]  emit_code;
   logic [1:0]  emit_status;
 
+  // Recorded frames
+  // Every recorded frame and the frame in the output register still owe their
+  // R_RDYs, so four entries serve a peer with up to five credits. The port
+  // grants three.
+  localparam int RECORD_DEPTH = 4;
+
+  logic [1:0]  record_code [RECORD_DEPTH];
+  logic [2:0]  record_count;
+  logic [2:0]  record_slot;                 // entry that a new frame takes
+  logic        recorded;                    // at least one frame recorded
+
+  assign recorded = (record_count != '0);
   assign dropped = out_valid & fifo_full;
-  assign take = emit & !dropping & !dropped;
+  assign take = emit & !dropping & !dropped & !(held_first & recorded);
+  assign record = emit & held_first & !take;
+  assign replay = recorded & !dropped;
+
   // A first beat carries the SOF code even when it also closes the frame. The
   // top takes EOFa for any last beat with the frame error bit.
   assign emit_code = (held_first | !held_last) ? held_sof_code : (held_error ? EOF_A : held_eof_code);
   assign emit_status = {held_last & held_error, held_last & held_check & (crc_q != RESIDUE)};
+
+  // A frame that finds the record full is lost, because its peer has sent
+  // beyond its credit.
+  assign record_slot = record_count - 3'(replay);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      if (record && record_slot == 3'(i)) begin
+        record_code[i] <= held_sof_code;
+      end else if (replay && i < RECORD_DEPTH - 1) begin
+        record_code[i] <= record_code[(i + 1) % RECORD_DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      record_count <= '0;
+    end else if (record && !replay && record_count != 3'(RECORD_DEPTH)) begin
+      record_count <= record_count + 1'b1;
+    end else if (replay && !record) begin
+      record_count <= record_count - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -409,6 +451,13 @@ module rx_crc_check
         if (!out_sof) begin
           out_code <= EOF_A;
         end
+        out_status <= 2'b10;
+      end else if (replay) begin
+        out_valid <= 1'b1;
+        out_sof <= 1'b1;
+        out_eof <= 1'b1;
+        out_half <= 1'b1;
+        out_code <= record_code[0];
         out_status <= 2'b10;
       end else if (take) begin
         out_valid <= 1'b1;
@@ -442,6 +491,20 @@ module rx_crc_check
   // by the link reset takes several cycles to reach the FIFO. No frame starts while
   // the link is not active, so once high it stays high until the link is active again.
   assign fr_idle = !(open_q | word_start | word_content0 | word_content1 | word_close | odd_valid
-                     | step_valid | pair_close | held_valid | out_valid);
+                     | step_valid | pair_close | held_valid | out_valid | recorded);
+
+  // CHECKS
+  // Frames are recorded in line order and the rest of a recorded frame is
+  // dropped, so the record is empty whenever a beat is taken. The flag starts
+  // at 0 and only the check reads it, so synthesis removes it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(take && recorded));
+    end
+  end
 
 endmodule
