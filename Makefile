@@ -134,6 +134,7 @@ units:
 	sh tests/cdc_fifo/run.sh
 	sh tests/credit_engine/run.sh
 	sh tests/port_loopback/run.sh
+	sh tests/port_rxq/run.sh
 	sh tests/rx_pool/run.sh
 	sh tests/tx_buffer/run.sh
 	sh tests/ring/run.sh
