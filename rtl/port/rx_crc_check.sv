@@ -391,7 +391,6 @@ module rx_crc_check
 
   logic [1:0]  record_code [RECORD_DEPTH];
   logic [2:0]  record_count;
-  logic [2:0]  record_slot;                 // entry that a new frame takes
   logic        recorded;                    // at least one frame recorded
 
   assign recorded = (record_count != '0);
@@ -405,13 +404,12 @@ module rx_crc_check
   assign emit_code = (held_first | !held_last) ? held_sof_code : (held_error ? EOF_A : held_eof_code);
   assign emit_status = {held_last & held_error, held_last & held_check & (crc_q != RESIDUE)};
 
-  // A frame that finds the record full is lost, because its peer has sent
-  // beyond its credit.
-  assign record_slot = record_count - 3'(replay);
-
+  // A new frame takes the entry after the last, which moves down one with a
+  // replay. A frame that finds the record full is lost, because its peer has
+  // sent beyond its credit.
   always_ff @(posedge clk) begin
     for (int i = 0; i < RECORD_DEPTH; i++) begin
-      if (record && record_slot == 3'(i)) begin
+      if (record && (replay ? record_count == 3'(i + 1) : record_count == 3'(i))) begin
         record_code[i] <= held_sof_code;
       end else if (replay && i < RECORD_DEPTH - 1) begin
         record_code[i] <= record_code[(i + 1) % RECORD_DEPTH];
