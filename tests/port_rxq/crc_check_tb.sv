@@ -238,6 +238,7 @@ module crc_check_tb;
 
   // SEQUENCE
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("credit=%d", credit));
     repeat (4) @(posedge clk);
     srst_n = 1'b1;
