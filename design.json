@@ -115,6 +115,7 @@
       "+test=reset_rx",
       "+test=reset_min",
       "+test=ring",
+      "+test=ring_core_reset",
       "+test=rate_switch"
     ],
     "timescale": "1ns/1ps"

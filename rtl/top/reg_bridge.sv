@@ -139,13 +139,12 @@ module reg_bridge (
   // TOP STATUS
   // POOL and the four discard counters are sent in turn, each sampled when the channel is free.
   // top_step wraps after 4, and the counter index is taken modulo 4 so that
-  // steps 5 to 7, which never occur, read a counter too.
+  // steps 5 to 7, which never occur, read a counter too. The record keeps its value through a core
+  // reset, as a port's does.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       top_step <= '0;
       top_valid <= 1'b0;
-      st_offset[4] <= '0;
-      st_data[4] <= '0;
     end else begin
       if (top_done) begin
         top_valid <= 1'b0;

@@ -207,12 +207,13 @@ module ring_port_access (
   // POLL RESULTS
   // The record register drives the channel, so it changes only while the sender is idle. A write
   // drops a record not yet sent, and one already on its way is dropped by the ring node.
+  // A core reset withdraws st_req at once, but the ring node can still act on the request for two
+  // ring_clk cycles, so st_offset and st_data keep their value through the reset. The next record
+  // comes after the reset has ended, at least 40 ns later.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       poll_step <= '0;
       record_valid <= 1'b0;
-      st_offset <= '0;
-      st_data <= '0;
       low_first <= '0;
       high_half <= '0;
     end else begin

@@ -603,6 +603,40 @@ module ring_tb;
       report($sformatf("write queued during core reset not carried out, CTRL %02h", port_ctrl[1]));
     end
 
+    // core resets of 40 to 340 ns while CTRL of one port is read back to back: every read returns
+    // the written value
+    for (int round = 0; round < 8; round++) begin
+      int  port;
+      int  wrong;
+      bit  reading;
+      port = round % 4;
+      wrong = 0;
+      reading = 1'b1;
+      fork
+        begin
+          #($urandom_range(50000, 150000));
+          core_srst_n = 1'b0;
+          #(40000 + 40000 * round + $urandom_range(0, 20000));
+          @(posedge core_clk);
+          #1;
+          core_srst_n = 1'b1;
+          #(300000);
+          reading = 1'b0;
+        end
+        while (reading) begin
+          ring_read(8'(16 * (port + 1)), value);
+          if (value != ring_view[port][0]) begin
+            wrong++;
+          end
+        end
+      join
+      checks++;
+      if (wrong != 0) begin
+        report($sformatf("CTRL of port %0d read wrong %0d times around a core reset", port, wrong));
+      end
+      idle_ring(20);
+    end
+
     // ring reset alone: copies refill from the ports, no register changes
     ring_srst_n = 1'b0;
     #(200000);
