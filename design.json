@@ -116,6 +116,7 @@
       "+test=reset_min",
       "+test=ring",
       "+test=ring_core_reset",
+      "+test=ring_port_hold",
       "+test=rate_switch"
     ],
     "timescale": "1ns/1ps"

@@ -4,11 +4,11 @@ module reg_bridge (
   input  logic             srst_n,
   input  logic             ring_srst_n,      // from ring_clk
 
-  // WRITES FROM THE RING, four-phase
-  input  logic             wr_req,
-  input  logic [5:0]       wr_addr,          // port and offset, held while wr_req is high
-  input  logic [15:0]      wr_data,
-  output logic             wr_ack,
+  // WRITES FROM THE RING, four-phase, one channel for each port
+  input  logic [3:0]       wr_req,
+  input  logic [3:0][3:0]  wr_addr,          // register offset, held while wr_req is high
+  input  logic [3:0][15:0] wr_data,
+  output logic [3:0]       wr_ack,
 
   // STATUS TO THE RING, channels 0 to 3 for the ports and 4 for the top
   output logic [4:0]       st_req,
@@ -37,10 +37,9 @@ module reg_bridge (
   } write_state_t;
 
   logic         ring_ready;
-  logic         request;
-  write_state_t state;
-  logic [1:0]   write_port;
-  logic         aborted;
+  logic [3:0]   request;
+  write_state_t state [4];
+  logic [3:0]   aborted;
   logic [3:0]   write_start;
   logic [3:0]   write_done;
 
@@ -56,72 +55,66 @@ module reg_bridge (
     .q      (ring_ready)
   );
 
-  sync_bit u_request_sync (
-    .clk    (clk),
-    .srst_n (srst_n),
-    .d      (wr_req),
-    .q      (request)
-  );
-
-  // RING WRITES
+  // PORTS
   // The ack is raised only once the port has taken the write and no older status record is in flight.
   // A ring reset during a write lets the port access finish but sends no ack.
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      state <= WRITE_IDLE;
-      wr_ack <= 1'b0;
-      write_port <= '0;
-      aborted <= 1'b0;
-    end else begin
-      case (state)
-        WRITE_IDLE: begin
-          if (request && ring_ready) begin
-            write_port <= wr_addr[5:4];
-            aborted <= 1'b0;
-            state <= WRITE_BUSY;
-          end
-        end
-        WRITE_BUSY: begin
-          if (!ring_ready) begin
-            aborted <= 1'b1;
-          end
-          if (write_done[write_port]) begin
-            if (aborted || !ring_ready) begin
-              state <= WRITE_IDLE;
-            end else begin
-              wr_ack <= 1'b1;
-              state <= WRITE_ACK;
+  for (genvar port = 0; port < 4; port++) begin : gen_port
+    sync_bit u_request_sync (
+      .clk    (clk),
+      .srst_n (srst_n),
+      .d      (wr_req[port]),
+      .q      (request[port])
+    );
+
+    assign write_start[port] = state[port] == WRITE_IDLE && request[port] && ring_ready;
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        state[port] <= WRITE_IDLE;
+        wr_ack[port] <= 1'b0;
+        aborted[port] <= 1'b0;
+      end else begin
+        case (state[port])
+          WRITE_IDLE: begin
+            if (write_start[port]) begin
+              aborted[port] <= 1'b0;
+              state[port] <= WRITE_BUSY;
             end
           end
-        end
-        WRITE_ACK: begin
-          if (!request || !ring_ready) begin
-            wr_ack <= 1'b0;
-            state <= WRITE_IDLE;
+          WRITE_BUSY: begin
+            if (!ring_ready) begin
+              aborted[port] <= 1'b1;
+            end
+            if (write_done[port]) begin
+              if (aborted[port] || !ring_ready) begin
+                state[port] <= WRITE_IDLE;
+              end else begin
+                wr_ack[port] <= 1'b1;
+                state[port] <= WRITE_ACK;
+              end
+            end
           end
-        end
-        default: begin
-          wr_ack <= 1'b0;
-          state <= WRITE_IDLE;
-        end
-      endcase
+          WRITE_ACK: begin
+            if (!request[port] || !ring_ready) begin
+              wr_ack[port] <= 1'b0;
+              state[port] <= WRITE_IDLE;
+            end
+          end
+          default: begin
+            wr_ack[port] <= 1'b0;
+            state[port] <= WRITE_IDLE;
+          end
+        endcase
+      end
     end
-  end
 
-  always_comb begin
-    write_start = '0;
-    write_start[wr_addr[5:4]] = state == WRITE_IDLE && request && ring_ready;
-  end
-
-  // PORTS
-  for (genvar port = 0; port < 4; port++) begin : gen_port
     ring_port_access u_access (
       .clk          (clk),
       .srst_n       (srst_n),
       .ring_ready   (ring_ready),
       .write_start  (write_start[port]),
-      .write_offset (wr_addr[3:0]),
-      .write_data   (wr_data),
+      .write_offset (wr_addr[port]),
+      .write_data   (wr_data[port]),
       .write_done   (write_done[port]),
       .cfg_req      (cfg_req[port]),
       .cfg_write    (cfg_write[port]),

@@ -12,11 +12,11 @@ module ring_node (
   // CORE DOMAIN
   input  logic             core_srst_n,      // from core_clk
 
-  // WRITES TO THE CORE DOMAIN, four-phase
-  output logic             wr_req,
-  output logic [5:0]       wr_addr,
-  output logic [15:0]      wr_data,
-  input  logic             wr_ack,
+  // WRITES TO THE CORE DOMAIN, four-phase, one channel for each port
+  output logic [3:0]       wr_req,
+  output logic [3:0][3:0]  wr_addr,          // register offset
+  output logic [3:0][15:0] wr_data,
+  input  logic [3:0]       wr_ack,
 
   // STATUS FROM THE CORE DOMAIN, channels 0 to 3 for the ports and 4 for the top
   input  logic [4:0]       st_req,
@@ -25,7 +25,7 @@ module ring_node (
   output logic [4:0]       st_ack
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 4;              // writes waiting for each port
   localparam int HOLD_OFF = 2;                 // cycles after the synchronized reset in which headers pass as operation 0
   localparam int PORT_REGS = 13;
 
@@ -74,18 +74,18 @@ module ring_node (
   logic [15:0] tx_frames_high [4];             // high half sampled by the last low-half read
   logic [15:0] rx_frames_high [4];
 
-  // WRITE QUEUE
-  logic [1:0]  queue_port [QUEUE_DEPTH];
-  logic [3:0]  queue_offset [QUEUE_DEPTH];
-  logic [15:0] queue_data [QUEUE_DEPTH];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
-  logic        queue_push;
-  logic        queue_pop;
+  // WRITE QUEUES
+  logic        queue_login [4][QUEUE_DEPTH];   // LOGIN, else CTRL
+  logic [7:0]  queue_data [4][QUEUE_DEPTH];    // the ports keep bits 7:0 of both
+  logic [1:0]  queue_head [4];
+  logic [1:0]  queue_tail [4];
+  logic [2:0]  queue_count [4];
+  logic [3:0]  queue_full;
+  logic [3:0]  queue_push;
+  logic [3:0]  queue_pop;
   logic [3:0]  write_waiting;                  // a queued write is on its way to this port
-  send_state_t send_state;
-  logic        ack;
+  send_state_t send_state [4];
+  logic [3:0]  ack;
 
   // STATUS RECEIVERS
   receive_state_t receive_state [5];
@@ -97,13 +97,6 @@ module ring_node (
     .srst_n (srst_n),
     .d      (core_srst_n),
     .q      (core_ready)
-  );
-
-  sync_bit u_ack_sync (
-    .clk    (clk),
-    .srst_n (srst_n),
-    .d      (wr_ack),
-    .q      (ack)
   );
 
   for (genvar channel = 0; channel < 5; channel++) begin : gen_request_sync
@@ -125,7 +118,7 @@ module ring_node (
   assign in_queued = in_port_reg && (in_offset == fcle_pkg::PREG_CTRL || in_offset == fcle_pkg::PREG_LOGIN);
   assign in_passes = (in_op == fcle_pkg::RING_OP_WRITE || in_op == fcle_pkg::RING_OP_READ) && in_hops != 6'd0;
   assign in_read = in_op == fcle_pkg::RING_OP_READ && in_hops == 6'd0;
-  assign in_write = in_op == fcle_pkg::RING_OP_WRITE && in_hops == 6'd0 && !(in_queued && queue_count == 3'(QUEUE_DEPTH));
+  assign in_write = in_op == fcle_pkg::RING_OP_WRITE && in_hops == 6'd0 && !(in_queued && queue_full[in_port]);
 
   // HOLD-OFF
   // The reset synchronizer takes the first two cycles after ring_rst_n is released and the hold-off
@@ -223,82 +216,85 @@ module ring_node (
     end
   end
 
-  // WRITE QUEUE
-  assign queue_push = ring_write && write_queued;
-  assign queue_pop = send_state == SEND_WAIT && ack && core_ready;
+  // WRITE QUEUES
+  // Each port has its own queue and handshake, so a port whose lclk domain is held in reset delays
+  // only its own writes.
+  for (genvar port = 0; port < 4; port++) begin : gen_write
+    sync_bit u_ack_sync (
+      .clk    (clk),
+      .srst_n (srst_n),
+      .d      (wr_ack[port]),
+      .q      (ack[port])
+    );
 
-  always_comb begin
-    write_waiting = '0;
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (3'(entry) < queue_count) begin
-        write_waiting[queue_port[2'(queue_head + 2'(entry))]] = 1'b1;
+    assign queue_full[port] = queue_count[port] == 3'(QUEUE_DEPTH);
+    assign queue_push[port] = ring_write && write_queued && pending_port == 2'(port);
+    assign queue_pop[port] = send_state[port] == SEND_WAIT && ack[port] && core_ready;
+    assign write_waiting[port] = queue_count[port] != 3'd0;
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        queue_head[port] <= '0;
+        queue_tail[port] <= '0;
+        queue_count[port] <= '0;
+      end else begin
+        if (queue_push[port]) begin
+          queue_tail[port] <= queue_tail[port] + 1'b1;
+        end
+        if (queue_pop[port]) begin
+          queue_head[port] <= queue_head[port] + 1'b1;
+        end
+        if (queue_push[port] && !queue_pop[port]) begin
+          queue_count[port] <= queue_count[port] + 1'b1;
+        end else if (queue_pop[port] && !queue_push[port]) begin
+          queue_count[port] <= queue_count[port] - 1'b1;
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_tail <= queue_tail + 1'b1;
-      end
-      if (queue_pop) begin
-        queue_head <= queue_head + 1'b1;
-      end
-      if (queue_push && !queue_pop) begin
-        queue_count <= queue_count + 1'b1;
-      end else if (queue_pop && !queue_push) begin
-        queue_count <= queue_count - 1'b1;
+    always_ff @(posedge clk) begin
+      if (queue_push[port]) begin
+        queue_login[port][queue_tail[port]] <= pending_offset == fcle_pkg::PREG_LOGIN;
+        queue_data[port][queue_tail[port]] <= ring_in_data[7:0];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_port[queue_tail] <= pending_port;
-      queue_offset[queue_tail] <= pending_offset;
-      queue_data[queue_tail] <= ring_in_data;
-    end
-  end
-
-  // WRITE HANDSHAKE
-  // The head leaves the queue only when the core domain has acknowledged it. While the core
-  // domain is in reset the request is withdrawn and the head is sent again afterwards.
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      send_state <= SEND_IDLE;
-      wr_req <= 1'b0;
-      wr_addr <= '0;
-      wr_data <= '0;
-    end else begin
-      case (send_state)
-        SEND_IDLE: begin
-          if (queue_count != 3'd0 && core_ready && !ack) begin
-            wr_req <= 1'b1;
-            wr_addr <= {queue_port[queue_head], queue_offset[queue_head]};
-            wr_data <= queue_data[queue_head];
-            send_state <= SEND_WAIT;
+    // HANDSHAKE
+    // The head leaves the queue only when the core domain has acknowledged it. While the core
+    // domain is in reset the request is withdrawn and the head is sent again afterwards.
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        send_state[port] <= SEND_IDLE;
+        wr_req[port] <= 1'b0;
+        wr_addr[port] <= '0;
+        wr_data[port] <= '0;
+      end else begin
+        case (send_state[port])
+          SEND_IDLE: begin
+            if (queue_count[port] != 3'd0 && core_ready && !ack[port]) begin
+              wr_req[port] <= 1'b1;
+              wr_addr[port] <= queue_login[port][queue_head[port]] ? fcle_pkg::PREG_LOGIN : fcle_pkg::PREG_CTRL;
+              wr_data[port] <= {8'h00, queue_data[port][queue_head[port]]};
+              send_state[port] <= SEND_WAIT;
+            end
           end
-        end
-        SEND_WAIT: begin
-          if (!core_ready || ack) begin
-            wr_req <= 1'b0;
-            send_state <= SEND_RELEASE;
+          SEND_WAIT: begin
+            if (!core_ready || ack[port]) begin
+              wr_req[port] <= 1'b0;
+              send_state[port] <= SEND_RELEASE;
+            end
           end
-        end
-        SEND_RELEASE: begin
-          if (!ack) begin
-            send_state <= SEND_IDLE;
+          SEND_RELEASE: begin
+            if (!ack[port]) begin
+              send_state[port] <= SEND_IDLE;
+            end
           end
-        end
-        default: begin
-          wr_req <= 1'b0;
-          send_state <= SEND_IDLE;
-        end
-      endcase
+          default: begin
+            wr_req[port] <= 1'b0;
+            send_state[port] <= SEND_IDLE;
+          end
+        endcase
+      end
     end
   end
 
@@ -308,7 +304,7 @@ module ring_node (
   for (genvar channel = 0; channel < 5; channel++) begin : gen_receive
     if (channel < 4) begin : gen_port
       assign apply[channel] = receive_state[channel] == RECEIVE_IDLE && request[channel] && core_ready
-                              && !write_waiting[channel] && !(ring_write && pending_port == 2'(channel) && write_queued);
+                              && !write_waiting[channel] && !queue_push[channel];
     end else begin : gen_top
       assign apply[channel] = receive_state[channel] == RECEIVE_IDLE && request[channel] && core_ready;
     end

@@ -487,10 +487,10 @@ module zinnia_fcle (
   );
 
   // REGISTER RING
-  logic             wr_req;
-  logic [5:0]       wr_addr;
-  logic [15:0]      wr_data;
-  logic             wr_ack;
+  logic [3:0]       wr_req;
+  logic [3:0][3:0]  wr_addr;
+  logic [3:0][15:0] wr_data;
+  logic [3:0]       wr_ack;
   logic [4:0]       st_req;
   logic [4:0][3:0]  st_offset;
   logic [4:0][31:0] st_data;

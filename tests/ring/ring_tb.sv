@@ -22,10 +22,10 @@ module ring_tb;
   logic [15:0]      ring_out_data;
   logic             ring_out_start;
 
-  logic             wr_req;
-  logic [5:0]       wr_addr;
-  logic [15:0]      wr_data;
-  logic             wr_ack;
+  logic [3:0]       wr_req;
+  logic [3:0][3:0]  wr_addr;
+  logic [3:0][15:0] wr_data;
+  logic [3:0]       wr_ack;
   logic [4:0]       st_req;
   logic [4:0][3:0]  st_offset;
   logic [4:0][31:0] st_data;
@@ -532,7 +532,8 @@ module ring_tb;
       end
     end
 
-    // a port that does not answer: four writes wait, the fifth is refused, then all four land in order
+    // a port that does not answer: four writes wait, the fifth is refused, writes to another port
+    // pass meanwhile, then all four land in order
     port_hold[2] = 1'b1;
     #(FRESH_PS);
     expected_writes = port_write_count[2];
@@ -550,11 +551,16 @@ module ring_tb;
     end
     checks++;
     ring_write(8'h41, 16'h0022, done);
-    if (done) begin
-      report("write to another port taken with the queue full");
+    if (!done) begin
+      report("write to another port refused while a held port's queue is full");
     end
+    ring_view[3][1] = 16'h0022;
     check_rw(2, 0);
     idle_ring(50);
+    checks++;
+    if (port_login[3] != 8'h22) begin
+      report($sformatf("write to another port waits behind a held port, LOGIN %02h", port_login[3]));
+    end
     port_hold[2] = 1'b0;
     #(FRESH_PS);
     if (port_write_count[2] != expected_writes + 4) begin
@@ -567,11 +573,11 @@ module ring_tb;
         report($sformatf("held port write %0d was %08h", i, entry));
       end
     end
-    ring_write(8'h41, 16'h0022, done);
+    ring_write(8'h41, 16'h0024, done);
     if (!done) begin
       report("write refused after the queue drained");
     end
-    ring_view[3][1] = 16'h0022;
+    ring_view[3][1] = 16'h0024;
     #(3 * FRESH_PS);
     check_rw(2, 0);
     check_rw(3, 1);
