@@ -262,12 +262,12 @@ module ring_node (
     // HANDSHAKE
     // The head leaves the queue only when the core domain has acknowledged it. While the core
     // domain is in reset the request is withdrawn and the head is sent again afterwards.
+    // wr_addr and wr_data have no reset, so a request that a ring reset withdraws keeps its values
+    // for as long as the core side can still see it.
     always_ff @(posedge clk) begin
       if (!srst_n) begin
         send_state[port] <= SEND_IDLE;
         wr_req[port] <= 1'b0;
-        wr_addr[port] <= '0;
-        wr_data[port] <= '0;
       end else begin
         case (send_state[port])
           SEND_IDLE: begin

@@ -123,13 +123,12 @@ module ring_port_access (
   assign start_poll = state == ACCESS_IDLE && !write_pending && !record_valid && sender_idle;
   assign access_done = state == ACCESS_RELEASE && !ack;
 
+  // cfg_write, cfg_addr and cfg_wdata have no reset. The port can still act on a request that a
+  // core reset withdrew, and must then read that request's own values.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       state <= ACCESS_IDLE;
       cfg_req <= 1'b0;
-      cfg_write <= 1'b0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
       access_write <= 1'b0;
     end else begin
       case (state)
