@@ -115,8 +115,6 @@
       "+test=reset_rx",
       "+test=reset_min",
       "+test=ring",
-      "+test=ring_core_reset",
-      "+test=ring_port_hold",
       "+test=rate_switch"
     ],
     "timescale": "1ns/1ps"
