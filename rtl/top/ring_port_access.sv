@@ -123,13 +123,12 @@ module ring_port_access (
   assign start_poll = state == ACCESS_IDLE && !write_pending && !record_valid && sender_idle;
   assign access_done = state == ACCESS_RELEASE && !ack;
 
+  // cfg_write, cfg_addr and cfg_wdata have no reset. The port can still act on a request that a
+  // core reset withdrew, and must then read that request's own values.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       state <= ACCESS_IDLE;
       cfg_req <= 1'b0;
-      cfg_write <= 1'b0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
       access_write <= 1'b0;
     end else begin
       case (state)
@@ -207,12 +206,13 @@ module ring_port_access (
   // POLL RESULTS
   // The record register drives the channel, so it changes only while the sender is idle. A write
   // drops a record not yet sent, and one already on its way is dropped by the ring node.
+  // A core reset withdraws st_req at once, but the ring node can still act on the request for two
+  // ring_clk cycles, so st_offset and st_data keep their value through the reset. The next record
+  // comes after the reset has ended, at least 40 ns later.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       poll_step <= '0;
       record_valid <= 1'b0;
-      st_offset <= '0;
-      st_data <= '0;
       low_first <= '0;
       high_half <= '0;
     end else begin
