@@ -107,6 +107,11 @@ reason = "word lock, a level that changes at most once in many cycles"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_tx_admit.grant", "u_tx_admit.used", "u_tx_admit.open"]
+reason = "transmit admission: grant and used toggle at most once a frame, and open is a level that only holds back the use of a grant"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_clocking.u_enable64_sync.stage2", "u_clocking.u_enable32_sync.stage2"]
 gated_by = ["u_clocking.speed_select"]
 reason = "gate enables of the clock mux, each opened only after the other gate's close is seen"

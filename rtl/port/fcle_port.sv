@@ -244,6 +244,8 @@ module fcle_port #(
   );
 
   // TRANSMIT FIFO (core_clk to lclk)
+  logic        tx_write_valid;
+  logic        tx_write_ready;
   logic        tx_fifo_valid;
   logic        tx_fifo_ready;
   logic [63:0] tx_fifo_data;
@@ -259,8 +261,8 @@ module fcle_port #(
   ) u_tx_fifo (
     .wr_clk    (core_clk),
     .wr_srst_n (core_srst_n),
-    .wr_valid  (txq_valid),
-    .wr_ready  (txq_ready),
+    .wr_valid  (tx_write_valid),
+    .wr_ready  (tx_write_ready),
     .wr_data   ({txq_code, txq_half, txq_eof, txq_sof, txq_data}),
     .wr_empty  (unused_tx_fifo_empty),
     .rd_clk    (lclk),
@@ -415,6 +417,25 @@ module fcle_port #(
     .bbscr_sent  (bbscr_sent),
     .tx_data     (tx_data),
     .tx_ctrl     (tx_ctrl)
+  );
+
+  // TRANSMIT ADMISSION
+  // A frame enters the transmit FIFO only when the framer can start it, so frames that wait for
+  // the link or for credit stay in the top's region, which keeps them through link_rst_n.
+  tx_admit u_tx_admit (
+    .core_clk    (core_clk),
+    .core_srst_n (core_srst_n),
+    .txq_valid   (txq_valid),
+    .txq_eof     (txq_eof),
+    .txq_ready   (txq_ready),
+    .fifo_ready  (tx_write_ready),
+    .fifo_valid  (tx_write_valid),
+    .lclk        (lclk),
+    .link_srst_n (link_srst_n),
+    .core_ok     (core_ok),
+    .link_active (link_active),
+    .credit_ok   (credit_ok),
+    .frame_start (frame_start)
   );
 
   // SCAN

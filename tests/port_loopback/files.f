@@ -14,6 +14,7 @@ rtl/port/rx_crc_check.sv
 rtl/port/credit_engine.sv
 rtl/port/link_ctrl.sv
 rtl/port/tx_framer.sv
+rtl/port/tx_admit.sv
 rtl/port/port_regs.sv
 rtl/port/port_clocking.sv
 rtl/port/fcle_port.sv
