@@ -38,7 +38,7 @@ Every domain has its own reset. Each is asserted asynchronously and released thr
 Reset                  Minimum    Clears
 =====================  =========  ==============================================================
 core_rst_n             40 ns      The pool, free list, transmit buffer, host streams, the core side of each port's FIFOs and the top registers
-link_rst_n[p]          40 ns      Port p's lclk domain: framer, credit engine, link state, CTRL and LOGIN
+link_rst_n[p]          40 ns      Port p's lclk domain: framer, credit engine, link state, counters, CTRL and LOGIN
 pcsN_rx_rst_n          40 ns      Port N's word aligner and the write side of its elastic store
 ring_rst_n             100 ns     The ring node and its register copies, which refill from the live registers
 =====================  =========  ==============================================================
@@ -47,10 +47,10 @@ Every clock must run while a reset is asserted. The minimum lengths cover three 
 
 A reset of one domain alone has these effects:
 
-* core_rst_n: every frame in the pool and buffer is lost, and rdy_count returns to zero. Each port sees the core reset through a synchronizer, clears the core side of its FIFOs, and starts a link reset once the core side is out of reset. Configuration in the ports is kept, so no speed changes.
-* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC). When the port is enabled again it starts a link reset. The core side finishes moving any frame it had started on txq, whose tail the framer drops, and discards port p's frames in the pool through the flush handshake.
+* core_rst_n: every frame in the pool and buffer is lost, and rdy_count returns to zero. Each port sees the core reset through a synchronizer, clears the core side of its FIFOs, and starts a link reset once the core side is out of reset. Configuration in the ports is kept, so no speed changes. The ring copies keep their values, and ring writes wait in the node until the reset has ended.
+* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC) and its counters to 0. When the port is enabled again it starts a link reset. The frame being sent is lost, and so is a frame that the port had taken from txq but not yet started, of which there is at most one. The core side finishes moving these frames, and the framer drops their tails. Every other frame for port p waits in its transmit region and leaves in order once the link is active again. Port p's frames in the pool are discarded through the flush handshake. Ring writes to port p wait in the node until the reset has ended and then take effect in order, and writes to the other ports do not wait.
 * pcsN_rx_rst_n: word lock is lost and the frame being received is closed with a frame error. R_RDYs in flight may be lost, so the port starts a link reset once rx_clk is out of reset.
-* ring_rst_n: the ring copies refill from the live registers. No configuration changes.
+* ring_rst_n: a write that the node has reported done but still holds in its queue is lost with the node, and a write that the core domain has already taken takes effect. The ring copies then refill from the live registers. The reset itself changes no configuration.
 
 No interface accepts a transfer while the logic behind it is in reset. After the core reset synchronizer releases, s_axis_tready stays low for 8 core_clk cycles and m_axis_tvalid for at least 8, so neither moves in the first 10 cycles after core_rst_n rises. After ring_rst_n is released, words arriving in the first 4 ring_clk cycles are passed on as operation 0 and not acted on.
 
@@ -65,12 +65,22 @@ The aligner looks for K28.5 with its control flag in any of the eight byte lanes
 Elastic store
 ~~~~~~~~~~~~~
 
-The elastic store carries the classified words from rx_clk to lclk in 16 entries. It absorbs up to 200 ppm between the two clocks by deleting or inserting one fill word (IDLE or ARB(ff)) at a time, and only between frames, where two fill words stand in a row. Frames and every other ordered set pass unchanged.
+The elastic store carries the classified words from rx_clk to lclk in 16 entries. It absorbs up to 200 ppm between the two clocks by deleting or inserting one fill word (IDLE or ARB(ff)) at a time, and only between frames, where two fill words stand in a row. The two may share a cycle or straddle two cycles, so the sender's word pairing does not matter. The write side deletes the second of the two, and the read side repeats one of them. Frames and every other ordered set pass unchanged.
+
+The store holds about 4 entries while rx_clk is the slower clock and about 12 while it is the faster, 4 entries (8 words) from either end. At 200 ppm that margin lasts about 40,000 words in which the store finds no pair to act on. A peer must therefore leave two fill words in a row in some gap at least once in every 20,000 words, which keeps a factor of two. A peer that leaves the six primitive signals of FC-FS between frames meets this, and a port of this design meets it in every gap (Transmit path).
 
 Frame reception and CRC
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame starts at an SOF and ends at an EOF. The CRC is checked over the header, payload and CRC words and the CRC word is removed. A frame is closed early, with the frame error bit and EOF code EOFa, when any other ordered set arrives before its EOF, when it reaches 535 words without an EOF, or when the link leaves the active state. A frame with fewer than 7 words (header and CRC) is closed with a frame error too. A frame keeps its SOF code however early it is closed, even after no word at all, and a frame cut by a full receive FIFO keeps it too. Every closed frame, good or not, reaches the pool and owes its R_RDY. An EOF outside a frame is dropped: its SOF was lost on the line, and the next BB_SCs returns that frame's credit.
+A frame starts at an SOF and ends at an EOF. The CRC is checked over the header, payload and CRC words and the CRC word is removed. A frame is closed early, with the frame error bit and EOF code EOFa, when any word other than data arrives before its EOF (another ordered set or an error word, see Word alignment), when it reaches 535 words without an EOF, or when the link leaves the active state. A frame with fewer than 7 words (header and CRC) is closed with a frame error too. A frame keeps its SOF code however early it is closed, even after no word at all. Every closed frame, good or not, reaches the pool and owes its R_RDY. An EOF outside a frame is dropped, because its SOF was lost on the line, and the next BB_SCs returns that frame's credit.
+
+The words that reach the pool depend on how the frame was closed:
+
+* A frame closed by its EOF loses its last word, the CRC.
+* A frame closed in any other way keeps every word if it received an even number of them. With an odd number, the last word is taken for the CRC and dropped.
+* A frame left with no word (closed after at most one word) reaches the pool as one beat with a single word of no defined value, in practice a word of an earlier frame.
+
+When the receive FIFO is full, the beat that meets it is replaced by a closing beat with the frame error bit and a single word of no defined value, and the rest of that frame is dropped. A frame whose first beat comes while that closing beat waits for room, or while earlier frames still wait in the same way, is recorded by its SOF code, and the rest of it is dropped. Once there is room, the recorded frames reach the pool in order, each as one beat with its SOF code, the frame error bit and a single word of no defined value. The port records up to four frames, which serves a peer with up to five credits. A peer that sends beyond its credit while the FIFO stays full can lose a frame here, and with it the frame's R_RDY.
 
 Receive primitives
 ~~~~~~~~~~~~~~~~~~
@@ -80,9 +90,11 @@ In the active state R_RDY, BB_SCs and BB_SCr are passed to the credit engine, up
 Transmit path
 -------------
 
-The framer sends fill words (IDLE or ARB(ff) by CTRL bit 2) and, between frames, R_RDY, BB_SCs and BB_SCr in the place of fill words. A frame is SOF, the words from txq, the CRC and the EOF given by txq_code. SOF always takes word 0 of a cycle. At least two fill words or primitives stand between an EOF and the next SOF.
+The framer sends fill words (IDLE or ARB(ff) by CTRL bit 2) and, between frames, R_RDY, BB_SCs and BB_SCr in the place of fill words. A frame is SOF, the words from txq, the CRC and the EOF given by txq_code. SOF always takes word 0 of a cycle. The last three words before every SOF are fill words. R_RDY, BB_SCs and BB_SCr go out ahead of them and lengthen the gap, because a frame starts only when no primitive waits. Three fill words in a row leave two in one cycle of any receiver's word pairing, so an elastic store that acts only within one of its cycles still finds a pair. Without a primitive the gap is three words after an EOF in word 0 and four after an EOF in word 1, and each primitive adds at most two words. A full-size frame therefore takes 540 words on the line, or 542 with an R_RDY in its gap.
 
-The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa. Between frames the framer drops every txq beat up to the next first beat of a frame, which removes the tail of a frame cut by a reset or a link reset. A due BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and a due BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
+The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The port takes the first beat of a frame from txq only under a grant of its lclk side, which gives one grant at a time, only while the link is active with credit, and only once the frame of the previous grant has started on the line. Frames that wait for the link or for credit therefore stay in the transmit buffer's region, which link_rst_n does not touch. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa. Between frames the framer drops every txq beat up to the next first beat of a frame, which removes the tail of a frame cut by a reset or a link reset. A due BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and a due BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
+
+Each grant crosses to core_clk through a synchronizer, and the first beat of its frame crosses back through the transmit FIFO, so a port starts at most one frame in about eight lclk cycles at 64GFC and seven at 32GFC. Back-to-back frames of fewer than about 10 words at 64GFC, or 8 at 32GFC, therefore leave below line rate however much credit the peer grants. With a login credit of three and the line latency of the budget notes, credit binds such streams far harder (see the table in Receive pool).
 
 Credit
 ------
@@ -141,10 +153,10 @@ Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the reco
 
 On flush_req for port p the core side:
 
-* finishes moving a frame that it has started on txq, whose tail the framer drops, and keeps the frames that wait in port p's region;
+* keeps the frames that wait in port p's region, and goes on moving a frame that it has started on txq without waiting for that frame to end. The framer drops the tail of a frame that the link reset cut. A frame that the port had taken but not started stays in the port until the link is active again, and can hold txq_ready low until then;
 * discards every frame of port p in the pool that has not started on m_axis, including one still being written, and frees their slots without owing R_RDYs;
 * cancels the owed R_RDYs of port p's frame that is on m_axis, if any, which finishes normally;
-* raises flush_ack once all this is done, port p's frame on m_axis has left and its pending R_RDY count is zero.
+* raises flush_ack once the pool's part is done, port p's frame on m_axis has left and its pending R_RDY count is zero.
 
 A host that stalls m_axis in the middle of one of port p's frames therefore delays the end of port p's link reset.
 
@@ -167,7 +179,7 @@ n + 2  link_active high, the CRC checker opens a frame on an SOF from word 0 on
 
 An SOF in cycle n or n + 1 is dropped, and its frame with it. With the first IDLE in word 0 the SOF therefore needs four fill words ahead of it at the peer's checker. The first IDLE can fall in either word, because the aligner and any earlier deletion can shift the stream by one word against the sender's cycles. The peer's elastic store may delete one fill word from the run, since it deletes wherever two fill words stand in a row, which raises the need to five. At 200 ppm a deletion comes at most once in 5,000 words, so a second one in the same run is not possible. The framer sends fill words in pairs and the SOF in word 0, so six is the least even count that works. We take eight (four lclk cycles), which leaves one cycle of margin and matches what the bench's peer waits after it goes active.
 
-The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches four. The first SOF after every entry to ACTIVE therefore follows at least eight fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait at the transmit head. The flush leaves no R_RDY or BB_SCs due, so these eight words are fill. The hold-off follows only a link reset and does not change the line rate of a running link. Release 2.1's specification planned a hold-off of two active cycles, four fill words, which meets the count only without a deletion and without margin.
+The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches four. The first SOF after every entry to ACTIVE therefore follows at least eight fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait in the transmit buffer's region, and the port takes the first of them once it is active, so that frame's SOF can come a few cycles after the hold-off has ended. The flush leaves no R_RDY or BB_SCs due, so these eight words are fill. The hold-off follows only a link reset and does not change the line rate of a running link. Release 2.1's specification planned a hold-off of two active cycles, four fill words, which meets the count only without a deletion and without margin.
 
 Core reset in LRR_RX and made-up words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,12 +264,14 @@ Transmit buffer
 
 The four transmit SRAMs form one group of four banks. Port p owns rows 64p to 64p+63 of every bank, 256 words of 128 bits. A frame starts on an even word, and its word k of the region goes to bank k mod 4. The host writer owns banks 0 and 1 in even cycles and banks 2 and 3 in odd cycles. The port readers share the other pair, each with a read-ahead of four words.
 
-s_axis_room[p] is high while port p's region has 134 free words, counting every beat accepted up to three cycles earlier, and its list of waiting frames (eight entries) has a free entry. The list binds only when many short frames wait behind a port without credit.
+s_axis_room[p] is high while port p's region has 134 free words, counting every beat accepted up to three cycles earlier, and its list of waiting frames (eight entries) has a free entry. The list binds only when many short frames wait behind a port without credit. A frame's words are freed as the port takes its beats from txq, and its list entry once the port has taken its last beat.
 
 Register ring
 -------------
 
-The ring node, on ring_clk, keeps a copy of every register. Reads are answered from the copy, so the ring never stalls. Writes update the copy at once and are sent to the register's own domain in order, by handshake to the core domain and then, for a port register, through the port's cfg interface into its lclk domain. Status registers are copied from their domains continuously. Formats and timing are in the interface note.
+The ring node, on ring_clk, keeps a copy of every register. Reads are answered from the copy, so the ring never stalls. Writes update the copy at once. CTRL and LOGIN are the only registers that take a write. For each port the node keeps a queue of four writes and a handshake of its own to the core domain, which carries that port's writes in order through the port's cfg interface into its lclk domain. A port that does not answer, such as one held in link_rst_n, delays only its own writes. Status registers are copied from their domains continuously. Formats and timing are in the interface note.
+
+Every handshake of the ring (status records, writes to the core domain and accesses to a port's cfg interface) holds every field of its request through a reset of its sender. The reset withdraws the request at once, but the far side can still act on it until the withdrawal has passed its synchronizer, and it then finds that request's own fields.
 
 The core side sends the top's status as a repeating sequence of five records: POOL, then DISCARDS_0 to DISCARDS_3. Its 3-bit step counter resets to 0 and returns to 0 after step 4, so steps 5 to 7 are never reached. Step s reads discard counter (s - 1) mod 4, so the read stays inside the four counters at every step, and steps 5 to 7 would read DISCARDS_0 to DISCARDS_2.
 
@@ -347,6 +361,33 @@ Release    Change                                                             Re
 3.0        R-4. The elastic store makes up an error word, never IDLE, for     Design review R3-2; a made-up IDLE could end a
            a word that is not there; the flop that chose between the two      link reset while the peer was still in LR_TX.
            goes (``rx_elastic``).                                             The bench's reset_rx steps fail on release 2.1.
+4.0        R4-1. Every gap between frames ends in three fill words in a row,  At full load with an R_RDY owed for each frame, most
+           after any R_RDY or BB_SC (``tx_framer``).                          gaps of release 3.0 held no two fill words in a row,
+                                                                              so two ports 150 to 200 ppm apart cut frames when an
+                                                                              elastic store ran dry or full. The port gap
+                                                                              testbench's two-port cases fail on release 3.0.
+4.0        R4-2. The elastic store deletes and inserts a fill word at two     A peer whose fill words straddle two cycles of the
+           fill words in a row that straddle two cycles, as well as within    receiver left release 3.0's store nothing to act on.
+           one cycle (``rx_elastic``).                                        The port gap testbench's peer cases fail on release
+                                                                              3.0.
+4.0        R4-3. A frame whose first beat comes while the port waits for      Such a frame was discarded whole and owed no R_RDY, so
+           room in its receive FIFO is recorded by its SOF code and reaches   a peer that sent its three frames while rxq_ready was
+           rxq as one closing beat with the frame error bit                   held low for 1 to 3 us lost one or two of them and
+           (``rx_crc_check``).                                                their credit until the next link reset. The port
+                                                                              receive-queue bench fails on release 3.0.
+4.0        R4-4. Status records, the node's write requests and the port       The node could take a status record that a core reset
+           accesses keep their address and data through a reset of their      had cleared, so CTRL of a port read 0x0000 until its
+           sender (``ring_port_access``, ``reg_bridge``, ``ring_node``).      next poll, and software that changed one bit of it
+                                                                              disabled the port. The core reset step of the bench's
+                                                                              ring run fails on release 3.0.
+4.0        R4-5. A write queue of four entries and a handshake to the core    A port held in link_rst_n stopped every later port
+           domain for each port (``ring_node``, ``reg_bridge``).              write. The held port step of the bench's ring run
+                                                                              fails on release 3.0.
+4.0        R4-6. The port takes a txq frame's first beat only under a grant   Frames held for a port that was offline or out of
+           that its lclk side gives while the link is active with credit and  credit were moved into its transmit FIFO and lost to
+           once the previous grant's frame has started (``tx_admit``).        link_rst_n, and s_axis_room did not count them. The
+                                                                              held-frame steps of the bench's reset_link run fail on
+                                                                              release 3.0.
 =========  =================================================================  ======================================================
 
 Functional ECO
