@@ -124,13 +124,13 @@ A frame on the wire is SOF, the 24-byte header, the payload (0 to 2,112 bytes, w
 
 On s_axis and m_axis, word i of a beat is the (8b + i)-th word of the frame for beat b. Every beat but the last is full. The last beat holds 1 to 8 words from word 0 upwards, and tkeep has a one for each byte of those words. tkeep must not have a gap and must cover whole words; the block does not check this on s_axis.
 
-The first beat carries the SOF code and the last the EOF code in tuser. A frame of one beat carries both. On m_axis, tuser bit 4 is set on the last beat when the CRC did not match, and bit 5 when the frame ended without an EOF, ran over 534 words, or was cut by a reset or link reset. A frame with bit 5 set has EOF code EOFa.
+The first beat carries the SOF code and the last the EOF code in tuser. A frame of one beat carries both. On m_axis, tuser bit 4 is set on the last beat when the CRC did not match, and bit 5 when the frame ended without an EOF, ran over 534 words, was shorter than 7 words with its CRC, met a full receive FIFO, or was cut by a reset or link reset. A frame with bit 5 set has EOF code EOFa.
 
 Host transmit rules
 ~~~~~~~~~~~~~~~~~~~
 
 * s_axis_tdest and the SOF code are read on the first beat, and s_axis_tdest must not change within a frame.
-* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
+* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. A frame leaves the region only as port p takes it from txq, which the port does only while its link is active with credit and once its previous frame has started on the line. No frame therefore leaves the region ahead of credit, and at most one frame, with at most 22 of its words, is outside the region and not yet started. For a port that cannot send, the bit falls once eight frames wait. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
 * The bit counts every beat accepted up to three cycles earlier. After the beat with tlast of a frame for port p, the host must wait three cycles before it starts another frame for port p. Frames for other ports may follow at once.
 * s_axis_tready is low while core_rst_n is asserted and for 8 cycles after the core reset synchronizer releases (10 or 11 core_clk cycles after core_rst_n rises), and otherwise only while a beat is held for a port whose region is full, which the rules above exclude.
 * Frames of one port leave on its link in the order the host sent them.
@@ -189,9 +189,19 @@ sts_rdata[15:0]     out     16     Read data, stable while cfg_ack is high
 
 A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat there. On rxq a frame closed early with a frame error can be as short as one beat, and SOF and EOF then share it. Its rxq_code then carries the SOF code, and the core side takes EOFa as the EOF code of every last beat that has rxq_status bit 1 set. A first beat that the port replaces by a closing beat because the receive FIFO is full keeps its SOF code in the same way. Every frame on m_axis therefore carries its own SOF code, and every frame with the frame error bit ends with EOFa, whatever its length. Beats of a frame need not be back to back.
 
+The port takes the first beat of a txq frame only under a grant of its lclk side, given while the link is active with credit and once the frame of the previous grant has started on the line. It takes the frame's other beats as its transmit FIFO has room. The beat after one with txq_eof, and the first beat after a core reset, count as first beats. txq_ready comes from registers alone and does not depend on txq_valid or txq_sof in the same cycle.
+
+rxq_ready may stay low for any time. The rules for rxq are:
+
+* Outside a reset, an rxq beat stays unchanged while rxq_valid is high and rxq_ready is low.
+* When the receive FIFO is full, the port replaces the beat that meets it by a closing beat with rxq_eof, rxq_half and rxq_status bit 1, whose word is undefined. The rest of that frame is dropped.
+* A frame that the port records while the FIFO is full (specification, Frame reception and CRC) reaches rxq as one beat with rxq_sof, rxq_eof, rxq_half, its SOF code in rxq_code and rxq_status bit 1, and its word is undefined. As long as the peer keeps to its credit, every frame that the port closes therefore appears on rxq, however long rxq_ready stays low.
+* After core_srst_n the port can put out the rest of a frame whose first beat the core side lost, as beats without rxq_sof. The core side drops beats up to the next rxq_sof.
+* link_rst_n in the middle of a received frame leaves that frame without a closing beat on rxq. The next frame starts with rxq_sof after the flush, which discards the open frame.
+
 rdy_count changes by at most one step of its Gray sequence in any core_clk cycle. The partition samples it through a two-flop synchronizer.
 
-flush_req and flush_ack form a four-phase handshake. flush_req rises when the port starts a link reset, once flush_ack is low and the receive FIFO is empty. The core side then finishes moving any frame it has started on txq, discards every frame of this port in the receive pool that has not started on m_axis, cancels their owed R_RDYs, waits until this port's frame on m_axis has ended, and raises flush_ack. rdy_count does not change while flush_ack is high. The port lowers flush_req once it has seen flush_ack and set its count of R_RDYs sent equal to rdy_count, and the core side then lowers flush_ack.
+flush_req and flush_ack form a four-phase handshake. flush_req rises when the port starts a link reset, once flush_ack is low and the receive FIFO is empty. The core side then discards every frame of this port in the receive pool that has not started on m_axis, cancels their owed R_RDYs, waits until this port's frame on m_axis has ended, and raises flush_ack. It does not wait for a frame that it has started on txq, because the port can hold such a frame until the link is active again, and it goes on moving that frame while the handshake runs. rdy_count does not change while flush_ack is high. The port lowers flush_req once it has seen flush_ack and set its count of R_RDYs sent equal to rdy_count, and the core side then lowers flush_ack.
 
 Until the handshake has ended the port sends LR, never LRR, so the peer stays in its link reset while the core side still discards this port's frames. A core reset during a link reset voids a finished handshake, and the port runs it again before it sends LRR or IDLE once more (specification, Link reset).
 
@@ -213,7 +223,7 @@ data    15:0    Write data, or the read result
 
 A node passes a write or read with a non-zero hop count on with the count decreased by one. A write or read that reaches this node with a hop count of zero is carried out, and the packet leaves with operation 3 and, for a read, the register's value in the data word. A write that the node can't take (see the collision table) leaves unchanged, with operation 1 and hop count 0, so the master sees that it was not done. A write to a read-only register or to an unused address is reported done (operation 3) and changes nothing. Operations 0 and 3 pass unchanged.
 
-A read is answered from the ring domain's copy of the register, without waiting for the register's own domain. Writes are taken into the copy at once and reach the register's own domain later, in order. Status registers are copied into the ring domain continuously, each at least once every 2 microseconds. A 32-bit counter is read as two registers. A read of its low half takes a new sample of all 32 bits. A read of its high half returns the upper bits of that sample.
+A read is answered from the ring domain's copy of the register, without waiting for the register's own domain. Writes are taken into the copy at once and reach the register's own domain later. The node queues up to four writes for each port, so writes to one port take effect in the order they were taken, and a port that does not answer holds up no other port's writes. Status registers are copied into the ring domain continuously, each at least once every 2 microseconds. A port's copies keep their last values while a write to that port waits in the node, and through a core reset or the port's link_rst_n. A 32-bit counter is read as two registers. A read of its low half takes a new sample of all 32 bits. A read of its high half returns the upper bits of that sample.
 
 Register map
 ~~~~~~~~~~~~
@@ -228,7 +238,7 @@ Address  Name        Type  Fields                                               
 0x04+p   DISCARDS_p  RO    Frames of port p discarded for lack of a slot, wraps    0
 =======  ==========  ====  ======================================================  ==========
 
-Port p's registers, at ring address 0x10 x (p + 1) plus the offset below. Write-only and read-write fields live in the port's lclk domain and are reset by link_rst_n alone.
+Port p's registers, at ring address 0x10 x (p + 1) plus the offset below. Every field lives in the port's lclk domain. link_rst_n[p] resets CTRL, LOGIN and the counters (TX_FRAMES to LINK_RESETS), and no other reset clears them. Within 2 us of the end of link_rst_n[p] the ring copies follow the live registers again, so CTRL and LOGIN read their reset values unless a ring write to port p still waits. Such a write takes effect in the port, and the copy keeps the written value.
 
 ======  ===============  ====  ===========================================================  =======
 Offset  Name             Type  Fields                                                       Reset
@@ -261,8 +271,9 @@ Where requests meet
 Case                                                       Outcome
 =========================================================  ===================================================================
 Ring write and ring read of one register                   Packets are served in ring order. A read after the write returns the written value, even before it reaches the register's own domain.
-Two ring writes to port registers less than 2 us apart     Up to four writes wait in order. A fifth leaves the node not done (operation 1, hop 0).
-Ring write while the target domain is in reset             The write stays queued until the domain leaves reset, then takes effect. The copy keeps the written value.
+Ring writes to one port faster than the port takes them    Up to four writes to that port wait in order. A fifth to that port leaves the node not done (operation 1, hop 0). Writes to the other ports are taken as usual.
+Ring write while the target domain is in reset             The write stays queued until the domain leaves reset, then takes effect after any earlier write to the same port. The copy keeps the written value. A port's link_rst_n holds up no write to another port.
+Ring read during a core reset                              The copy is returned. A core reset changes no copy and no port configuration.
 Ring read of a status register while it counts             The read returns the last copy, at most 2 us old.
 Software link reset request while a link reset runs        The request is taken as part of the running link reset.
 Two slots freed in one core cycle                          Each owes its R_RDY, and rdy_count advances one step a cycle until both are counted.
@@ -278,7 +289,8 @@ m_axis stalled while a port's frames fill the pool         Frames that find no s
 Core reset while a frame is on m_axis                      m_axis_tvalid falls at once. The frame is lost, and the peer's credit is restored by the link reset that follows.
 LR from the peer while the port's frame is held on m_axis  The port sends LR until the frame has left and the flush has ended, and only then LRR, so the peer sends no frame before.
 Core reset in LR_RX after the port sent LRR                The flush runs again, and the port sends LR until it ends and then LRR once more.
-Frame at the transmit head when the port enters ACTIVE     The frame waits. Its SOF follows at least eight fill words after the entry, from LR_RX or LRR_RX (specification, First frame after a link reset).
+Frames waiting when the port enters ACTIVE                 The first of them leaves once the port is active. Its SOF follows at least eight fill words after the entry, from LR_RX or LRR_RX (specification, First frame after a link reset).
+link_rst_n while frames wait for a port that cannot send   The frames stay in the region and leave in order once the port is enabled and active again. Only the frame being sent and a frame that the port had taken from txq but not started (at most one) are lost.
 Core reset after the port has entered LRR_RX               The port sends LR until it has flushed again, then IDLE, and goes to ACTIVE on the peer's IDLE. Frames from the peer before that are dropped, and the flush restores their credit.
 rx_clk reset or a store run dry during a link reset        The elastic store makes up error words, never IDLE, so the link reset goes on until the peer's own IDLE arrives.
 =========================================================  ===================================================================
