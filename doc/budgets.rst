@@ -45,7 +45,7 @@ Receive credit loop
 
 Three credits let the peer send three frames back to back. Its fourth frame may start only when the R_RDY for the first has come back, so the whole loop for one frame must fit in three frame times. At 64GFC a full frame occupies the line for 537 words plus the six fill words that a peer sends between frames, 543 words or 271.5 lclk64 cycles.
 
-Three such frames take 3 x 271.5 x 1.176 ns = 958.2 ns. With the minimum gap of two fill words the three frames take 951 ns. We keep the 958 ns of the plan, since the peers that we expect send six.
+Three such frames take 3 x 271.5 x 1.176 ns = 958.2 ns. With the minimum gap of two fill words the three frames take 951 ns. We keep the 958 ns of the plan, since the peers that we expect send six. A port of this design sends a full frame in 540 words, or 542 when an R_RDY goes out in its gap, both between the two cases.
 
 The R_RDY for a frame is owed as soon as its last beat is in the pool and a reserve slot backs it. The loop then holds these parts:
 
@@ -109,6 +109,8 @@ ring_rst_n     ring_clk 10 ns   core side of write         3 x 10 + 4 x 0.889   
 =============  ===============  =========================  ============================  ========  ========
 
 The 40 ns minimum covers the worst of the first three with 16 ns to spare, and 100 ns covers the ring reset with 36 ns to spare. Every clock must run while a reset is asserted, or none of these cycles occur.
+
+A core reset withdraws every status request of the ring at its first core_clk edge, and the ring node can still take the record until the withdrawal has passed its synchronizer, two ring_clk cycles later (20 ns), or three (30 ns) if a synchronizer flop resolves late. The core side holds the record through its reset and loads the next one only after the reset has ended, so the 40 ns minimum of core_rst_n leaves at least 10 ns between the node's last possible capture and the next record.
 
 Clock insertion delay
 ---------------------
