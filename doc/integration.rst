@@ -37,16 +37,36 @@ A peer sees these changes of the link reset (specification, Link reset):
   made-up word cannot end a link reset, and the port waits for the peer's own
   IDLE (specification, Core reset in LRR_RX and made-up words).
 
-The host's rules are unchanged. A frame that waits at a port's transmit head
-when the port enters ACTIVE leaves after the eight fill words.
+RTL revision 4 changes what a peer sees in these ways:
+
+* Every gap between frames ends in at least three fill words in a row, after
+  any R_RDY or BB_SC, so the gap behind a full-size frame is three words, or
+  five with an R_RDY in it, where release 3.0 left two or three. The elastic
+  store deletes or inserts a fill word wherever two stand in a row, also
+  across two cycles, and needs two fill words in a row in some gap at least
+  once in every 20,000 words (specification, Elastic store).
+* A frame that starts while the port's receive FIFO is full reaches the pool
+  as a cut frame and owes its R_RDY, so a peer that keeps to its credit gets
+  all of it back (specification, Frame reception and CRC).
+* Frames for a port stay in the top's transmit region until the port can
+  start them. ``link_rst_n`` loses at most the frame being sent and one frame
+  that the port had taken but not started, and the first SOF after a link
+  reset can come a few cycles after the eight fill words.
+
+The host's rules are unchanged. A port that cannot send keeps its frames in
+its region, so ``s_axis_room[p]`` falls once eight frames wait for it
+(interface note, Host transmit rules). Frames that wait when the port enters
+ACTIVE leave after the eight fill words.
 
 Since release 1.2, ``m_axis`` shows frames cut after at most one word in a
 new way (interface note, Partition ports). Every frame carries its own SOF
 code on its first beat, and every frame with ``m_axis_tuser`` bit 5 set
 carries EOFa on its last beat. Host logic that took an SOF code of 3 on a
 frame with bit 5 as a sign of a cut frame must read bit 5 instead. A frame of
-one beat with data carries its own words, where before release 1.2 it could
-carry words of an older frame.
+one beat carries its own words when it kept at least one word. A frame closed
+after at most one word shows one word of no defined value, in practice a word
+of an older frame, and so does the last beat of a frame that met a full
+receive FIFO (specification, Frame reception and CRC).
 
 The figures come from one run of ``make signoff SIGNOFF_OPTIONS=--release``
 on a clean checkout of commit 451482f. That run built both levels to GDS,
