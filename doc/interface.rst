@@ -130,7 +130,7 @@ Host transmit rules
 ~~~~~~~~~~~~~~~~~~~
 
 * s_axis_tdest and the SOF code are read on the first beat, and s_axis_tdest must not change within a frame.
-* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. A frame leaves the region only as port p takes it from txq, which the port does only while its link is active with credit and once its previous frame has started on the line. No frame therefore leaves the region ahead of credit, and at most one frame, with at most 22 of its words, is outside the region and not yet started. For a port that cannot send, the bit falls once eight frames wait. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
+* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. A frame leaves the region only as port p takes it from txq, which the port does only while its link is active with credit and once its previous frame has started on the line. No frame therefore leaves the region ahead of credit, and at most one frame that has not started on the line has beats outside the region, and at most 11 of them. For a port that cannot send, the bit falls once eight frames wait. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
 * The bit counts every beat accepted up to three cycles earlier. After the beat with tlast of a frame for port p, the host must wait three cycles before it starts another frame for port p. Frames for other ports may follow at once.
 * s_axis_tready is low while core_rst_n is asserted and for 8 cycles after the core reset synchronizer releases (10 or 11 core_clk cycles after core_rst_n rises), and otherwise only while a beat is held for a port whose region is full, which the rules above exclude.
 * Frames of one port leave on its link in the order the host sent them.
@@ -201,7 +201,7 @@ rxq_ready may stay low for any time. The rules for rxq are:
 
 rdy_count changes by at most one step of its Gray sequence in any core_clk cycle. The partition samples it through a two-flop synchronizer.
 
-flush_req and flush_ack form a four-phase handshake. flush_req rises when the port starts a link reset, once flush_ack is low and the receive FIFO is empty. The core side then discards every frame of this port in the receive pool that has not started on m_axis, cancels their owed R_RDYs, waits until this port's frame on m_axis has ended, and raises flush_ack. It does not wait for a frame that it has started on txq, because the port can hold such a frame until the link is active again, and it goes on moving that frame while the handshake runs. rdy_count does not change while flush_ack is high. The port lowers flush_req once it has seen flush_ack and set its count of R_RDYs sent equal to rdy_count, and the core side then lowers flush_ack.
+flush_req and flush_ack form a four-phase handshake. flush_req rises when the port starts a link reset, once flush_ack is low and the receive FIFO is empty. The core side then discards every frame of this port in the receive pool that has not started on m_axis, cancels their owed R_RDYs, waits until this port's frame on m_axis has ended, and raises flush_ack. It does not wait for a frame that it has started on txq, because the port can hold txq_ready low in such a frame until the link is active again. It goes on moving that frame while the handshake runs. rdy_count does not change while flush_ack is high. The port lowers flush_req once it has seen flush_ack and set its count of R_RDYs sent equal to rdy_count, and the core side then lowers flush_ack.
 
 Until the handshake has ended the port sends LR, never LRR, so the peer stays in its link reset while the core side still discards this port's frames. A core reset during a link reset voids a finished handshake, and the port runs it again before it sends LRR or IDLE once more (specification, Link reset).
 
