@@ -256,7 +256,7 @@ Offset  Name             Type  Fields                                           
 0x6     RX_FRAMES_L      RO    Frames passed to the core, errored ones included, 15:0       0
 0x7     RX_FRAMES_H      RO    Frames received, bits 31:16                                  0
 0x8     CRC_ERRORS       RO    Frames received with a CRC error, wraps                      0
-0x9     FRAME_ERRORS     RO    Frames closed without EOF or over length, wraps              0
+0x9     FRAME_ERRORS     RO    Frames closed with the frame error bit, wraps                0
 0xA     CREDIT_RESTORED  RO    R_RDYs found lost by BB_SCr, wraps                           0
 0xB     RRDY_RESENT      RO    R_RDYs sent for frames lost, found by BB_SCs, wraps          0
 0xC     LINK_RESETS      RO    Link resets completed, wraps                                 0
