@@ -16,6 +16,7 @@ rtl/port/link_ctrl.sv
 rtl/port/tx_framer.sv
 rtl/port/port_regs.sv
 rtl/port/port_clocking.sv
+rtl/port/tx_admit.sv
 rtl/port/fcle_port.sv
 tests/port_rxq/port_rxq_pkg.sv
 tests/port_rxq/peer_model.sv
