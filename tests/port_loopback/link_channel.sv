@@ -79,6 +79,22 @@ module link_channel
   bit insert_owed = 0;
   bit insert_due = 0;
 
+  // FALSE WORDS
+  // The next false_from that follows another false_from on the line reaches the
+  // receiver as false_to, as a line error would leave it. The checker takes the
+  // word that was sent.
+  int          false_words = 0;
+  int          false_sent = 0;
+  logic [31:0] false_from = OS_IDLE;
+  logic [31:0] false_to = OS_LR;
+  logic [32:0] last_sent = '0;
+
+  // EXTRA LINE DELAY
+  // The line grows or shrinks by one fill word a cycle, where two stand in a row,
+  // until it holds delay_cycles more cycles of words.
+  int delay_cycles = 0;
+  int delay_words = 0;
+
   // WORDS FROM LRR TO SOF
   int words_after_lrr = -1;
   int sof_after_lrr = -1;                   // words between the last LRR and the SOF after it
@@ -276,6 +292,12 @@ module link_channel
       // The checker takes the word that was sent, not the NOS put in its place.
       sent_word = word[position];
       sent_control = control[position];
+      if (false_words > 0 && control[position] && word[position] == false_from && last_sent == {1'b1, false_from}) begin
+        word[position] = false_to;
+        false_words--;
+        false_sent++;
+      end
+      last_sent = {sent_control, sent_word};
       if (position == 1 && nos_next) begin
         word[position] = OS_NOS;
         control[position] = 1'b1;
@@ -293,6 +315,15 @@ module link_channel
 
     push_word({control[0], word[0]});
     push_word({control[1], word[1]});
+    if (!holding && line.size() > 2 && is_fill(line[0]) && is_fill(line[1])) begin
+      if (delay_words < 2 * delay_cycles) begin
+        line.push_front(line[0]);
+        delay_words++;
+      end else if (delay_words > 2 * delay_cycles) begin
+        void'(line.pop_front());
+        delay_words--;
+      end
+    end
     for (int position = 0; position < 2; position++) begin
       if (LATE_BB_SC) begin
         {control[position], word[position]} = next_out();

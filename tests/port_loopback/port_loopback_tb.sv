@@ -447,6 +447,134 @@ module port_loopback_tb;
     $display("%s: %0d frames each way at %0t", phase, count, $time);
   endtask
 
+  // LINK RESET FAULTS
+  // Each case puts one fault on a link that is up and idle, with the given extra
+  // line delay each way. Both ports must come back to ACTIVE with at most the
+  // allowed number of link resets and then stay there: no LR or LRR may cross
+  // either line for 3 us. Frames then pass with the credit checked on the wire,
+  // and both credit counts read zero once idle.
+
+  function automatic int reset_words();
+    return g_port[0].u_channel.lr_count + g_port[0].u_channel.lrr_count + g_port[1].u_channel.lr_count + g_port[1].u_channel.lrr_count;
+  endfunction
+
+  task automatic set_line_delay(input int cycles0, input int cycles1);
+    int waited;
+    g_port[0].u_channel.delay_cycles = cycles0;
+    g_port[1].u_channel.delay_cycles = cycles1;
+    waited = 0;
+    while ((g_port[0].u_channel.delay_words != 2 * cycles0 || g_port[1].u_channel.delay_words != 2 * cycles1) && waited < 2000) begin
+      #10;
+      waited++;
+    end
+    check(waited < 2000, $sformatf("line delays of %0d and %0d cycles not reached", cycles0, cycles1));
+  endtask
+
+  task automatic link_resets_now(output int resets [2]);
+    logic [15:0] count;
+    for (int p = 0; p < 2; p++) begin
+      read_register(p, PREG_LINK_RESETS, count);
+      resets[p] = int'(count);
+    end
+  endtask
+
+  task automatic check_settled(input string phase, input int resets_before [2], input int allowed [2]);
+    int          words;
+    int          resets [2];
+    logic [15:0] value;
+    wait_active(phase);
+    words = reset_words();
+    #3000;
+    check(reset_words() == words, $sformatf("%s: %0d LR and LRR words in the 3 us after both ports went active", phase, reset_words() - words));
+    link_resets_now(resets);
+    for (int p = 0; p < 2; p++) begin
+      read_register(p, PREG_LINK, value);
+      check(value[2:0] == LINK_ACTIVE, $sformatf("%s: port %0d in link state %0d 3 us after going active", phase, p, value[2:0]));
+      check(resets[p] - resets_before[p] <= allowed[p], $sformatf("%s: port %0d ran %0d link resets, at most %0d expected", phase, p, resets[p] - resets_before[p], allowed[p]));
+    end
+    $display("%s: %0d and %0d link resets", phase, resets[0] - resets_before[0], resets[1] - resets_before[1]);
+    credit_check = 1'b1;
+    send_frames(20, phase);
+    #1000;
+    for (int p = 0; p < 2; p++) begin
+      read_register(p, PREG_CREDIT, value);
+      check(value[7:0] == 8'd0, $sformatf("%s: port %0d BB_Credit_CNT %0d when idle", phase, p, value[7:0]));
+    end
+  endtask
+
+  // A fill word on the line from port 0 to port 1 becomes LR.
+  task automatic false_lr_case(input int cycles0, input int cycles1);
+    string phase;
+    int    resets_start [2];
+    int    sent_before;
+    phase = $sformatf("false LR, line delays %0d and %0d", cycles0, cycles1);
+    set_line_delay(cycles0, cycles1);
+    #500;
+    link_resets_now(resets_start);
+    credit_check = 1'b0;
+    sent_before = g_port[0].u_channel.false_sent;
+    g_port[0].u_channel.false_from = OS_IDLE;
+    g_port[0].u_channel.false_to = OS_LR;
+    g_port[0].u_channel.false_words = 1;
+    #500;
+    check(g_port[0].u_channel.false_sent == sent_before + 1, $sformatf("%s: no false word put on the line", phase));
+    check_settled(phase, resets_start, '{1, 1});
+  endtask
+
+  // Port 0 starts a link reset, and one of its LRs after port 1's LRR becomes IDLE.
+  task automatic false_idle_case(input int cycles0, input int cycles1);
+    string phase;
+    int    resets_start [2];
+    int    sent_before;
+    int    waited;
+    phase = $sformatf("false IDLE, line delays %0d and %0d", cycles0, cycles1);
+    set_line_delay(cycles0, cycles1);
+    #500;
+    link_resets_now(resets_start);
+    credit_check = 1'b0;
+    sent_before = g_port[0].u_channel.false_sent;
+    g_port[0].u_channel.false_from = OS_LR;
+    g_port[0].u_channel.false_to = OS_IDLE;
+    write_register(0, PREG_CTRL, 16'h0039);
+    waited = 0;
+    while (!(tx_data[1][31:0] == OS_LRR && g_port[1].u_port.u_link_ctrl.state == LINK_LR_RX) && waited < 5000) begin
+      @(posedge lclk64[1]);
+      waited++;
+    end
+    g_port[0].u_channel.false_words = 1;
+    #2000;
+    check(g_port[0].u_channel.false_sent == sent_before + 1, $sformatf("%s: no false word put on the line", phase));
+    g_port[0].u_channel.false_words = 0;
+    check_settled(phase, resets_start, '{1, 1});
+  endtask
+
+  // Port 0 starts a link reset and gets a core reset in LRR_RX, wait_cycles after its
+  // IDLE went out. Port 1 may run one more link reset.
+  task automatic core_reset_lrr_rx_case(input int cycles0, input int cycles1, input int wait_cycles);
+    string phase;
+    int    resets_start [2];
+    int    waited;
+    phase = $sformatf("core reset in LRR_RX %0d cycles after IDLE, line delays %0d and %0d", wait_cycles, cycles0, cycles1);
+    set_line_delay(cycles0, cycles1);
+    #500;
+    link_resets_now(resets_start);
+    credit_check = 1'b0;
+    write_register(0, PREG_CTRL, 16'h0039);
+    waited = 0;
+    while (!(g_port[0].u_port.u_link_ctrl.state == LINK_LRR_RX && tx_data[0][31:0] == OS_IDLE) && waited < 5000) begin
+      @(posedge lclk64[0]);
+      waited++;
+    end
+    check(waited < 5000, $sformatf("%s: port 0 sent no IDLE in LRR_RX", phase));
+    repeat (wait_cycles) @(posedge lclk64[0]);
+    @(negedge core_clk);
+    core_srst_n[0] = 1'b0;
+    #40;
+    @(negedge core_clk);
+    core_srst_n[0] = 1'b1;
+    check_settled(phase, resets_start, '{1, 2});
+  endtask
+
   // SEQUENCE
   localparam int STEADY_FRAMES = 1000;
 
@@ -691,6 +819,23 @@ module port_loopback_tb;
     responder_case(0, 16'h003B, "port 0 responds at 32GFC");
     responder_case(1, 16'h003B, "port 1 responds at 32GFC");
 
+    // Faults in link resets, at 64GFC and line delays up to 120 cycles each way
+    write_register(0, PREG_CTRL, 16'h0031);
+    write_register(1, PREG_CTRL, 16'h0031);
+    #300;
+    wait_active("rate switch to 64GFC for the link reset faults");
+    send_frames(5, "before the link reset faults");
+    false_lr_case(0, 0);
+    false_lr_case(40, 100);
+    false_lr_case(120, 120);
+    false_idle_case(0, 0);
+    false_idle_case(60, 20);
+    false_idle_case(120, 120);
+    core_reset_lrr_rx_case(60, 60, 0);
+    core_reset_lrr_rx_case(90, 120, 30);
+    core_reset_lrr_rx_case(120, 120, 100);
+    set_line_delay(0, 0);
+
     // RESULT
     for (int p = 0; p < 2; p++) begin
       errors += model_errors[p];
@@ -707,7 +852,7 @@ module port_loopback_tb;
       $display("port %0d: %0d link resets", p, value);
     end
     $display("longest rate switch %0.3f ns (%0.1f lclk32 cycles)", longest_switch, longest_switch / 2.352);
-    check(switches == 7, $sformatf("%0d of 7 rate switches measured", switches));
+    check(switches == 9, $sformatf("%0d of 9 rate switches measured", switches));
     check(longest_switch < 16 * 2.352, "rate switch within 16 lclk32 cycles");
     errors += credit_errors;
     if (errors == 0) begin
