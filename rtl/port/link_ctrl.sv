@@ -175,10 +175,19 @@ module link_ctrl
   assign rrdy_owed = owed;
 
   // LINK RESET STATE MACHINE
+  // A run of LR or LRR that was already arriving when the port entered its state
+  // may belong to an older exchange, so LR and LRR move the exchange on only when
+  // they start after the cycle of the entry.
   logic trigger;
   logic lrr_sent;
+  logic lr_gap;                             // a cycle without LR since the state's entry
+  logic lrr_gap;                            // a cycle without LRR since the state's entry
+  logic new_lr;
+  logic new_lrr;
 
   assign trigger = reset_request | rx_nos_ols | !rx_ok | !core_ok;
+  assign new_lr = rx_lr & lr_gap;
+  assign new_lrr = rx_lrr & lrr_gap;
 
   always_comb begin
     state_next = state;
@@ -192,29 +201,33 @@ module link_ctrl
           flush_start = 1'b1;
         end
         LINK_LR_TX: begin
-          if (rx_lr) begin
+          if (new_lr) begin
             state_next = LINK_LR_RX;
-          end else if (rx_lrr && flushed) begin
+          end else if (new_lrr && flushed) begin
             state_next = LINK_LRR_RX;
           end
         end
         LINK_LR_RX: begin
-          // LRR while we send LRR: both ends started the link reset together.
-          if (rx_lrr && lrr_sent) begin
+          // LR after another word: the peer has started over.
+          if (new_lr) begin
+            state_next = LINK_LR_TX;
+          end else if (rx_lrr && lrr_sent) begin
             state_next = LINK_LRR_RX;
           end else if (rx_idle && lrr_sent && flushed) begin
             state_next = LINK_ACTIVE;
           end
         end
         LINK_LRR_RX: begin
-          if (rx_lr) begin
-            state_next = LINK_LR_RX;
+          // Once IDLE has gone out the peer may be active, so a core reset starts the
+          // exchange over as the initiator.
+          if (new_lr || (!core_ok && send_code == SEND_IDLE)) begin
+            state_next = LINK_LR_TX;
           end else if (rx_idle && flushed) begin
             state_next = LINK_ACTIVE;
           end
         end
         LINK_ACTIVE: begin
-          if (rx_lr) begin
+          if (rx_lr || rx_lrr) begin
             state_next = LINK_LR_RX;
             flush_start = 1'b1;
           end else if (trigger) begin
@@ -237,6 +250,8 @@ module link_ctrl
       credit_clear <= 1'b0;
       link_reset_done <= 1'b0;
       lrr_sent <= 1'b0;
+      lr_gap <= 1'b0;
+      lrr_gap <= 1'b0;
     end else begin
       state <= state_next;
       link_active <= (state_next == LINK_ACTIVE);
@@ -244,19 +259,15 @@ module link_ctrl
       link_reset_done <= (state_next == LINK_ACTIVE) & (state != LINK_ACTIVE);
       case (state_next)
         LINK_LR_TX: send_code <= SEND_LR;
+        LINK_LR_RX: send_code <= SEND_LRR;
         // The flush that starts on this edge isn't seen in flushed yet.
-        LINK_LR_RX: send_code <= (flushed && !flush_start) ? SEND_LRR : SEND_LR;
-        // A core reset here voids the flush, so LR goes out until it has run again.
-        LINK_LRR_RX: send_code <= flushed ? SEND_IDLE : SEND_LR;
+        LINK_LRR_RX: send_code <= (flushed && !flush_start) ? SEND_IDLE : SEND_LRR;
         LINK_ACTIVE: send_code <= SEND_IDLE;
         default: send_code <= SEND_OLS;
       endcase
-      // A core reset voids the flush, so the LRR sent before it no longer counts.
-      if (state_next != LINK_LR_RX || !core_ok) begin
-        lrr_sent <= 1'b0;
-      end else if (send_code == SEND_LRR && state == LINK_LR_RX) begin
-        lrr_sent <= 1'b1;
-      end
+      lrr_sent <= (state_next == LINK_LR_RX) & (state == LINK_LR_RX);
+      lr_gap <= (lr_gap & (state_next == state)) | !rx_lr;
+      lrr_gap <= (lrr_gap & (state_next == state)) | !rx_lrr;
     end
   end
 

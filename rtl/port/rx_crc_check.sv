@@ -136,6 +136,61 @@ module rx_crc_check
     end
   end
 
+  // LINK RESET WORDS
+  // LR and LRR count after three in a row and fill words after two, so that a
+  // single word changed on the line never moves the link state.
+  localparam logic [1:0] RUN_NONE = 2'd0;
+  localparam logic [1:0] RUN_LR   = 2'd1;
+  localparam logic [1:0] RUN_LRR  = 2'd2;
+  localparam logic [1:0] RUN_FILL = 2'd3;
+
+  logic [1:0] run_kind_q;
+  logic [1:0] run_length_q;                 // 0 to 3, saturating
+  logic [1:0] run_kind0;
+  logic [1:0] run_kind1;
+  logic [1:0] run_length0;
+  logic [1:0] run_length1;
+
+  function automatic logic [1:0] run_class(input logic [3:0] kind);
+    case (kind)
+      KIND_LR: return RUN_LR;
+      KIND_LRR: return RUN_LRR;
+      KIND_IDLE, KIND_ARB_FF: return RUN_FILL;
+      default: return RUN_NONE;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] run_step(input logic [1:0] kind, input logic [1:0] last_kind, input logic [1:0] last_length);
+    if (kind == RUN_NONE) begin
+      return 2'd0;
+    end else if (kind != last_kind) begin
+      return 2'd1;
+    end else begin
+      return (last_length == 2'd3) ? 2'd3 : last_length + 2'd1;
+    end
+  endfunction
+
+  function automatic logic run_seen(input logic [1:0] kind, input logic [1:0] length);
+    return (kind == RUN_FILL) ? (length >= 2'd2) : (kind != RUN_NONE) & (length == 2'd3);
+  endfunction
+
+  always_comb begin
+    run_kind0 = run_class(kind0);
+    run_kind1 = run_class(kind1);
+    run_length0 = run_step(run_kind0, run_kind_q, run_length_q);
+    run_length1 = run_step(run_kind1, run_kind0, run_length0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      run_kind_q <= RUN_NONE;
+      run_length_q <= 2'd0;
+    end else begin
+      run_kind_q <= run_kind1;
+      run_length_q <= run_length1;
+    end
+  end
+
   // PRIMITIVE EVENTS
   // The credit engine counts the two words of a cycle in line order, so it is told
   // when the count word comes after the BB_SC that closes its interval.
@@ -158,9 +213,9 @@ module rx_crc_check
       ev_sof <= start0 | start1;
       ev_rrdy_after <= link_active & (kind0 == KIND_BB_SCR) & (kind1 == KIND_R_RDY);
       ev_sof_after <= (kind0 == KIND_BB_SCS) & start1;
-      ev_lr <= (kind0 == KIND_LR) | (kind1 == KIND_LR);
-      ev_lrr <= (kind0 == KIND_LRR) | (kind1 == KIND_LRR);
-      ev_idle <= (kind0 == KIND_IDLE) | (kind0 == KIND_ARB_FF) | (kind1 == KIND_IDLE) | (kind1 == KIND_ARB_FF);
+      ev_lr <= (run_kind0 == RUN_LR & run_seen(run_kind0, run_length0)) | (run_kind1 == RUN_LR & run_seen(run_kind1, run_length1));
+      ev_lrr <= (run_kind0 == RUN_LRR & run_seen(run_kind0, run_length0)) | (run_kind1 == RUN_LRR & run_seen(run_kind1, run_length1));
+      ev_idle <= (run_kind0 == RUN_FILL & run_seen(run_kind0, run_length0)) | (run_kind1 == RUN_FILL & run_seen(run_kind1, run_length1));
       ev_nos_ols <= (kind0 == KIND_NOS) | (kind0 == KIND_OLS) | (kind1 == KIND_NOS) | (kind1 == KIND_OLS);
     end
   end
