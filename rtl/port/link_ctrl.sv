@@ -176,16 +176,19 @@ module link_ctrl
 
   // LINK RESET STATE MACHINE
   // A run of LR or LRR that was already arriving when the port entered its state
-  // may belong to an older exchange, so LR and LRR move the exchange on only when
-  // they start after the cycle of the entry.
+  // may belong to an older exchange, so LR and LRR move the exchange on only as a
+  // new run, behind another recognized run since the entry. Every run that starts
+  // after ACTIVE or OFFLINE is new. A single false word breaks no run.
   logic trigger;
   logic lrr_sent;
-  logic lr_gap;                             // a cycle without LR since the state's entry
-  logic lrr_gap;                            // a cycle without LRR since the state's entry
+  logic lr_gap;                             // another run seen since the state's entry
+  logic lrr_gap;
+  logic idle_state;
   logic new_lr;
   logic new_lrr;
 
   assign trigger = reset_request | rx_nos_ols | !rx_ok | !core_ok;
+  assign idle_state = (state == LINK_ACTIVE) | (state == LINK_OFFLINE);
   assign new_lr = rx_lr & lr_gap;
   assign new_lrr = rx_lrr & lrr_gap;
 
@@ -266,8 +269,8 @@ module link_ctrl
         default: send_code <= SEND_OLS;
       endcase
       lrr_sent <= (state_next == LINK_LR_RX) & (state == LINK_LR_RX);
-      lr_gap <= (lr_gap & (state_next == state)) | !rx_lr;
-      lrr_gap <= (lrr_gap & (state_next == state)) | !rx_lrr;
+      lr_gap <= (lr_gap & (state_next == state)) | rx_lrr | rx_idle | (idle_state & !rx_lr);
+      lrr_gap <= (lrr_gap & (state_next == state)) | rx_lr | rx_idle | (idle_state & !rx_lrr);
     end
   end
 
