@@ -1,10 +1,14 @@
 # Protocol models, run by `make model` outside CI.
 
-MODEL_SOURCES := model/credit_link.m model/credit_pipeline.m
+MODEL_SOURCES := model/credit_link.m model/credit_pipeline.m model/link_reset.m
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
+
+# Two idle active ports stay as they are, which is no deadlock. The link
+# reset model checks progress with its liveness property instead.
+RUMUR_FLAGS_link_reset := --deadlock-detection off
 
 MODEL_LOGS := $(patsubst model/%.m,$(MODEL_BUILD)/%.log,$(MODEL_SOURCES))
 
@@ -14,7 +18,7 @@ model: $(MODEL_LOGS)
 $(MODEL_BUILD)/%.c: model/%.m
 	@command -v rumur >/dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --output $@ $<
+	rumur --threads $(MODEL_THREADS) $(RUMUR_FLAGS_$*) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
