@@ -549,12 +549,18 @@ module port_loopback_tb;
   endtask
 
   // Port 0 starts a link reset and gets a core reset in LRR_RX, wait_cycles after its
-  // IDLE went out. Port 1 may run one more link reset.
-  task automatic core_reset_lrr_rx_case(input int cycles0, input int cycles1, input int wait_cycles);
+  // IDLE went out. Port 1 may run one more link reset. With false_lr, one LRR that
+  // port 1 sends after port 0 has started over becomes LR, inside the old LRR run
+  // that is still on its way to port 0.
+  task automatic core_reset_lrr_rx_case(input int cycles0, input int cycles1, input int wait_cycles, input bit false_lr = 1'b0);
     string phase;
     int    resets_start [2];
     int    waited;
+    int    sent_before;
     phase = $sformatf("core reset in LRR_RX %0d cycles after IDLE, line delays %0d and %0d", wait_cycles, cycles0, cycles1);
+    if (false_lr) begin
+      phase = {phase, ", false LR in the old LRR"};
+    end
     set_line_delay(cycles0, cycles1);
     #500;
     link_resets_now(resets_start);
@@ -569,9 +575,20 @@ module port_loopback_tb;
     repeat (wait_cycles) @(posedge lclk64[0]);
     @(negedge core_clk);
     core_srst_n[0] = 1'b0;
+    if (false_lr) begin
+      sent_before = g_port[1].u_channel.false_sent;
+      while (tx_data[0][31:0] != OS_LR) @(posedge lclk64[0]);
+      g_port[1].u_channel.false_from = OS_LRR;
+      g_port[1].u_channel.false_to = OS_LR;
+      g_port[1].u_channel.false_words = 1;
+    end
     #40;
     @(negedge core_clk);
     core_srst_n[0] = 1'b1;
+    if (false_lr) begin
+      check(g_port[1].u_channel.false_sent == sent_before + 1, $sformatf("%s: no false word put on the line", phase));
+      g_port[1].u_channel.false_words = 0;
+    end
     check_settled(phase, resets_start, '{1, 2});
   endtask
 
@@ -834,6 +851,7 @@ module port_loopback_tb;
     core_reset_lrr_rx_case(60, 60, 0);
     core_reset_lrr_rx_case(90, 120, 30);
     core_reset_lrr_rx_case(120, 120, 100);
+    core_reset_lrr_rx_case(120, 120, 0, 1'b1);
     set_line_delay(0, 0);
 
     // RESULT
