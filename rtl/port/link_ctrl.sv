@@ -211,7 +211,7 @@ module link_ctrl
           end
         end
         LINK_LR_RX: begin
-          // LR after another word: the peer has started over.
+          // A new LR: the peer has started over.
           if (new_lr) begin
             state_next = LINK_LR_TX;
           end else if (rx_lrr && lrr_sent) begin
@@ -263,8 +263,7 @@ module link_ctrl
       case (state_next)
         LINK_LR_TX: send_code <= SEND_LR;
         LINK_LR_RX: send_code <= SEND_LRR;
-        // The flush that starts on this edge isn't seen in flushed yet.
-        LINK_LRR_RX: send_code <= (flushed && !flush_start) ? SEND_IDLE : SEND_LRR;
+        LINK_LRR_RX: send_code <= flushed ? SEND_IDLE : SEND_LRR;
         LINK_ACTIVE: send_code <= SEND_IDLE;
         default: send_code <= SEND_OLS;
       endcase
