@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: help ci ci-flow units check-floorplan-fault check-constraints function-zinnia_fcle function-fcle_port signoff \
+.PHONY: help ci ci-flow model units check-floorplan-fault check-constraints function-zinnia_fcle function-fcle_port signoff \
   revision-cases revision-case-run
 
 help:
@@ -128,6 +128,10 @@ function-zinnia_fcle:
 
 function-fcle_port:
 	signoff run signoff/fcle_port.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/fcle_port.function
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) --no-print-directory -f model/model.mk model
 
 # UNIT BENCHES
 units:
