@@ -126,28 +126,32 @@ The pool keeps, for each port, rdy_count, the Gray-coded count of R_RDYs owed to
 Link reset
 ----------
 
-A port starts a link reset, as the initiator, when it is enabled, after its lclk reset once enabled, when it sees an rx_clk reset or a core reset, when software writes CTRL bit 3, and when it receives NOS or OLS while active. A single NOS or OLS word is enough: the port does not wait for three in a row. A reset seen in another domain starts the link reset at once, and the flush completes only after that domain is out of reset. The port takes part as the responder when it receives LR. The transition from LR_RX to LRR_RX lets two ports that start a link reset together finish it.
+A port starts a link reset, as the initiator, when it is enabled, after its lclk reset once enabled, when it sees an rx_clk reset or a core reset, when software writes CTRL bit 3, and when it receives NOS or OLS while active. A single NOS or OLS word is enough: the port does not wait for three in a row. A reset seen in another domain starts the link reset at once, and the flush completes only after that domain is out of reset. The port takes part as the responder when it receives LR, or LRR while active. The transition from LR_RX to LRR_RX lets two ports that start a link reset together finish it.
 
 ==========  ==================  ===============================================================
 State       Sends               Leaves
 ==========  ==================  ===============================================================
 OFFLINE     OLS                 to LR_TX when CTRL bit 0 is set
-LR_TX       LR                  to LR_RX on LR; to LRR_RX on LRR once flushed
-LR_RX       LR, then LRR        sends LRR once flushed, never in the cycle that starts the
-                                flush; to ACTIVE on IDLE, or to LRR_RX on LRR, after LRR was
-                                sent and no core reset since
-LRR_RX      IDLE once flushed,  to ACTIVE on IDLE once flushed; to LR_RX on LR
-            else LR
-ACTIVE      frames and fills    to LR_RX on LR; to LR_TX on any initiator trigger
+LR_TX       LR                  to LR_RX on a new LR; to LRR_RX on a new LRR once flushed
+LR_RX       LRR                 to LR_TX on a new LR; once LRR has gone out, to LRR_RX on LRR,
+                                or to ACTIVE on fill once flushed
+LRR_RX      IDLE once flushed,  to LR_TX on a new LR, and on a core reset while it sends IDLE;
+            else LRR            to ACTIVE on fill once flushed
+ACTIVE      frames and fills    to LR_RX on LR or LRR; to LR_TX on any initiator trigger
 ==========  ==================  ===============================================================
 
-Flushed means that the flush of this link reset has ended and the core side is out of reset. The port must not send LRR before that, because a peer that receives it can go active and send frames that this port would drop, and the peer's credit for them would never come back. Three cases are covered by name:
+Flushed means that the flush of this link reset has ended and the core side is out of reset. The port sends IDLE only once flushed, in LRR_RX or ACTIVE, and a peer leaves its link reset only on fill, so the peer sends no frame before the port's flush has ended. LRR therefore carries no promise about buffer space, and the port sends it from the entry to LR_RX and in LRR_RX until flushed. LR comes only from LR_TX, so a peer that is already back in ACTIVE never takes a word of a finished exchange for a new link reset.
 
-* The flush starts in the cycle in which the port leaves ACTIVE on LR, and flushed does not yet show it in that cycle. The port sends LR then, not LRR. Release 2.0 sent one cycle of LRR there and took it for the LRR that LR_RX sends, so with a frame of the port held on m_axis the peer went active on the port's IDLE in LRR_RX while the flush still waited (D-1; bench run reset_link, LR from the peer with m_axis stalled).
-* A core reset voids a finished flush, so flushed falls while LRR may already have been sent. The core reset also clears the record that LRR was sent, so LR_RX sends LR again and leaves for LRR_RX or ACTIVE only after it has sent LRR once more, flushed. Release 2.0 left for LRR_RX on the peer's answer to the LRR sent before the core reset and sent IDLE there (D-1b; bench run reset_core, a core reset after the port's LRR).
-* A port that enters ACTIVE from LR_RX has just sent LRR, and its peer waits in LRR_RX, which it leaves on IDLE alone. Release 2.1 could start a waiting frame in the first active cycle, so its SOF followed LRR with no fill word, and such a peer dropped the frame and its credit (D-2). Two ports that both finish through LRR_RX meet the same fault, because the port that goes active last may have sent as few as four IDLEs. The first SOF after every entry to ACTIVE now waits for eight fill words (see First frame after a link reset; bench run credit, and the port loopback's responder cases).
+The port recognizes LR and LRR on three words in a row, as FC-FS asks, and fill on two words in a row. Fill is IDLE or ARB(ff) alike, whatever CTRL bit 2 says. A single word changed on the line into LR, LRR or a fill word is therefore never recognized. NOS and OLS count on a single word, as above. The port sends IDLE in LRR_RX and, from the first cycle of ACTIVE, the fill word that CTRL bit 2 selects. With bit 2 set, a peer that waits in LRR_RX after the port's LRR therefore sees ARB(ff), never IDLE, and must take it as the end of the link reset.
 
-The port recognizes LR, LRR and IDLE on a single word, as it does NOS and OLS, where FC-FS asks for three LR or LRR in a row. We keep this because every word of the table is sent without a break until the peer answers, so a true word is followed by more of the same, and a false one (a line error that gives another valid ordered set) leads to a state that the peer's next words correct through the table: a false LR ends the active state in a link reset, and a false LRR in LR_TX or LR_RX is left again on the peer's LR. Neither loses credit, because every return to ACTIVE goes through a flush and clears BB_Credit_CNT. Three words in a row would need new counters in the receive path.
+A run of LR or LRR that was already arriving when the port entered its state may belong to an older exchange. LR_TX therefore moves on only on a new run, and LR_RX and LRR_RX start over only on a new LR. An LR run is new once a run of LRR or fill has been recognized since the port entered its present state, and an LRR run is new once a run of LR or fill has. On an entry from ACTIVE or OFFLINE every run is new except one that is recognized in that cycle. A single false word is recognized as nothing, so it makes no run new.
+
+* LR_TX takes a new LRR as the answer. After a core reset in LRR_RX the peer's LRR of the old exchange can still be arriving, and that run is not new.
+* LR_RX and LRR_RX take a new LR as the peer starting over, and start over as the initiator. LR_TX then waits for the peer's answer as after any other start.
+* LR_RX takes any LRR, new or not, once its own LRR has gone out.
+* ACTIVE takes LRR as it takes LR, so a peer that is in a link reset alone draws the port into it and both sides flush. The link reset model finds no single fault that needs this.
+
+The link reset model (``model/link_reset.m``, run with the credit models by ``make -f model/model.mk model``) runs this table at both ends of two lines that hold up to four runs of words each way. From both ports active, one software link reset, one false word and one core reset at either port come at any time. The model checks that after the last of them each port leaves ACTIVE at most once and enters LR_TX at most three times, that both ports can always come back to ACTIVE with quiet lines, and that each ACTIVE period then has taken frames and R_RDYs only from the peer's present period and has had none of its own dropped. It leaves out NOS, OLS, OFFLINE, the lclk and rx_clk resets, the flush handshake's phases, frame contents and the credit counts, the elastic store's deletions and made-up words, and the timing of the first frame after a link reset. It takes every run of fill as recognized, however short, and a run of LR or LRR as recognized once it has lasted two cycles.
 
 Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. A primitive sequence counts only when it is recognized in the present state. Clearing CTRL bit 0 takes the port to OFFLINE from any state. After link_rst_n the port is disabled and sends OLS. Software sets CTRL bit 0 again no earlier than three round trips of the line after the reset ends, so that no LRR of the old exchange is taken for the new one. There is no timeout: a port whose peer never answers stays in LR_TX, which software sees in the LINK register.
 
@@ -184,22 +188,26 @@ The framer counts lclk cycles with link_active high in a three-bit counter, clea
 Core reset in LRR_RX and made-up words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset that arrives after the port has entered LRR_RX voids the flush like any other, and the port must not send IDLE until it has flushed again. LRR_RX therefore sends LR while not flushed. The port stays in LRR_RX, and the peer's next step depends on where the port's IDLE had taken it:
+A core reset that arrives after the port has entered LRR_RX voids the flush like any other, and the port must not send IDLE until it has flushed again. Before IDLE has gone out, the port stays in LRR_RX and sends LRR until it has flushed again. Once IDLE has gone out, the peer may have gone to ACTIVE on it, so the port starts the exchange over from LR_TX. The peer's LRR of the old exchange may still be arriving then, and the port waits for a new run:
 
-======================================  ==============================  ==========================================
-Peer when the port's LR arrives         Peer                            Port
-======================================  ==============================  ==========================================
-LR_RX after its LRR                     stays in LR_RX and sends LRR    sends IDLE once flushed, and goes to
-                                                                        ACTIVE on the peer's IDLE
-ACTIVE, left LR_RX on the port's IDLE   goes to LR_RX, clears its       as above, and drops the peer's frames
-                                        credit count and sends LRR      that arrive before it is active
-======================================  ==============================  ==========================================
+=======================================  =====================================  ==========================================
+Peer when the port's LR arrives          Peer                                   Port
+=======================================  =====================================  ==========================================
+ACTIVE, entered on the port's IDLE       goes to LR_RX, clears its credit       goes to LRR_RX on the peer's new LRR once
+                                         count, flushes and sends LRR           flushed, and to ACTIVE on the peer's fill
+LR_RX or LRR_RX, the port's IDLE or      takes the new LR as a start over and   goes to LR_RX on the peer's LR, and the
+LRR recognized                           goes to LR_TX                          exchange ends as between two initiators
+LR_RX, the port's IDLE not recognized    takes the LR as its old run, stays in  stays in LR_TX, because the peer's LRR is
+                                         LR_RX and sends LRR                    its old run
+=======================================  =====================================  ==========================================
 
-Release 2.1 kept sending IDLE there, so a peer still in LR_RX went active and its frames were dropped by a port that had not flushed, with their credit lost (bench run reset_core, core reset with port 0 in LRR_RX).
+In the first two cases the peer leaves ACTIVE at most once more, and each side goes to ACTIVE only on fill that the other sent in this exchange. Frames that the peer sent before are dropped, and its link reset restores their credit.
 
-The elastic store makes up a word whenever its read side finds nothing to read: after an rx_clk reset, until the first entry of the write side arrives, and when it has run dry. The made-up word is an error word, never IDLE, so it can't end a link reset. In LR_RX after LRR, or in LRR_RX, the port waits for the peer's own IDLE. Release 2.1 made up IDLE outside a frame, which took the port to ACTIVE while its peer was still in LR_TX, and the port sent frames that the peer dropped (bench run reset_rx, rx reset after the port's first LRR with the peer's line delay, and the store run dry).
+With a peer of this design the third case needs a core reset in the first cycle in which the port sends IDLE, and those two IDLE words must reach the peer as one, because its elastic store deleted the other or a line error changed it. Neither port then moves, and there is no timeout. Software recovers the link by clearing and setting CTRL bit 0 of the peer, whose new LR is new to the port. Clearing and setting the port's own bit does not help, because the peer's LRR is recognized as the port leaves OFFLINE.
 
-The store can run dry. While fill words arrive, its read side repeats one whenever it sees fewer than 4 entries, so it holds about 4 entries. A stream without fill words (LR, LRR, NOS or OLS) gives it nothing to repeat, and with rx_clk slower than lclk the store loses one entry every 1/ppm cycles of lclk. A peer whose host stalls its flush sends LR for as long as the stall lasts, with no timeout, so a port in LR_RX after LRR can see the store run dry. The margin from a full 4 entries is:
+The elastic store makes up a word whenever its read side finds nothing to read: after an rx_clk reset, until the first entry of the write side arrives, and when it has run dry. The made-up word is an error word, never a fill word, so it can't end a link reset. In LR_RX and LRR_RX the port waits for the peer's own fill words.
+
+The store can run dry. While fill words arrive, its read side repeats one whenever it sees fewer than 4 entries, so it holds about 4 entries. A stream without fill words (LR, LRR, NOS or OLS) gives it nothing to repeat, and with rx_clk slower than lclk the store loses one entry every 1/ppm cycles of lclk. A peer whose host stalls its flush sends LR from LR_TX, or LRR from LR_RX or LRR_RX, for as long as the stall lasts, with no timeout, so a port that waits in LR_RX or LRR_RX can see its store run dry. The margin from a full 4 entries is:
 
 ======  ===========  ===========
 Offset  64GFC        32GFC
@@ -209,7 +217,7 @@ Offset  64GFC        32GFC
 200     23.5 us      47.0 us
 ======  ===========  ===========
 
-The offset is rx_clk slower than lclk, in ppm. The bench's step runs at 200 ppm and 64GFC with LR held for 36 us after the port's answer. On release 2.1 the first made-up IDLE came about 22.4 us after the answer, and one more every 5.9 us (one entry at 200 ppm).
+The offset is rx_clk slower than lclk, in ppm. The bench's step runs at 200 ppm and 64GFC with LR held for 36 us after the port's answer.
 
 Receive pool
 ------------
