@@ -171,19 +171,25 @@ The link reset therefore leaves the peer with full credit and port p with all th
 First frame after a link reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A peer of this design in LRR_RX, or in LR_RX after its LRR, acts on the first IDLE that its elastic store delivers. Counted in the peer's lclk cycles from the cycle n of that IDLE:
+A peer of this design in LRR_RX, or in LR_RX once its LRR has gone out, acts on the second fill word in a row that its elastic store delivers. Counted in the peer's lclk cycles from the cycle n of that word:
 
 =====  ==========================================================================
 Cycle  Peer
 =====  ==========================================================================
-n      IDLE in word 0 or word 1 at the output of the elastic store
+n      second fill word in a row, in word 0 or word 1, at the output of the store
 n + 1  rx_idle registered, the state machine moves to ACTIVE
 n + 2  link_active high, the CRC checker opens a frame on an SOF from word 0 on
 =====  ==========================================================================
 
-An SOF in cycle n or n + 1 is dropped, and its frame with it. With the first IDLE in word 0 the SOF therefore needs four fill words ahead of it at the peer's checker. The first IDLE can fall in either word, because the aligner and any earlier deletion can shift the stream by one word against the sender's cycles. The peer's elastic store may delete one fill word from the run, since it deletes wherever two fill words stand in a row, which raises the need to five. At 200 ppm a deletion comes at most once in 5,000 words, so a second one in the same run is not possible. The framer sends fill words in pairs and the SOF in word 0, so six is the least even count that works. We take eight (four lclk cycles), which leaves one cycle of margin and matches what the bench's peer waits after it goes active.
+An SOF in cycle n or n + 1 is dropped, and its frame with it. A run of fill words that starts in word 0 of a cycle is recognized in that cycle, and the SOF needs four fill words ahead of it at the peer's checker. A run that starts in word 1 is recognized in the next cycle, and the SOF needs five. The run can start in either word, because the aligner and the elastic store can shift the stream by one word against the sender's cycles.
 
-The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches four. The first SOF after every entry to ACTIVE therefore follows at least eight fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait in the transmit buffer's region, and the port takes the first of them once it is active, so that frame's SOF can come a few cycles after the hold-off has ended. The flush leaves no R_RDY or BB_SCs due, so these eight words are fill. The hold-off follows only a link reset and does not change the line rate of a running link. Release 2.1's specification planned a hold-off of two active cycles, four fill words, which meets the count only without a deletion and without margin.
+The peer's elastic store can delete some of those words first. While rx_clk is the faster clock, its write side deletes one fill word in every cycle in which it counts 12 entries or more and finds two fill words in a row. A deletion that empties the write side's one-word hold register leaves that count unchanged, so deletions come in pairs and the run can lose two words even at a steady offset. LR and LRR give the store nothing to delete, and its count rises by one entry in every 1/ppm lclk cycles (5,000 at 200 ppm). Once the LR and LRR ahead of the run have lasted about that long, the run can lose one word in every cycle, about half of its words. The SOF therefore needs seven fill words ahead of it on the line after a stretch of LR and LRR shorter than about 1/ppm lclk cycles, and ten after any stretch.
+
+The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches four. The first SOF after every entry to ACTIVE therefore follows at least eight fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait in the transmit buffer's region, and the port takes the first of them once it is active, so that frame's SOF can come a few cycles after the hold-off has ended. The flush leaves no R_RDY or BB_SCs due, so these eight words are fill. The hold-off follows only a link reset and does not change the line rate of a running link.
+
+Eight fill words meet a peer of this design with one word of margin after a short stretch of LR and LRR. After a stretch of more than about 1/ppm lclk cycles, for example while a host held up the flush at either end, and with the port's lclk faster than the peer's, the eight words can reach the peer's checker as four. The peer then drops the frame if the run starts in word 1.
+
+A peer must send at least ten fill words between its entry to ACTIVE and its first SOF, or seven when its LR and LRR ahead of them lasted less than about 1/ppm lclk cycles. An SOF that comes sooner can be dropped with its frame. The port owes no R_RDY for it, and the peer's credit for it comes back only with the next BB_SCs (BB_SC_N above 0) or the next link reset.
 
 Core reset in LRR_RX and made-up words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
