@@ -402,6 +402,25 @@ Release    Change                                                             Re
            once the previous grant's frame has started (``tx_admit``).        link_rst_n, and s_axis_room did not count them. The
                                                                               held-frame steps of the bench's reset_link run fail on
                                                                               release 3.0.
+4.0        R4-7. LR and LRR are recognized on three words in a row, and fill  A single word changed on the line moved the link
+           words (IDLE or ARB(ff)) on two (``rx_crc_check``).                 state: a false LR took an active port into a link
+                                                                              reset, and a false IDLE ended a link reset before the
+                                                                              peer had answered. The port loopback bench's false-LR
+                                                                              and false-IDLE cases fail on release 3.0.
+4.0        R4-8. LR_RX sends LRR from its entry, and LRR_RX sends LRR until   LR sent during a flush was taken as a new link reset
+           flushed, so LR comes only from LR_TX. A core reset in LRR_RX       by a peer already back in ACTIVE, so two ports of this
+           while the port sends IDLE takes it to LR_TX. ACTIVE goes to LR_RX  design exchanged LR, LRR and IDLE without end, and
+           on LRR as on LR (``link_ctrl``).                                   R_RDYs of one exchange reached the peer after the
+                                                                              next. ACTIVE's move on LRR draws a port into a link
+                                                                              reset that its peer runs alone. The port loopback
+                                                                              bench's three cases of a core reset in LRR_RX after
+                                                                              IDLE fail on release 3.0.
+4.0        R4-9. LR and LRR move the exchange on only as a new run, one       After a core reset in LRR_RX the peer's LRR of the old
+           behind another recognized run since the state's entry. A new LR    exchange was taken as the answer to the port's new LR.
+           takes LR_RX and LRR_RX to LR_TX (``link_ctrl``).                   The port loopback bench's case with a false LR in that
+                                                                              LRR fails when any break makes a run new. The link
+                                                                              reset model fails then too, and when LR_TX takes any
+                                                                              LRR.
 =========  =================================================================  ======================================================
 
 Functional ECO
