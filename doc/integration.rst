@@ -52,6 +52,30 @@ RTL revision 4 changes what a peer sees in these ways:
   start them. ``link_rst_n`` loses at most the frame being sent and one frame
   that the port had taken but not started, and the first SOF after a link
   reset can come a few cycles after the eight fill words.
+* The port sends LR only from LR_TX. LR_RX sends LRR from its entry, and
+  LRR_RX sends LRR until the port has flushed and then IDLE. ACTIVE goes to
+  LR_RX on LRR as on LR (specification, Link reset).
+* The port recognizes LR and LRR on three words in a row and fill words on
+  two, so a peer must send LR, LRR and fill without a break until it sees
+  the port's answer, as FC-FS asks. A run of LR or LRR that was already
+  arriving when the port entered its state does not move it on.
+* The port leaves LR_RX and LRR_RX on IDLE or ARB(ff) alike. It sends IDLE
+  in LRR_RX and, from its first cycle in ACTIVE, the fill word of CTRL bit
+  2, so with bit 2 set a peer that waits in LRR_RX after the port's LRR sees
+  ARB(ff), never IDLE. Such a peer must accept ARB(ff) there, or bit 2 must
+  stay clear.
+* After a core reset in LRR_RX once IDLE has gone out, the port starts over
+  from LR_TX. A peer in LR_RX or LRR_RX that receives this new LR must start
+  over from LR_TX too, and an active peer runs one more link reset
+  (specification, Core reset in LRR_RX and made-up words, which also gives
+  the one case that needs software).
+* A peer must send at least ten fill words between its entry to ACTIVE and
+  its first SOF, or seven when its LR and LRR ahead of them lasted less than
+  about 1/ppm lclk cycles. The port can drop a frame that comes sooner, and
+  the peer's credit for it then comes back only with the next BB_SCs or link
+  reset. The port itself sends eight, which a peer of this design can
+  receive as four after a longer stretch of LR and LRR when the port's lclk
+  is faster than the peer's (specification, First frame after a link reset).
 
 The host's rules are unchanged. A port that cannot send keeps its frames in
 its region, so ``s_axis_room[p]`` falls once eight frames wait for it
