@@ -98,7 +98,7 @@ Second reading of the plan
    * - R2-1
      - high
      - A link reset restores the peer's full credit while frames from before it still hold pool slots and owe R_RDYs, so the peer can send more frames than there are slots. After ``link_rst_n`` alone the port's count of R_RDYs sent is 0 while ``rdy_count`` is not, so the port sends R_RDYs that nobody owes.
-     - The flush handshake. On ``flush_req`` the core side discards the port's frames that have not started on ``m_axis`` and cancels their R_RDYs, and the port sets its sent count equal to ``rdy_count`` before it ends the handshake. LRR is sent only once the port is flushed.
+     - The flush handshake. On ``flush_req`` the core side discards the port's frames that have not started on ``m_axis`` and cancels their R_RDYs, and the port sets its sent count equal to ``rdy_count`` before it ends the handshake. LRR is sent only once the port is flushed. Changed in RTL revision 4 (change R4-8): LRR goes out from the entry to LR_RX, and IDLE only once the port is flushed.
      - reset_link (link reset with the host stalled and three frames in the pool), reset_core, reset_min, model
    * - R2-2
      - high
@@ -153,7 +153,7 @@ The link model runs the credit protocol between one port, its slots and the shar
    * - M-3
      - high
      - Both ends start a link reset at once. The port in LR_RX receives LRR, which its state table does not list, and both ends can send LRR for good.
-     - LR_RX goes to LRR_RX on LRR once the port is flushed.
+     - LR_RX goes to LRR_RX on LRR once the port is flushed. Changed in RTL revision 4 (change R4-8): LR_RX goes to LRR_RX on LRR once its own LRR has gone out, flushed or not, and LRR_RX sends LRR until the port is flushed.
      - model, port loopback bench (both ends start a link reset together)
    * - M-4
      - high
@@ -163,7 +163,7 @@ The link model runs the credit protocol between one port, its slots and the shar
    * - M-5
      - high
      - The port in LR_RX sends IDLE while it waits for the flush. A peer that has already sent LRR takes the IDLE, goes active and then sees our LRR while active.
-     - LR_RX sends LR until the port is flushed and then LRR.
+     - LR_RX sends LR until the port is flushed and then LRR. Changed in RTL revision 4 (change R4-8): LR_RX sends LRR from its entry, and the port sends no IDLE before it is flushed, so a peer leaves its link reset only after the flush.
      - model, no testbench case yet
    * - M-6
      - high
@@ -370,12 +370,12 @@ Release 2.1 changes RTL revision 2 in metal only. The link reset of the port was
    * - D-1
      - high
      - Port 0 is active at LOGIN 3 and BB_SC_N 0, the host stalls ``m_axis`` in the middle of one of port 0's frames, and the peer sends LR. On the edge that leaves ACTIVE, ``flush_start`` sets ``flush_again``, but ``flushed`` still reads 1 from the last link reset, so ``send_code`` takes LRR for one cycle and ``lrr_sent`` is set while the port already sends LR again. The peer's LRR then takes the port to LRR_RX, which sends IDLE before the flush has ended. The peer goes active and sends three frames that the port drops, and then waits for three R_RDYs that never come, so it can't send until the next link reset.
-     - LR_RX sends LRR only when flushed and not in the cycle of ``flush_start``. Only the D input of ``send_code`` changes: bit 0 is forced to 1 and bit 1 to 0 while ``flush_start`` (the D input of ``credit_clear``) is high.
+     - LR_RX sends LRR only when flushed and not in the cycle of ``flush_start``. Only the D input of ``send_code`` changes: bit 0 is forced to 1 and bit 1 to 0 while ``flush_start`` (the D input of ``credit_clear``) is high. Changed in RTL revision 4 (change R4-8): LR_RX sends LRR from its entry, and only IDLE waits for the flush.
      - reset_link (the new step: LR from the peer while ``m_axis`` holds port 0's frame)
    * - D-1b
      - high
      - A core reset in LR_RX after the port's LRR voids the flush (``flush_again`` rises and ``flushed`` falls), but ``lrr_sent`` stays set. The peer's LRR takes the port to LRR_RX, which sends IDLE at once, so the peer goes active and sends frames that the port drops while it waits for the core side.
-     - A core reset clears ``lrr_sent`` (its D input ANDed with the synchronized ``core_ok``), so LR_RX leaves only after it has sent LRR again, flushed. A core reset that arrives once the port is in LRR_RX still lets it send IDLE. Sending LR there while not flushed was tried too: the metal-only step found no function of ``send_code``'s old D net and at most two start nets without wires from V3 up that gives it, so that case waited for the next base-layer revision. Fixed in RTL revision 3 (change R-3): LRR_RX sends LR while not flushed.
+     - A core reset clears ``lrr_sent`` (its D input ANDed with the synchronized ``core_ok``), so LR_RX leaves only after it has sent LRR again, flushed. A core reset that arrives once the port is in LRR_RX still lets it send IDLE. Sending LR there while not flushed was tried too: the metal-only step found no function of ``send_code``'s old D net and at most two start nets without wires from V3 up that gives it, so that case waited for the next base-layer revision. Fixed in RTL revision 3 (change R-3): LRR_RX sends LR while not flushed. Changed in RTL revision 4 (change R4-8): LRR_RX sends LRR while not flushed, a core reset leaves ``lrr_sent`` as it is, and a core reset in LRR_RX while IDLE goes out takes the port to LR_TX.
      - reset_core (the new step: a core reset after port 0's LRR, with the peer's LRR sent during it); for R-3, reset_core's step with port 0 parked in LRR_RX, which fails on release 2.1's RTL and port netlists (``make revision-cases``)
    * - D-2
      - high
@@ -440,7 +440,7 @@ Release 3.0 is the second base-layer revision. The plan (RTL revision 3 with the
    * - R3-1
      - high
      - Two ports of this design, A the responder with a frame queued. A goes active and, with a hold-off of two active cycles, sends four IDLEs and then its SOF. B, in LRR_RX, registers the IDLE one cycle later and raises ``link_active`` the cycle after, and its receive checker starts a frame only while ``link_active`` is high. If B's elastic store deletes one of those IDLEs, the SOF arrives one cycle early and the whole frame is dropped with its credit. With no deletion the SOF has no margin. The same happens with no hold-off when both ends finish through LRR_RX. The bench's peer went active at once, so it could not see this.
-     - The first SOF after every entry to ACTIVE, from LR_RX and from LRR_RX, waits for eight fill words, derived from the receiver's delay from IDLE to active and one deleted fill word, with a cycle of margin (specification, First frame after a link reset). The strict peer checks that count and enters ACTIVE with the port's own delay.
+     - The first SOF after every entry to ACTIVE, from LR_RX and from LRR_RX, waits for eight fill words, derived from the receiver's delay from IDLE to active and one deleted fill word, with a cycle of margin (specification, First frame after a link reset). The strict peer checks that count and enters ACTIVE with the port's own delay. With fill recognized on two words in a row (change R4-7) the same eight words leave one word of margin against the two fill words that the receiver's elastic store can delete at a steady offset, and can fall short after a stretch of LR and LRR longer than about 1/ppm lclk cycles (specification, First frame after a link reset).
      - credit run steps on the D-2 path and with both ends finishing through LRR_RX; the port's loopback bench with each port as the responder at 64GFC and 32GFC; each fails on release 2.1's RTL, and the credit steps on release 2.1's synthesized and routed port netlists (``make revision-cases``)
    * - R3-2
      - medium
