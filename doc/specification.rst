@@ -144,7 +144,7 @@ Flushed means that the flush of this link reset has ended and the core side is o
 
 The port recognizes LR and LRR on three words in a row, as FC-FS asks, and fill on two words in a row. Fill is IDLE or ARB(ff) alike, whatever CTRL bit 2 says. A single word changed on the line into LR, LRR or a fill word is therefore never recognized. NOS and OLS count on a single word, as above. The port sends IDLE in LRR_RX and, from the first cycle of ACTIVE, the fill word that CTRL bit 2 selects. With bit 2 set, a peer that waits in LRR_RX after the port's LRR therefore sees ARB(ff), never IDLE, and must take it as the end of the link reset.
 
-A run of LR or LRR that was already arriving when the port entered its state may belong to an older exchange. LR_TX therefore moves on only on a new run, and LR_RX and LRR_RX start over only on a new LR. An LR run is new once a run of LRR or fill has been recognized since the port entered its present state, and an LRR run is new once a run of LR or fill has. On an entry from ACTIVE or OFFLINE every run is new except one that is recognized in that cycle. A single false word is recognized as nothing, so it makes no run new.
+A run of LR or LRR that was already arriving when the port entered its state may belong to an older exchange. LR_TX therefore moves on only on a new run, and LR_RX and LRR_RX start over only on a new LR. An LR run is new once a run of LRR or fill has been recognized since the port entered its present state, and an LRR run is new once a run of LR or fill has. On an entry from ACTIVE or OFFLINE every run is new except one that is already recognized as the port leaves that state. A single false word is recognized as nothing, so it makes no run new.
 
 * LR_TX takes a new LRR as the answer. After a core reset in LRR_RX the peer's LRR of the old exchange can still be arriving, and that run is not new.
 * LR_RX and LRR_RX take a new LR as the peer starting over, and start over as the initiator. LR_TX then waits for the peer's answer as after any other start.
