@@ -184,9 +184,11 @@ module tx_framer
 
   // FIRST FRAME HOLD-OFF
   // After every entry to the active state the first SOF waits for HOLD_CYCLES
-  // cycles of fill. A peer still in LRR_RX goes active only a few cycles after
-  // our first IDLE, and drops a frame that comes sooner.
-  localparam logic [2:0] HOLD_CYCLES = 3'd4;
+  // cycles of fill. A peer still in LRR_RX goes active only on two fill words in
+  // a row and drops a frame that comes sooner. After a long LR or LRR run its
+  // elastic store can delete every second fill word, so twelve words leave it
+  // the five that it needs in the worst case, with one to spare.
+  localparam logic [2:0] HOLD_CYCLES = 3'd6;
 
   logic [2:0] active_cycles;
   logic       hold_done;

@@ -379,7 +379,7 @@ module port_loopback_tb;
   // frame queued, and the line deletes a fill word from the responder's IDLE after
   // its LRR. The initiator leaves LRR_RX on that IDLE and must take the frame, and
   // its R_RDY must come back.
-  localparam int FIRST_SOF_FILL_WORDS = 8;
+  localparam int FIRST_SOF_FILL_WORDS = 12;
 
   bit head_waiting [2] = '{0, 0};
 
