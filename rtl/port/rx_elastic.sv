@@ -65,8 +65,12 @@ module rx_elastic
   logic                    wr_up;
   logic                    wr_running;      // the read side is seen out of reset
   logic [POINTER_BITS-1:0] wr_pointer;
-  logic [POINTER_BITS-1:0] wr_gray;
+  logic [POINTER_BITS:0]   wr_gray;         // armed bit over the Gray pointer
+  logic [POINTER_BITS:0]   rd_gray_synced;
   logic [POINTER_BITS-1:0] rd_gray_seen;
+  logic                    wr_clear;
+  logic                    wr_arm;
+  logic                    wr_stay;
   logic                    full_q;
   logic                    delete_q;
   logic                    overflow_q;      // an entry with more than fill words was lost
@@ -82,47 +86,56 @@ module rx_elastic
   logic                    rd_running;      // the write side is seen out of reset
   logic [POINTER_BITS-1:0] rd_pointer;
   logic [DEPTH-1:0]        rd_select;       // one-hot copy of the read index
-  logic [POINTER_BITS-1:0] rd_gray;
+  logic [POINTER_BITS:0]   rd_gray;         // armed bit over the Gray pointer
+  logic [POINTER_BITS:0]   wr_gray_synced;
   logic [POINTER_BITS-1:0] wr_gray_seen;
+  logic                    rd_clear;
+  logic                    rd_arm;
+  logic                    rd_stay;
   logic                    insert_q;
   logic                    rd_hold_valid;
   word_t                   rd_hold;
 
   // CROSSINGS
-  // Each side clears its pointer while it sees the other side in reset. Every reset
-  // must last three cycles of the other clock, so that the jump back to zero is
-  // never sampled by a running synchronizer.
+  // The sides restart as the CDC FIFO does. Each steps {up, armed} through run (11),
+  // stop (01), clear (00) and ready (10), and clears its pointer only once it sees
+  // the other side's up low. The synchronizers have no reset, so that a side in
+  // reset still sees the other side as it is.
   sync_bit u_sync_rd_up (
     .clk    (rx_clk),
-    .srst_n (rx_srst_n),
+    .srst_n (1'b1),
     .d      (rd_up),
     .q      (wr_running)
   );
 
   sync_bus #(
-    .WIDTH (POINTER_BITS)
+    .WIDTH (POINTER_BITS + 1)
   ) u_sync_rd_gray (
     .clk    (rx_clk),
-    .srst_n (rx_srst_n),
+    .srst_n (1'b1),
     .d      (rd_gray),
-    .q      (rd_gray_seen)
+    .q      (rd_gray_synced)
   );
+
+  assign rd_gray_seen = rd_gray_synced[POINTER_BITS-1:0];
 
   sync_bit u_sync_wr_up (
     .clk    (lclk),
-    .srst_n (link_srst_n),
+    .srst_n (1'b1),
     .d      (wr_up),
     .q      (rd_running)
   );
 
   sync_bus #(
-    .WIDTH (POINTER_BITS)
+    .WIDTH (POINTER_BITS + 1)
   ) u_sync_wr_gray (
     .clk    (lclk),
-    .srst_n (link_srst_n),
+    .srst_n (1'b1),
     .d      (wr_gray),
-    .q      (wr_gray_seen)
+    .q      (wr_gray_synced)
   );
+
+  assign wr_gray_seen = wr_gray_synced[POINTER_BITS-1:0];
 
   sync_bit u_sync_lock (
     .clk    (lclk),
@@ -184,28 +197,44 @@ module rx_elastic
   assign wr_pointer_next = wr_pointer + POINTER_BITS'(accept);
   assign wr_level_next = wr_pointer_next - from_gray(rd_gray_seen);
 
+  assign wr_clear = !wr_up & !wr_running;
+  assign wr_arm = wr_up & !wr_gray[POINTER_BITS] & rx_srst_n & (wr_running | rd_gray_synced[POINTER_BITS]);
+  assign wr_stay = wr_up & wr_gray[POINTER_BITS] & rx_srst_n & wr_running;
+
   always_ff @(posedge rx_clk) begin
     if (!rx_srst_n) begin
       wr_up <= 1'b0;
       lock_q <= 1'b0;
     end else begin
-      wr_up <= 1'b1;
+      if (wr_gray[POINTER_BITS]) begin
+        wr_up <= wr_up & wr_running;
+      end else begin
+        wr_up <= wr_up | (rd_gray_synced == '0);
+      end
       lock_q <= al_lock;
     end
   end
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_srst_n || !wr_running) begin
+    if (wr_clear) begin
       wr_pointer <= '0;
       wr_gray <= '0;
+    end else if (wr_arm) begin
+      wr_gray[POINTER_BITS] <= 1'b1;
+    end else if (wr_stay) begin
+      wr_pointer <= wr_pointer_next;
+      wr_gray[POINTER_BITS-1:0] <= to_gray(wr_pointer);
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!wr_stay) begin
       full_q <= 1'b0;
       delete_q <= 1'b0;
       overflow_q <= 1'b0;
       wr_hold_valid <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
-      wr_pointer <= wr_pointer_next;
-      wr_gray <= to_gray(wr_pointer);
       full_q <= (wr_level_next >= POINTER_BITS'(DEPTH));
       delete_q <= (wr_level_next >= POINTER_BITS'(DELETE_LEVEL));
       wr_hold_valid <= hold_valid_next;
@@ -265,7 +294,7 @@ module rx_elastic
     end
   end
 
-  assign available = (wr_gray_seen != rd_gray);
+  assign available = (wr_gray_seen != rd_gray[POINTER_BITS-1:0]);
 
   always_comb begin
     insert_held = rd_hold_valid & available & insert_q & is_fill(rd_hold.kind) & is_fill(head0.kind);
@@ -304,19 +333,38 @@ module rx_elastic
   // Taken before this cycle's pop, so it reads at most one entry high.
   assign rd_level = from_gray(wr_gray_seen) - rd_pointer;
 
+  assign rd_clear = !rd_up & !rd_running;
+  assign rd_arm = rd_up & !rd_gray[POINTER_BITS] & link_srst_n & (rd_running | wr_gray_synced[POINTER_BITS]);
+  assign rd_stay = rd_up & rd_gray[POINTER_BITS] & link_srst_n & rd_running;
+
   always_ff @(posedge lclk) begin
     if (!link_srst_n) begin
       rd_up <= 1'b0;
+    end else if (rd_gray[POINTER_BITS]) begin
+      rd_up <= rd_up & rd_running;
     end else begin
-      rd_up <= 1'b1;
+      rd_up <= rd_up | (wr_gray_synced == '0);
     end
   end
 
   always_ff @(posedge lclk) begin
-    if (!link_srst_n || !rd_running) begin
+    if (rd_clear) begin
       rd_pointer <= '0;
       rd_select <= DEPTH'(1);
       rd_gray <= '0;
+    end else if (rd_arm) begin
+      rd_gray[POINTER_BITS] <= 1'b1;
+    end else if (rd_stay) begin
+      rd_pointer <= rd_pointer_next;
+      if (pop) begin
+        rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
+      end
+      rd_gray[POINTER_BITS-1:0] <= to_gray(rd_pointer_next);
+    end
+  end
+
+  always_ff @(posedge lclk) begin
+    if (!rd_stay) begin
       insert_q <= 1'b0;
       rd_hold_valid <= 1'b0;
       ew_valid <= 1'b0;
@@ -325,11 +373,6 @@ module rx_elastic
       ew_code0 <= '0;
       ew_code1 <= '0;
     end else begin
-      rd_pointer <= rd_pointer_next;
-      if (pop) begin
-        rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
-      end
-      rd_gray <= to_gray(rd_pointer_next);
       insert_q <= (rd_level < POINTER_BITS'(INSERT_LEVEL));
       rd_hold_valid <= rd_hold_valid_next;
       ew_valid <= 1'b1;
