@@ -10,10 +10,12 @@ module cdc_fifo_tb #(
   localparam int WARMUP_CYCLES = 40;
   localparam int RATE_CYCLES = 2000;
   localparam int EPISODES = 40;
+  localparam int SKEWED_EPISODES = 80;      // resets of one side per clock pair and skew
 
   typedef struct {
     int     seq;
     longint written;
+    bit     in_reset;                       // taken while the write side's reset was asserted
   } entry_t;
 
   // CLOCKS AND RESETS
@@ -96,6 +98,7 @@ module cdc_fifo_tb #(
   int     cleared_seq;                      // words below may be lost to a reset
   int     settled_cycles;                   // write cycles since the newest word left the store
   int     empty_checks;
+  int     single_resets;
 
   function automatic logic [WIDTH-1:0] payload(input int seq);
     return {seq[15:0] ^ 16'h5A3C, seq};
@@ -150,7 +153,7 @@ module cdc_fifo_tb #(
   endtask
 
   task automatic record_write();
-    pending.push_back('{seq: next_seq, written: $time});
+    pending.push_back('{seq: next_seq, written: $time, in_reset: !wr_srst_n});
     next_seq++;
     writes++;
     settled_cycles = 0;
@@ -181,7 +184,7 @@ module cdc_fifo_tb #(
       fail($sformatf("corrupt word %h", data));
     end
     if (seq <= last_read_seq) begin
-      fail($sformatf("word %0d after %0d: out of order or repeated", seq, last_read_seq));
+      fail($sformatf("word %0d after %0d: out of order or read before", seq, last_read_seq));
     end
     last_read_seq = seq;
     while (pending.size() > 0 && pending[0].seq < seq) begin
@@ -196,6 +199,9 @@ module cdc_fifo_tb #(
     end else begin
       if (pending[0].written < fence) begin
         fail($sformatf("word %0d from before a reset read after it", seq));
+      end
+      if (pending[0].in_reset) begin
+        fail($sformatf("word %0d was taken in the write side's reset and read", seq));
       end
       void'(pending.pop_front());
     end
@@ -334,6 +340,42 @@ module cdc_fifo_tb #(
     drain();
   endtask
 
+  // RESETS OF ONE SIDE WITH SKEWED SYNCHRONIZERS
+  // One synchronizer path is delayed against the other, as metastability or routing
+  // can do, while one side is reset at a random time and the other keeps running.
+  // Every fourth reset is followed within 30 ns by another.
+  task automatic run_skewed(input int wr_period, input int rd_period, input int bit_delay, input int bus_delay);
+    int side;
+    sync_skew::bit_delay = bit_delay;
+    sync_skew::bus_delay = bus_delay;
+    wr_half = wr_period / 2;
+    rd_half = rd_period / 2;
+    write_percent = 0;
+    read_percent = 0;
+    reset_sides(1'b1, 1'b1);
+    wait_write_cycles(20);
+    for (int episode = 0; episode < SKEWED_EPISODES; episode++) begin
+      write_percent = $urandom_range(30, 100);
+      read_percent = ($urandom_range(1) == 0) ? 100 : $urandom_range(50, 100);
+      wait_write_cycles($urandom_range(40, 200));
+      side = $urandom_range(1);
+      reset_sides(side == 0, side == 1);
+      single_resets++;
+      if ($urandom_range(3) == 0) begin
+        #(1 + $urandom_range(30000));
+        side = $urandom_range(1);
+        reset_sides(side == 0, side == 1);
+        single_resets++;
+      end
+    end
+    write_percent = 70;
+    read_percent = 70;
+    wait_write_cycles(200);
+    drain();
+    sync_skew::bit_delay = 0;
+    sync_skew::bus_delay = 0;
+  endtask
+
   initial begin
     wr_half = 588;
     rd_half = 444;
@@ -362,6 +404,7 @@ module cdc_fifo_tb #(
     cleared_seq = 0;
     settled_cycles = 0;
     empty_checks = 0;
+    single_resets = 0;
     wr_running_before = 1'b0;
     rd_running_before = 1'b0;
 
@@ -370,10 +413,21 @@ module cdc_fifo_tb #(
     run_clocks(2352, 888);
     run_clocks(888, 2352);
 
+    for (int delay = 0; delay < 2; delay++) begin
+      run_skewed(1176, 888, delay == 0 ? 50 : 300, 0);
+      run_skewed(888, 2352, delay == 0 ? 50 : 300, 0);
+      run_skewed(1176, 888, 0, delay == 0 ? 50 : 300);
+      run_skewed(2352, 888, 0, delay == 0 ? 50 : 300);
+    end
+
     $display("depth %0d: %0d words written, %0d read, %0d lost to resets", DEPTH, writes, reads, lost);
+    $display("depth %0d: %0d resets of one side with skewed synchronizers", DEPTH, single_resets);
     $display("depth %0d: wr_empty checked in %0d write cycles with the store empty", DEPTH, empty_checks);
     if (empty_checks < 100) begin
       fail("too few cycles with the store empty to check wr_empty");
+    end
+    if (single_resets < 600) begin
+      fail("too few resets of one side");
     end
     if (reads < 10000) begin
       fail("too few words carried");
