@@ -75,7 +75,7 @@ reason = "test_mode holds every reset synchronizer released and the tester drive
 scheme = "reset"
 from = ["u_link_reset.stage2", "u_rx_reset.stage2", "u_rx_elastic.rd_up", "u_rx_elastic.wr_up",
         "u_rx_fifo.rd_up", "u_rx_fifo.wr_up", "u_tx_fifo.rd_up", "u_tx_fifo.wr_up"]
-reason = "each side of a FIFO holds off until it sees, through a synchronizer, that the other side is out of reset"
+reason = "reset synchronizer outputs, and the up bits of the FIFOs' restart handshake: a side drops up on its own reset or once it sees the other side's up low, and raises it only after it has seen the other side's cleared pointer, so that neither side runs on a pointer that is being cleared; a reset of a side that is ready but not yet running relies on its minimum length, which outlasts the other side's view of it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,7 +98,7 @@ reason = "Gray count of R_RDYs owed, one bit a step"
 scheme = "synchroniser"
 from = ["u_rx_elastic.rd_gray", "u_rx_elastic.wr_gray", "u_rx_fifo.rd_code", "u_rx_fifo.wr_code",
         "u_tx_fifo.rd_code", "u_tx_fifo.wr_code"]
-reason = "FIFO pointers in a cyclic Gray sequence, one bit a step"
+reason = "FIFO pointers in a cyclic Gray sequence, one bit a step, under an armed bit that changes alone; a side clears its pointer, several bits at once, only while it sees the other side's up low, and the other side takes the pointer again only after it has seen the cleared code"
 
 [[crossing]]
 scheme = "synchroniser"
