@@ -135,6 +135,7 @@ units:
 	sh tests/credit_engine/run.sh
 	sh tests/port_loopback/run.sh
 	sh tests/rx_pool/run.sh
+	sh tests/rx_elastic/run.sh
 	sh tests/tx_buffer/run.sh
 	sh tests/ring/run.sh
 
