@@ -398,8 +398,8 @@ module cdc_fifo_tb #(
     rd_assert_time = 0;
     last_release = 0;
     fence = -1;
-    wr_srst_before = 1'b0;
-    rd_srst_before = 1'b0;
+    wr_srst_before = 1'b1;
+    rd_srst_before = 1'b1;
     loaded_seq = -1;
     cleared_seq = 0;
     settled_cycles = 0;

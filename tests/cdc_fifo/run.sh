@@ -27,6 +27,16 @@ for depth in 6 8 12; do
     echo "depth $depth: FAILED"
     status=1
   fi
+
+  # Every register without an initial value starts random.
+  "$out/cdc_fifo_tb" +verilator+rand+reset+2 "+verilator+seed+$((seed + 1))" > "$out/random_start.log" 2>&1
+  code=$?
+  if [ "$code" -eq 0 ] && grep -q '^BENCH PASS$' "$out/random_start.log"; then
+    echo "depth $depth, random start: pass"
+  else
+    echo "depth $depth, random start: FAILED, see $out/random_start.log"
+    status=1
+  fi
 done
 
 exit $status

@@ -19,7 +19,20 @@ fi
 "$out/rx_elastic_tb" "+verilator+seed+$seed" > "$out/run.log" 2>&1
 code=$?
 grep -v '^- ' "$out/run.log"
+status=0
 if [ "$code" -ne 0 ] || ! grep -q '^BENCH PASS$' "$out/run.log"; then
   echo "FAILED"
-  exit 1
+  status=1
 fi
+
+# Every register without an initial value starts random.
+"$out/rx_elastic_tb" +verilator+rand+reset+2 "+verilator+seed+$((seed + 1))" > "$out/random_start.log" 2>&1
+code=$?
+if [ "$code" -eq 0 ] && grep -q '^BENCH PASS$' "$out/random_start.log"; then
+  echo "random start: pass"
+else
+  echo "random start: FAILED, see $out/random_start.log"
+  status=1
+fi
+
+exit $status
