@@ -11,13 +11,14 @@ Port partition
 --------------
 
 The outline holds the cells of the frozen netlist, scan flops counted, at the
-starting utilization of 58%, with a height over width of 0.74 so that four
-ports stack on the top's east edge with room to spare. The frozen netlist has
-3,154.9 um2 of cells after the scan swap, so the core needs 5,439.5 um2. At
-0.74 that is 85.75 x 63.45 um, rounded up to whole sites (0.054 um) and rows
-(0.27 um): 1,588 sites by 235 rows. The core keeps a margin of 1.08 um (20
-sites, four rows) to the die edge, so the die is 87.912 x 65.61 um, or
-5,767.9 um2 against the specification's goal of at most 5,770 um2.
+starting utilization of 58%. The netlist of RTL revision 4 has 2,843.9 um2 of
+cells after the scan swap, so the core needs 4,903.3 um2. The core keeps the
+height of 235 rows (63.45 um) that the earlier outlines had, so that the
+ports stand where they stood in the top, and is 1,432 sites (77.328 um) wide,
+the width that covers the area rounded up to whole sites. The core keeps a
+margin of 1.08 um (20 sites, four rows) to the die edge, so the die is
+79.488 x 65.61 um, or 5,215.2 um2 against the specification's goal of at most
+5,770 um2, and the starting utilization is 57.96%.
 
 The PCS buses face the top's east edge and the core-side buses face the SRAM
 array to the west. Clocks, resets and test pins sit at the southwest corner,
@@ -35,13 +36,14 @@ clocks, ``link_rst_n``, test pins       M4     west side, lowest 20% of the edge
 ======================================  =====  =================================
 
 The pin placer spaces the pins of each region by the netlist, so a new
-netlist moves them. From release 2.0 on, both levels keep the pins of release
-1.2 exactly: ``flow/pins/LEVEL.pins`` holds every signal pin's layer and shape
-as release 1.2's hand-off LEF gives it (written by ``scripts/freeze_pins.py``
-from the LEFs of that release's run), and the floorplan stage puts each pin
-back on that shape after the plan above has run. ``make abstract-compare``
-then finds each level's LEF equal to release 1.2's in size, pins, pin shapes
-and order.
+netlist moves them. Both levels keep the pins of release 1.2 in order, layer
+and shape: ``flow/pins/LEVEL.pins`` holds every signal pin's layer and shape,
+and the floorplan stage puts each pin back on that shape after the plan above
+has run. The files were first written by ``scripts/freeze_pins.py`` from
+release 1.2's hand-off LEFs. Revision 4's narrower outlines move the east
+edge of each level, so ``scripts/move_pins_east.py`` wrote the present files
+from release 3.0's, with every pin on the east edge moved onto the new edge at
+its own height and every other pin where it was.
 
 Signals route on M2 to M5. The grid has rails on M1 and M2 and straps on M5,
 0.12 um wide at a pitch of 5.4 um, which are also the partition's supply pins.
@@ -53,14 +55,14 @@ Top
 
 The outline holds the top's cells, the 12 SRAMs and the four ports of the
 frozen netlist at the starting utilization of 52%, 1.4 times as high as wide,
-with a core margin of 2.16 um (40 sites, eight rows). The frozen netlist has
-10,507.0 um2 of cells after the scan swap and 39,925.4 um2 of macros (12
-SRAMs of 16.72 x 84.0 um and four ports of 87.912 x 65.61 um), so the core
-needs 96,993 um2. At 1.4 that is 263.25 x 368.55 um in whole sites and rows
-(4,875 by 1,365), and the die is 267.57 x 372.87 um: 99,768.8 um2 and 1.394
-high over wide, against the specification's goals of at most 99,800 um2 and
-1.35 to 1.45. The data flows from the PCS pins on the east edge through the
-ports, across the SRAM array and into the top logic to the west, whose
+with a core margin of 2.16 um (40 sites, eight rows). The netlist of RTL
+revision 4 has 10,590.7 um2 of cells after the scan swap and 37,714.6 um2 of
+macros (12 SRAMs of 16.72 x 84.0 um and four ports of 79.488 x 65.61 um), so
+the core needs 92,895 um2. At 1.4 that is 257.634 x 360.72 um in whole sites
+and rows (4,771 by 1,336), and the die is 261.954 x 365.04 um: 95,623.7 um2
+and 1.3935 high over wide, against the specification's goals of at most
+99,800 um2 and 1.35 to 1.45. The data flows from the PCS pins on the east
+edge through the ports, across the SRAM array and into the top logic to the west, whose
 AXI4-Stream pins are on the south edge.
 
 * The ports form a column flush with the core's east edge, port 0 on top and
@@ -79,12 +81,12 @@ AXI4-Stream pins are on the south edge.
   registers of the ports' core-side buses. Rows are 4.32 um apart.
 * The transmit banks take the bottom row, next to the south edge and the
   ``s_axis_`` pins. The pool banks take the two rows above.
-* The top logic fills the strip west of the array (about 49 um wide), the
+* The top logic fills the strip west of the array (about 51 um wide), the
   channels, and the band north of the array and the port column.
 
-The macros need 273 um of the core's 368.55 um height (the port column and
-three SRAM rows of 84 um with their gaps), so a band of 95.6 um by the core's
-width, 26% of the core, stands north of them. In the routed top of
+The macros need 273 um of the core's 360.72 um height (the port column and
+three SRAM rows of 84 um with their gaps), so a band of 87.7 um by the core's
+width, 24% of the core, stands north of them. In the routed top of
 ``1b75f8b`` it holds 3,902 of the 73,230 placed cells (5%), since the placer
 pulls the logic to the SRAM pins, the port pins and the south edge. We keep
 the band in the north on purpose:

@@ -1,13 +1,13 @@
 # FLOORPLAN
 # The outline is fixed at RTL freeze. It is the one that 58% of the core
-# gave for the frozen netlist's 3,154.9 um2 of cells (scan flops counted) at
-# a height over width of 0.74: a core of 85.752 x 63.45 um (1,588 sites by
-# 235 rows), inside a margin of 1.08 um (20 sites, 4 rows), so the die is
-# 87.912 x 65.61 um = 5,767.9 um2. CORE_UTILIZATION stays as the target that
-# the floorplan check compares.
+# gave for revision 4's netlist, 2,843.9 um2 of cells with the scan flops,
+# at the height of the earlier outlines: a core of 77.328 x 63.45 um (1,432
+# sites by 235 rows), inside a margin of 1.08 um (20 sites, 4 rows), so the
+# die is 79.488 x 65.61 um = 5,215.2 um2. CORE_UTILIZATION stays as the
+# target that the floorplan check compares.
 CORE_UTILIZATION = 58
-DIE_AREA = 0 0 87.912 65.61
-CORE_AREA = 1.08 1.08 86.832 64.53
+DIE_AREA = 0 0 79.488 65.61
+CORE_AREA = 1.08 1.08 78.408 64.53
 MACRO_HALO = 2
 
 # Routing stops at M5, so the top crosses the port on M6 and M7.
@@ -15,7 +15,7 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M5
 PIN_LAYER_SIDES = M4
 PIN_LAYER_ENDS = M5
-# Every signal pin where release 1.2 placed it, so the abstract stays that release's.
+# Every signal pin where release 1.2 placed it, with the east edge's pins on the new edge.
 PIN_PLACEMENT = flow/pins/fcle_port.pins
 
 # POWER GRID

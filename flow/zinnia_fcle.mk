@@ -1,14 +1,14 @@
 # FLOORPLAN
-# The outline is fixed at RTL freeze, long north to south. It is the one that
-# 52% of the core gave for the frozen netlist's 10,507.0 um2 of cells and
-# 39,925.4 um2 of SRAMs and ports at a height over width of 1.4: a core of
-# 263.25 x 368.55 um (4,875 sites by 1,365 rows), inside a margin of 2.16 um
-# (40 sites, 8 rows), so the die is 267.57 x 372.87 um = 99,768.8 um2, 1.394
-# high over wide. CORE_UTILIZATION stays as the target that the floorplan
-# check compares.
+# The outline is fixed at RTL freeze, long north to south. It is the one
+# that 52% of the core gave for revision 4's netlist, 10,590.7 um2 of cells
+# and 37,714.6 um2 of SRAMs and ports, at a height over width of 1.4: a core
+# of 257.634 x 360.72 um (4,771 sites by 1,336 rows), inside a margin of
+# 2.16 um (40 sites, 8 rows), so the die is 261.954 x 365.04 um =
+# 95,623.7 um2, 1.3935 high over wide. CORE_UTILIZATION stays as the target
+# that the floorplan check compares.
 CORE_UTILIZATION = 52
-DIE_AREA = 0 0 267.57 372.87
-CORE_AREA = 2.16 2.16 265.41 370.71
+DIE_AREA = 0 0 261.954 365.04
+CORE_AREA = 2.16 2.16 259.794 362.88
 MACRO_HALO = 1.0
 
 # The SRAM array lies between the top logic and the port column, four
@@ -25,7 +25,7 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 PIN_LAYER_SIDES = M6
 PIN_LAYER_ENDS = M7
-# Every signal pin where release 1.2 placed it, so the abstract stays that release's.
+# Every signal pin where release 1.2 placed it, with the east edge's pins on the new edge.
 PIN_PLACEMENT = flow/pins/zinnia_fcle.pins
 
 # POWER GRID
