@@ -468,7 +468,7 @@ proc loads_through_buffers {net} {
         foreach iterm [$current getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next ne "NULL"} {
                     lappend pending $next
