@@ -181,7 +181,7 @@ signoff-fcle_port: gds-fcle_port abstract-fcle_port
 signoff-zinnia_fcle: gds-zinnia_fcle
 	signoff run signoff/zinnia_fcle.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/zinnia_fcle
 
-# Release 3.0, both levels laid out anew from revision 3. The steps run in
+# Both levels from a clean checkout, with every project check. The steps run in
 # phases, side by side where they do not depend on each other
 # (scripts/signoff_steps.sh).
 signoff:

@@ -46,20 +46,21 @@ phase() {
   done
 }
 
-# Release 3.0. The port to GDS with its views; then the port's sign-off
-# beside the top's layout and the kit's fault checks, which read the port's
-# synthesis and final DEF; then the top's sign-off, which needs the port's
-# report, beside the netlist simulations; then the measurements, the hold
-# cells and the spare counts, which read both sign-off runs, beside the
-# hand-off views and the abstract comparison; last the figures of the
-# integration notes, which read all of these.
+# The port to GDS with its views; then the port's sign-off beside the top's
+# layout and the kit's fault checks, which read the port's synthesis and
+# final DEF; then the top's sign-off, which needs the port's report, beside
+# the netlist simulations; then the measurements, the hold cells and the
+# spare counts, which read both sign-off runs, beside the hand-off views;
+# last the figures of the integration notes, which read all of these.
+# Revision 4 has outlines of its own, so the comparison of the abstracts
+# with release 2.0's (make abstract-compare) is no longer a step.
 phase "gds-fcle_port abstract-fcle_port"
 phase "signoff-fcle_port" "gds-zinnia_fcle" \
   "eco-cones-fault eco-metal-fault eco-unchanged-fault check-floorplan-fault"
 phase "signoff-zinnia_fcle" \
   "scan-shift-fcle_port scan-shift-zinnia_fcle four-state-fcle_port four-state-zinnia_fcle rate-switch rate-switch-sdf"
 phase "measure hold-cells-fcle_port hold-cells-zinnia_fcle hold-cells-limit-fault" \
-  "handoff abstract-compare abstract-compare-fault" \
+  "handoff" \
   "spares-fcle_port spares-zinnia_fcle spare-picture-fcle_port spare-picture-zinnia_fcle" \
   "spare-grid-fcle_port spare-grid-zinnia_fcle spare-grid-fault"
 phase "integration-figures integration-figures-fault"
