@@ -88,12 +88,12 @@ Read pointer synchronizer                               2 lclk64             2.3
 Round trip                                              3 lclk64, 3 core     6.20
 ======================================================  ===================  =========
 
-6.20 ns is 5.3 lclk64 periods. At line rate one entry is written each lclk cycle, so the writer never waits while the FIFO holds at least six entries, which cover 7.06 ns. The reader runs faster than the writer, so occupancy stays low in the receive direction, and in the transmit direction the same round trip bounds the refill of the reader. A synchronizer flop that goes metastable can resolve a cycle late, once on each side, which makes the round trip 8.26 ns, or 7.0 lclk64 periods. Depth 6 covers only the nominal round trip, and depth 7 is short of the late one by 0.03 ns, so ``CDC_DEPTH`` is 8, which leaves 1.15 ns beyond it. The size of the port is no reason for a deeper FIFO, since every entry adds about 140 flops to a port and clocks them every cycle. At 32GFC the round trip is 4.1 lclk32 periods. The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``, so every depth from 6 to 12 changes one bit a step, and the unit testbench runs depths 6, 8 and 12.
+6.20 ns is 5.3 lclk64 periods. At line rate one entry is written each lclk cycle, so the writer never waits while the FIFO holds at least six entries, which cover 7.06 ns. The reader runs faster than the writer, so occupancy stays low in the receive direction, and in the transmit direction the same round trip bounds the refill of the reader. A synchronizer flop that goes metastable can resolve a cycle late, once on each side, which makes the round trip 8.26 ns, or 7.0 lclk64 periods. Depth 6 covers only the nominal round trip, and depth 7 is short of the late one by 0.03 ns, so ``CDC_DEPTH`` is 8, which leaves 1.15 ns beyond it. The size of the port is no reason for a deeper FIFO, since every entry adds about 140 flops to a port and clocks them every cycle. At 32GFC the round trip is 4.1 lclk32 periods. The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``, so every depth from 6 to 12 changes one bit a step, and the unit testbench runs depths 6, 8 and 12. Each pointer code carries an armed bit for the restart handshake, which stays set while the FIFO runs, so the round trip above is unchanged.
 
 Reset minimum lengths
 ---------------------
 
-A reset must stay asserted for three cycles of the slowest clock that it reaches through a synchronizer (two flops and one cycle for a flop that resolves late). It must also last through the clearing of each CDC FIFO that it touches. The far side of the FIFO sees the reset after three of its cycles and clears its pointer in a fourth, and the near side sees that answer after three of its own cycles. We take the slowest FIFO for each reset.
+A reset must stay asserted for three cycles of the slowest clock that it reaches through a synchronizer (two flops and one cycle for a flop that resolves late). It must also outlast one exchange of the restart handshake of each CDC FIFO that it touches, for a reset that comes while the FIFO waits to run. The far side sees the near side's up bit fall after three of its cycles and may take one more step in a fourth, and the near side must see that step, after three of its own cycles, before its reset ends. We take the slowest FIFO for each reset.
 
 =============  ===============  =========================  ============================  ========  ========
 Reset          Slowest clock    Far side of slowest FIFO   Sum                           Needed    Minimum

@@ -440,7 +440,7 @@ Release 3.0 is the second base-layer revision. The plan (RTL revision 3 with the
    * - R3-1
      - high
      - Two ports of this design, A the responder with a frame queued. A goes active and, with a hold-off of two active cycles, sends four IDLEs and then its SOF. B, in LRR_RX, registers the IDLE one cycle later and raises ``link_active`` the cycle after, and its receive checker starts a frame only while ``link_active`` is high. If B's elastic store deletes one of those IDLEs, the SOF arrives one cycle early and the whole frame is dropped with its credit. With no deletion the SOF has no margin. The same happens with no hold-off when both ends finish through LRR_RX. The bench's peer went active at once, so it could not see this.
-     - The first SOF after every entry to ACTIVE, from LR_RX and from LRR_RX, waits for eight fill words, derived from the receiver's delay from IDLE to active and one deleted fill word, with a cycle of margin (specification, First frame after a link reset). The strict peer checks that count and enters ACTIVE with the port's own delay. With fill recognized on two words in a row (change R4-7) the same eight words leave one word of margin against the two fill words that the receiver's elastic store can delete at a steady offset, and can fall short after a stretch of LR and LRR longer than about 1/ppm lclk cycles (specification, First frame after a link reset).
+     - The first SOF after every entry to ACTIVE, from LR_RX and from LRR_RX, waits for eight fill words, derived from the receiver's delay from IDLE to active and one deleted fill word, with a cycle of margin (specification, First frame after a link reset). The strict peer checks that count and enters ACTIVE with the port's own delay. With fill recognized on two words in a row (change R4-7) the same eight words leave one word of margin against the two fill words that the receiver's elastic store can delete at a steady offset, and could fall short after a stretch of LR and LRR longer than about 1/ppm lclk cycles, so the hold-off is twelve words (change R4-11, specification, First frame after a link reset).
      - credit run steps on the D-2 path and with both ends finishing through LRR_RX; the port's loopback bench with each port as the responder at 64GFC and 32GFC; each fails on release 2.1's RTL, and the credit steps on release 2.1's synthesized and routed port netlists (``make revision-cases``)
    * - R3-2
      - medium

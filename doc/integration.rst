@@ -51,7 +51,7 @@ RTL revision 4 changes what a peer sees in these ways:
 * Frames for a port stay in the top's transmit region until the port can
   start them. ``link_rst_n`` loses at most the frame being sent and one frame
   that the port had taken but not started, and the first SOF after a link
-  reset can come a few cycles after the eight fill words.
+  reset can come a few cycles after the twelve fill words.
 * The port sends LR only from LR_TX. LR_RX sends LRR from its entry, and
   LRR_RX sends LRR until the port has flushed and then IDLE. ACTIVE goes to
   LR_RX on LRR as on LR (specification, Link reset).
@@ -73,14 +73,14 @@ RTL revision 4 changes what a peer sees in these ways:
   its first SOF, or seven when its LR and LRR ahead of them lasted less than
   about 1/ppm lclk cycles. The port can drop a frame that comes sooner, and
   the peer's credit for it then comes back only with the next BB_SCs or link
-  reset. The port itself sends eight, which a peer of this design can
-  receive as four after a longer stretch of LR and LRR when the port's lclk
-  is faster than the peer's (specification, First frame after a link reset).
+  reset. The port itself sends twelve, which a peer of this design receives
+  as at least six after any stretch of LR and LRR (specification, First frame
+  after a link reset).
 
 The host's rules are unchanged. A port that cannot send keeps its frames in
 its region, so ``s_axis_room[p]`` falls once eight frames wait for it
 (interface note, Host transmit rules). Frames that wait when the port enters
-ACTIVE leave after the eight fill words.
+ACTIVE leave after the twelve fill words.
 
 Since release 1.2, ``m_axis`` shows frames cut after at most one word in a
 new way (interface note, Partition ports). Every frame carries its own SOF

@@ -203,7 +203,7 @@ rdy_count changes by at most one step of its Gray sequence in any core_clk cycle
 
 flush_req and flush_ack form a four-phase handshake. flush_req rises when the port starts a link reset, once flush_ack is low and the receive FIFO is empty. The core side then discards every frame of this port in the receive pool that has not started on m_axis, cancels their owed R_RDYs, waits until this port's frame on m_axis has ended, and raises flush_ack. It does not wait for a frame that it has started on txq, because the port can hold txq_ready low in such a frame until the link is active again. It goes on moving that frame while the handshake runs. rdy_count does not change while flush_ack is high. The port lowers flush_req once it has seen flush_ack and set its count of R_RDYs sent equal to rdy_count, and the core side then lowers flush_ack.
 
-Until the handshake has ended the port sends LR, never LRR, so the peer stays in its link reset while the core side still discards this port's frames. A core reset during a link reset voids a finished handshake, and the port runs it again before it sends LRR or IDLE once more (specification, Link reset).
+Until the handshake has ended the port sends LR or LRR, never a fill word, so the peer stays in its link reset while the core side still discards this port's frames. A core reset during a link reset voids a finished handshake, and the port runs it again before it sends IDLE (specification, Link reset).
 
 cfg_req, cfg_write, cfg_addr and cfg_wdata are held from the rise of cfg_req until cfg_ack rises. cfg_req then falls, and the next request may rise only after cfg_ack has fallen. While the port sees its core side in reset it ignores cfg_req and holds cfg_ack low.
 
@@ -287,10 +287,10 @@ Speed change while a previous change runs                  The mux completes the
 s_axis frame for a port whose region is short of room      Not possible under the host rules. If it happens, tready falls until room frees, which stalls every port.
 m_axis stalled while a port's frames fill the pool         Frames that find no slot are discarded and counted. Each still owes its R_RDY.
 Core reset while a frame is on m_axis                      m_axis_tvalid falls at once. The frame is lost, and the peer's credit is restored by the link reset that follows.
-LR from the peer while the port's frame is held on m_axis  The port sends LR until the frame has left and the flush has ended, and only then LRR, so the peer sends no frame before.
-Core reset in LR_RX after the port sent LRR                The flush runs again, and the port sends LR until it ends and then LRR once more.
-Frames waiting when the port enters ACTIVE                 The first of them leaves once the port is active. Its SOF follows at least eight fill words after the entry, from LR_RX or LRR_RX (specification, First frame after a link reset).
+LR from the peer while the port's frame is held on m_axis  The port sends LRR and stays in LR_RX until the frame has left and the flush has ended. It sends fill only then, so the peer sends no frame before.
+Core reset in LR_RX after the port sent LRR                The flush runs again, and the port stays in LR_RX, sending LRR, until it ends.
+Frames waiting when the port enters ACTIVE                 The first of them leaves once the port is active. Its SOF follows at least twelve fill words after the entry, from LR_RX or LRR_RX (specification, First frame after a link reset).
 link_rst_n while frames wait for a port that cannot send   The frames stay in the region and leave in order once the port is enabled and active again. Only the frame being sent and a frame that the port had taken from txq but not started (at most one) are lost.
-Core reset after the port has entered LRR_RX               The port sends LR until it has flushed again, then IDLE, and goes to ACTIVE on the peer's IDLE. Frames from the peer before that are dropped, and the flush restores their credit.
+Core reset after the port has entered LRR_RX               Before its IDLE has gone out the port sends LRR until it has flushed again, then IDLE, and goes to ACTIVE on the peer's fill. Once IDLE has gone out it starts over from LR_TX, and the peer runs one more link reset. Frames from the peer before the port is active are dropped, and the flush restores their credit.
 rx_clk reset or a store run dry during a link reset        The elastic store makes up error words, never IDLE, so the link reset goes on until the peer's own IDLE arrives.
 =========================================================  ===================================================================

@@ -43,7 +43,7 @@ pcsN_rx_rst_n          40 ns      Port N's word aligner and the write side of it
 ring_rst_n             100 ns     The ring node and its register copies, which refill from the live registers
 =====================  =========  ==============================================================
 
-Every clock must run while a reset is asserted. The minimum lengths cover three cycles of the slowest clock that the reset must reach through a synchronizer (lclk32 for the first three, ring_clk for the ring) plus the handshakes that clear a CDC FIFO from either side.
+Every clock must run while a reset is asserted. The minimum lengths cover three cycles of the slowest clock that the reset must reach through a synchronizer (lclk32 for the first three, ring_clk for the ring) plus one exchange of the restart handshake of a CDC FIFO, which a reset must outlast when it comes while the FIFO waits to run.
 
 A reset of one domain alone has these effects:
 
@@ -53,6 +53,8 @@ A reset of one domain alone has these effects:
 * ring_rst_n: a write that the node has reported done but still holds in its queue is lost with the node, and a write that the core domain has already taken takes effect. The ring copies then refill from the live registers. The reset itself changes no configuration.
 
 No interface accepts a transfer while the logic behind it is in reset. After the core reset synchronizer releases, s_axis_tready stays low for 8 core_clk cycles and m_axis_tvalid for at least 8, so neither moves in the first 10 cycles after core_rst_n rises. After ring_rst_n is released, words arriving in the first 4 ring_clk cycles are passed on as operation 0 and not acted on.
+
+Each CDC FIFO and the elastic store restart through a handshake between their two sides. A side stops on its own reset, or when it sees the other side stop, and then holds its pointer. It clears its pointer only once it sees the other side stopped, and it runs again only after it has seen the other side's cleared pointer. After a reset of either side, the other side therefore takes no word that was not written and committed since its last read. Words that the FIFO held when the handshake started are lost, and a write side takes no word while its reset is asserted.
 
 Receive path
 ------------
@@ -185,9 +187,9 @@ An SOF in cycle n or n + 1 is dropped, and its frame with it. A run of fill word
 
 The peer's elastic store can delete some of those words first. While rx_clk is the faster clock, its write side deletes one fill word in every cycle in which it counts 12 entries or more and finds two fill words in a row. A deletion that empties the write side's one-word hold register leaves that count unchanged, so deletions come in pairs and the run can lose two words even at a steady offset. LR and LRR give the store nothing to delete, and its count rises by one entry in every 1/ppm lclk cycles (5,000 at 200 ppm). Once the LR and LRR ahead of the run have lasted about that long, the run can lose one word in every cycle, about half of its words. The SOF therefore needs seven fill words ahead of it on the line after a stretch of LR and LRR shorter than about 1/ppm lclk cycles, and ten after any stretch.
 
-The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches four. The first SOF after every entry to ACTIVE therefore follows at least eight fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait in the transmit buffer's region, and the port takes the first of them once it is active, so that frame's SOF can come a few cycles after the hold-off has ended. The flush leaves no R_RDY or BB_SCs due, so these eight words are fill. The hold-off follows only a link reset and does not change the line rate of a running link.
+The framer counts lclk cycles with link_active high in a three-bit counter, cleared while link_active is low, and starts no frame before the count reaches six. The first SOF after every entry to ACTIVE therefore follows at least twelve fill words, whether the port comes from LR_RX or LRR_RX. Frames queued meanwhile wait in the transmit buffer's region, and the port takes the first of them once it is active, so that frame's SOF can come a few cycles after the hold-off has ended. The flush leaves no R_RDY or BB_SCs due, so these twelve words are fill. The hold-off follows only a link reset and does not change the line rate of a running link.
 
-Eight fill words meet a peer of this design with one word of margin after a short stretch of LR and LRR. After a stretch of more than about 1/ppm lclk cycles, for example while a host held up the flush at either end, and with the port's lclk faster than the peer's, the eight words can reach the peer's checker as four. The peer then drops the frame if the run starts in word 1.
+Twelve fill words reach a peer of this design as at least six after any stretch of LR and LRR, for example one that a host held up with the flush at either end, which leaves one word of margin over the five that the peer needs.
 
 A peer must send at least ten fill words between its entry to ACTIVE and its first SOF, or seven when its LR and LRR ahead of them lasted less than about 1/ppm lclk cycles. An SOF that comes sooner can be dropped with its frame. The port owes no R_RDY for it, and the peer's credit for it comes back only with the next BB_SCs (BB_SC_N above 0) or the next link reset.
 
@@ -421,6 +423,20 @@ Release    Change                                                             Re
                                                                               LRR fails when any break makes a run new. The link
                                                                               reset model fails then too, and when LR_TX takes any
                                                                               LRR.
+4.0        R4-10. Each CDC FIFO and the elastic store restart through a       A reset of one side jumped its pointer to zero while
+           four-phase handshake: a side holds its pointer until it sees the   the other side still ran, which could then take a word
+           other side stopped, and runs again only once it has seen the       that was never committed or one read a FIFO's depth
+           other side's cleared pointer. Nothing is written in reset          earlier. The FIFO and elastic-store unit benches with
+           (``cdc_fifo``, ``rx_elastic``).                                    skew between the synchronizers fail on release 3.0.
+4.0        R4-11. The first SOF after every entry to ACTIVE waits for six     With fill words recognized only in pairs, a peer's
+           cycles of fill, twelve words (``tx_framer``).                      elastic store that deletes every second fill word
+                                                                              after a long LR or LRR run could leave four of eight,
+                                                                              and the peer dropped the first frame. Found in the
+                                                                              review of the first-frame section.
+4.0        R4-12. ``CDC_DEPTH`` is 8 (``fcle_port``).                         The depth that the crossing's round trip with a late
+                                                                              synchronizer on each side needs (budget notes, CDC
+                                                                              FIFO depth). Depth 12 had been set to bring the port
+                                                                              nearer its planned size.
 =========  =================================================================  ======================================================
 
 Functional ECO
