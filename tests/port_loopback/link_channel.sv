@@ -91,8 +91,10 @@ module link_channel
 
   // EXTRA LINE DELAY
   // The line grows or shrinks by one fill word a cycle, where two stand in a row,
-  // until it holds delay_cycles more cycles of words.
+  // until it holds delay_cycles more cycles of words, and one word more with
+  // odd_word. The odd word moves the receiver's word pairing.
   int delay_cycles = 0;
+  bit odd_word = 0;
   int delay_words = 0;
 
   // WORDS FROM LRR TO SOF
@@ -316,10 +318,10 @@ module link_channel
     push_word({control[0], word[0]});
     push_word({control[1], word[1]});
     if (!holding && line.size() > 2 && is_fill(line[0]) && is_fill(line[1])) begin
-      if (delay_words < 2 * delay_cycles) begin
+      if (delay_words < 2 * delay_cycles + int'(odd_word)) begin
         line.push_front(line[0]);
         delay_words++;
-      end else if (delay_words > 2 * delay_cycles) begin
+      end else if (delay_words > 2 * delay_cycles + int'(odd_word)) begin
         void'(line.pop_front());
         delay_words--;
       end
