@@ -592,6 +592,171 @@ module port_loopback_tb;
     check_settled(phase, resets_start, '{1, 2});
   endtask
 
+  // HELD FLUSH
+  // The port whose elastic store is fed by the faster clock starts a link reset,
+  // and the core of one port holds flush_ack back for stall_cycles lclk cycles.
+  // The faster-fed port receives LRR all that time, and its store fills with
+  // nothing to delete. It then deletes fill words from the run ahead of the
+  // other port's first SOF. A frame waits at each port's transmit head, and
+  // both must be taken, with their R_RDYs back.
+  string test_case = "";
+  int    held_trials = 0;
+  int    held_dropped = 0;
+  int    held_full = 0;                     // trials in which the store ran full
+  int    store_full [2] = '{0, 0};          // rx_clk cycles with the store full
+  int    fills_seen [2] = '{-1, -1};        // fill words at the checker since the last LR or LRR
+  int    run_word [2];
+  int    sof_fills [2] = '{-1, -1};         // the same count at the next SOF
+  int    sof_run_word [2];                  // word of the cycle in which that run started
+
+  for (genvar p = 0; p < 2; p++) begin : g_held
+    always @(posedge g_port[p].u_port.u_rx_elastic.rx_clk) begin
+      if (g_port[p].u_port.u_rx_elastic.rx_srst_n && g_port[p].u_port.u_rx_elastic.full_q) begin
+        store_full[p]++;
+      end
+    end
+
+    always @(posedge g_port[p].u_port.u_rx_elastic.lclk) begin
+      logic [3:0] kind;
+      if (g_port[p].u_port.u_rx_elastic.link_srst_n && g_port[p].u_port.u_rx_elastic.ew_valid) begin
+        for (int position = 0; position < 2; position++) begin
+          kind = (position == 0) ? g_port[p].u_port.u_rx_elastic.ew_kind0 : g_port[p].u_port.u_rx_elastic.ew_kind1;
+          if (kind inside {KIND_LR, KIND_LRR}) begin
+            fills_seen[p] = 0;
+          end else if (fills_seen[p] >= 0 && kind inside {KIND_IDLE, KIND_ARB_FF}) begin
+            if (fills_seen[p] == 0) begin
+              run_word[p] = position;
+            end
+            fills_seen[p]++;
+          end else if (fills_seen[p] >= 0 && kind == KIND_SOF) begin
+            sof_fills[p] = fills_seen[p];
+            sof_run_word[p] = run_word[p];
+            fills_seen[p] = -1;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic held_flush_case(input int held, input int stall_cycles, input bit odd_word);
+    string       phase;
+    int          fast_fed;
+    int          sender;
+    int          taken [2];
+    int          lrr_before;
+    int          lrr_cycles;
+    int          fills_sent;
+    int          full_before;
+    int          waited;
+    logic [15:0] credit;
+    fast_fed = (ppm > 0.0) ? 1 : 0;
+    sender = 1 - fast_fed;
+    if (odd_word) begin
+      phase = $sformatf("flush of port %0d held %0d cycles, odd word delay", held, stall_cycles);
+    end else begin
+      phase = $sformatf("flush of port %0d held %0d cycles, even word delay", held, stall_cycles);
+    end
+
+    if (sender == 0) begin
+      g_port[0].u_channel.odd_word = odd_word;
+    end else begin
+      g_port[1].u_channel.odd_word = odd_word;
+    end
+    waited = 0;
+    while ((sender == 0 ? g_port[0].u_channel.delay_words : g_port[1].u_channel.delay_words) != int'(odd_word) && waited < 2000) begin
+      #10;
+      waited++;
+    end
+    check(waited < 2000, $sformatf("%s: line delay not reached", phase));
+    #500;
+
+    // flush_cycles counts core_clk cycles
+    if (held == 0) begin
+      g_port[0].u_core.flush_cycles = int'(stall_cycles * 0.588 / 0.444);
+    end else begin
+      g_port[1].u_core.flush_cycles = int'(stall_cycles * 0.588 / 0.444);
+    end
+    for (int p = 0; p < 2; p++) begin
+      taken[p] = received[p];
+      sof_fills[p] = -1;
+    end
+    lrr_before = (sender == 0) ? g_port[0].u_channel.lrr_count : g_port[1].u_channel.lrr_count;
+    full_before = store_full[fast_fed];
+    head_waiting[sender] = 0;
+
+    // Queue a frame at each end as the sender leaves ACTIVE, while its admission
+    // is still open, so that the frame waits at its transmit head.
+    fork
+      write_register(fast_fed, PREG_CTRL, 16'h0039);
+      begin
+        waited = 0;
+        while ((sender == 0 ? g_port[0].u_port.link_active : g_port[1].u_port.link_active) && waited < 5000) begin
+          @(posedge pcs_tx_clk[sender]);
+          waited++;
+        end
+        queued[0] += 1;
+        queued[1] += 1;
+      end
+    join
+
+    waited = 0;
+    while (!(g_port[0].u_port.link_active && g_port[1].u_port.link_active) && waited < 2 * stall_cycles + 20000) begin
+      @(posedge lclk64[0]);
+      waited++;
+    end
+    check(waited < 2 * stall_cycles + 20000, $sformatf("%s: link did not come back", phase));
+    #3000;
+
+    for (int p = 0; p < 2; p++) begin
+      taken[p] = received[p] - taken[p];
+    end
+    lrr_cycles = ((sender == 0 ? g_port[0].u_channel.lrr_count : g_port[1].u_channel.lrr_count) - lrr_before) / 2;
+    fills_sent = (sender == 0) ? g_port[0].u_channel.sof_after_lrr : g_port[1].u_channel.sof_after_lrr;
+    $display("%s: port %0d sent LRR for %0d cycles, then %0d fill words, port %0d store full %0d cycles, its checker saw %0d fill words from word %0d, frames taken %0d and %0d",
+             phase, sender, lrr_cycles, fills_sent, fast_fed, store_full[fast_fed] - full_before, sof_fills[fast_fed], sof_run_word[fast_fed], taken[0], taken[1]);
+    held_trials++;
+    if (store_full[fast_fed] > full_before) begin
+      held_full++;
+    end
+    if (taken[fast_fed] != 1) begin
+      held_dropped++;
+    end
+    check(lrr_cycles >= stall_cycles * 9 / 10, $sformatf("%s: LRR lasted %0d cycles", phase, lrr_cycles));
+    check(head_waiting[sender], $sformatf("%s: no frame at the transmit head of port %0d when it went active", phase, sender));
+    check(taken[fast_fed] == 1, $sformatf("%s: port %0d took %0d frames of port %0d, expected 1", phase, fast_fed, taken[fast_fed], sender));
+    check(taken[sender] == 1, $sformatf("%s: port %0d took %0d frames of port %0d, expected 1", phase, sender, taken[sender], fast_fed));
+    for (int p = 0; p < 2; p++) begin
+      read_register(p, PREG_CREDIT, credit);
+      check(credit[7:0] == 8'd0, $sformatf("%s: port %0d BB_Credit_CNT %0d when idle", phase, p, credit[7:0]));
+    end
+
+    g_port[0].u_core.flush_cycles = 20;
+    g_port[1].u_core.flush_cycles = 20;
+  endtask
+
+  // Stalls from about one to eight times 1/ppm, with the flush held at either
+  // end and both word pairings. The longest fill the store at 150 ppm and more.
+  // +stall=N runs every trial at N cycles.
+  task automatic held_flush_trials();
+    int stalls [7] = '{6000, 9000, 12000, 16000, 20000, 30000, 40000};
+    int stall;
+    bit one_stall;
+    int fast_fed;
+    fast_fed = (ppm > 0.0) ? 1 : 0;
+    one_stall = $value$plusargs("stall=%d", stall);
+    if (one_stall) begin
+      stalls = '{default: stall};
+    end
+    foreach (stalls[i]) begin
+      for (int odd_word = 0; odd_word < 2; odd_word++) begin
+        held_flush_case(1 - fast_fed, stalls[i], odd_word[0]);
+        held_flush_case(fast_fed, stalls[i], odd_word[0]);
+      end
+    end
+    $display("held flush: port %0d dropped the first frame in %0d of %0d trials at %0.1f ppm, its store ran full in %0d", fast_fed, held_dropped, held_trials, ppm, held_full);
+    check(one_stall || held_full > 0, "held flush: no stall filled the store");
+  endtask
+
   // SEQUENCE
   localparam int STEADY_FRAMES = 1000;
 
@@ -636,6 +801,20 @@ module port_loopback_tb;
     read_register(0, PREG_LOGIN, value);
     check(value == 16'(LOGIN), $sformatf("LOGIN reads %h", value));
     wait_active("link up");
+
+    // Held flush case alone
+    void'($value$plusargs("case=%s", test_case));
+    if (test_case != "" && test_case != "held_flush") begin
+      $display("BENCH FAIL: no case %s", test_case);
+      $finish;
+    end
+    if (test_case == "held_flush") begin
+      send_frames(10, "before the held flush");
+      held_flush_trials();
+      errors += credit_errors + model_errors[0] + model_errors[1];
+      $display("%s", errors == 0 ? "BENCH PASS" : $sformatf("BENCH FAIL: %0d errors", errors));
+      $finish;
+    end
 
     // Frames both ways, R_RDYs held back by the core
     send_frames(40, "traffic");
