@@ -39,4 +39,23 @@ for seed in $seeds; do
   fi
 done
 
+# HELD FLUSH
+# One port's flush held for up to 40,000 cycles in a link reset, at offsets of
+# 150 to 200 ppm either way and from random start states.
+for setting in "200 1" "150 2" "-175 3" "-200 4"; do
+  ppm=${setting% *}
+  seed=${setting#* }
+  log="$out/held_flush_$seed.log"
+  "$out/port_loopback_tb" +case=held_flush "+ppm=$ppm" +verilator+rand+reset+2 "+verilator+seed+$seed" > "$log" 2>&1
+  code=$?
+  grep '^held flush' "$log"
+  if [ "$code" -eq 0 ] && grep -q '^BENCH PASS$' "$log"; then
+    echo "held flush at $ppm ppm, seed $seed: pass"
+  else
+    grep '^ERROR' "$log" | head -4
+    echo "held flush at $ppm ppm, seed $seed: FAILED, see $log"
+    status=1
+  fi
+done
+
 exit $status
