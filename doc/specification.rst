@@ -431,8 +431,9 @@ Release    Change                                                             Re
 4.0        R4-11. The first SOF after every entry to ACTIVE waits for six     With fill words recognized only in pairs, a peer's
            cycles of fill, twelve words (``tx_framer``).                      elastic store that deletes every second fill word
                                                                               after a long LR or LRR run could leave four of eight,
-                                                                              and the peer dropped the first frame. Found in the
-                                                                              review of the first-frame section.
+                                                                              and the peer dropped the first frame. The port
+                                                                              loopback bench's held-flush case fails with eight
+                                                                              words and passes with ten and twelve.
 4.0        R4-12. ``CDC_DEPTH`` is 8 (``fcle_port``).                         The depth that the crossing's round trip with a late
                                                                               synchronizer on each side needs (budget notes, CDC
                                                                               FIFO depth). Depth 12 had been set to bring the port
