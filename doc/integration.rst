@@ -1,43 +1,25 @@
 Integration notes
 =================
 
-Zinnia-FCLE is delivered as one hardened block, ``zinnia_fcle``, of 267.57 x
-372.87 um in the ASAP7 kit. It contains four placements of the hardened port
-``fcle_port`` (87.912 x 65.61 um) in a column on its east edge, twelve
+Zinnia-FCLE is delivered as one hardened block, ``zinnia_fcle``, of 261.954 x
+365.04 um in the ASAP7 kit. It contains four placements of the hardened port
+``fcle_port`` (79.488 x 65.61 um) in a column on its east edge, twelve
 ``fakeram_256x128`` SRAMs west of them, and the top logic along its west side.
 These notes give what the chip needs to place, supply, clock and connect it.
 Behaviour behind the pins is in the specification and the interface note, and
 we only point to them here.
 
-Release 3.0 (``451482f``) is the second base-layer revision, after release
-2.0. It carries RTL revision 3, frozen at ``62d42da``, which holds release
-2.1's metal-only fix and the link-reset fixes that the metal layers could not
-reach (specification, Change list, R-1 to R-4). Both levels were laid out
-anew on release 2.0's outline, pins and pin order, and their abstracts equal
-release 2.0's. The chip places, supplies and connects the block as it did
-release 2.0. The spare groups now sit where the registers are (floorplan
-note, Spare cells). Every figure below is from the release run of 451482f.
+These notes describe RTL revision 4, frozen at ``bad6408``. Both levels were
+laid out anew on the new outlines given above, each derived again at the
+specification's starting utilization from the netlist of revision 4. Each
+level keeps release 1.2's pins in order, layer and shape, and the pins of its
+east edge have moved onto the new east edge at unchanged heights. The
+abstracts are therefore no longer release 2.0's, and the chip must take the
+new LEFs. Release 3.0 remains commit ``451482f``, with RTL revision 3
+(specification, Change list, R-1 to R-4). Every figure below is from the
+sign-off run of bad6408.
 
-A peer sees these changes of the link reset (specification, Link reset):
-
-* The port sends LRR only once its flush has ended, and not in the cycle that
-  starts the flush. A core reset clears the record that LRR was sent, so the
-  port sends LRR again, flushed, before it takes the peer's LRR or IDLE.
-  Release 2.1 made both fixes in metal, and revision 3 has them in the RTL.
-* The first SOF after each entry to ACTIVE, from LR_RX or LRR_RX, follows at
-  least eight fill words, four ``lclk`` cycles (specification, First frame
-  after a link reset). Release 2.1 could send it right behind LRR, and a peer
-  that leaves LRR_RX on IDLE alone dropped the frame and its credit (design
-  review, D-2).
-* LRR_RX sends LR while the port is not flushed. After a core reset in LRR_RX
-  the port sends LR until it has flushed again, and only then IDLE, where
-  release 2.1 went on sending IDLE unflushed.
-* The elastic store makes up an error word, not IDLE, for a word that is not
-  there (an empty store after an ``rx_clk`` reset, or a store run dry). A
-  made-up word cannot end a link reset, and the port waits for the peer's own
-  IDLE (specification, Core reset in LRR_RX and made-up words).
-
-RTL revision 4 changes what a peer sees in these ways:
+RTL revision 4 changes what a peer sees, against release 3.0, in these ways:
 
 * Every gap between frames ends in at least three fill words in a row, after
   any R_RDY or BB_SC, so the gap behind a full-size frame is three words, or
@@ -92,24 +74,32 @@ after at most one word shows one word of no defined value, in practice a word
 of an older frame, and so does the last beat of a frame that met a full
 receive FIFO (specification, Frame reception and CRC).
 
-The figures come from one run of ``make signoff SIGNOFF_OPTIONS=--release``
-on a clean checkout of commit 451482f. That run built both levels to GDS,
-signed off the port and the top around it, ran every check of the project
-with ``make measure`` and the hold-cell count among them, and built the
-hand-off folder, whose abstracts it compared with release 2.0's.
+The figures come from one run of ``make signoff`` on commit bad6408. That run
+built both levels to GDS, signed off the port and the top around it, ran every
+check of the project with ``make measure`` and the hold-cell count among them,
+and built the hand-off folder. The folder's manifest records bad6408 with a
+working tree that was not clean (three paths changed or untracked).
 
 =========  ==================================================================================
 Run        Layout and reports
 =========  ==================================================================================
-451482f    the port and the top of revision 3, both routed anew, each with its own sign-off
-           run, timed flat through four ports by ``make measure``
+bad6408    the port and the top of revision 4, both routed anew on new outlines, each with its
+           own sign-off run, timed flat through four ports by ``make measure``
 =========  ==================================================================================
 
-Both levels are signed off in that run with the sign-off command's release
-bars (SIGNOFF PASS for ``fcle_port`` and for ``zinnia_fcle``). The top's size
-check passes with 60,832 cells against 183,000 allowed, and its levels check
-passes on the port's own sign-off report of the same run. Flat timing through
-the four ports meets hold in shift at FF with 11.3 ps to spare.
+Both levels pass sign-off in that run without the release bars, since it is
+not a release (SIGNOFF PASS for ``fcle_port`` and for ``zinnia_fcle``). The
+top's size check passes with 61,307 cells against 183,000 allowed, and its
+levels check passes on the port's own sign-off report of the same run.
+
+Flat timing through the four ports fails hold at FF in that run, by 0.2 ps in
+gfc64, 0.7 ps in gfc32 and 11.6 ps in shift (TNS -455.9 ps). Setup passes at
+SS and FF in every mode, and so does hold at SS. Each level meets hold at FF
+when it is timed alone. The failing paths lie inside the ports. In gfc64 and
+gfc32 they run between the synchronizers of the clock mux (``u_enable64_sync``
+to ``u_running64_sync``, and the same pair for ``lclk32``). In shift they run
+from the transmit FIFO's store to its read register in ``u_port0``. These
+three hold failures are open in the run of bad6408.
 
 Outline and placement
 ---------------------
@@ -117,12 +107,12 @@ Outline and placement
 =============================  ====================  ====================
 Item                           fcle_port             zinnia_fcle
 =============================  ====================  ====================
-Die                            87.912 x 65.61 um     267.57 x 372.87 um
+Die                            79.488 x 65.61 um     261.954 x 365.04 um
 Core margin to the die edge    1.08 um               2.16 um
 Placed                         four times, in R0     by the chip
 =============================  ====================  ====================
 
-The ports' origins in the top are at x 177.12 um and y 2.16, 71.28, 140.4 and
+The ports' origins in the top are at x 180.144 um and y 2.16, 71.28, 140.4 and
 209.52 um (``u_port3`` to ``u_port0``). Edges and positions in these notes
 are those of the top in R0, with its PCS pins facing east.
 
@@ -147,7 +137,7 @@ Pin                Period      Edge   Layer  Position (um)        What the chip 
 =================  ==========  =====  =====  ===================  ==========================================
 
 Positions are along the edge from the die's south-west corner, in the layout
-of 451482f, and are given for ports 0 to 3 where there are four. The chip must
+of bad6408, and are given for ports 0 to 3 where there are four. The chip must
 keep to these rules:
 
 * ``lclk32`` is ``lclk64`` divided by two, with each rising edge on a rising
@@ -175,21 +165,21 @@ common-path credit. The limits are 600 ps of insertion for ``core_clk`` and
 ``lclk`` and 80 ps for the receive clocks.
 
 ========================================  ============  ============  ============
-Figure (gfc64 unless named)               SS 451482f    TT 451482f    FF 451482f
+Figure (gfc64 unless named)               SS bad6408    TT bad6408    FF bad6408
 ========================================  ============  ============  ============
-``core_clk``, worst sink                  339.4 ps      273.4 ps      239.4 ps
-``core_clk`` skew, top's registers        19.8 ps       16.7 ps       16.0 ps
-``core_clk`` skew within each port        5.1 ps        3.6 ps        3.8 ps
-``core_clk`` at the 12 SRAM clock pins    243.8-250.0   190.9-194.3   161.6-167.3
-``lclk`` through the mux, gfc64           379.3-425.4   285.9-330.0   236.9-280.1
-``lclk`` through the mux, gfc32           390.3-438.7   295.3-341.5   245.4-290.7
-``lclk``, worst sink in either mode       438.7 ps      341.5 ps      290.7 ps
-``lclk`` skew within each port            8.8 ps        7.2 ps        7.5 ps
-``lclk64`` at the mux synchronizers       296.8 ps      232.3 ps      198.7 ps
-``lclk32`` at the mux synchronizers       312.0 ps      245.3 ps      210.5 ps
-``pcsN_rx_clk``, worst sink               155.5-155.8   117.4-117.6   97.8-97.9
-``pcsN_rx_clk`` skew within its port      4.0 ps        4.1 ps        4.4 ps
-``ring_clk``, worst sink                  259.2 ps      202.3 ps      174.9 ps
+``core_clk``, worst sink                  347.5 ps      279.4 ps      244.1 ps
+``core_clk`` skew, top's registers        16.9 ps       19.8 ps       22.2 ps
+``core_clk`` skew within each port        5.0 ps        4.0 ps        4.2 ps
+``core_clk`` at the 12 SRAM clock pins    237.4-244.4   186.4-190.4   157.8-164.3
+``lclk`` through the mux, gfc64           392.8-440.3   296.2-341.8   245.1-289.7
+``lclk`` through the mux, gfc32           390.0-436.8   293.7-338.4   242.7-286.5
+``lclk``, worst sink in either mode       440.3 ps      341.8 ps      289.7 ps
+``lclk`` skew within each port            5.0 ps        5.3 ps        5.6 ps
+``lclk64`` at the mux synchronizers       323.4 ps      251.8 ps      214.5 ps
+``lclk32`` at the mux synchronizers       320.3 ps      249.0 ps      211.8 ps
+``pcsN_rx_clk``, worst sink               169.6-169.9   128.6-128.8   107.4-107.6
+``pcsN_rx_clk`` skew within its port      3.4 ps        3.5 ps        3.7 ps
+``ring_clk``, worst sink                  262.0 ps      204.3 ps      176.8 ps
 ========================================  ============  ============  ============
 
 A range runs from the earliest port, or SRAM, to the latest, in ps. For
@@ -202,32 +192,32 @@ their clock at the top's own registers, which sign-off reports at every
 corner.
 
 ========================================  ============  ============  ============
-Mean arrival at the top's registers       SS 451482f    TT 451482f    FF 451482f
+Mean arrival at the top's registers       SS bad6408    TT bad6408    FF bad6408
 ========================================  ============  ============  ============
-``core_clk``                              301.0 ps      235.0 ps      200.5 ps
-``ring_clk``                              237.5 ps      186.6 ps      160.6 ps
-``scan_clk`` in shift                     300.4 ps      234.0 ps      199.4 ps
+``core_clk``                              296.2 ps      230.5 ps      196.4 ps
+``ring_clk``                              242.9 ps      192.1 ps      165.7 ps
+``scan_clk`` in shift                     295.6 ps      229.8 ps      195.6 ps
 ========================================  ============  ============  ============
 
 The same flat timing gives the skew of ``ring_clk``, the tree of ``scan_clk``
 in shift and the delay of the forwarded clocks.
 
 ========================================  ============  ============  ============
-Figure                                    SS 451482f    TT 451482f    FF 451482f
+Figure                                    SS bad6408    TT bad6408    FF bad6408
 ========================================  ============  ============  ============
-``ring_clk`` skew, top's registers        12.6 ps       9.2 ps        9.9 ps
-``scan_clk`` in shift, worst sink         386.4 ps      304.8 ps      262.5 ps
-``scan_clk`` skew, top's registers        88.7 ps       68.4 ps       58.7 ps
-``scan_clk`` skew within each port        98.9 ps       75.5 ps       63.3 ps
-``scan_clk`` spread over a port's pins    26.2 ps       17.6 ps       16.4 ps
-``scan_clk`` at ports' ``core_clk`` pins  193.6-240.0   150.9-195.6   129.0-172.8
-``lclk64`` to ``pcsN_tx_clk``, late       460.4-481.0   348.9-368.6   284.0-308.2
-``lclk64`` to ``pcsN_tx_clk``, early      393.2-410.7   299.3-316.0   245.7-265.5
-``lclk32`` to ``pcsN_tx_clk``, late       472.4-494.3   358.4-380.1   292.5-318.8
-``lclk32`` to ``pcsN_tx_clk``, early      403.5-422.1   308.3-326.0   253.0-274.6
-``scan_clk`` to ``pcsN_tx_clk``, late     421.1-442.0   323.4-343.4   266.7-290.6
-``scan_clk`` to ``pcsN_tx_clk``, early    362.0-379.8   279.2-296.3   232.3-251.8
-SRAM clock pins ahead of their drivers    77.7 ps       59.2 ps       49.0 ps
+``ring_clk`` skew, top's registers        19.0 ps       12.7 ps       11.7 ps
+``scan_clk`` in shift, worst sink         425.5 ps      334.3 ps      286.6 ps
+``scan_clk`` skew, top's registers        85.5 ps       65.9 ps       56.0 ps
+``scan_clk`` skew within each port        95.0 ps       74.5 ps       63.7 ps
+``scan_clk`` spread over a port's pins    14.9 ps       10.5 ps       10.7 ps
+``scan_clk`` at ports' ``core_clk`` pins  206.1-252.4   160.5-205.2   136.8-180.7
+``lclk64`` to ``pcsN_tx_clk``, late       476.8-499.6   359.6-382.7   292.5-320.2
+``lclk64`` to ``pcsN_tx_clk``, early      407.5-426.9   310.0-328.6   253.2-276.0
+``lclk32`` to ``pcsN_tx_clk``, late       473.2-496.0   357.1-379.4   290.1-316.9
+``lclk32`` to ``pcsN_tx_clk``, early      403.8-423.3   307.2-325.3   250.8-272.9
+``scan_clk`` to ``pcsN_tx_clk``, late     454.3-477.5   345.4-368.7   282.7-310.5
+``scan_clk`` to ``pcsN_tx_clk``, early    387.5-407.4   297.5-316.3   244.9-267.9
+SRAM clock pins ahead of their drivers    77.9 ps       58.8 ps       48.7 ps
 ========================================  ============  ============  ============
 
 The ``scan_clk`` rows hold in shift. The spread is the largest difference,
@@ -243,21 +233,21 @@ Clocks of the port
 ~~~~~~~~~~~~~~~~~~
 
 Another top that places ``fcle_port`` needs the figures below, taken at the
-port's own pins in run 451482f. The worst sink and skew come from ``make
-measure-clocks-fcle_port`` and the mean from the port's sign-off run, all in
-gfc64. In gfc32 the ``lclk`` worst sink is at most 0.5 ps later.
+port's own pins in the run of bad6408. The worst sink and skew come from
+``make measure-clocks-fcle_port`` and the mean from the port's sign-off run,
+all in gfc64. In gfc32 the ``lclk`` worst sink is at most 0.9 ps earlier.
 
 ==================  =====  =====  =============  ==================  ==================  ==================
 Clock pin           Edge   Layer  Position (um)  SS worst, skew,     TT worst, skew,     FF worst, skew,
                                                  mean (ps)           mean (ps)           mean (ps)
 ==================  =====  =====  =============  ==================  ==================  ==================
-``core_clk``        west   M4     y 11.82        109.5, 5.1, 98.4    83.9, 3.6, 75.5     70.6, 3.8, 63.3
-``lclk64``          west   M4     y 12.97        76.4, 0.0, 70.3     56.7, 0.0, 52.4     46.6, 0.0, 43.3
-``lclk32``          west   M4     y 13.12        78.8, 0.0, 73.0     58.3, 0.0, 54.2     47.8, 0.0, 44.6
-``lclk`` (mux)      none                         205.0, 8.8, 185.3   154.4, 7.2, 139.9   128.0, 7.5, 115.8
-``rx_clk``          east   M4     y 32.84        154.7, 4.0, 141.2   116.8, 4.1, 106.9   97.3, 4.4, 89.2
-``scan_clk``        west   M4     y 12.68        164.5, 92.4, 130.1  126.1, 72.0, 100.0  106.3, 61.3, 84.3
-``pcs_tx_clk``      east   M4     y 12.40        231.1, 231.6        172.0, 172.1        139.8, 139.8
+``core_clk``        west   M4     y 11.82        104.7, 5.0, 93.2    80.0, 4.0, 71.4     67.2, 4.2, 60.1
+``lclk64``          west   M4     y 12.97        76.4, 0.0, 70.5     56.8, 0.0, 52.6     46.7, 0.0, 43.4
+``lclk32``          west   M4     y 13.12        76.0, 0.0, 70.3     56.5, 0.0, 52.4     46.5, 0.0, 43.3
+``lclk`` (mux)      none                         193.4, 5.0, 176.1   146.7, 5.3, 133.5   121.9, 5.6, 111.0
+``rx_clk``          east   M4     y 32.84        168.8, 3.4, 153.6   128.0, 3.5, 116.5   106.9, 3.7, 97.4
+``scan_clk``        west   M4     y 12.68        164.4, 95.0, 132.7  126.6, 74.5, 102.2  107.0, 63.7, 86.3
+``pcs_tx_clk``      east   M4     y 12.40        222.5, 221.6        166.3, 165.5        135.9, 135.2
 ==================  =====  =====  =============  ==================  ==================  ==================
 
 The ``lclk64`` and ``lclk32`` rows cover their direct sinks alone, the
@@ -270,10 +260,11 @@ such a top:
   that pin in shift.
 * The port's timing view carries no removal check for ``rx_rst_n``, so the
   top must time that path flat. Ours puts an HB2 delay cell in front of each
-  port's ``rx_rst_n`` pin (451482f).
+  port's ``rx_rst_n`` pin (bad6408).
 
 Since release 3.0 our top also puts an HB2 delay cell in front of the port
-buffer of each ring output (``ring_out_start`` and ``ring_out_data[15:0]``).
+buffer of each ring output (``ring_out_start`` and ``ring_out_data[15:0]``),
+17 in all in bad6408.
 Flat timing in shift times these outputs against a mean arrival of
 ``scan_clk`` that counts the ports' registers as well. That arrival is later
 than the one the top sees alone, and without the cells these outputs fell
@@ -334,10 +325,12 @@ behind the test bypass, and the transmit bus changes after its rising edge. In
 shift it carries ``scan_clk``. When software changes a port's speed, the
 forwarded clock stops low for a few cycles and restarts at the new rate, and
 the PCS must follow it on its own (interface note, Where requests meet). The
-rate-switch run on the routed port netlist of 451482f in zero delay shows no
+rate-switch run on the routed port netlist of bad6408 in zero delay shows no
 phase under 588 ps, and traffic passes again within 5.0 ``lclk32`` cycles of
 the CTRL write reaching the ``lclk`` domain, against 16 allowed. With the
-port's SDF at the slow corner the mux output shows low phases of 584 ps. The
+port's SDF at the slow corner the mux output's shortest high phase is 593 ps
+and its shortest low phase 583 ps, and traffic passes again within 5.4
+``lclk32`` cycles. The
 budget notes (Rate switch) leave duty cycle to sign-off's pulse-width check,
 which passes at both levels.
 
@@ -347,8 +340,8 @@ Host streams
 ``s_axis_*`` and ``m_axis_*`` are on M7 at the south edge, x 32.3 to
 165.0 um. Both buses are timed on ``core_clk`` with 40% of the period
 (355.2 ps) outside the block in each direction and a minimum of 0 ps. The 40%
-count from the mean arrival of ``core_clk`` at the top's registers (301.0 ps
-at SS in 451482f), so the chip's host logic must be clocked from a tree
+count from the mean arrival of ``core_clk`` at the top's registers (296.2 ps
+at SS in bad6408), so the chip's host logic must be clocked from a tree
 balanced to that arrival, or the difference comes out of its 40%. Setup
 uncertainty is 26.7 ps.
 
@@ -374,7 +367,7 @@ Register ring
 ``ring_in_*`` and ``ring_out_*`` are on M6 at the west edge, y 186.5 to
 227.0 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
 the block, counted from the mean arrival of ``ring_clk`` at the top's
-registers (237.5 ps at SS in 451482f). The node passes each word on one
+registers (242.9 ps at SS in bad6408). The node passes each word on one
 ``ring_clk`` cycle later. Words that arrive in the first 4 ``ring_clk`` cycles
 after ``ring_rst_n`` is released are passed on as operation 0 and not acted
 on. The packet format and the register map are in the interface note
@@ -394,19 +387,19 @@ registers.
 =====  =======  ==========================================  =====  ========
 Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
-4p     port p   receive clock bypass                        1664   true
-4p+1   port p   ``lclk`` bypass, first half of one snake    1114   true
-4p+2   port p   ``lclk`` bypass, second half                1114   true
-4p+3   port p   ``core_clk``                                974    true
-16     top      ``core_clk`` bypass, first third            5234   true
-17     top      ``core_clk`` bypass, second third           5234   true
-18     top      ``core_clk`` bypass, last third             5232   true
-19     top      ``ring_clk`` bypass                         1206   true
+4p     port p   receive clock bypass                        1667   inverted
+4p+1   port p   ``lclk`` bypass, first half of one snake    978    true
+4p+2   port p   ``lclk`` bypass, second half                978    true
+4p+3   port p   ``core_clk``                                690    true
+16     top      ``core_clk`` bypass, first third            5238   true
+17     top      ``core_clk`` bypass, second third           5238   true
+18     top      ``core_clk`` bypass, last third             5237   inverted
+19     top      ``ring_clk`` bypass                         1353   inverted
 =====  =======  ==========================================  =====  ========
 
 The lengths and polarities are from ``make scan-shift-zinnia_fcle`` on the
-routed netlists of both levels in 451482f, which shifted 384,370 bits through all
-20 chains in 21,036 cycles with no wrong or unknown bit. Every scan flop is an
+routed netlists of both levels in bad6408, which shifted 386,742 bits through
+all 20 chains in 21,052 cycles with no wrong or unknown bit. Every scan flop is an
 SDFH, whose only output is QN, so each flop inverts the bit it passes on. The
 last column gives the polarity at ``scan_out`` of a bit shifted in at
 ``scan_in``.
@@ -424,9 +417,9 @@ Power
 ===========  =========  =====  =============================================================
 Level        Pins       Layer  Shapes
 ===========  =========  =====  =============================================================
-zinnia_fcle  VDD, VSS   M7     25 straps each, north to south, 0.288 um wide, 10.8 um apart
+zinnia_fcle  VDD, VSS   M7     24 straps each, north to south, 0.288 um wide, 10.8 um apart
                                for each net
-fcle_port    VDD, VSS   M5     16 straps each, north to south, 0.12 um wide, 5.4 um apart
+fcle_port    VDD, VSS   M5     15 straps each, north to south, 0.12 um wide, 5.4 um apart
                                for each net
 ===========  =========  =====  =============================================================
 
@@ -441,10 +434,10 @@ The power figures are sign-off's, at TT on the activity of the bench's
 ===========================================  ==========  ========
 Part                                         Power       Run
 ===========================================  ==========  ========
-Each port                                    10.53 mW    451482f
-12 SRAMs, 3.22 mW each                       38.68 mW    451482f
-Rest of the top                              44.78 mW    451482f
-Whole block (the top's 83.46 mW and four     125.58 mW   451482f
+Each port                                    9.73 mW     bad6408
+12 SRAMs, 3.22 mW each                       38.68 mW    bad6408
+Rest of the top                              46.17 mW    bad6408
+Whole block (the top's 84.85 mW and four     123.77 mW   bad6408
 ports)
 ===========================================  ==========  ========
 
@@ -459,14 +452,14 @@ any drop in the chip's grid up to the top's M7 pins adds to these figures.
 ===========  =================  =================  =====  ========
 Level        VDD                VSS                Share  Run
 ===========  =================  =================  =====  ========
-fcle_port    0.18% (1.27 mV)    0.18% (1.23 mV)    1%     451482f
-zinnia_fcle  0.95% (6.64 mV)    0.95% (6.64 mV)    2%     451482f
-Sum          1.13%                                 3%     451482f
+fcle_port    0.21% (1.46 mV)    0.19% (1.35 mV)    1%     bad6408
+zinnia_fcle  0.90% (6.32 mV)    0.89% (6.23 mV)    2%     bad6408
+Sum          1.11%                                 3%     bad6408
 ===========  =================  =================  =====  ========
 
-The sum is from ``make measure-ir``. In the run of 451482f sign-off counts
-each port instance at the 10.53 mW of the port's own run, and the top's worst
-drop lies at the ports (6.64 mV at ``u_port2``), so the top's 0.95%
+The sum is from ``make measure-ir``. In the run of bad6408 sign-off counts
+each port instance at the 9.73 mW of the port's own run, and the top's worst
+drop lies at the ports (6.32 mV at ``u_port2``), so the top's 0.90%
 includes the current that the ports draw through the top's grid. The chip's
 own drop adds to both shares.
 
@@ -476,20 +469,20 @@ Routing layers and keep-outs
 ===========  ===============  ==================================================  ===============
 Level        Signal routing   Wire by layer (um), from sign-off                   Abstract blocks
 ===========  ===============  ==================================================  ===============
-fcle_port    M2 to M5         M2 23,049, M3 37,476, M4 27,598, M5 7,651           M1 to M5
-zinnia_fcle  M2 to M7         M2 84,592, M3 209,091, M4 122,211, M5 225,383,      M1 to M7
-                              M6 184,165, M7 137,539
+fcle_port    M2 to M5         M2 20,931, M3 33,029, M4 24,327, M5 7,091           M1 to M5
+zinnia_fcle  M2 to M7         M2 84,433, M3 202,065, M4 113,524, M5 205,034,      M1 to M7
+                              M6 177,750, M7 135,118
 ===========  ===============  ==================================================  ===============
 
-Both levels' figures are from 451482f. Each abstract
+Both levels' figures are from bad6408. Each abstract
 blocks its layers over the whole outline, so the top crosses the ports on M6
 and M7 only, and the chip can route over the top on M8 and M9 only. Clock nets
 keep to M4 and above at both levels, and the top's clock trunk keeps to M6 and
 M7. Inside the top every SRAM and port has a placement halo of 1 um, and the
 channels beside the SRAMs are at most 12 um wide (11.79 um at the floorplan of
-451482f).
+bad6408).
 
-The top's signal pins, in the layout of 451482f:
+The top's signal pins, in the layout of bad6408:
 
 ==========================================  =====  =====  =====  ======================
 Pins                                        Count  Edge   Layer  Span (um)
@@ -519,10 +512,10 @@ estimates:
 * Setup and hold slack of the top at SS and FF on every path that starts or
   ends at an SRAM, in sign-off, in flat timing and in the top's timing views of
   the hand-off.
-* The lead of the SRAM clock pins over the registers that drive them (77.7 ps
-  at SS in 451482f), which was set against the SRAM's hold need (DR-10).
-* The SRAMs' 38.68 mW, and with it the top's 83.46 mW and the block's
-  125.58 mW.
+* The lead of the SRAM clock pins over the registers that drive them (77.9 ps
+  at SS in bad6408), which was set against the SRAM's hold need (DR-10).
+* The SRAMs' 38.68 mW, and with it the top's 84.85 mW and the block's
+  123.77 mW.
 * The top's static drop, which carries the SRAMs' current from the same view.
 
 Hand-off views
