@@ -421,38 +421,34 @@ build without spares.
    in the west strip, the three SRAM channels and the north band, none in
    the port channel. SRAMs and ports in grey-blue.
 
-Release 3.0
-~~~~~~~~~~~
+Revision 4
+~~~~~~~~~~
 
-Release 3.0 (the release run of ``451482f``) places the groups by the
-placement-aware rule above. The port keeps its 16 groups, since each of its
-grid points owns registers. At the top 49 grid points keep their group and 8
-groups are added where the farthest registers lie. The north band and the far west, where no register
-lies, keep only the groups that serve registers near them.
+Revision 4's layouts (the run of ``bad6408``) place the groups by the same
+rule on the new outlines. The narrower port keeps 14 groups, each owning
+registers, and the top keeps 57.
 
 ======================================  ================  =================
 Figure                                  ``fcle_port``     ``zinnia_fcle``
 ======================================  ================  =================
-groups                                  16                57
-gates and ties                          176               627
-flops                                   16                55
-spare cells, share of placed instances  192 (0.95%)       682 (0.95%)
-area, share of cell area                19.4 um2 (0.57%)  68.4 um2 (0.59%)
-leakage                                 17.9 nW           63.3 nW
-flops' clock power (inside the cells)   16.7 uW           65.5 uW
-nearest group, worst register           14.5 um           22.4 um
-worst register in the port keep-out                       32.8 um
-groups with no register within reach    0                 0
+groups                                  14                57
+spare cells, share of placed instances  168 (0.96%)       684 (0.95%)
+area, share of cell area                16.9 um2 (0.56%)  69.0 um2 (0.59%)
+leakage                                 15.7 nW           63.8 nW
+flops' clock power (inside the cells)   14.3 uW           67.3 uW
+nearest group, worst register           16.3 um           23.1 um
+worst register in the port keep-out                       32.2 um
+registers beyond the reach              0                 0
 ======================================  ================  =================
 
 The top's groups lie in the SRAM channels (33), the west strip (17), the
-north band (4) and on the keep-out's edge (3). Release 1.2's ECO finds 288
-gates on the 32 groups near its box for its 184 cells, and D-1's delta finds
-54 gates on the 6 port groups near its registers (``make
+north band (4) and on the keep-out's edge (3). Release 1.2's ECO finds 279
+gates on the 31 groups near its box for its 184 cells, and D-1's delta, in
+the port, finds 63 gates on the 7 groups near its registers (``make
 spare-grid-LEVEL``).
 
-.. figure:: ../runs/pictures/zinnia_fcle_spares_3.0.png
+.. figure:: ../runs/pictures/zinnia_fcle_spares_4.0.png
 
-   The routed top of release 3.0 (``451482f``), drawn by ``make
+   The routed top of revision 4 (``bad6408``), drawn by ``make
    spare-picture-zinnia_fcle``: the 57 spare groups in red among the placed
    cells. SRAMs and ports in grey-blue.
