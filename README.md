@@ -4,61 +4,70 @@ Zinnia-FCLE is the link layer of a four-port 64GFC/32GFC Fibre Channel host adap
 
 ![Routed top: ports on the east edge, the SRAM array west of them, routing on M2 to M4 shown](doc/zinnia_fcle.png)
 
-Release 3.0 is commit `451482f`. It is the second base-layer revision: RTL revision 3 (frozen at `62d42da`) folds release 2.1's metal-only patch into the RTL and fixes the three faults of the link reset that the metal layers could not reach (review table, D-2, R3-1 to R3-5), and both levels are laid out anew on release 2.0's outline, pins and pin order, with the same abstract and with the spare groups where the registers are. Both levels are signed off with their own configurations: SIGNOFF PASS of `fcle_port` and `zinnia_fcle` as release runs (`signoff run --release`), in one run of `make signoff` from a clean checkout of that commit, which also ran every project check with no failed step and built the hand-off folder (`runs/release_3.0.rst`). The figures below come from that run unless a row names another; release 2.1's are in brackets where they moved. The revision is recorded in `runs/revision_3.0.rst`, and the release notes are `doc/release_3.0.rst`, `doc/release_2.1.rst`, `doc/release_2.0.rst`, `doc/release_1.2.rst`, `doc/release_1.1.rst` and `doc/release_1.0.rst`. Release 2.1 (`f9911d2`, a metal-only ECO of release 2.0), release 2.0 (`d718010`) and the releases before them build from their own commits.
+RTL revision 4 is frozen at `bad6408`. It fixes eight faults of release 3.0 (specification, Change list, R4-1 to R4-12): the link reset that two ports could run without end, ring reads of CTRL around a core reset, ring writes held up by one port in `link_rst_n`, frames lost at `link_rst_n` and while rxq is held back, gaps that let two ports 150 to 200 ppm apart cut frames, the reset of one side of a clock-crossing FIFO, and a CDC FIFO deeper than the crossing needs. With `CDC_DEPTH` 8 the port's cells fell, so both outlines were derived again at the specification's starting utilizations, and both levels were laid out anew. Both levels give SIGNOFF PASS, `fcle_port` and `zinnia_fcle`, in one run of `make signoff SIGNOFF_OPTIONS=--record` on `bad6408` (`runs/revision_4.0.rst`). The design is not signed off, because one of that run's project checks failed: `make measure` finds that flat timing misses hold at FF inside port 0 (Open, below, and the pending list). Later commits change documents and benches outside the sign-off runs only. Revision 4 is not a release: release 3.0 is commit `451482f`, and it and the releases before it (`doc/release_3.0.rst` and the notes before it) build from their own commits. The figures below come from the run of `bad6408` unless a row names another; release 3.0's are in brackets where they moved.
 
 ## Targets
 
-| Target | Specification | Measured (`451482f`; release 2.1 in brackets where it moved) | Source |
+| Target | Specification | Measured (`bad6408`; release 3.0 in brackets where it moved) | Source |
 |---|---|---|---|
-| Core clock, slow corner | 888 ps (1.125 GHz) | worst setup slack in every mode: port +31.3 ps (+23.7), top +65.2 ps (+89.1) | sign-off `slack` |
+| Core clock, slow corner | 888 ps (1.125 GHz) | worst setup slack in every mode: port +26.9 ps (+31.3), top +72.6 ps (+65.2) | sign-off `slack` |
 | Link clock | 1176 ps and 2352 ps | met in gfc64 and gfc32 at both levels | sign-off `slack` |
-| Hold, SS, TT and FF | met | port +2.2 ps (gfc64, FF; +6.5), top +5.1 ps (shift, FF; +5.0) | sign-off `slack` |
-| Flat timing across the hierarchy | setup and hold met in every mode at SS and FF | met; worst setup +55.0 ps at SS (+81.8), worst hold +4.7 ps in gfc64 at FF (+2.3) | `make flat-timing` |
+| Hold, SS, TT and FF | met | port +7.5 ps (gfc64 and gfc32, FF; +2.2), top +6.2 ps (shift, FF; +5.1) | sign-off `slack` |
+| Flat timing across the hierarchy | setup and hold met in every mode at SS and FF | **not met**: setup met, worst +68.8 ps at SS (+55.0); hold missed at FF by 0.2 ps in gfc64, 0.7 ps in gfc32 and 11.6 ps in shift (TNS -455.9 ps), on paths inside port 0 (`runs/revision_4.0.rst`) | `make flat-timing` |
 | Uncertainty, derates, port budgets | 3%, 10 ps, 5% (10% on SRAMs), AXI 40%, PCS 45%, ring 50% | in the SDCs; sign-off's `sdc` and `clocks` checks pass at both levels | sign-off |
-| Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | worst sink at SS, flat through the ports: core_clk 339.4 ps (359.2), lclk 438.7 ps (459.8), rx_clk 155.8 ps (173.2) | `make measure` |
-| Skew | 100 ps (lclk, core_clk), 80 ps (rx_clk) | core_clk 19.8 ps within the top's registers; within each port core_clk 5.1 ps, lclk 8.8 ps, rx_clk 4.0 ps | `make measure` |
-| Outline | port at most 5,770 um2; top at most 99,800 um2, 1.35 to 1.45 high over wide | port 87.912 x 65.61 um (5,767.9 um2); top 267.57 x 372.87 um (99,768.8 um2, 1.394), release 2.0's | sign-off `goals` |
-| Same abstract as release 2.0 | pins and size equal | both LEFs equal to release 2.0's committed hand-off LEFs in size, pins, pin shapes and order | `make abstract-compare` |
-| The new cases | fail on release 2.1, pass on release 3.0 | credit, reset_core and reset_rx runs fail on release 2.1's patched RTL and on its synthesized and routed port netlists, and pass on revision 3's RTL and port netlists; the port loopback's responder cases fail on release 2.1's RTL and pass on revision 3's (20 of 20 runs as expected, `runs/revision_3.0.rst`); every bench run passes in sign-off's bench and gate simulation of both levels | `make revision-cases` (which landed after the release commit, run on 7172714), sign-off `bench`, `gatesim` |
-| Spare cells | about 1% of placed instances, every register within 25 um (port) or 40 um (top) of a group | port 192 in 16 groups (0.95%), worst register 14.5 um; top 682 in 57 groups (0.95%), worst register 22.4 um, 32.8 um in the port keep-out, no group without a register in reach; release 1.2's ECO and D-1's delta fit on the groups near them | `make spare-grid-LEVEL` |
-| Starting utilization | ports 58%, top 52% | 58.07% and 51.98% of the core at the floorplan | `make measure` |
+| Insertion delay | 600 ps (lclk, core_clk), 350 ps (rx_clk) | worst sink at SS, flat through the ports: core_clk 347.5 ps (339.4), lclk 440.3 ps (438.7), rx_clk 169.9 ps (155.8) | `make measure` |
+| Skew | 100 ps (lclk, core_clk), 80 ps (rx_clk) | core_clk 16.9 ps within the top's registers (19.8); within each port core_clk 5.0 ps, lclk 5.0 ps, rx_clk 3.4 ps | `make measure` |
+| Outline | port at most 5,770 um2; top at most 99,800 um2, 1.35 to 1.45 high over wide | port 79.488 x 65.61 um (5,215.2 um2); top 261.954 x 365.04 um (95,623.7 um2, 1.3935), both derived again from revision 4's netlists | sign-off `goals` |
+| Starting utilization | ports 58%, top 52% | 57.96% and 51.98% of the core at the floorplan | `make measure` |
+| Pins | release 1.2's pin order | release 1.2's pins in order, layer and shape at both levels, with the east edge's pins moved onto the new edge; the LEFs differ from release 3.0's in size and in those pins' x | `flow/pins/`, floorplan note |
+| The new cases | fail on release 3.0, pass on revision 4 | 6 of 6 cases as expected: link reset, ring, held frames, gaps, rxq held back, FIFO reset; every bench run passes in sign-off's bench and gate simulation of both levels | `sh scripts/revision4_cases.sh` (bad6408), sign-off `bench`, `gatesim` |
+| Spare cells | about 1% of placed instances, every register within 25 um (port) or 40 um (top) of a group | port 168 in 14 groups (0.96%), worst register 16.3 um; top 684 in 57 groups (0.95%), worst register 23.1 um, 32.2 um in the port keep-out; release 1.2's ECO and D-1's delta fit on the groups near them | `make spare-grid-LEVEL` |
 | Top channels | at most 12 um | 11.79 um | `make measure` |
-| SLVT share | at most 35% of instances | port 1.20%, top 1.51%, flat 1.35% | `make measure` |
-| Static IR drop | 3% shared as 1% port, 2% top | port 0.18%, top 0.95% | sign-off `ir`, `make measure` |
+| SLVT share | at most 35% of instances | port 1.24%, top 1.30%, flat 1.27% | `make measure` |
+| Static IR drop | 3% shared as 1% port, 2% top | port 0.21%, top 0.90% | sign-off `ir`, `make measure` |
 | Rate switch | no phase under 588 ps, traffic within 16 lclk32 cycles | port netlist, zero delay: 588 ps, 5.00 cycles; with its SDF 5.40 cycles | `build/rate_switch/rate_switch_run.log`, `rate_switch_sdf_run.log` of the run |
-| Line rate, four ports at 64GFC | at least 99% | 99.94% | bench run `workload` |
-| Size | cells at most 1.5 times the planned 48,000 (port) and 122,000 (top) | port 17,893 cells in synthesis (17,830), 20,135 placed; top 60,951 (61,049), 71,869 placed | sign-off `size`, `placement` |
-| Hold cells | at most 410 (port) and 1,148 (top) | port 347 (341), top 557 (479) | `make hold-cells-LEVEL` |
-| Cell area | reported | port 3,374.4 um2, top 11,502.4 um2 without macros | sign-off `placement` |
-| Coverage | 90% of lines and branches | top bench: 98.3% and 97.0% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | top 96.7% and 85.0% (80.0); port 86.7% and 85.0% | sign-off `mutants` |
+| Line rate, four ports at 64GFC | at least 99% | 99.63% (99.94), with the third fill word of every gap | bench run `workload` |
+| Size | cells at most 1.5 times the planned 48,000 (port) and 122,000 (top) | port 15,563 cells in synthesis (17,893), 17,578 placed (20,135); top 61,391 (60,951), 72,193 placed (71,869) | sign-off `size`, `placement` |
+| Hold cells | at most 410 (port) and 1,148 (top) | port 341 (347), top 800 (557) | `make hold-cells-LEVEL` |
+| Cell area | reported | port 3,043.2 um2 (3,374.4), top 11,645 um2 without macros (11,502.4) | sign-off `placement` |
+| Coverage | 90% of lines and branches | top bench: 98.4% and 96.8% (98.3, 97.0) | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | top 93.3% and 85.0% (96.7, 85.0); port 86.7% and 80.0% (86.7, 85.0) | sign-off `mutants` |
 | Scan | four chains a port, four at the top | every chain shifts at both levels | `make scan-shift-LEVEL` |
 | Four-state reset | no control output unknown after reset | port 8, top 10 control outputs known | `make four-state-LEVEL` |
-| Power (workload, TT) | reported | 125.58 mW (125.08): four ports of 10.53 mW and 83.46 mW of top, 38.68 mW of it in the SRAMs; leakage 0.0087 mW in a port and 1.58 mW at the top | sign-off `power` |
+| Power (workload, TT) | reported | 123.77 mW (125.58): four ports of 9.73 mW and 84.85 mW of top, 38.68 mW of it in the SRAMs | sign-off `power` |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification (with its change list, the link-reset table of revision 3, the first frame after a link reset, the core reset in LRR_RX and the elastic store's made-up words, and the freeze of revision 3), interface note, budgets, constraints (every exception with its reason, checked against the SDCs by `make check-constraints`), floorplan and clock plan (with the spare grid), integration notes measured from the release run, and the review table with the link-reset faults (D-1, D-1b, D-2) and the review of the plan of release 3.0 (R3-1 to R3-5) (`doc/`); the Murphi models of the credit protocol (`make model`).
-* RTL revision 3 of both levels, frozen at `62d42da`: release 2.1's fixes folded in (R-1), the first SOF after every entry to ACTIVE behind eight fill words (R-2, D-2), LR from LRR_RX while not flushed (R-3), and made-up words of the elastic store as error words (R-4). Each has bench steps that fail on release 2.1 and pass on revision 3 (`runs/revision_3.0.rst`).
-* Both levels laid out anew on release 2.0's outline, pins and pin order, with the abstract equal to release 2.0's, and signed off with the release bars in one clean run of `make signoff`, which ran every project check with no failed step: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, the hold cells by cause with their limits, the spare counts, pictures and grid, the abstract comparison with its fault check, the ECO kit's fault checks, the floorplan fault check, the hand-off folder and the figures of the integration notes.
-* `runs/signoff.csv` holds the figures of `fcle_port` and `zinnia_fcle` from release 3.0's layouts, the only configurations that main signs off.
-* CI (`.ci/run`, which calls `make ci`) passed on fresh clones of `451482f` (1,292 s, beside the release run at low priority) and of `109f9dd` (1,363 s, beside a sign-off run) with an empty HOME, 5 passed, 0 failed each. On `7a055ad`, with the machine to itself, CI took 1,221 s (5 passed, 0 failed), about the aim of 20 minutes.
+* Specification (with its change list to R4-12, the link-reset table of revision 4 with its recognition rules, the first frame after a link reset, the core reset in LRR_RX, the elastic store's gap rule, the FIFOs' restart handshake and the frames recorded while rxq is held back), interface note (flush contract, LINK's reset value, rxq and txq rules, `s_axis_room`, the ring's per-port queues and its resets), budgets (the CDC FIFO depth from the crossing alone), constraints, floorplan and clock plan with the outlines of revision 4 and the spare grid, integration notes measured from the run of `bad6408`, and the review table (`doc/`); the Murphi models of the credit protocol and of the link reset (`make model`).
+* RTL revision 4 of both levels, frozen at `bad6408`, with each fault's bench case failing on release 3.0's RTL and passing on revision 4's: `sh scripts/revision4_cases.sh`, 6 of 6 cases as expected on bad6408 (`runs/revision_4.0.rst`). The framer's twelve-word hold-off (R4-11) has its own loopback case, which fails with eight words.
+* Both levels laid out anew on the outlines of revision 4, each with SIGNOFF PASS in one run of `make signoff SIGNOFF_OPTIONS=--record` on `bad6408`, with 28 of its 29 steps passing: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing, the hold cells by cause with their limits, the spare counts, pictures and grid, the ECO kit's fault checks, the floorplan fault check, the hand-off folder and the figures of the integration notes.
+* `runs/signoff.csv` holds the figures of `fcle_port` and `zinnia_fcle` from that run, the only configurations that main signs off.
+* CI (`.ci/run`, which calls `make ci`): passed on a fresh clone of `bad6408` with an empty HOME, 5 passed, 0 failed, in 1,355 s beside a sign-off run at low priority. The later commits add documents, run records and the elastic store's second unit testbench, which `make units` runs.
 
 Open:
 
-* Nothing is on sign-off's pending list, which is `tb/pending` (empty).
-* An unchanged level of a future metal-only ECO can't be judged by sign-off's frozen check. Sign-off 1.6d was tried again on release 3.0's port on 2026-12-26 and still refuses both starts: the start build's database ("incompatible database schema revision 0.139 > 0.129") and a DEF equal to the final one ("frozen.start is the final layout itself"). At the kit's next use the frozen check and each goal on one of its figures stand in the pending list as `tool:` rows of that configuration, and `make eco-unchanged-compare-LEVEL` compares the DEF's body with the start's in their place (specification, Functional ECO).
-* The edit and layer fault checks of the metal-only step (`make eco-metal-edit-fault`, `make eco-metal-layer-fault`) need a real metal-only change and wait for the next one, since revision 3 folds the only patch there was. The capacity fault check runs in `make signoff`.
+* Flat timing across the hierarchy misses hold at FF in the run of `bad6408`: by 0.2 ps in gfc64 and 0.7 ps in gfc32 on one synchronizer path of the rate switch in port 0, and by 11.6 ps in shift (TNS -455.9 ps) from the transmit FIFO's store to its read register in port 0. The port alone meets these paths (shift +9.6 ps), and the top's scan_clk reaches port 0's lclk tree about 25 ps after its core_clk tree. `make measure` fails on it, so the run ended 28 passed, 1 failed. The port's hold margins (`HOLD_TRIM_MARGINS`) or the top's trunk balance at the port taps must change and both levels run again; neither is done.
+* The pending list, `tb/pending`, holds that miss as the project's own row `flat-timing`, with its figures.
+* An unchanged level of a future metal-only ECO can't be judged by sign-off's frozen check. Sign-off 1.6d refused both starts when tried on release 3.0's port: the start build's database ("incompatible database schema revision 0.139 > 0.129") and a DEF equal to the final one ("frozen.start is the final layout itself"). At the kit's next use the frozen check and each goal on one of its figures stand in the pending list as `tool:` rows of that configuration, and `make eco-unchanged-compare-LEVEL` compares the DEF's body with the start's in their place (specification, Functional ECO).
+* The edit and layer fault checks of the metal-only step (`make eco-metal-edit-fault`, `make eco-metal-layer-fault`) need a real metal-only change and wait for the next one. The capacity fault check runs in `make signoff`.
+* The formal check of the CDC FIFO's restart handshake (`tests/cdc_fifo/formal/`) found no counterexample in a bounded run of 70 steps; its unbounded proofs did not finish in about 50 minutes, so the handshake rests on that bound and on the unit benches with skewed synchronizers, not on a proof.
+* `scripts/revision4_cases.sh` runs the cases on RTL only, not on synthesized or routed netlists; every bench run passes in sign-off's gate simulation of both levels.
 
 Weaknesses, listed but not targets:
 
-* Hold margins are thin by design: the port meets hold at FF by 2.2 ps, the top by 5.1 ps and flat timing by 4.7 ps. The routed stage trims hold cells to a margin of 3 ps on the flow's own extraction.
-* The top's setup slack is 24 ps lower than release 2.1's, on the transmit readers' `request_word` to `request_left` paths, whose registers split high in the register tree and move with any change of its sinks (`runs/revision_3.0.rst`).
-* Mutant survivors are listed with their reasons (`runs/revision_3.0.rst`, `runs/bench_and_mutants.rst`).
-* The port loopback bench runs the two ports 200 ppm apart, the top-level bench's largest offset, and no run goes beyond it.
-* Hold cells that stay at their causes: 263 on the top's inputs and 199 on scan paths, 325 on the port's inputs (`make hold-cells-LEVEL`).
+* After a core reset in LRR_RX in the first cycle in which the port sends IDLE, if the peer's elastic store deletes one of those two IDLE words (or a line error changes one), neither end takes the other's next LR or LRR as new, and the link waits until software disables and enables the peer (specification, Core reset in LRR_RX and made-up words). Found by reading the RTL; no run shows it, and the link-reset model takes every run of fill as recognized.
+* The link-reset model allows one false word; runs of three or more false LR or LRR words, or two faults within a round trip, can still end in a one-sided link reset that loses credit.
+* A port starts at most one frame in about eight lclk cycles at 64GFC, because each grant of the transmit admission crosses to core_clk and the frame's first beat crosses back. Back-to-back frames of fewer than about 10 words leave below line rate however much credit the peer grants (specification, Transmit path).
+* After a core reset, a first beat left at the framer's head can start one frame without a grant, so a `link_rst_n` in the following window can lose two frames rather than one.
+* The ring's status records hold their fields through a core reset, which relies on the 40 ns minimum of `core_rst_n` with at least 10 ns of margin (budget notes, Reset minimum lengths). The change that holds the request fields through the sender's reset (R4-4, for the node's writes and the port accesses) has no failing case; it rests on reasoning.
+* The CDC FIFO's restart relies on the reset's minimum length in one corner, a reset that comes while a side waits to run (about 15 ns of the 40 ns).
+* The receive CRC checker records up to four frames that meet a full receive FIFO, enough for a peer with up to five credits. A peer that sends beyond its credit while the FIFO stays full can lose a frame there.
+* Gaps between frames are three to five words, fewer than the six primitive signals that FC-FS transmitters leave; the specification's own rule is three fill words in a row.
+* Hold margins are thin by design: the port meets hold at FF by 7.5 ps and the top by 6.2 ps, and flat timing misses it (Open). The routed stage trims hold cells to a margin of 3 ps on the flow's own extraction.
+* Mutant survivors are listed with their reasons (`runs/revision_4.0.rst`).
+* Hold cells that stay at their causes are counted by `make hold-cells-LEVEL`.
 * Streams of short frames (6 to 18 words, and a few other lengths) can't leave the pool at full rate on four ports at once, because every frame starts in bank 0; three credits bound such streams far lower still (specification, Receive pool).
 * The SRAM has a typical timing view only and an empty GDS cell; its timing at SS and FF and its power are derated estimates.
 * The hand-off manifest names the commit of the checkout that built the folder; the layouts carry no commit of their own.
@@ -84,7 +93,7 @@ The test command is `make ci`. It runs sign-off's function checks of both levels
 
 | Command | What it does |
 |---|---|
-| `make signoff` | release 3.0: both levels from a clean checkout to GDS with their views, the sign-off command on `fcle_port` and `zinnia_fcle`, and every project check: the netlist simulations, the measurements, the hold cells, the spare counts, pictures and grid, the abstract against release 2.0's committed LEFs, the fault checks, the hand-off folder and the figures of the integration notes; ends on `N passed, N failed`. `SIGNOFF_OPTIONS=--release` gives release runs |
+| `make signoff` | both levels from a clean checkout to GDS with their views, the sign-off command on `fcle_port` and `zinnia_fcle`, and every project check: the netlist simulations, the measurements, the hold cells, the spare counts, pictures and grid, the fault checks, the hand-off folder and the figures of the integration notes; ends on `N passed, N failed`. `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`, and `--release` gives release runs |
 | `make eco-unchanged-LEVEL`, `make eco-unchanged-compare-LEVEL`, `make eco-unchanged-fault`, `make signoff-eco-LEVEL`, `make eco-CHECK` | a level without a change of its own copied into `build/eco` with its GDS merged anew, its DEF against the start build's, and that comparison seen to fail; sign-off of a level's ECO'd layout; a project check (`scan-shift-LEVEL`, `measure`, `handoff`, `spares-LEVEL` and the others of `make signoff`) on the layouts in `build/eco` |
 | `make eco-fcle_port`, `make eco-zinnia_fcle`, `make eco-equivalence-LEVEL` with `ECO_PATCH=FILE` | a level's functional ECO of a patch on the final database of a start build (`ECO_START`, this build by default), and its proof against the patched RTL (specification, Functional ECO) |
 | `make eco-cones-fault` | the cone comparison seen to fail on the port's own netlist |
@@ -100,10 +109,11 @@ The test command is `make ci`. It runs sign-off's function checks of both levels
 | `make check-constraints`, `make equivalence-LEVEL` | the constraints note against the SDCs, and the placed netlist against the RTL |
 | `make picture-LEVEL`, `make spare-picture-LEVEL` | the routed layout as a picture, and one with the spare groups marked |
 | `make spares-LEVEL` | the spare cells of a routed level by master, with the count that an ECO used and left, area, leakage and the spare flops' clock power (needs the level's sign-off run) |
-| `make abstract-compare`, `make abstract-compare-fault` | both levels' hand-off LEFs against release 2.0's, committed in `flow/handoff/reference/release_2.0` (`ABSTRACT_REFERENCE=DIR` for another release's), and the comparison seen to fail on a broken LEF |
-| `make revision-cases` | revision 3's new bench runs on release 2.1's patched RTL and port netlists (built from `f9911d2`) and on this checkout's, in one table; fails on any run against its expectation |
+| `make abstract-compare`, `make abstract-compare-fault` | both levels' hand-off LEFs against release 2.0's, committed in `flow/handoff/reference/release_2.0` (`ABSTRACT_REFERENCE=DIR` for another release's), and the comparison seen to fail on a broken LEF. It holds on release 3.0 (`451482f`); revision 4's outlines differ, so it is no longer part of `make signoff` |
+| `make revision-cases` | revision 3's new bench runs on release 2.1's patched RTL and port netlists (built from `f9911d2`) and on the checkout's, in one table; it was made for and run on `7172714`, and revision 4's benches no longer keep revision 3's expectations |
+| `sh scripts/revision4_cases.sh` | revision 4's new bench cases on this checkout's benches with release 3.0's `rtl/` and with this checkout's, in one table; fails on any case against its expectation |
 | `make spare-grid-LEVEL`, `make spare-grid-fault` | the placed spare groups against the reach, the share and release 1.2's ECO and D-1's delta, and that check seen to fail on broken inputs |
-| `make units`, `make model`, `tb/run.sh [RUN...]` | unit benches, Murphi models, the top-level bench |
+| `make units`, `make model`, `tb/run.sh [RUN...]` | unit benches, Murphi models (credit, pipeline and link reset), the top-level bench |
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a level off), the four tools that `tools/README.rst` lists with the steps they run, Verilator, OpenROAD for the pictures, KLayout for the GDS merge, and rumur for `make model`. Build output goes to `build/`.
 
