@@ -228,8 +228,13 @@ views do not show. Release 3.0's trim margin for shift in the port
 The fix is either more hold margin in the port's shift and functional
 trims or a trunk balance at the port taps that brings the scan tree and
 the core tree within a few ps, and then a new layout of both levels. A
-trial of the first (port trim margins of 7, 7 and 25 ps) was started and
-had not ended when this record was written.
+trial of the first, on ``bad6408`` with the port's trim margins raised from
+3, 3 and 10 ps to 7, 7 and 25 ps (gfc64, gfc32 and shift) and nothing else
+changed, met flat hold in every mode (+10.7 ps at FF in gfc64 and gfc32,
++8.4 ps in shift), but left 3,396 hold cells in the port against the limit
+of 410, so it is no fix. The margin has to reach the few paths that the
+top's skew shortens, by a trunk balance at the port taps or by delay on
+those paths alone.
 
 
 Mutant survivors

@@ -48,7 +48,7 @@ Closed:
 
 Open:
 
-* Flat timing across the hierarchy misses hold at FF in the run of `bad6408`: by 0.2 ps in gfc64 and 0.7 ps in gfc32 on one synchronizer path of the rate switch in port 0, and by 11.6 ps in shift (TNS -455.9 ps) from the transmit FIFO's store to its read register in port 0. The port alone meets these paths (shift +9.6 ps), and the top's scan_clk reaches port 0's lclk tree about 25 ps after its core_clk tree. `make measure` fails on it, so the run ended 28 passed, 1 failed. The port's hold margins (`HOLD_TRIM_MARGINS`) or the top's trunk balance at the port taps must change and both levels run again; neither is done.
+* Flat timing across the hierarchy misses hold at FF in the run of `bad6408`: by 0.2 ps in gfc64 and 0.7 ps in gfc32 on one synchronizer path of the rate switch in port 0, and by 11.6 ps in shift (TNS -455.9 ps) from the transmit FIFO's store to its read register in port 0. The port alone meets these paths (shift +9.6 ps), and the top's scan_clk reaches port 0's lclk tree about 25 ps after its core_clk tree. `make measure` fails on it, so the run ended 28 passed, 1 failed. A trial on `bad6408` with the port's hold-trim margins raised to 7, 7 and 25 ps met flat hold in every mode but left 3,396 hold cells in the port against its limit of 410, so the margin must reach those paths alone, or the top's trunk balance at the port taps must change, and both levels run again; neither is done (`runs/revision_4.0.rst`).
 * The pending list, `tb/pending`, holds that miss as the project's own row `flat-timing`, with its figures.
 * An unchanged level of a future metal-only ECO can't be judged by sign-off's frozen check. Sign-off 1.6d refused both starts when tried on release 3.0's port: the start build's database ("incompatible database schema revision 0.139 > 0.129") and a DEF equal to the final one ("frozen.start is the final layout itself"). At the kit's next use the frozen check and each goal on one of its figures stand in the pending list as `tool:` rows of that configuration, and `make eco-unchanged-compare-LEVEL` compares the DEF's body with the start's in their place (specification, Functional ECO).
 * The edit and layer fault checks of the metal-only step (`make eco-metal-edit-fault`, `make eco-metal-layer-fault`) need a real metal-only change and wait for the next one. The capacity fault check runs in `make signoff`.
