@@ -176,8 +176,9 @@ flow_hook trunk_routing
 # After the trees are built, the ports' core_clk registers (trunk arrival at
 # the pin plus the port's own mean insertion), the top's registers and the
 # SRAMs are aligned at the slow corner: ports and registers together, SRAMs
-# the lead ahead of the registers that drive their pins. Delay cells go in
-# front of the root that is early, one at a time, until it is within the
+# the lead ahead of the registers that drive their pins. In shift the line
+# and scan trunks are then set against the core trunk at FF. Delay cells go
+# in front of the root that is early, one at a time, until it is within the
 # tolerance.
 # Late arrival of a clock's rising edge at a pin in one scene, by default
 # core_clk in the first mode's slow scene. Pin properties give the worst
@@ -202,15 +203,19 @@ proc mean_arrival {pins {clock core_clk} {scene ""}} {
 }
 
 # In shift every clock pin of a port carries scan_clk, and the port was
-# closed with all of them arriving together. The line and scan trunks are
-# shorter than the core trunk, which passes the core bypass, so they are
-# matched to it there.
+# closed with all of them arriving together. Inside the port the lclk tree
+# runs behind the test bypass and is longer than the core tree, so its
+# crossings keep far more hold slack from lclk to core than from core to
+# lclk, and the two trunks' derates take about the same from both. The line
+# and scan trunks therefore lead the core trunk at the port pins by
+# LINE_TRUNK_LEAD at FF, where hold binds, which centres both directions
+# (budgets note, Scan clock lead).
 proc shift_gap {pin} {
-  set scene shift_slow
+  set scene shift_fast
   set core [mean_arrival [lmap port $::ports {get_pins $port/core_clk}] scan_clk $scene]
   set other [mean_arrival [lmap port $::ports {get_pins $port/$pin}] scan_clk $scene]
-  puts [format "balance: in shift, port core_clk pins %.1f ps, %s pins %.1f ps" $core $pin $other]
-  expr {$core - $other}
+  puts [format "balance: in shift at FF, port core_clk pins %.1f ps, %s pins %.1f ps" $core $pin $other]
+  expr {$core - $other - $::env(LINE_TRUNK_LEAD)}
 }
 
 # Every 16th register stands for the tree, which the builder balances.
@@ -323,8 +328,10 @@ proc clock_gap {root} {
 # Delay cells go in front of a root while one of them brings its gap closer
 # to zero. Each candidate is tried and taken out again, and the one that
 # leaves the smallest gap stays.
-proc close_gap {root} {
-  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+proc close_gap {root {tolerance ""}} {
+  if {$tolerance eq ""} {
+    set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  }
   set gap [clock_gap $root]
   while {$gap > $tolerance} {
     set best ""
@@ -362,7 +369,7 @@ proc balance_clocks {} {
   close_gap core_late_root
   if {"shift" in [mode_names]} {
     foreach root {scan_trunk_0 lclk64_trunk_0 lclk32_trunk_0} {
-      close_gap $root
+      close_gap $root $::env(LINE_TRUNK_TOLERANCE)
     }
   }
   detailed_placement

@@ -112,6 +112,14 @@ CLOCK_BALANCE_TOLERANCE = 12
 # 50 ps, so the balancing delays the ports and registers behind the late
 # root for the rest (budgets note, SRAM clocks).
 SRAM_CLOCK_LEAD = 80
+# In shift the line and scan trunks lead the core trunk at the port pins, at
+# FF on the placement estimate, by half the difference of the port's own
+# worst crossing hold slacks (about 47 ps from lclk to core and 11 ps from
+# core to lclk) plus what the routed trunks lose against the estimate at the
+# farthest port, 18 + 6 ps (budgets note, Scan clock lead). The finer
+# tolerance keeps the lead within a few ps of that.
+LINE_TRUNK_LEAD = 24
+LINE_TRUNK_TOLERANCE = 3
 PORT_CORE_LATENCY = $(shell awk '$$1 == "core_clk" {print $$2}' $(BUILD)/fcle_port/reports/clock_latency.txt 2>/dev/null)
 
 # The clocks that meet the test bypasses get a buffer at the pin.
