@@ -2,8 +2,9 @@
 # the port's own clock structure and crossings. Timed flat, every port
 # instance gets them back from the port's constraints: the idle gate of the
 # clock mux is held closed in a functional mode, and the crossings between
-# its receive clock and the line clocks, and between the two line clocks, keep
-# their bounds and lose their hold checks.
+# its receive clock and the line clocks, between the two line clocks, and
+# between those and the mux output keep their bounds and lose their hold
+# checks.
 set line_period [dict get {gfc64 1176.0 gfc32 2352.0} $mode]
 set lclk64_period 1176.0
 set idle_gate [dict get {gfc64 u_gate32 gfc32 u_gate64} $mode]
@@ -26,6 +27,63 @@ set_max_delay -ignore_clock_latency -from [get_clocks lclk64] -to [get_clocks lc
 set_false_path -hold -from [get_clocks lclk64] -to [get_clocks lclk32]
 set_max_delay -ignore_clock_latency -from [get_clocks lclk32] -to [get_clocks lclk64] $lclk64_period
 set_false_path -hold -from [get_clocks lclk32] -to [get_clocks lclk64]
+
+# The gate states pass between the source clocks and the mux output only
+# through the mux's two-flop synchronizers. The port's SDC names the output
+# lclk, a clock of its own, and bounds these paths without hold checks. Flat,
+# the live source clock runs on through the mux, so the same paths are named
+# by their registers: those behind the lclk bypass, and the port's other
+# registers on the line clocks.
+proc tree_registers {pin_name} {
+  set found {}
+  set nets [list [[db_iterm $pin_name] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend found [$inst getName]
+      } elseif {[is_tree_cell [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The database escapes brackets in names, the timer does not.
+foreach instance $::env(MEASURE_PORT_INSTANCES) {
+  set behind_mux [dict create]
+  foreach name [tree_registers $instance/u_clocking.u_lclk_bypass.u_mux/Y] {
+    dict set behind_mux [string map {\\ ""} $name] 1
+  }
+  set source_side {}
+  set mux_side {}
+  foreach cell [all_registers -cells -clock $line_clocks] {
+    set name [get_full_name $cell]
+    if {![string match $instance/* $name]} continue
+    if {[dict exists $behind_mux $name]} {
+      lappend mux_side $cell
+    } else {
+      lappend source_side $cell
+    }
+  }
+  if {[llength $mux_side] != [dict size $behind_mux] || [llength $source_side] == 0} {
+    abort "the registers of the clock mux of $instance were not all found: [llength $source_side] on the source clocks, [llength $mux_side] of [dict size $behind_mux] behind the mux"
+  }
+  note "mux crossing $instance: [llength $source_side] registers on the source clocks, [llength $mux_side] behind the mux"
+  set_max_delay -ignore_clock_latency -from $source_side -to $mux_side $lclk64_period
+  set_false_path -hold -from $source_side -to $mux_side
+  set_max_delay -ignore_clock_latency -from $mux_side -to $source_side $lclk64_period
+  set_false_path -hold -from $mux_side -to $source_side
+}
 
 # Register access to each port is a four-phase handshake whose words are held
 # until the port's lclk side has seen the request, so the port bounds these
