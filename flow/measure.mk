@@ -63,7 +63,7 @@ endef
 
 COLLECT = python3 flow/measure/collect.py
 
-.PHONY: measure measure-ir measure-power flat-timing measure-faults
+.PHONY: measure measure-ir measure-power flat-timing measure-faults measure-shift-crossings
 .PHONY: measure-clocks-fcle_port measure-clocks-zinnia_fcle measure-floorplan-fcle_port measure-floorplan-zinnia_fcle
 .PHONY: measure-vt-fcle_port measure-vt-zinnia_fcle
 
@@ -158,6 +158,18 @@ flat-timing: $(call level_views,zinnia_fcle)
 	  "$(FLAT_MODES)" "$(FLAT_CORNERS)"
 	@$(COLLECT) $(MEASURE_DIR)/flat_timing.txt "Flat timing of zinnia_fcle with four fcle_port at $(STAGE)" \
 	  $(flat_parts) $(MEASURE_DIR)/parts/timing_compare.part
+
+# SHIFT CROSSINGS
+# Not part of measure: the worst hold slack in shift at FF between each port's
+# core_clk and lclk registers, both ways, flat and with the port alone, from
+# which the top's scan clock lead is set.
+measure-shift-crossings: $(call level_views,zinnia_fcle)
+	$(call measure_session,shift_crossings,$(MEASURE_DIR)/parts/shift_crossings_flat.part,$(call level_environment,zinnia_fcle) \
+	  MEASURE_CORNER=fast SDC_FILE=constraints/zinnia_fcle_shift.sdc LIB_FILES="$(FF_LIBS)")
+	$(call measure_session,shift_crossings,$(MEASURE_DIR)/parts/shift_crossings_fcle_port.part,$(call level_environment,fcle_port) \
+	  MEASURE_CORNER=fast SDC_FILE=constraints/fcle_port_shift.sdc LIB_FILES="$(FF_LIBS)")
+	@$(COLLECT) $(MEASURE_DIR)/shift_crossings.txt "Hold across each port's core and lclk registers in shift at FF, at $(STAGE)" \
+	  $(MEASURE_DIR)/parts/shift_crossings_flat.part $(MEASURE_DIR)/parts/shift_crossings_fcle_port.part
 
 # ALL
 MEASURE_TARGETS = measure-floorplan-fcle_port measure-floorplan-zinnia_fcle measure-clocks-fcle_port \
