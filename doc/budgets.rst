@@ -163,6 +163,20 @@ The trim on the routed level then removes every hold cell whose paths keep these
 
 Two more rules keep the count down. The repairs leave the port buffers at their size: a port buffer that the repair turns into a delay cell adds about 10 ps at FF and still counts as a hold cell, where an inserted HB4 adds 37 ps, so the receive bus took four cells a bit where three serve. The trim judges each cell on the wires before the reroute that it causes. On the routed top of c38c4ff (the first build of RTL revision 2) the rerouted wires left both functional modes at +1.2 ps and shift at +1.3 ps at FF on the flow's extraction, well under the margins, and sign-off then found a miss of 2.3 ps in shift. A mode that ends under its trim margin therefore goes back to the routed repair, which pads only the ends under the largest margin that was missed, so a few ends cannot bring back the margin on every end.
 
+Scan clock lead
+---------------
+
+In shift every register runs on scan_clk, but it reaches a port on two of the top's trunks: the core trunk, behind the top's core bypass, to ``core_clk``, and the scan trunk to ``scan_clk``, which the port's own bypass puts on lclk. The two trunks part at the input buffer of ``scan_clk``, so at FF the 5% derates act on about 165 ps of separate trunk on each side, and flat timing counts that spread against every crossing between a port's core and lclk registers. The port alone sees none of it, because its shift SDC gives all its clock pins one arrival.
+
+The port's own slack on these crossings is uneven. Its lclk tree runs behind the test bypass and is about 40 ps longer than its core tree, so on the routed port of revision 4 the worst hold slack at FF is 10.9 ps from core to lclk (the trim margin) and 47.5 ps from lclk to core (``make measure-shift-crossings``). With the trunks balanced equal, the same target read -11.6 and +26.3 ps in port 0 and -5.5 and +33.1 ps in port 3 on the flat top of ``bad6408``, so the spread took 15 to 22 ps from each direction, more in the ports farther up the riser.
+
+The scan, lclk64 and lclk32 trunks therefore lead the core trunk at the port pins:
+
+* Half the difference of the port's two slacks, (47.5 - 10.9) / 2 = 18 ps, leaves both directions the same share. In port 0 that is about 7 ps each.
+* The balancing step measures the lead on the placement estimate, as a mean over the four ports. With the delay cell that the scan trunk of ``bad6408`` carried, that estimate gives a lead of 5.6 ps at FF. The routed top shows none in port 0 (-0.7 ps, read from the two flat figures with the spread taken as equal both ways), so the step aims at 18 + 6 = 24 ps at FF, within 3 ps.
+
+On the top of ``8d22019``, laid out with the lead (23.3 ps on the estimate), the target reads +6.5 and +11.9 ps in port 0 and +10.5 and +20.8 ps in port 3. Port 0 thus ended about 3 ps short of the centre, since its routed lead fell 8 ps below the estimate. The lead changes nothing in a functional mode. The scan trunk is then idle, and the lclk pair is asynchronous to ``core_clk``.
+
 SRAM clocks
 -----------
 

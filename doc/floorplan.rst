@@ -142,9 +142,11 @@ chain is stitched by place, in a snake over 5 um bands, from the scan flops
 of one clock root, so that no chain crosses a domain in a functional mode.
 SDFH has only QN, so every flop on a chain inverts the shifted bit. Since
 no chain changes clock, none needs a lockup latch. In shift, all clock roots
-carry ``scan_clk``, and the top's trunk delivers it to each port's core,
-line and scan clock pins within a few picoseconds of each other, as the port
-was closed with them arriving together.
+carry ``scan_clk``. The port was closed with its core, line and scan clock
+pins arriving together, and the top's trunk delivers it to the line and
+scan pins 24 ps ahead of the core pins at FF, which leaves the port's
+crossings between core and lclk registers the same hold slack both ways
+once the trunks' derates are counted (budgets note, Scan clock lead).
 
 =====  ===========================  ==================================
 Chain  Level                        Clock root
@@ -191,7 +193,8 @@ early, each chosen by trial, until:
   registers where the SRAM tree alone leads by less (DR-10; budgets note,
   SRAM clocks), and
 * in shift, the scan, ``lclk64`` and ``lclk32`` pins of the ports receive
-  ``scan_clk`` within 12 ps of their ``core_clk`` pins.
+  ``scan_clk`` 24 ps ahead of their ``core_clk`` pins at FF, within 3 ps, on
+  the placement estimate.
 
 Spare cells
 -----------

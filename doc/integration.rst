@@ -17,7 +17,8 @@ east edge have moved onto the new east edge at unchanged heights. The
 abstracts are therefore no longer release 2.0's, and the chip must take the
 new LEFs. Release 3.0 remains commit ``451482f``, with RTL revision 3
 (specification, Change list, R-1 to R-4). Every figure below is from the
-sign-off run of bad6408.
+sign-off run of commit 8d22019, which lays out revision 4 with the top's
+scan clock lead (budgets note, Scan clock lead).
 
 RTL revision 4 changes what a peer sees, against release 3.0, in these ways:
 
@@ -74,17 +75,19 @@ after at most one word shows one word of no defined value, in practice a word
 of an older frame, and so does the last beat of a frame that met a full
 receive FIFO (specification, Frame reception and CRC).
 
-The figures come from one run of ``make signoff`` on commit bad6408. That run
+The figures come from one run of ``make signoff`` on commit 8d22019. That run
 built both levels to GDS, signed off the port and the top around it, ran every
 check of the project with ``make measure`` and the hold-cell count among them,
-and built the hand-off folder. The folder's manifest records bad6408 with a
-working tree that was not clean (three paths changed or untracked).
+and built the hand-off folder. The folder's manifest records 8d22019 with a
+working tree that was not clean (one path changed, the renewed
+``runs/signoff.csv``).
 
 =========  ==================================================================================
 Run        Layout and reports
 =========  ==================================================================================
-bad6408    the port and the top of revision 4, both routed anew on new outlines, each with its
-           own sign-off run, timed flat through four ports by ``make measure``
+8d22019    the port and the top of revision 4 (RTL of bad6408) on the outlines of revision 4, the
+           top with the scan clock lead, each with its own sign-off run, timed flat through
+           four ports by ``make measure``
 =========  ==================================================================================
 
 Both levels pass sign-off in that run without the release bars, since it is
@@ -92,14 +95,10 @@ not a release (SIGNOFF PASS for ``fcle_port`` and for ``zinnia_fcle``). The
 top's size check passes with 61,307 cells against 183,000 allowed, and its
 levels check passes on the port's own sign-off report of the same run.
 
-Flat timing through the four ports fails hold at FF in that run, by 0.2 ps in
-gfc64, 0.7 ps in gfc32 and 11.6 ps in shift (TNS -455.9 ps). Setup passes at
-SS and FF in every mode, and so does hold at SS. Each level meets hold at FF
-when it is timed alone. The failing paths lie inside the ports. In gfc64 and
-gfc32 they run between the synchronizers of the clock mux (``u_enable64_sync``
-to ``u_running64_sync``, and the same pair for ``lclk32``). In shift they run
-from the transmit FIFO's store to its read register in ``u_port0``. These
-three hold failures are open in the run of bad6408.
+Flat timing through the four ports passes in that run in every mode at SS
+and FF. The worst setup slack is +57.7 ps at SS in gfc64 and gfc32, and the
+worst hold slack +6.5 ps at FF in shift, on the transmit FIFO's read register
+in ``u_port0``, and +10.1 ps at FF in gfc64 and gfc32.
 
 Outline and placement
 ---------------------
@@ -137,7 +136,7 @@ Pin                Period      Edge   Layer  Position (um)        What the chip 
 =================  ==========  =====  =====  ===================  ==========================================
 
 Positions are along the edge from the die's south-west corner, in the layout
-of bad6408, and are given for ports 0 to 3 where there are four. The chip must
+of 8d22019, and are given for ports 0 to 3 where there are four. The chip must
 keep to these rules:
 
 * ``lclk32`` is ``lclk64`` divided by two, with each rising edge on a rising
@@ -165,21 +164,21 @@ common-path credit. The limits are 600 ps of insertion for ``core_clk`` and
 ``lclk`` and 80 ps for the receive clocks.
 
 ========================================  ============  ============  ============
-Figure (gfc64 unless named)               SS bad6408    TT bad6408    FF bad6408
+Figure (gfc64 unless named)               SS 8d22019    TT 8d22019    FF 8d22019
 ========================================  ============  ============  ============
-``core_clk``, worst sink                  347.5 ps      279.4 ps      244.1 ps
-``core_clk`` skew, top's registers        16.9 ps       19.8 ps       22.2 ps
+``core_clk``, worst sink                  346.3 ps      278.3 ps      243.2 ps
+``core_clk`` skew, top's registers        16.1 ps       19.0 ps       21.3 ps
 ``core_clk`` skew within each port        5.0 ps        4.0 ps        4.2 ps
-``core_clk`` at the 12 SRAM clock pins    237.4-244.4   186.4-190.4   157.8-164.3
-``lclk`` through the mux, gfc64           392.8-440.3   296.2-341.8   245.1-289.7
-``lclk`` through the mux, gfc32           390.0-436.8   293.7-338.4   242.7-286.5
-``lclk``, worst sink in either mode       440.3 ps      341.8 ps      289.7 ps
+``core_clk`` at the 12 SRAM clock pins    239.6-247.3   188.2-193.9   159.8-167.4
+``lclk`` through the mux, gfc64           375.0-423.9   284.9-331.7   237.1-282.9
+``lclk`` through the mux, gfc32           354.6-401.5   269.8-314.6   224.9-268.8
+``lclk``, worst sink in either mode       423.9 ps      331.7 ps      282.9 ps
 ``lclk`` skew within each port            5.0 ps        5.3 ps        5.6 ps
-``lclk64`` at the mux synchronizers       323.4 ps      251.8 ps      214.5 ps
-``lclk32`` at the mux synchronizers       320.3 ps      249.0 ps      211.8 ps
+``lclk64`` at the mux synchronizers       307.0 ps      241.7 ps      207.6 ps
+``lclk32`` at the mux synchronizers       285.1 ps      225.2 ps      194.1 ps
 ``pcsN_rx_clk``, worst sink               169.6-169.9   128.6-128.8   107.4-107.6
 ``pcsN_rx_clk`` skew within its port      3.4 ps        3.5 ps        3.7 ps
-``ring_clk``, worst sink                  262.0 ps      204.3 ps      176.8 ps
+``ring_clk``, worst sink                  264.7 ps      206.5 ps      177.8 ps
 ========================================  ============  ============  ============
 
 A range runs from the earliest port, or SRAM, to the latest, in ps. For
@@ -192,37 +191,39 @@ their clock at the top's own registers, which sign-off reports at every
 corner.
 
 ========================================  ============  ============  ============
-Mean arrival at the top's registers       SS bad6408    TT bad6408    FF bad6408
+Mean arrival at the top's registers       SS 8d22019    TT 8d22019    FF 8d22019
 ========================================  ============  ============  ============
-``core_clk``                              296.2 ps      230.5 ps      196.4 ps
-``ring_clk``                              242.9 ps      192.1 ps      165.7 ps
-``scan_clk`` in shift                     295.6 ps      229.8 ps      195.6 ps
+``core_clk``                              295.6 ps      229.8 ps      195.6 ps
+``ring_clk``                              245.6 ps      194.6 ps      168.0 ps
+``scan_clk`` in shift                     295.3 ps      229.3 ps      195.1 ps
 ========================================  ============  ============  ============
 
 The same flat timing gives the skew of ``ring_clk``, the tree of ``scan_clk``
 in shift and the delay of the forwarded clocks.
 
 ========================================  ============  ============  ============
-Figure                                    SS bad6408    TT bad6408    FF bad6408
+Figure                                    SS 8d22019    TT 8d22019    FF 8d22019
 ========================================  ============  ============  ============
-``ring_clk`` skew, top's registers        19.0 ps       12.7 ps       11.7 ps
-``scan_clk`` in shift, worst sink         425.5 ps      334.3 ps      286.6 ps
-``scan_clk`` skew, top's registers        85.5 ps       65.9 ps       56.0 ps
+``ring_clk`` skew, top's registers        21.5 ps       14.5 ps       12.2 ps
+``scan_clk`` in shift, worst sink         386.8 ps      308.4 ps      267.7 ps
+``scan_clk`` skew, top's registers        83.6 ps       63.9 ps       53.9 ps
 ``scan_clk`` skew within each port        95.0 ps       74.5 ps       63.7 ps
-``scan_clk`` spread over a port's pins    14.9 ps       10.5 ps       10.7 ps
-``scan_clk`` at ports' ``core_clk`` pins  206.1-252.4   160.5-205.2   136.8-180.7
-``lclk64`` to ``pcsN_tx_clk``, late       476.8-499.6   359.6-382.7   292.5-320.2
-``lclk64`` to ``pcsN_tx_clk``, early      407.5-426.9   310.0-328.6   253.2-276.0
-``lclk32`` to ``pcsN_tx_clk``, late       473.2-496.0   357.1-379.4   290.1-316.9
-``lclk32`` to ``pcsN_tx_clk``, early      403.8-423.3   307.2-325.3   250.8-272.9
-``scan_clk`` to ``pcsN_tx_clk``, late     454.3-477.5   345.4-368.7   282.7-310.5
-``scan_clk`` to ``pcsN_tx_clk``, early    387.5-407.4   297.5-316.3   244.9-267.9
-SRAM clock pins ahead of their drivers    77.9 ps       58.8 ps       48.7 ps
+``scan_clk`` spread over a port's pins    29.3 ps       27.2 ps       26.5 ps
+``scan_clk`` at ports' ``core_clk`` pins  203.6-251.1   158.3-204.1   134.9-179.8
+``lclk64`` to ``pcsN_tx_clk``, late       460.2-482.5   347.9-372.3   284.2-313.1
+``lclk64`` to ``pcsN_tx_clk``, early      392.8-411.9   299.5-319.3   245.9-269.8
+``lclk32`` to ``pcsN_tx_clk``, late       438.4-460.1   332.8-355.2   272.0-299.0
+``lclk32`` to ``pcsN_tx_clk``, early      373.1-391.7   285.9-304.0   235.0-257.2
+``scan_clk`` to ``pcsN_tx_clk``, late     416.8-438.2   320.5-342.5   264.8-291.4
+``scan_clk`` to ``pcsN_tx_clk``, early    357.8-376.1   277.7-295.3   230.5-252.4
+SRAM clock pins ahead of their drivers    74.1 ps       55.7 ps       45.8 ps
 ========================================  ============  ============  ============
 
 The ``scan_clk`` rows hold in shift. The spread is the largest difference,
 at any one port, between the arrivals of ``scan_clk`` at its ``core_clk``,
-``lclk64``, ``lclk32`` and ``scan_clk`` pins. The ``pcsN_tx_clk`` rows give
+``lclk64``, ``lclk32`` and ``scan_clk`` pins. Most of it is the lead of the
+line and scan pins ahead of the ``core_clk`` pin that the top sets on
+purpose (budgets note, Scan clock lead). The ``pcsN_tx_clk`` rows give
 the latest and the earliest arrival of the rising edge at the pins, counted
 from ``lclk64`` in gfc64, from ``lclk32`` in gfc32 and from ``scan_clk`` in
 shift. The top's timing views of the hand-off hold the same delays. The SRAM
@@ -233,7 +234,7 @@ Clocks of the port
 ~~~~~~~~~~~~~~~~~~
 
 Another top that places ``fcle_port`` needs the figures below, taken at the
-port's own pins in the run of bad6408. The worst sink and skew come from
+port's own pins in the run of 8d22019. The worst sink and skew come from
 ``make measure-clocks-fcle_port`` and the mean from the port's sign-off run,
 all in gfc64. In gfc32 the ``lclk`` worst sink is at most 0.9 ps earlier.
 
@@ -260,11 +261,16 @@ such a top:
   that pin in shift.
 * The port's timing view carries no removal check for ``rx_rst_n``, so the
   top must time that path flat. Ours puts an HB2 delay cell in front of each
-  port's ``rx_rst_n`` pin (bad6408).
+  port's ``rx_rst_n`` pin (8d22019).
+* In shift, with every clock pin of the port on one arrival, the port's
+  crossings between its ``core_clk`` and lclk registers keep 10.9 ps of hold
+  slack at FF from core to lclk and 47.5 ps from lclk to core. A top whose
+  paths to ``core_clk`` and to ``scan_clk`` part far from the port must count
+  their derates against these, as ours does with its lead.
 
 Since release 3.0 our top also puts an HB2 delay cell in front of the port
 buffer of each ring output (``ring_out_start`` and ``ring_out_data[15:0]``),
-17 in all in bad6408.
+17 in all in 8d22019.
 Flat timing in shift times these outputs against a mean arrival of
 ``scan_clk`` that counts the ports' registers as well. That arrival is later
 than the one the top sees alone, and without the cells these outputs fell
@@ -325,7 +331,7 @@ behind the test bypass, and the transmit bus changes after its rising edge. In
 shift it carries ``scan_clk``. When software changes a port's speed, the
 forwarded clock stops low for a few cycles and restarts at the new rate, and
 the PCS must follow it on its own (interface note, Where requests meet). The
-rate-switch run on the routed port netlist of bad6408 in zero delay shows no
+rate-switch run on the routed port netlist of 8d22019 in zero delay shows no
 phase under 588 ps, and traffic passes again within 5.0 ``lclk32`` cycles of
 the CTRL write reaching the ``lclk`` domain, against 16 allowed. With the
 port's SDF at the slow corner the mux output's shortest high phase is 593 ps
@@ -340,8 +346,8 @@ Host streams
 ``s_axis_*`` and ``m_axis_*`` are on M7 at the south edge, x 32.3 to
 165.0 um. Both buses are timed on ``core_clk`` with 40% of the period
 (355.2 ps) outside the block in each direction and a minimum of 0 ps. The 40%
-count from the mean arrival of ``core_clk`` at the top's registers (296.2 ps
-at SS in bad6408), so the chip's host logic must be clocked from a tree
+count from the mean arrival of ``core_clk`` at the top's registers (295.6 ps
+at SS in 8d22019), so the chip's host logic must be clocked from a tree
 balanced to that arrival, or the difference comes out of its 40%. Setup
 uncertainty is 26.7 ps.
 
@@ -367,7 +373,7 @@ Register ring
 ``ring_in_*`` and ``ring_out_*`` are on M6 at the west edge, y 186.5 to
 227.0 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
 the block, counted from the mean arrival of ``ring_clk`` at the top's
-registers (242.9 ps at SS in bad6408). The node passes each word on one
+registers (245.6 ps at SS in 8d22019). The node passes each word on one
 ``ring_clk`` cycle later. Words that arrive in the first 4 ``ring_clk`` cycles
 after ``ring_rst_n`` is released are passed on as operation 0 and not acted
 on. The packet format and the register map are in the interface note
@@ -398,7 +404,7 @@ Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
 
 The lengths and polarities are from ``make scan-shift-zinnia_fcle`` on the
-routed netlists of both levels in bad6408, which shifted 386,742 bits through
+routed netlists of both levels in 8d22019, which shifted 386,742 bits through
 all 20 chains in 21,052 cycles with no wrong or unknown bit. Every scan flop is an
 SDFH, whose only output is QN, so each flop inverts the bit it passes on. The
 last column gives the polarity at ``scan_out`` of a bit shifted in at
@@ -434,10 +440,10 @@ The power figures are sign-off's, at TT on the activity of the bench's
 ===========================================  ==========  ========
 Part                                         Power       Run
 ===========================================  ==========  ========
-Each port                                    9.73 mW     bad6408
-12 SRAMs, 3.22 mW each                       38.68 mW    bad6408
-Rest of the top                              46.17 mW    bad6408
-Whole block (the top's 84.85 mW and four     123.77 mW   bad6408
+Each port                                    9.73 mW     8d22019
+12 SRAMs, 3.22 mW each                       38.68 mW    8d22019
+Rest of the top                              45.91 mW    8d22019
+Whole block (the top's 84.59 mW and four     123.51 mW   8d22019
 ports)
 ===========================================  ==========  ========
 
@@ -452,15 +458,15 @@ any drop in the chip's grid up to the top's M7 pins adds to these figures.
 ===========  =================  =================  =====  ========
 Level        VDD                VSS                Share  Run
 ===========  =================  =================  =====  ========
-fcle_port    0.21% (1.46 mV)    0.19% (1.35 mV)    1%     bad6408
-zinnia_fcle  0.90% (6.32 mV)    0.89% (6.23 mV)    2%     bad6408
-Sum          1.11%                                 3%     bad6408
+fcle_port    0.21% (1.46 mV)    0.19% (1.35 mV)    1%     8d22019
+zinnia_fcle  0.96% (6.70 mV)    1.04% (7.30 mV)    2%     8d22019
+Sum          1.25%                                 3%     8d22019
 ===========  =================  =================  =====  ========
 
-The sum is from ``make measure-ir``. In the run of bad6408 sign-off counts
-each port instance at the 9.73 mW of the port's own run, and the top's worst
-drop lies at the ports (6.32 mV at ``u_port2``), so the top's 0.90%
-includes the current that the ports draw through the top's grid. The chip's
+The sum is from ``make measure-ir``. In the run of 8d22019 sign-off counts
+each port instance at the 9.73 mW of the port's own run, so the top's 1.04%
+includes the current that the ports draw through the top's grid. Its worst
+drop on VDD lies at a buffer of the SRAM clock tree (6.70 mV). The chip's
 own drop adds to both shares.
 
 Routing layers and keep-outs
@@ -470,19 +476,19 @@ Routing layers and keep-outs
 Level        Signal routing   Wire by layer (um), from sign-off                   Abstract blocks
 ===========  ===============  ==================================================  ===============
 fcle_port    M2 to M5         M2 20,931, M3 33,029, M4 24,327, M5 7,091           M1 to M5
-zinnia_fcle  M2 to M7         M2 84,433, M3 202,065, M4 113,524, M5 205,034,      M1 to M7
-                              M6 177,750, M7 135,118
+zinnia_fcle  M2 to M7         M2 85,014, M3 203,271, M4 114,403, M5 205,338,      M1 to M7
+                              M6 175,917, M7 133,786
 ===========  ===============  ==================================================  ===============
 
-Both levels' figures are from bad6408. Each abstract
+Both levels' figures are from 8d22019. Each abstract
 blocks its layers over the whole outline, so the top crosses the ports on M6
 and M7 only, and the chip can route over the top on M8 and M9 only. Clock nets
 keep to M4 and above at both levels, and the top's clock trunk keeps to M6 and
 M7. Inside the top every SRAM and port has a placement halo of 1 um, and the
 channels beside the SRAMs are at most 12 um wide (11.79 um at the floorplan of
-bad6408).
+8d22019).
 
-The top's signal pins, in the layout of bad6408:
+The top's signal pins, in the layout of 8d22019:
 
 ==========================================  =====  =====  =====  ======================
 Pins                                        Count  Edge   Layer  Span (um)
@@ -512,10 +518,10 @@ estimates:
 * Setup and hold slack of the top at SS and FF on every path that starts or
   ends at an SRAM, in sign-off, in flat timing and in the top's timing views of
   the hand-off.
-* The lead of the SRAM clock pins over the registers that drive them (77.9 ps
-  at SS in bad6408), which was set against the SRAM's hold need (DR-10).
-* The SRAMs' 38.68 mW, and with it the top's 84.85 mW and the block's
-  123.77 mW.
+* The lead of the SRAM clock pins over the registers that drive them (74.1 ps
+  at SS in 8d22019), which was set against the SRAM's hold need (DR-10).
+* The SRAMs' 38.68 mW, and with it the top's 84.59 mW and the block's
+  123.51 mW.
 * The top's static drop, which carries the SRAMs' current from the same view.
 
 Hand-off views

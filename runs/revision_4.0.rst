@@ -11,9 +11,10 @@ and passes on revision 4's. The port's cells fell with the depth, so both
 outlines were derived again at the starting utilizations of 58% and 52%,
 and both levels were laid out anew and signed off. This record gives the
 changes with their cases, the testbench's changes, the outlines, and the
-layouts against release 3.0's. The layout figures come from the run of
-``bad6408`` below, the release 3.0 figures from its release run
-(run record Release 3.0).
+layouts against release 3.0's, and the scan clock lead and flat script
+with which the top of ``8d22019`` closed flat timing. The layout figures
+come from the run of ``bad6408`` below unless they name ``8d22019``, the
+release 3.0 figures from its release run (run record Release 3.0).
 
 RTL changes
 -----------
@@ -235,6 +236,95 @@ changed, met flat hold in every mode (+10.7 ps at FF in gfc64 and gfc32,
 of 410, so it is no fix. The margin has to reach the few paths that the
 top's skew shortens, by a trunk balance at the port taps or by delay on
 those paths alone.
+
+Flat timing closed
+~~~~~~~~~~~~~~~~~~
+
+The two kinds of miss had different causes, and neither needed the port
+laid out again.
+
+*Shift.* ``make measure-shift-crossings`` (new) times the worst hold path
+each way between a port's core_clk and lclk registers, flat and alone. The
+port alone keeps 10.9 ps from core to lclk and 47.5 ps back, because its
+lclk tree runs behind the test bypass. Flat, the core trunk and the scan
+trunk part at the input buffer of ``scan_clk``, and their 5% derates took
+15 to 22 ps from both directions:
+
+========  ==========================  ==========================
+Port      ``bad6408``                 ``8d22019``
+          core to lclk, lclk to core  core to lclk, lclk to core
+========  ==========================  ==========================
+alone     +10.9, +47.5 ps             +10.9, +47.5 ps
+u_port0   -11.6, +26.3 ps             +6.5, +11.9 ps
+u_port1   -10.5, +27.0 ps             +7.6, +12.5 ps
+u_port2   -8.8, +29.4 ps              +8.3, +16.0 ps
+u_port3   -5.5, +33.1 ps              +10.5, +20.8 ps
+========  ==========================  ==========================
+
+Every port had room the other way, so the top's balancing step now lets the
+scan, lclk64 and lclk32 trunks lead the core trunk at the port pins by
+24 ps at FF on the placement estimate, within 3 ps, where it had matched
+them at SS within 12 ps (``8fd0301``; budgets note, Scan clock lead). The
+scan trunk's HB2 delay cell became a BUFx2, and the estimate's lead 23.3 ps.
+A first try at 18 ps, with no allowance for the routed trunks, chose an HB1
+(14.1 ps on the estimate); it was stopped at the tree stage, since that lead
+would have left port 0 short from core to lclk.
+
+*gfc64 and gfc32.* The port's SDC names the mux output lclk, a clock of its
+own, and lifts the hold checks between it and the source clocks, whose gate
+states pass only through two-flop synchronizers (constraints note). Flat,
+the live source clock runs on through the mux, and the flat script lacked
+that exception, so ``u_enable64_sync`` to ``u_running64_sync`` became a hold
+check within one clock that the port alone never has. ``flat_ports.tcl`` now
+names those paths by their registers, 6 on the source clocks and 1,999
+behind the lclk bypass in each port (``8d22019``). Its guard was seen to
+stop the session on a copy that compared the database's escaped names with
+the timer's ("1901 on the source clocks, 104 of 1999 behind the mux").
+
+``make signoff SIGNOFF_OPTIONS=--record`` on ``8d22019`` took 60 minutes.
+The port's inputs were unchanged, so its layout is that of ``bad6408``;
+the top was laid out again from the tree stage. All 29 steps passed, with
+SIGNOFF PASS for ``fcle_port`` (27 checks) and ``zinnia_fcle`` (29), and
+``runs/signoff.csv`` holds their figures.
+
+================================  ===================  ===================
+Top (flat, or alone)              ``bad6408``          ``8d22019``
+================================  ===================  ===================
+Flat setup, SS                    +68.8 ps             +57.7 ps
+Flat hold, FF, gfc64 and gfc32    -0.2, -0.7 ps        +10.1 ps
+Flat hold, FF, shift              -11.6 ps             +6.5 ps
+Top setup, SS (sign-off)          +72.6 ps             +67.6 ps
+Top hold (sign-off)               +6.2 ps (shift FF)   +4.9 ps (shift FF)
+Hold cells of the top             800                  888
+  of them at the SRAM pins        157                  274
+Worst lclk sink, SS               440.3 ps             423.9 ps
+SRAM lead at SS                   77.9 ps              74.1 ps
+Static IR drop of the top         0.90%                1.04%
+Power, workload at TT             123.77 mW            123.51 mW
+================================  ===================  ===================
+
+.. figure:: pictures/zinnia_fcle_final_8d22019.png
+
+   The routed top of ``8d22019``.
+
+The line trunks lost their HB delay cells, so lclk reaches the ports
+16 ps earlier at SS. The balance of the core roots was the same as
+before to 0.1 ps, but the placement that follows it moved cells, and the
+SRAM clock pins came 2 to 3 ps later: the SRAM lead fell by 3.8 ps at SS,
+and the SRAM inputs, whose hold need sets that lead, took 117 more hold
+cells. We did not trace this further, since the count stays under the
+limit of 1,148. The top's worst drop moved from ``u_port2`` to a buffer of
+the SRAM clock tree (6.70 mV).
+
+Excerpts of the run's reports::
+
+  SIGNOFF PASS fcle_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS zinnia_fcle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS hold/shift/fast: WNS 6.5 ps, TNS 0.0 ps, limit 0.0 ps
+  PASS hold/gfc64/fast: WNS 10.1 ps, TNS 0.0 ps, limit 0.0 ps
+  INFO mux crossing u_port0: 6 registers on the source clocks, 1999 behind the mux
+  PASS limit/zinnia_fcle: 888 hold cells, limit 1148
+  29 passed, 0 failed
 
 
 Mutant survivors

@@ -24,17 +24,17 @@ zinnia_fcle,bench_line_rate_pct_mixed,99.41
 zinnia_fcle,bench_line_rate_pct_withheld,99.38
 zinnia_fcle,bench_min_phase_ps,588
 zinnia_fcle,bench_switch_lclk32_cycles,3.5
-zinnia_fcle,cell_area_um2,11645.4
+zinnia_fcle,cell_area_um2,11573
 zinnia_fcle,core_area_um2,92933.7
 zinnia_fcle,die_area_um2,95623.7
 zinnia_fcle,die_aspect,1.39353
 zinnia_fcle,excepted_endpoints,5456
 zinnia_fcle,exceptions,19
-zinnia_fcle,hold_slack_ns,0.006213
+zinnia_fcle,hold_slack_ns,0.004883
 zinnia_fcle,max_delays_ns,0.888
 zinnia_fcle,period_ns,0.888
-zinnia_fcle,power_mw,123.77
-zinnia_fcle,setup_slack_ns,0.072552
+zinnia_fcle,power_mw,123.513
+zinnia_fcle,setup_slack_ns,0.067569
 zinnia_fcle,synth_cells,61391
 zinnia_fcle,timed_endpoints,111387
-zinnia_fcle,wire_length_um,917922
+zinnia_fcle,wire_length_um,917730
