@@ -143,10 +143,11 @@ of one clock root, so that no chain crosses a domain in a functional mode.
 SDFH has only QN, so every flop on a chain inverts the shifted bit. Since
 no chain changes clock, none needs a lockup latch. In shift, all clock roots
 carry ``scan_clk``. The port was closed with its core, line and scan clock
-pins arriving together, and the top's trunk delivers it to the line and
-scan pins 24 ps ahead of the core pins at FF, which leaves the port's
-crossings between core and lclk registers the same hold slack both ways
-once the trunks' derates are counted (budgets note, Scan clock lead).
+pins arriving together. The top's trunks deliver it to the line and scan
+pins ahead of the core pins, by 24 ps at FF on the placement estimate, so
+that the port's crossings between core and lclk registers keep hold slack
+both ways once the trunks' derates are counted (budgets note, Scan clock
+lead).
 
 =====  ===========================  ==================================
 Chain  Level                        Clock root
