@@ -44,7 +44,7 @@ Closed:
 * RTL revision 4 of both levels, frozen at `bad6408`, with each fault's bench case failing on release 3.0's RTL and passing on revision 4's: `sh scripts/revision4_cases.sh`, 6 of 6 cases as expected on bad6408 (`runs/revision_4.0.rst`). The framer's twelve-word hold-off (R4-11) has its own loopback case, which fails with eight words.
 * Both levels laid out anew on the outlines of revision 4, each with SIGNOFF PASS in one run of `make signoff SIGNOFF_OPTIONS=--record` on `8d22019`, with all 29 of its steps passing: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing in every mode at SS and FF, the hold cells by cause with their limits, the spare counts, pictures and grid, the ECO kit's fault checks, the floorplan fault check, the hand-off folder and the figures of the integration notes.
 * `runs/signoff.csv` holds the figures of `fcle_port` and `zinnia_fcle` from that run, the only configurations that main signs off.
-* CI (`.ci/run`, which calls `make ci`): passed on a fresh clone of `bad6408` with an empty HOME, 5 passed, 0 failed, in 1,355 s beside a sign-off run at low priority. The later commits add documents, run records, the elastic store's second unit testbench (run by `make units`), the top's scan clock lead, the flat script's exception and the shift-crossing measurement; `make ci` runs none of the flow steps that these change.
+* CI (`.ci/run`, which calls `make ci`): passed on a fresh clone of `bfb1268` with an empty HOME and no other environment, 5 passed, 0 failed, in 1,256 s. The later commits change documents only.
 * Flat timing across the hierarchy, which missed hold at FF in the run of `bad6408` (0.2, 0.7 and 11.6 ps), in the run of `8d22019`: in shift the top's scan and line trunks now lead its core trunk at the port pins by 24 ps at FF on the placement estimate, which `make measure-shift-crossings` shows to leave every port's crossings between its core and lclk registers met both ways (port 0 +6.5 and +11.9 ps), and flat timing carries the port's own exception for its clock mux crossings (`runs/revision_4.0.rst`; budgets note, Scan clock lead). The port was not laid out again.
 
 Open:
