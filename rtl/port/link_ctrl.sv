@@ -179,6 +179,9 @@ module link_ctrl
   // may belong to an older exchange, so LR and LRR move the exchange on only as a
   // new run, behind another recognized run since the entry. Every run that starts
   // after ACTIVE or OFFLINE is new. A single false word breaks no run.
+  // An older exchange's run ends within a round trip of the line, so in LR_TX
+  // every run counts as new once the state has lasted 4,096 cycles. Two ends
+  // that each hold the other's run for old therefore can't wait for good.
   logic trigger;
   logic lrr_sent;
   logic lr_gap;                             // another run seen since the state's entry
@@ -186,6 +189,11 @@ module link_ctrl
   logic idle_state;
   logic new_lr;
   logic new_lrr;
+
+  logic [11:0] lr_tx_cycles;
+  logic        lr_tx_long;                  // LR_TX has lasted 4,096 cycles
+
+  assign lr_tx_long = &lr_tx_cycles;
 
   assign trigger = reset_request | rx_nos_ols | !rx_ok | !core_ok;
   assign idle_state = (state == LINK_ACTIVE) | (state == LINK_OFFLINE);
@@ -268,8 +276,17 @@ module link_ctrl
         default: send_code <= SEND_OLS;
       endcase
       lrr_sent <= (state_next == LINK_LR_RX) & (state == LINK_LR_RX);
-      lr_gap <= (lr_gap & (state_next == state)) | rx_lrr | rx_idle | (idle_state & !rx_lr);
-      lrr_gap <= (lrr_gap & (state_next == state)) | rx_lr | rx_idle | (idle_state & !rx_lrr);
+      lr_gap <= ((lr_gap | lr_tx_long) & (state_next == state)) | rx_lrr | rx_idle | (idle_state & !rx_lr);
+      lrr_gap <= ((lrr_gap | lr_tx_long) & (state_next == state)) | rx_lr | rx_idle | (idle_state & !rx_lrr);
+    end
+  end
+
+  // LR_TX TIME
+  always_ff @(posedge clk) begin
+    if (!srst_n || state != LINK_LR_TX || state_next != LINK_LR_TX) begin
+      lr_tx_cycles <= '0;
+    end else if (!lr_tx_long) begin
+      lr_tx_cycles <= lr_tx_cycles + 12'd1;
     end
   end
 
