@@ -757,6 +757,132 @@ module port_loopback_tb;
     check(one_stall || held_full > 0, "held flush: no stall filled the store");
   endtask
 
+  // LINK RESET HANGS
+  // Port 0 starts a link reset, and port 1 answers from LR_RX with LRR. Before
+  // port 0 has taken that LRR it goes offline, by CTRL bit 0 or by link_rst_n,
+  // and it is enabled again 3 us later. Port 1 holds port 0's new LR for the run
+  // that took it to LR_RX, and port 0 holds port 1's LRR for the run that it saw
+  // as it left OFFLINE, so both must come back without help from port 1.
+  task automatic offline_case(input int cycles, input bit by_reset, input int offline_ns);
+    string       phase;
+    int          resets_start [2];
+    int          waited;
+    logic [15:0] value;
+    phase = $sformatf("port 0 offline by %s for %0d ns in LR_TX, line delays %0d", by_reset ? "link_rst_n" : "CTRL bit 0",
+                      offline_ns, cycles);
+    set_line_delay(cycles, cycles);
+    #500;
+    link_resets_now(resets_start);
+    credit_check = 1'b0;
+    write_register(0, PREG_CTRL, 16'h0039);
+    waited = 0;
+    while (!(g_port[1].u_port.u_link_ctrl.state == LINK_LR_RX && tx_data[1][31:0] == OS_LRR) && waited < 5000) begin
+      @(posedge lclk64[1]);
+      waited++;
+    end
+    check(waited < 5000, $sformatf("%s: port 1 sent no LRR", phase));
+    check(g_port[0].u_port.u_link_ctrl.state == LINK_LR_TX, $sformatf("%s: port 0 left LR_TX before it went offline", phase));
+    if (by_reset) begin
+      link_rst_n[0] = 1'b0;
+      /* verilator lint_off ZERODLY */
+      #(offline_ns);
+      /* verilator lint_on ZERODLY */
+      link_rst_n[0] = 1'b1;
+      #200;
+      read_register(0, PREG_LINK, value);
+      check(value[2:0] == LINK_OFFLINE, $sformatf("%s: port 0 LINK %h after its link reset", phase, value));
+      #2800;
+      write_register(0, PREG_LOGIN, 16'(LOGIN));
+    end else begin
+      write_register(0, PREG_CTRL, 16'h0030);
+      #3000;
+    end
+    check(g_port[1].u_port.u_link_ctrl.state == LINK_LR_RX, $sformatf("%s: port 1 left LR_RX while port 0 was offline", phase));
+    write_register(0, PREG_CTRL, 16'h0031);
+    if (by_reset) begin
+      resets_start[0] = 0;
+    end
+    check_settled(phase, resets_start, '{2, 1});
+  endtask
+
+  // Port 0's flush is held for 7 us in LR_TX, and port 1, whose elastic store is
+  // fed by the faster clock, answers with LRR all that time, so its store is at
+  // the deletion level when port 0 goes to LRR_RX. A core reset of port 0 near
+  // its first IDLE can leave it one cycle of IDLE, of which port 1's store keeps
+  // one word. Port 1 then sees no fill between the LRR and port 0's new LR. The
+  // reset comes at offset_ps from the fall of port 0's flush_ack.
+  task automatic idle_cut_case(input int cycles, input int offset_ps, output bit idle_cut);
+    string   phase;
+    int      resets_start [2];
+    int      waited;
+    int      idle_cycles;
+    phase = $sformatf("core reset %0d ps from the end of a held flush, line delays %0d", offset_ps, cycles);
+    set_line_delay(cycles, cycles);
+    #500;
+    link_resets_now(resets_start);
+    credit_check = 1'b0;
+    g_port[0].u_core.flush_cycles = int'(7000.0 / 0.888);
+    write_register(0, PREG_CTRL, 16'h0039);
+    waited = 0;
+    while (!flush_ack[0] && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(flush_ack[0], $sformatf("%s: no flush_ack from port 0's core", phase));
+    g_port[0].u_core.flush_cycles = 20;
+    @(negedge flush_ack[0]);
+    idle_cycles = 0;
+    fork
+      begin
+        /* verilator lint_off ZERODLY */
+        #(offset_ps * 1.0e-3);
+        /* verilator lint_on ZERODLY */
+        core_srst_n[0] = 1'b0;
+        #40;
+        core_srst_n[0] = 1'b1;
+      end
+      begin
+        waited = 0;
+        while (tx_data[0][31:0] != OS_IDLE && waited < 100) begin
+          @(posedge lclk64[0]);
+          waited++;
+        end
+        while (tx_data[0][31:0] == OS_IDLE && idle_cycles < 100) begin
+          idle_cycles++;
+          @(posedge lclk64[0]);
+        end
+      end
+    join
+    idle_cut = idle_cycles == 1;
+    $display("%s: port 0 sent IDLE for %0d cycles (100 or more: it went active)", phase, idle_cycles);
+    check_settled(phase, resets_start, '{2, 2});
+  endtask
+
+  task automatic offline_trials();
+    int delays [4] = '{31, 45, 90, 95};
+    int offline_lengths [2] = '{40, 240};
+    foreach (delays[i]) begin
+      offline_case(delays[i], 1'b0, 0);
+      offline_case(delays[i], 1'b1, offline_lengths[i % 2]);
+    end
+    set_line_delay(0, 0);
+  endtask
+
+  // The reset sweeps 15 ns in steps of 0.5 ns, which puts it in the first IDLE
+  // cycle of LRR_RX at two or three steps.
+  task automatic idle_cut_trials();
+    int cuts;
+    bit idle_cut;
+    cuts = 0;
+    for (int step = 0; step < 30; step++) begin
+      idle_cut_case(2, 1000 + 500 * step, idle_cut);
+      cuts += int'(idle_cut);
+    end
+    $display("idle cut: %0d of 30 core resets left one cycle of IDLE", cuts);
+    check(cuts > 0, "idle cut: no core reset left one cycle of IDLE");
+    set_line_delay(0, 0);
+  endtask
+
   // SEQUENCE
   localparam int STEADY_FRAMES = 1000;
 
@@ -804,8 +930,19 @@ module port_loopback_tb;
 
     // Held flush case alone
     void'($value$plusargs("case=%s", test_case));
-    if (test_case != "" && test_case != "held_flush") begin
+    if (!(test_case inside {"", "held_flush", "offline", "idle_cut"})) begin
       $display("BENCH FAIL: no case %s", test_case);
+      $finish;
+    end
+    if (test_case == "offline" || test_case == "idle_cut") begin
+      send_frames(10, "before the link reset cases");
+      if (test_case == "offline") begin
+        offline_trials();
+      end else begin
+        idle_cut_trials();
+      end
+      errors += credit_errors + model_errors[0] + model_errors[1];
+      $display("%s", errors == 0 ? "BENCH PASS" : $sformatf("BENCH FAIL: %0d errors", errors));
       $finish;
     end
     if (test_case == "held_flush") begin

@@ -58,4 +58,21 @@ for setting in "200 1" "150 2" "-175 3" "-200 4"; do
   fi
 done
 
+# LINK RESET HANGS
+# A port taken offline in LR_TX and enabled again, and core resets that leave
+# one cycle of IDLE after a held flush. Each must end in ACTIVE at both ports.
+for hang in offline idle_cut; do
+  log="$out/$hang.log"
+  "$out/port_loopback_tb" "+case=$hang" > "$log" 2>&1
+  code=$?
+  grep -E '^idle cut' "$log"
+  if [ "$code" -eq 0 ] && grep -q '^BENCH PASS$' "$log"; then
+    echo "link reset case $hang: pass"
+  else
+    grep '^ERROR' "$log" | head -4
+    echo "link reset case $hang: FAILED, see $log"
+    status=1
+  fi
+done
+
 exit $status
