@@ -146,7 +146,14 @@ Flushed means that the flush of this link reset has ended and the core side is o
 
 The port recognizes LR and LRR on three words in a row, as FC-FS asks, and fill on two words in a row. Fill is IDLE or ARB(ff) alike, whatever CTRL bit 2 says. A single word changed on the line into LR, LRR or a fill word is therefore never recognized. NOS and OLS count on a single word, as above. The port sends IDLE in LRR_RX and, from the first cycle of ACTIVE, the fill word that CTRL bit 2 selects. With bit 2 set, a peer that waits in LRR_RX after the port's LRR therefore sees ARB(ff), never IDLE, and must take it as the end of the link reset.
 
-A run of LR or LRR that was already arriving when the port entered its state may belong to an older exchange. LR_TX therefore moves on only on a new run, and LR_RX and LRR_RX start over only on a new LR. An LR run is new once a run of LRR or fill has been recognized since the port entered its present state, and an LRR run is new once a run of LR or fill has. On an entry from ACTIVE or OFFLINE every run is new except one that is already recognized as the port leaves that state. A single false word is recognized as nothing, so it makes no run new.
+A run of LR or LRR that was already arriving when the port entered its state may belong to an older exchange. LR_TX therefore moves on only on a new run, and LR_RX and LRR_RX start over only on a new LR. An LR run is new once a run of LRR or fill has been recognized since the port entered its present state, and an LRR run is new once a run of LR or fill has. On an entry from ACTIVE or OFFLINE every run is new except one that is already recognized as the port leaves that state. A single false word is recognized as nothing, so it makes no run new. In LR_TX every run is new once the state has lasted 4,096 lclk cycles.
+
+The old run that LR_TX must not take is the peer's LRR of an exchange that the peer has already left, for example after a core reset in LRR_RX (below). The peer sent it before the port's new LR reached it, so it ends within one round trip of the line after the port's entry to LR_TX, plus the peer's recognition and its flush-free move to ACTIVE or LR_TX. A run that is still arriving 4,096 cycles after the entry (4.8 us at 64GFC, 9.6 us at 32GFC) is therefore the peer's present answer. That is over 15 times the round trip at the budget's line latency of 139 ns. Without the wait, two ends that each hold the other's run for old would wait for good, because neither changes what it sends. Two cases are known:
+
+* The port is taken offline in LR_TX (CTRL bit 0 or link_rst_n) after the peer has answered from LR_RX. OLS does not move the peer in LR_RX, so the port's next LR is the peer's old run, and the port leaves OFFLINE with the peer's LRR already recognized.
+* A core reset in the first cycle in which the port sends IDLE in LRR_RX, with the peer's elastic store keeping one of the two IDLE words (below).
+
+In both the port takes the peer's LRR once LR_TX has lasted 4,096 cycles, goes to LRR_RX once flushed, and both ports go to ACTIVE on each other's fill.
 
 * LR_TX takes a new LRR as the answer. After a core reset in LRR_RX the peer's LRR of the old exchange can still be arriving, and that run is not new.
 * LR_RX and LRR_RX take a new LR as the peer starting over, and start over as the initiator. LR_TX then waits for the peer's answer as after any other start.
@@ -155,7 +162,7 @@ A run of LR or LRR that was already arriving when the port entered its state may
 
 The link reset model (``model/link_reset.m``, run with the credit models by ``make -f model/model.mk model``) runs this table at both ends of two lines that hold up to four runs of words each way. From both ports active, one software link reset, one false word and one core reset at either port come at any time. The model checks that after the last of them each port leaves ACTIVE at most once and enters LR_TX at most three times, that both ports can always come back to ACTIVE with quiet lines, and that each ACTIVE period then has taken frames and R_RDYs only from the peer's present period and has had none of its own dropped. It leaves out NOS, OLS, OFFLINE, the lclk and rx_clk resets, the flush handshake's phases, frame contents and the credit counts, the elastic store's deletions and made-up words, and the timing of the first frame after a link reset. It takes every run of fill as recognized, however short, and a run of LR or LRR as recognized once it has lasted two cycles.
 
-Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. A primitive sequence counts only when it is recognized in the present state. Clearing CTRL bit 0 takes the port to OFFLINE from any state. After link_rst_n the port is disabled and sends OLS. Software sets CTRL bit 0 again no earlier than three round trips of the line after the reset ends, so that no LRR of the old exchange is taken for the new one. There is no timeout: a port whose peer never answers stays in LR_TX, which software sees in the LINK register.
+Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. A primitive sequence counts only when it is recognized in the present state. Clearing CTRL bit 0 takes the port to OFFLINE from any state. After link_rst_n the port is disabled and sends OLS. Software sets CTRL bit 0 again no earlier than three round trips of the line after the reset ends, so that no LRR of the old exchange is taken for the new one. A port whose peer never answers stays in LR_TX, which software sees in the LINK register.
 
 On flush_req for port p the core side:
 
@@ -205,13 +212,15 @@ ACTIVE, entered on the port's IDLE       goes to LR_RX, clears its credit       
                                          count, flushes and sends LRR           flushed, and to ACTIVE on the peer's fill
 LR_RX or LRR_RX, the port's IDLE or      takes the new LR as a start over and   goes to LR_RX on the peer's LR, and the
 LRR recognized                           goes to LR_TX                          exchange ends as between two initiators
-LR_RX, the port's IDLE not recognized    takes the LR as its old run, stays in  stays in LR_TX, because the peer's LRR is
-                                         LR_RX and sends LRR                    its old run
+LR_RX, the port's IDLE not recognized    takes the LR as its old run, stays in  stays in LR_TX until it has lasted 4,096
+                                         LR_RX and sends LRR, and goes to       cycles, then takes the peer's LRR as new,
+                                         ACTIVE on the port's IDLE              goes to LRR_RX once flushed, and to ACTIVE
+                                                                                on the peer's fill
 =======================================  =====================================  ==========================================
 
 In the first two cases the peer leaves ACTIVE at most once more, and each side goes to ACTIVE only on fill that the other sent in this exchange. Frames that the peer sent before are dropped, and its link reset restores their credit.
 
-With a peer of this design the third case needs a core reset in the first cycle in which the port sends IDLE, and those two IDLE words must reach the peer as one, because its elastic store deleted the other or a line error changed it. Neither port then moves, and there is no timeout. Software recovers the link by clearing and setting CTRL bit 0 of the peer, whose new LR is new to the port. Clearing and setting the port's own bit does not help, because the peer's LRR is recognized as the port leaves OFFLINE.
+With a peer of this design the third case needs a core reset in the first cycle in which the port sends IDLE, and those two IDLE words must reach the peer as one, because its elastic store deleted the other or a line error changed it. The link then comes back 4,096 lclk cycles after the port's entry to LR_TX, later than in the other two cases, and without software at either end.
 
 The elastic store makes up a word whenever its read side finds nothing to read: after an rx_clk reset, until the first entry of the write side arrives, and when it has run dry. The made-up word is an error word, never a fill word, so it can't end a link reset. In LR_RX and LRR_RX the port waits for the peer's own fill words.
 
@@ -438,6 +447,13 @@ Release    Change                                                             Re
                                                                               synchronizer on each side needs (budget notes, CDC
                                                                               FIFO depth). Depth 12 had been set to bring the port
                                                                               nearer its planned size.
+5.0        R5-1. In LR_TX every LR or LRR run counts as new once the state    A port taken offline in LR_TX after its peer had
+           has lasted 4,096 lclk cycles (``link_ctrl``).                      answered, and a core reset in the first IDLE cycle
+                                                                              of LRR_RX whose IDLE the peer's store cut to one
+                                                                              word, left both ports waiting on each other's old
+                                                                              run for good. The port loopback bench's offline and
+                                                                              idle_cut cases and the reset_link run's offline
+                                                                              step fail on revision 4.
 =========  =================================================================  ======================================================
 
 Functional ECO
