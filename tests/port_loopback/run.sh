@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="${BUILD:-build}/port_loopback"
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16"}
+only=${CASE:-}
 status=0
 
 cd "$root" || exit 1
@@ -14,6 +15,21 @@ if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
     --top-module port_loopback_tb -f tests/port_loopback/files.f \
     --Mdir "$out" -o port_loopback_tb > "$out/build.log" 2>&1; then
   echo "build failed, see $out/build.log"
+  exit 1
+fi
+
+# One case alone: CASE=offline or CASE=idle_cut
+if [ -n "$only" ]; then
+  log="$out/$only.log"
+  "$out/port_loopback_tb" "+case=$only" > "$log" 2>&1
+  code=$?
+  grep -E '^idle cut' "$log"
+  grep '^ERROR' "$log" | head -4
+  if [ "$code" -eq 0 ] && grep -q '^BENCH PASS$' "$log"; then
+    echo "link reset case $only: pass"
+    exit 0
+  fi
+  echo "link reset case $only: FAILED, see $log"
   exit 1
 fi
 
