@@ -108,7 +108,14 @@ reason = "word lock, a level that changes at most once in many cycles"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tx_admit.grant", "u_tx_admit.used", "u_tx_admit.open"]
-reason = "transmit admission: grant and used toggle at most once a frame, and open is a level that only holds back the use of a grant"
+reason = "transmit admission: grant and used are Gray counts that step one bit at most once a cycle of their own clock, and open is a level that only holds back the use of a grant"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_srst_n"]
+to = ["u_tx_admit.u_core_sync.stage1"]
+modes = ["gfc64", "gfc32"]
+reason = "the core side's reset, seen in lclk as a level by the transmit admission, which keeps its grant count through link_rst_n and clears it on this"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -420,22 +420,23 @@ module fcle_port #(
   );
 
   // TRANSMIT ADMISSION
-  // A frame enters the transmit FIFO only when the framer can start it, so frames that wait for
-  // the link or for credit stay in the top's region, which keeps them through link_rst_n.
+  // A frame enters the transmit FIFO only when the link is active with credit for it, so frames
+  // that wait for the link or for credit stay in the top's region, which keeps them through
+  // link_rst_n.
   tx_admit u_tx_admit (
-    .core_clk    (core_clk),
-    .core_srst_n (core_srst_n),
-    .txq_valid   (txq_valid),
-    .txq_eof     (txq_eof),
-    .txq_ready   (txq_ready),
-    .fifo_ready  (tx_write_ready),
-    .fifo_valid  (tx_write_valid),
-    .lclk        (lclk),
-    .link_srst_n (link_srst_n),
-    .core_ok     (core_ok),
-    .link_active (link_active),
-    .credit_ok   (credit_ok),
-    .frame_start (frame_start)
+    .core_clk         (core_clk),
+    .core_srst_n      (core_srst_n),
+    .txq_valid        (txq_valid),
+    .txq_eof          (txq_eof),
+    .txq_ready        (txq_ready),
+    .fifo_ready       (tx_write_ready),
+    .fifo_valid       (tx_write_valid),
+    .lclk             (lclk),
+    .link_srst_n      (link_srst_n),
+    .link_active      (link_active),
+    .credit_ok        (credit_ok),
+    .credit_available (credit_available),
+    .frame_start      (frame_start)
   );
 
   // SCAN
