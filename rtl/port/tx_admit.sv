@@ -19,11 +19,10 @@ module tx_admit (
 );
 
   // The line side grants frames by stepping a Gray count, and the core side spends a grant by
-  // stepping its own count as it takes a frame's first beat. At most GRANT_LIMIT grants are out
-  // whose frame has not started, and only as many as the credit left beyond BB_Credit_CNT, which
-  // rises only at a start, so every granted frame finds credit at its SOF. Two grants cover the
-  // round trip through both crossings at line rate. A grant can't be taken back, so the core side
-  // spends it only while it sees the link active with credit.
+  // stepping its own count as it takes a frame's first beat. At most two grants are out whose frame
+  // has not started, which covers the round trip through both crossings at line rate, and never
+  // more than LOGIN less BB_Credit_CNT, so every granted frame finds credit at its SOF. A grant
+  // can't be taken back, so the core side spends it only while it sees the link active with credit.
   localparam logic [1:0] GRANT_LIMIT = 2'd2;
 
   function automatic logic [1:0] next_code(input logic [1:0] code);
@@ -124,8 +123,9 @@ module tx_admit (
     end
   end
 
-  // A reset of either side empties the transmit FIFO, so every spent grant then counts as started. A start with no spent grant behind it is a frame left at the framer's head
-  // across a core reset, and counts for nothing.
+  // A reset of either side empties the transmit FIFO, so every spent grant then counts as started.
+  // A start with no spent grant behind it is a frame left at the framer's head across a core reset,
+  // and counts for nothing.
   always_ff @(posedge lclk) begin
     if (!link_srst_n || !core_running) begin
       started <= used_seen;
