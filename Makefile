@@ -142,6 +142,7 @@ units:
 	sh tests/port_rxq/run.sh
 	sh tests/rx_pool/run.sh
 	sh tests/rx_elastic/run.sh
+	sh tests/tx_admit/run.sh
 	sh tests/tx_buffer/run.sh
 	sh tests/ring/run.sh
 
