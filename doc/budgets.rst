@@ -90,6 +90,28 @@ Round trip                                              3 lclk64, 3 core     6.2
 
 6.20 ns is 5.3 lclk64 periods. At line rate one entry is written each lclk cycle, so the writer never waits while the FIFO holds at least six entries, which cover 7.06 ns. The reader runs faster than the writer, so occupancy stays low in the receive direction, and in the transmit direction the same round trip bounds the refill of the reader. A synchronizer flop that goes metastable can resolve a cycle late, once on each side, which makes the round trip 8.26 ns, or 7.0 lclk64 periods. Depth 6 covers only the nominal round trip, and depth 7 is short of the late one by 0.03 ns, so ``CDC_DEPTH`` is 8, which leaves 1.15 ns beyond it. The size of the port is no reason for a deeper FIFO, since every entry adds about 140 flops to a port and clocks them every cycle. At 32GFC the round trip is 4.1 lclk32 periods. The pointers count in a cyclic Gray sequence of length 2 x ``CDC_DEPTH``, so every depth from 6 to 12 changes one bit a step, and the unit testbench runs depths 6, 8 and 12. Each pointer code carries an armed bit for the restart handshake, which stays set while the FIFO runs, so the round trip above is unchanged.
 
+Transmit grants
+---------------
+
+A port takes a frame's first beat from txq only under a grant of its lclk side, and the grant stays out until the frame starts on the line. We count the round trip from the start of one frame to the earliest start of the frame whose grant that start frees. The start is counted at the end of its cycle, and the grant is given in the next. The grant synchronizer in core_clk and the write pointer synchronizer in lclk each resolve a cycle late, and each clock edge falls just after the signal it samples:
+
+=============================================================  =======  =======
+Step                                                           64GFC    32GFC
+=============================================================  =======  =======
+Start counted, grant count stepped                             2 lclk   2 lclk
+Grant synchronizer late (3 core), admit register and first     4 lclk   2 lclk
+beat taken (2 core), up to the next lclk edge
+Write pointer synchronizer, late                               2 lclk   2 lclk
+FIFO read register, framer head entry                          2 lclk   2 lclk
+Earliest start, counted from the first frame's start cycle     10 lclk  8 lclk
+=============================================================  =======  =======
+
+The five core cycles (4.44 ns) take 3.8 lclk64 periods or 1.9 lclk32 periods, so the write pointer meets its synchronizer at the fourth lclk64 edge or the second lclk32 edge after the grant.
+
+Back-to-back frames of 6 words start every 6 cycles (SOF, 6 words, CRC, EOF and three fill words take 12 words). With one grant the next frame would have to start 6 cycles after the last, but can start only after up to 10 at 64GFC and 8 at 32GFC (8 and 7 at the usual alignment, as the bench measured with one grant). With two grants the frame whose grant a start frees is the second after it, due 12 cycles later, so two grants leave 2 cycles to spare at 64GFC and 4 at 32GFC. Longer frames leave more. Two grants are therefore the smallest number that keeps line rate, and they cost a two-bit count each way.
+
+The grant and used counts step once a cycle at most, one bit a step, and differ by at most two, so two bits each are enough.
+
 Reset minimum lengths
 ---------------------
 

@@ -130,7 +130,7 @@ Host transmit rules
 ~~~~~~~~~~~~~~~~~~~
 
 * s_axis_tdest and the SOF code are read on the first beat, and s_axis_tdest must not change within a frame.
-* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. A frame leaves the region only as port p takes it from txq, which the port does only while its link is active with credit and once its previous frame has started on the line. No frame therefore leaves the region ahead of credit, and at most one frame that has not started on the line has beats outside the region, and at most 11 of them. For a port that cannot send, the bit falls once eight frames wait. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
+* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. A frame leaves the region only as port p takes it from txq, which the port does only under a grant given while its link is active and for credit that no other frame holds. No frame therefore leaves the region ahead of credit, and at most two frames that have not started on the line have beats outside the region (three after a core reset, see the specification, Resets), and at most 11 beats. For a port that cannot send, the bit falls once eight frames wait. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
 * The bit counts every beat accepted up to three cycles earlier. After the beat with tlast of a frame for port p, the host must wait three cycles before it starts another frame for port p. Frames for other ports may follow at once.
 * s_axis_tready is low while core_rst_n is asserted and for 8 cycles after the core reset synchronizer releases (10 or 11 core_clk cycles after core_rst_n rises), and otherwise only while a beat is held for a port whose region is full, which the rules above exclude.
 * Frames of one port leave on its link in the order the host sent them.
@@ -189,7 +189,7 @@ sts_rdata[15:0]     out     16     Read data, stable while cfg_ack is high
 
 A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat there. On rxq a frame closed early with a frame error can be as short as one beat, and SOF and EOF then share it. Its rxq_code then carries the SOF code, and the core side takes EOFa as the EOF code of every last beat that has rxq_status bit 1 set. A first beat that the port replaces by a closing beat because the receive FIFO is full keeps its SOF code in the same way. Every frame on m_axis therefore carries its own SOF code, and every frame with the frame error bit ends with EOFa, whatever its length. Beats of a frame need not be back to back.
 
-The port takes the first beat of a txq frame only under a grant of its lclk side, given while the link is active with credit and once the frame of the previous grant has started on the line. It takes the frame's other beats as its transmit FIFO has room. The beat after one with txq_eof, and the first beat after a core reset, count as first beats. txq_ready comes from registers alone and does not depend on txq_valid or txq_sof in the same cycle.
+The port takes the first beat of a txq frame only under a grant of its lclk side, which keeps at most two grants out whose frame has not started on the line, and only as many as the credit left. It takes the frame's other beats as its transmit FIFO has room. The beat after one with txq_eof, and the first beat after a core reset, count as first beats. txq_ready comes from registers alone and does not depend on txq_valid or txq_sof in the same cycle.
 
 rxq_ready may stay low for any time. The rules for rxq are:
 
@@ -290,7 +290,7 @@ Core reset while a frame is on m_axis                      m_axis_tvalid falls a
 LR from the peer while the port's frame is held on m_axis  The port sends LRR and stays in LR_RX until the frame has left and the flush has ended. It sends fill only then, so the peer sends no frame before.
 Core reset in LR_RX after the port sent LRR                The flush runs again, and the port stays in LR_RX, sending LRR, until it ends.
 Frames waiting when the port enters ACTIVE                 The first of them leaves once the port is active. Its SOF follows at least twelve fill words after the entry, from LR_RX or LRR_RX (specification, First frame after a link reset).
-link_rst_n while frames wait for a port that cannot send   The frames stay in the region and leave in order once the port is enabled and active again. Only the frame being sent and a frame that the port had taken from txq but not started (at most one) are lost.
+link_rst_n while frames wait for a port that cannot send   The frames stay in the region and leave in order once the port is enabled and active again. Only the frame being sent and the frames that the port had taken from txq but not started (at most two) are lost.
 Core reset after the port has entered LRR_RX               Before its IDLE has gone out the port sends LRR until it has flushed again, then IDLE, and goes to ACTIVE on the peer's fill. Once IDLE has gone out it starts over from LR_TX, and the peer runs one more link reset. Frames from the peer before the port is active are dropped, and the flush restores their credit.
 rx_clk reset or a store run dry during a link reset        The elastic store makes up error words, never IDLE, so the link reset goes on until the peer's own IDLE arrives.
 =========================================================  ===================================================================

@@ -48,13 +48,15 @@ Every clock must run while a reset is asserted. The minimum lengths cover three 
 A reset of one domain alone has these effects:
 
 * core_rst_n: every frame in the pool and buffer is lost, and rdy_count returns to zero. Each port sees the core reset through a synchronizer, clears the core side of its FIFOs, and starts a link reset once the core side is out of reset. Configuration in the ports is kept, so no speed changes. The ring copies keep their values, and ring writes wait in the node until the reset has ended.
-* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC) and its counters to 0. When the port is enabled again it starts a link reset. The frame being sent is lost, and so is a frame that the port had taken from txq but not yet started, of which there is at most one. The core side finishes moving these frames, and the framer drops their tails. Every other frame for port p waits in its transmit region and leaves in order once the link is active again. Port p's frames in the pool are discarded through the flush handshake. Ring writes to port p wait in the node until the reset has ended and then take effect in order, and writes to the other ports do not wait.
+* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC) and its counters to 0. When the port is enabled again it starts a link reset. The frame being sent is lost, and so are the frames that the port had taken from txq but not yet started, of which there are at most two. After a core reset a first beat left at the framer's head can start a frame without a grant, and until the port next has no frame taken and not started, there can be three. The core side finishes moving these frames, and the framer drops their tails. Every other frame for port p waits in its transmit region and leaves in order once the link is active again. Port p's frames in the pool are discarded through the flush handshake. Ring writes to port p wait in the node until the reset has ended and then take effect in order, and writes to the other ports do not wait.
 * pcsN_rx_rst_n: word lock is lost and the frame being received is closed with a frame error. R_RDYs in flight may be lost, so the port starts a link reset once rx_clk is out of reset.
 * ring_rst_n: a write that the node has reported done but still holds in its queue is lost with the node, and a write that the core domain has already taken takes effect. The ring copies then refill from the live registers. The reset itself changes no configuration.
 
 No interface accepts a transfer while the logic behind it is in reset. After the core reset synchronizer releases, s_axis_tready stays low for 8 core_clk cycles and m_axis_tvalid for at least 8, so neither moves in the first 10 cycles after core_rst_n rises. After ring_rst_n is released, words arriving in the first 4 ring_clk cycles are passed on as operation 0 and not acted on.
 
 Each CDC FIFO and the elastic store restart through a handshake between their two sides. A side stops on its own reset, or when it sees the other side stop, and then holds its pointer. It clears its pointer only once it sees the other side stopped, and it runs again only after it has seen the other side's cleared pointer. After a reset of either side, the other side therefore takes no word that was not written and committed since its last read. Words that the FIFO held when the handshake started are lost, and a write side takes no word while its reset is asserted.
+
+The transmit admission's grant count (Transmit path) is an lclk register that link_rst_n does not clear. It is cleared by the core reset, which the lclk side sees through a synchronizer of its own, because the grants that it counts are held by the core side. During link_rst_n every grant that the core side has spent counts as started, since the restart of the transmit FIFO loses its frame, and the grants not yet spent stay valid.
 
 Receive path
 ------------
@@ -94,9 +96,9 @@ Transmit path
 
 The framer sends fill words (IDLE or ARB(ff) by CTRL bit 2) and, between frames, R_RDY, BB_SCs and BB_SCr in the place of fill words. A frame is SOF, the words from txq, the CRC and the EOF given by txq_code. SOF always takes word 0 of a cycle. The last three words before every SOF are fill words. R_RDY, BB_SCs and BB_SCr go out ahead of them and lengthen the gap, because a frame starts only when no primitive waits. Three fill words in a row leave two in one cycle of any receiver's word pairing, so an elastic store that acts only within one of its cycles still finds a pair. Without a primitive the gap is three words after an EOF in word 0 and four after an EOF in word 1, and each primitive adds at most two words. A full-size frame therefore takes 540 words on the line, or 542 with an R_RDY in its gap.
 
-The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The port takes the first beat of a frame from txq only under a grant of its lclk side, which gives one grant at a time, only while the link is active with credit, and only once the frame of the previous grant has started on the line. Frames that wait for the link or for credit therefore stay in the transmit buffer's region, which link_rst_n does not touch. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa. Between frames the framer drops every txq beat up to the next first beat of a frame, which removes the tail of a frame cut by a reset or a link reset. A due BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and a due BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
+The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The port takes the first beat of a frame from txq only under a grant of its lclk side. The lclk side gives grants only while the link is active, at most one a cycle, and keeps at most two out whose frame has not started. It gives a grant only while the grants out number less than LOGIN less BB_Credit_CNT, and BB_Credit_CNT rises only at an SOF, so every granted frame finds credit at its SOF. The core side spends a grant only while it sees the link active with credit. Frames that wait for the link or for credit therefore stay in the transmit buffer's region, which link_rst_n does not touch. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa. Between frames the framer drops every txq beat up to the next first beat of a frame, which removes the tail of a frame cut by a reset or a link reset. A due BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and a due BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
 
-Each grant crosses to core_clk through a synchronizer, and the first beat of its frame crosses back through the transmit FIFO, so a port starts at most one frame in about eight lclk cycles at 64GFC and seven at 32GFC. Back-to-back frames of fewer than about 10 words at 64GFC, or 8 at 32GFC, therefore leave below line rate however much credit the peer grants. With a login credit of three and the line latency of the budget notes, credit binds such streams far harder (see the table in Receive pool).
+A grant crosses to core_clk and the first beat of its frame crosses back through the transmit FIFO, which takes up to ten lclk cycles at 64GFC and eight at 32GFC from the start that freed the grant. Two grants cover that round trip, so back-to-back frames of every length leave at line rate when the peer grants enough credit (budget notes, Transmit grants). With a login credit of three and the line latency of the budget notes, credit binds streams of short frames (see the table in Receive pool).
 
 Credit
 ------
@@ -454,6 +456,14 @@ Release    Change                                                             Re
                                                                               run for good. The port loopback bench's offline and
                                                                               idle_cut cases and the reset_link run's offline
                                                                               step fail on revision 4.
+5.0        R5-2. The lclk side keeps up to two transmit grants out, as a      One grant at a time, each waiting for the start of the
+           Gray count that crosses to core_clk, with a Gray count of grants   last grant's frame, let a port start at most one frame
+           spent crossing back, and no more than LOGIN less BB_Credit_CNT     in about eight lclk cycles, so back-to-back frames of
+           (``tx_admit``).                                                    6 words left at 74.6% of line rate at 64GFC and 85.7%
+                                                                              at 32GFC, and frames of 10 words at 99.47% at 64GFC.
+                                                                              The short-frame steps of the bench's minframes run
+                                                                              fail on revision 4. The transmit admission's unit
+                                                                              bench runs it through random link and core resets.
 =========  =================================================================  ======================================================
 
 Functional ECO

@@ -38,7 +38,7 @@ case_command() {
     offline) echo "env CASE=offline sh tests/port_loopback/run.sh" ;;
     idle_cut) echo "env CASE=idle_cut sh tests/port_loopback/run.sh" ;;
     reset_link) echo "tb/run.sh reset_link" ;;
-    short_frames) echo "tb/run.sh short_frames" ;;
+    short_frames) echo "tb/run.sh minframes" ;;
   esac
 }
 case_fault() {
@@ -46,7 +46,7 @@ case_fault() {
     offline) echo "a port taken offline in LR_TX waits for good with its peer in LR_RX" ;;
     idle_cut) echo "a core reset in the first IDLE cycle of LRR_RX, one IDLE word kept: both ports wait for good" ;;
     reset_link) echo "the top bench's port enabled again while its peer waits in LR_RX" ;;
-    short_frames) echo "back-to-back short frames leave below line rate" ;;
+    short_frames) echo "back-to-back short frames leave below line rate (the minframes run)" ;;
   esac
 }
 names=${CASES:-"offline idle_cut reset_link short_frames"}
