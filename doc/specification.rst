@@ -162,7 +162,19 @@ In both the port takes the peer's LRR once LR_TX has lasted 4,096 cycles, goes t
 * LR_RX takes any LRR, new or not, once its own LRR has gone out.
 * ACTIVE takes LRR as it takes LR, so a peer that is in a link reset alone draws the port into it and both sides flush. The link reset model finds no single fault that needs this.
 
-The link reset model (``model/link_reset.m``, run with the credit models by ``make -f model/model.mk model``) runs this table at both ends of two lines that hold up to four runs of words each way. From both ports active, one software link reset, one false word and one core reset at either port come at any time. The model checks that after the last of them each port leaves ACTIVE at most once and enters LR_TX at most three times, that both ports can always come back to ACTIVE with quiet lines, and that each ACTIVE period then has taken frames and R_RDYs only from the peer's present period and has had none of its own dropped. It leaves out NOS, OLS, OFFLINE, the lclk and rx_clk resets, the flush handshake's phases, frame contents and the credit counts, the elastic store's deletions and made-up words, and the timing of the first frame after a link reset. It takes every run of fill as recognized, however short, and a run of LR or LRR as recognized once it has lasted two cycles.
+The link reset model (``model/link_reset.m``, run with the credit models by ``make -f model/model.mk model``) runs this table, with OFFLINE and OLS, at both ends of two lines that hold up to four runs of words each way. From both ports active, one software link reset, one false word, one core reset and one spell with CTRL bit 0 clear come at any time, each at either port, and at most three of them in one run. The spell also stands for link_rst_n, and software sets the bit again only once the peer's answer to OLS has arrived. A receiver must recognize a run of LR, LRR or fill that lasted two cycles or more. It may miss a shorter one, because LR and LRR need three words and the elastic store can delete one of two fill words. Every run of OLS is recognized. The wait in LR_TX is one event that sets both gap flags. The model lets it come at any time once the run arriving at the port was sent after the peer had recognized the port's LR of this stay in LR_TX and acted on it, because 4,096 cycles are far longer than a round trip of the line. A wait that could end before the round trip breaks the bound of one exit from ACTIVE, because the port can then take the peer's LRR of the old exchange after a core reset in LRR_RX.
+
+The model checks that after the last fault each port leaves ACTIVE at most once and enters LR_TX at most three times, that both ports can always come back to ACTIVE with quiet lines, and that each ACTIVE period then has taken frames and R_RDYs only from the peer's present period and has had none of its own dropped. Without the wait the liveness check fails, and ``make -f model/model.mk model-fault`` (part of the model target) requires that failure in two runs. With the spell, a port leaves OFFLINE for LR_TX while the peer, in LR_RX on the port's earlier LR, sends LRR. Without the spell, a core reset comes in the first cycle in which the port sends IDLE from LRR_RX, and the peer misses that single cycle of fill. In both runs each end then takes the other's run for its old one and waits for good. The model leaves out NOS, a false OLS word, the rest of the lclk reset, the rx_clk reset, the flush handshake's phases, frame contents and the credit counts, made-up words beyond one false word, and the timing of the first frame after a link reset. It checks that a wait longer than a round trip works, not the value 4,096 itself, and its liveness check shows a path back to ACTIVE from every state, not that both ports reach it under a fair schedule.
+
+==============================  ==========  ===========  ========  ===========================
+Run (four threads)              States      Rules fired  Time (s)  Result
+==============================  ==========  ===========  ========  ===========================
+With the wait, three faults     631,324     3,049,998    136       pass
+No wait, three faults           627,296     3,018,416    146       liveness fails, as required
+No wait, no spell               189,833     844,276      37        liveness fails, as required
+==============================  ==========  ===========  ========  ===========================
+
+With all four faults in one run the model with the wait also passes (3,591,038 states, 612 s), which is beyond the time-out of 300 s that ``make model`` allows.
 
 Entering LR_TX or LR_RX from ACTIVE or OFFLINE clears BB_Credit_CNT and the recovery counts, cuts any frame being sent with EOFa, closes any frame being received with a frame error, and raises flush_req. While flush_req or flush_ack is high the LINK state reads 5. The flush handshake is in the interface note. It ends with the port's count of R_RDYs sent set equal to rdy_count, so no R_RDY owed before the link reset is sent after it. A primitive sequence counts only when it is recognized in the present state. Clearing CTRL bit 0 takes the port to OFFLINE from any state. After link_rst_n the port is disabled and sends OLS. Software sets CTRL bit 0 again no earlier than three round trips of the line after the reset ends, so that no LRR of the old exchange is taken for the new one. A port whose peer never answers stays in LR_TX, which software sees in the LINK register.
 
