@@ -9,18 +9,42 @@ These notes give what the chip needs to place, supply, clock and connect it.
 Behaviour behind the pins is in the specification and the interface note, and
 we only point to them here.
 
-These notes describe RTL revision 4, frozen at ``bad6408``. Both levels were
-laid out anew on the new outlines given above, each derived again at the
-specification's starting utilization from the netlist of revision 4. Each
-level keeps release 1.2's pins in order, layer and shape, and the pins of its
-east edge have moved onto the new east edge at unchanged heights. The
-abstracts are therefore no longer release 2.0's, and the chip must take the
-new LEFs. Release 3.0 remains commit ``451482f``, with RTL revision 3
-(specification, Change list, R-1 to R-4). Every figure below is from the
-sign-off run of commit 8d22019, which lays out revision 4 with the top's
-scan clock lead (budgets note, Scan clock lead).
+These notes describe RTL revision 5, frozen at ``3f2ab14``, laid out on the
+outlines of revision 4 given above. Every figure in them is from the sign-off
+run of commit fb18b42, which carries the RTL of 3f2ab14 and lays it out with
+the top's scan clock lead (budgets note, Scan clock lead). Both levels were
+laid out anew from the netlists of revision 5, which start at 58.19% of the
+port's core and 51.99% of the top's, within a point of the specification's
+starting utilization. The outlines, pins and LEF shapes are unchanged from
+revision 4. Each level keeps release 1.2's pins in order, layer and shape, and
+the pins of its east edge sit on revision 4's east edge at unchanged heights.
+The abstracts are therefore not release 2.0's, and the chip must take the new
+LEFs, whose shapes are those of revision 4. Release 3.0 remains commit
+``451482f``, with RTL revision 3 (specification, Change list, R-1 to R-4).
 
-RTL revision 4 changes what a peer sees, against release 3.0, in these ways:
+RTL revision 5 changes what a peer sees, against revision 4, in these ways:
+
+* In LR_TX every run of LR or LRR counts as new once the state has lasted
+  4,096 lclk cycles (4.8 us at 64GFC, 9.6 us at 32GFC). Revision 4 could wait
+  for good in two cases: a port taken offline in LR_TX (CTRL bit 0 or
+  ``link_rst_n``) after its peer had answered from LR_RX, and a core reset in
+  the first IDLE cycle of LRR_RX whose IDLE the peer's elastic store cut to
+  one word. Such a link now comes back by itself about 4,096 lclk cycles
+  after the port entered LR_TX again, without software at the peer. Nothing
+  else changes on the line (specification, Link reset, and Core reset in
+  LRR_RX and made-up words).
+* The port keeps up to two transmit grants out, within LOGIN less
+  BB_Credit_CNT, so back-to-back frames of every length leave at line rate.
+  Frames of 6 words start once every 6.00 lclk cycles at either rate, where
+  revision 4 needed 8.04 at 64GFC (the bench's minframes run).
+  ``link_rst_n`` can lose the frame being sent and up to two frames that the
+  port had taken from txq but not started, or three after a core reset,
+  where revision 4 lost at most one. Only the core reset clears the grant
+  count (specification, Transmit path, and Resets; interface note, Host
+  transmit rules).
+
+RTL revision 4 changed what a peer sees, against release 3.0, in these ways,
+and revision 5 keeps them except as given above:
 
 * Every gap between frames ends in at least three fill words in a row, after
   any R_RDY or BB_SC, so the gap behind a full-size frame is three words, or
@@ -50,8 +74,7 @@ RTL revision 4 changes what a peer sees, against release 3.0, in these ways:
 * After a core reset in LRR_RX once IDLE has gone out, the port starts over
   from LR_TX. A peer in LR_RX or LRR_RX that receives this new LR must start
   over from LR_TX too, and an active peer runs one more link reset
-  (specification, Core reset in LRR_RX and made-up words, which also gives
-  the one case that needs software).
+  (specification, Core reset in LRR_RX and made-up words).
 * A peer must send at least ten fill words between its entry to ACTIVE and
   its first SOF, or seven when its LR and LRR ahead of them lasted less than
   about 1/ppm lclk cycles. The port can drop a frame that comes sooner, and
@@ -75,30 +98,46 @@ after at most one word shows one word of no defined value, in practice a word
 of an older frame, and so does the last beat of a frame that met a full
 receive FIFO (specification, Frame reception and CRC).
 
-The figures come from one run of ``make signoff`` on commit 8d22019. That run
-built both levels to GDS, signed off the port and the top around it, ran every
-check of the project with ``make measure`` and the hold-cell count among them,
-and built the hand-off folder. The folder's manifest records 8d22019 with a
-working tree that was not clean (one path changed, the renewed
-``runs/signoff.csv``).
+The figures come from one run of ``make signoff`` on commit fb18b42. That run
+reused the layouts and GDS of both levels, which the same inputs had built for
+3f2ab14, signed off the port and the top around it, ran every check of the
+project with ``make measure`` and the hold-cell count among them, and built the
+hand-off folder. The folder's manifest records fb18b42 with a working tree that
+was not clean (one path changed, the renewed ``runs/signoff.csv``).
 
 =========  ==================================================================================
 Run        Layout and reports
 =========  ==================================================================================
-8d22019    the port and the top of revision 4 (RTL of bad6408) on the outlines of revision 4, the
+fb18b42    the port and the top of revision 5 (RTL of 3f2ab14) on the outlines of revision 4, the
            top with the scan clock lead, each with its own sign-off run, timed flat through
            four ports by ``make measure``
 =========  ==================================================================================
 
 Both levels pass sign-off in that run without the release bars, since it is
 not a release (SIGNOFF PASS for ``fcle_port`` and for ``zinnia_fcle``). The
-top's size check passes with 61,307 cells against 183,000 allowed, and its
+top's size check passes with 61,489 cells against 183,000 allowed, and its
 levels check passes on the port's own sign-off report of the same run.
 
 Flat timing through the four ports passes in that run in every mode at SS
-and FF. The worst setup slack is +57.7 ps at SS in gfc64 and gfc32, and the
-worst hold slack +6.5 ps at FF in shift, on the transmit FIFO's read register
-in ``u_port0``, and +10.1 ps at FF in gfc64 and gfc32.
+and FF. The worst setup slack is +48.0 ps at SS in gfc64 and gfc32. The worst
+hold slack is +4.9 ps at FF in shift, at the first stage of the synchronizer
+that brings the receive FIFO's write pointer from the lclk side to the core
+side in ``u_port0``, and +10.3 ps at FF in gfc64 and gfc32. Across the
+crossings between each port's ``core_clk`` and lclk registers in shift, the
+lclk to core direction is the thinner one at FF in every port
+(``make measure-shift-crossings``):
+
+=====================  ==============  ==============
+Hold slack at FF       Core to lclk    Lclk to core
+=====================  ==============  ==============
+``u_port0``            +19.4 ps        +4.9 ps
+``u_port1``            +20.6 ps        +5.5 ps
+``u_port2``            +23.1 ps        +7.0 ps
+``u_port3``            +29.3 ps        +7.6 ps
+=====================  ==============  ==============
+
+The port alone has the opposite balance (Clocks of the port, below). The
+cause of the balance in the flat top of fb18b42 was not traced.
 
 Outline and placement
 ---------------------
@@ -136,7 +175,7 @@ Pin                Period      Edge   Layer  Position (um)        What the chip 
 =================  ==========  =====  =====  ===================  ==========================================
 
 Positions are along the edge from the die's south-west corner, in the layout
-of 8d22019, and are given for ports 0 to 3 where there are four. The chip must
+of fb18b42, and are given for ports 0 to 3 where there are four. The chip must
 keep to these rules:
 
 * ``lclk32`` is ``lclk64`` divided by two, with each rising edge on a rising
@@ -164,21 +203,21 @@ common-path credit. The limits are 600 ps of insertion for ``core_clk`` and
 ``lclk`` and 80 ps for the receive clocks.
 
 ========================================  ============  ============  ============
-Figure (gfc64 unless named)               SS 8d22019    TT 8d22019    FF 8d22019
+Figure (gfc64 unless named)               SS fb18b42    TT fb18b42    FF fb18b42
 ========================================  ============  ============  ============
-``core_clk``, worst sink                  346.3 ps      278.3 ps      243.2 ps
-``core_clk`` skew, top's registers        16.1 ps       19.0 ps       21.3 ps
-``core_clk`` skew within each port        5.0 ps        4.0 ps        4.2 ps
-``core_clk`` at the 12 SRAM clock pins    239.6-247.3   188.2-193.9   159.8-167.4
-``lclk`` through the mux, gfc64           375.0-423.9   284.9-331.7   237.1-282.9
-``lclk`` through the mux, gfc32           354.6-401.5   269.8-314.6   224.9-268.8
-``lclk``, worst sink in either mode       423.9 ps      331.7 ps      282.9 ps
-``lclk`` skew within each port            5.0 ps        5.3 ps        5.6 ps
-``lclk64`` at the mux synchronizers       307.0 ps      241.7 ps      207.6 ps
-``lclk32`` at the mux synchronizers       285.1 ps      225.2 ps      194.1 ps
-``pcsN_rx_clk``, worst sink               169.6-169.9   128.6-128.8   107.4-107.6
-``pcsN_rx_clk`` skew within its port      3.4 ps        3.5 ps        3.7 ps
-``ring_clk``, worst sink                  264.7 ps      206.5 ps      177.8 ps
+``core_clk``, worst sink                  333.7 ps      265.2 ps      231.8 ps
+``core_clk`` skew, top's registers        26.3 ps       22.3 ps       20.9 ps
+``core_clk`` skew within each port        4.9 ps        3.8 ps        3.4 ps
+``core_clk`` at the 12 SRAM clock pins    248.0-253.5   193.1-197.5   163.2-170.2
+``lclk`` through the mux, gfc64           348.2-393.5   267.9-311.3   225.2-267.7
+``lclk`` through the mux, gfc32           341.9-389.2   262.4-307.7   220.5-264.8
+``lclk``, worst sink in either mode       393.5 ps      311.3 ps      267.7 ps
+``lclk`` skew within each port            6.8 ps        6.8 ps        7.5 ps
+``lclk64`` at the mux synchronizers       270.5 ps      216.8 ps      188.7 ps
+``lclk32`` at the mux synchronizers       268.0 ps      214.7 ps      187.1 ps
+``pcsN_rx_clk``, worst sink               156.8-157.0   118.8-119.0   99.2-99.4
+``pcsN_rx_clk`` skew within its port      3.9 ps        3.6 ps        4.2 ps
+``ring_clk``, worst sink                  274.9 ps      215.8 ps      185.4 ps
 ========================================  ============  ============  ============
 
 A range runs from the earliest port, or SRAM, to the latest, in ps. For
@@ -191,86 +230,88 @@ their clock at the top's own registers, which sign-off reports at every
 corner.
 
 ========================================  ============  ============  ============
-Mean arrival at the top's registers       SS 8d22019    TT 8d22019    FF 8d22019
+Mean arrival at the top's registers       SS fb18b42    TT fb18b42    FF fb18b42
 ========================================  ============  ============  ============
-``core_clk``                              295.6 ps      229.8 ps      195.6 ps
-``ring_clk``                              245.6 ps      194.6 ps      168.0 ps
-``scan_clk`` in shift                     295.3 ps      229.3 ps      195.1 ps
+``core_clk``                              295.3 ps      229.2 ps      194.8 ps
+``ring_clk``                              254.0 ps      200.0 ps      172.2 ps
+``scan_clk`` in shift                     295.4 ps      229.2 ps      194.6 ps
 ========================================  ============  ============  ============
 
 The same flat timing gives the skew of ``ring_clk``, the tree of ``scan_clk``
 in shift and the delay of the forwarded clocks.
 
 ========================================  ============  ============  ============
-Figure                                    SS 8d22019    TT 8d22019    FF 8d22019
+Figure                                    SS fb18b42    TT fb18b42    FF fb18b42
 ========================================  ============  ============  ============
-``ring_clk`` skew, top's registers        21.5 ps       14.5 ps       12.2 ps
-``scan_clk`` in shift, worst sink         386.8 ps      308.4 ps      267.7 ps
-``scan_clk`` skew, top's registers        83.6 ps       63.9 ps       53.9 ps
-``scan_clk`` skew within each port        95.0 ps       74.5 ps       63.7 ps
-``scan_clk`` spread over a port's pins    29.3 ps       27.2 ps       26.5 ps
-``scan_clk`` at ports' ``core_clk`` pins  203.6-251.1   158.3-204.1   134.9-179.8
-``lclk64`` to ``pcsN_tx_clk``, late       460.2-482.5   347.9-372.3   284.2-313.1
-``lclk64`` to ``pcsN_tx_clk``, early      392.8-411.9   299.5-319.3   245.9-269.8
-``lclk32`` to ``pcsN_tx_clk``, late       438.4-460.1   332.8-355.2   272.0-299.0
-``lclk32`` to ``pcsN_tx_clk``, early      373.1-391.7   285.9-304.0   235.0-257.2
-``scan_clk`` to ``pcsN_tx_clk``, late     416.8-438.2   320.5-342.5   264.8-291.4
-``scan_clk`` to ``pcsN_tx_clk``, early    357.8-376.1   277.7-295.3   230.5-252.4
-SRAM clock pins ahead of their drivers    74.1 ps       55.7 ps       45.8 ps
+``ring_clk`` skew, top's registers        11.1 ps       9.2 ps        9.1 ps
+``scan_clk`` in shift, worst sink         346.5 ps      279.5 ps      245.3 ps
+``scan_clk`` skew, top's registers        70.1 ps       52.9 ps       44.3 ps
+``scan_clk`` skew within each port        93.7 ps       73.3 ps       62.5 ps
+``scan_clk`` spread over a port's pins    52.1 ps       39.6 ps       32.6 ps
+``scan_clk`` at ports' ``core_clk`` pins  192.5-235.5   150.4-191.9   128.8-169.5
+``lclk64`` to ``pcsN_tx_clk``, late       429.9-451.7   329.7-352.1   271.9-298.5
+``lclk64`` to ``pcsN_tx_clk``, early      370.4-389.0   286.1-304.0   236.7-258.5
+``lclk32`` to ``pcsN_tx_clk``, late       425.1-447.4   324.3-348.6   267.2-295.6
+``lclk32`` to ``pcsN_tx_clk``, early      365.1-384.1   280.5-300.2   231.9-255.4
+``scan_clk`` to ``pcsN_tx_clk``, late     382.1-404.3   293.8-319.3   244.8-274.6
+``scan_clk`` to ``pcsN_tx_clk``, early    329.0-348.0   254.9-275.8   213.3-238.0
+SRAM clock pins ahead of their drivers    67.9 ps       50.7 ps       41.3 ps
 ========================================  ============  ============  ============
 
 The ``scan_clk`` rows hold in shift. The spread is the largest difference,
 at any one port, between the arrivals of ``scan_clk`` at its ``core_clk``,
-``lclk64``, ``lclk32`` and ``scan_clk`` pins. Most of it is the lead of the
-line and scan pins ahead of the ``core_clk`` pin that the top sets on
-purpose (budgets note, Scan clock lead). The ``pcsN_tx_clk`` rows give
-the latest and the earliest arrival of the rising edge at the pins, counted
-from ``lclk64`` in gfc64, from ``lclk32`` in gfc32 and from ``scan_clk`` in
-shift. The top's timing views of the hand-off hold the same delays. The SRAM
-lead is the mean arrival at the registers that drive the SRAMs less the mean
-at the SRAM clock pins.
+``lclk64``, ``lclk32`` and ``scan_clk`` pins. In every port and at every
+corner the ``core_clk`` pin is the latest and the ``scan_clk`` pin the
+earliest, the direction of the lead that the top sets on purpose (budgets
+note, Scan clock lead). Whether the whole spread of fb18b42 is the intended
+lead was not traced. The ``pcsN_tx_clk`` rows give the latest and the
+earliest arrival of the rising edge at the pins, counted from ``lclk64`` in
+gfc64, from ``lclk32`` in gfc32 and from ``scan_clk`` in shift. The top's
+timing views of the hand-off hold the same delays. The SRAM lead is the mean
+arrival at the registers that drive the SRAMs less the mean at the SRAM clock
+pins.
 
 Clocks of the port
 ~~~~~~~~~~~~~~~~~~
 
 Another top that places ``fcle_port`` needs the figures below, taken at the
-port's own pins in the run of 8d22019. The worst sink and skew come from
+port's own pins in the run of fb18b42. The worst sink and skew come from
 ``make measure-clocks-fcle_port`` and the mean from the port's sign-off run,
-all in gfc64. In gfc32 the ``lclk`` worst sink is at most 0.9 ps earlier.
+all in gfc64. In gfc32 the ``lclk`` worst sink is at most 0.7 ps earlier.
 
 ==================  =====  =====  =============  ==================  ==================  ==================
 Clock pin           Edge   Layer  Position (um)  SS worst, skew,     TT worst, skew,     FF worst, skew,
                                                  mean (ps)           mean (ps)           mean (ps)
 ==================  =====  =====  =============  ==================  ==================  ==================
-``core_clk``        west   M4     y 11.82        104.7, 5.0, 93.2    80.0, 4.0, 71.4     67.2, 4.2, 60.1
-``lclk64``          west   M4     y 12.97        76.4, 0.0, 70.5     56.8, 0.0, 52.6     46.7, 0.0, 43.4
-``lclk32``          west   M4     y 13.12        76.0, 0.0, 70.3     56.5, 0.0, 52.4     46.5, 0.0, 43.3
-``lclk`` (mux)      none                         193.4, 5.0, 176.1   146.7, 5.3, 133.5   121.9, 5.6, 111.0
-``rx_clk``          east   M4     y 32.84        168.8, 3.4, 153.6   128.0, 3.5, 116.5   106.9, 3.7, 97.4
-``scan_clk``        west   M4     y 12.68        164.4, 95.0, 132.7  126.6, 74.5, 102.2  107.0, 63.7, 86.3
-``pcs_tx_clk``      east   M4     y 12.40        222.5, 221.6        166.3, 165.5        135.9, 135.2
+``core_clk``        west   M4     y 11.82        103.7, 4.9, 92.9    79.0, 3.8, 71.1     66.1, 3.4, 59.7
+``lclk64``          west   M4     y 12.97        77.5, 0.0, 71.8     57.4, 0.0, 53.4     47.1, 0.0, 44.0
+``lclk32``          west   M4     y 13.12        78.6, 0.1, 72.7     58.3, 0.1, 54.1     47.8, 0.1, 44.6
+``lclk`` (mux)      none                         200.6, 6.8, 181.4   152.0, 6.8, 137.0   126.2, 7.5, 113.5
+``rx_clk``          east   M4     y 32.84        156.0, 3.9, 141.9   118.3, 3.6, 107.7   98.8, 4.2, 90.0
+``scan_clk``        west   M4     y 12.68        165.2, 93.7, 132.7  127.0, 73.3, 102.0  107.1, 62.5, 86.0
+``pcs_tx_clk``      east   M4     y 12.40        229.3, 228.6        171.9, 171.3        140.9, 140.3
 ==================  =====  =====  =============  ==================  ==================  ==================
 
 The ``lclk64`` and ``lclk32`` rows cover their direct sinks alone, the
 synchronizers of the clock mux. The ``scan_clk`` row holds in shift. The
 ``pcs_tx_clk`` row gives the latest arrival of the rising edge at that pin,
-from ``lclk64`` in gfc64 and from ``lclk32`` in gfc32. Two more points bind
+from ``lclk64`` in gfc64 and from ``lclk32`` in gfc32. Three more points bind
 such a top:
 
 * The port has no bypass on ``core_clk``, so the top must put ``scan_clk`` on
   that pin in shift.
 * The port's timing view carries no removal check for ``rx_rst_n``, so the
   top must time that path flat. Ours puts an HB2 delay cell in front of each
-  port's ``rx_rst_n`` pin (8d22019).
+  port's ``rx_rst_n`` pin (fb18b42).
 * In shift, with every clock pin of the port on one arrival, the port's
-  crossings between its ``core_clk`` and lclk registers keep 10.9 ps of hold
-  slack at FF from core to lclk and 47.5 ps from lclk to core. A top whose
+  crossings between its ``core_clk`` and lclk registers keep 11.0 ps of hold
+  slack at FF from core to lclk and 49.2 ps from lclk to core. A top whose
   paths to ``core_clk`` and to ``scan_clk`` part far from the port must count
   their derates against these, as ours does with its lead.
 
 Since release 3.0 our top also puts an HB2 delay cell in front of the port
 buffer of each ring output (``ring_out_start`` and ``ring_out_data[15:0]``),
-17 in all in 8d22019.
+17 in all in fb18b42.
 Flat timing in shift times these outputs against a mean arrival of
 ``scan_clk`` that counts the ports' registers as well. That arrival is later
 than the one the top sees alone, and without the cells these outputs fell
@@ -331,7 +372,7 @@ behind the test bypass, and the transmit bus changes after its rising edge. In
 shift it carries ``scan_clk``. When software changes a port's speed, the
 forwarded clock stops low for a few cycles and restarts at the new rate, and
 the PCS must follow it on its own (interface note, Where requests meet). The
-rate-switch run on the routed port netlist of 8d22019 in zero delay shows no
+rate-switch run on the routed port netlist of fb18b42 in zero delay shows no
 phase under 588 ps, and traffic passes again within 5.0 ``lclk32`` cycles of
 the CTRL write reaching the ``lclk`` domain, against 16 allowed. With the
 port's SDF at the slow corner the mux output's shortest high phase is 593 ps
@@ -346,8 +387,8 @@ Host streams
 ``s_axis_*`` and ``m_axis_*`` are on M7 at the south edge, x 32.3 to
 165.0 um. Both buses are timed on ``core_clk`` with 40% of the period
 (355.2 ps) outside the block in each direction and a minimum of 0 ps. The 40%
-count from the mean arrival of ``core_clk`` at the top's registers (295.6 ps
-at SS in 8d22019), so the chip's host logic must be clocked from a tree
+count from the mean arrival of ``core_clk`` at the top's registers (295.3 ps
+at SS in fb18b42), so the chip's host logic must be clocked from a tree
 balanced to that arrival, or the difference comes out of its 40%. Setup
 uncertainty is 26.7 ps.
 
@@ -373,7 +414,7 @@ Register ring
 ``ring_in_*`` and ``ring_out_*`` are on M6 at the west edge, y 186.5 to
 227.0 um. Both are timed on ``ring_clk`` with half the period (5 ns) outside
 the block, counted from the mean arrival of ``ring_clk`` at the top's
-registers (245.6 ps at SS in 8d22019). The node passes each word on one
+registers (254.0 ps at SS in fb18b42). The node passes each word on one
 ``ring_clk`` cycle later. Words that arrive in the first 4 ``ring_clk`` cycles
 after ``ring_rst_n`` is released are passed on as operation 0 and not acted
 on. The packet format and the register map are in the interface note
@@ -394,9 +435,9 @@ registers.
 Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
 4p     port p   receive clock bypass                        1667   inverted
-4p+1   port p   ``lclk`` bypass, first half of one snake    978    true
-4p+2   port p   ``lclk`` bypass, second half                978    true
-4p+3   port p   ``core_clk``                                690    true
+4p+1   port p   ``lclk`` bypass, first half of one snake    986    true
+4p+2   port p   ``lclk`` bypass, second half                986    true
+4p+3   port p   ``core_clk``                                692    true
 16     top      ``core_clk`` bypass, first third            5238   true
 17     top      ``core_clk`` bypass, second third           5238   true
 18     top      ``core_clk`` bypass, last third             5237   inverted
@@ -404,7 +445,7 @@ Chain  Level    Clock root                                  Flops  Output
 =====  =======  ==========================================  =====  ========
 
 The lengths and polarities are from ``make scan-shift-zinnia_fcle`` on the
-routed netlists of both levels in 8d22019, which shifted 386,742 bits through
+routed netlists of both levels in fb18b42, which shifted 386,670 bits through
 all 20 chains in 21,052 cycles with no wrong or unknown bit. Every scan flop is an
 SDFH, whose only output is QN, so each flop inverts the bit it passes on. The
 last column gives the polarity at ``scan_out`` of a bit shifted in at
@@ -440,10 +481,10 @@ The power figures are sign-off's, at TT on the activity of the bench's
 ===========================================  ==========  ========
 Part                                         Power       Run
 ===========================================  ==========  ========
-Each port                                    9.73 mW     8d22019
-12 SRAMs, 3.22 mW each                       38.68 mW    8d22019
-Rest of the top                              45.91 mW    8d22019
-Whole block (the top's 84.59 mW and four     123.51 mW   8d22019
+Each port                                    9.77 mW     fb18b42
+12 SRAMs, 3.22 mW each                       38.67 mW    fb18b42
+Rest of the top                              45.01 mW    fb18b42
+Whole block (the top's 83.68 mW and four     122.75 mW   fb18b42
 ports)
 ===========================================  ==========  ========
 
@@ -458,16 +499,16 @@ any drop in the chip's grid up to the top's M7 pins adds to these figures.
 ===========  =================  =================  =====  ========
 Level        VDD                VSS                Share  Run
 ===========  =================  =================  =====  ========
-fcle_port    0.21% (1.46 mV)    0.19% (1.35 mV)    1%     8d22019
-zinnia_fcle  0.96% (6.70 mV)    1.04% (7.30 mV)    2%     8d22019
-Sum          1.25%                                 3%     8d22019
+fcle_port    0.20% (1.40 mV)    0.20% (1.38 mV)    1%     fb18b42
+zinnia_fcle  1.40% (9.82 mV)    1.34% (9.40 mV)    2%     fb18b42
+Sum          1.60%                                 3%     fb18b42
 ===========  =================  =================  =====  ========
 
-The sum is from ``make measure-ir``. In the run of 8d22019 sign-off counts
-each port instance at the 9.73 mW of the port's own run, so the top's 1.04%
+The sum is from ``make measure-ir``. In the run of fb18b42 sign-off counts
+each port instance at the 9.767 mW of the port's own run, so the top's 1.40%
 includes the current that the ports draw through the top's grid. Its worst
-drop on VDD lies at a buffer of the SRAM clock tree (6.70 mV). The chip's
-own drop adds to both shares.
+drop on VDD lies at the clock tree buffer ``clkbuf_5_2__f_core_registers``
+(9.82 mV). The chip's own drop adds to both shares.
 
 Routing layers and keep-outs
 ----------------------------
@@ -475,20 +516,20 @@ Routing layers and keep-outs
 ===========  ===============  ==================================================  ===============
 Level        Signal routing   Wire by layer (um), from sign-off                   Abstract blocks
 ===========  ===============  ==================================================  ===============
-fcle_port    M2 to M5         M2 20,931, M3 33,029, M4 24,327, M5 7,091           M1 to M5
-zinnia_fcle  M2 to M7         M2 85,014, M3 203,271, M4 114,403, M5 205,338,      M1 to M7
-                              M6 175,917, M7 133,786
+fcle_port    M2 to M5         M2 20,972, M3 33,460, M4 24,474, M5 7,638           M1 to M5
+zinnia_fcle  M2 to M7         M2 84,356, M3 202,010, M4 117,086, M5 205,323,      M1 to M7
+                              M6 181,428, M7 131,729
 ===========  ===============  ==================================================  ===============
 
-Both levels' figures are from 8d22019. Each abstract
+Both levels' figures are from fb18b42. Each abstract
 blocks its layers over the whole outline, so the top crosses the ports on M6
 and M7 only, and the chip can route over the top on M8 and M9 only. Clock nets
 keep to M4 and above at both levels, and the top's clock trunk keeps to M6 and
 M7. Inside the top every SRAM and port has a placement halo of 1 um, and the
 channels beside the SRAMs are at most 12 um wide (11.79 um at the floorplan of
-8d22019).
+fb18b42).
 
-The top's signal pins, in the layout of 8d22019:
+The top's signal pins, in the layout of fb18b42:
 
 ==========================================  =====  =====  =====  ======================
 Pins                                        Count  Edge   Layer  Span (um)
@@ -518,10 +559,10 @@ estimates:
 * Setup and hold slack of the top at SS and FF on every path that starts or
   ends at an SRAM, in sign-off, in flat timing and in the top's timing views of
   the hand-off.
-* The lead of the SRAM clock pins over the registers that drive them (74.1 ps
-  at SS in 8d22019), which was set against the SRAM's hold need (DR-10).
-* The SRAMs' 38.68 mW, and with it the top's 84.59 mW and the block's
-  123.51 mW.
+* The lead of the SRAM clock pins over the registers that drive them (67.9 ps
+  at SS in fb18b42), which was set against the SRAM's hold need (DR-10).
+* The SRAMs' 38.67 mW, and with it the top's 83.68 mW and the block's
+  122.75 mW.
 * The top's static drop, which carries the SRAMs' current from the same view.
 
 Hand-off views
