@@ -91,9 +91,17 @@ zinnia_fcle  8d22019 sign-off   gfc32    +67.6     0         +8.7       0       
 zinnia_fcle  8d22019 sign-off   shift    +3,174.5  0         +4.9       0         0          11,573 um2
 zinnia_fcle  8d22019 flat       gfc64    +57.7     0         +10.1      n/a       n/a        n/a
 zinnia_fcle  8d22019 flat       shift    +3,128.3  0         +6.5       n/a       n/a        n/a
+fcle_port    fb18b42 sign-off   gfc64    +26.7     0         +2.3       0         0          3,065 um2
+fcle_port    fb18b42 sign-off   gfc32    +26.7     0         +2.3       0         0          3,065 um2
+fcle_port    fb18b42 sign-off   shift    +4,111.4  0         +10.1      0         0          3,065 um2
+zinnia_fcle  fb18b42 sign-off   gfc64    +54.0     0         +9.3       0         0          11,598 um2
+zinnia_fcle  fb18b42 sign-off   gfc32    +54.0     0         +9.3       0         0          11,598 um2
+zinnia_fcle  fb18b42 sign-off   shift    +3,403.4  0         +4.4       0         0          11,598 um2
+zinnia_fcle  fb18b42 flat       gfc64    +48.0     0         +10.3      n/a       n/a        n/a
+zinnia_fcle  fb18b42 flat       shift    +3,386.1  0         +4.9       n/a       n/a        n/a
 ===========  ======= =========  =======  ========  ========  =========  ========  =========  ==========
 
-The port's rows of 8d22019 are its sign-off in that run on the unchanged layout of bad6408 (gfc32 as gfc64). The sign-off rows of f9911d2 are the ECO configurations ``fcle_port-eco`` and ``zinnia_fcle-eco`` of release 2.1, on the metal-only ECO'd port and release 2.0's top. The rows of 451482f are the levels' own configurations on release 3.0's layouts, which the recording run of ``109f9dd`` built the same, file for file.
+The port's rows of 8d22019 are its sign-off in that run on the unchanged layout of bad6408 (gfc32 as gfc64). The rows of fb18b42 are revision 5's layouts, built in the run of 3f2ab14 and taken by content in the run of fb18b42, whose figures are the same. The sign-off rows of f9911d2 are the ECO configurations ``fcle_port-eco`` and ``zinnia_fcle-eco`` of release 2.1, on the metal-only ECO'd port and release 2.0's top. The rows of 451482f are the levels' own configurations on release 3.0's layouts, which the recording run of ``109f9dd`` built the same, file for file.
 
 The runs of bba0f3b have ``CDC_DEPTH`` 12 and the fixed transmit reader. The
 port then synthesizes to 17,901 cells and places 19,768 instances (60.1%
@@ -136,3 +144,4 @@ Records of the runs that decided something:
 * ``revision_3.0.rst``: RTL revision 3 with each change's failing cases on release 2.1, the bench's changes against release 2.1's, the layouts and spare grid before and after, and the cause of each figure that moved.
 * ``release_3.0.rst``: the release run of ``451482f``, with SIGNOFF PASS at both levels and no failed step.
 * ``revision_4.0.rst``: RTL revision 4 with each fault's case on release 3.0, the outlines derived again, the trial of the new outlines, the run of ``bad6408`` with SIGNOFF PASS at both levels and flat timing missing hold at FF, the scan clock lead and flat script of ``8d22019`` with which every step passed, and the mutant survivors.
+* ``revision_5.0.rst``: RTL revision 5 with each fault's cases on revision 4, the runs of ``3f2ab14`` and ``fb18b42`` with SIGNOFF PASS at both levels and every step passing, the shift crossings of the new top, and the mutant survivors.
