@@ -197,7 +197,7 @@ The scan, lclk64 and lclk32 trunks therefore lead the core trunk at the port pin
 * Half the difference of the port's two slacks, (47.5 - 10.9) / 2 = 18 ps, leaves both directions the same share. In port 0 that is about 7 ps each.
 * The balancing step measures the lead on the placement estimate, as a mean over the four ports. With the delay cell that the scan trunk of ``bad6408`` carried, that estimate gives a lead of 5.6 ps at FF. The routed top shows none in port 0 (-0.7 ps, read from the two flat figures with the spread taken as equal both ways), so the step aims at 18 + 6 = 24 ps at FF, within 3 ps.
 
-On the top of ``8d22019``, laid out with the lead (23.3 ps on the estimate), the target reads +6.5 and +11.9 ps in port 0 and +10.5 and +20.8 ps in port 3. Port 0 thus ended about 3 ps short of the centre, since its routed lead fell 8 ps below the estimate. The lead changes nothing in a functional mode. The scan trunk is then idle, and the lclk pair is asynchronous to ``core_clk``.
+On the top of ``8d22019``, laid out with the lead (23.3 ps on the estimate), the target reads +6.5 and +11.9 ps in port 0 and +10.5 and +20.8 ps in port 3. Port 0 thus ended about 3 ps short of the centre, since its routed lead fell 8 ps below the estimate. On the top of revision 5 (the run of ``fb18b42``), laid out anew by the same step, the target reads +19.4 and +4.9 ps in port 0 and +29.3 and +7.6 ps in port 3, so the routed lead this time came out beyond the centre and lclk to core is the thinner direction. The spread between layouts is about 13 ps each way, which is why a new top layout must be checked with ``make measure-shift-crossings``. The lead changes nothing in a functional mode. The scan trunk is then idle, and the lclk pair is asynchronous to ``core_clk``.
 
 SRAM clocks
 -----------

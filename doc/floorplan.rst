@@ -18,7 +18,9 @@ ports stand where they stood in the top, and is 1,432 sites (77.328 um) wide,
 the width that covers the area rounded up to whole sites. The core keeps a
 margin of 1.08 um (20 sites, four rows) to the die edge, so the die is
 79.488 x 65.61 um, or 5,215.2 um2 against the specification's goal of at most
-5,770 um2, and the starting utilization is 57.96%.
+5,770 um2, and the starting utilization is 57.96%. Revision 5 keeps this
+outline. Its netlist has 2,855.2 um2 of cells after the scan swap, which
+start at 58.19% of the same core, within the tolerance of one point.
 
 The PCS buses face the top's east edge and the core-side buses face the SRAM
 array to the west. Clocks, resets and test pins sit at the southwest corner,
@@ -61,7 +63,8 @@ macros (12 SRAMs of 16.72 x 84.0 um and four ports of 79.488 x 65.61 um), so
 the core needs 92,895 um2. At 1.4 that is 257.634 x 360.72 um in whole sites
 and rows (4,771 by 1,336), and the die is 261.954 x 365.04 um: 95,623.7 um2
 and 1.3935 high over wide, against the specification's goals of at most
-99,800 um2 and 1.35 to 1.45. The data flows from the PCS pins on the east
+99,800 um2 and 1.35 to 1.45. Revision 5 keeps this outline too, and its
+netlist starts at 51.99% of the core. The data flows from the PCS pins on the east
 edge through the ports, across the SRAM array and into the top logic to the west, whose
 AXI4-Stream pins are on the south edge.
 
@@ -455,4 +458,36 @@ spare-grid-LEVEL``).
 
    The routed top of revision 4 (``bad6408``), drawn by ``make
    spare-picture-zinnia_fcle``: the 57 spare groups in red among the placed
+   cells. SRAMs and ports in grey-blue.
+
+Revision 5
+~~~~~~~~~~
+
+Revision 5's layouts (the runs of ``3f2ab14`` and ``fb18b42``) keep revision
+4's outlines and pins and place the groups by the same rule. The port keeps
+14 groups and the top now has 58, one more in the SRAM channels.
+
+======================================  ================  =================
+Figure                                  ``fcle_port``     ``zinnia_fcle``
+======================================  ================  =================
+groups                                  14                58
+spare cells, share of placed instances  168 (0.94%)       696 (0.96%)
+area, share of cell area                16.9 um2 (0.55%)  70.2 um2 (0.61%)
+leakage                                 15.7 nW           64.9 nW
+flops' clock power (inside the cells)   14.7 uW           70.7 uW
+nearest group, worst register           16.4 um           23.4 um
+worst register in the port keep-out                       31.8 um
+registers beyond the reach              0                 0
+======================================  ================  =================
+
+The top's groups lie in the SRAM channels (34), the west strip (17), the
+north band (4) and on the keep-out's edge (3). Release 1.2's ECO finds 288
+gates on the 32 groups near its box for its 184 cells, and D-1's delta, in
+the port, finds 54 gates on the 6 groups near its registers (``make
+spare-grid-LEVEL``).
+
+.. figure:: ../runs/pictures/zinnia_fcle_spares_5.0.png
+
+   The routed top of revision 5 (``fb18b42``), drawn by ``make
+   spare-picture-zinnia_fcle``: the 58 spare groups in red among the placed
    cells. SRAMs and ports in grey-blue.

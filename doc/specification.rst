@@ -358,7 +358,7 @@ The receive pool and the transmit buffer hold 14,518 flops, 86% of the top's.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. Release 2.0 is a base-layer revision, and its RTL (revision 2) holds every change of the change list below up to release 2.0. Revision 2 is frozen at commit ``4ce788f``. Release 2.1 kept revision 2 and changed it in metal only, by a patch put onto release 2.0's spare cells, which release 2.1's commit ``f9911d2`` holds with its ECO configurations. Release 3.0 is the second base-layer revision. Its RTL (revision 3) folds release 2.1's patch in and fixes the link-reset faults that the metal layers could not reach (R-1 to R-4 below). Revision 3 is frozen at commit ``62d42da``. Revision 4 fixes faults found in release 3.0 (R4-1 to R4-12 below), and both levels were laid out anew from it on outlines derived again from its netlists. Revision 4 is frozen at commit ``bad6408``. From a freeze on, an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
+The RTL was first frozen at commit ``f22b5f6``, the first that reached GDS and a full sign-off run at both levels. Release 2.0 is a base-layer revision, and its RTL (revision 2) holds every change of the change list below up to release 2.0. Revision 2 is frozen at commit ``4ce788f``. Release 2.1 kept revision 2 and changed it in metal only, by a patch put onto release 2.0's spare cells, which release 2.1's commit ``f9911d2`` holds with its ECO configurations. Release 3.0 is the second base-layer revision. Its RTL (revision 3) folds release 2.1's patch in and fixes the link-reset faults that the metal layers could not reach (R-1 to R-4 below). Revision 3 is frozen at commit ``62d42da``. Revision 4 fixes faults found in release 3.0 (R4-1 to R4-12 below), and both levels were laid out anew from it on outlines derived again from its netlists. Revision 4 is frozen at commit ``bad6408``. Revision 5 fixes two faults of revision 4 (R5-1 and R5-2 below), and both levels were laid out anew from it on revision 4's outlines. Revision 5 is frozen at commit ``3f2ab14``. From a freeze on, an RTL change needs a reason from a sign-off report, a review case or a failing test, and the commit that makes it names that reason. After a release, a change is made as a functional ECO (see Functional ECO below), so that the release's RTL, bench and flow scripts stay as they are and its databases still build. Line and branch coverage of the top-level bench (at least 90% each) is part of CI from the freeze on.
 
 Change list
 -----------
