@@ -34,14 +34,20 @@ RTL revision 5 changes what a peer sees, against revision 4, in these ways:
   else changes on the line (specification, Link reset, and Core reset in
   LRR_RX and made-up words).
 * The port keeps up to two transmit grants out, within LOGIN less
-  BB_Credit_CNT, so back-to-back frames of every length leave at line rate.
-  Frames of 6 words start once every 6.00 lclk cycles at either rate, where
-  revision 4 needed 8.04 at 64GFC (the bench's minframes run).
+  BB_Credit_CNT when each is given, so back-to-back frames of every length
+  leave at line rate. Frames of 6 words start once every 6.00 lclk cycles
+  at either rate, where revision 4 needed 8.04 at 64GFC (the bench's
+  minframes run). Grants stay valid when software lowers LOGIN, while the
+  link is up or after ``link_rst_n``, so up to two frames can then wait in
+  the port's transmit FIFO for credit.
   ``link_rst_n`` can lose the frame being sent and up to two frames that the
   port had taken from txq but not started, or three after a core reset,
-  where revision 4 lost at most one. Only the core reset clears the grant
-  count (specification, Transmit path, and Resets; interface note, Host
-  transmit rules).
+  where revision 4 lost at most one. A first beat that the port takes up to
+  the third core_clk edge after the lclk edge that first samples
+  ``link_rst_n`` low (the fourth if a synchronizer resolves late, within
+  12 ns of the fall) counts among them. Only the core reset clears the
+  grant count (specification, Transmit path, and Resets; interface note,
+  Host transmit rules).
 
 RTL revision 4 changed what a peer sees, against release 3.0, in these ways,
 and revision 5 keeps them except as given above:
@@ -55,10 +61,11 @@ and revision 5 keeps them except as given above:
 * A frame that starts while the port's receive FIFO is full reaches the pool
   as a cut frame and owes its R_RDY, so a peer that keeps to its credit gets
   all of it back (specification, Frame reception and CRC).
-* Frames for a port stay in the top's transmit region until the port can
-  start them. ``link_rst_n`` loses at most the frame being sent and one frame
-  that the port had taken but not started, and the first SOF after a link
-  reset can come a few cycles after the twelve fill words.
+* Frames for a port stay in the top's transmit region until the port has a
+  grant for them, and the first SOF after a link reset can come a few
+  cycles after the twelve fill words. Revision 5's list above gives the
+  frames that can be outside the region and those that ``link_rst_n`` can
+  lose.
 * The port sends LR only from LR_TX. LR_RX sends LRR from its entry, and
   LRR_RX sends LRR until the port has flushed and then IDLE. ACTIVE goes to
   LR_RX on LRR as on LR (specification, Link reset).
@@ -84,7 +91,8 @@ and revision 5 keeps them except as given above:
   after a link reset).
 
 The host's rules are unchanged. A port that cannot send keeps its frames in
-its region, so ``s_axis_room[p]`` falls once eight frames wait for it
+its region, apart from up to two under grants given before LOGIN was
+lowered, so ``s_axis_room[p]`` falls once eight frames wait for it
 (interface note, Host transmit rules). Frames that wait when the port enters
 ACTIVE leave after the twelve fill words.
 

@@ -130,7 +130,7 @@ Host transmit rules
 ~~~~~~~~~~~~~~~~~~~
 
 * s_axis_tdest and the SOF code are read on the first beat, and s_axis_tdest must not change within a frame.
-* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. A frame leaves the region only as port p takes it from txq, which the port does only under a grant given while its link is active and for credit that no other frame holds. No frame therefore leaves the region ahead of credit, and at most two frames that have not started on the line have beats outside the region (three after a core reset, see the specification, Resets), and at most 11 beats. For a port that cannot send, the bit falls once eight frames wait. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
+* s_axis_room[p] is high while port p's region can take a full-size frame (134 words of 128 bits) and fewer than eight frames wait in it. A frame leaves the region only as port p takes it from txq, which the port does only under a grant given while its link is active and for credit that no other frame holds when the grant is given. No frame leaves the region ahead of credit unless LOGIN has been lowered since its grant (specification, Transmit path), and at most two frames that have not started on the line have beats outside the region (three after a core reset, see the specification, Resets), and at most 11 beats. For a port that cannot send, the bit falls once eight frames wait. The host starts a frame for port p only while the bit is high. A frame so started is always accepted in full, at one beat a cycle, whatever the credit of port p.
 * The bit counts every beat accepted up to three cycles earlier. After the beat with tlast of a frame for port p, the host must wait three cycles before it starts another frame for port p. Frames for other ports may follow at once.
 * s_axis_tready is low while core_rst_n is asserted and for 8 cycles after the core reset synchronizer releases (10 or 11 core_clk cycles after core_rst_n rises), and otherwise only while a beat is held for a port whose region is full, which the rules above exclude.
 * Frames of one port leave on its link in the order the host sent them.
@@ -189,7 +189,7 @@ sts_rdata[15:0]     out     16     Read data, stable while cfg_ack is high
 
 A frame on txq is 3 to 267 beats of two words, so SOF and EOF never share a beat there. On rxq a frame closed early with a frame error can be as short as one beat, and SOF and EOF then share it. Its rxq_code then carries the SOF code, and the core side takes EOFa as the EOF code of every last beat that has rxq_status bit 1 set. A first beat that the port replaces by a closing beat because the receive FIFO is full keeps its SOF code in the same way. Every frame on m_axis therefore carries its own SOF code, and every frame with the frame error bit ends with EOFa, whatever its length. Beats of a frame need not be back to back.
 
-The port takes the first beat of a txq frame only under a grant of its lclk side, which keeps at most two grants out whose frame has not started on the line, and only as many as the credit left. It takes the frame's other beats as its transmit FIFO has room. The beat after one with txq_eof, and the first beat after a core reset, count as first beats. txq_ready comes from registers alone and does not depend on txq_valid or txq_sof in the same cycle.
+The port takes the first beat of a txq frame only under a grant of its lclk side, which keeps at most two grants out whose frame has not started on the line, and only as many as the credit left when each grant was given. It takes the frame's other beats as its transmit FIFO has room. The beat after one with txq_eof, and the first beat after a core reset, count as first beats. txq_ready comes from registers alone and does not depend on txq_valid or txq_sof in the same cycle.
 
 rxq_ready may stay low for any time. The rules for rxq are:
 
@@ -246,7 +246,9 @@ Offset  Name             Type  Fields                                           
 0x0     CTRL             RW    0 port enable, 1 speed (0 64GFC, 1 32GFC), 2 fill word       0x0000
                                (0 IDLE, 1 ARB(ff)), 3 link reset request (write 1, reads
                                0), 7:4 BB_SC_N (0 turns credit recovery off)
-0x1     LOGIN            RW    7:0 transmit login credit (BB_Credit), 1 to 255              0x0003
+0x1     LOGIN            RW    7:0 transmit login credit (BB_Credit), 1 to 255, written     0x0003
+                               at any time. Grants given before a lower value is written
+                               stay valid (specification, Transmit path)
 0x2     LINK             RO    2:0 link state, 3 word lock, 4 speed in use, 15:8 credit     0x0300
                                available to transmit (LOGIN less BB_Credit_CNT, in every
                                link state; 0x0308 once the word lock is held)
@@ -290,7 +292,7 @@ Core reset while a frame is on m_axis                      m_axis_tvalid falls a
 LR from the peer while the port's frame is held on m_axis  The port sends LRR and stays in LR_RX until the frame has left and the flush has ended. It sends fill only then, so the peer sends no frame before.
 Core reset in LR_RX after the port sent LRR                The flush runs again, and the port stays in LR_RX, sending LRR, until it ends.
 Frames waiting when the port enters ACTIVE                 The first of them leaves once the port is active. Its SOF follows at least twelve fill words after the entry, from LR_RX or LRR_RX (specification, First frame after a link reset).
-link_rst_n while frames wait for a port that cannot send   The frames stay in the region and leave in order once the port is enabled and active again. Only the frame being sent and the frames that the port had taken from txq but not started (at most two) are lost.
+link_rst_n while frames wait for a port that cannot send   The frames stay in the region and leave in order once the port is enabled and active again. Only the frame being sent and the frames that the port had taken from txq but not started are lost (at most two, three after a core reset; specification, Resets).
 Core reset after the port has entered LRR_RX               Before its IDLE has gone out the port sends LRR until it has flushed again, then IDLE, and goes to ACTIVE on the peer's fill. Once IDLE has gone out it starts over from LR_TX, and the peer runs one more link reset. Frames from the peer before the port is active are dropped, and the flush restores their credit.
 rx_clk reset or a store run dry during a link reset        The elastic store makes up error words, never IDLE, so the link reset goes on until the peer's own IDLE arrives.
 =========================================================  ===================================================================

@@ -232,3 +232,45 @@ Not run
 * The grant count's behaviour through link_rst_n (kept) and the core reset
   (cleared) is covered by the top bench's reset runs and the new unit
   bench, not by a proof.
+
+
+Documents after the runs
+------------------------
+
+Three points of the documents were put right after both runs. The RTL,
+the benches and the layouts did not change, so every figure above stands.
+
+* A grant stays valid when LOGIN is lowered, by a write while the link is
+  up or after ``link_rst_n``, so up to two frames can then wait in the
+  transmit FIFO for credit. The sentence under R5-2 above, that frames
+  waiting for the link or for credit stay in the transmit region, holds
+  only while LOGIN is not lowered. The specification (Transmit path), the
+  interface note (Host transmit rules, Partition ports and the LOGIN
+  register), the integration notes and the README now give the exception.
+  The comments in ``tx_admit.sv`` and ``fcle_port.sv`` that state the plain
+  bound are left as they are, since the RTL is frozen at ``3f2ab14``; the
+  README lists them.
+* The specification (Resets, link_rst_n[p]) now bounds how late the core
+  side can take a first beat: up to the third core_clk edge after the lclk
+  edge that first samples ``link_rst_n`` low, or the fourth when a
+  synchronizer resolves late. The bound is read from the RTL: the lclk
+  synchronizer of ``link_rst_n`` asserts at once, the admission's open flag
+  clears at that lclk edge, its two-flop synchronizer and the admit
+  register follow in core_clk, and a beat can still be taken on the edge at
+  which the admit register falls. In time that is at most two lclk cycles
+  and four core_clk cycles at 64GFC (5.9 ns), and at 32GFC, where the reset
+  moves lclk to lclk64 and lclk can pause for up to four lclk64 cycles,
+  about 8.4 ns; the specification gives 12 ns. Such a frame spends a grant
+  given before the reset and is lost in the transmit FIFO's restart, so the
+  count of two (three after a core reset) stands.
+* The integration notes' list of revision 4's changes no longer gives
+  revision 4's count of frames lost; revision 5's list gives the present one.
+
+Seen in simulation: the admission's unit bench (``tests/tx_admit``, in
+``make units``) fails any first beat taken more than two lclk and five
+core_clk cycles after the last lclk edge with the link open, a looser
+bound. A probe on an uncommitted copy of that bench, 18 runs (64GFC and
+32GFC, LOGIN 1, 3 and 255, seeds 1 to 3), took such beats at the first to
+third core_clk edge after the lclk edge that first sampled the reset, at
+most 3.91 ns after the fall. The bench has no late resolution and no rate
+switch, so it does not reach the fourth edge or the pause of lclk.

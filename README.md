@@ -59,8 +59,9 @@ Weaknesses, listed but not targets:
 
 * The wait of 4,096 lclk cycles in LR_TX must outlast any old run of the peer. That holds for round trips of the line up to about 4.5 us at 64GFC, over 15 times the round trip at the budget's line latency, and rests on that argument and the model, which checks a wait longer than a round trip but not the value (specification, Link reset). A link that two ends hold in the waits that the rule ends comes back only after the wait, about 4.8 us at 64GFC and 9.6 us at 32GFC.
 * The link-reset model allows one false word; runs of three or more false LR or LRR words, or two faults within a round trip, can still end in a one-sided link reset that loses credit. One model run takes at most three of its four fault kinds; with all four it passes in 612 s, beyond the time-out of `make model`.
-* `link_rst_n` can lose the frame being sent and up to two frames taken from txq but not started. After a core reset, a first beat left at the framer's head can start a frame without a grant, and until the port next has no frame taken and not started, there can be three, of which the third can wait in its transmit FIFO for credit.
-* Grants that the core side holds unspent stay valid through `link_rst_n`. If software writes a smaller LOGIN before it enables the port again, up to two frames can wait in the transmit FIFO for credit once the link is active.
+* `link_rst_n` can lose the frame being sent and up to two frames taken from txq but not started, among them a frame whose first beat the port takes within 12 ns after `link_rst_n` falls, before the core side sees the reset. After a core reset, a first beat left at the framer's head can start a frame without a grant, and until the port next has no frame taken and not started, there can be three, of which the third can wait in its transmit FIFO for credit (specification, Resets).
+* Grants that the core side holds unspent stay valid when LOGIN is lowered and through `link_rst_n`. After software writes a smaller LOGIN, while the link is up or before it enables the port again, up to two frames can wait in the transmit FIFO for credit, outside the transmit region (specification, Transmit path).
+* Two RTL comments, in the transmit admission and at its instance in the port, still say that every granted frame finds credit at its SOF and that frames waiting for credit stay in the region, without the exception for a lowered LOGIN. They are left as they are so that revision 5's RTL stays as frozen at `3f2ab14`; the specification's Transmit path states the rule.
 * The ring's status records hold their fields through a core reset, which relies on the 40 ns minimum of `core_rst_n` with at least 10 ns of margin (budget notes, Reset minimum lengths). The change that holds the request fields through the sender's reset (R4-4, for the node's writes and the port accesses) has no failing case; it rests on reasoning.
 * The CDC FIFO's restart relies on the reset's minimum length in one corner, a reset that comes while a side waits to run (about 15 ns of the 40 ns).
 * The receive CRC checker records up to four frames that meet a full receive FIFO, enough for a peer with up to five credits. A peer that sends beyond its credit while the FIFO stays full can lose a frame there.
