@@ -48,7 +48,7 @@ Every clock must run while a reset is asserted. The minimum lengths cover three 
 A reset of one domain alone has these effects:
 
 * core_rst_n: every frame in the pool and buffer is lost, and rdy_count returns to zero. Each port sees the core reset through a synchronizer, clears the core side of its FIFOs, and starts a link reset once the core side is out of reset. Configuration in the ports is kept, so no speed changes. The ring copies keep their values, and ring writes wait in the node until the reset has ended.
-* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC) and its counters to 0. When the port is enabled again it starts a link reset. The frame being sent is lost, and so are the frames that the port had taken from txq but not yet started, of which there are at most two. The core side sees link_rst_n[p] only through a synchronizer, so the port can still take a first beat until the third core_clk edge after the lclk edge that first samples link_rst_n[p] low, or the fourth if a synchronizer resolves late: within 12 ns of its fall at either rate. Such a frame counts among the two, since it spends a grant given before the reset, and it is always lost, since the transmit FIFO can't restart while link_rst_n[p] is low. After a core reset a first beat left at the framer's head can start a frame without a grant, and until the port next has no frame taken and not started, there can be three. The core side finishes moving these frames, and the framer drops their tails. Every other frame for port p waits in its transmit region and leaves in order once the link is active again. Port p's frames in the pool are discarded through the flush handshake. Ring writes to port p wait in the node until the reset has ended and then take effect in order, and writes to the other ports do not wait.
+* link_rst_n[p]: port p's configuration returns to its reset values (port disabled, 64GFC) and its counters to 0. When the port is enabled again it starts a link reset. The frame being sent is lost, and so are the frames that the port had taken from txq but not yet started, of which there are at most two. The core side sees link_rst_n[p] only through a synchronizer, so the port can still take a first beat until the third core_clk edge after the lclk edge that first samples link_rst_n[p] low, or the fourth if a synchronizer resolves late: within 12 ns of its fall at either rate. Such a frame counts among them, since it spends a grant given before the reset, and it is always lost, since the transmit FIFO can't restart while link_rst_n[p] is low. After a core reset a first beat left at the framer's head can start a frame without a grant, and until the port next has no frame taken and not started, there can be three. The core side finishes moving these frames, and the framer drops their tails. Every other frame for port p waits in its transmit region and leaves in order once the link is active again. Port p's frames in the pool are discarded through the flush handshake. Ring writes to port p wait in the node until the reset has ended and then take effect in order, and writes to the other ports do not wait.
 * pcsN_rx_rst_n: word lock is lost and the frame being received is closed with a frame error. R_RDYs in flight may be lost, so the port starts a link reset once rx_clk is out of reset.
 * ring_rst_n: a write that the node has reported done but still holds in its queue is lost with the node, and a write that the core domain has already taken takes effect. The ring copies then refill from the live registers. The reset itself changes no configuration.
 
@@ -96,7 +96,7 @@ Transmit path
 
 The framer sends fill words (IDLE or ARB(ff) by CTRL bit 2) and, between frames, R_RDY, BB_SCs and BB_SCr in the place of fill words. A frame is SOF, the words from txq, the CRC and the EOF given by txq_code. SOF always takes word 0 of a cycle. The last three words before every SOF are fill words. R_RDY, BB_SCs and BB_SCr go out ahead of them and lengthen the gap, because a frame starts only when no primitive waits. Three fill words in a row leave two in one cycle of any receiver's word pairing, so an elastic store that acts only within one of its cycles still finds a pair. Without a primitive the gap is three words after an EOF in word 0 and four after an EOF in word 1, and each primitive adds at most two words. A full-size frame therefore takes 540 words on the line, or 542 with an R_RDY in its gap.
 
-The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The port takes the first beat of a frame from txq only under a grant of its lclk side. The lclk side gives grants only while the link is active, at most one a cycle, and keeps at most two out whose frame has not started. It gives a grant only while the grants out number less than LOGIN less BB_Credit_CNT, and BB_Credit_CNT rises only at an SOF, so a granted frame finds credit at its SOF unless LOGIN is lowered. Grants stay valid when LOGIN is lowered, by a write while the link is up or after link_rst_n, so up to two frames can then wait in the transmit FIFO for credit. They leave as R_RDYs come back, and a link_rst_n while they wait loses them (Resets). The core side spends a grant only while it sees the link active with credit. Every other frame that waits for the link or for credit stays in the transmit buffer's region, which link_rst_n does not touch. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa. Between frames the framer drops every txq beat up to the next first beat of a frame, which removes the tail of a frame cut by a reset or a link reset. A due BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and a due BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
+The framer starts a frame only when the credit engine allows it and the frame's first beat is at the head of the transmit FIFO. The port takes the first beat of a frame from txq only under a grant of its lclk side. The lclk side gives grants only while the link is active, at most one a cycle, and keeps at most two out whose frame has not started. It gives a grant only while the grants out number less than LOGIN less BB_Credit_CNT, and BB_Credit_CNT rises only at an SOF, so a granted frame finds credit at its SOF unless LOGIN has been lowered since its grant. Grants stay valid when LOGIN is lowered, by a write while the link is up or after link_rst_n, so up to two frames can then wait in the transmit FIFO for credit. They leave as R_RDYs come back, and a link_rst_n while they wait loses them (Resets). The core side spends a grant only while it sees the link active with credit. Every other frame that waits for the link or for credit stays in the transmit buffer's region, which link_rst_n does not touch. The transmit buffer moves a frame to the port only when it is complete in its region and keeps a read-ahead, so a started frame never waits for data. If the FIFO runs dry in a frame all the same (a core reset), the frame ends at once with EOFa. Between frames the framer drops every txq beat up to the next first beat of a frame, which removes the tail of a frame cut by a reset or a link reset. A due BB_SCs goes out after the EOF that completes 2^BB_SC_N frames and before any later SOF, and a due BB_SCr after the R_RDY that completes 2^BB_SC_N R_RDYs and before any later R_RDY.
 
 A grant crosses to core_clk and the first beat of its frame crosses back through the transmit FIFO, which takes up to ten lclk cycles at 64GFC and eight at 32GFC from the start that freed the grant. Two grants cover that round trip, so back-to-back frames of every length leave at line rate when the peer grants enough credit (budget notes, Transmit grants). With a login credit of three and the line latency of the budget notes, credit binds streams of short frames (see the table in Receive pool).
 
