@@ -45,7 +45,7 @@ Closed:
 * RTL revision 5 of both levels, frozen at `3f2ab14`, with each fault's bench cases failing on revision 4's RTL and passing on revision 5's: `sh scripts/revision5_cases.sh`, 4 of 4 cases as expected on 3f2ab14 (`runs/revision_5.0.rst`).
 * Both levels laid out anew on the outlines of revision 4, each with SIGNOFF PASS in the run of `make signoff SIGNOFF_OPTIONS=--record` on `3f2ab14` and again in the run on `fb18b42`, with all 29 steps passing in each: scan shift and four-state simulations of both levels, the rate switch in zero delay and with SDF, clock insertion, skew and slew, utilization, channels, SLVT share, the split of the static drop, the SRAMs' power share, flat timing in every mode at SS and FF, the hold cells by cause with their limits, the spare counts, pictures and grid, the ECO kit's fault checks, the floorplan fault check, the hand-off folder and the figures of the integration notes. `make measure-shift-crossings` on the new top passes every port both ways (port 0 +19.4 and +4.9 ps at FF).
 * `runs/signoff.csv` holds the figures of `fcle_port` and `zinnia_fcle` from the run of `fb18b42`, the only configurations that main signs off.
-* CI (`.ci/run`, which calls `make ci`): passed on a fresh clone of `0043511` with an empty HOME and no other environment, 5 passed, 0 failed, in 1,435 s.
+* CI (`.ci/run`, which calls `make ci`): passed on a fresh clone of `ecc43fc` with an empty HOME and no other environment, 5 passed, 0 failed, in 1,589 s. The commits after it change documents only.
 
 Open:
 
